@@ -16,6 +16,13 @@ package efpga_pkg;
   // channels
   localparam int TRACKS = 20;
   localparam int SEGMENT_TRACKS = 2 * TRACKS;
+  localparam int SIDES = 4;
+  localparam int SIDE_N = 0;
+  localparam int SIDE_E = 1;
+  localparam int SIDE_S = 2;
+  localparam int SIDE_W = 3;
+  localparam int SB_OUTPUTS = SIDES * TRACKS;
+  localparam int CB_INPUTS = 10;
   localparam int FABRIC_COLS = TILE_COLS * GRID_COLS;
   localparam int FABRIC_IO = 96;
   localparam int IO_PER_COL = FABRIC_IO / FABRIC_COLS;
@@ -34,6 +41,13 @@ package efpga_pkg;
   localparam int WORDS = 27;
   localparam int WORD_BITS = 32;
   localparam int ROUTE_FIRST_WORD = 17;
+  localparam int INIT_WORD = 16;
+  localparam int ROUTE_BITS = (WORDS - ROUTE_FIRST_WORD) * WORD_BITS;
+  localparam int CB_BITS = CLUSTER_INPUTS * CB_SEL;
+  localparam int SB_BITS = SB_OUTPUTS * SB_SEL;
+  localparam int SB_FIRST_WORD = ROUTE_FIRST_WORD + CB_BITS / WORD_BITS;
+  localparam int FRAME_ADDR_BITS = 8;
+  localparam int WORD_ADDR_BITS = 5;
   localparam int TOTAL_FRAMES = TILES * POSITIONS * WORDS;
   localparam int FRAME_INDEX_BITS = 12;
 
