@@ -1,0 +1,93 @@
+module efpga_clock_ctrl
+  import efpga_pkg::*;
+(
+  input  logic fclk,
+  input  logic rst,
+
+  input  logic run_req,
+  input  logic rst_req,
+  output logic echo,
+
+  output logic gate_en,
+  output logic frst,
+  output logic fphase
+);
+
+  typedef enum logic [1:0] {
+    STOPPED,
+    RESET,
+    RUN
+  } state_t;
+
+  state_t     state;
+  logic       run_seen;
+  logic       needs_init;
+  logic [1:0] edges;
+
+  efpga_sync u_run_sync (
+    .clk(fclk),
+    .rst(rst),
+    .d(run_req),
+    .q(run_seen)
+  );
+
+  // rst_req is held stable by the cfgclk side while run_req rises, so it is read as plain data here
+  always_ff @(posedge fclk) begin
+    if (rst) begin
+      state <= STOPPED;
+      echo <= 1'b0;
+      gate_en <= 1'b0;
+      frst <= 1'b0;
+      needs_init <= 1'b1;
+      edges <= 2'd0;
+    end else begin
+      case (state)
+        STOPPED: begin
+          if (run_seen) begin
+            echo <= 1'b1;
+            gate_en <= 1'b1;
+            if (rst_req || needs_init) begin
+              state <= RESET;
+              frst <= 1'b1;
+              needs_init <= 1'b1;
+              edges <= 2'd0;
+            end else begin
+              state <= RUN;
+            end
+          end
+        end
+        RESET: begin
+          if (!run_seen) begin
+            state <= STOPPED;
+            echo <= 1'b0;
+            gate_en <= 1'b0;
+            frst <= 1'b0;
+          end else if (edges == 2'(FABRIC_RESET_EDGES - 1)) begin
+            state <= RUN;
+            frst <= 1'b0;
+            needs_init <= 1'b0;
+          end else begin
+            edges <= edges + 2'd1;
+          end
+        end
+        default: begin
+          if (!run_seen) begin
+            state <= STOPPED;
+            echo <= 1'b0;
+            gate_en <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // fabric phase, advanced only by edges that pass the root gate
+  always_ff @(posedge fclk) begin
+    if (rst || frst) begin
+      fphase <= 1'b0;
+    end else if (gate_en) begin
+      fphase <= ~fphase;
+    end
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+module efpga_regport
+  import efpga_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       reg_req,
+  input  logic                       reg_we,
+  input  logic [9:0]                 reg_addr,
+  input  logic [31:0]                reg_wdata,
+  output logic                       reg_ack,
+  output logic [31:0]                reg_rdata,
+
+  input  logic                       loading,
+  input  logic                       valid,
+  input  logic                       running,
+  input  logic                       draining,
+  input  logic                       stopped,
+  input  logic [3:0]                 error,
+  input  logic [20:0]                load_words,
+  input  logic [11:0]                load_frames,
+  input  logic [31:0]                load_cycles,
+
+  output logic                       run,
+  output logic                       abort,
+  output logic                       clear,
+  output logic                       start,
+  output logic                       refuse,
+
+  output logic                       single_valid,
+  output logic [WORD_BITS-1:0]       single_data,
+  output logic [2:0]                 single_tile,
+  output logic [FRAME_ADDR_BITS-1:0] single_addr
+);
+
+  logic                        accept;
+  logic                        write;
+  logic                        control_write;
+  logic                        frame_write;
+  logic                        frame_allowed;
+  logic [FRAME_INDEX_BITS-1:0] frame_index;
+  logic [31:0]                 read_value;
+
+  // one transfer per request, acknowledged in the next cycle
+  assign accept = reg_req & ~reg_ack & ~rst;
+  assign write = accept & reg_we;
+  assign control_write = write & (reg_addr == REG_CONTROL);
+  assign frame_write = write & (reg_addr == REG_FRAME_DATA);
+
+  // commands take effect at the accepting edge
+  assign abort = control_write & reg_wdata[1];
+  assign clear = control_write & reg_wdata[2];
+  assign start = control_write & reg_wdata[3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run <= 1'b1;
+    end else if (control_write) begin
+      run <= reg_wdata[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_index <= '0;
+    end else if (write && (reg_addr == REG_FRAME_INDEX)) begin
+      frame_index <= reg_wdata[FRAME_INDEX_BITS-1:0];
+    end
+  end
+
+  // single-frame write
+  assign frame_allowed = ~loading
+                         & (error == ERR_NONE)
+                         & (frame_index < FRAME_INDEX_BITS'(TOTAL_FRAMES))
+                         & stopped;
+  assign refuse = frame_write & ~frame_allowed;
+
+  efpga_frame_locate u_locate (
+    .clk(clk),
+    .index(frame_index),
+    .tile(single_tile),
+    .frame_addr(single_addr)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      single_valid <= 1'b0;
+    end else begin
+      single_valid <= frame_write & frame_allowed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_write) begin
+      single_data <= reg_wdata;
+    end
+  end
+
+  // read data
+  always_comb begin
+    case (reg_addr)
+      REG_ID: read_value = ID_VALUE;
+      REG_CONTROL: read_value = {31'd0, run};
+      REG_STATUS: read_value = {26'd0, stopped, draining, error != ERR_NONE, running, valid, loading};
+      REG_ERROR: read_value = {28'd0, error};
+      REG_LOAD_WORDS: read_value = {11'd0, load_words};
+      REG_LOAD_FRAMES: read_value = {20'd0, load_frames};
+      REG_LOAD_CYCLES: read_value = load_cycles;
+      REG_FRAME_INDEX: read_value = {20'd0, frame_index};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack <= accept;
+      reg_rdata <= (accept && !reg_we) ? read_value : 32'd0;
+    end
+  end
+
+endmodule

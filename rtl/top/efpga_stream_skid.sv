@@ -1,0 +1,71 @@
+module efpga_stream_skid (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        flush,
+
+  input  logic [31:0] in_data,
+  input  logic        in_valid,
+  output logic        in_ready,
+
+  output logic [31:0] out_data,
+  output logic        out_valid,
+  input  logic        out_ready
+);
+
+  logic [31:0] spare_data;
+  logic        spare_valid;
+  logic        take_in;
+  logic        move_out;
+  logic        spare_valid_next;
+
+  assign take_in = in_valid & in_ready;
+  assign move_out = ~out_valid | out_ready;
+
+  always_comb begin
+    if (move_out) begin
+      spare_valid_next = 1'b0;
+    end else begin
+      spare_valid_next = spare_valid | take_in;
+    end
+  end
+
+  // output stage
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      out_valid <= 1'b0;
+    end else if (move_out) begin
+      out_valid <= spare_valid | take_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_out) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
+  end
+
+  // spare stage, filled when the output stage is held
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_in && !move_out) begin
+      spare_data <= in_data;
+    end
+  end
+
+  // ready is a flop, so that it never depends on in_valid in the same cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= ~spare_valid_next | flush;
+    end
+  end
+
+endmodule
