@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by working concrete cases through it. The first
+round (R1 to R9) covered the plan as written. The second (S1 to S5) covered the refined plan with its
+port, register and handshake decisions. Every finding below was fixed in the plan before the RTL was
+written. The result column is filled in from the run or test that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 26 26 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - A register that loads every cycle launches into a channel hop. The capturing register gets the
+       value from one edge back at FF and from two edges back at SS, so one bitstream behaves
+       differently by corner. The fabric I/O registers also load every cycle
+     - high
+     - fphase from a phase flop at the top, and both ends of a hop load only when it is 1. The fabric
+       I/O registers keep loading every cycle, and their south-edge segments are timed in one cycle
+       at both levels
+     - bench assertion of the usage rule on every loaded configuration. Bench run of a design with two
+       hops across tiles. Multicycle list and one-cycle south-edge paths in the timing reports
+     - open
+   * - R2
+     - The timer captures a pulsed latch at the closing edge of the pulse that launched the data. A
+       0.35 ns local path is checked against a pulse of about 50 ps and fails everywhere, and hold
+       lands a cycle early and always passes
+     - high
+     - -setup 2 on every path into a user register (hold stays at W), -setup 3 -hold 1 on a hop, and
+       ordinary edges into flops
+     - two-latch netlist timed at each corner, with its result kept. Placed timing of the tile
+     - open
+   * - R3
+     - One pulse width served as hold edge and borrow limit. With W = 60 ps and a 23 ps latch setup, a
+       path arriving 55 ps into the pulse passes sign-off and misses on silicon by 18 ps
+     - high
+     - W is the widest measured pulse per corner. The borrow limit is the narrowest pulse less the
+       latch setup and the latency spread. The pulse script fails on either bound and below the
+       latch's minimum pulse width
+     - pulse-width script on the final tile at SS, TT and FF, seen to fail once on a bad input
+     - open
+   * - R4
+     - Case analysis that stops a clock (frame_we in func, scan_mode in shift, the root gate's enable
+       in the top's load mode) leaves every endpoint fed only by the stopped registers unconstrained
+     - high
+     - A mode stops a clock only where every downstream endpoint keeps another timed path. The pulse
+       generators are not stopped by scan_mode in the timer. Every constraint file is checked in all
+       three modes from its first version
+     - ``signoff run --early`` on both levels in CI, with a clean check_setup in every mode
+     - open
+   * - R5
+     - With runs as short as 4 bits and one codeword per cycle, the word 0x0F0F0F0F takes 8 cycles,
+       and a coded load could take about 6,900 cycles against 870 raw
+     - medium
+     - basic partition unit of 32 bits: a literal is one frame word, runs have 4 to 14 prefix ones,
+       and every codeword yields at least one word
+     - load figures of the workload run. A coded-load run that prints its cycle count. Model and RTL
+       agree on random streams
+     - open
+   * - R6
+     - Five clusters could not be addressed (5 x 27 words exceed seven address bits), a 3 x 2 grid has
+       60 tracks on the north and south edges, and 12 columns of 12 tracks give 144 fabric I/O
+     - medium
+     - frame_addr[7:0] with the position in bits 7:5. Edge widths follow CLUSTERS. 96 / columns fabric
+       I/O tracks per column
+     - elaboration and a short bench run at three, four and five clusters
+     - open
+   * - R7
+     - Every turn is disabled in the abstract, and a route from cluster (1, 0) west to cluster (0, 0)
+       of one tile touches no tile pin, so no view times it
+     - medium
+     - the hand-off adds a per-corner table of every switch-box and connection-block arc delay from
+       the routed tile
+     - the table built by make from the routed tile, with its row count checked against the arc count
+     - open
+   * - R8
+     - A clock gate at 0.9% drop in the tile and 1.1% from the top passes both levels but sees 2.5% at
+       1.25 times the virus power
+     - medium
+     - design targets of 0.6% in the tile and 1.0% at the top, and a script that sums both maps at
+       every clock buffer, clock gate and pulse generator and fails above 1.6%
+     - summing script on the final layouts, seen to fail once on a bad input
+     - open
+   * - R9
+     - After a corrupted word ends a load, the next data word is taken as a header with a random first
+       frame and count, and the loader writes and starts a configuration that was never sent
+     - medium
+     - header with a sync pattern and a stream length, and no load until the error is cleared
+       (the dropping rule was tightened by S3)
+     - bench runs with a corrupted stream and with an abort in mid-load, checking that no frame
+       changes after the error
+     - open
+   * - S1
+     - A routed enable that stays 1 for two cycles also loads its register at the edge with
+       fphase = 0, where the data of a hop has had only one cycle
+     - high
+     - the routed enables (cluster inputs 18 and 19) are ANDed with fphase in the pair's clock gate
+       enable
+     - bench run with a routed enable held high over several edges on a hop, compared with the
+       reference model
+     - open
+   * - S2
+     - The clock control's reset state and the effect of each reset were not defined. After an fclk
+       reset alone the fabric clock could start on a configuration that was never loaded, and no
+       reset length was given for the handshake to settle
+     - medium
+     - the clock control resets to STOPPED and starts only on a run request with VALID. Each reset's
+       effect and its minimum length (four cycles of its clock) are specified
+     - bench runs of each reset alone and together at the minimum length, from a random start state,
+       in each cycle of a transfer between clocks, with an access in the first cycle after each
+       reset. Four-state simulation with no unknown control output after reset
+     - open
+   * - S3
+     - Dropping words up to the header's stream length fails when the header itself is bad. A bad
+       sync word comes before the length is read, and a corrupted length drops too few or too many
+       words, so data can again be read as a header
+     - medium
+     - after an error or abort every stream word is dropped until CLEAR, whatever any length field
+       says
+     - bench runs with a bad sync, format, range and length, checking that no frame is sent until
+       CLEAR
+     - open
+   * - S4
+     - A single-frame write on a running fabric changes a configuration latch that a running LUT path
+       reads, while the constraints treat the latches as static. A write that restarted the fabric
+       would also reset the user state
+     - high
+     - single-frame writes only on a stopped fabric, refused with REFUSED otherwise, and never a
+       restart
+     - bench runs of single-frame writes during a load, on a running fabric and on a paused fabric
+     - open
+   * - S5
+     - With fphase toggling on the ungated clock, a pause of an odd number of cycles flips the phase,
+       so after the resume a hop register loads at two consecutive fabric edges and the hop gets one
+       cycle
+     - high
+     - fphase advances only on edges that pass the root gate, and setting RUN again keeps the user
+       state and the phase
+     - bench run that pauses and resumes a hop design for odd and even numbers of cycles, compared
+       with the reference model
+     - open

@@ -1,0 +1,961 @@
+mahaweli-efpga specification
+============================
+
+mahaweli-efpga is an embedded FPGA fabric of 512 four-input LUTs, built as a hard macro in ASAP7
+for 900 MHz. Eight identical tiles are placed in an array of four columns and two rows. Each tile
+holds four clusters, and each cluster holds eight fracturable LUT4 pairs with two pulsed-latch user
+registers per pair. Clusters connect to unidirectional channels of 40 tracks through connection
+blocks and a switch box. The top level around the array loads the configuration from a compressed
+stream, registers the 96 fabric inputs and 96 fabric outputs, repeats every track that crosses
+between tiles, and serves a register port. The design is signed off at two levels, ``efpga_tile``
+(hardened once and placed eight times) and ``efpga_top``.
+
+Every truth-table bit and every mux select is a latch placed beside the logic that it drives. The
+configuration is written in 32-bit frame words while the fabric clock is stopped, so the
+configuration latches are static whenever the fabric runs.
+
+What is seen at the ports and registers, cycle by cycle, is specified in :doc:`interface`.
+
+Size parameter
+--------------
+
+The number of clusters in a tile, ``CLUSTERS``, is set by the macro ``EFPGA_CLUSTERS`` (default 4)
+in the package ``efpga_pkg``, so the hardened tile is instantiated without a parameter override.
+The design elaborates at 3, 4 and 5. Clusters fill a grid of cluster positions in row order, with
+position p = y * GRID_COLS + x (x from west to east, y from south to north). A position without a
+cluster keeps its switch box, so the channels stay continuous, and the register inputs of that
+switch box are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLUSTERS
+     - grid (columns x rows)
+     - positions
+     - fabric cluster columns
+     - fabric I/O tracks per column
+     - frames
+     - channel tracks on north and south tile edges
+   * - 3
+     - 2 x 2
+     - 4
+     - 8
+     - 12
+     - 864
+     - 40 in, 40 out
+   * - 4 (baseline)
+     - 2 x 2
+     - 4
+     - 8
+     - 12
+     - 864
+     - 40 in, 40 out
+   * - 5
+     - 3 x 2
+     - 6
+     - 12
+     - 8
+     - 1296
+     - 60 in, 60 out
+
+The east and west tile edges always carry 40 tracks in and 40 out. The rest of this document
+describes the baseline.
+
+Cluster
+-------
+
+A cluster has 20 inputs ``cin[19:0]`` and 16 register outputs ``q[15:0]``. Inputs 0 to 9 come from
+the connection block CBX and inputs 10 to 19 from CBY. There is no combinational path through a
+cluster, because every cluster output and every crossbar feedback is a register output. Every
+timing path in the fabric is therefore one LUT level between user registers, and a combinational
+loop can close only through switch-box turns.
+
+LUT pair
+~~~~~~~~
+
+Pair p (0 to 7) has inputs a, b, c, d and e, two 16-bit truth tables TA and TB and a mode bit M.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - output A
+     - output B
+   * - split (M = 0)
+     - TA[{d,c,b,a}]
+     - TB[{e,c,b,a}]
+   * - LUT5 (M = 1)
+     - e ? TB[{d,c,b,a}] : TA[{d,c,b,a}]
+     - TB[{d,c,b,a}]
+
+In split mode the pair is two LUT4s that share a, b and c. In LUT5 mode output A is a five-input
+function and output B remains available as the LUT4 of table TB.
+
+User registers
+~~~~~~~~~~~~~~
+
+Register q[2p] takes output A of pair p and q[2p+1] takes output B. Each register is a pulsed
+latch (DHLx1) whose D input passes through a hold delay cell (HB4xp67). The latch is transparent
+for the pulse of width W that follows each rising fabric clock edge.
+
+The two registers of a pair share one clock gate on the cluster pulse, whose enable is
+``frst | sel_en``. The pair's enable select ES selects ``sel_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ES
+     - sel_en
+     - the pair's registers load at
+   * - 0
+     - 1
+     - every fabric edge
+   * - 1
+     - fphase
+     - every second fabric edge
+   * - 2
+     - cin[18] & fphase
+     - fabric edges with fphase = 1 at which cin[18] is 1
+   * - 3
+     - cin[19] & fphase
+     - fabric edges with fphase = 1 at which cin[19] is 1
+
+The enable is sampled at the rising edge of the pulse, as in any integrated clock gate. A value
+launched at edge N therefore decides whether the register loads at edge N+1, and "fphase = 1 at
+edge N+1" means that the fphase net is 1 in the cycle before edge N+1. A routed enable (ES 2 or 3)
+is ANDed with fphase in the gate's enable, so it can act only on edges at which fphase is 1. This
+keeps a routed enable from loading a register on an edge where a channel hop has had only one
+cycle.
+
+While the fabric reset ``frst`` is 1, the register D input is the register's init bit instead of
+the LUT output, and the clock gate is open. Every fabric edge in reset therefore loads the init
+values.
+
+Crossbar
+~~~~~~~~
+
+The crossbar has 40 outputs, x[5p + i] for pair p and pair input i (0 a, 1 b, 2 c, 3 d, 4 e). Each
+output is a mux of the 20 cluster inputs and the 16 register outputs with a 6-bit select s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - select s
+     - source
+   * - 0 to 19
+     - cin[s]
+   * - 20 to 35
+     - q[s - 20]
+   * - 36 to 63
+     - constant 0
+
+Channels and connection blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tracks are unidirectional and span one cluster. Cluster (x, y) owns the switch box SB(x, y) at its
+north-east corner, the horizontal segment h(x, y) along its north side and the vertical segment
+v(x, y) along its east side. A segment has 40 tracks. Track i of the eastbound (horizontal) or
+northbound (vertical) direction has number i, and track i of the westbound or southbound
+direction has number 20 + i.
+
+CBX drives cluster inputs 0 to 9 from h(x, y). CBY drives inputs 10 to 19 from v(x, y). Each input
+j (0 to 9 within its block) has a 4-bit select s and reads track (4j + s) mod 40 of its segment.
+The window of each input starts four tracks after the previous one, so every track reaches exactly
+four inputs of each block.
+
+Switch box
+~~~~~~~~~~
+
+SB(x, y) has four sides. Its west side is the east end of h(x, y), its east side the west end of
+h(x+1, y), its south side the north end of v(x, y) and its north side the south end of
+v(x, y+1). It drives 80 outgoing tracks, 20 per side, numbered t = 20D + i for direction D (north
+0, east 1, south 2, west 3) and track index i. Each outgoing track is an 8:1 mux with a 3-bit
+select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outgoing side
+     - select 1
+     - select 2
+     - select 3
+   * - north
+     - from east
+     - from south (straight)
+     - from west
+   * - east
+     - from north
+     - from south
+     - from west (straight)
+   * - south
+     - from north (straight)
+     - from east
+     - from west
+   * - west
+     - from north
+     - from east (straight)
+     - from south
+
+Selects 1 to 3 take incoming track i of the named side. Select 0 gives constant 0, and selects 4
+to 7 give register q[4 * (i mod 4) + select - 4], so every register can reach five tracks of each
+side.
+
+Each of the three track inputs of a mux passes one turn cell (module ``efpga_turn``, an AND2x2
+whose A input is the incoming track and whose B input is the decoded select). There are 240 turn
+cells in a switch box and 960 in a tile. The mux output drives its track segment through one
+segment driver (module ``efpga_seg_driver``, a BUFx2), 80 per switch box. The turn cells are the
+only arcs at which timing loops are cut, and the segment drivers are the points through which the
+channel-hop multicycle is written (see Timing model).
+
+Pulse generator
+~~~~~~~~~~~~~~~
+
+Each cluster has one pulse generator (module ``efpga_pulse_gen``) built from instantiated cells. A
+clock gate (ICGx1) on the tile's fclk, enabled by the cluster enable bit and not ``scan_mode``,
+gives the gated clock. A chain of three HB2xp67 delay cells and an inverter delay and invert it,
+and an AND2 of the gated clock and the delayed inverse gives a pulse of width W after each rising
+fclk edge. A cluster whose enable bit is 0 receives no pulse, so its registers hold.
+
+Tile
+----
+
+Channel geometry
+~~~~~~~~~~~~~~~~
+
+The tile is a grid of 2 x 2 cluster positions (3 x 2 at five clusters). Each tile edge carries
+one segment end per cluster column (north and south) or cluster row (east and west), with 20 tracks
+in and 20 out. The port slices are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port slice
+     - tracks
+   * - ``chan_w_in[20y +: 20]``
+     - drive the eastbound tracks of h(0, y)
+   * - ``chan_w_out[20y +: 20]``
+     - the westbound tracks of h(0, y), driven by SB(0, y)
+   * - ``chan_e_out[20y +: 20]``
+     - the eastbound tracks leaving SB(GRID_COLS-1, y)
+   * - ``chan_e_in[20y +: 20]``
+     - westbound tracks into the east side of SB(GRID_COLS-1, y)
+   * - ``chan_s_in[20x +: 20]``
+     - drive the northbound tracks of v(x, 0)
+   * - ``chan_s_out[20x +: 20]``
+     - the southbound tracks of v(x, 0), driven by SB(x, 0)
+   * - ``chan_n_out[20x +: 20]``
+     - the northbound tracks leaving SB(x, GRID_ROWS-1)
+   * - ``chan_n_in[20x +: 20]``
+     - southbound tracks into the north side of SB(x, GRID_ROWS-1)
+
+A segment that ends at a tile edge continues in the neighbouring tile through the top's repeater,
+so the west segment h(0, y) of a tile is driven by the easternmost switch box of the tile to its
+west. The connection blocks of a tile read only segments that start or end inside the tile, and the
+tracks into the east and north sides of the last switch boxes are read by those switch boxes alone.
+
+Frame interface
+~~~~~~~~~~~~~~~
+
+The frame bus enters on the south edge: ``frame_data[31:0]``, ``frame_addr[7:0]`` (position in bits
+7:5, word in bits 4:0) and ``frame_we``, all driven by the top's frame-bus register on cfgclk.
+The tile registers ``frame_data`` in its frame register of 32 scan flops (its only flops), reset
+to 0 by ``crst``. Each frame word has its own clock gate (ICGx1) on cfgclk beside its 32 latches,
+with the enable
+
+``frame_we & (frame_addr == word address) & ~crst & ~scan_mode``
+
+decoded from the input ports. The configuration latches (DHLx1) are transparent while their gated
+clock is high.
+
+.. list-table:: Write of data D to word A
+   :header-rows: 1
+
+   * - cfgclk
+     - top frame-bus register
+     - tile
+   * - edge N-1
+     - takes frame_we = 1, frame_addr = A, frame_data = D
+     - the gate of word A sees its enable during the low phase before edge N
+   * - edge N
+     - takes the next write or frame_we = 0
+     - the frame register takes D, and the gate of word A opens for the high phase
+   * - N + 1.0 ns (falling edge)
+     -
+     - the gate closes and the latches of word A hold D
+   * - edge N+1
+     -
+     - the frame register takes the next data, a half period after the latches closed
+
+The write therefore has half a cfgclk period from the frame register to the closing latch, and the
+hold margin is a full half period. Words are written at one per cycle, in any order, and a word may
+be written in consecutive cycles. A write whose enable is removed by ``crst`` before edge N is not
+performed at all, and a write whose gate has opened is completed, so a reset never leaves a word
+partly written. Configuration latches have no reset, and their content is undefined until written.
+
+Frame map
+~~~~~~~~~
+
+Each position has 27 words at word addresses 0 to 26. Bit 0 is the least significant bit of
+``frame_data``. Words 17 to 26 hold a flat field F of 320 bits, word w holding
+F[(w-17)*32 +: 32]. F[4j+3:4j] is the connection-block select of cluster input j (0 to 19), and
+F[80+3t+2 : 80+3t] is the switch-box select of outgoing track t = 20D + i.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - 2p (p = 0 to 7)
+     - [15:0]
+     - TA of pair p
+   * -
+     - [31:16]
+     - TB of pair p
+   * - 2p+1 (p = 0 to 7)
+     - [6i+5:6i], i = 0 to 4
+     - crossbar select of pair input i (a to e) of pair p
+   * -
+     - [30]
+     - mode bit M of pair p
+   * -
+     - [31]
+     - word 1: cluster enable. Words 3, 5, 7, 9, 11, 13 and 15: unused
+   * - 16
+     - [15:0]
+     - init value of q[15:0], bit r for q[r]
+   * -
+     - [17+2p:16+2p]
+     - enable select ES of pair p
+   * - 17
+     - [31:0]
+     - F[31:0]: CB selects of inputs 0 to 7
+   * - 18
+     - [31:0]
+     - F[63:32]: CB selects of inputs 8 to 15
+   * - 19
+     - [15:0], [31:16]
+     - F[79:64]: CB selects of inputs 16 to 19. F[95:80]: SB tracks 0 to 4 and bit 0 of track 5
+   * - 20
+     - [31:0]
+     - F[127:96]: SB bits 2:1 of track 5, tracks 6 to 15
+   * - 21
+     - [31:0]
+     - F[159:128]: SB tracks 16 to 25 and bits 1:0 of track 26
+   * - 22
+     - [31:0]
+     - F[191:160]: SB bit 2 of track 26, tracks 27 to 36, bit 0 of track 37
+   * - 23
+     - [31:0]
+     - F[223:192]: SB bits 2:1 of track 37, tracks 38 to 47
+   * - 24
+     - [31:0]
+     - F[255:224]: SB tracks 48 to 57 and bits 1:0 of track 58
+   * - 25
+     - [31:0]
+     - F[287:256]: SB bit 2 of track 58, tracks 59 to 68, bit 0 of track 69
+   * - 26
+     - [31:0]
+     - F[319:288]: SB bits 2:1 of track 69, tracks 70 to 79
+
+A cluster uses 857 of its 864 bits: 256 truth table, 8 mode, 16 init, 16 enable select, 240
+crossbar, 80 connection block, 240 switch box and 1 cluster enable. Unused bits need no latch. An
+empty position implements words 17 to 26 (its connection-block selects may be
+left out, since nothing reads them). Writes to unimplemented words are accepted and have no
+effect.
+
+Top
+---
+
+Tile array
+~~~~~~~~~~
+
+Tile (c, r) has c = 0 to 3 from west to east and r = 0 to 1 from south to north, is placed in R0,
+and is instantiated as ``g_row[r].g_col[c].u_tile``. Its tile index is r * 4 + c. Every track that
+crosses between tiles passes exactly one repeater (module ``efpga_repeater``, a BUFx4) in the
+channel:
+
+* ``chan_e_out`` of tile (c, r) drives ``chan_w_in`` of tile (c+1, r), and ``chan_w_out`` of tile
+  (c+1, r) drives ``chan_e_in`` of tile (c, r), index for index.
+* ``chan_n_out`` of tile (c, 0) drives ``chan_s_in`` of tile (c, 1), and ``chan_s_out`` of tile
+  (c, 1) drives ``chan_n_in`` of tile (c, 0).
+
+On the north, east and west edges of the array, every outgoing track turns around through one
+repeater into the incoming track of the same index of the same tile (``chan_n_out[j]`` to
+``chan_n_in[j]``, and likewise east and west). A route that leaves the array on those edges
+therefore comes back in the opposite direction on the same track index.
+
+On the south edge, fabric cluster column g = c * GRID_COLS + x has IO_PER_COL = 12 fabric I/O
+tracks (8 at five clusters). For track index i below IO_PER_COL, ``chan_s_in[20x + i]`` is driven
+by fabric input register g * IO_PER_COL + i, and fabric output register g * IO_PER_COL + i takes
+``chan_s_out[20x + i]`` with no repeater between register and tile pin. The other tracks turn
+around through a repeater as on the other edges. There are always 96 fabric inputs and 96 fabric
+outputs.
+
+Fabric I/O
+~~~~~~~~~~
+
+The 96 input and 96 output registers sit in the south strip on the ungated fclk and reset to 0 by
+the fclk reset. Input registers load at every fclk edge. Output registers load at every fclk
+edge at which the root gate passes an edge to the tiles (``gate_en`` = 1) and hold otherwise, so
+they hold from the stop before a load until the fabric restarts. An output register is always one
+fabric edge behind the user register that drives it, and a pause neither drops nor repeats a value.
+
+Loader
+~~~~~~
+
+The loader runs on cfgclk and writes one frame word per cycle. Its pipeline is:
+
+#. stream skid buffer, which registers ``cfg_ready`` so that it does not depend on ``cfg_valid``
+#. header unit, which takes the three header words and checks them
+#. word packer, which appends each payload word of a coded stream behind the bits left in the
+   bit window
+#. codeword parser, which decodes one codeword per cycle from the head of the bit window (raw
+   payload words bypass the window and the parser)
+#. run expander, which repeats a run's pattern word once per cycle for the run's length
+#. frame counter, which steps the global frame index and its tile, position and word
+#. frame-bus register, which drives ``frame_data`` and ``frame_addr`` to all tiles and one
+   ``frame_we`` strobe per tile
+
+A load runs from the acceptance of a correct sync word. When the whole header has passed its checks,
+the loader clears VALID, asks the fclk domain to stop the fabric and sends no frame until the stop
+is acknowledged. A frame is sent at the cfgclk edge at which the frame-bus register takes it, and it
+is in its latches half a period after the next edge. When the load completes, VALID is set and a
+restart with fabric reset is requested. The run request rises at least two cfgclk edges after the
+last frame is sent, so every configuration latch has closed before the first fabric edge. Errors,
+aborts and the register commands are specified in :doc:`interface`.
+
+Single-frame writes from the register port use the same frame-bus register. They are accepted only
+while no stream load runs and the fabric is stopped, so they never meet a stream frame on the bus.
+
+Fabric clock control
+~~~~~~~~~~~~~~~~~~~~
+
+The fclk domain holds the root clock gate of the tiles' fclk, the fabric reset sequence and the
+phase flop. It is controlled from cfgclk by a four-phase handshake:
+
+* The cfgclk side keeps a register ``run_req``. It follows ``want_run`` = VALID & RUN, but may
+  change only while the synchronized echo from the fclk side equals it.
+* ``rst_req`` asks for a restart with fabric reset. A restart with fabric reset is pending from a
+  completed load or an accepted START until the fclk side acknowledges it. While one is pending,
+  ``rst_req`` is set one cycle before ``run_req`` rises and is held until the echo shows 1. If the
+  fabric is running when a START is accepted, ``run_req`` first falls and the fabric stops, and the
+  restart follows.
+* The fclk side samples ``run_req`` through a two-flop synchronizer. It samples ``rst_req`` without
+  a synchronizer at the cycle in which it sees ``run_req`` rise, because ``rst_req`` has then been
+  stable for at least one cfgclk cycle and stays stable until the echo returns.
+* The echo is 1 while the fclk side is in RESET or RUN and 0 in STOPPED. It returns to cfgclk
+  through a two-flop synchronizer.
+
+.. list-table:: fclk-side states
+   :header-rows: 1
+
+   * - state
+     - gate_en
+     - frst
+     - fphase
+     - next
+   * - STOPPED (reset state)
+     - 0
+     - 0
+     - held
+     - RESET when run_req is seen as 1 and rst_req or needs_init is 1. RUN when run_req is seen as
+       1 otherwise
+   * - RESET
+     - 1
+     - 1
+     - cleared
+     - after exactly four fabric edges: RUN if run_req is still 1, else STOPPED. needs_init is
+       cleared
+   * - RUN
+     - 1
+     - 0
+     - toggles
+     - STOPPED when run_req is seen as 0
+
+``needs_init`` is set by the fclk reset, so the first start after it always resets the fabric. A
+fabric reset always runs its four edges, even when the run request falls during it, because a
+partial reset leaves init values in some registers and old values in others. A stop takes at most
+four fclk and three cfgclk cycles from the fall of ``run_req`` to the acknowledgement on the
+cfgclk side.
+
+Phase flop
+~~~~~~~~~~
+
+``fphase`` comes from one flop on the ungated fclk. It is cleared while ``frst`` is 1 and toggles at
+every fclk edge at which ``gate_en`` is 1 and ``frst`` is 0, so it advances only on edges that pass
+the root gate and holds while the fabric is stopped. The first fabric edge after a fabric reset sees
+fphase = 0, the next sees 1, and the alternation continues across any pause. The net reaches every
+pair clock gate in the array and is timed in one cycle.
+
+Bitstream
+---------
+
+Header
+~~~~~~
+
+Every stream starts with three header words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - content
+   * - H0
+     - [31:0]
+     - sync pattern 32'hE1F0_A5C3
+   * - H1
+     - [31:28]
+     - format: 0 raw, 1 coded
+   * -
+     - [27:24]
+     - written as 0, ignored
+   * -
+     - [23:12]
+     - first frame (global index)
+   * -
+     - [11:0]
+     - frame count
+   * - H2
+     - [19:0]
+     - stream length, the number of payload words after the header
+   * -
+     - [31:20]
+     - ignored
+
+The header is checked in this order: the sync pattern, then the format, then the range. The range
+is valid when the count is at least 1, first + count is at most the number of frames, and the
+length equals the count (raw) or is at least 1 (coded).
+
+The global frame index of word w at position p of tile t is f = (t * POSITIONS + p) * 27 + w. The
+uncompressed bitstream is the frame words in ascending f from the header's first frame. In the raw
+format each payload word is one frame word.
+
+Coded format
+~~~~~~~~~~~~
+
+The coded format is the run-length code of "Compression Method of Multiple Continuous Data
+Replication Based on the Data of Power Division" (section 1, table 1), with a basic partition unit
+of 32 bits, which that paper allows (section 3). The unit makes every block a whole number of
+frame words. Payload bits are read most significant bit first, and codewords run across payload
+word boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - codeword
+     - bits
+     - expands to
+   * - 0, then a 32-bit literal
+     - 33
+     - one frame word, most significant bit first
+   * - k ones (4 <= k <= 14), a 0, then the pattern p1 p0
+     - k + 3 (7 to 17)
+     - 2^(k+1) bits repeating p1 p0, which is 2^(k-4) frame words of {16{p1, p0}}
+
+The paper's rule sets the block length to 2^(k+1) bits for k prefix ones. A run of one frame word
+(32 bits) therefore needs k = 4, and the longest run, k = 14, covers 1024 frame words. Prefixes of
+one to three ones are shorter than the partition unit and are errors, as is a fifteenth one.
+
+The paper's own worked example writes its first block (16 zeros) as 11000. By its rule, 16 bits
+need k = 3 and the codeword is 111000, and 11000 would stand for 8 zeros. The rule governs here.
+
+.. list-table:: Codeword examples
+   :header-rows: 1
+
+   * - frame words
+     - codeword
+     - bits
+   * - 0x12345678
+     - 0 0001 0010 0011 0100 0101 0110 0111 1000
+     - 33
+   * - 0x00000000 (run of 00, 1 word, k = 4)
+     - 1111 0 00
+     - 7
+   * - 4 x 0x55555555 (run of 01, 4 words, k = 6)
+     - 111111 0 01
+     - 9
+   * - 32 x 0xFFFFFFFF (run of 11, 32 words, k = 9)
+     - 111111111 0 11
+     - 12
+   * - 1024 x 0xAAAAAAAA (run of 10, 1024 words, k = 14)
+     - 11111111111111 0 10
+     - 17
+
+A coded load of frames 0 to 5 with the contents 0x12345678, 0x00000000 and four times 0x55555555
+uses the first three codewords above, 49 bits in all. The stream is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - value
+     - content
+   * - H0
+     - 0xE1F0A5C3
+     - sync
+   * - H1
+     - 0x10000006
+     - coded, first frame 0, count 6
+   * - H2
+     - 0x00000002
+     - two payload words
+   * - payload 0
+     - 0x091A2B3C
+     - the literal's flag and its first 31 bits
+   * - payload 1
+     - 0x78FC8000
+     - the literal's last bit (0), 1111000, 111111001, then 15 bits of padding
+
+The parser takes one codeword per cycle. The literal and the first run each give one frame, and the
+second run gives four frames in four cycles. A fabric with all 864 frames zero is coded as runs of
+512, 256, 64 and 32 words (k = 13, 12, 10 and 9), 56 bits in the two payload words 0xFFF8FFF1 and
+0xFF8FF800.
+
+After the last frame, the remaining bits of its payload word and any further payload words up to
+the length are padding. They are taken and ignored, and the load completes when both the last frame
+has been sent and the last payload word has been taken.
+
+Errors in the stream
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - cause
+     - frames sent
+   * - BAD_SYNC
+     - H0 is not the sync pattern
+     - none
+   * - BAD_FORMAT
+     - H1 format is neither raw nor coded
+     - none
+   * - BAD_RANGE
+     - the range check fails
+     - none
+   * - BAD_PREFIX
+     - a 0 after one to three ones, or a fifteenth one
+     - every frame of the earlier codewords
+   * - OVERRUN
+     - a run would pass frame first + count - 1
+     - every frame of the earlier codewords, none of the run
+   * - SHORT
+     - the payload ends before the last frame
+     - every frame of the complete codewords
+
+A header error does not clear VALID and does not stop the fabric, because nothing has been written.
+An error after the header ends the load with VALID at 0 and the fabric stopped. The error codes and
+the loader's behaviour after an error are given in :doc:`interface`.
+
+Throughput
+~~~~~~~~~~
+
+Every codeword yields at least one frame word, so the parser keeps the writer at one frame word per
+cycle except where the stream cannot supply the bits. A raw load of all 864 frames takes 867
+stream words, and the target is at most 1.05 cfgclk cycles per word (910 cycles), which leaves
+43 cycles for the stop handshake and the pipeline. A coded load made only of literals is limited by
+the stream to 32/33 of a frame word per cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - uncertainty (setup, hold)
+     - reaches
+   * - ``fclk``
+     - port
+     - 1.111 ns
+     - 30 ps, 10 ps
+     - root gate and tiles. Fabric I/O registers, clock control and phase flop ungated
+   * - ``fclk_p<position>``
+     - each pulse generator output, -edges {1 1 3} -edge_shift {0 W 0}
+     - 1.111 ns
+     - 30 ps, 10 ps
+     - the cluster's 16 user registers
+   * - ``cfgclk``
+     - port
+     - 2.0 ns
+     - 60 ps, 10 ps
+     - loader, register port, frame bus, configuration gates
+   * - both, shift mode
+     - ports
+     - 10 ns
+     - 60 ps, 10 ps
+     - scan flops
+
+fclk and cfgclk are asynchronous to each other. The crossings are the run request and its echo
+(two-flop synchronizers), ``rst_req`` (stable while sampled), the resets (synchronizers) and the
+configuration latches, which change only while the fabric clock is stopped. Latch outputs into
+fabric logic are bounded in the tile's load mode as a crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - fclk and cfgclk at speed
+     - scan_mode = 0, scan_en = 0, frame_we = 0 (configuration latches static)
+   * - ``load``
+     - cfgclk at speed, fclk at speed outside the fabric
+     - scan_mode = 0, scan_en = 0. At the top, the root gate's enable is 0. The tile cannot see
+       that gate, so its load mode keeps fclk and bounds configuration-latch outputs with a
+       maximum delay as a crossing
+   * - ``shift``
+     - both ports at 10 ns
+     - scan_en = 1. scan_mode is 1 on silicon (pulse generators and configuration gates held off)
+       but is left free in the constraints
+
+Case analysis that stops a clock leaves the stopped registers unclocked, and the timer then reports
+every endpoint that only those registers feed as unconstrained. A mode stops a clock only where every
+downstream endpoint keeps another timed path: in ``func`` the user registers beside the
+configuration latches keep their LUT paths, and in the top's ``load`` mode the fabric output
+registers keep their hold path. In ``shift``, case analysis on scan_mode would stop the pulse clocks
+in the timer and leave the channel outputs with no timed path, so it is not applied there. Every
+level's constraints are checked in all three modes with a clean check_setup from their first
+version.
+
+Timing model
+------------
+
+Local path
+~~~~~~~~~~
+
+A path from a user register through the crossbar and a LUT to a user register of the same cluster
+closes in one fclk cycle. Because the timer captures a latch at the closing edge of the pulse that
+launched the data, every path into a user register has a setup multicycle of 2, which moves the
+capture to the next pulse and leaves hold at W after the launching edge. Borrowing is limited to the
+capturing pulse by set_max_time_borrow. Paths into flops keep the ordinary edges.
+
+Channel hop
+~~~~~~~~~~~
+
+A channel hop is a path from a user register through a switch-box mux, one track segment (with its
+repeater where it crosses between tiles), a connection block, the crossbar and a LUT to a user
+register. It closes in two fclk cycles, through a multicycle of -setup 3 -hold 1 written through the
+segment drivers, which keeps hold at W.
+
+The two cycles are true only under this usage rule, which every configuration must obey:
+
+* The register that launches into a hop and the register that captures from it both load only on
+  edges at which fphase is 1, so their pair uses ES 1, 2 or 3.
+* A register used as a routed enable (through cin[18] or cin[19]) obeys the same rule, because it
+  reaches the enable through a hop.
+
+In terms of the frame map, a pair must use ES 1, 2 or 3 when any crossbar select of the pair reads a
+cluster input (select 0 to 19), or when any switch-box select picks one of its registers (select 4
+to 7), except for the fabric I/O tracks below. The testbench asserts the rule for every configuration
+that it loads.
+
+With the rule, a value launched at edge N (fphase = 1) is captured at edge N+2, the next edge with
+fphase = 1. The capturing register does not load at edge N+1, where the value has had one cycle.
+
+Fabric I/O tracks
+~~~~~~~~~~~~~~~~~
+
+The fabric input and output registers load at every edge, so the south-edge segments that they
+drive or read are timed in one cycle, with no multicycle, at both levels. A user register that
+reads only fabric input tracks through the CBY of a south-row cluster, and drives only fabric output
+tracks from the south outputs of a south-row switch box, may use any enable select. A one-cycle path
+captured by an fphase register only samples every second value, which is correct.
+
+Routes through turns
+~~~~~~~~~~~~~~~~~~~~
+
+Every turn cell's A-to-Y arc is disabled in the constraints with a written reason (960 per tile),
+and nothing else cuts a loop. The timer therefore times no route through a turn, and such routes are
+left to the fabric's own timing model, which sums per-corner arc delays from the routed tile (see
+:doc:`integration`). A configuration must never close a loop of turns without a user register in
+it, because such a loop oscillates and the fabric does not detect it.
+
+Pulse width and borrowing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+W in the constraints is, per corner, the widest pulse measured on the layout, because it sets the
+hold check. The borrow limit is, per corner,
+
+max_time_borrow = W_min - t_setup - latency spread
+
+where W_min is the narrowest measured pulse, t_setup the latch setup and the latency spread the
+difference between the earliest and latest pulse arrival. A single W for both would let a path that
+arrives 55 ps into a 60 ps pulse pass sign-off with a 23 ps latch setup and miss on silicon by
+18 ps. A project script measures every pulse generator at each corner on the final layout and fails
+when a pulse is wider than W, when the borrow limit is not met, or when a pulse is below the latch's
+minimum pulse width. In simulation the delay cells make a 60 ps pulse, and the hold cell delays the
+latch input by 150 ps, so no value races through a transparent latch in the pulse that launched it.
+
+Hold at the fast corner is the main timing risk. A user-register hold check lies W after the edge,
+and the shortest local path is only the crossbar, the LUT and the hold cell.
+
+Resets
+------
+
+``fclk_rst_n`` and ``cfgclk_rst_n`` are active low and asynchronous at the port. Each is sampled by
+a two-flop synchronizer (``efpga_reset_sync``, scan flops) that gives its domain a synchronous
+active-high reset. All logic resets are synchronous, because no ASAP7 scan flop has an asynchronous
+reset, so each clock must run while its reset is asserted. The minimum assertion is four cycles of
+the domain's own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - cfgclk alone
+     - Loader, register port, frame-bus register and the cfgclk side of the handshake are reset.
+       VALID = 0 and run_req = 0, so the fabric stops and stays stopped until a completed load or
+       START. RUN = 1, ERROR = 0, FRAME_INDEX = 0 and the load counters are 0. The tiles get crst,
+       which clears their frame registers and closes the word gates. Configuration latches keep
+       their content. A load in progress is abandoned without an error code, and the next stream
+       word is a header
+   * - fclk alone
+     - Clock control goes to STOPPED with the root gate closed and needs_init set, fphase and the
+       fabric I/O registers are 0 and the synchronizer flops are cleared. User registers keep their
+       values but are reinitialized at the next start. If the cfgclk side still requests run, the
+       fabric restarts with a fabric reset after the reset ends. A load in progress continues, and
+       the fabric stays stopped
+   * - both
+     - both of the above
+
+No port accepts a transfer while the logic behind it is in reset: ``cfg_ready`` and ``reg_ack`` are
+0 in every cycle of the cfgclk reset, and the fabric input registers hold 0 during the fclk reset.
+
+Four cycles at the port give at least three clean sampling edges, so the synchronized reset acts on
+at least three edges, and every register behind it needs one. The cfgclk reset must also let the
+handshake settle. run_req falls at its first reset edge, and the first sample of the echo after the
+reset is taken at least 6 ns later. The fclk side lowers the echo within two synchronizer edges and
+one state edge, or within four edges when a fabric reset is in progress and completes first, which is
+at most 5.6 ns. The echo is therefore normally 0 when the cfgclk side leaves reset. Because the echo
+crosses asynchronously, STATUS may read STOPPED up to two cycles after the first cycle out of reset.
+The fclk reset needs no handshake to clear. When it ends, the fclk side resamples the run request,
+which restarts the fabric with a fabric reset or leaves it stopped.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is square, uses M1 to M6 and starts at 50% placement utilization, because the crossbars are
+bound by wiring. Its side is
+
+side = sqrt(A_cells / 0.5 + A_hole)
+
+with A_hole = 144 um^2 for the monitor hole. The cell area A_cells is the figure of the first
+synthesis, and the side is recomputed from it. The planning side of about 70 um corresponds to about
+2,380 um^2 of cells, that is 22,000 instances at a mean of 0.11 um^2. The configuration latches alone
+take 3,428 x 0.219 um^2 = 750 um^2 of that.
+
+Each cluster fills a quadrant, with its crossbar and LUT pairs in the middle, CBX along the
+quadrant's north side, CBY along its east side and the switch box at its north-east corner. Channel
+pins sit where their segments cross the tile edge. Frame, clock, reset and scan pins sit in the
+middle of the south edge.
+
+The monitor hole is 12 x 12 um, blocked on M1 to M6 for placement and routing, and centred at 75% of
+the tile's width and height from its south-west corner (52.5 um at a 70 um side, so it spans 46.5 um
+to 58.5 um in both directions). This leaves 11.5 um between the hole and the north and east edges
+for the north-east cluster's connection blocks and switch box.
+
+Top
+~~~
+
+The top uses M1 to M7 for signals (M7 may cross the tiles) and keeps M8 and M9 for supply. The die
+is built from the tiles, channels and strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - size
+   * - width
+     - west strip 20 um, 4 tiles of 70 um, 3 channels of 10 um, east strip 4 um
+     - 334 um
+   * - height
+     - south strip 12 um, 2 tiles of 70 um, 1 channel of 10 um, north strip 4 um
+     - 166 um
+
+The west strip holds the loader, register port and clock control beside their pins. The south strip
+holds the fabric I/O registers and the turn-around repeaters of the south edge. The channels hold the
+repeaters between tiles (80 tracks across each tile boundary), and the 4 um north and east strips
+hold the turn-around repeaters of those edges. Tile (c, r) has its south-west corner at
+(20 + 80c, 12 + 80r) um.
+
+The fclk tree is an H-tree from the die centre to the middle of each tile's south edge, with the
+fabric I/O registers on their own branch. Skew is at most 80 ps within a tile and 100 ps across the
+macro.
+
+Power grid
+----------
+
+The tile grid is M1 and M2 rails with M5 and M6 straps, denser over the cluster cores and closed by a
+ring around the monitor hole, where the lower grid is cut. The M6 straps are the tile's supply pins.
+The top adds M7 to M9 straps, and VDD and VSS bumps form a 50 um checkerboard centred on the die. With
+a bump at the die centre, there are 7 columns (x = 17 to 317 um) and 3 rows (y = 33 to 133 um),
+21 sites, 11 VDD (including the centre) and 10 VSS. The bump footprints on M9 are the supply
+sources for sign-off.
+
+Static IR drop scales with current, and the drops of the two levels add. The limits hold at 1.25 times
+the power-virus power, so at the virus power they are divided by 1.25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - limit at 1.25 x virus
+     - limit at virus
+     - tile
+     - top
+   * - every cell, per rail
+     - 3%
+     - 2.4%
+     - 1.0%
+     - 1.4%
+   * - clock buffers, clock gates and pulse generators, summed over both levels
+     - 2%
+     - 1.6%
+     - 0.6% (design target)
+     - 1.0% (design target)
+
+At 0.63 V, 1% is 6.3 mV. A project script sums both levels' maps at every clock buffer, clock gate
+and pulse generator and fails above 1.6%. The power virus is a configuration in which every LUT
+output and user register toggles each cycle, with every cluster enabled and the fabric clock
+running. It is the testbench's workload run, which also gives the activity for the power analysis.
+
+Scan
+----
+
+Every flop is scanned by the project's own swap and stitch script after placement. ASAP7's scan flop
+(SDFH) has only a QN output, so the script takes each chain from QN and a bit is inverted at every
+stage. A bit that passes n flops reaches the scan output inverted n times, and the scan shift
+simulation expects that polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - content
+     - clock
+   * - tile ``scan_in`` to ``scan_out``
+     - the 32 frame-register flops
+     - cfgclk
+   * - top 0
+     - the top's cfgclk flops
+     - cfgclk
+   * - top 1
+     - tiles 0 to 7 in tile-index order
+     - cfgclk
+   * - top 2 and 3
+     - the top's fclk flops
+     - fclk
+
+Each chain stays in one clock domain, so no lockup latch is needed. In shift the configuration gates
+and pulse generators are held off by scan_mode. Latches are tested through configuration loads.
