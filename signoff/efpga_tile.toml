@@ -26,3 +26,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan chain is swapped in and stitched after placement"
+
+[[timing.port]]
+name = "chan_*"
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fphase"
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "frst"
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "frame_*"
+input_ns = [0.0, 1.000]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "crst"
+input_ns = [0.0, 1.000]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "load"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"

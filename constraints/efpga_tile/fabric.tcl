@@ -1,0 +1,92 @@
+# pulse width and borrow limit by corner
+# W is the widest pulse at the user latch clock pins of the synthesized tile, rounded up. The borrow
+# limit is the narrowest pulse less the latch setup and the spread of the rising edge, rounded down.
+# The pulse-width script holds the layout to both.
+set pulse_figures {SS {160 44} TT {110 34} FF {80 29}}
+set pulse_corner ""
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set pulse_corner $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::corner]} {
+  set pulse_corner $::corner
+}
+switch -regexp -- [string toupper $pulse_corner] {
+  {^(SS|SLOW|WC)} { lassign [dict get $pulse_figures SS] pulse_width borrow_limit }
+  {^(TT|TYP)} { lassign [dict get $pulse_figures TT] pulse_width borrow_limit }
+  {^(FF|FAST|BC)} { lassign [dict get $pulse_figures FF] pulse_width borrow_limit }
+  default {
+    # several corners in one session take the widest pulse and the smallest borrow
+    set pulse_width [lindex [dict get $pulse_figures SS] 0]
+    set borrow_limit [lindex [dict get $pulse_figures FF] 1]
+  }
+}
+
+# Once the tree is built the falling edge is propagated through the delay chain, which already gives
+# the pulse its width. The waveform then keeps 1 ps, only to pair each closing edge with its own pulse.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set pulse_shift [expr {$tree_built ? 1 : $pulse_width}]
+
+# cluster pulses
+foreach pulse_pin [get_pins *.u_pgen.u_pgen_and/Y] {
+  regexp {g_pos\\?\[(\d+)\\?\]} [get_full_name $pulse_pin] -> position
+  # Each pulse generator shapes a pulse after every rising fclk edge, so its output is a clock of its own.
+  create_generated_clock -name fclk_p$position -source [get_ports fclk] -edges {1 1 3} \
+    -edge_shift [list 0 $pulse_shift 0] $pulse_pin
+}
+set_clock_uncertainty -setup $fclk_setup_uncertainty [get_clocks fclk_p*]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks fclk_p*]
+
+# switch-box turns
+# Routing loops close only through turns. Every turn's track arc is cut here, and routes through turns
+# are left to the fabric's own arc-delay table.
+set_disable_timing -from A -to Y [get_cells *.u_arc.u_turn]
+
+# The timer breaks each loop again at an arc of its own choice, whatever is disabled. Each such arc must
+# carry turn outputs alone, so it is named here as part of the cut at the turn before it.
+foreach edge [sta::disabled_edges_sorted] {
+  if {![$edge is_disabled_loop]} {
+    continue
+  }
+  set loop_pin [[$edge from] pin]
+  set loop_cell [$loop_pin instance]
+  set registers_behind 0
+  foreach cell [get_fanin -to $loop_pin -flat -only_cells -trace_arcs enabled] {
+    incr registers_behind [string match *.u_reg_?.u_latch [get_full_name $cell]]
+  }
+  if {[$edge role] eq "wire" || $registers_behind} {
+    error "the timer cuts a loop at [get_full_name $loop_pin], which carries more than turn outputs"
+  }
+  # cut beside the turn that feeds this arc
+  set_disable_timing -from [get_name [$loop_pin port]] -to [get_name [[[$edge to] pin] port]] $loop_cell
+}
+
+# user registers
+set user_latches [get_cells *.u_reg_?.u_latch]
+set user_inputs [get_pins *.u_reg_?.u_latch/D]
+
+# The timer checks a latch at the closing edge of the pulse that launched the data. Every path into a
+# user register is moved to the next pulse, which leaves hold at the closing edge of the launching one.
+set_multicycle_path -setup 2 -to $user_inputs
+
+# A user register may borrow only within its own pulse, less the latch setup and the pulse spread.
+set_max_time_borrow $borrow_limit $user_latches
+
+# channel hops
+# The south-row segments that reach the fabric output registers load every cycle, so they keep one cycle.
+set positions [expr {[llength [get_cells *.u_drive.u_segdrv]] / 80}]
+set grid_columns [expr {$positions > 4 ? 3 : 2}]
+set io_tracks [expr {96 / (4 * $grid_columns)}]
+set hop_drivers {}
+foreach driver [get_cells *.u_drive.u_segdrv] {
+  regexp {g_pos\\?\[(\d+)\\?\].*g_dir\\?\[(\d+)\\?\]\.g_track\\?\[(\d+)\\?\]} [get_full_name $driver] -> position direction track
+  if {$position < $grid_columns && $direction == 2 && $track < $io_tracks} {
+    continue
+  }
+  lappend hop_drivers [get_pins -of_objects $driver -filter "direction == output"]
+}
+
+# A hop is launched and captured only on edges with fphase at 1, so it has two cycles. This holds
+# under the usage rule of the specification's section Channel hop, which the testbench asserts for
+# every configuration that it loads.
+set_multicycle_path -setup 3 -through $hop_drivers -to $user_inputs
+# hold of a hop stays at the closing edge of the launching pulse
+set_multicycle_path -hold 1 -through $hop_drivers -to $user_inputs

@@ -1,0 +1,30 @@
+# The run request crosses into fclk through a two-flop synchronizer, so the first stage is bounded to
+# one fabric cycle.
+set run_request [get_cells *u_run_ctrl*run_req*]
+set run_sync [get_cells *u_run_sync.stage1*]
+set_max_delay $fclk_period -ignore_clock_latency -from $run_request -to $run_sync
+# no hold check into the run request synchronizer
+set_false_path -hold -from $run_request -to $run_sync
+
+# The echo returns to cfgclk through a two-flop synchronizer, so the first stage is bounded to one
+# fabric cycle.
+set echo [get_cells *u_clock_ctrl*echo*]
+set echo_sync [get_cells *u_echo_sync.stage1*]
+set_max_delay $fclk_period -ignore_clock_latency -from $echo -to $echo_sync
+# no hold check into the echo synchronizer
+set_false_path -hold -from $echo -to $echo_sync
+
+# rst_req is held stable from a cfgclk cycle before the run request rises until the echo returns, and the
+# fclk side reads it only at the edge that sees the synchronized request rise. It is bounded to one
+# fabric cycle.
+set restart_request [get_cells *u_run_ctrl*rst_req*]
+set_max_delay $fclk_period -ignore_clock_latency -from $restart_request -to [get_clocks fclk]
+# no hold check on the stable restart request
+set_false_path -hold -from $restart_request -to [get_clocks fclk]
+
+# Both resets are asserted asynchronously at their ports and released through their own synchronizers,
+# so the ports are bounded to one fabric cycle.
+set reset_ports [get_ports {fclk_rst_n cfgclk_rst_n}]
+set_max_delay $fclk_period -ignore_clock_latency -from $reset_ports
+# no hold check on the asynchronous reset ports
+set_false_path -hold -from $reset_ports

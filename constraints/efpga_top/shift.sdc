@@ -1,0 +1,21 @@
+set mode shift
+set fclk_period 10000
+set cfgclk_period 10000
+
+# clocks
+create_clock -name fclk -period $fclk_period [get_ports fclk]
+set_clock_uncertainty -setup 60 [get_clocks fclk]
+set_clock_uncertainty -hold 10 [get_clocks fclk]
+
+create_clock -name cfgclk -period $cfgclk_period [get_ports cfgclk]
+set_clock_uncertainty -setup 60 [get_clocks cfgclk]
+set_clock_uncertainty -hold 10 [get_clocks cfgclk]
+
+# mode
+# Shift mode holds scan on, which also opens the root gate through its test enable.
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+
+source constraints/efpga_top/crossings.tcl
+source constraints/efpga_top/fabric.tcl
+source constraints/efpga_top/ports.tcl
+
