@@ -1,0 +1,24 @@
+export DESIGN_NAME = efpga_top
+export PLATFORM = asap7
+
+# the tile is hardened on its own, so only its ports are read here
+export VERILOG_FILES = rtl/common/efpga_pkg.sv \
+	$(filter-out rtl/common/efpga_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/top/*.sv)) \
+	$(sort $(wildcard rtl/tile/*.sv))
+export SYNTH_BLACKBOXES = efpga_tile
+export SDC_FILE ?= $(firstword $(wildcard constraints/efpga_top/func.sdc) build/efpga_top/scratch.sdc)
+export SYNTH_HDL_FRONTEND = slang
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# units keep their own modules, so that cells count and group by unit. The front end names each
+# module after its instance.
+export SYNTH_HIERARCHICAL = 0
+TOP_UNITS = u_loader u_regport u_run_ctrl u_clock_ctrl u_fabric_io
+export SYNTH_KEEP_MODULES = $(foreach unit,$(TOP_UNITS),efpga_$(patsubst u_%,%,$(unit))$$efpga_top.$(unit))

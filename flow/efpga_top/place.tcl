@@ -1,0 +1,126 @@
+source flow/efpga_top/open.tcl
+source flow/efpga_top/settings.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+puts "kit cells held: [llength $kit_cells]"
+
+# synthesis buffers go, the resizer buffers again after placement. The repeaters are buffers
+# too, and remove_buffers takes them despite dont_touch, so the list is given by name.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+set found [get_cells -quiet $synthesis_buffers]
+if {[llength $found] != [llength $synthesis_buffers]} {
+  error "synthesis buffers: [llength $synthesis_buffers] listed, [llength $found] found"
+}
+if {$found ne {}} {
+  remove_buffers $found
+}
+source flow/common/scan_swap.tcl
+
+# Scan flops were barred so that synthesis maps none. Once swapped they may be resized, since
+# the fabric input registers drive the one-cycle south tile pins with nothing but their own delay.
+unset_dont_use {SDFH*}
+
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -skip_io
+
+# The frame bus pulls the loader and register port toward the tiles, away from their pins. They
+# and the clock control are placed again, alone, with the rest of the core blocked except the
+# west strip.
+set west_units {u_loader/* u_regport/* u_run_ctrl/* u_cfg_reset.* u_clock_ctrl/* u_fabric_reset.*}
+set core [$block getCoreArea]
+set halo [expr {round($tile_halo * $dbu)}]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "efpga_tile"} {
+    set box [$inst getBBox]
+    lappend xs [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+    lappend ys [list [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set xs [lsort -integer -index 0 -unique $xs]
+set ys [lsort -integer -index 0 -unique $ys]
+
+# blockages fill the gaps between the tiles' halos east of the west strip, without overlapping
+# them, since the placer counts an overlap twice and then finds no free area
+set west_edge [lindex $xs 0 0]
+set gaps_y [list [list [$core yMin] [lindex $ys 0 0]]]
+for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+  lappend gaps_y [list [lindex $ys $i 1] [lindex $ys [expr {$i + 1}] 0]]
+}
+lappend gaps_y [list [lindex [lindex $ys end] 1] [$core yMax]]
+set gaps_x {}
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+  lappend gaps_x [list [lindex $xs $i 1] [lindex $xs [expr {$i + 1}] 0]]
+}
+lappend gaps_x [list [lindex [lindex $xs end] 1] [$core xMax]]
+set blockages {}
+foreach gap $gaps_y {
+  if {[lindex $gap 1] > [lindex $gap 0]} {
+    lappend blockages [odb::dbBlockage_create $block $west_edge [lindex $gap 0] [$core xMax] [lindex $gap 1]]
+  }
+}
+foreach band $ys {
+  foreach gap $gaps_x {
+    lappend blockages [odb::dbBlockage_create $block [lindex $gap 0] [lindex $band 0] [lindex $gap 1] [lindex $band 1]]
+  }
+}
+set held {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set west 0
+  foreach pattern $west_units {
+    if {[string match $pattern [$inst getName]]} {
+      set west 1
+      break
+    }
+  }
+  if {$west} {
+    $inst setPlacementStatus NONE
+    incr moved
+  } else {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "west strip: $moved cells placed again, [llength $held] held"
+# Dense, so that the loader's paths stay short in the narrow strip. Overflow stalls near 0.14
+# there while the wire length keeps growing, so the placer stops at 0.2 and legalization does
+# the rest.
+global_placement -density $west_density -overflow 0.2 -pad_left 1 -pad_right 1 -skip_io
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+source flow/efpga_top/scan_stitch.tcl
+global_placement -density 0.6 -pad_left 1 -pad_right 1 -incremental
+
+# The scan swap replaced every flop, which dropped the exceptions that name them, so the
+# constraints are read again.
+read_sdc $::env(SDC)
+
+# scan enable is held at 0 in the functional mode, but it switches in shift and needs buffering
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+# margins clear the slews that the 5% derate puts just over the limit
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+source flow/efpga_top/report.tcl
+write_db $::env(OUTPUT)
