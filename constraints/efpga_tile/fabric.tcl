@@ -20,17 +20,24 @@ switch -regexp -- [string toupper $pulse_corner] {
   }
 }
 
-# Once the tree is built the falling edge is propagated through the delay chain, which already gives
-# the pulse its width. The waveform then keeps 1 ps, only to pair each closing edge with its own pulse.
-set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-set pulse_shift [expr {$tree_built ? 1 : $pulse_width}]
-
 # cluster pulses
+# A pulse clock has no width in its waveform, so the timer opens a user register on the pulse after
+# the one that launched its data, as a pulsed latch captures, and carries a borrowing latch's D
+# arrival to Q against its own pulse. With the width in the waveform the capture pairs with the
+# launching pulse, and a multicycle on the latch D pins that moves it also adds its shift to every Q
+# arrival that passes through the latch.
 foreach pulse_pin [get_pins *.u_pgen.u_pgen_and/Y] {
   regexp {g_pos\\?\[(\d+)\\?\]} [get_full_name $pulse_pin] -> position
   # Each pulse generator shapes a pulse after every rising fclk edge, so its output is a clock of its own.
   create_generated_clock -name fclk_p$position -source [get_ports fclk] -edges {1 1 3} \
-    -edge_shift [list 0 $pulse_shift 0] $pulse_pin
+    -edge_shift {0 0 0} $pulse_pin
+}
+
+# Hold lands on the closing edge. The built tree carries that edge through the delay chain, and an
+# ideal clock gets the width as latency of its falling edge.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {!$tree_built} {
+  set_clock_latency -fall $pulse_width [get_clocks fclk_p*]
 }
 set_clock_uncertainty -setup $fclk_setup_uncertainty [get_clocks fclk_p*]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks fclk_p*]
@@ -63,10 +70,6 @@ foreach edge [sta::disabled_edges_sorted] {
 set user_latches [get_cells *.u_reg_?.u_latch]
 set user_inputs [get_pins *.u_reg_?.u_latch/D]
 
-# The timer checks a latch at the closing edge of the pulse that launched the data. Every path into a
-# user register is moved to the next pulse, which leaves hold at the closing edge of the launching one.
-set_multicycle_path -setup 2 -to $user_inputs
-
 # A user register may borrow only within its own pulse, less the latch setup and the pulse spread.
 set_max_time_borrow $borrow_limit $user_latches
 
@@ -86,7 +89,8 @@ foreach driver [get_cells *.u_drive.u_segdrv] {
 
 # A hop is launched and captured only on edges with fphase at 1, so it has two cycles. This holds
 # under the usage rule of the specification's section Channel hop, which the testbench asserts for
-# every configuration that it loads.
-set_multicycle_path -setup 3 -through $hop_drivers -to $user_inputs
+# every configuration that it loads. Where a hop borrows, the timer carries its Q arrival into the next
+# stage one cycle late, which is pessimistic.
+set_multicycle_path -setup 2 -through $hop_drivers -to $user_inputs
 # hold of a hop stays at the closing edge of the launching pulse
 set_multicycle_path -hold 1 -through $hop_drivers -to $user_inputs

@@ -56,12 +56,18 @@ source two_latch.sdc
 if {$::env(MULTICYCLE)} {
   source multicycle.sdc
 }
+if {$::env(PULSE) eq "zero"} {
+  source hop.sdc
+}
 set variant $::env(VARIANT)
 set checks {
   flop_to_latch {-from u_fio_in_reg -through u_xbar_a/A1 -to u_user_reg_a/D}
   local {-from u_user_reg_a -to u_user_reg_b/D}
   hop {-from u_user_reg_b -through u_segdrv/Y -to u_user_reg_a/D}
   latch_to_flop {-from u_user_reg_b -to u_fio_out_reg/D}
+  chain_long {-from u_user_reg_c0 -to u_user_reg_c1/D}
+  chain_through {-through u_user_reg_c1/Q -to u_user_reg_c2/D}
+  chain_to_flop {-from u_user_reg_c2 -to u_chain_out_reg/D}
 }
 foreach {name selection} $checks {
   foreach side {max min} {
@@ -78,4 +84,14 @@ foreach {name selection} $checks {
       [expr {$side eq "max" ? "setup" : "hold"}] $launch_clock $launch_edge $launch_time \
       $capture_clock $capture_edge $capture_time $borrow $slack]
   }
+}
+
+# D to Q of the middle chain latch, as carried into the next stage
+set text [report_text -through u_user_reg_c1/Q -to u_user_reg_c2/D -path_delay max]
+if {[regexp {([-0-9.]+)\s+([-0-9.]+)\s+[v^] u_user_reg_c1/D } $text -> - d_arrival]} {
+  regexp {([-0-9.]+)\s+([-0-9.]+)\s+[v^] u_user_reg_c1/Q } $text -> d_to_q q_arrival
+  puts [format "THROUGH %s %s c1 D %s Q %s arc %s" $corner $variant $d_arrival $q_arrival $d_to_q]
+} else {
+  regexp {([-0-9.]+)\s+([-0-9.]+)\s+[v^] u_user_reg_c1/Q } $text -> - q_arrival
+  puts [format "THROUGH %s %s c1 launched at its clock pin, Q %s" $corner $variant $q_arrival]
 }

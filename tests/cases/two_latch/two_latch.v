@@ -5,7 +5,8 @@ module two_latch (
   input  fio_in,
   input  hop_sel,
   input  [3:0] truth,
-  output fio_out
+  output fio_out,
+  output chain_out
 );
 
   wire tie_lo;
@@ -66,5 +67,51 @@ module two_latch (
   // fabric output register
   DFFHQNx1_ASAP7_75t_R u_fio_out_reg (.CLK(fclk), .D(q_b), .QN(fio_out_n));
   INVx1_ASAP7_75t_R u_fio_out_inv (.A(fio_out_n), .Y(fio_out));
+
+  // three-latch chain on the same pulse, ending at a flop
+  wire d_c0;
+  wire q_c0;
+  wire route_0;
+  wire route_1;
+  wire route_2;
+  wire route_3;
+  wire route_4;
+  wire route_5;
+  wire route_6;
+  wire route_7;
+  wire route_8;
+  wire lut_c1;
+  wire d_c1;
+  wire q_c1;
+  wire xbar_c2;
+  wire lut_c2;
+  wire d_c2;
+  wire q_c2;
+  wire chain_out_n;
+
+  HB4xp67_ASAP7_75t_R u_hold_c0 (.A(truth[3]), .Y(d_c0));
+  DHLx1_ASAP7_75t_R u_user_reg_c0 (.CLK(pair_clk), .D(d_c0), .Q(q_c0));
+
+  // the long path stands in for a placed crossbar with its wires, long enough to borrow at SS
+  HB4xp67_ASAP7_75t_R u_route_0 (.A(q_c0), .Y(route_0));
+  HB4xp67_ASAP7_75t_R u_route_1 (.A(route_0), .Y(route_1));
+  HB4xp67_ASAP7_75t_R u_route_2 (.A(route_1), .Y(route_2));
+  HB4xp67_ASAP7_75t_R u_route_3 (.A(route_2), .Y(route_3));
+  HB4xp67_ASAP7_75t_R u_route_4 (.A(route_3), .Y(route_4));
+  HB4xp67_ASAP7_75t_R u_route_5 (.A(route_4), .Y(route_5));
+  HB4xp67_ASAP7_75t_R u_route_6 (.A(route_5), .Y(route_6));
+  HB4xp67_ASAP7_75t_R u_route_7 (.A(route_6), .Y(route_7));
+  HB2xp67_ASAP7_75t_R u_route_8 (.A(route_7), .Y(route_8));
+  AO22x1_ASAP7_75t_R u_lut_c1 (.A1(route_8), .A2(truth[0]), .B1(truth[1]), .B2(truth[2]), .Y(lut_c1));
+  HB4xp67_ASAP7_75t_R u_hold_c1 (.A(lut_c1), .Y(d_c1));
+  DHLx1_ASAP7_75t_R u_user_reg_c1 (.CLK(pair_clk), .D(d_c1), .Q(q_c1));
+
+  AO22x1_ASAP7_75t_R u_xbar_c2 (.A1(q_c1), .A2(truth[2]), .B1(truth[0]), .B2(truth[1]), .Y(xbar_c2));
+  AO22x1_ASAP7_75t_R u_lut_c2 (.A1(xbar_c2), .A2(truth[3]), .B1(truth[0]), .B2(truth[2]), .Y(lut_c2));
+  HB4xp67_ASAP7_75t_R u_hold_c2 (.A(lut_c2), .Y(d_c2));
+  DHLx1_ASAP7_75t_R u_user_reg_c2 (.CLK(pair_clk), .D(d_c2), .Q(q_c2));
+
+  DFFHQNx1_ASAP7_75t_R u_chain_out_reg (.CLK(fclk), .D(q_c2), .QN(chain_out_n));
+  INVx1_ASAP7_75t_R u_chain_out_inv (.A(chain_out_n), .Y(chain_out));
 
 endmodule
