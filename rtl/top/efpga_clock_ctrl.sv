@@ -49,23 +49,25 @@ module efpga_clock_ctrl
             if (rst_req || needs_init) begin
               state <= RESET;
               frst <= 1'b1;
-              needs_init <= 1'b1;
               edges <= 2'd0;
             end else begin
               state <= RUN;
             end
           end
         end
+        // a fabric reset always runs its four edges, since a partial one would leave init
+        // values in some registers and old values in others
         RESET: begin
-          if (!run_seen) begin
-            state <= STOPPED;
-            echo <= 1'b0;
-            gate_en <= 1'b0;
-            frst <= 1'b0;
-          end else if (edges == 2'(FABRIC_RESET_EDGES - 1)) begin
-            state <= RUN;
+          if (edges == 2'(FABRIC_RESET_EDGES - 1)) begin
             frst <= 1'b0;
             needs_init <= 1'b0;
+            if (run_seen) begin
+              state <= RUN;
+            end else begin
+              state <= STOPPED;
+              echo <= 1'b0;
+              gate_en <= 1'b0;
+            end
           end else begin
             edges <= edges + 2'd1;
           end

@@ -57,6 +57,8 @@ module efpga_loader
   logic [11:0] frames_left;
 
   logic        failed;
+  logic        set_error;
+  logic        clear_ok;
   logic        in_load;
   logic        halt;
   logic        sync_bad;
@@ -67,6 +69,8 @@ module efpga_loader
   logic        take_head2;
   logic        header_accept;
   logic        header_done;
+  logic        last_frame;
+  logic        last_word;
   logic        complete;
   logic        start_ok;
   logic [3:0]  new_error;
@@ -84,6 +88,7 @@ module efpga_loader
   logic        decide;
   logic        append;
   logic        advance;
+  logic        accept_code;
   logic        pad_drop;
   logic        room;
   logic        deep;
@@ -104,11 +109,11 @@ module efpga_loader
   logic [2:0]                 start_tile;
   logic [FRAME_ADDR_BITS-1:0] start_addr;
 
-  // stream input
+  // stream input, emptied by an accepted CLEAR and at the edge that sets an error
   efpga_stream_skid u_skid (
     .clk(clk),
     .rst(rst),
-    .flush(clear),
+    .flush(clear_ok | set_error),
     .in_data(cfg_data),
     .in_valid(cfg_valid),
     .in_ready(cfg_ready),
@@ -118,13 +123,17 @@ module efpga_loader
   );
 
   assign failed = error != ERR_NONE;
+  assign loading = state != HEAD0;
   assign in_load = state == LOAD;
   assign consume = word_valid & word_ready;
 
-  // header
-  assign take_head0 = consume & ~failed & (state == HEAD0);
-  assign take_head1 = consume & ~failed & (state == HEAD1);
-  assign take_head2 = consume & ~failed & (state == HEAD2);
+  // CLEAR is ignored while a load runs
+  assign clear_ok = clear & ~loading;
+
+  // header, taken whenever a word is there
+  assign take_head0 = word_valid & ~failed & ~clear_ok & (state == HEAD0);
+  assign take_head1 = word_valid & ~failed & (state == HEAD1);
+  assign take_head2 = word_valid & ~failed & (state == HEAD2);
 
   assign sync_bad = word != SYNC_PATTERN;
   assign format_bad = (word[31:28] != FORMAT_RAW) && (word[31:28] != FORMAT_CODED);
@@ -144,7 +153,7 @@ module efpga_loader
   // frame source, one word per cycle once the fabric is stopped
   assign src_go = in_load & src_valid & stopped;
   assign src_ready = ~src_valid | (src_go & (src_count == 11'd1));
-  assign halt = clear | (in_load & (abort | refuse));
+  assign halt = clear_ok | (loading & (abort | refuse));
   assign emit = src_go & ~halt;
 
   // raw payload
@@ -154,7 +163,7 @@ module efpga_loader
   efpga_code_window u_window (
     .clk(clk),
     .rst(rst),
-    .flush(clear | header_accept),
+    .flush(clear_ok | header_accept),
     .append(append),
     .word_in(word),
     .advance(advance),
@@ -174,7 +183,11 @@ module efpga_loader
   assign bad_prefix = decide & head_bad;
   assign short = decide & ~head_bad & ~head_complete;
   assign overrun = decide & ~head_bad & head_complete & head_run & (12'(run_words) > decode_left);
-  assign advance = decide & ~head_bad & head_complete & ~overrun;
+  assign accept_code = decide & ~head_bad & head_complete & ~overrun;
+
+  // the window drops the head at every decision, even a bad one, because an error ends the
+  // load and those bits are never read again. This keeps the error checks off the window's path.
+  assign advance = decide;
   assign append = decoding & word_valid & room & (words_left != 20'd0);
   assign pad_drop = in_load & coded & (decode_left == 12'd0) & word_valid & (words_left != 20'd0);
 
@@ -190,7 +203,7 @@ module efpga_loader
     end
   end
 
-  assign load_src = raw_take | advance;
+  assign load_src = raw_take | accept_code;
 
   always_ff @(posedge clk) begin
     if (rst || halt) begin
@@ -206,7 +219,7 @@ module efpga_loader
     if (raw_take) begin
       src_word <= word;
       src_count <= 11'd1;
-    end else if (advance) begin
+    end else if (accept_code) begin
       src_word <= head_word;
       src_count <= head_literal ? 11'd1 : run_words;
     end else if (src_go) begin
@@ -226,7 +239,7 @@ module efpga_loader
       end
       if (raw_take) begin
         decode_left <= decode_left - 12'd1;
-      end else if (advance) begin
+      end else if (accept_code) begin
         decode_left <= decode_left - (head_literal ? 12'd1 : 12'(run_words));
       end
       if (emit) begin
@@ -235,8 +248,12 @@ module efpga_loader
     end
   end
 
-  assign complete = in_load & (frames_left == 12'd0) & (words_left == 20'd0) & ~halt;
-  assign start_ok = start & ~in_load & ~failed;
+  // the load completes at the later of the edges that send the last frame and take the last
+  // payload word. A coded word is appended only while frames remain, so it never ends a load.
+  assign last_frame = (frames_left == 12'd0) | ((frames_left == 12'd1) & emit);
+  assign last_word = (words_left == 20'd0) | ((words_left == 20'd1) & (raw_take | pad_drop));
+  assign complete = in_load & last_frame & last_word & ~halt;
+  assign start_ok = start & ~loading & ~failed;
   assign restart = complete | start_ok;
 
   // errors, first one kept
@@ -253,7 +270,7 @@ module efpga_loader
       new_error = ERR_OVERRUN;
     end else if (short) begin
       new_error = ERR_SHORT;
-    end else if (in_load && abort) begin
+    end else if (loading && abort) begin
       new_error = ERR_ABORTED;
     end else if (refuse) begin
       new_error = ERR_REFUSED;
@@ -262,8 +279,10 @@ module efpga_loader
     end
   end
 
+  assign set_error = ~failed & (new_error != ERR_NONE);
+
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || clear_ok) begin
       error <= ERR_NONE;
     end else if (!failed) begin
       error <= new_error;
@@ -271,7 +290,7 @@ module efpga_loader
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear || (new_error != ERR_NONE)) begin
+    if (rst || clear_ok || (new_error != ERR_NONE)) begin
       state <= HEAD0;
     end else begin
       case (state)
@@ -307,8 +326,8 @@ module efpga_loader
     end
   end
 
-  assign loading = in_load;
-  assign draining = failed | (in_load & coded & (decode_left == 12'd0) & (words_left != 20'd0));
+  // every stream word is dropped while an error stands
+  assign draining = failed;
 
   // counters of the last load
   always_ff @(posedge clk) begin
@@ -321,13 +340,13 @@ module efpga_loader
       load_frames <= 12'd0;
       load_cycles <= 32'd0;
     end else begin
-      if (consume && !failed) begin
+      if (consume && loading) begin
         load_words <= load_words + 21'd1;
       end
       if (emit) begin
         load_frames <= load_frames + 12'd1;
       end
-      if (in_load && (frames_left != 12'd0)) begin
+      if (loading && (load_cycles != 32'hFFFF_FFFF)) begin
         load_cycles <= load_cycles + 32'd1;
       end
     end

@@ -33,6 +33,8 @@ module efpga_regport
   output logic [FRAME_ADDR_BITS-1:0] single_addr
 );
 
+  logic                        ack;
+  logic [31:0]                 rdata;
   logic                        accept;
   logic                        write;
   logic                        control_write;
@@ -42,7 +44,7 @@ module efpga_regport
   logic [31:0]                 read_value;
 
   // one transfer per request, acknowledged in the next cycle
-  assign accept = reg_req & ~reg_ack & ~rst;
+  assign accept = reg_req & ~ack & ~rst;
   assign write = accept & reg_we;
   assign control_write = write & (reg_addr == REG_CONTROL);
   assign frame_write = write & (reg_addr == REG_FRAME_DATA);
@@ -113,12 +115,16 @@ module efpga_regport
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
+      ack <= 1'b0;
+      rdata <= 32'd0;
     end else begin
-      reg_ack <= accept;
-      reg_rdata <= (accept && !reg_we) ? read_value : 32'd0;
+      ack <= accept;
+      rdata <= (accept && !reg_we) ? read_value : 32'd0;
     end
   end
+
+  // gated so that the port is quiet from the first reset cycle, one edge before the flops clear
+  assign reg_ack = ack & ~rst;
+  assign reg_rdata = rdata & {32{~rst}};
 
 endmodule

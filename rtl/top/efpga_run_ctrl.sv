@@ -18,6 +18,7 @@ module efpga_run_ctrl (
   logic want_run;
   logic reset_pending;
   logic settled;
+  logic idle;
   logic raise;
 
   efpga_sync u_echo_sync (
@@ -30,9 +31,12 @@ module efpga_run_ctrl (
   // four-phase: run_req moves only once the echo has caught up with it
   assign want_run = valid & run;
   assign settled = run_req == echo_seen;
-  assign stopped = ~run_req & ~echo_seen;
-  assign running = echo_seen;
-  assign raise = stopped & want_run & (~reset_pending | rst_req);
+  assign idle = ~run_req & ~echo_seen;
+  assign raise = idle & want_run & (~reset_pending | rst_req);
+
+  // status, both 0 while a start or a stop is under way
+  assign stopped = idle & ~want_run;
+  assign running = run_req & echo_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,14 +61,15 @@ module efpga_run_ctrl (
     end
   end
 
-  // rst_req is set a cycle ahead of run_req and held until the echo shows the run
+  // rst_req rises a cycle ahead of run_req and is held until the echo shows the run, so it is
+  // stable whenever the fclk side can sample it. While run_req is 0 it is set only just before a raise.
   always_ff @(posedge clk) begin
     if (rst) begin
       rst_req <= 1'b0;
-    end else if (stopped && want_run && reset_pending) begin
-      rst_req <= 1'b1;
-    end else if (run_req && echo_seen) begin
-      rst_req <= 1'b0;
+    end else if (run_req) begin
+      rst_req <= rst_req & ~echo_seen;
+    end else begin
+      rst_req <= idle & want_run & reset_pending;
     end
   end
 

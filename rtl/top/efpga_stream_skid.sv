@@ -14,6 +14,7 @@ module efpga_stream_skid (
 
   logic [31:0] spare_data;
   logic        spare_valid;
+  logic        ready;
   logic        take_in;
   logic        move_out;
   logic        spare_valid_next;
@@ -62,10 +63,14 @@ module efpga_stream_skid (
   // ready is a flop, so that it never depends on in_valid in the same cycle
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_ready <= 1'b0;
+      ready <= 1'b1;
     end else begin
-      in_ready <= ~spare_valid_next | flush;
+      ready <= ~spare_valid_next | flush;
     end
   end
+
+  // the flop resets to 1 so that a word can be taken in the first cycle after the reset,
+  // and the gate holds ready at 0 in every reset cycle
+  assign in_ready = ready & ~rst;
 
 endmodule

@@ -1,0 +1,1013 @@
+  // control state that the bench keeps for its own commands
+  bit run_bit = 1;
+  longint h0_edge = 0;
+  longint last_word_edge = 0;
+
+  // power-up with both resets held, then an idle, empty fabric
+  task automatic power_up();
+    fclk_rst_n = 0;
+    cfgclk_rst_n = 0;
+    latest = new();
+    tracker_reset(12);
+    tracking = !$test$plusargs("notrack");
+    wait_cfg(8);
+    fclk_rst_n = 1;
+    cfgclk_rst_n = 1;
+    wait_cfg(8);
+    run_bit = 1;
+  endtask
+
+  task automatic write_control(bit run, bit abort = 0, bit clear = 0, bit start = 0);
+    reg_write(REG_CONTROL, {28'b0, start, clear, abort, run});
+    run_bit = run;
+  endtask
+
+  task automatic expect_error_code(int code, string what);
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'(code), what);
+    expect_reg(REG_STATUS, 32'h18, (code != 0) ? 32'h18 : 32'h0, {what, ", ERROR and DRAINING bits"});
+  endtask
+
+  // stream words taken at the edges recorded for the load figures
+  task automatic send_timed(ref bit [31:0] words[$], input int idle_percent = 0);
+    int index;
+    int waited;
+    index = stream_start_index;
+    stream_start_index = 0;
+    stream_abandon = 0;
+    waited = 0;
+    stream_accepted = index;
+    while (index < words.size() && !stream_abandon) begin
+      @(negedge cfgclk);
+      if (idle_percent > 0 && stream_random.below(100) < idle_percent) begin
+        cfg_valid = 0;
+        continue;
+      end
+      cfg_valid = 1;
+      cfg_data = words[index];
+      @(posedge cfgclk);
+      if (cfg_ready === 1'b1) begin
+        if (index == 0)
+          h0_edge = cfg_cycle + 1;
+        last_word_edge = cfg_cycle + 1;
+        index++;
+        stream_accepted++;
+        waited = 0;
+      end else begin
+        waited++;
+        if (waited > 3000) begin
+          fail($sformatf("stream word %0d not taken", index));
+          break;
+        end
+      end
+    end
+    @(negedge cfgclk);
+    cfg_valid = 0;
+    cfg_data = '0;
+  endtask
+
+  // a stream that must complete, with the counters and the fabric restart checked
+  task automatic load_stream(ref bit [31:0] stream[$], input string what, input int idle_percent = 0,
+                             input bit check_rule = 1, output longint cycles);
+    efpga_decoder decoder;
+    efpga_config next;
+    logic [31:0] data;
+    longint seen;
+    int mark;
+    decoder = new();
+    decoder.decode(stream);
+    if (decoder.error != ERR_NONE)
+      fail($sformatf("%s: the model rejects the stream with error %0d", what, decoder.error));
+    next = latest.copy();
+    decoder.apply(next);
+
+    void'(open_window());
+    allow_stop = 1;
+    send_timed(stream, idle_percent);
+
+    // the restart can follow at once
+    if (check_rule)
+      use_image(next);
+    else
+      latest = next;
+    mark = open_window();
+    allow_start = run_bit;
+    wait_status(32'h0000_000B, 32'h2, 4000, {what, ": load end"}, seen);
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 0, {what, ": ERROR"});
+    expect_reg(REG_LOAD_WORDS, 32'hFFFF_FFFF, 32'(stream.size()), {what, ": LOAD_WORDS"});
+    expect_reg(REG_LOAD_FRAMES, 32'hFFFF_FFFF, 32'(decoder.frames_written), {what, ": LOAD_FRAMES"});
+    // the load ends with its last word or its last frame, whichever is later
+    reg_read(REG_LOAD_CYCLES, data);
+    cycles = data;
+    if (data < last_word_edge - h0_edge || data < decoder.frames_written
+        || data > last_word_edge - h0_edge + decoder.frames_written + 40)
+      fail($sformatf("%s: LOAD_CYCLES %0d, words taken from edge %0d to %0d", what, data, h0_edge,
+                     last_word_edge));
+    if (run_bit) begin
+      wait_status(32'h0000_0024, 32'h4, 200, {what, ": running"}, seen);
+      require_started(mark, what);
+    end else begin
+      wait_status(32'h0000_0024, 32'h20, 200, {what, ": stopped"}, seen);
+      require_stopped(mark, what);
+    end
+    allow_stop = 0;
+    allow_start = 0;
+  endtask
+
+  task automatic load_image(efpga_config target, int first, int count, bit coded, string what,
+                            int idle_percent = 0, output longint cycles);
+    bit [31:0] stream[$];
+    void'(efpga_bitstream::make_stream(target, first, count, coded, stream));
+    load_stream(stream, what, idle_percent, 1, cycles);
+  endtask
+
+  // stop and start through RUN, keeping user state and phase
+  task automatic pause_fabric(string what);
+    longint seen;
+    int mark;
+    mark = open_window();
+    allow_stop = 1;
+    write_control(0);
+    wait_status(32'h0000_0024, 32'h20, 200, {what, ": stop"}, seen);
+    require_stopped(mark, what);
+    allow_stop = 0;
+  endtask
+
+  task automatic resume_fabric(string what, bit with_reset = 0);
+    longint seen;
+    int mark;
+    mark = open_window();
+    allow_resume = !with_reset;
+    allow_start = with_reset;
+    write_control(1);
+    wait_status(32'h0000_0024, 32'h4, 200, {what, ": resume"}, seen);
+    require_started(mark, what);
+    allow_resume = 0;
+    allow_start = 0;
+  endtask
+
+  task automatic start_command(string what);
+    longint seen;
+    int mark;
+    mark = open_window();
+    allow_stop = 1;
+    allow_start = run_bit;
+    write_control(run_bit, 0, 0, 1);
+    wait_cfg(30);
+    if (run_bit) begin
+      wait_status(32'h0000_0026, 32'h6, 300, {what, ": start"}, seen);
+      require_started(mark, what);
+    end
+    allow_stop = 0;
+    allow_start = 0;
+  endtask
+
+  task automatic run_fabric(int cycles, int mode = 2);
+    input_mode = mode;
+    wait_fclk(cycles);
+  endtask
+
+  function automatic void check_tracking(string what);
+    if (!tracking)
+      fail($sformatf("%s: the model lost the fabric", what));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // workload: the power virus
+
+  task automatic test_workload();
+    efpga_config virus;
+    bit [31:0] stream[$];
+    longint cycles;
+    logic [31:0] words;
+    bit [95:0] previous;
+    int toggles;
+    int edges;
+    realtime window_start;
+
+    virus = new();
+    virus.power_virus();
+    input_mode = 1;
+    void'(efpga_bitstream::make_stream(virus, 0, TOTAL_FRAMES, 0, stream));
+    load_stream(stream, "virus load", 0, 1, cycles);
+    reg_read(REG_LOAD_WORDS, words);
+    $display("FIGURE load_cycles %0d", cycles);
+    $display("FIGURE load_words %0d", words);
+    if (real'(cycles) > 1.05 * real'(words))
+      fail($sformatf("raw load takes %0d cycles for %0d words", cycles, words));
+
+    // sustained run: every fabric output toggles at every edge
+    wait_fclk(20);
+    window_start = $realtime;
+    $display("FIGURE power_start_ns %0d", longint'(window_start));
+    toggles = 0;
+    edges = 0;
+    repeat (300) begin
+      previous = fio_out;
+      @(negedge fclk);
+      edges++;
+      if ((fio_out ^ previous) !== {96{1'b1}})
+        toggles++;
+    end
+    $display("FIGURE power_end_ns %0d", longint'($realtime));
+    if (toggles != 0)
+      fail($sformatf("fabric outputs missed a toggle at %0d of %0d edges", toggles, edges));
+    check_tracking("virus run");
+  endtask
+
+  // ------------------------------------------------------------------
+  // coded loads of random configurations
+
+  task automatic test_coded();
+    efpga_random random;
+    efpga_config image;
+    longint cycles;
+    int first;
+    int count;
+    random = new(seed * 101 + 3);
+
+    // tiles 0 and 1 whole, then ranges of whole cluster positions within them
+    for (int trial = 0; trial < 2; trial++) begin
+      image = new();
+      image.randomize_fabric(random, (trial == 1) ? 40 : 15);
+      if (trial == 0) begin
+        first = 0;
+        count = 8 * WORDS;
+      end else begin
+        first = WORDS * random.below(4);
+        count = WORDS * (1 + random.below(4));
+      end
+      load_image(image, first, count, 1, $sformatf("coded load %0d", trial), (trial == 1) ? 30 : 0, cycles);
+      $display("coded load of frames %0d to %0d: %0d stream words", first, first + count - 1, stream_accepted);
+      $display("FIGURE coded_load_cycles %0d", cycles);
+      run_fabric(120, 2);
+      check_tracking("coded run");
+    end
+
+    // pause, resume and START keep to the model
+    pause_fabric("coded pause");
+    run_fabric(21, 2);
+    resume_fabric("coded resume");
+    run_fabric(60, 2);
+    start_command("coded start");
+    run_fabric(60, 2);
+    check_tracking("coded");
+  endtask
+
+  // ------------------------------------------------------------------
+  // user designs: local logic, and hops across tiles under the fphase rule
+
+  function automatic void hop(efpga_config c, int x, int y, int r, int side, int to_x, int to_y,
+                              int to_pair, int to_input, int lane = 0);
+    int track;
+    int segment;
+    int j;
+    track = c.drive_register(x, y, r, side, lane);
+    segment = (side == EAST || side == NORTH) ? track : 20 + track;
+    j = c.input_for_track((side == EAST || side == WEST) ? 0 : 1, segment);
+    if (j < 0 || !c.connect_input(to_x, to_y, j, segment))
+      fail($sformatf("no connection-block input for track %0d", segment));
+    c.set_input(to_x, to_y, to_pair, to_input, j);
+  endfunction
+
+  function automatic efpga_config user_design();
+    efpga_config c;
+    int j;
+    int track;
+    c = new();
+    for (int x = 0; x < 3; x++)
+      for (int y = 0; y < 3; y++)
+        c.enable_cluster(x, y);
+
+    // local counter in (0,0), pairs 0 and 1, every edge
+    c.set_pair(0, 0, 0, 16'h5555, 16'h6666, 0, 0);
+    c.set_input(0, 0, 0, 0, 20);
+    c.set_input(0, 0, 0, 1, 21);
+    c.set_input(0, 0, 0, 2, 63);
+    c.set_input(0, 0, 0, 3, 63);
+    c.set_input(0, 0, 0, 4, 63);
+    c.set_pair(0, 0, 1, 16'h7878, 16'h7F80, 1, 0);
+    c.set_input(0, 0, 1, 0, 20);
+    c.set_input(0, 0, 1, 1, 21);
+    c.set_input(0, 0, 1, 2, 22);
+    c.set_input(0, 0, 1, 3, 23);
+    c.set_input(0, 0, 1, 4, 25);
+    c.set_init(0, 0, 1, 1);
+
+    // fabric input 3 through CBY into pair 2 of (0,0), any enable
+    j = c.input_for_track(1, 3);
+    void'(c.connect_input(0, 0, j, 3));
+    c.set_pair(0, 0, 2, 16'hAAAA, 16'h6666, 0, 0);
+    c.set_input(0, 0, 2, 0, j);
+    c.set_input(0, 0, 2, 1, 24);
+    c.set_input(0, 0, 2, 2, 63);
+    c.set_input(0, 0, 2, 3, 63);
+    c.set_input(0, 0, 2, 4, 63);
+
+    // (0,0) registers 0, 4 and 5 to the fabric outputs of column 0
+    void'(c.drive_register(0, 0, 0, SOUTH, 0));
+    void'(c.drive_register(0, 0, 4, SOUTH, 0));
+    void'(c.drive_register(0, 0, 5, SOUTH, 1));
+
+    // pipeline on fphase: fabric input 7 into (0,0) pair 3, then hops east into tile 1, north
+    // across the tile rows, west with a turn, and south through turns to the fabric outputs
+    j = c.input_for_track(1, 7);
+    void'(c.connect_input(0, 0, j, 7));
+    c.set_pair(0, 0, 3, 16'hAAAA, 16'h5555, 0, 1);
+    c.set_input(0, 0, 3, 0, j);
+    c.set_input(0, 0, 3, 4, 27);
+    hop(c, 0, 0, 6, EAST, 1, 0, 0, 0);
+    c.set_pair(1, 0, 0, 16'hAAAA, 16'h9999, 0, 1);
+    c.set_input(1, 0, 0, 1, 21);
+    hop(c, 1, 0, 0, EAST, 2, 0, 1, 0);
+    c.set_pair(2, 0, 1, 16'h5555, 16'h6666, 0, 1);
+    c.set_input(2, 0, 1, 1, 23);
+    hop(c, 2, 0, 2, NORTH, 2, 1, 2, 0, 1);
+    c.set_pair(2, 1, 2, 16'hAAAA, 16'h6666, 0, 1);
+    c.set_input(2, 1, 2, 1, 25);
+    hop(c, 2, 1, 4, NORTH, 2, 2, 3, 0, 2);
+    c.set_pair(2, 2, 3, 16'hAAAA, 16'h6666, 1, 1);
+    c.set_input(2, 2, 3, 1, 27);
+    c.set_input(2, 2, 3, 4, 26);
+
+    // (2,2) register 6 west onto h(2,2), turned south at SB(1,2) into CBY of (1,2)
+    track = c.drive_register(2, 2, 6, WEST);
+    c.drive_turn(1, 2, SOUTH, track, EAST);
+    j = c.input_for_track(1, 20 + track);
+    void'(c.connect_input(1, 2, j, 20 + track));
+    c.set_pair(1, 2, 4, 16'hAAAA, 16'h5555, 0, 1);
+    c.set_input(1, 2, 4, 0, j);
+    c.set_input(1, 2, 4, 4, 29);
+
+    // (1,2) register 8 south through turns at SB(1,1) and SB(1,0) to a fabric output
+    track = c.drive_register(1, 2, 8, SOUTH);
+    c.drive_turn(1, 1, SOUTH, track, NORTH);
+    c.drive_turn(1, 0, SOUTH, track, NORTH);
+
+    // routed enables: (0,0) pair 4 toggles on fphase and enables (0,1) pairs 0 and 1
+    c.set_pair(0, 0, 4, 16'h5555, 16'h5555, 0, 1);
+    c.set_input(0, 0, 4, 0, 28);
+    track = c.drive_register(0, 0, 8, NORTH, 1);
+    if (!c.connect_input(0, 1, 18, track))
+      fail("no route for the routed enable");
+    track = c.drive_register(0, 0, 9, NORTH, 0);
+    if (!c.connect_input(0, 1, 19, track))
+      fail("no route for the second routed enable");
+    c.set_pair(0, 1, 0, 16'h5555, 16'h6666, 0, 2);
+    c.set_input(0, 1, 0, 0, 20);
+    c.set_input(0, 1, 0, 1, 21);
+    c.set_pair(0, 1, 1, 16'h5555, 16'h6666, 0, 3);
+    c.set_input(0, 1, 1, 0, 22);
+    c.set_input(0, 1, 1, 1, 23);
+    track = c.drive_register(0, 1, 0, SOUTH, 1);
+    c.drive_turn(0, 0, SOUTH, track, NORTH);
+    track = c.drive_register(0, 1, 2, SOUTH, 2);
+    c.drive_turn(0, 0, SOUTH, track, NORTH);
+
+    // column 2 shows registers of (2,0) and (2,1)
+    void'(c.drive_register(2, 0, 3, SOUTH, 0));
+    for (int r = 4; r < 6; r++) begin
+      track = c.drive_register(2, 1, r, SOUTH, r - 3);
+      c.drive_turn(2, 0, SOUTH, track, NORTH);
+    end
+    for (int r = 0; r < 16; r++)
+      c.set_init(2, 1, r, r[0]);
+    c.encode();
+    return c;
+  endfunction
+
+  task automatic test_user();
+    efpga_config user_image;
+    longint cycles;
+
+    // tiles 0 and 1 raw, tiles 4 and 5 coded
+    user_image = user_design();
+    load_image(user_image, 0, 8 * WORDS, 0, "user design south", 0, cycles);
+    load_image(user_image, 16 * WORDS, 8 * WORDS, 1, "user design north", 0, cycles);
+    run_fabric(200, 2);
+    pause_fabric("user pause");
+    run_fabric(13, 2);
+    resume_fabric("user resume");
+    run_fabric(150, 2);
+    check_tracking("user design");
+  endtask
+
+  // ------------------------------------------------------------------
+  // register port
+
+  task automatic single_write(int index, bit [31:0] data);
+    reg_write(REG_FRAME_INDEX, 32'(index));
+    reg_write(REG_FRAME_DATA, data);
+  endtask
+
+  task automatic test_regport();
+    logic [31:0] data;
+    efpga_config image;
+    efpga_config changed;
+    efpga_random random;
+    bit [31:0] stream[$];
+    longint cycles;
+    longint seen;
+    int site;
+    int index;
+    logic [9:0] unlisted[7] = '{10'h009, 10'h00F, 10'h010, 10'h101, 10'h201, 10'h207, 10'h3FF};
+    random = new(seed + 29);
+
+    // reset values and the address decode
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL reset");
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h20, "STATUS reset");
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR reset");
+    expect_reg(REG_LOAD_WORDS, 32'hFFFF_FFFF, 32'h0, "LOAD_WORDS reset");
+    expect_reg(REG_LOAD_FRAMES, 32'hFFFF_FFFF, 32'h0, "LOAD_FRAMES reset");
+    expect_reg(REG_LOAD_CYCLES, 32'hFFFF_FFFF, 32'h0, "LOAD_CYCLES reset");
+    expect_reg(REG_FRAME_INDEX, 32'hFFFF_FFFF, 32'h0, "FRAME_INDEX reset");
+    expect_reg(REG_FRAME_DATA, 32'hFFFF_FFFF, 32'h0, "FRAME_DATA reads 0");
+    foreach (unlisted[i]) begin
+      logic [9:0] address;
+      address = unlisted[i];
+      reg_write(address, 32'hFFFF_FFFF);
+      expect_reg(address, 32'hFFFF_FFFF, 32'h0, $sformatf("unlisted address %h", address));
+    end
+    expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after unlisted writes");
+    expect_reg(REG_FRAME_INDEX, 32'hFFFF_FFFF, 32'h0, "FRAME_INDEX after unlisted writes");
+
+    // read-only registers ignore writes, write data never shows on reg_rdata
+    for (int a = 0; a < 7; a++) begin
+      if (a == 1)
+        continue;
+      reg_access(1, 10'(a), 32'h5A5A_F0F0, data);
+      if (data !== 32'h0)
+        fail($sformatf("write of register %0d acknowledged with data %h", a, data));
+    end
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after write");
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h20, "STATUS after write");
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after write");
+
+    // FRAME_INDEX keeps 12 bits, CONTROL keeps RUN, commands read 0
+    reg_write(REG_FRAME_INDEX, 32'hFFFF_FFFF);
+    expect_reg(REG_FRAME_INDEX, 32'hFFFF_FFFF, 32'hFFF, "FRAME_INDEX width");
+    reg_write(REG_FRAME_INDEX, 32'h0000_0ABC);
+    expect_reg(REG_FRAME_INDEX, 32'hFFFF_FFFF, 32'hABC, "FRAME_INDEX value");
+    write_control(0, 1, 0, 0);
+    expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL RUN cleared");
+    reg_write(REG_CONTROL, 32'hFFFF_FFF1);
+    run_bit = 1;
+    expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL RUN set, commands read 0");
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ABORT and START with no load");
+
+    // back-to-back reads: the monitor checks reg_ack in every cycle
+    for (int n = 0; n < 6; n++)
+      reg_access(0, REG_ID, 0, data, 1);
+    reg_release();
+    if (data !== ID_VALUE)
+      fail("back-to-back reads");
+
+    // a single-frame write with no configuration: performed, never starts the fabric
+    single_write(5, 32'h1234_5678);
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "single-frame write on an empty fabric");
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h20, "STATUS after the single-frame write");
+    latest.set_frame(5, 32'h1234_5678);
+
+    // FRAME_INDEX out of range is refused
+    single_write(TOTAL_FRAMES, 32'h1);
+    expect_error_code(ERR_REFUSED, "frame index out of range");
+    write_control(1, 0, 1, 0);
+    expect_error_code(ERR_NONE, "CLEAR after REFUSED");
+
+    // load with RUN = 0, then single-frame writes while the restart is pending
+    image = new();
+    image.randomize_fabric(random);
+    write_control(0);
+    load_image(image, 0, 4 * WORDS, 1, "regport load", 0, cycles);
+    changed = latest.copy();
+    for (int n = 0; n < 6; n++) begin
+      site = site_of(random.below(2), 0);
+      index = site_first_frame(site) + 2 * random.below(PAIRS);
+      data = random.next();
+      single_write(index, data);
+      changed.set_frame(index, data);
+      expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "single-frame write while stopped");
+    end
+    changed.decode();
+    use_image(changed);
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h22, "single-frame writes keep VALID, fabric stopped");
+    wait_fclk(40);
+    expect_reg(REG_STATUS, 32'h0000_0024, 32'h20, "the fabric stays stopped");
+    resume_fabric("RUN after single-frame writes", 1);
+    run_fabric(60, 2);
+
+    // refused on a running fabric, which keeps running
+    single_write(7, 32'hFFFF_FFFF);
+    expect_error_code(ERR_REFUSED, "single-frame write on a running fabric");
+    expect_reg(REG_STATUS, 32'h0000_0006, 32'h6, "fabric keeps running after REFUSED");
+    run_fabric(40, 2);
+    write_control(1, 0, 1, 0);
+    expect_error_code(ERR_NONE, "CLEAR");
+
+    // paused fabric: written, stays paused, resumes without reset with the new word
+    pause_fabric("regport pause");
+    site = site_of(random.below(2), 0);
+    index = site_first_frame(site) + 2 * random.below(PAIRS);
+    data = random.next();
+    single_write(index, data);
+    changed = latest.copy();
+    changed.set_frame(index, data);
+    changed.decode();
+    use_image(changed);
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "single-frame write on a paused fabric");
+    wait_fclk(40);
+    expect_reg(REG_STATUS, 32'h0000_0026, 32'h22, "paused fabric stays paused");
+    resume_fabric("resume after single-frame write");
+    run_fabric(60, 2);
+
+    // refused during a stream load, which ends like an abort
+    image = new();
+    image.randomize_fabric(random);
+    void'(efpga_bitstream::make_stream(image, 0, 4 * WORDS, 0, stream));
+    void'(open_window());
+    allow_stop = 1;
+    fork
+      send_timed(stream, 50);
+      begin
+        wait_cfg(60);
+        single_write(9, 32'hDEAD_BEEF);
+        draining_expected = 1;
+      end
+    join
+    expect_error_code(ERR_REFUSED, "single-frame write during a load");
+    expect_reg(REG_STATUS, 32'h0000_0007, 32'h0, "load ended by REFUSED");
+    reg_read(REG_LOAD_FRAMES, data);
+    require_stopped(epoch, "REFUSED load");
+    allow_stop = 0;
+    if (data == 0 || data >= 4 * WORDS)
+      fail($sformatf("REFUSED load sent %0d frames", data));
+    changed = latest.copy();
+    for (int f = 0; f < data; f++)
+      changed.set_frame(f, image.frame[f]);
+    changed.decode();
+    latest = changed;
+    draining_expected = 0;
+    write_control(1, 0, 1, 0);
+    expect_error_code(ERR_NONE, "CLEAR after the refused load");
+    start_command("START after the refused load");
+    run_fabric(60, 2);
+    check_tracking("regport");
+  endtask
+
+  // ------------------------------------------------------------------
+  // stream errors, abort and the drain until CLEAR
+
+  // sends words that the loader must drop, then checks that nothing changed
+  task automatic drain_check(int code, logic [31:0] words, string what);
+    bit [31:0] junk[$];
+    efpga_config scratch;
+    junk.push_back(SYNC_WORD);
+    junk.push_back(efpga_bitstream::header_format(0, 0, 2));
+    junk.push_back(32'd2);
+    for (int n = 0; n < 8; n++)
+      junk.push_back(stream_random.next());
+    draining_expected = 1;
+    send_timed(junk);
+    wait_cfg(4);
+    draining_expected = 0;
+    expect_error_code(code, {what, ": drained"});
+    expect_reg(REG_STATUS, 32'h0000_0001, 32'h0, {what, ": no load while draining"});
+    expect_reg(REG_LOAD_WORDS, 32'hFFFF_FFFF, words, {what, ": dropped words not counted"});
+  endtask
+
+  task automatic stream_error(ref bit [31:0] stream[$], input string what, input bit header_only,
+                              input int idle_percent = 0);
+    efpga_decoder decoder;
+    efpga_config next;
+    logic [31:0] data;
+    longint seen;
+    decoder = new();
+    decoder.decode(stream);
+    if (decoder.error == ERR_NONE)
+      fail($sformatf("%s: the model finds no error", what));
+    next = latest.copy();
+    decoder.apply(next);
+    void'(open_window());
+    allow_stop = !header_only;
+    draining_expected = 0;
+    send_timed(stream, idle_percent);
+    wait_status(32'h0000_0019, 32'h18, 400, {what, ": error"}, seen);
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'(decoder.error), {what, ": code"});
+    if (!header_only) begin
+      expect_reg(REG_LOAD_FRAMES, 32'hFFFF_FFFF, 32'(decoder.frames_written), {what, ": frames sent"});
+      expect_reg(REG_STATUS, 32'h0000_0026, 32'h20, {what, ": VALID 0, fabric stopped"});
+      require_stopped(epoch, what);
+    end else begin
+      expect_reg(REG_STATUS, 32'h0000_0002, 32'h2, {what, ": VALID kept"});
+    end
+    allow_stop = 0;
+    latest = next;
+    reg_read(REG_LOAD_WORDS, data);
+    drain_check(decoder.error, data, what);
+    write_control(run_bit, 0, 1, 0);
+    expect_error_code(ERR_NONE, {what, ": CLEAR"});
+  endtask
+
+  task automatic test_errors();
+    efpga_random random;
+    efpga_config image;
+    efpga_config other;
+    efpga_bitstream coder;
+    bit [31:0] stream[$];
+    bit [31:0] good[$];
+    longint cycles;
+    logic [31:0] data;
+    int at;
+    int k;
+    random = new(seed + 41);
+
+    image = new();
+    image.randomize_fabric(random);
+    load_image(image, 0, 4 * WORDS, 0, "error base", 0, cycles);
+    run_fabric(40, 2);
+
+    // header errors keep the running fabric
+    stream = '{32'hE1F0_A5C2, efpga_bitstream::header_format(0, 0, 1), 32'd1, 32'h1};
+    stream_error(stream, "bad sync", 1);
+    run_fabric(20, 2);
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(3, 0, 1), 32'd1, 32'h1};
+    stream_error(stream, "bad format", 1);
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(0, TOTAL_FRAMES - 2, 3), 32'd3, 32'h1, 32'h2, 32'h3};
+    stream_error(stream, "bad range", 1);
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(1, 0, 0), 32'd1, 32'h1};
+    stream_error(stream, "zero count", 1);
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(0, 0, 4), 32'd5, 32'h1, 32'h2, 32'h3, 32'h4, 32'h5};
+    stream_error(stream, "raw length", 1);
+    run_fabric(20, 2);
+    check_tracking("header errors");
+
+    // a coded stream corrupted in mid-load: a prefix of two ones
+    other = new();
+    other.randomize_fabric(random);
+    coder = efpga_bitstream::make_stream(other, 0, 4 * WORDS, 1, stream);
+    k = coder.codewords / 2;
+    at = coder.codeword_bit[k];
+    for (int b = 0; b < 3; b++)
+      stream[3 + (at + b) / 32][31 - (at + b) % 32] = (b < 2);
+    stream_error(stream, "bad prefix", 0, 20);
+    start_command("START after bad prefix");
+    run_fabric(100, 2);
+    check_tracking("bad prefix");
+
+    // a correct load right after CLEAR
+    image = new();
+    image.randomize_fabric(random);
+    load_image(image, 0, 2 * WORDS, 1, "load after CLEAR", 0, cycles);
+    run_fabric(40, 2);
+
+    // fifteen ones
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(1, 100, 8), 32'd2, 32'h091A_2B3C, 32'h78FF_FE00};
+    stream_error(stream, "fifteen ones", 0);
+    start_command("START after fifteen ones");
+    run_fabric(40, 2);
+
+    // overrun: literals 0x2AAAAAAA and 0x55555555, then a run of two words into a count of three
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(1, 300, 3), 32'd3, 32'h1555_5555,
+               32'h1555_5555, 32'h7E40_0000};
+    stream_error(stream, "overrun", 0);
+    start_command("START after overrun");
+    run_fabric(40, 2);
+
+    // short: the payload ends before the last frame
+    coder = efpga_bitstream::make_stream(image, 200, 60, 1, stream);
+    stream[2] = 32'(coder.payload.size() / 2);
+    while (stream.size() > 3 + coder.payload.size() / 2)
+      void'(stream.pop_back());
+    stream_error(stream, "short", 0);
+    start_command("START after short");
+    run_fabric(40, 2);
+    check_tracking("codeword errors");
+
+    // abort in mid-load
+    other = new();
+    other.randomize_fabric(random);
+    void'(efpga_bitstream::make_stream(other, 0, 4 * WORDS, 0, stream));
+    void'(open_window());
+    allow_stop = 1;
+    fork
+      send_timed(stream, 40);
+      begin
+        wait_cfg(80);
+        write_control(1, 1, 0, 0);
+        draining_expected = 1;
+      end
+    join
+    draining_expected = 0;
+    expect_error_code(ERR_ABORTED, "abort");
+    expect_reg(REG_STATUS, 32'h0000_0027, 32'h20, "abort leaves VALID 0 and the fabric stopped");
+    reg_read(REG_LOAD_FRAMES, data);
+    if (data == 0 || data >= 4 * WORDS)
+      fail($sformatf("aborted load sent %0d frames", data));
+    require_stopped(epoch, "abort");
+    allow_stop = 0;
+    image = latest.copy();
+    for (int f = 0; f < data; f++)
+      image.set_frame(f, other.frame[f]);
+    image.decode();
+    latest = image;
+    reg_read(REG_LOAD_WORDS, data);
+    drain_check(ERR_ABORTED, data, "abort");
+
+    // CLEAR and START while draining: START is ignored
+    write_control(1, 0, 0, 1);
+    expect_reg(REG_STATUS, 32'h0000_001E, 32'h18, "START ignored while ERROR is set");
+    write_control(1, 0, 1, 1);
+    expect_error_code(ERR_NONE, "CLEAR with START");
+    expect_reg(REG_STATUS, 32'h0000_0002, 32'h0, "START ignored with CLEAR");
+    start_command("START after abort");
+    run_fabric(100, 2);
+    check_tracking("abort");
+
+    // CLEAR and START during a load are ignored
+    void'(efpga_bitstream::make_stream(image, 0, 60, 0, good));
+    fork
+      load_stream(good, "load with CLEAR and START", 50, 0, cycles);
+      begin
+        wait_cfg(40);
+        write_control(1, 0, 1, 1);
+      end
+    join
+    run_fabric(60, 2);
+    check_tracking("commands during a load");
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  task automatic both_resets(int cfg_cycles = 4, int fclk_cycles = 4);
+    fork
+      cfg_reset(cfg_cycles);
+      fclk_reset(fclk_cycles);
+    join
+  endtask
+
+  // after a cfgclk reset the port shows its reset values and the fabric is stopped
+  task automatic after_cfg_reset(string what);
+    longint seen;
+    wait_cfg(4);
+    expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, {what, ": CONTROL"});
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ": ERROR"});
+    expect_reg(REG_LOAD_WORDS, 32'hFFFF_FFFF, 32'h0, {what, ": LOAD_WORDS"});
+    expect_reg(REG_LOAD_FRAMES, 32'hFFFF_FFFF, 32'h0, {what, ": LOAD_FRAMES"});
+    expect_reg(REG_FRAME_INDEX, 32'hFFFF_FFFF, 32'h0, {what, ": FRAME_INDEX"});
+    wait_status(32'h0000_003F, 32'h20, 100, {what, ": stopped"}, seen);
+    run_bit = 1;
+  endtask
+
+  // a register read presented during the reset is accepted at the first edge out of it
+  task automatic first_cycle_read(string what);
+    @(negedge cfgclk);
+    cfgclk_rst_n = 0;
+    wait_cfg(2);
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = REG_ID;
+    wait_cfg(2);
+    cfgclk_rst_n = 1;
+    // edge B is the first sampling the port high, B+2 the first out of reset
+    repeat (3)
+      @(posedge cfgclk);
+    @(posedge cfgclk);
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+      fail($sformatf("%s: read in the first cycle after reset gives ack %b data %h", what, reg_ack, reg_rdata));
+    @(negedge cfgclk);
+    reg_req = 0;
+  endtask
+
+  // a stream word presented during the reset is taken as H0 at the first edge out of it
+  task automatic first_cycle_load(efpga_config image, string what);
+    bit [31:0] stream[$];
+    longint cycles;
+    int mark;
+    void'(efpga_bitstream::make_stream(image, 0, 4 * WORDS, 0, stream));
+    @(negedge cfgclk);
+    cfgclk_rst_n = 0;
+    void'(open_window());
+    allow_stop = 1;
+    wait_cfg(2);
+    cfg_valid = 1;
+    cfg_data = stream[0];
+    wait_cfg(2);
+    cfgclk_rst_n = 1;
+    // sampled at edges B+1 and B+2, so the values of cycles B and B+1
+    @(posedge cfgclk);
+    @(posedge cfgclk);
+    if (cfg_ready !== 1'b0)
+      fail($sformatf("%s: cfg_ready high in the last cycle of reset", what));
+    @(posedge cfgclk);
+    if (cfg_ready !== 1'b1)
+      fail($sformatf("%s: cfg_ready low in the first cycle after reset", what));
+    h0_edge = cfg_cycle + 1;
+    last_word_edge = h0_edge;
+    stream_start_index = 1;
+    run_bit = 1;
+    load_stream(stream, what, 0, 1, cycles);
+  endtask
+
+  task automatic reset_base(efpga_random random);
+    efpga_config image;
+    longint cycles;
+    image = new();
+    if (seed == 1)
+      image.power_virus();
+    else
+      image.randomize_fabric(random, 0);
+    input_mode = 2;
+    load_image(image, 0, 4 * WORDS, 0, "reset base", 0, cycles);
+    run_fabric(30, 2);
+  endtask
+
+  task automatic fclk_reset_running(string what);
+    longint seen;
+    int mark;
+    fclk_reset();
+    mark = open_window();
+    allow_start = 1;
+    wait_fclk(3);
+    if (fio_out !== '0)
+      fail({what, ": fabric outputs not 0 after the fclk reset"});
+    wait_cfg(25);
+    wait_status(32'h0000_0024, 32'h4, 200, {what, ": restart"}, seen);
+    require_started(mark, what);
+    allow_start = 0;
+  endtask
+
+  task automatic test_resets();
+    efpga_random random;
+    efpga_config image;
+    efpga_config other;
+    bit [31:0] stream[$];
+    longint cycles;
+    int mark;
+    random = new(seed + 53);
+    reset_base(random);
+    image = latest;
+
+    // fclk reset alone while running: outputs 0, restart with a fabric reset
+    fclk_reset_running("fclk reset while running");
+    run_fabric(40, 2);
+
+    // cfgclk reset alone while running: the fabric stops and stays stopped
+    mark = open_window();
+    allow_stop = 1;
+    cfg_reset();
+    after_cfg_reset("cfgclk reset while running");
+    require_stopped(mark, "cfgclk reset while running");
+    allow_stop = 0;
+    run_fabric(40, 2);
+    expect_reg(REG_STATUS, 32'h0000_003F, 32'h20, "stays stopped");
+    start_command("START after the cfgclk reset");
+    run_fabric(40, 2);
+
+    // cfgclk reset in mid-load: the half-written fabric never runs
+    other = new();
+    other.randomize_fabric(random);
+    void'(efpga_bitstream::make_stream(other, 0, 4 * WORDS, 0, stream));
+    mark = open_window();
+    allow_stop = 1;
+    fork
+      send_timed(stream, 30);
+      begin
+        wait_cfg(40 + random.below(60));
+        cfg_reset();
+      end
+    join
+    require_stopped(mark, "cfgclk reset during a load");
+    allow_stop = 0;
+    after_cfg_reset("cfgclk reset during a load");
+    run_fabric(60, 2);
+    expect_reg(REG_STATUS, 32'h0000_003F, 32'h20, "half-written fabric stays stopped");
+
+    // a load presented in the first cycle after the cfgclk reset rewrites every frame
+    first_cycle_load(image, "load in the first cycle after the cfgclk reset");
+    run_fabric(40, 2);
+    mark = open_window();
+    allow_stop = 1;
+    first_cycle_read("register read after the cfgclk reset");
+    after_cfg_reset("after the read");
+    require_stopped(mark, "cfgclk reset with a read");
+    allow_stop = 0;
+    start_command("START after the read");
+
+    // fclk reset alone during a load: the load completes and restarts the fabric
+    void'(efpga_bitstream::make_stream(other, 0, 4 * WORDS, 0, stream));
+    fork
+      load_stream(stream, "load across an fclk reset", 30, 1, cycles);
+      begin
+        wait_cfg(60);
+        fclk_reset();
+        wait_cfg(20);
+        expect_reg(REG_STATUS, 32'h0000_0005, 32'h1, "fabric stays stopped after the fclk reset in a load");
+      end
+    join
+    run_fabric(60, 2);
+    check_tracking("fclk reset during a load");
+
+    // RUN cleared and set keeps user state and phase
+    pause_fabric("reset test pause");
+    run_fabric(37, 2);
+    resume_fabric("reset test resume");
+    run_fabric(40, 2);
+
+    // both resets together at the minimum length
+    both_resets();
+    after_cfg_reset("both resets");
+    run_fabric(30, 2);
+    expect_reg(REG_STATUS, 32'h0000_003F, 32'h20, "stopped after both resets");
+    start_command("START after both resets");
+    run_fabric(40, 2);
+    check_tracking("resets");
+  endtask
+
+  // resets from a random start state and in each cycle of the run handshake
+  task automatic test_handshake();
+    efpga_random random;
+    longint seen;
+    int mark;
+    random = new(seed + 71);
+    reset_base(random);
+
+    // random start state
+    mark = open_window();
+    allow_stop = 1;
+    allow_resume = 1;
+    repeat (1 + random.below(3)) begin
+      write_control(random.below(2) != 0);
+      wait_cfg(random.below(12));
+    end
+    write_control(1);
+    wait_cfg(30);
+    wait_status(32'h0000_0024, 32'h4, 200, "random start", seen);
+    require_started(0, "random start");
+    allow_stop = 0;
+    allow_resume = 0;
+    wait_fclk(random.below(20));
+
+    // staggered resets of random length
+    fork
+      cfg_reset(4 + random.below(4));
+      begin
+        wait_fclk(random.below(8));
+        fclk_reset(4 + random.below(4));
+      end
+    join
+    after_cfg_reset("staggered resets");
+    start_command("START after staggered resets");
+    run_fabric(30, 2);
+
+    // a reset in each cycle of a START on a running fabric
+    for (int offset = 0; offset < 8; offset++) begin
+      mark = open_window();
+      allow_stop = 1;
+      allow_start = 1;
+      write_control(1, 0, 0, 1);
+      wait_cfg(offset);
+      if (offset % 2 == 0) begin
+        cfg_reset();
+        after_cfg_reset($sformatf("cfgclk reset %0d cycles into a START", offset));
+        require_stopped(0, "cfgclk reset into a START");
+        allow_stop = 0;
+        allow_start = 0;
+        start_command("START after the handshake reset");
+      end else begin
+        fclk_reset();
+        mark = open_window();
+        allow_start = 1;
+        wait_cfg(25);
+        wait_status(32'h0000_0024, 32'h4, 200, $sformatf("fclk reset %0d cycles into a START", offset), seen);
+        require_started(mark, "fclk reset into a START");
+        allow_stop = 0;
+        allow_start = 0;
+      end
+      run_fabric(20, 2);
+      check_tracking($sformatf("reset in handshake cycle %0d", offset));
+    end
+
+    // a stop interrupted by each reset
+    for (int offset = 0; offset < 4; offset++) begin
+      mark = open_window();
+      allow_stop = 1;
+      write_control(0);
+      wait_cfg(offset);
+      if (offset % 2 == 0) begin
+        fclk_reset();
+        wait_status(32'h0000_0024, 32'h20, 200, "stop across an fclk reset", seen);
+        require_stopped(0, "stop across an fclk reset");
+        allow_stop = 0;
+        resume_fabric("resume after the fclk reset", 1);
+      end else begin
+        cfg_reset();
+        after_cfg_reset("cfgclk reset during a stop");
+        require_stopped(0, "cfgclk reset during a stop");
+        allow_stop = 0;
+        start_command("START after the stop");
+      end
+      run_fabric(20, 2);
+    end
+    check_tracking("handshake");
+  endtask
