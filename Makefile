@@ -1,0 +1,89 @@
+-include flow/efpga_top/efpga_top.mk
+
+NUM_CORES ?= 6
+TILE_BUILD := build/efpga_tile
+TILE_VT := RVT LVT
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_ENV := env BUILD=$(TILE_BUILD) DESIGN=efpga_tile SDC=constraints/efpga_tile/func.sdc \
+	ASAP7_USE_VT='$(TILE_VT)' NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(TILE_DONT_USE)'
+STAGE := $(TILE_ENV) flow/common/stage.sh
+OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init
+TILE_RTL := $(wildcard rtl/common/*.sv rtl/tile/*.sv)
+TILE_SDC := $(wildcard constraints/efpga_tile/*.sdc constraints/efpga_tile/*.tcl)
+TILE_COMMON := flow/common/kit.tcl flow/common/open.tcl flow/efpga_tile/settings.tcl $(TILE_SDC)
+CI_MUTANTS ?= 1
+
+.PHONY: all tile tile-synth tile-synth-levels tile-floorplan tile-pins tile-pdn tile-abstract tile-scan tile-global \
+	tile-stitch tile-repair tile-place tile-views tile-check tile-image ci
+
+all: tile $(if $(wildcard flow/efpga_top/efpga_top.mk),top-place)
+
+tile: tile-place tile-views tile-check tile-image
+
+# synthesis
+tile-synth:
+	@$(STAGE) synth $(TILE_BUILD)/synth/efpga_tile.v "$(TILE_RTL) flow/efpga_tile/config.mk flow/efpga_tile/synth.sh" \
+	  flow/efpga_tile/synth.sh
+
+# counts by unit and at three and five clusters, outside the main flow
+tile-synth-levels:
+	$(TILE_ENV) flow/efpga_tile/synth_levels.sh
+
+# floorplan, pins and power grid
+tile-floorplan: tile-synth
+	@$(STAGE) floorplan $(TILE_BUILD)/1_floorplan.odb "$(TILE_BUILD)/synth/efpga_tile.v flow/efpga_tile/floorplan.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/synth/efpga_tile.v OUTPUT=$(TILE_BUILD)/1_floorplan.odb $(OPENROAD) flow/efpga_tile/floorplan.tcl
+
+tile-pins: tile-floorplan
+	@$(STAGE) pins $(TILE_BUILD)/2_pins.odb "$(TILE_BUILD)/1_floorplan.odb flow/efpga_tile/pins.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/1_floorplan.odb OUTPUT=$(TILE_BUILD)/2_pins.odb $(OPENROAD) flow/efpga_tile/pins.tcl
+
+tile-pdn: tile-pins
+	@$(STAGE) pdn $(TILE_BUILD)/3_pdn.odb "$(TILE_BUILD)/2_pins.odb flow/efpga_tile/pdn.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/2_pins.odb OUTPUT=$(TILE_BUILD)/3_pdn.odb $(OPENROAD) flow/efpga_tile/pdn.tcl
+
+tile-abstract: tile-pdn
+	@$(STAGE) abstract $(TILE_BUILD)/abstract/efpga_tile.lef "$(TILE_BUILD)/3_pdn.odb flow/efpga_tile/abstract.tcl" \
+	  env INPUT=$(TILE_BUILD)/3_pdn.odb OUTPUT=$(TILE_BUILD)/abstract/efpga_tile.lef $(OPENROAD) flow/efpga_tile/abstract.tcl
+
+# scan swap and global placement
+tile-scan: tile-pdn tile-abstract
+	@$(STAGE) scan $(TILE_BUILD)/4_scan.odb "$(TILE_BUILD)/3_pdn.odb flow/efpga_tile/scan.tcl flow/common/scan_swap.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/3_pdn.odb OUTPUT=$(TILE_BUILD)/4_scan.odb $(OPENROAD) flow/efpga_tile/scan.tcl
+
+tile-global: tile-scan
+	@$(STAGE) global $(TILE_BUILD)/5_global.odb "$(TILE_BUILD)/4_scan.odb flow/efpga_tile/place.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/4_scan.odb OUTPUT=$(TILE_BUILD)/5_global.odb $(OPENROAD) flow/efpga_tile/place.tcl
+
+# chain, repair and detailed placement
+tile-stitch: tile-global
+	@$(STAGE) stitch $(TILE_BUILD)/6_stitch.odb "$(TILE_BUILD)/5_global.odb flow/efpga_tile/stitch.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/5_global.odb OUTPUT=$(TILE_BUILD)/6_stitch.odb $(OPENROAD) flow/efpga_tile/stitch.tcl
+
+tile-repair: tile-stitch
+	@$(STAGE) repair $(TILE_BUILD)/7_repair.odb "$(TILE_BUILD)/6_stitch.odb flow/efpga_tile/repair.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/6_stitch.odb OUTPUT=$(TILE_BUILD)/7_repair.odb $(OPENROAD) flow/efpga_tile/repair.tcl
+
+tile-place: tile-repair
+	@$(STAGE) detail $(TILE_BUILD)/8_placed.odb "$(TILE_BUILD)/7_repair.odb flow/efpga_tile/detail.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/7_repair.odb OUTPUT=$(TILE_BUILD)/8_placed.odb $(OPENROAD) flow/efpga_tile/detail.tcl
+
+# timing views, one corner a session
+tile-views: tile-place
+	@for corner in SS FF; do \
+	  $(STAGE) views_$$corner $(TILE_BUILD)/abstract/efpga_tile_$$corner.lib "$(TILE_BUILD)/8_placed.odb flow/efpga_tile/views.tcl $(TILE_COMMON)" \
+	    env LIB_CORNER=$$corner INPUT=$(TILE_BUILD)/8_placed.odb OUTPUT=$(TILE_BUILD)/abstract/efpga_tile_$$corner.lib \
+	    $(OPENROAD) flow/efpga_tile/views.tcl || exit 1; \
+	done
+
+# floorplan and scan targets on the placed tile
+tile-check: tile-place
+	$(TILE_ENV) INPUT=$(TILE_BUILD)/8_placed.odb SYNTH_STAT=$(TILE_BUILD)/synth/efpga_tile.stat.txt $(OPENROAD) scripts/check_floorplan.tcl
+
+tile-image: tile-place
+	$(TILE_ENV) INPUT=$(TILE_BUILD)/8_placed.odb OUTPUT=doc/floorplan_tile.png flow/efpga_tile/image.sh
+
+# continuous integration
+ci:
+	env CI_MUTANTS=$(CI_MUTANTS) NUM_CORES=$(NUM_CORES) ASAP7_USE_VT='$(TILE_VT)' \
+	  TILE_PLACED=$(TILE_BUILD)/8_placed.odb flow/common/ci.sh

@@ -1,0 +1,52 @@
+Continuous integration
+======================
+
+``make ci`` runs ten steps and counts each, whatever the one before it gave: the lock, the top's
+function groups (lock, design, bench, and mutants while ``CI_MUTANTS = 1``), the tile flow through
+detailed placement, the tile's constraints in each mode on the placed database (check_setup, names
+that match nothing, unconnected supplies, macros), the early runs of both levels, the top's
+synthesis, and the floorplan check. The final run read:
+
+::
+
+   ci: top_function FAILED, log in build/ci/top_function.log
+   ci: tile_constraints_func FAILED, log in build/ci/tile_constraints_func.log
+   ci: 8 passed, 2 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - lock
+     - pass
+     - 1 s
+   * - top function (lock, design, bench, mutants)
+     - fail: mutants 36.7% of all (at least 85) and 40% of control (at least 70); bench 12 of 12
+     - about 31 min, of which mutants 25 min
+   * - tile flow
+     - pass (stages up to date where their inputs were unchanged)
+     - under 1 min, 4 min from a changed SDC
+   * - tile constraints, func
+     - fail: ``Warning: There are 4 unconstrained endpoints.`` (the pulse generators' clock-gate enables)
+     - 1 min
+   * - tile constraints, load and shift
+     - pass
+     - 1 min each
+   * - tile early
+     - SIGNOFF PARTIAL (lock, placement, constrained, exceptions, sdc pass)
+     - 2 min
+   * - top synthesis and top early
+     - pass, SIGNOFF PARTIAL
+     - 3 min
+   * - floorplan check on the placed tile
+     - pass, 10 checks
+     - under 1 min
+
+The first run of the same target, on the first constraints, also failed the load and shift steps on
+an unconnected rail beside the monitor hole (see the floorplan record), which was then fixed.
+
+The run takes about 33 minutes against the 20 aimed at, because of the mutants. Note that the
+signoff early run counts the tile's func constraints as constrained while check_setup reports the 4
+clock-gate enables, so the project's own step is the stricter of the two.
