@@ -18,8 +18,19 @@ source constraints/efpga_tile/fabric.tcl
 # mode
 # Functional mode runs with scan off.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-# No frame is written while the fabric runs, so the configuration latches are static and their word
-# gates stay closed. Every fabric endpoint that they feed keeps its path from the user registers.
-set_case_analysis 0 [get_ports frame_we]
+
+# configuration crossing
+# frame_we stays free, so the word gates keep cfgclk. At 0 it would leave the pulse-gate enables, which
+# only the cluster-enable latches drive, with no timed path.
+# Configuration latches change only while the fabric clock is stopped. The run request rises at least
+# one cfgclk period after the last write opens its latches, and the first fabric edge passes the root
+# gate three fclk edges after that (synchronizer and gate enable), 5.3 ns in all. Their outputs are
+# therefore bounded to two cfgclk periods with no hold check, which leaves over a fabric cycle for the
+# clock latencies that the bound ignores. One fabric cycle is too short, since a latch of the last word
+# is still transparent when its data arrives and the timer counts that borrowed time.
+set configuration_latches [get_cells *.u_cfglat.u_latch]
+set_max_delay [expr {2 * $cfgclk_period}] -ignore_clock_latency -from $configuration_latches
+# no hold check on the static configuration
+set_false_path -hold -from $configuration_latches
 
 source constraints/efpga_tile/ports.tcl

@@ -37,10 +37,7 @@ set_input_delay {*}$fabric_clock -min 0 [get_ports {frst fphase}]
 # frame bus
 # The top's frame-bus register drives every tile, so half the cfgclk period is left to its route.
 set configuration_clock [at_mean_arrival cfgclk]
-set frame_inputs [get_ports {frame_data* frame_addr* crst}]
-if {$mode ne "func"} {
-  lappend frame_inputs [get_ports frame_we]
-}
+set frame_inputs [get_ports {frame_data* frame_addr* frame_we crst}]
 set_input_delay {*}$configuration_clock -max [expr {$cfgclk_period / 2}] $frame_inputs
 set_input_delay {*}$configuration_clock -min 0 $frame_inputs
 

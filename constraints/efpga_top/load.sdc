@@ -14,9 +14,8 @@ set_clock_uncertainty -hold 10 [get_clocks cfgclk]
 # mode
 # Load mode runs with scan off.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-# The root gate is closed for the whole load, so the tiles see no fabric edge. The fabric output
-# registers behind them keep their own hold path, and the tiles' inputs are their own capture pins.
-set_case_analysis 0 [get_pins u_root_gate.u_icg/ENA]
+# The root gate is closed for the whole load but stays free here, because at 0 it would leave the
+# tiles' channel inputs with no timed path. The tile's own load mode likewise keeps fclk running.
 
 source constraints/efpga_top/crossings.tcl
 source constraints/efpga_top/fabric.tcl

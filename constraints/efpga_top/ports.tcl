@@ -36,8 +36,8 @@ set_output_delay {*}$configuration_clock -max 1000 [get_ports {reg_ack reg_rdata
 set_output_delay {*}$configuration_clock -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-# Chains 0 and 1 run on cfgclk, chains 2 and 3 on fclk. Outside shift mode the ports get half a cfgclk
-# period.
+# Chains 0 and 1 run on cfgclk, chains 2 and 3 on fclk. Outside shift mode every scan port gets 1.0 ns
+# against its own chain's clock, which leaves chains 2 and 3 about 80 ps inside the macro.
 set scan_budget [expr {$mode eq "shift" ? 2000 : 1000}]
 set_input_delay {*}$configuration_clock -max $scan_budget [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$configuration_clock -min 0 [get_ports {scan_in[0] scan_in[1]}]
