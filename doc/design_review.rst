@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice before design work, by working concrete cases through it. The first
 round (R1 to R9) covered the plan as written. The second (S1 to S5) covered the refined plan with its
-port, register and handshake decisions. Every finding below was fixed in the plan before the RTL was
-written. The result column is filled in from the run or test that covers the finding.
+port, register and handshake decisions. R1 to R9 and S1 to S5 were fixed in the plan before the RTL
+was written. L1 was found later, when the tile was first timed after placement. The result column
+is filled in from the run or test that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,9 @@ written. The result column is filled in from the run or test that covers the fin
        0.35 ns local path is checked against a pulse of about 50 ps and fails everywhere, and hold
        lands a cycle early and always passes
      - high
-     - -setup 2 on every path into a user register (hold stays at W), -setup 3 -hold 1 on a hop, and
-       ordinary edges into flops
+     - the capture moved to the next pulse and hold kept at W after the launching edge, two pulses
+       on a hop, and ordinary edges into flops. Written first as -setup 2, now by the pulse
+       waveform of L1
      - two-latch netlist timed at each corner, with its result kept. Placed timing of the tile
      - open
    * - R3
@@ -145,3 +147,14 @@ written. The result column is filled in from the run or test that covers the fin
      - bench run that pauses and resumes a hop design for odd and even numbers of cycles, compared
        with the reference model
      - open
+   * - L1
+     - The fix of R2, written as -setup 2 on every path into a user register, fails in the timer. On a
+       chain of three latches the middle latch's Q arrival reads 1169.8 ps at SS against a D-to-Q arc
+       of 72 ps, because OpenSTA keeps the multicycle's period in a borrowing latch's Q arrival, and
+       every path through a user latch of the placed tile failed by about two periods
+     - high
+     - pulse clocks with the closing edge at the opening time (-edge_shift {0 0 0}), so the next pulse
+       is the capture with no multicycle; hold at W from a falling-edge latency with ideal clocks and
+       from the delay chain after the tree; hops -setup 2 -hold 1
+     - the three-latch chain of the two-latch case at SS, TT and FF; placed timing of the tile
+     - Q arrival 58.8 ps, chain slack +837.9 ps at SS (run record "Two-latch timing trial")

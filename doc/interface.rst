@@ -143,7 +143,8 @@ Fabric input register k samples ``fio_in[k]`` at every fclk edge and drives its 
 track at every fabric edge and holds while the fabric clock is stopped. A value sampled from
 ``fio_in`` at edge N can reach a user register at edge N+1 and ``fio_out`` at edge N+2, so the
 shortest path from input to output through the fabric takes two fclk cycles. Both sets of
-registers are 0 during the fclk reset, and ``fio_out`` stays 0 after it until the fabric restarts.
+registers are cleared by the fclk reset (from its first acting edge, see Resets at the ports), and
+``fio_out`` stays 0 after it until the fabric restarts.
 
 Configuration stream
 --------------------
@@ -217,7 +218,9 @@ When H2 passes the header checks, VALID is cleared, the fabric is stopped, and f
 most one per cycle from the edge after the stop is acknowledged (STOPPED). A frame is sent at the edge
 at which the frame-bus register takes it. It is in its latches half a cfgclk period after the next
 edge. After an error or an abort, no frame is sent after the ending edge. Frames sent up to and
-including that edge are written, and the configuration latches keep them.
+including that edge are written, and the configuration latches keep them. A stream error can send
+the last frame of the earlier codewords at its own edge, while an ABORT or a refused single-frame
+write sends no frame at the edge that accepts it.
 
 While ERROR is not 0, every stream word is taken (``cfg_ready`` = 1) and dropped, and no load starts,
 whatever any length field says. Words in the skid buffer and the bit window at the ending edge are
@@ -403,7 +406,7 @@ STATUS
    * - 2
      - RUNNING
      - 0
-     - the fabric clock is enabled, as seen through the synchronized echo
+     - run_req is 1 and the synchronized echo is 1, so the fabric clock is enabled
    * - 3
      - ERROR
      - 0
@@ -494,7 +497,7 @@ FRAME_INDEX[11:0] is the global frame index for a single-frame write, and bits 3
 written at any time and does not advance. A write of FRAME_DATA accepted at edge N is a single-frame
 write of ``reg_wdata`` to frame FRAME_INDEX. It is performed when, in the cycle before edge N,
 LOADING is 0, ERROR is 0, STOPPED is 1 and FRAME_INDEX is below the number of frames. The frame is
-then sent at edge N+2 and is in its latches half a period after edge N+3. Otherwise nothing is
+then sent at edge N+1 and is in its latches half a period after edge N+2. Otherwise nothing is
 written and ERROR becomes REFUSED (if it was 0). A single-frame write never changes VALID and never
 starts the fabric.
 
@@ -607,7 +610,9 @@ in cycles A+1 to B, so edges A+2 to B+1 act in reset and edge B+2 is the first e
      - ``cfg_ready`` = 0, ``reg_ack`` = 0, ``reg_rdata`` = 0, no word and no request taken
      - at edge B+2
    * - ``fclk_rst_n``
-     - fabric I/O registers held at 0, fabric clock stopped
+     - the fabric I/O registers are cleared at edge A+2 and held at 0 up to edge B+1, and no
+       fabric edge passes the root gate after edge A+2. Being plain registers, they can still
+       show their old value in cycle A+1
      - ``fio_in`` sampled at edge B+2
 
 The minimum assertion is four cycles of the domain's clock, and the clock must run during it. The

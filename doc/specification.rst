@@ -675,7 +675,7 @@ Clocks and modes
      - 30 ps, 10 ps
      - root gate and tiles. Fabric I/O registers, clock control and phase flop ungated
    * - ``fclk_p<position>``
-     - each pulse generator output, -edges {1 1 3} -edge_shift {0 W 0}
+     - each pulse generator output, -edges {1 1 3} -edge_shift {0 0 0}, closing edge W late
      - 1.111 ns
      - 30 ps, 10 ps
      - the cluster's 16 user registers
@@ -693,7 +693,7 @@ Clocks and modes
 fclk and cfgclk are asynchronous to each other. The crossings are the run request and its echo
 (two-flop synchronizers), ``rst_req`` (stable while sampled), the resets (synchronizers) and the
 configuration latches, which change only while the fabric clock is stopped. Latch outputs into
-fabric logic are bounded in the tile's load mode as a crossing.
+fabric logic are bounded in the func and load modes as a crossing.
 
 .. list-table::
    :header-rows: 1
@@ -703,25 +703,29 @@ fabric logic are bounded in the tile's load mode as a crossing.
      - case analysis
    * - ``func``
      - fclk and cfgclk at speed
-     - scan_mode = 0, scan_en = 0, frame_we = 0 (configuration latches static)
+     - scan_mode = 0, scan_en = 0. frame_we is free, so the word gates keep cfgclk, and the
+       configuration latch outputs are bounded as a crossing
    * - ``load``
-     - cfgclk at speed, fclk at speed outside the fabric
-     - scan_mode = 0, scan_en = 0. At the top, the root gate's enable is 0. The tile cannot see
-       that gate, so its load mode keeps fclk and bounds configuration-latch outputs with a
-       maximum delay as a crossing
+     - cfgclk and fclk at speed
+     - scan_mode = 0, scan_en = 0, with the same bound on the configuration latch outputs. At the
+       top the root gate is left free, since the tiles' channel inputs would otherwise have no
+       timed path, so load mode times a superset of the fabric paths
    * - ``shift``
      - both ports at 10 ns
-     - scan_en = 1. scan_mode is 1 on silicon (pulse generators and configuration gates held off)
-       but is left free in the constraints
+     - scan_en = 1. At the top scan_mode = 1 as well. In the tile scan_mode is left free, because
+       stopping the pulse clocks there would leave the channel outputs with no timed path
 
 Case analysis that stops a clock leaves the stopped registers unclocked, and the timer then reports
 every endpoint that only those registers feed as unconstrained. A mode stops a clock only where every
-downstream endpoint keeps another timed path: in ``func`` the user registers beside the
-configuration latches keep their LUT paths, and in the top's ``load`` mode the fabric output
-registers keep their hold path. In ``shift``, case analysis on scan_mode would stop the pulse clocks
-in the timer and leave the channel outputs with no timed path, so it is not applied there. Every
-level's constraints are checked in all three modes with a clean check_setup from their first
-version.
+downstream endpoint keeps another timed path. frame_we = 0 in ``func`` was tried first and left the
+enables of the pulse generators' clock gates, which only the cluster-enable latches drive, with no
+timed path, so no mode stops the configuration clock.
+
+Configuration latches change only while the fabric clock is stopped. The run request rises at least
+one cfgclk period after the last write opens its latches, and the first fabric edge passes the root
+gate three fclk edges later, 5.3 ns in all. Their outputs are therefore bounded to two cfgclk periods
+(4.0 ns) with no hold check. Every level's constraints are checked in all three modes with a clean
+check_setup.
 
 Timing model
 ------------
@@ -730,18 +734,26 @@ Local path
 ~~~~~~~~~~
 
 A path from a user register through the crossbar and a LUT to a user register of the same cluster
-closes in one fclk cycle. Because the timer captures a latch at the closing edge of the pulse that
-launched the data, every path into a user register has a setup multicycle of 2, which moves the
-capture to the next pulse and leaves hold at W after the launching edge. Borrowing is limited to the
-capturing pulse by set_max_time_borrow. Paths into flops keep the ordinary edges.
+closes in one fclk cycle. The timer checks setup into a latch at the first closing edge after the
+launch, so each pulse clock is given a waveform whose closing edge stands at its opening time. The
+next pulse is then the capture, with no multicycle, and a borrowing latch passes its own D-to-Q
+delay on to the next stage. The closing edge is moved W late by a falling-edge clock latency while
+clocks are ideal, and by the delay chain itself once the tree is built, so hold lies W after the
+launching edge. Borrowing is limited to the capturing pulse by set_max_time_borrow. Paths into flops
+keep the ordinary edges.
+
+A setup multicycle of 2 on every path into a user register was tried first. OpenSTA opens a latch at
+the multicycle's edge and keeps the multicycle's period in a borrowing latch's Q arrival, so every
+path through a user latch read two periods short (run record "Two-latch timing trial").
 
 Channel hop
 ~~~~~~~~~~~
 
 A channel hop is a path from a user register through a switch-box mux, one track segment (with its
 repeater where it crosses between tiles), a connection block, the crossbar and a LUT to a user
-register. It closes in two fclk cycles, through a multicycle of -setup 3 -hold 1 written through the
-segment drivers, which keeps hold at W.
+register. It closes in two fclk cycles, through a multicycle of -setup 2 -hold 1 written through the
+segment drivers. With the waveform above this captures at the second pulse after the launch and
+keeps hold at W.
 
 The two cycles are true only under this usage rule, which every configuration must obey:
 
@@ -826,7 +838,8 @@ the domain's own clock.
      - both of the above
 
 No port accepts a transfer while the logic behind it is in reset: ``cfg_ready`` and ``reg_ack`` are
-0 in every cycle of the cfgclk reset, and the fabric input registers hold 0 during the fclk reset.
+0 in every cycle of the cfgclk reset, and the fabric input registers are held at 0 by every edge
+that acts in the fclk reset.
 
 Four cycles at the port give at least three clean sampling edges, so the synchronized reset acts on
 at least three edges, and every register behind it needs one. The cfgclk reset must also let the
