@@ -28,3 +28,12 @@ set reset_ports [get_ports {fclk_rst_n cfgclk_rst_n}]
 set_max_delay $fclk_period -ignore_clock_latency -from $reset_ports
 # no hold check on the asynchronous reset ports
 set_false_path -hold -from $reset_ports
+
+# The tiles' configuration latches reach their channel outputs, which the tile views give as cfgclk
+# arcs. The latches change only while the fabric clock is stopped, and the first fabric edge comes
+# at least 5.3 ns after the last write, so these paths take the tile's own bound of two cfgclk periods.
+set tile_channel_outputs [get_pins -quiet {*u_tile/chan_*_out*}]
+set_max_delay [expr {2 * $cfgclk_period}] -ignore_clock_latency -from [get_clocks cfgclk] \
+  -through $tile_channel_outputs -to [get_clocks fclk]
+# no hold check on the static configuration
+set_false_path -hold -from [get_clocks cfgclk] -through $tile_channel_outputs -to [get_clocks fclk]

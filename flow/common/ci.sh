@@ -2,6 +2,7 @@
 # Continuous integration: every step runs, its verdict is counted, and any failure fails the whole.
 out=build/ci
 mkdir -p $out
+rm -f $out/top_function.count
 passed=0
 failed=0
 
@@ -42,8 +43,12 @@ if [ "${CI_MUTANTS:-1}" = 1 ]; then
   function_groups=$function_groups,mutants
 fi
 
-step lock signoff lock
-step top_function signoff run signoff/efpga_top.toml --only $function_groups --out build/ci/top_function -j 8
+# the function groups take longest, so they run beside the flow steps
+( step top_function signoff run signoff/efpga_top.toml --only $function_groups --out build/ci/top_function -j 8
+  echo "$passed $failed" > $out/top_function.count ) &
+function_job=$!
+
+step tile_design signoff run signoff/efpga_tile.toml --only lock,design --out build/ci/tile_design
 step tile_flow make tile-place
 for mode in func load shift; do
   step tile_constraints_$mode tile_mode $mode
@@ -52,6 +57,16 @@ step tile_early signoff run signoff/efpga_tile.toml --early $TILE_PLACED --out b
 step top_synth make top-synth
 step top_early signoff run signoff/efpga_top.toml --early build/efpga_top/synth/efpga_top.v --out build/ci/top_early
 step tile_floorplan make tile-check
+
+wait $function_job
+if [ -f $out/top_function.count ]; then
+  read function_passed function_failed < $out/top_function.count
+  passed=$((passed + function_passed))
+  failed=$((failed + function_failed))
+else
+  failed=$((failed + 1))
+  echo "ci: top_function left no verdict"
+fi
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -5,9 +5,77 @@ source flow/efpga_tile/settings.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# pulse clocks
 # write_timing_model gives no arc for a clock that is generated on an inner pin, so the pulse clocks
 # go and the user latches are timed from fclk through their pulse generators.
 delete_generated_clock [get_clocks fclk_p*]
 
-file mkdir [file dirname $::env(OUTPUT)]
-write_timing_model -library_name efpga_tile_$corner $::env(OUTPUT)
+# A generator opens its latches through the AND's direct input and closes them through the delay
+# chain and inverter, both from the rising fclk edge. fclk is kept to the direct input, and a second
+# clock on the same port carries the closing edge through the inverted input, late by the pulse width
+# W. Hold then lands W after the rising edge and setup on the rising edge of the next pulse, while
+# the latch outputs launch from fclk with no added latency.
+set fclk_period [get_property [get_clocks fclk] period]
+create_clock -name fclk_pulse_end -add -period $fclk_period [get_ports fclk]
+# the closing edge reaches the latches through the inverted input only
+set_sense -type clock -stop_propagation -clocks [get_clocks fclk_pulse_end] [get_pins *.u_pgen.u_pgen_and/A]
+# fclk reaches them through the direct input only
+set_sense -type clock -stop_propagation -clocks [get_clocks fclk] [get_pins *.u_pgen.u_pgen_and/B]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks fclk_pulse_end]
+} else {
+  set_clock_latency -min 0 [get_clocks fclk_pulse_end]
+  set_clock_latency -max $pulse_width [get_clocks fclk_pulse_end]
+}
+
+set liberty $::env(OUTPUT)
+file mkdir [file dirname $liberty]
+write_timing_model -library_name efpga_tile_$corner $liberty
+
+# falling-edge arcs
+# The timer still passes fclk's falling edge through the non-unate AND and sees a second pulse there,
+# which no latch gets, since the direct input is already low when the inverted one rises. Every
+# fclk check and clock-to-output arc against the falling edge is therefore dropped from the view.
+set file [open $liberty]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set group {}
+set dropped 0
+set rising 0
+foreach line $lines {
+  if {$group eq "" && $line ne "      timing() \{"} {
+    lappend kept $line
+    continue
+  }
+  lappend group $line
+  if {$line ne "      \}"} {
+    continue
+  }
+  set text [join $group \n]
+  set fclk_arc [string match {*related_pin : "fclk";*} $text]
+  if {$fclk_arc && [regexp {timing_type : (setup_falling|hold_falling|falling_edge);} $text]} {
+    incr dropped
+  } else {
+    incr rising [expr {$fclk_arc && [regexp {timing_type : (setup_rising|hold_rising|rising_edge);} $text]}]
+    lappend kept {*}$group
+  }
+  set group {}
+}
+
+# write_timing_model writes INF or a huge number for an arc whose check it could not pair
+set bad 0
+foreach {match values} [regexp -all -inline {values\("([^"]*)"\)} [join $kept \n]] {
+  foreach value [split $values ,] {
+    if {[catch {expr {abs([string trim $value]) < 1e5}} finite] || !$finite} {
+      incr bad
+    }
+  }
+}
+puts "views: $corner fclk arcs kept $rising, falling-edge arcs dropped $dropped, bad values $bad"
+if {$group ne "" || $dropped == 0 || $rising == 0 || $bad} {
+  error "views: $liberty is not as expected"
+}
+set file [open $liberty w]
+puts -nonewline $file [join $kept \n]
+close $file

@@ -21,7 +21,7 @@ TOP_OPENROAD = env ASAP7_USE_VT='RVT LVT' SDC=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF
 TOP_COMMON = flow/efpga_top/open.tcl flow/efpga_top/settings.tcl $(TOP_SDC) $(TOP_TILE_LEF) \
 	$(wildcard $(TOP_TILE_LIB) constraints/efpga_top/*.tcl)
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-timing top-picture
 
 # The front end copies generate-block constants of the black box into its instances as
 # parameters, which the netlist readers refuse, so they are dropped from the tile instances.
@@ -48,6 +48,13 @@ top-place: top-floorplan
 		env INPUT=$(TOP_BUILD)/3_pdn.odb OUTPUT=$(TOP_BUILD)/4_place.odb \
 		$(TOP_OPENROAD) flow/efpga_top/place.tcl
 
+# the placed top at each corner, with the tile's view of the same corner
+top-timing: top-place
+	for corner in SS FF; do \
+		env LIB_CORNER=$$corner INPUT=$(TOP_BUILD)/4_place.odb $(TOP_OPENROAD) flow/efpga_top/corner.tcl \
+			> $(TOP_BUILD)/logs/top_timing_$$corner.log || exit 1; \
+		grep -E '^(report|tns|wns|worst)|[0-9]\.[0-9]+$$' $(TOP_BUILD)/logs/top_timing_$$corner.log; \
+	done
 
 # picture of the placed top: tiles, cells by unit and pins
 top-picture: top-place

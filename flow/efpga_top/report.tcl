@@ -22,13 +22,14 @@ foreach clock {fclk cfgclk} {
 }
 
 # worst path of each class
-set tile_inputs [get_pins -quiet {*u_tile/chan_* *u_tile/frame_* *u_tile/fphase *u_tile/frst *u_tile/crst}]
+set tile_fabric_clocks [get_pins -quiet *u_tile/fclk]
 set classes [dict create \
   "fabric inputs to registers" [list -from [get_ports fio_in*]] \
   "fabric I/O registers to south tile pins" [list -from [get_pins u_fabric_io/*/CLK] -to [get_pins -quiet *u_tile/chan_s_in*]] \
-  "south tile pins to fabric I/O registers" [list -to [get_pins u_fabric_io/*/D]] \
+  "south tile pins to fabric I/O registers" [list -from $tile_fabric_clocks -to [get_pins u_fabric_io/*/D]] \
   "fabric output registers to ports" [list -to [get_ports fio_out*]] \
-  "repeater hops" [list -through [get_pins *u_rep.u_rep/Y]] \
+  "repeater hops" [list -from $tile_fabric_clocks -through [get_pins *u_rep.u_rep/Y]] \
+  "tile configuration arcs into fclk" [list -from [get_pins -quiet *u_tile/cfgclk] -to [get_clocks fclk]] \
   "loader and register port inside" [list -from [get_pins {u_loader/*/CLK u_regport/*/CLK}] -to [get_pins {u_loader/*/D u_regport/*/D}]] \
   "frame bus to tiles" [list -from [get_pins u_loader/*/CLK] -to [get_pins -quiet {*u_tile/frame_* *u_tile/crst}]] \
   "configuration and register ports in" [list -from [get_ports {cfg_* reg_*}]] \
@@ -37,5 +38,6 @@ set classes [dict create \
 dict for {class arguments} $classes {
   puts "report: class $class"
   report_checks -path_delay max -group_path_count 1 {*}$arguments -format summary
+  report_checks -path_delay min -group_path_count 1 {*}$arguments -format summary
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
