@@ -162,16 +162,6 @@ package efpga_model_pkg;
     return -1;
   endfunction
 
-  function automatic bit [3:0] lut_depends(bit [15:0] table_bits);
-    bit [3:0] result;
-    result = '0;
-    for (int k = 0; k < 4; k++)
-      for (int i = 0; i < 16; i++)
-        if (table_bits[i] != table_bits[i ^ (1 << k)])
-          result[k] = 1'b1;
-    return result;
-  endfunction
-
   // three-valued lookup: unknown index bits are tried both ways
   function automatic void lut_read(bit [15:0] table_bits, bit [3:0] index, bit [3:0] unknown,
                                    output bit value, output bit known);
@@ -557,12 +547,8 @@ package efpga_model_pkg;
       return -1;
     endfunction
 
-    function int io_track(int io_index);
-      return io_index % IO_PER_COL;
-    endfunction
-
     // random configuration without switch-box turns, mended to keep the fphase rule
-    function void randomize_fabric(efpga_random random, int blank_percent = 10);
+    function void randomize_fabric(efpga_random random, int blank_percent = 10, bit turns = 0);
       string message;
       int style;
       bit [2:0] sb_choices[5] = '{3'd0, 3'd4, 3'd5, 3'd6, 3'd7};
@@ -605,10 +591,24 @@ package efpga_model_pkg;
         for (int t = 0; t < SB_OUTPUTS; t++)
           sb_select[s][t] = sb_choices[random.below(5)];
 
-        // southbound chains straight to the fabric outputs widen what the outputs show
-        for (int i = 0; i < TRACKS; i++)
+        // Turns keep to an order that closes no loop: north outputs take the south side, south
+        // outputs the north side, east outputs any side but the east, and west outputs the
+        // north or south side. The south row keeps its turn-around tracks off the north side.
+        for (int i = 0; i < TRACKS && !turns; i++)
           if (random.below(3) == 0)
             sb_select[s][SOUTH * TRACKS + i] = 3'd1;
+        for (int i = 0; i < TRACKS && turns; i++) begin
+          if (random.below(3) == 0)
+            sb_select[s][NORTH * TRACKS + i] = 3'd2;
+          if (random.below(3) == 0)
+            sb_select[s][EAST * TRACKS + i] = 3'(1 + random.below(3));
+          if (random.below(3) == 0)
+            sb_select[s][WEST * TRACKS + i] = random.below(2) ? 3'd1 : 3'd3;
+          if (random.below(3) == 0 && (s / FABRIC_COLS > 0 || i < IO_PER_COL))
+            sb_select[s][SOUTH * TRACKS + i] = 3'd1;
+          if (s / FABRIC_COLS == 0 && i < IO_PER_COL && random.below(2) == 0)
+            sb_select[s][SOUTH * TRACKS + i] = 3'd1;
+        end
       end
       encode();
       for (int pass = 0; pass < 8; pass++)
@@ -645,7 +645,8 @@ package efpga_model_pkg;
           sb_select[s][NORTH * TRACKS + i] = 3'd2;
           sb_select[s][EAST * TRACKS + i] = 3'd2;
           sb_select[s][WEST * TRACKS + i] = 3'd3;
-          if (y > 0)
+          // odd fabric outputs show the input chains, even ones the south-row registers
+          if (y > 0 || (i < IO_PER_COL && i % 2 == 1))
             sb_select[s][SOUTH * TRACKS + i] = 3'd1;
           else if (i < IO_PER_COL && site_has_cluster(s))
             sb_select[s][SOUTH * TRACKS + i] = 3'(4 + i / 4);

@@ -96,7 +96,7 @@ module efpga_tb;
 
   // watchdog
   initial begin
-    #60000;
+    #10000;
     fail("watchdog: the run did not end");
     $display("BENCH FAIL");
     $finish;

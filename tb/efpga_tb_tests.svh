@@ -9,8 +9,10 @@
     cfgclk_rst_n = 0;
     latest = new();
     tracker_reset(12);
-    tracking = !$test$plusargs("notrack");
-    wait_cfg(8);
+    tracking = 1;
+    wait_cfg(4);
+    monitor_on = 1;
+    wait_cfg(4);
     fclk_rst_n = 1;
     cfgclk_rst_n = 1;
     wait_cfg(8);
@@ -91,7 +93,7 @@
       latest = next;
     mark = open_window();
     allow_start = run_bit;
-    wait_status(32'h0000_000B, 32'h2, 4000, {what, ": load end"}, seen);
+    wait_status(32'h0000_000B, 32'h2, 2500, {what, ": load end"}, seen);
     expect_reg(REG_ERROR, 32'hFFFF_FFFF, 0, {what, ": ERROR"});
     expect_reg(REG_LOAD_WORDS, 32'hFFFF_FFFF, 32'(stream.size()), {what, ": LOAD_WORDS"});
     expect_reg(REG_LOAD_FRAMES, 32'hFFFF_FFFF, 32'(decoder.frames_written), {what, ": LOAD_FRAMES"});
@@ -171,7 +173,6 @@
       fail($sformatf("%s: the model lost the fabric", what));
   endfunction
 
-  // ------------------------------------------------------------------
   // workload: the power virus
 
   task automatic test_workload();
@@ -214,7 +215,6 @@
     check_tracking("virus run");
   endtask
 
-  // ------------------------------------------------------------------
   // coded loads of random configurations
 
   task automatic test_coded();
@@ -225,15 +225,15 @@
     int count;
     random = new(seed * 101 + 3);
 
-    // tiles 0 and 1 whole, then ranges of whole cluster positions within them
+    // the whole fabric, then a range of whole cluster positions
     for (int trial = 0; trial < 2; trial++) begin
       image = new();
-      image.randomize_fabric(random, (trial == 1) ? 40 : 15);
+      image.randomize_fabric(random, (trial == 1) ? 40 : 5, 1);
       if (trial == 0) begin
         first = 0;
-        count = 8 * WORDS;
+        count = TOTAL_FRAMES;
       end else begin
-        first = WORDS * random.below(4);
+        first = WORDS * random.below(SITES - 4);
         count = WORDS * (1 + random.below(4));
       end
       load_image(image, first, count, 1, $sformatf("coded load %0d", trial), (trial == 1) ? 30 : 0, cycles);
@@ -253,7 +253,6 @@
     check_tracking("coded");
   endtask
 
-  // ------------------------------------------------------------------
   // user designs: local logic, and hops across tiles under the fphase rule
 
   function automatic void hop(efpga_config c, int x, int y, int r, int side, int to_x, int to_y,
@@ -391,7 +390,6 @@
     check_tracking("user design");
   endtask
 
-  // ------------------------------------------------------------------
   // register port
 
   task automatic single_write(int index, bit [31:0] data);
@@ -515,6 +513,14 @@
     changed.decode();
     use_image(changed);
     expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "single-frame write on a paused fabric");
+
+    // while an error stands every single-frame write is refused and the first error kept
+    single_write(TOTAL_FRAMES + 5, 32'h0);
+    expect_error_code(ERR_REFUSED, "frame index out of range while paused");
+    single_write(index, ~data);
+    expect_error_code(ERR_REFUSED, "single-frame write while an error stands");
+    write_control(0, 0, 1, 0);
+    expect_error_code(ERR_NONE, "CLEAR while paused");
     wait_fclk(40);
     expect_reg(REG_STATUS, 32'h0000_0026, 32'h22, "paused fabric stays paused");
     resume_fabric("resume after single-frame write");
@@ -554,7 +560,6 @@
     check_tracking("regport");
   endtask
 
-  // ------------------------------------------------------------------
   // stream errors, abort and the drain until CLEAR
 
   // sends words that the loader must drop, then checks that nothing changed
@@ -736,7 +741,6 @@
     check_tracking("commands during a load");
   endtask
 
-  // ------------------------------------------------------------------
   // resets
 
   task automatic both_resets(int cfg_cycles = 4, int fclk_cycles = 4);

@@ -10,8 +10,6 @@
   int epoch = 0;
   int skip_compare = 0;
   bit tracking = 0;
-  int most_candidates = 0;
-  longint fabric_edges = 0;
 
   // fabric input stimulus: 0 hold, 1 toggle, 2 random
   int input_mode = 0;
@@ -69,13 +67,6 @@
       candidates = kept;
   endfunction
 
-  function automatic bit fabric_running();
-    foreach (candidates[i])
-      if (!candidates[i].running)
-        return 0;
-    return candidates.size() > 0;
-  endfunction
-
   function automatic void track_edge(bit [95:0] seen, bit [95:0] fio_in_reg);
     efpga_state next[$];
     efpga_state kept[$];
@@ -116,7 +107,6 @@
         next.push_back(state);
       end
     end
-    fabric_edges++;
 
     // prune by the outputs
     if (skip_compare > 0) begin
@@ -147,8 +137,6 @@
       if (!merged)
         candidates.push_back(kept[i]);
     end
-    if (candidates.size() > most_candidates)
-      most_candidates = candidates.size();
     if (candidates.size() > 64) begin
       fail($sformatf("%0d model states remain open", candidates.size()));
       tracking = 0;
@@ -167,7 +155,3 @@
     fio_in = input_now;
   end
 
-  // a stopped fabric holds its outputs
-  function automatic bit [95:0] expected_outputs();
-    return candidates.size() > 0 ? candidates[0].fio_out : '0;
-  endfunction
