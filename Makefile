@@ -87,3 +87,16 @@ tile-image: tile-place
 ci:
 	env CI_MUTANTS=$(CI_MUTANTS) NUM_CORES=$(NUM_CORES) ASAP7_USE_VT='$(TILE_VT)' \
 	  TILE_PLACED=$(TILE_BUILD)/8_placed.odb flow/common/ci.sh
+
+# clock tree, timing repair and routing
+tile-cts: tile-place
+	@$(STAGE) cts $(TILE_BUILD)/9_cts.odb "$(TILE_BUILD)/8_placed.odb flow/efpga_tile/cts.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/8_placed.odb OUTPUT=$(TILE_BUILD)/9_cts.odb $(OPENROAD) flow/efpga_tile/cts.tcl
+
+tile-route: tile-cts
+	@$(STAGE) groute $(TILE_BUILD)/10_groute.odb "$(TILE_BUILD)/9_cts.odb flow/efpga_tile/groute.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/9_cts.odb OUTPUT=$(TILE_BUILD)/10_groute.odb $(OPENROAD) flow/efpga_tile/groute.tcl
+	@$(STAGE) route $(TILE_BUILD)/11_route.odb "$(TILE_BUILD)/10_groute.odb flow/efpga_tile/route.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/10_groute.odb OUTPUT=$(TILE_BUILD)/11_route.odb $(OPENROAD) flow/efpga_tile/route.tcl
+
+.PHONY: tile-cts tile-route
