@@ -27,7 +27,7 @@ is filled in from the run or test that covers the finding.
        at both levels
      - bench assertion of the usage rule on every loaded configuration. Bench run of a design with two
        hops across tiles. Multicycle list and one-cycle south-edge paths in the timing reports
-     - open
+     - bench passes with the rule asserted (user run, two hops across tiles); south I/O row timed in one cycle at placement
    * - R2
      - The timer captures a pulsed latch at the closing edge of the pulse that launched the data. A
        0.35 ns local path is checked against a pulse of about 50 ps and fails everywhere, and hold
@@ -37,7 +37,7 @@ is filled in from the run or test that covers the finding.
        on a hop, and ordinary edges into flops. Written first as -setup 2, now by the pulse
        waveform of L1
      - two-latch netlist timed at each corner, with its result kept. Placed timing of the tile
-     - open
+     - pass on the two-latch case; the form was changed by L1
    * - R3
      - One pulse width served as hold edge and borrow limit. With W = 60 ps and a 23 ps latch setup, a
        path arriving 55 ps into the pulse passes sign-off and misses on silicon by 18 ps
@@ -46,7 +46,7 @@ is filled in from the run or test that covers the finding.
        latch setup and the latency spread. The pulse script fails on either bound and below the
        latch's minimum pulse width
      - pulse-width script on the final tile at SS, TT and FF, seen to fail once on a bad input
-     - open
+     - open: pulse script not written; the routed tile's widest pulse (193.2 ps at SS) exceeds W = 160 ps
    * - R4
      - Case analysis that stops a clock (frame_we in func, scan_mode in shift, the root gate's enable
        in the top's load mode) leaves every endpoint fed only by the stopped registers unconstrained
@@ -55,7 +55,7 @@ is filled in from the run or test that covers the finding.
        generators are not stopped by scan_mode in the timer. Every constraint file is checked in all
        three modes from its first version
      - ``signoff run --early`` on both levels in CI, with a clean check_setup in every mode
-     - open
+     - pass: early runs of both levels in all modes, check_setup clean in CI
    * - R5
      - With runs as short as 4 bits and one codeword per cycle, the word 0x0F0F0F0F takes 8 cycles,
        and a coded load could take about 6,900 cycles against 870 raw
@@ -64,7 +64,7 @@ is filled in from the run or test that covers the finding.
        and every codeword yields at least one word
      - load figures of the workload run. A coded-load run that prints its cycle count. Model and RTL
        agree on random streams
-     - open
+     - pass: raw load 867 cycles for 867 words, whole-fabric coded load 893 cycles, model and RTL agree
    * - R6
      - Five clusters could not be addressed (5 x 27 words exceed seven address bits), a 3 x 2 grid has
        60 tracks on the north and south edges, and 12 columns of 12 tracks give 144 fabric I/O
@@ -72,7 +72,7 @@ is filled in from the run or test that covers the finding.
      - frame_addr[7:0] with the position in bits 7:5. Edge widths follow CLUSTERS. 96 / columns fabric
        I/O tracks per column
      - elaboration and a short bench run at three, four and five clusters
-     - open
+     - elaboration and lint pass at 3, 4 and 5; bench runs at 3 and 5 not run
    * - R7
      - Every turn is disabled in the abstract, and a route from cluster (1, 0) west to cluster (0, 0)
        of one tile touches no tile pin, so no view times it
@@ -80,7 +80,7 @@ is filled in from the run or test that covers the finding.
      - the hand-off adds a per-corner table of every switch-box and connection-block arc delay from
        the routed tile
      - the table built by make from the routed tile, with its row count checked against the arc count
-     - open
+     - open: table not built (no routed tile views yet)
    * - R8
      - A clock gate at 0.9% drop in the tile and 1.1% from the top passes both levels but sees 2.5% at
        1.25 times the virus power
@@ -88,7 +88,7 @@ is filled in from the run or test that covers the finding.
      - design targets of 0.6% in the tile and 1.0% at the top, and a script that sums both maps at
        every clock buffer, clock gate and pulse generator and fails above 1.6%
      - summing script on the final layouts, seen to fail once on a bad input
-     - open
+     - open: summing script not written, no IR analysis run
    * - R9
      - After a corrupted word ends a load, the next data word is taken as a header with a random first
        frame and count, and the loader writes and starts a configuration that was never sent
@@ -97,7 +97,7 @@ is filled in from the run or test that covers the finding.
        (the dropping rule was tightened by S3)
      - bench runs with a corrupted stream and with an abort in mid-load, checking that no frame
        changes after the error
-     - open
+     - pass: errors run
    * - S1
      - A routed enable that stays 1 for two cycles also loads its register at the edge with
        fphase = 0, where the data of a hop has had only one cycle
@@ -106,7 +106,7 @@ is filled in from the run or test that covers the finding.
        enable
      - bench run with a routed enable held high over several edges on a hop, compared with the
        reference model
-     - open
+     - pass: user run with a routed enable
    * - S2
      - The clock control's reset state and the effect of each reset were not defined. After an fclk
        reset alone the fabric clock could start on a configuration that was never loaded, and no
@@ -117,7 +117,7 @@ is filled in from the run or test that covers the finding.
      - bench runs of each reset alone and together at the minimum length, from a random start state,
        in each cycle of a transfer between clocks, with an access in the first cycle after each
        reset. Four-state simulation with no unknown control output after reset
-     - open
+     - pass: resets and handshake runs; the four-state run is not built
    * - S3
      - Dropping words up to the header's stream length fails when the header itself is bad. A bad
        sync word comes before the length is read, and a corrupted length drops too few or too many
@@ -127,7 +127,7 @@ is filled in from the run or test that covers the finding.
        says
      - bench runs with a bad sync, format, range and length, checking that no frame is sent until
        CLEAR
-     - open
+     - pass: errors run
    * - S4
      - A single-frame write on a running fabric changes a configuration latch that a running LUT path
        reads, while the constraints treat the latches as static. A write that restarted the fabric
@@ -136,7 +136,7 @@ is filled in from the run or test that covers the finding.
      - single-frame writes only on a stopped fabric, refused with REFUSED otherwise, and never a
        restart
      - bench runs of single-frame writes during a load, on a running fabric and on a paused fabric
-     - open
+     - pass: register-port run
    * - S5
      - With fphase toggling on the ungated clock, a pause of an odd number of cycles flips the phase,
        so after the resume a hop register loads at two consecutive fabric edges and the hop gets one
@@ -146,7 +146,7 @@ is filled in from the run or test that covers the finding.
        state and the phase
      - bench run that pauses and resumes a hop design for odd and even numbers of cycles, compared
        with the reference model
-     - open
+     - pass: pause and resume in the coded, user and register-port runs
    * - L1
      - The fix of R2, written as -setup 2 on every path into a user register, fails in the timer. On a
        chain of three latches the middle latch's Q arrival reads 1169.8 ps at SS against a D-to-Q arc

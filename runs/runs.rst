@@ -1,0 +1,140 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS with ideal clocks and placement
+parasitics unless the record says otherwise; hold is the worst of SS and FF where both were read.
+A dash means that the stage did not produce the figure, and "not run" that the check was not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - instances
+   * - Tile: first synthesis and the cluster count
+     - tile
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,821.2
+     - 25,784
+   * - Tile: floorplan, pins, power grid and abstract
+     - tile
+     - power grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - not run
+     - 2,821.2
+     - 25,117
+   * - Tile: scan swap, placement and timing at SS (first constraints)
+     - tile
+     - detailed placement
+     - -2,167.8
+     - -240,777
+     - -7.4
+     - 0
+     - not run
+     - 2,916.6
+     - 27,697
+   * - Tile: scan swap, placement and timing at SS (revised constraints)
+     - tile
+     - detailed placement
+     - -23.3
+     - -46.5
+     - +9.5
+     - 0
+     - not run
+     - 2,796.5
+     - 26,388
+   * - Tile: clock tree, timing repair and routing (first tree, on the clock ports' nets only)
+     - tile
+     - global route
+     - -45.6
+     - -194.9
+     - +188.2 inside, -226.7 from fabric ports (SS)
+     - 0
+     - not run
+     - 2,813.1
+     - 26,517
+   * - Tile: clock tree, timing repair and routing
+     - tile
+     - detailed route
+     - -8.2 (-67.3 on channel outputs)
+     - -29.3
+     - +77.4 inside (FF), -4.2 scan_in (FF), -263.3 from fabric ports (SS)
+     - 0
+     - 0 (router)
+     - 2,938.3
+     - 27,030
+   * - Top level, first synthesis
+     - top
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 882.9
+     - 7,695
+   * - Top level, floorplan and placement
+     - top
+     - detailed placement
+     - -587 (fclk, tile view as first written), +77 (cfgclk)
+     - -54,004
+     - +23 (SS), +6 (FF)
+     - not run (placer 0.199)
+     - not run
+     - 999.8
+     - 14,303
+   * - Tile: timing views against the rising fclk edge
+     - tile
+     - timing views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,796.5
+     - 26,388
+   * - Top level: placement timed with the rising-edge tile views
+     - top
+     - detailed placement
+     - +77.4
+     - 0
+     - +18.1 (SS), +4.4 (FF)
+     - not run
+     - not run
+     - 983.1
+     - 14,236
+   * - Two-latch timing trial
+     - test case
+     - sta at SS, TT and FF
+     - see record
+     - \-
+     - see record
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Continuous integration
+     - both
+     - make ci
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
