@@ -50,3 +50,35 @@ an unconnected rail beside the monitor hole (see the floorplan record), which wa
 The run takes about 33 minutes against the 20 aimed at, because of the mutants. Note that the
 signoff early run counts the tile's func constraints as constrained while check_setup reports the 4
 clock-gate enables, so the project's own step is the stricter of the two.
+
+Clean run
+---------
+
+A later run started from a fresh clone of commit 71ce489 with an empty build folder and an empty
+HOME, through ``.ci/run``, with the function groups running beside the flow steps. The mutant miss
+is listed as open, so that step ends SIGNOFF PARTIAL:
+
+::
+
+   OPEN  mutants      0 of 2 items passed, 1469 s
+           fail all: 53.333 % (at least 85), 16 of 30 caught
+           fail control: 50 % (at least 70), 10 of 20 caught
+   ci: 10 passed, 0 failed
+   real	24m31.595s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - wall time
+     - 24.5 min (mutants 24.5 min beside the rest, which took about 7 min)
+   * - bench runs in all
+     - 92 s on a loaded machine (63 s alone)
+   * - tile placed, SS
+     - setup met (worst 0 ps, the latches borrow), hold +2.2 ps, 26,637 instances, utilization 0.500
+   * - lock
+     - not applicable in a clone without the locked limits beside it
+
+The lock comparison needs the locked limits beside the checkout, so CI in a clone reports it as not
+applicable rather than compared.
