@@ -656,6 +656,84 @@ package efpga_model_pkg;
       end
       encode();
     endfunction
+
+    // Every LUT is the parity of its inputs and every cluster input, register and track is used,
+    // so a fault on one of them changes the fabric outputs. The phase (0 to 3) picks which quarter
+    // of each segment the connection blocks read, so four phases read every track.
+    function void test_pattern(efpga_random random, int phase);
+      string message;
+      int x;
+      int y;
+      int shift;
+      int order[36];
+      int swap;
+      int pick;
+      int side;
+      for (int s = 0; s < SITES; s++) begin
+        x = s % FABRIC_COLS;
+        y = s / FABRIC_COLS;
+        cluster_enable[s] = site_has_cluster(s);
+        init[s] = 16'(random.next());
+        for (int p = 0; p < PAIRS; p++) begin
+          mode[s][p] = random.below(4) == 0;
+          table_a[s][p] = 16'h6996;
+          table_b[s][p] = mode[s][p] ? 16'h9669 : 16'h6996;
+          enable_select[s][p] = 2'(random.below(4));
+        end
+
+        // crossbar: each cluster input and register once, the rest at random
+        for (int k = 0; k < 36; k++)
+          order[k] = k;
+        for (int k = 35; k > 0; k--) begin
+          pick = random.below(k + 1);
+          swap = order[k];
+          order[k] = order[pick];
+          order[pick] = swap;
+        end
+        for (int k = 0; k < XBAR_OUTPUTS; k++)
+          xbar_select[s][k] = 6'((k < 36) ? order[k] : ((random.below(2) == 0) ? 36 + random.below(28) : random.below(36)));
+
+        // connection blocks: input j reads track 4j + shift + 4m with one shift and m per block,
+        // so the ten inputs of a block read every track of one residue
+        for (int block = 0; block < 2; block++) begin
+          shift = (phase + s + block) % 4 + 4 * random.below(4);
+          for (int j = 10 * block; j < 10 * block + 10; j++)
+            cb_select[s][j] = 4'(shift);
+        end
+
+        // switch box: registers and the turns that close no loop, as in randomize_fabric, plus
+        // west outputs of the east column that take the east side
+        for (int i = 0; i < TRACKS; i++) begin
+          for (side = 0; side < 4; side++)
+            sb_select[s][side * TRACKS + i] = 3'(4 + random.below(4));
+          if (random.below(2) == 0)
+            sb_select[s][NORTH * TRACKS + i] = 3'd2;
+          if (random.below(3) == 0)
+            sb_select[s][EAST * TRACKS + i] = 3'(1 + random.below(3));
+          if (random.below(3) == 0)
+            sb_select[s][WEST * TRACKS + i] = random.below(2) ? 3'd1 : 3'd3;
+          if (x == FABRIC_COLS - 1 && random.below(2) == 0)
+            sb_select[s][WEST * TRACKS + i] = 3'd2;
+          if (random.below(2) == 0 && (y > 0 || i < IO_PER_COL))
+            sb_select[s][SOUTH * TRACKS + i] = 3'd1;
+          if (random.below(16) == 0)
+            sb_select[s][random.below(4) * TRACKS + i] = 3'd0;
+        end
+      end
+      encode();
+
+      // any looped output goes back to a register
+      for (int pass = 0; pass < 8 && loop_count > 0; pass++) begin
+        for (int n = 0; n < SITES * SB_OUTPUTS; n++)
+          if (looped[n])
+            sb_select[n / SB_OUTPUTS][n % SB_OUTPUTS] = 3'(4 + random.below(4));
+        encode();
+      end
+      for (int pass = 0; pass < 8; pass++)
+        if (hop_violations(message, 1) == 0)
+          break;
+      encode();
+    endfunction
   endclass
 
   // dynamic state of the fabric

@@ -251,6 +251,58 @@
     start_command("coded start");
     run_fabric(60, 2);
     check_tracking("coded");
+
+    // two of the four test patterns in each seed
+    for (int n = 0; n < 2; n++) begin
+      pattern_load(2 * ((seed - 1) % 2) + n);
+      if (n == 0)
+        refused_write_check();
+    end
+  endtask
+
+  // whole-fabric test pattern, compared at every edge with random fabric inputs
+  task automatic pattern_load(int phase);
+    efpga_random random;
+    efpga_config image;
+    longint cycles;
+    string what;
+    what = $sformatf("test pattern %0d", phase);
+    random = new(seed * 37 + phase);
+    image = new();
+    image.test_pattern(random, phase);
+    load_image(image, 0, TOTAL_FRAMES, 0, what, 0, cycles);
+    run_fabric(160, 2);
+    check_tracking(what);
+  endtask
+
+  // A single-frame write while an error stands must leave the frame alone. The frame chosen
+  // holds the tables of a pair whose register drives a fabric output, so a write shows there.
+  task automatic refused_write_check();
+    int site;
+    int index;
+    int select;
+    index = -1;
+    for (int x = 0; x < FABRIC_COLS && index < 0; x++)
+      for (int i = 0; i < IO_PER_COL && index < 0; i++) begin
+        site = site_of(x, 0);
+        select = latest.sb_select[site][SOUTH * TRACKS + i];
+        if (select >= 4)
+          index = site_first_frame(site) + 2 * ((4 * (i % 4) + select - 4) / 2);
+      end
+    if (index < 0) begin
+      fail("no register drives a fabric output in the test pattern");
+      return;
+    end
+    pause_fabric("pattern pause");
+    single_write(TOTAL_FRAMES + 3, 32'h0);
+    expect_error_code(ERR_REFUSED, "frame index out of range before the refused write");
+    single_write(index, 32'h0);
+    expect_error_code(ERR_REFUSED, "single-frame write while an error stands");
+    write_control(0, 0, 1, 0);
+    expect_error_code(ERR_NONE, "CLEAR after the refused write");
+    resume_fabric("resume after the refused write");
+    run_fabric(80, 2);
+    check_tracking("refused single-frame write");
   endtask
 
   // user designs: local logic, and hops across tiles under the fphase rule

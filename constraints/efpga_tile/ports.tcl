@@ -17,20 +17,61 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source /opt/signoff/sdc.tcl
 
+# fabric clock reference
+# The fabric ports serve user latches, which sit on the cluster pulse clocks, and fclk itself clocks no
+# register in the tile. Each channel port therefore counts from the mean arrival at the latches of the
+# cluster whose switch box it enters or leaves.
+set pulse_clocks [lsort [lmap clock [get_clocks -quiet fclk_p*] {get_name $clock}]]
+
 # channels
 # A hop between tiles has two cycles from the launching pulse to the capturing one. Each tile keeps one
 # cycle less 150 ps at its channel ports, so the repeater and its wires get 300 ps, and a fabric I/O
 # register gets 150 ps for its clock-to-output or setup and its wire.
-set fabric_clock [at_mean_arrival fclk]
-set channel_inputs [get_ports {chan_n_in* chan_s_in* chan_e_in* chan_w_in*}]
-set channel_outputs [get_ports {chan_n_out* chan_s_out* chan_e_out* chan_w_out*}]
-set_input_delay {*}$fabric_clock -max 150 $channel_inputs
-set_input_delay {*}$fabric_clock -min 0 $channel_inputs
-set_output_delay {*}$fabric_clock -max 150 $channel_outputs
-set_output_delay {*}$fabric_clock -min 0 $channel_outputs
+foreach side {n s e w} {
+  foreach direction {in out} {
+    set groups {}
+    foreach port [get_ports chan_${side}_${direction}*] {
+      regexp {\[(\d+)\]} [get_full_name $port] -> bit
+      set index [expr {$bit / 20}]
+      switch $side {
+        n { set position [expr {$grid_columns + $index}] }
+        s { set position $index }
+        e { set position [expr {$grid_columns * ($index + 1) - 1}] }
+        w { set position [expr {$grid_columns * $index}] }
+      }
+      dict lappend groups $position $port
+    }
+    dict for {position ports} $groups {
+      if {"fclk_p$position" ni $pulse_clocks} {
+        error "position $position has no pulse clock for its channel ports"
+      }
+      set reference [at_mean_arrival fclk_p$position]
+      if {$direction eq "in"} {
+        set_input_delay {*}$reference -max 150 $ports
+        set_input_delay {*}$reference -min 0 $ports
+      } else {
+        set_output_delay {*}$reference -max 150 $ports
+        set_output_delay {*}$reference -min 0 $ports
+      }
+    }
+  }
+}
 
 # fabric reset and phase
 # Both come from single flops in the top's west strip and cross up to 330 um of array to the farthest tile.
+# They reach the latches of every cluster, so they count from the cluster whose mean arrival lies
+# nearest the mean over all user latches. The clusters are alike, so that is the mean of the cluster means.
+set cluster_means [lmap clock $pulse_clocks {mean_clock_arrival $clock}]
+set overall_mean [expr {[tcl::mathop::+ {*}$cluster_means] / [llength $cluster_means]}]
+set shared_clock [lindex $pulse_clocks 0]
+set nearest inf
+foreach clock $pulse_clocks mean $cluster_means {
+  if {abs($mean - $overall_mean) < $nearest} {
+    set nearest [expr {abs($mean - $overall_mean)}]
+    set shared_clock $clock
+  }
+}
+set fabric_clock [at_mean_arrival $shared_clock]
 set_input_delay {*}$fabric_clock -max 500 [get_ports {frst fphase}]
 set_input_delay {*}$fabric_clock -min 0 [get_ports {frst fphase}]
 
