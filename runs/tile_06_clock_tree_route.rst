@@ -300,3 +300,46 @@ Not run or not checked
 - Filler cells, antenna repair, and the DRC and LVS decks. The violation count is the router's own.
 - The hold of the fabric ports and the setup of the channel outputs, which wait for a reference in
   the constraints that the built tree gives.
+
+Port reference and pulse figures
+--------------------------------
+
+The routed tile was read again with two constraint changes: each channel segment's port delays
+count from the mean arrival of the pulse clock of the cluster that the segment serves, and frst and
+fphase from fclk_p0 (cluster means 256.7, 257.8, 258.8 and 252.5 ps at SS, overall 256.5 ps); W and
+the borrow limit at SS and FF take the routed figures above (SS 195 and 64 ps, FF 90 and 29 ps).
+The routing was not redone. Slack in ps, func mode, routed parasitics, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - hold, frst and fphase into user latches
+     - -296.1
+     - -48.7
+     - -145.3
+     - -20.2
+   * - hold, channel input into user latches
+     - -113.6
+     - +145.8
+     - -59.7
+     - +71.1
+   * - setup, local path through a south I/O track
+     - -8.2
+     - 0.0 (borrows within 64)
+     - +511.5
+     - +511.5
+   * - setup, channel output
+     - -67.3
+     - +201.7
+     - +431.0
+     - +566.2
+
+Setup now meets at SS. Hold still misses on six frst endpoints at SS (total -141.8 ps) and four at FF
+(total -59.6 ps), plus scan_in at FF (-4.2 ps): the frst path is about 200 ps long with a minimum
+input delay of 0, against a latch that closes about 190 ps after it opens, so the flow's hold repair
+must buffer it. The load and shift modes and TT were not read on the routed tile.
