@@ -82,3 +82,16 @@ is listed as open, so that step ends SIGNOFF PARTIAL:
 
 The lock comparison needs the locked limits beside the checkout, so CI in a clone reports it as not
 applicable rather than compared.
+
+A run on commit 3554cfb, again from a fresh clone, with mutants off (``CI_MUTANTS=0``) and 8 threads,
+took the tile through placement with the port delays referenced to the pulse clocks:
+
+::
+
+   figure setup constrained fclk_p0 wns -22.6 tns -81.4 failing 16
+   worst slack min -35.34
+   ci: 10 passed, 0 failed
+   real	6m5.665s
+
+Setup is within the 55 ps aimed at for placement. The hold figure is read with ideal clocks and before
+any hold repair, which the clock tree stage makes.

@@ -26,11 +26,11 @@ placement parasitics, the routed tile the flow's own extraction, not the sign-of
 | target (specification) | measured | from | state |
 |---|---|---|---|
 | 512 LUT4, 3 to 5 clusters a tile after trial synthesis | 4 clusters, 512 LUT4 | Tile: first synthesis and the cluster count | closed |
-| about 22,000 instances a tile (estimate) | 26,637 placed, 27,030 routed | CI run; Tile: clock tree, timing repair and routing | estimate exceeded; three clusters would cut the fabric to 384 LUT4 |
+| about 22,000 instances a tile (estimate) | 26,633 placed, 27,030 routed | CI run; Tile: clock tree, timing repair and routing | estimate exceeded; three clusters would cut the fabric to 384 LUT4 |
 | about 10,000 instances at the top (estimate) | 7,687 cells after synthesis, 14,236 placed with taps | Top level, first synthesis; placement records | closed for now |
 | tile square, 50% starting utilization | 78.30 x 78.30 um, 0.500 placed | CI run | closed at placement |
 | channels between tiles at most 10 um | 9.828 um and 8.100 um; die 366.606 x 181.710 um | Top level, floorplan and placement | closed |
-| tile setup within about 5% of each period at placement | met (worst 0 ps, the latches borrow) | CI run | closed for placement |
+| tile setup within about 5% of each period at placement | -22.6 ps (fclk_p0), hold -35.3 ps before hold repair | CI run on commit 3554cfb | closed for placement (limit about -55 ps) |
 | top setup within about 5% of each period at placement | +77.4 ps, TNS 0 | Top level: placement timed with the rising-edge tile views | closed for placement |
 | setup and hold met in every mode (sign-off) | routed tile, func: setup met at SS and FF; hold -48.7 ps (SS) and -20.2 ps (FF) on frst, -4.2 ps on scan_in (FF); load and shift not read | Tile: clock tree, timing repair and routing | open |
 | skew 80 ps in a tile, 100 ps across the macro | 50.8 ps at the tile's user latches (SS); top not built | Tile: clock tree, timing repair and routing | open at the top |
