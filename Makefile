@@ -1,6 +1,6 @@
 -include flow/efpga_top/efpga_top.mk
 
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 TILE_BUILD := build/efpga_tile
 TILE_VT := RVT LVT
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -18,7 +18,7 @@ CI_MUTANTS ?= 1
 
 all: tile $(if $(wildcard flow/efpga_top/efpga_top.mk),top-place)
 
-tile: tile-place tile-views tile-check tile-image
+tile: tile-final tile-views tile-check tile-image
 
 # synthesis
 tile-synth:
@@ -68,14 +68,6 @@ tile-place: tile-repair
 	@$(STAGE) detail $(TILE_BUILD)/8_placed.odb "$(TILE_BUILD)/7_repair.odb flow/efpga_tile/detail.tcl $(TILE_COMMON)" \
 	  env INPUT=$(TILE_BUILD)/7_repair.odb OUTPUT=$(TILE_BUILD)/8_placed.odb $(OPENROAD) flow/efpga_tile/detail.tcl
 
-# timing views, one corner a session
-tile-views: tile-place
-	@for corner in SS FF; do \
-	  $(STAGE) views_$$corner $(TILE_BUILD)/abstract/efpga_tile_$$corner.lib "$(TILE_BUILD)/8_placed.odb flow/efpga_tile/views.tcl $(TILE_COMMON)" \
-	    env LIB_CORNER=$$corner INPUT=$(TILE_BUILD)/8_placed.odb OUTPUT=$(TILE_BUILD)/abstract/efpga_tile_$$corner.lib \
-	    $(OPENROAD) flow/efpga_tile/views.tcl || exit 1; \
-	done
-
 # floorplan and scan targets on the placed tile
 tile-check: tile-place
 	$(TILE_ENV) INPUT=$(TILE_BUILD)/8_placed.odb SYNTH_STAT=$(TILE_BUILD)/synth/efpga_tile.stat.txt $(OPENROAD) scripts/check_floorplan.tcl
@@ -99,4 +91,21 @@ tile-route: tile-cts
 	@$(STAGE) route $(TILE_BUILD)/11_route.odb "$(TILE_BUILD)/10_groute.odb flow/efpga_tile/route.tcl $(TILE_COMMON)" \
 	  env INPUT=$(TILE_BUILD)/10_groute.odb OUTPUT=$(TILE_BUILD)/11_route.odb $(OPENROAD) flow/efpga_tile/route.tcl
 
-.PHONY: tile-cts tile-route
+# fill, final database and stream
+tile-final: tile-route
+	@$(STAGE) final $(TILE_BUILD)/final/efpga_tile.odb "$(TILE_BUILD)/11_route.odb flow/efpga_tile/final.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/11_route.odb OUTPUT=$(TILE_BUILD)/final/efpga_tile.odb $(OPENROAD) flow/efpga_tile/final.tcl
+	@$(STAGE) gds $(TILE_BUILD)/final/efpga_tile.gds "$(TILE_BUILD)/final/efpga_tile.odb flow/common/gds.sh" \
+	  flow/common/gds.sh efpga_tile $(TILE_BUILD)/final/efpga_tile.def $(TILE_BUILD)/final/efpga_tile.gds
+
+# abstract and timing views of the routed tile, one corner a session
+tile-views: tile-final
+	@$(STAGE) final_abstract $(TILE_BUILD)/views/efpga_tile.lef "$(TILE_BUILD)/final/efpga_tile.odb flow/efpga_tile/abstract.tcl" \
+	  env INPUT=$(TILE_BUILD)/final/efpga_tile.odb OUTPUT=$(TILE_BUILD)/views/efpga_tile.lef $(OPENROAD) flow/efpga_tile/abstract.tcl
+	@for corner in SS TT FF; do \
+	  $(STAGE) views_$$corner $(TILE_BUILD)/views/efpga_tile_$$corner.lib "$(TILE_BUILD)/final/efpga_tile.odb flow/efpga_tile/views.tcl $(TILE_COMMON)" \
+	    env LIB_CORNER=$$corner PARASITICS=route INPUT=$(TILE_BUILD)/final/efpga_tile.odb OUTPUT=$(TILE_BUILD)/views/efpga_tile_$$corner.lib \
+	    $(OPENROAD) flow/efpga_tile/views.tcl || exit 1; \
+	done
+
+.PHONY: tile-cts tile-route tile-final tile-views

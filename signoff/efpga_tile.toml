@@ -73,3 +73,7 @@ load_ff = 5.0
 [[timing.port]]
 name = "*clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

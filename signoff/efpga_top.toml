@@ -29,7 +29,9 @@ reason = "scan chains are swapped in and stitched after placement"
 
 [[macro]]
 name = "efpga_tile"
-lef = "build/efpga_tile/abstract/efpga_tile.lef"
+lef = "build/efpga_tile/views/efpga_tile.lef"
+gds = "build/efpga_tile/final/efpga_tile.gds"
+lib = { SS = "build/efpga_tile/views/efpga_tile_SS.lib", TT = "build/efpga_tile/views/efpga_tile_TT.lib", FF = "build/efpga_tile/views/efpga_tile_FF.lib" }
 
 [[timing.port]]
 name = "fio_*"
@@ -67,3 +69,7 @@ load_ff = 5.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[power]
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

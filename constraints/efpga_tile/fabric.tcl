@@ -1,9 +1,9 @@
 # pulse width and borrow limit by corner
 # W is the widest pulse at the user latch clock pins, rounded up. The borrow limit is the narrowest
-# pulse less the latch setup and the spread of the rising edge, rounded down. SS and FF come from the
-# routed tile (widest 193.2 and 87.1 ps, borrow 65.0 and 30.0 ps). TT was not measured on the layout
-# and keeps the figures of the synthesized tile. The pulse-width script holds the layout to all three.
-set pulse_figures {SS {195 64} TT {110 34} FF {90 29}}
+# pulse less the latch setup and the spread of the rising edge, rounded down. All three corners come
+# from the routed tile (widest 193.2, 124.8 and 87.1 ps, borrow 65.0, 42.0 and 30.0 ps at SS, TT and
+# FF). The pulse-width script holds the layout to them.
+set pulse_figures {SS {195 64} TT {125 42} FF {90 29}}
 set pulse_corner ""
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set pulse_corner $::env(SIGNOFF_CORNER)

@@ -17,6 +17,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source /opt/signoff/sdc.tcl
 
+# Sessions that delete the pulse clocks (the timing views and the clock report) count the ports from
+# the clocks themselves. A port delay with a reference pin on a deleted clock's tree stops the timer
+# (ORD-2018), even once the delay is removed.
+if {[info exists ::ideal_port_reference] && $::ideal_port_reference} {
+  proc at_mean_arrival {clock args} {
+    return [list -clock $clock]
+  }
+}
+
 # fabric clock reference
 # The fabric ports serve user latches, which sit on the cluster pulse clocks, and fclk itself clocks no
 # register in the tile. Each channel port therefore counts from the mean arrival at the latches of the

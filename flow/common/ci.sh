@@ -38,7 +38,7 @@ tile_mode() {
   grep -q 'ci-check faults 0' $log
 }
 
-function_groups=lock,design,bench
+function_groups=lock,design,bench,coverage
 if [ "${CI_MUTANTS:-1}" = 1 ]; then
   function_groups=$function_groups,mutants
 fi

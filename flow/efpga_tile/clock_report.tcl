@@ -1,3 +1,4 @@
+set ::ideal_port_reference 1
 set ::clock_tree_built 1
 source flow/common/open.tcl
 source flow/efpga_tile/settings.tcl

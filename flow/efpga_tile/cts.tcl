@@ -36,19 +36,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# The tile's fclk clocks no register of its own, so its port delays still count from the fclk pin,
-# about 270 ps ahead of the latches' clock at SS. Repair here leaves those port paths alone, because
-# padding them would only follow that offset. They are reported as constrained.
-set fabric_inputs [get_ports {chan_n_in* chan_s_in* chan_e_in* chan_w_in* frst fphase}]
-set fabric_outputs [get_ports {chan_n_out* chan_s_out* chan_e_out* chan_w_out*}]
-set_false_path -hold -from $fabric_inputs
-set_false_path -setup -to $fabric_outputs
+# Shift paths get hold repair too, so scan_en is left free here. scan_mode stays at 0, since a clock
+# gate whose test input is held at 1 passes no edge in the timer.
+unset_case_analysis [get_ports scan_en]
 
 # timing repair
 # Setup is repaired without margin: a latch that borrows reports zero slack, and the configuration
 # latches, transparent while their word is written, all do.
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 20 -verbose
+# The margin covers the fast corner, which this session does not load: at 20 ps scan_in still
+# missed hold at FF by 4 ps after routing.
+repair_timing -hold -hold_margin 40 -verbose
 
 detailed_placement
 optimize_mirroring

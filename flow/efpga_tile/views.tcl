@@ -1,9 +1,24 @@
+set ::ideal_port_reference 1
 # One corner a session, and no driving cell, which write_timing_model would count into every arc.
 set ::no_driving_cell 1
+set routed [expr {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "route"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 source flow/common/open.tcl
 source flow/efpga_tile/settings.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
+
+# parasitics
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(OUTPUT)].spef
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # pulse clocks
 # write_timing_model gives no arc for a clock that is generated on an inner pin, so the pulse clocks
