@@ -658,8 +658,11 @@ package efpga_model_pkg;
     endfunction
 
     // Every LUT is the parity of its inputs and every cluster input, register and track is used,
-    // so a fault on one of them changes the fabric outputs. The phase (0 to 3) picks which quarter
-    // of each segment the connection blocks read, so four phases read every track.
+    // so a fault on one of them changes the fabric outputs. Bits 1:0 of the phase pick which
+    // quarter of each segment the connection blocks read, so four phases read every track. The
+    // phase also picks the turns: horizontal outputs take the vertical tracks in phases 0 to 3,
+    // vertical outputs take the horizontal tracks in phases 4 to 11, and from phase 12 on every
+    // select is drawn alike and the loops that this closes are broken afterwards.
     function void test_pattern(efpga_random random, int phase);
       string message;
       int x;
@@ -669,6 +672,8 @@ package efpga_model_pkg;
       int swap;
       int pick;
       int side;
+      bit vertical_turns;
+      vertical_turns = phase >= 4;
       for (int s = 0; s < SITES; s++) begin
         x = s % FABRIC_COLS;
         y = s / FABRIC_COLS;
@@ -701,21 +706,38 @@ package efpga_model_pkg;
             cb_select[s][j] = 4'(shift);
         end
 
-        // switch box: registers and the turns that close no loop, as in randomize_fabric, plus
-        // west outputs of the east column that take the east side
+        // switch box: registers and turns, in one of two orders that close no loop except
+        // through the turn-arounds at the array edges, or at random
         for (int i = 0; i < TRACKS; i++) begin
           for (side = 0; side < 4; side++)
             sb_select[s][side * TRACKS + i] = 3'(4 + random.below(4));
-          if (random.below(2) == 0)
-            sb_select[s][NORTH * TRACKS + i] = 3'd2;
-          if (random.below(3) == 0)
-            sb_select[s][EAST * TRACKS + i] = 3'(1 + random.below(3));
-          if (random.below(3) == 0)
-            sb_select[s][WEST * TRACKS + i] = random.below(2) ? 3'd1 : 3'd3;
-          if (x == FABRIC_COLS - 1 && random.below(2) == 0)
-            sb_select[s][WEST * TRACKS + i] = 3'd2;
-          if (random.below(2) == 0 && (y > 0 || i < IO_PER_COL))
-            sb_select[s][SOUTH * TRACKS + i] = 3'd1;
+          if (!vertical_turns) begin
+            // as in randomize_fabric, plus west outputs of the east column that take the east side
+            if (random.below(2) == 0)
+              sb_select[s][NORTH * TRACKS + i] = 3'd2;
+            if (random.below(3) == 0)
+              sb_select[s][EAST * TRACKS + i] = 3'(1 + random.below(3));
+            if (random.below(3) == 0)
+              sb_select[s][WEST * TRACKS + i] = random.below(2) ? 3'd1 : 3'd3;
+            if (x == FABRIC_COLS - 1 && random.below(2) == 0)
+              sb_select[s][WEST * TRACKS + i] = 3'd2;
+            if (random.below(2) == 0 && (y > 0 || i < IO_PER_COL))
+              sb_select[s][SOUTH * TRACKS + i] = 3'd1;
+          end else if (phase >= 12) begin
+            // every select alike, turns of any kind
+            for (side = 0; side < 4; side++)
+              sb_select[s][side * TRACKS + i] = 3'(random.below(8));
+          end else begin
+            // horizontal outputs run straight, vertical outputs take any side
+            if (random.below(2) == 0)
+              sb_select[s][EAST * TRACKS + i] = 3'd3;
+            if (random.below(2) == 0)
+              sb_select[s][WEST * TRACKS + i] = 3'd2;
+            if (random.below(3) != 0)
+              sb_select[s][NORTH * TRACKS + i] = 3'(1 + random.below(3));
+            if (random.below(3) != 0)
+              sb_select[s][SOUTH * TRACKS + i] = 3'(1 + random.below(3));
+          end
           if (random.below(16) == 0)
             sb_select[s][random.below(4) * TRACKS + i] = 3'd0;
         end

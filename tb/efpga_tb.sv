@@ -94,9 +94,12 @@ module efpga_tb;
   `include "efpga_tb_ports.svh"
   `include "efpga_tb_tests.svh"
 
-  // watchdog
+  // watchdog, with room for the pattern loads of the coded runs
   initial begin
-    #10000;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    #((name == "coded") ? 35000 : 10000);
     fail("watchdog: the run did not end");
     $display("BENCH FAIL");
     $finish;

@@ -223,6 +223,8 @@
     longint cycles;
     int first;
     int count;
+    int half;
+    int phases[10];
     random = new(seed * 101 + 3);
 
     // the whole fabric, then a range of whole cluster positions
@@ -252,9 +254,13 @@
     run_fabric(60, 2);
     check_tracking("coded");
 
-    // two of the four test patterns in each seed
-    for (int n = 0; n < 2; n++) begin
-      pattern_load(2 * ((seed - 1) % 2) + n);
+    // ten test patterns in each seed: two with horizontal turns, four with vertical turns and four
+    // with turns at random, so that both seeds together read every track in each turn order
+    half = 2 * ((seed - 1) % 2);
+    phases = '{half, half + 1, 2 * half + 4, 2 * half + 5, 2 * half + 6, 2 * half + 7,
+               2 * half + 12, 2 * half + 13, 2 * half + 14, 2 * half + 15};
+    foreach (phases[n]) begin
+      pattern_load(phases[n]);
       if (n == 0)
         refused_write_check();
     end
@@ -270,6 +276,10 @@
     random = new(seed * 37 + phase);
     image = new();
     image.test_pattern(random, phase);
+
+    // The stopped fabric ignores its inputs, so they hold through the load. Changing inputs would
+    // keep the simulator evaluating every channel at every fclk edge of the load.
+    input_mode = 0;
     load_image(image, 0, TOTAL_FRAMES, 0, what, 0, cycles);
     run_fabric(160, 2);
     check_tracking(what);
