@@ -1,0 +1,30 @@
+SIGNOFF_TILE ?= build/signoff/efpga_tile
+SIGNOFF_TOP ?= build/signoff/efpga_top
+TILE_FINAL ?= build/efpga_tile/final
+TOP_FINAL ?= build/efpga_top/final
+ARC_OUT ?= build/efpga_tile/views
+IR_REPORT ?= build/ir_sum/clock_cells.csv
+TILE_COPIES ?= 8
+ARC_VT ?= RVT LVT SLVT
+ARC_THREADS ?= 2
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
+
+.PHONY: ir-sum vt-share arc-table
+
+# IR drop of both levels summed at every tile cell, at 1.25 times the virus power
+ir-sum:
+	@mkdir -p $(dir $(IR_REPORT))
+	$(CHECK_PYTHON) scripts/power/ir_sum.py --tile $(SIGNOFF_TILE) --top $(SIGNOFF_TOP) \
+	  --limits signoff/efpga_tile.limits.toml signoff/efpga_top.limits.toml \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --copies $(TILE_COPIES) --report $(IR_REPORT)
+
+# threshold flavours of the final netlists, every tile copy counted at the top
+vt-share:
+	$(CHECK_PYTHON) scripts/power/vt_share.py --tile $(TILE_FINAL)/efpga_tile.v --top $(TOP_FINAL)/efpga_top.v \
+	  --copies $(TILE_COPIES)
+
+# switch-box and connection-block arc delays of the routed tile, one table per corner
+arc-table:
+	$(CHECK_PYTHON) scripts/arcs/arc_table.py --odb $(TILE_FINAL)/efpga_tile.odb --parasitics $(SIGNOFF_TILE)/parasitics \
+	  --out $(ARC_OUT) --vt '$(ARC_VT)' --threads $(ARC_THREADS)

@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import math
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import chains  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+FLAVOURS = ("R", "L", "SL")
+
+
+class CheckError(Exception):
+    pass
+
+
+def module_names(path):
+    with open(path) as handle:
+        return set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
+
+
+def write_cells(out_dir):
+    """Kit models for every threshold, with the project's sequential and delay models in place of the kit's."""
+    kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    kit_files = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*_RVT_*.v"))) + [os.path.join(kit, "empty.v")]
+    own_files = [os.path.join(HERE, "scan_cells.v"), os.path.join(ROOT, "tb/cells/efpga_delay_models.v")]
+    for path in kit_files + own_files:
+        if not os.path.isfile(path):
+            raise CheckError(f"cell models missing: {path}")
+    replaced = set()
+    for path in own_files:
+        replaced |= module_names(path)
+
+    # the testbench's models win over the kit's and over this check's own
+    dropped = {path: replaced for path in kit_files}
+    dropped[own_files[0]] = module_names(own_files[1])
+    dropped[own_files[1]] = set()
+    text = ""
+    for path in kit_files + own_files:
+        with open(path) as handle:
+            body = handle.read()
+        body = re.sub(r"^\s*module\s+(\w+)\b.*?^\s*endmodule\b",
+                      lambda m: "" if m.group(1) in dropped[path] else m.group(0), body, flags=re.S | re.M)
+        text += body + "\n"
+
+    files = []
+    for tag in FLAVOURS:
+        path = os.path.join(out_dir, f"cells_{tag}.v")
+        with open(path, "w") as handle:
+            handle.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{tag}"))
+        files.append(path)
+    return files
+
+
+def chain_plan(modules, level):
+    """Expected chains, each with its length counted from the netlist, and the structural findings."""
+    problems = []
+    tile = modules.get("efpga_tile")
+    if tile is None:
+        raise CheckError("no efpga_tile module in the netlists")
+    tile_flops = chains.scan_flops(tile)
+    for name in chains.plain_flops(tile):
+        problems.append(f"efpga_tile: flop {name} is not a scan flop")
+    for name, clock in chains.flop_clocks(tile).items():
+        if clock != "cfgclk":
+            problems.append(f"efpga_tile: scan flop {name} is clocked from {clock}")
+
+    if level == "efpga_tile":
+        return [("scan_in", "scan_out", len(tile_flops), set(tile_flops))], problems
+
+    top = modules["efpga_top"]
+    for name in chains.plain_flops(top):
+        problems.append(f"efpga_top: flop {name} is not a scan flop")
+    clocks = chains.flop_clocks(top)
+    by_clock = {}
+    for name, clock in clocks.items():
+        by_clock.setdefault(clock, []).append(name)
+    for clock in by_clock:
+        if clock not in ("cfgclk", "fclk"):
+            problems.append(f"efpga_top: {len(by_clock[clock])} scan flops clocked from {clock}")
+    tiles = [name for cell, name, _ in top.insts if cell == "efpga_tile"]
+    fabric = by_clock.get("fclk", [])
+    half = math.ceil(len(fabric) / 2)
+    plan = [
+        ("scan_in[0]", "scan_out[0]", len(by_clock.get("cfgclk", [])), set(by_clock.get("cfgclk", []))),
+        ("scan_in[1]", "scan_out[1]", len(tiles) * len(tile_flops), None),
+        ("scan_in[2]", "scan_out[2]", half, set(fabric)),
+        ("scan_in[3]", "scan_out[3]", len(fabric) - half, set(fabric)),
+    ]
+    return plan, problems
+
+
+def tile_order(name):
+    match = re.search(r"g_row\[(\d+)\]\.g_col\[(\d+)\]", name)
+    return (int(match.group(1)), int(match.group(2))) if match else (99, 99)
+
+
+def trace_chains(modules, level, plan, problems):
+    module = modules[level]
+    traced = []
+    seen = {}
+    for index, (scan_in, scan_out, expected, domain) in enumerate(plan):
+        try:
+            stages, inverters = chains.trace(modules, module, scan_in, scan_out)
+        except chains.NetlistError as error:
+            problems.append(f"chain {index}: {error}")
+            traced.append(None)
+            continue
+        flops = chains.flatten(stages)
+        inversions = chains.inversions(stages, inverters)
+        traced.append((len(flops), inversions))
+        if len(flops) != expected:
+            problems.append(f"chain {index}: {len(flops)} flops traced, {expected} counted")
+        macros = [stage[0] for stage in stages if isinstance(stage, tuple)]
+        if domain is None:
+            if len(macros) != len(stages) or macros != sorted(macros, key=tile_order):
+                problems.append(f"chain {index}: does not pass only the tiles in index order")
+        else:
+            for flop in flops:
+                if flop not in domain:
+                    problems.append(f"chain {index}: {flop} is outside the chain's clock domain")
+        for flop in flops:
+            if flop in seen:
+                problems.append(f"chain {index}: {flop} is on chain {seen[flop]} as well")
+            seen[flop] = index
+
+    own = set(chains.scan_flops(module))
+    missing = own - set(seen)
+    if missing:
+        problems.append(f"{len(missing)} scan flops of {level} on no complete chain, for example {sorted(missing)[0]}")
+    return traced
+
+
+def simulate(args, level, plan, cells, work):
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            raise CheckError(f"{tool} not found")
+    width = len(plan)
+    longest = max(expected for _, _, expected, _ in plan)
+    cycles = 2 * longest + 64
+    generator = random.Random(args.seed)
+    pattern = [[generator.randint(0, 1) for _ in range(width)] for _ in range(cycles)]
+    pattern_path = os.path.join(work, "pattern.mem")
+    with open(pattern_path, "w") as handle:
+        for bits in pattern:
+            handle.write("".join(str(bit) for bit in reversed(bits)) + "\n")
+
+    sources = [os.path.join(HERE, "scan_tb.v")] + cells + [args.netlist]
+    if level == "efpga_top":
+        sources.append(args.tile_netlist)
+    image = os.path.join(work, "scan.vvp")
+    command = ["iverilog", "-g2005", "-o", image, "-s", "scan_tb"]
+    if level == "efpga_top":
+        command.append("-DTOP")
+    run(command + sources, os.path.join(work, "compile.log"), args.timeout)
+    log = os.path.join(work, "sim.log")
+    run(["vvp", "-n", image, f"+cycles={cycles}", f"+pattern={pattern_path}"], log, args.timeout)
+
+    samples = {}
+    done = False
+    with open(log) as handle:
+        for line in handle:
+            match = re.fullmatch(r"sample (\d+) ([01xzXZ]+)\s*", line)
+            if match:
+                bits = match.group(2)[::-1]
+                if len(bits) != width:
+                    raise CheckError(f"sample line of the wrong width: {line.strip()}")
+                samples[int(match.group(1))] = bits
+            elif re.fullmatch(r"done (\d+)\s*", line):
+                done = True
+            elif re.search(r"error|ERROR", line):
+                raise CheckError(f"simulator: {line.strip()}")
+    if not done or len(samples) != cycles:
+        raise CheckError(f"simulation ended early: {len(samples)} of {cycles} samples (see {log})")
+
+    results = []
+    for chain in range(width):
+        inputs = [bits[chain] for bits in pattern]
+        outputs = [samples[k][chain] for k in range(cycles)]
+        results.append(measure(inputs, outputs, cycles - 64))
+    return results, cycles
+
+
+def measure(inputs, outputs, last_delay):
+    """The smallest delay and polarity under which the output repeats the input."""
+    for delay in range(0, last_delay + 1):
+        tail = outputs[delay:]
+        if any(bit not in "01" for bit in tail):
+            continue
+        for polarity in (0, 1):
+            if all(int(tail[k]) == inputs[k] ^ polarity for k in range(len(tail))):
+                unknown = sum(1 for bit in outputs[:delay] if bit not in "01")
+                return delay, polarity, unknown
+    return None
+
+
+def run(command, log, timeout):
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{command[0]} timed out after {timeout} s (see {log})")
+    if result.returncode != 0:
+        raise CheckError(f"{command[0]} exited with {result.returncode} (see {log})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=("efpga_tile", "efpga_top"), required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--tile-netlist")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+    level = args.level
+
+    try:
+        if level == "efpga_top" and not args.tile_netlist:
+            raise CheckError("the top needs --tile-netlist")
+        netlists = [args.netlist] + ([args.tile_netlist] if level == "efpga_top" else [])
+        for path in netlists:
+            if not os.path.isfile(path):
+                raise CheckError(f"netlist missing: {path}")
+        os.makedirs(args.work, exist_ok=True)
+
+        try:
+            modules = chains.read_netlist(netlists)
+            chains.link(modules, level)
+        except chains.NetlistError as error:
+            raise CheckError(str(error))
+        plan, problems = chain_plan(modules, level)
+        traced = trace_chains(modules, level, plan, problems)
+
+        cells = write_cells(args.work)
+        results, cycles = simulate(args, level, plan, cells, args.work)
+    except CheckError as error:
+        print(f"scan: {level} fail ({error})")
+        return 1
+
+    for problem in problems:
+        print(f"structure: {problem}")
+    figures = []
+    passed = not problems
+    for index, ((scan_in, scan_out, expected, _), result) in enumerate(zip(plan, results)):
+        inverters = 0
+        if traced[index] is not None:
+            inverters = traced[index][1] - traced[index][0]
+        polarity = (expected + inverters) % 2
+        if result is None:
+            print(f"chain {index}: {scan_in} to {scan_out}, {expected} flops counted, "
+                  f"no shift of the pattern seen at the output")
+            figures.append(f"chain {index} length none")
+            passed = False
+            continue
+        delay, seen_polarity, unknown = result
+        good = delay == expected and seen_polarity == polarity
+        passed = passed and good
+        print(f"chain {index}: {scan_in} to {scan_out}, {expected} flops counted, shift length {delay}, "
+              f"{'inverted' if seen_polarity else 'true'} (expected {'inverted' if polarity else 'true'}), "
+              f"{unknown} unknown bits before the first, {'pass' if good else 'fail'}")
+        figures.append(f"chain {index} length {delay}")
+
+    print(f"scan: {level} {', '.join(figures)} over {cycles} shift cycles {'pass' if passed else 'fail'}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
