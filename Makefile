@@ -1,4 +1,5 @@
 -include flow/efpga_top/efpga_top.mk
+-include scripts/checks_sim.mk scripts/timing/checks_timing.mk scripts/power/checks_power.mk
 
 NUM_CORES ?= 8
 TILE_BUILD := build/efpga_tile
@@ -16,7 +17,8 @@ CI_MUTANTS ?= 1
 .PHONY: all tile tile-synth tile-synth-levels tile-floorplan tile-pins tile-pdn tile-abstract tile-scan tile-global \
 	tile-stitch tile-repair tile-place tile-views tile-check tile-image ci
 
-all: tile $(if $(wildcard flow/efpga_top/efpga_top.mk),top-place)
+.DEFAULT_GOAL := all
+all: tile $(if $(wildcard flow/efpga_top/efpga_top.mk),top-final)
 
 tile: tile-final tile-views tile-check tile-image
 
@@ -91,10 +93,15 @@ tile-route: tile-cts
 	@$(STAGE) route $(TILE_BUILD)/11_route.odb "$(TILE_BUILD)/10_groute.odb flow/efpga_tile/route.tcl $(TILE_COMMON)" \
 	  env INPUT=$(TILE_BUILD)/10_groute.odb OUTPUT=$(TILE_BUILD)/11_route.odb $(OPENROAD) flow/efpga_tile/route.tcl
 
+# last setup and hold repair on the routed tile, with extracted parasitics
+tile-eco: tile-route
+	@$(STAGE) eco $(TILE_BUILD)/12_eco.odb "$(TILE_BUILD)/11_route.odb flow/efpga_tile/eco.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/11_route.odb OUTPUT=$(TILE_BUILD)/12_eco.odb $(OPENROAD) flow/efpga_tile/eco.tcl
+
 # fill, final database and stream
-tile-final: tile-route
-	@$(STAGE) final $(TILE_BUILD)/final/efpga_tile.odb "$(TILE_BUILD)/11_route.odb flow/efpga_tile/final.tcl $(TILE_COMMON)" \
-	  env INPUT=$(TILE_BUILD)/11_route.odb OUTPUT=$(TILE_BUILD)/final/efpga_tile.odb $(OPENROAD) flow/efpga_tile/final.tcl
+tile-final: tile-eco
+	@$(STAGE) final $(TILE_BUILD)/final/efpga_tile.odb "$(TILE_BUILD)/12_eco.odb flow/efpga_tile/final.tcl $(TILE_COMMON)" \
+	  env INPUT=$(TILE_BUILD)/12_eco.odb OUTPUT=$(TILE_BUILD)/final/efpga_tile.odb $(OPENROAD) flow/efpga_tile/final.tcl
 	@$(STAGE) gds $(TILE_BUILD)/final/efpga_tile.gds "$(TILE_BUILD)/final/efpga_tile.odb flow/common/gds.sh" \
 	  flow/common/gds.sh efpga_tile $(TILE_BUILD)/final/efpga_tile.def $(TILE_BUILD)/final/efpga_tile.gds
 
@@ -108,4 +115,10 @@ tile-views: tile-final
 	    $(OPENROAD) flow/efpga_tile/views.tcl || exit 1; \
 	done
 
-.PHONY: tile-cts tile-route tile-final tile-views
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
+
+# both levels to GDS, then sign-off and the project's own checks
+signoff: tile-views top-final
+	flow/common/signoff.sh
+
+.PHONY: signoff

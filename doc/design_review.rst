@@ -158,3 +158,25 @@ is filled in from the run or test that covers the finding.
        from the delay chain after the tree; hops -setup 2 -hold 1
      - the three-latch chain of the two-latch case at SS, TT and FF; placed timing of the tile
      - Q arrival 58.8 ps, chain slack +837.9 ps at SS (run record "Two-latch timing trial")
+   * - L2
+     - With the user registers' data-to-output arcs in place, the timer's latch iteration around the
+       fabric's register loops did not end within an hour on the routed tile, in sign-off's timing and
+       power sessions as in the flow's clock tree stage, so no slack was reported at all
+     - high
+     - the constraints cut the user registers' D-to-Q arcs, with the borrow limit kept at their inputs;
+       a project script carries each register's borrowed time over its register-to-register paths to a
+       fixed point and fails where a register would borrow beyond its limit or an output budget would be
+       missed
+     - the borrow script on the final tile in func and load at SS and FF
+     - open: see the tile's sign-off record
+   * - L3
+     - A user register that drives a south fabric I/O track may use any enable select, so a register
+       that reads that track back through a connection block is timed in one cycle. Those paths
+       (register, LUT, I/O segment, connection block, crossbar, LUT, hold cell) are about 1.15 ns at SS,
+       and borrow the whole pulse or miss
+     - medium
+     - proposed: the usage rule of the specification's section Fabric I/O tracks is narrowed, so that a
+       user register read back from an I/O track follows the hop rule, with the bench's rule assertion
+       and a hop multicycle through the south I/O segment drivers to user registers only
+     - the borrow script and sign-off setup at SS on the final tile
+     - open: not changed in this pass

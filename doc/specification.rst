@@ -736,8 +736,11 @@ Local path
 A path from a user register through the crossbar and a LUT to a user register of the same cluster
 closes in one fclk cycle. The timer checks setup into a latch at the first closing edge after the
 launch, so each pulse clock is given a waveform whose closing edge stands at its opening time. The
-next pulse is then the capture, with no multicycle, and a borrowing latch passes its own D-to-Q
-delay on to the next stage. The closing edge is moved W late by a falling-edge clock latency while
+next pulse is then the capture, with no multicycle. The registers' D-to-Q arcs are cut in the
+constraints, because with them the timer's latch iteration around the fabric's register loops does
+not end, so a register that borrows passes no borrowed time to the next stage in the timer. A project
+script carries that time over the register-to-register paths instead and holds every register within
+its borrow limit. The closing edge is moved W late by a falling-edge clock latency while
 clocks are ideal, and by the delay chain itself once the tree is built, so hold lies W after the
 launching edge. Borrowing is limited to the capturing pulse by set_max_time_borrow. Paths into flops
 keep the ordinary edges.
@@ -906,6 +909,45 @@ The fclk tree is an H-tree from the die centre to the middle of each tile's sout
 fabric I/O registers on their own branch. Skew is at most 80 ps within a tile and 100 ps across the
 macro.
 
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze from the first synthesis of the frozen RTL at four clusters, whose
+cells take 2,821.2 um^2. At 50% utilization with the monitor hole, the tile's core side is
+
+side = ceil(sqrt(2,821.2 / 0.5 + 144) / 0.27) x 0.27 = 76.14 um
+
+rounded up to whole rows of 0.27 um, and the die adds 1.08 um on each side for the rails and end
+caps. The top's strips and channels are rounded to its track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - area (um^2)
+     - parts
+   * - efpga_tile core
+     - 76.14
+     - 76.14
+     - 5,797.3
+     - cells at 50%, monitor hole 144 um^2
+   * - efpga_tile die
+     - 78.30
+     - 78.30
+     - 6,130.9
+     - core and 1.08 um on each side
+   * - efpga_top die
+     - 366.606
+     - 181.710
+     - 66,616.0
+     - west strip 19.872, 4 tiles, 3 channels of 9.828, east strip 4.050 across; south strip 12.960,
+       2 tiles, 1 channel of 8.100, north strip 4.050 up
+
+Tile (c, r) is placed unrotated with its south-west corner at (19.872 + 88.128c, 12.960 + 86.400r) um.
+The planning figures of the previous section (70 um tiles, 334 x 166 um) are superseded by these.
+
 Power grid
 ----------
 
@@ -972,3 +1014,10 @@ simulation expects that polarity.
 
 Each chain stays in one clock domain, so no lockup latch is needed. In shift the configuration gates
 and pulse generators are held off by scan_mode. Latches are tested through configuration loads.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state that this specification describes, with ``CLUSTERS`` = 4. A later
+change to rtl/ needs a reason from a sign-off report, a review or a failing test, and is recorded in
+the design review with that reason.

@@ -20,6 +20,10 @@ sdc = ["constraints/efpga_tile/shift.sdc"]
 
 [sim]
 models = ["tb/cells/efpga_delay_models.v"]
+# Configuration latches have no reset, so a random start can close routing loops through the turns
+# before the first load. Each turn gets its gate delay, so such a loop oscillates until it is
+# configured instead of stopping the simulator.
+delay_ps = { "*.u_arc.u_turn" = 15 }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -77,3 +81,18 @@ driver = "BUFx2_ASAP7_75t_R"
 [power]
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["*.u_reg_?.u_latch", "*.u_cfglat.u_latch"]
+reason = "user registers are pulsed latches and every configuration bit is a latch, as the specification's sections User registers and Frame map set out"
+
+[[allow]]
+what = "loop"
+names = ["*.u_arc.u_turn"]
+reason = "routing loops close only through switch-box turns, and each is cut at a turn's track-to-track arc (specification, section Switch box)"
+
+[[crossing]]
+scheme = "static"
+from = ["*.u_cfglat.u_latch"]
+reason = "configuration latches are written only while the fabric clock is stopped, and the run request reaches fclk through a synchronizer in the top's clock control (specification, sections Frame interface and Fabric clock control); their outputs are bounded to two cfgclk periods in the constraints"

@@ -73,3 +73,30 @@ load_ff = 5.0
 [power]
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_run_ctrl.run_req", "u_clock_ctrl.echo"]
+reason = "four-phase run handshake between cfgclk and fclk, each direction through a two-flop synchronizer (specification, section Fabric clock control)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_run_ctrl.rst_req"]
+reason = "rst_req rises a cfgclk cycle ahead of run_req and is held until the echo returns, so the fclk side reads it only once the synchronized run request has arrived"
+
+[[crossing]]
+scheme = "reset"
+from = ["fclk_rst_n"]
+to = ["u_fabric_reset.stage1"]
+reason = "asynchronous fabric reset into its two-flop reset synchronizer (specification, section Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfgclk_rst_n"]
+to = ["u_cfg_reset.stage1"]
+reason = "asynchronous configuration reset into its two-flop reset synchronizer (specification, section Resets)"
+
+[[crossing]]
+scheme = "static"
+from = ["g_row[*].g_col[*].u_tile.chan_n_out", "g_row[*].g_col[*].u_tile.chan_s_out", "g_row[*].g_col[*].u_tile.chan_e_out", "g_row[*].g_col[*].u_tile.chan_w_out"]
+reason = "the cfgclk part of a tile's channel outputs comes from its configuration latches, which are written only while the fabric clock is stopped; the fclk part is a timed channel hop"

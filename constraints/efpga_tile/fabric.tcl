@@ -74,6 +74,13 @@ set user_inputs [get_pins *.u_reg_?.u_latch/D]
 # A user register may borrow only within its own pulse, less the latch setup and the pulse spread.
 set_max_time_borrow $borrow_limit $user_latches
 
+# The data-to-output arcs of the user registers are cut. With them the timer's latch iteration around
+# the fabric's register loops did not end within an hour on the routed tile, and with them cut it takes
+# seconds. Each register input is still checked against its pulse with the borrow limit, but time that
+# an input borrows is not carried on to the paths that the register launches. The borrow script holds
+# every register's outgoing slack to at least the time that its input borrows.
+set_disable_timing -from D -to Q $user_latches
+
 # channel hops
 # The south-row segments that reach the fabric output registers load every cycle, so they keep one cycle.
 set positions [expr {[llength [get_cells *.u_drive.u_segdrv]] / 80}]

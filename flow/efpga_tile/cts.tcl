@@ -19,13 +19,6 @@ foreach inst [concat [get_cells *.u_pgen.u_pgen_and] [get_cells *.u_cfggate.u_ic
   }
 }
 
-# The latches' data-to-output arcs are cut in this stage. With them, the timer's latch iteration ran
-# for over 20 minutes, in the tree builder's latency balancing and again in the first slack report
-# after the tree. The repair then still sees every latch input with its borrow limit, but carries no
-# borrowed time on to the next stage, which sign-off times in full.
-set latch_cells [get_cells {*.u_reg_?.u_latch *.u_cfglat.u_latch}]
-set_disable_timing -from D -to Q $latch_cells
-
 # The tree builder reconnects held sinks, which it refuses on a dont_touch cell (ODB-0370).
 unset_dont_touch $kit_cells
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
@@ -39,7 +32,6 @@ set_dont_touch $kit_cells
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_disable_timing -from D -to Q $latch_cells
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

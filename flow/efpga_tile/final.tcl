@@ -14,9 +14,9 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# final database, DEF for the stream and the netlist without fill
+# final database, DEF for the stream and the netlist
 set final [file dirname $::env(OUTPUT)]
 file mkdir $final
 write_db $::env(OUTPUT)
 write_def $final/$::env(DESIGN).def
-write_verilog -remove_cells [get_lib_cells {*FILLER* TAPCELL* DECAP*}] $final/$::env(DESIGN).v
+write_verilog $final/$::env(DESIGN).v

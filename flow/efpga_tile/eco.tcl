@@ -1,0 +1,80 @@
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/efpga_tile/settings.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock M4-$max_routing_layer
+
+# extracted parasitics of the routed tile
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(OUTPUT)].spef
+write_spef $spef
+read_spef $spef
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: before setup %.1f hold %.1f" $setup_before $hold_before]
+
+# The hold margin of the clock tree stage covers the fast corner, which this session does not load.
+set hold_margin 40
+if {$hold_before >= $hold_margin} {
+  puts "eco: nothing to repair"
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# cells as routed
+# They are locked, so that only new hold buffers are placed and only their nets are routed again.
+set block [ord::get_db_block]
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+
+# hold repair
+# Setup is not repaired here. On the routed tile the resizer read the south I/O segment paths at
+# -146.8 ps against -9.3 ps extracted, and crashed when it rebuffered them (RSZ-0075, signal 11).
+# scan_en is left free, as in the clock tree stage, so that shift paths keep their hold.
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+dict for {name status} $routed_cells {
+  [$block findInst $name] setPlacementStatus $status
+}
+
+# Nets on a new cell lose their wires, and the router joins them again.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $routed_cells [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $changed_nets] nets rerouted"
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc [file dirname $::env(OUTPUT)]/logs/eco_drc.rpt -verbose 1
+
+suppress_message ODB 383
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# the result, extracted again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+puts [format "eco: after setup %.1f hold %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_db $::env(OUTPUT)
