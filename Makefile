@@ -74,8 +74,8 @@ tile-place: tile-repair
 tile-check: tile-place
 	$(TILE_ENV) INPUT=$(TILE_BUILD)/8_placed.odb SYNTH_STAT=$(TILE_BUILD)/synth/efpga_tile.stat.txt $(OPENROAD) scripts/check_floorplan.tcl
 
-tile-image: tile-place
-	$(TILE_ENV) INPUT=$(TILE_BUILD)/8_placed.odb OUTPUT=doc/floorplan_tile.png flow/efpga_tile/image.sh
+tile-image: tile-final
+	$(TILE_ENV) INPUT=$(TILE_BUILD)/final/efpga_tile.odb OUTPUT=doc/floorplan_tile.png flow/efpga_tile/image.sh
 
 # continuous integration
 ci:
@@ -122,3 +122,9 @@ signoff: tile-views top-final
 	flow/common/signoff.sh
 
 .PHONY: signoff
+
+# borrowed time carried over the tile's register paths, which the constraints leave out
+borrow:
+	scripts/borrow/borrow.sh build/signoff/efpga_tile/layout/final.odb build/signoff/efpga_tile/parasitics build/checks_borrow
+
+.PHONY: borrow

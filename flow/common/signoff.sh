@@ -24,7 +24,7 @@ step() {
 step tile signoff run signoff/efpga_tile.toml -j $jobs
 step top signoff run signoff/efpga_top.toml -j $jobs
 
-for check in scan-sim four-state flat-timing skew pulse-width ir-sum vt-share arc-table; do
+for check in scan-sim four-state flat-timing skew pulse-width borrow ir-sum vt-share arc-table; do
   step $check make --no-print-directory $check
 done
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# layout picture of the placed tile: cells coloured by kind
+# layout picture of the tile: cells coloured by kind
 set -e
 boxes=${BUILD:?}/image/efpga_tile.boxes
 mkdir -p $(dirname $boxes)

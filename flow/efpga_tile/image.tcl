@@ -8,6 +8,9 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} {
+    continue
+  }
   switch -glob -- $name {
     *u_cfglat.u_latch {
       regexp {g_pos\\?\[(\d+)} $name -> position
