@@ -14,14 +14,23 @@ TOP_RTL = $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/tile/*.sv)
 # stages run again when the content of their inputs or their command changes
 TOP_STAGE = BUILD=$(TOP_BUILD) flow/common/stage.sh
 TOP_SDC = $(firstword $(wildcard constraints/efpga_top/func.sdc) $(TOP_BUILD)/scratch.sdc)
-TOP_TILE_LEF = build/efpga_tile/abstract/efpga_tile.lef
-TOP_TILE_LIB = build/efpga_tile/abstract/efpga_tile_SS.lib
-TOP_OPENROAD = env ASAP7_USE_VT='RVT LVT' SDC=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) \
+
+# views of the routed tile, one Liberty file a corner
+TOP_TILE_LEF = build/efpga_tile/views/efpga_tile.lef
+TOP_TILE_LIB_SS = build/efpga_tile/views/efpga_tile_SS.lib
+TOP_TILE_LIB_TT = build/efpga_tile/views/efpga_tile_TT.lib
+TOP_TILE_LIB_FF = build/efpga_tile/views/efpga_tile_FF.lib
+TOP_TILE_GDS = build/efpga_tile/final/efpga_tile.gds
+TOP_TILE_ODB = build/efpga_tile/final/efpga_tile.odb
+TOP_TILE_SPEF_SS = build/efpga_tile/views/efpga_tile_SS.spef
+TOP_OPENROAD = env ASAP7_USE_VT='RVT LVT' SDC=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF) \
+	TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_TT=$(TOP_TILE_LIB_TT) TILE_LIB_FF=$(TOP_TILE_LIB_FF) \
 	taskset -c $(TOP_CPUS) openroad -threads 4 -exit -no_init
 TOP_COMMON = flow/efpga_top/open.tcl flow/efpga_top/settings.tcl $(TOP_SDC) $(TOP_TILE_LEF) \
-	$(wildcard $(TOP_TILE_LIB) constraints/efpga_top/*.tcl)
+	$(wildcard $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF) constraints/efpga_top/*.tcl)
 
-.PHONY: top-synth top-floorplan top-place top-timing top-picture
+.PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-final \
+	top-cts-timing top-final-timing top-tile-latency
 
 # The front end copies generate-block constants of the black box into its instances as
 # parameters, which the netlist readers refuse, so they are dropped from the tile instances.
@@ -48,17 +57,64 @@ top-place: top-floorplan
 		env INPUT=$(TOP_BUILD)/3_pdn.odb OUTPUT=$(TOP_BUILD)/4_place.odb \
 		$(TOP_OPENROAD) flow/efpga_top/place.tcl
 
-# the placed top at each corner, with the tile's view of the same corner
-top-timing: top-place
+# a database at each corner, with the tile's view of the same corner, one corner a session:
+# database, parasitics (placement or route), log name
+define top_corners
 	for corner in SS FF; do \
-		env LIB_CORNER=$$corner INPUT=$(TOP_BUILD)/4_place.odb $(TOP_OPENROAD) flow/efpga_top/corner.tcl \
-			> $(TOP_BUILD)/logs/top_timing_$$corner.log || exit 1; \
-		grep -E '^(report|tns|wns|worst)|[0-9]\.[0-9]+$$' $(TOP_BUILD)/logs/top_timing_$$corner.log; \
+		env LIB_CORNER=$$corner PARASITICS=$(2) INPUT=$(TOP_BUILD)/$(1).odb $(TOP_OPENROAD) flow/efpga_top/corner.tcl \
+			> $(TOP_BUILD)/logs/$(3)_$$corner.log || exit 1; \
+		grep -E '^(report|tns|wns|worst)|[0-9]\.[0-9]+$$' $(TOP_BUILD)/logs/$(3)_$$corner.log; \
 	done
+endef
 
-# picture of the placed top: tiles, cells by unit and pins
-top-picture: top-place
-	env INPUT=$(TOP_BUILD)/4_place.odb OUTPUT=$(TOP_BUILD)/picture.txt STRAP_LAYERS=M9 taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/picture.tcl > $(TOP_BUILD)/logs/top_picture.log
+top-timing: top-place
+	$(call top_corners,4_place,placement,top_timing)
+
+# the routed tile's fclk latency at SS, which its views leave out
+top-tile-latency:
+	$(TOP_STAGE) top_tile_latency $(TOP_BUILD)/tile_latency_SS.tcl \
+		"$(TOP_TILE_ODB) $(TOP_TILE_SPEF_SS) flow/efpga_top/tile_latency.tcl $(wildcard constraints/efpga_tile/*)" \
+		env LIB_CORNER=SS ASAP7_USE_VT='RVT LVT' SDC=constraints/efpga_tile/func.sdc INPUT=$(TOP_TILE_ODB) \
+		SPEF=$(TOP_TILE_SPEF_SS) OUTPUT=$(TOP_BUILD)/tile_latency_SS.tcl \
+		taskset -c $(TOP_CPUS) openroad -threads 4 -exit -no_init flow/efpga_top/tile_latency.tcl
+
+# clock trees of fclk and cfgclk, then setup and hold repair
+top-cts: top-place top-tile-latency
+	$(TOP_STAGE) top_cts $(TOP_BUILD)/5_cts.odb \
+		"$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/tile_latency_SS.tcl flow/efpga_top/cts.tcl flow/efpga_top/report.tcl $(TOP_COMMON)" \
+		env INPUT=$(TOP_BUILD)/4_place.odb OUTPUT=$(TOP_BUILD)/5_cts.odb TILE_LATENCY=$(TOP_BUILD)/tile_latency_SS.tcl \
+		$(TOP_OPENROAD) flow/efpga_top/cts.tcl
+
+top-cts-timing: top-cts
+	$(call top_corners,5_cts,placement,top_cts_timing)
+
+top-route: top-cts
+	$(TOP_STAGE) top_groute $(TOP_BUILD)/6_groute.odb \
+		"$(TOP_BUILD)/5_cts.odb flow/efpga_top/groute.tcl flow/efpga_top/report.tcl $(TOP_COMMON)" \
+		env INPUT=$(TOP_BUILD)/5_cts.odb OUTPUT=$(TOP_BUILD)/6_groute.odb \
+		$(TOP_OPENROAD) flow/efpga_top/groute.tcl
+	$(TOP_STAGE) top_route $(TOP_BUILD)/7_route.odb \
+		"$(TOP_BUILD)/6_groute.odb flow/efpga_top/route.tcl $(TOP_COMMON)" \
+		env INPUT=$(TOP_BUILD)/6_groute.odb OUTPUT=$(TOP_BUILD)/7_route.odb \
+		$(TOP_OPENROAD) flow/efpga_top/route.tcl
+
+# fill, final database, DEF and netlist, then the stream with the tile's layout merged
+top-final: top-route
+	$(TOP_STAGE) top_final $(TOP_BUILD)/final/efpga_top.odb \
+		"$(TOP_BUILD)/7_route.odb flow/efpga_top/final.tcl $(TOP_COMMON)" \
+		env DESIGN=efpga_top INPUT=$(TOP_BUILD)/7_route.odb OUTPUT=$(TOP_BUILD)/final/efpga_top.odb \
+		$(TOP_OPENROAD) flow/efpga_top/final.tcl
+	$(TOP_STAGE) top_gds $(TOP_BUILD)/final/efpga_top.gds \
+		"$(TOP_BUILD)/final/efpga_top.odb flow/common/gds.sh $(TOP_TILE_LEF) $(TOP_TILE_GDS)" \
+		env ASAP7_USE_VT='RVT LVT' flow/common/gds.sh efpga_top $(TOP_BUILD)/final/efpga_top.def \
+		$(TOP_BUILD)/final/efpga_top.gds "$(abspath $(TOP_TILE_LEF))" "$(abspath $(TOP_TILE_GDS))"
+
+top-final-timing: top-final
+	$(call top_corners,final/efpga_top,route,top_final_timing)
+
+# picture of the routed top: tiles, cells by unit, clock tree and pins
+top-picture: top-final
+	env INPUT=$(TOP_BUILD)/final/efpga_top.odb OUTPUT=$(TOP_BUILD)/picture.txt STRAP_LAYERS=M9 taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/picture.tcl > $(TOP_BUILD)/logs/top_picture.log
 	$(PYTHON_EXE) flow/efpga_top/picture.py $(TOP_BUILD)/picture.txt doc/floorplan_top.png
 
 .DEFAULT_GOAL := $(TOP_DEFAULT_GOAL)

@@ -24,10 +24,11 @@ foreach vt $::env(ASAP7_USE_VT) {
 }
 
 # without a view of the tile, paths into and out of it are not timed
-set tile_lib [regsub {_SS\.lib$} $::env(TILE_LIB) _$corner.lib]
-if {[file exists $tile_lib]} {
-  read_liberty $tile_lib
-  puts "tile view: $tile_lib"
+set tile_view ""
+if {[info exists ::env(TILE_LIB_$corner)] && [file exists $::env(TILE_LIB_$corner)]} {
+  set tile_view $::env(TILE_LIB_$corner)
+  read_liberty $tile_view
+  puts "tile view: $tile_view"
 } else {
   puts "tile view: none, the tile is a black box"
 }

@@ -54,7 +54,9 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
   -offset [pair_offset [expr {$die_width / 2}] $mesh_width $mesh_spacing $mesh_pitch]
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to M7 are kept to four cuts, since their wide M3 and M4 bars across the
+# routing direction left a spacing violation beside a pin that the router could not clear.
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 4
 add_pdn_connect -grid core -layers {M7 M8}
 # the stock via arrays between M8 and M9 break the cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -9,7 +9,8 @@ rectangles, image = sys.argv[1:3]
 colours = {
     "die": 0x000000, "tile": 0xd8d8e0, "M7": 0xe0b080, "M8": 0x90c890, "M9": 0x9090e0,
     "tap": 0xb0b0b0, "buffer": 0x404040, "repeater": 0x00a000, "fabric_io": 0xff8000,
-    "control": 0xc000c0, "regport": 0x0050ff, "loader": 0xd00000, "pin": 0x000000,
+    "control": 0xc000c0, "regport": 0x0050ff, "loader": 0xd00000, "clock_wire": 0x00b0d0,
+    "clock": 0x006080, "pin": 0x000000,
 }
 layout = db.Layout()
 layout.dbu = 0.001

@@ -14,8 +14,11 @@ foreach inst [$block getInsts] {
     u_run_ctrl/* - u_clock_ctrl/* - u_cfg_reset.* - u_fabric_reset.* - u_root_gate* {set class control}
     u_fabric_io/* {set class fabric_io}
     *.u_rep {set class repeater}
+    fclk_* - cfgclk_* - clkbuf_* - clkload* {set class clock}
     default {
-      if {[string match TAPCELL* $master]} {
+      if {[string match FILLER* $master]} {
+        continue
+      } elseif {[string match TAPCELL* $master]} {
         set class tap
       } else {
         set class buffer
@@ -38,6 +41,15 @@ foreach net [$block getNets] {
       if {$layer in $::env(STRAP_LAYERS)} {
         puts $out "$layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]"
       }
+    }
+  }
+}
+# clock nets by their routing guides
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $out "clock_wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
   }
 }

@@ -112,6 +112,9 @@ read_sdc $::env(SDC)
 
 # scan enable is held at 0 in the functional mode, but it switches in shift and needs buffering
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# every switching port gets a buffer of its own, beside its pin
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 # margins clear the slews that the 5% derate puts just over the limit
 repair_design -slew_margin 10 -cap_margin 10

@@ -19,7 +19,29 @@ set tile_grid_y 2.16
 set hole_size 12.0
 set hole_centre {0.75 0.75}
 
+# clock tree
+# Trunks get a buffer about every 50 um. The H-tree rails run 2.16 um below the tile clock pins,
+# in the south strip and in the channel between the tile rows.
+set clock_buffer BUFx12_ASAP7_75t_R
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set delay_buffer BUFx4_ASAP7_75t_R
+set trunk_spacing 50.0
+# Leaves of the stock size left one fabric input register at 66 ps of clock slew at TT, over the
+# 60 ps limit.
+set leaf_fanout 12
+set leaf_diameter 30
+set rail_offset 2.16
+# The top's flops are balanced to within 90 ps of the tiles' latches, early side, inside the
+# 100 ps skew limit. Fully balanced, the fabric input registers missed the south tile pins by 45 ps
+# while the tiles' outputs had 270 ps to spare, and every ps of flop latency costs the ports, which
+# count from the mean arrival, a tenth of it through the 5% derates.
+set balance_tolerance 90.0
+set hold_margin 40
+
 # routing
+# Extracted hold at the register port's inputs came out up to 46 ps under the global-route
+# estimate (reg_wdata[8] at -8.6 ps at FF), so the repair after global routing keeps more margin.
+set route_hold_margin 60
 set min_routing_layer M2
 set max_routing_layer M7
 

@@ -1,0 +1,383 @@
+source flow/efpga_top/open.tcl
+source flow/efpga_top/settings.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer M5
+
+# The tiles' clock latency comes from their view, and without it the fabric clock can't be balanced.
+if {$tile_view eq ""} {
+  error "clock tree: no timing view of the tile"
+}
+
+# insertion delay of a tile clock pin, from the view's max_clock_tree_path arc
+proc tile_insertion {pin} {
+  global tile_view
+  set file [open $tile_view]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  if {$start < 0} {
+    error "clock tree: the tile view has no pin $pin"
+  }
+  set body [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
+  if {[regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*(?:index_1\([^)]*\);\s*)?values\("\s*([-0-9.eE]+)} $body -> value]} {
+    return $value
+  }
+  if {[info exists ::env(TILE_LATENCY)]} {
+    source $::env(TILE_LATENCY)
+    if {[info exists tile_latency($pin)]} {
+      puts "clock tree: the tile view gives $pin no insertion delay, $tile_latency($pin) ps measured on the routed tile"
+      return $tile_latency($pin)
+    }
+  }
+  error "clock tree: no insertion delay for the tile pin $pin"
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc path_length {path} {
+  set length 0.0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+# point at a distance along a path of straight legs, in um
+proc along {path distance} {
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    lassign $a x0 y0
+    lassign $b x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length > 0 ? $distance / $length : 0.0}]
+      return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $path end]
+}
+
+# a cell centred on a point, on the site grid; legalization moves it off the tiles' halos later
+proc place_cell {inst point} {
+  global block
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {[to_dbu [lindex $point 0]] - [$master getWidth] / 2}]
+  set y [expr {[to_dbu [lindex $point 1]] - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / 54 * 54}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / 270 * 270}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# a buffer on net input at a point, driving a new net
+proc clock_buffer {name master input point} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  set output [clock_net ${name}_out]
+  [$inst findITerm Y] connect $output
+  place_cell $inst $point
+  return $output
+}
+
+# buffers along a path, the last one at its end
+proc clock_chain {prefix master input path} {
+  set count [expr {max(1, round([path_length $path] / $::trunk_spacing))}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set net [clock_buffer ${prefix}_$i $master $net [along $path [expr {$i * [path_length $path] / $count}]]]
+  }
+  return $net
+}
+
+# one more buffer in front of a cell's input, beside the cell
+proc add_delay {inst name} {
+  global delay_buffer
+  set iterm [$inst findITerm A]
+  set net [$iterm getNet]
+  set delay [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $delay_buffer] $name]
+  set output [clock_net ${name}_out]
+  $iterm disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $output
+  $iterm connect $output
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# clock pins of the top's own flops on a clock
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    if {[get_property $cell ref_name] ne "efpga_tile"} {
+      lappend pins [get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  return [concat {*}$pins]
+}
+
+# H-tree from a net to one clock pin of every tile: a centre buffer between the tile rows, a rail
+# buffer per row and a branch buffer per pair of columns, each branch with two tiles
+proc tile_htree {clock pin input} {
+  global block dbu clock_buffer rail_offset
+  set tile_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "efpga_tile"} {
+      set iterm [$inst findITerm $pin]
+      set box [$iterm getBBox]
+      lappend tile_pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+    }
+  }
+  set xs [lsort -real -unique [lmap tile_pin $tile_pins {lindex $tile_pin 1}]]
+  set ys [lsort -real -unique [lmap tile_pin $tile_pins {lindex $tile_pin 2}]]
+  if {[llength $xs] != 4 || [llength $ys] != 2} {
+    error "clock tree: tile $pin pins are not on a grid of 4 x 2"
+  }
+  set centre_x [expr {([lindex $xs 1] + [lindex $xs 2]) / 2}]
+  set branch_xs [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]]
+  set rail_ys [lmap y $ys {expr {$y - $rail_offset}}]
+  set centre_y [expr {([lindex $rail_ys 0] + [lindex $rail_ys 1]) / 2}]
+
+  foreach tile_pin $tile_pins {
+    [lindex $tile_pin 0] disconnect
+  }
+  set centre_net [clock_buffer ${clock}_centre $clock_buffer $input [list $centre_x $centre_y]]
+  set leaves 0
+  for {set row 0} {$row < 2} {incr row} {
+    set rail_y [lindex $rail_ys $row]
+    set rail_net [clock_buffer ${clock}_rail_$row $clock_buffer $centre_net [list $centre_x $rail_y]]
+    for {set half 0} {$half < 2} {incr half} {
+      set branch_x [lindex $branch_xs $half]
+      set branch_net [clock_buffer ${clock}_branch_${row}_$half $clock_buffer $rail_net [list $branch_x $rail_y]]
+      foreach tile_pin $tile_pins {
+        lassign $tile_pin iterm x y
+        if {$y == [lindex $ys $row] && abs($x - $branch_x) < abs($centre_x - $branch_x)} {
+          $iterm connect $branch_net
+          incr leaves
+        }
+      }
+    }
+  }
+  if {$leaves != 8} {
+    error "clock tree: $leaves tile $pin pins on the H-tree"
+  }
+  return [list $centre_x [lindex $rail_ys 1] $centre_y]
+}
+
+# The register branch gets buffers until its mean arrival comes within the tolerance of the tiles'
+# pins plus their insertion delay, or the H-tree gets them if the tiles are late. It stops at the
+# first step past the balance point.
+proc balance {clock register_inst trunk_inst latency} {
+  global balance_tolerance
+  set tile_pins [get_pins *u_tile/$clock]
+  set register_pins [register_clock_pins $clock]
+  set last_sign 0
+  for {set step 0} {$step < 80} {incr step} {
+    estimate_parasitics -placement
+    set tile_arrival [expr {[mean_arrival $tile_pins] + $latency}]
+    set register_arrival [mean_arrival $register_pins]
+    set gap [expr {$tile_arrival - $register_arrival}]
+    puts [format "clock tree: %s step %d, tile latches %.1f ps, top registers %.1f ps" \
+      $clock $step $tile_arrival $register_arrival]
+    set sign [expr {$gap > 0 ? 1 : -1}]
+    if {abs($gap) <= $balance_tolerance || ($last_sign != 0 && $sign != $last_sign)} {
+      return
+    }
+    set last_sign $sign
+    if {$gap > 0} {
+      add_delay $register_inst ${clock}_register_delay_$step
+    } else {
+      add_delay $trunk_inst ${clock}_trunk_delay_$step
+    }
+  }
+  error "clock tree: $clock did not balance"
+}
+
+proc clock_summary {clock latency} {
+  set arrivals [lmap pin [register_clock_pins $clock] {get_property $pin arrival_max_rise}]
+  set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set spread [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals])}]
+  set tiles [lmap pin [get_pins *u_tile/$clock] {expr {[get_property $pin arrival_max_rise] + $latency}}]
+  puts [format "clock report: %s, %d top registers, mean %.1f ps, min %.1f, max %.1f, widest from the mean %.1f ps" \
+    $clock [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $spread]
+  puts [format "clock report: %s, tile latches (pin plus %.1f ps) min %.1f ps, max %.1f ps" \
+    $clock $latency [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]]
+}
+
+# the top's own flops of a clock, and where they lie
+proc clock_registers {net skip} {
+  global dbu
+  set iterms {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $skip && [[$inst getMaster] getName] ne "efpga_tile"} {
+      lappend iterms $iterm
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  return [list $iterms [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]]
+}
+
+# a chain from a point to the middle of the registers, which then hang on its end
+proc register_branch {clock input start registers centre} {
+  global clock_buffer
+  foreach iterm $registers {
+    $iterm disconnect
+  }
+  set path [list $start [list [lindex $start 0] [lindex $centre 1]] $centre]
+  set net [clock_chain ${clock}_register $clock_buffer $input $path]
+  foreach iterm $registers {
+    $iterm connect $net
+  }
+  return $net
+}
+
+# buffers along a trunk, its last leg ending at the die centre
+proc trunk {clock input path} {
+  global block clock_buffer trunk_spacing
+  set count [expr {max(1, round([path_length $path] / $trunk_spacing))}]
+  set net $input
+  for {set i 1} {$i < $count} {incr i} {
+    set net [clock_buffer ${clock}_trunk_$i $clock_buffer $net [along $path [expr {$i * [path_length $path] / $count}]]]
+  }
+  return $net
+}
+
+proc port_y {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock tree: [$net getName] has no driver"
+}
+
+# H-trees to the tiles, each fed by a trunk from its port along the channel between the tile rows
+lassign [tile_htree fclk fclk [odb::dbNet_create $block fclk_htree]] centre_x rail_y centre_y
+lassign [tile_htree cfgclk cfgclk [odb::dbNet_create $block cfgclk_htree]] centre_x rail_y centre_y
+set centre [list $centre_x $centre_y]
+proc trunk_path {port} {
+  global rail_y centre_x centre_y
+  set y [port_y $port]
+  return [list [list 0.0 $y] [list 1.5 $y] [list 1.5 $rail_y] [list $centre_x $rail_y] [list $centre_x $centre_y]]
+}
+
+# fabric clock
+# The trunk carries fclk to the die centre, where the root gate feeds the tiles' H-tree and a chain
+# feeds the top's own flops. Their tree is delayed until it matches the tiles' latches, since every
+# fabric I/O path runs between the two, and the trunk is common to both.
+set fabric_port_net [[$block findBTerm fclk] getNet]
+set root_gate [$block findInst u_root_gate.u_icg]
+lassign [clock_registers $fabric_port_net $root_gate] fabric_registers fabric_centre
+puts "clock tree: [llength $fabric_registers] fclk flops around $fabric_centre"
+set fabric_split [trunk fclk $fabric_port_net [trunk_path fclk]]
+[$root_gate findITerm CLK] disconnect
+[$root_gate findITerm CLK] connect $fabric_split
+place_cell $root_gate $centre
+set gated_net [[$root_gate findITerm GCLK] getNet]
+set htree_input [$block findNet fclk_htree]
+foreach iterm [$htree_input getITerms] {
+  $iterm disconnect
+  $iterm connect $gated_net
+}
+odb::dbNet_destroy $htree_input
+set fabric_register_net [register_branch fclk $fabric_split $centre $fabric_registers $fabric_centre]
+set fabric_tile_start [$block findInst fclk_centre]
+
+# configuration clock
+# Its flops lie beside the port, so their chain starts there and the trunk serves the tiles alone.
+set configuration_port_net [[$block findBTerm cfgclk] getNet]
+lassign [clock_registers $configuration_port_net NULL] configuration_registers configuration_centre
+puts "clock tree: [llength $configuration_registers] cfgclk flops around $configuration_centre"
+set configuration_trunk [trunk cfgclk $configuration_port_net [trunk_path cfgclk]]
+set htree_input [$block findNet cfgclk_htree]
+foreach iterm [$htree_input getITerms] {
+  $iterm disconnect
+  $iterm connect $configuration_trunk
+}
+odb::dbNet_destroy $htree_input
+set configuration_register_net [register_branch cfgclk $configuration_port_net \
+  [list 4.0 [port_y cfgclk]] $configuration_registers $configuration_centre]
+set configuration_tile_start [$block findInst cfgclk_centre]
+
+# register trees
+set fabric_register_end [net_driver $fabric_register_net]
+set configuration_register_end [net_driver $configuration_register_net]
+clock_tree_synthesis -clk_nets "[$fabric_register_net getName] [$configuration_register_net getName]" \
+  -root_buf $clock_buffer \
+  -buf_list $tree_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $leaf_fanout \
+  -sink_clustering_max_diameter $leaf_diameter \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# balance, then legalize the delay buffers
+set fabric_latency [tile_insertion fclk]
+set configuration_latency [tile_insertion cfgclk]
+balance fclk $fabric_register_end $fabric_tile_start $fabric_latency
+balance cfgclk $configuration_register_end $configuration_tile_start $configuration_latency
+detailed_placement
+estimate_parasitics -placement
+clock_summary fclk $fabric_latency
+clock_summary cfgclk $configuration_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# Shift paths get hold repair too, so scan_en is left free here.
+unset_case_analysis [get_ports scan_en]
+
+# timing repair
+# The hold margin covers the fast corner, which this session does not load.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+# new buffers join the supplies
+suppress_message ODB 383
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+clock_summary fclk $fabric_latency
+clock_summary cfgclk $configuration_latency
+source flow/efpga_top/report.tcl
+write_db $::env(OUTPUT)

@@ -1,0 +1,50 @@
+set ::clock_tree_built 1
+source flow/efpga_top/open.tcl
+source flow/efpga_top/settings.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# the tree was estimated on M5, so clock nets keep to the upper layers
+set_routing_layers -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+
+# Without -allow_congestion any overflow left after the congestion passes stops the stage.
+set congestion_report [file dirname $::env(OUTPUT)]/logs/top_groute_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the routed estimate, scan_en free as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
+# The routed slews of the long nets come out up to half as much again as the estimate here (the
+# frame bus inverters at 389 ps against the 320 ps limit after a 20% margin), so the margin is wide.
+repair_design -slew_margin 50 -cap_margin 20
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $route_hold_margin
+
+# The scan ports get 1.0 ns of the fabric cycle outside shift, where scan_en holds them off, which
+# left no room for hold buffers on scan_in[2] (-60 ps in shift at SS). For their hold repair alone
+# they are given the room that shift mode has.
+source /opt/signoff/sdc.tcl
+foreach {clock ports} {cfgclk {scan_in[0] scan_in[1]} fclk {scan_in[2] scan_in[3]}} {
+  set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports $ports]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
+}
+repair_timing -hold -hold_margin $route_hold_margin
+
+# the moved and new cells are routed again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+suppress_message ODB 383
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+source flow/efpga_top/report.tcl
+
+write_db $::env(OUTPUT)

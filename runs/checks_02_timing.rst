@@ -1,0 +1,294 @@
+Checks: flat timing, clock skew and pulse width
+===============================================
+
+Three project checks cover what the sign-off command does not judge at the hierarchy: timing of the
+flat design, clock skew across the tile copies and the top, and both bounds of the pulse at the user
+latches. Each is a make target that runs openroad once per mode and corner, prints one verdict line
+and exits non-zero on any failure, including a missing input, a crash, a time-out or an unparsed
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - sessions
+     - fails on
+   * - ``make flat-timing``
+     - scripts/timing/flat.tcl
+     - func, load and shift at SS and FF
+     - negative setup or hold slack, an endpoint or port without a clocked check or a set_max_delay
+       bound, a loop that the timer cut alone
+   * - ``make skew``
+     - scripts/timing/skew.tcl
+     - func at SS, TT and FF
+     - skew above 80 ps within a tile or above 100 ps across the macro, for fclk and cfgclk
+   * - ``make pulse-width``
+     - scripts/timing/pulse.tcl
+     - SS, TT and FF
+     - a pulse wider than W, a borrow figure below the borrow limit, a pulse below the latch's
+       minimum pulse width
+
+The inputs default to the sign-off outputs (layout/final.v and parasitics/CORNER.spef under
+build/signoff/efpga_top and build/signoff/efpga_tile) and are set by the make variables
+TIMING_TOP_LAYOUT and TIMING_TILE_LAYOUT, or one by one by TIMING_TOP_NETLIST, TIMING_TILE_NETLIST,
+TIMING_TOP_SPEF_DIR and TIMING_TILE_SPEF_DIR. W and the borrow limit are read from the pulse_figures
+line of the tile's constraints (TIMING_PULSE_CONSTRAINTS). TIMING_THREADS (4) is shared by two
+sessions at a time.
+
+Method
+------
+
+The flat run links the top's netlist with the tile's netlist as the module of all eight copies and
+reads the tile's SPEF into every copy with ``read_spef -path``. The tile's constraints can't be
+sourced per copy, because each would create the same pulse clock names, so
+scripts/timing/flat_clocks.tcl and flat_exceptions.tcl apply the tile's rules to all copies: a pulse
+clock on each of the 32 generators (fclk_t<tile>_p<position>, zero-width waveform, propagated), the
+7,680 turn arcs cut with the same check of the timer's own loop cuts, the borrow limit, the hop
+multicycles through the 2,368 segment drivers that start a hop, and the configuration-latch bound of
+the mode. The figures come from the tile's and the top's files (periods, uncertainties,
+pulse_figures). The top's constraints of the mode are read between the two files with
+``::clock_tree_built`` set, and the SPEF is read again after them because of their set_load.
+
+Two changes against a plain session were needed to finish in minutes:
+
+- The first full timing update with reconvergence credit had not ended after 20 minutes (two tries).
+  Each configuration latch launches under a clock state of its own, and there are 27,424. The flat
+  run therefore sets ``sta_crpr_enabled 0``, which is pessimistic. A session then takes about five
+  minutes.
+- The top's port references (``at_mean_arrival``) spell out every path's exceptions at each
+  register's clock pin, and that did not end in 20 minutes with the configuration latches on cfgclk.
+  The word gates pass no clock while the top's constraints are read, so the references come from the
+  top's and the tiles' flops. They were u_fabric_io/fio_out[35] (fclk) and u_cfg_reset.rst (cfgclk).
+
+check_setup lists every loop through the turns whether cut or not (40 on the tile alone with its own
+constraints, 2,115 flat), so loops are judged by their cuts, and no arc may be cut by the timer
+alone. It also lists the two reset ports (no input delay) and their synchronizers' first flops
+(unconstrained endpoints). Their paths carry the top's set_max_delay of one fclk cycle (slack
++1069.5 ps on the top alone at SS), so such an item passes only where report_checks finds that
+bound.
+
+The nets that cross a tile's edge are split between the top's SPEF and the tile's, and the timer
+joins no such pair. It reports the tile's output buffers as drivers without parasitics (1,288, that
+is 161 a copy) and 1,395 drivers as partly annotated, whose loads inside a tile get no wire delay.
+fclk then reaches all eight tiles at the same time to 0.1 ps, although the tiles lie up to 278 um
+apart. The flat timing and skew checks therefore fail on any such driver, until the two halves of
+each boundary net are joined into one SPEF. The pulse check fails on them too, where a tile's SPEF
+does not fit its netlist.
+
+Skew and pulse width are read as flow/efpga_tile/clock_report.tcl reads them: nominal arrivals (no
+derate, no pulse clock) from the rising fclk edge, the widest pulse as the late fall less the early
+rise, and the narrowest as the early fall less the late rise. Skew is the latest late arrival less
+the earliest early one, and the spread of the late arrivals alone is printed beside it. Both
+sessions create their clocks on the ports with the periods of the constraints. The tile's port
+delays count from its pulse clocks, and deleting those clocks aborts the next timing update (signal
+11 in enqueueRefPinInputDelays, or ORD-2018 "Pin is not ITerm or BTerm or modITerm"), so the
+constraints are not read there. flow/efpga_tile/clock_report.tcl deletes them in the same way, which
+fits its ORD-2018 abort at TT. The skew session also cuts every register's own arcs, so that only
+the clock network is timed (about two minutes flat). The latch setup and the minimum pulse width
+come from the DHLx1_ASAP7_75t_R tables of the corner's Liberty (setup_falling by data and clock
+slew, min_pulse_width by clock slew), since the timer reports no setup at a latch endpoint.
+
+Inputs of this run
+------------------
+
+Two tiles were checked. The sign-off layout of the new routed tile (build/signoff/efpga_tile,
+written at 04:39 by a sign-off run of build/efpga_tile/final) was copied to
+build/checks_timing/signoff_tile while that run went on. The previous routed tile
+build/ref/efpga_tile_route_prev.odb was written out in build/checks_timing/dev by a script there
+(netlist by write_verilog, parasitics extracted with the kit's rules, one SPEF for all corners). No
+top had passed sign-off, so the top is the placed build/ref/efpga_top_place_prev.odb (netlist, SPEF
+of placement estimates). It has no clock tree yet, so every figure that crosses the top is far off.
+
+Results
+-------
+
+.. list-table:: Pulse width at the user latches (ps)
+   :header-rows: 1
+
+   * - tile, corner
+     - widest (W)
+     - narrowest
+     - latch setup
+     - borrow figure (limit)
+     - margin to minimum pulse width
+     - verdict
+   * - sign-off, SS
+     - 187.2 (195)
+     - 136.0
+     - 35.2
+     - 63.0 (64)
+     - 61.5
+     - fail
+   * - sign-off, TT
+     - 121.0 (125)
+     - 88.6
+     - 23.4
+     - 41.1 (42)
+     - 41.9
+     - fail
+   * - sign-off, FF
+     - 84.9 (90)
+     - 62.7
+     - 16.3
+     - 29.5 (29)
+     - 29.5
+     - pass
+   * - previous, SS
+     - 191.4 (195)
+     - 139.1
+     - 32.1
+     - 69.1 (64)
+     - 64.5
+     - pass
+   * - previous, TT
+     - 123.8 (125)
+     - 90.3
+     - 21.3
+     - 44.8 (42)
+     - 43.6
+     - pass
+   * - previous, FF
+     - 86.5 (90)
+     - 63.6
+     - 14.8
+     - 31.7 (29)
+     - 30.4
+     - pass
+
+::
+
+   figure pulse p3 widest 179.0 narrowest 136.0 spread 37.8 borrow 63.0
+   failure p3 borrow 63.0 below limit 64
+   failure p3 borrow 41.1 below limit 42
+   pulse FAIL SS:widest=187.2/W195,narrowest=136.0,borrow=63.0/64,mpw_margin=61.5 TT:widest=121.0/W125,...
+
+On the sign-off tile the borrow limits of the constraints at SS and TT (64 and 42 ps) exceed what
+the layout gives at generator p3, by 1.0 and 0.9 ps, because its narrowest pulse is 3.1 ps shorter
+and the latch setup 3.1 ps larger than on the previous tile. W holds at every corner. On the
+previous tile the borrow figures lie 1.7 to 4.1 ps above those in the constraints (65.0, 42.0 and
+30.0 ps), which were read with the constraints' driving cell on fclk, so that reading would put p3
+further below the limits. The limits must be set again from the final layout, or the pulse widened.
+
+.. list-table:: Skew, sign-off tile in the development top (ps)
+   :header-rows: 1
+
+   * - corner
+     - fclk in a tile (late arrivals alone)
+     - cfgclk in a tile (late arrivals alone)
+     - fclk across the macro
+     - cfgclk across the macro
+   * - SS
+     - 168.8 (31.7)
+     - 118.2 (111.7)
+     - 669.7
+     - 234.1
+   * - TT
+     - 131.6 (20.2)
+     - 84.1 (79.9)
+     - 672.8
+     - 165.5
+   * - FF
+     - 108.2 (14.0)
+     - 63.4 (60.5)
+     - 699.2
+     - 125.1
+
+::
+
+   figure annotation unannotated 1288 partial 1395
+   figure skew tile0 fclk sinks 64 insertion min 898.1 max 1066.9 skew 168.8 late_spread 31.7 limit 80
+   figure skew tile0 cfgclk sinks 140 insertion min 115.9 max 234.1 skew 118.2 late_spread 111.7 limit 80
+   skew FAIL SS:tile=168.8/118.2,macro=669.7/234.1,unannotated=1288+1395 TT:...
+
+Within a tile the early and late fclk arrivals part by about 126 ps already at the generators' clock
+gates (751.8 and 878.1 ps at SS), which comes from the top's unbuffered fclk net, while the late
+arrivals at the latches spread by 32 ps. The cfgclk figure in a tile comes from the tile itself. The
+word gates see cfgclk 116 to 143 ps after the port and the frame register 228 to 234 ps after it, so
+the frame register launches about 100 ps after the word gates open, against a within-tile limit of
+80 ps. The previous tile gave 173.0 (35.9) and 114.4 at SS.
+
+.. list-table:: Flat timing, sign-off tile in the development top (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS, TNS
+     - hold WNS, TNS
+     - failing endpoints (setup, hold)
+   * - func, SS
+     - -833.8, -523,596.4
+     - -1,068.7, -1,281,502.6
+     - 28,292, 3,587
+   * - func, FF
+     - -189.3, -8,255.6
+     - -695.7, -682,067.1
+     - 27,512, 3,604
+   * - load, SS and FF
+     - as func
+     - as func
+     - as func
+   * - shift, SS
+     - +6,879.7, 0
+     - -1,068.7, -633,735.7
+     - 0, 1,958
+   * - shift, FF
+     - +7,177.6, 0
+     - -686.8, -286,117.8
+     - 0, 1,973
+
+::
+
+   figure annotation unannotated 1288 partial 1395
+   figure check_setup_unbounded 0
+   figure loops_cut_by_timer_alone 0
+   figure setup wns -833.8 tns -523596.4 failing 28292
+   figure hold wns -1068.7 tns -1281502.6 failing 3587
+   flat FAIL func/SS:setup=-833.8/-523596.4,hold=-1068.7/-1281502.6,check_setup=0,uncut_loops=0,unannotated=1288+1395 ...
+
+check_setup left no unbounded port or endpoint and no loop cut by the timer alone in any session.
+The misses come from the top's fclk net, which has no tree yet. At SS it reaches the fabric input
+registers 1,516 ps late and the root gate 721 ps early, so the worst setup path, from fabric input
+register 91 to a user latch of tile 3, arrives at 3,140.5 ps against a required 2,306.7 ps. The
+worst hold misses are fio_in ports into the fabric input registers. The load constraints differ from
+func only in the mode name and comments at both levels, so their figures are the same. With the
+previous tile the figures were alike (func SS setup -806.2, hold -1,068.7 ps).
+
+Failure on a bad input
+----------------------
+
+The pulse check passes on the previous tile (``pulse PASS SS:widest=191.4/W195,narrowest=139.1,
+borrow=69.1/64,...``) and fails on the sign-off tile, as above. The flat and skew checks have no
+passing input yet, so each was also run on an input made worse on purpose. The bad inputs lie in
+build/checks_timing/demo, with the script that made the SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - verdict
+   * - pulse width
+     - a copy of the tile's fabric constraints with W at SS set to 185, on the previous tile
+     - ``pulse FAIL SS:widest=191.4/W185,...`` with ``failure p3 widest 186.1 above W 185`` and the
+       same for p0 to p2, exit 1
+   * - skew
+     - the previous tile's SPEF with the capacitance of the net g_pos[0]...g_pair[0].pair_clk scaled
+       by 300 (doctor_spef.py)
+     - ``skew FAIL SS:tile=354.9/114.4,macro=859.4/234.3,unannotated=1288+1395 ...``, the tile figure
+       up from 173.0 ps
+   * - flat timing
+     - the previous tile's netlist with one turn cell renamed (u_turn_spare)
+     - ``7672 turn cells found, 7680 expected`` in every session, ``flat FAIL func/SS:exit 1 ...``,
+       exit 1
+   * - all three
+     - the default inputs, before any sign-off output existed
+     - ``FAIL missing input build/signoff/efpga_tile/layout/final.v``, exit 1
+
+Not run or not checked
+----------------------
+
+- Flat timing and skew on a top with a clock tree. No top had passed sign-off, and the only top is
+  placed without a tree, so neither check can pass yet and their top-level figures mean little.
+- A SPEF in which the boundary nets are joined, without which neither the flat timing nor the skew check can pass.
+- Flat timing with reconvergence credit, and flat timing at TT.
+- The minimum pulse width holds on both tiles by 29.5 ps or more. It was not made to fail.

@@ -1,0 +1,134 @@
+#!/usr/bin/env bash
+# usage: scripts/timing/check.sh flat|skew|pulse
+# Inputs come from the environment (see scripts/timing/checks_timing.mk). Every session runs in
+# openroad with its own log, and a session that crashes, times out or leaves a figure out fails the check.
+set -u
+check=$1
+out=${CHECK_OUT:?}
+threads=${CHECK_THREADS:-4}
+limit=${CHECK_TIMEOUT:-5400}
+export ASAP7_USE_VT=${ASAP7_USE_VT:-RVT LVT}
+mkdir -p "$out"
+
+need() {
+  for file in "$@"; do
+    if [ ! -s "$file" ]; then
+      echo "$check FAIL missing input $file"
+      exit 1
+    fi
+  done
+}
+
+case $check in
+  flat)
+    sessions="func/SS func/FF load/SS load/FF shift/SS shift/FF"
+    script=scripts/timing/flat.tcl ;;
+  skew)
+    sessions="func/SS func/TT func/FF"
+    script=scripts/timing/skew.tcl ;;
+  pulse)
+    sessions="func/SS func/TT func/FF"
+    script=scripts/timing/pulse.tcl
+    need "${PULSE_CONSTRAINTS:?}" ;;
+  *)
+    echo "$check FAIL unknown check"
+    exit 1 ;;
+esac
+
+for session in $sessions; do
+  corner=${session#*/}
+  need "$TILE_NETLIST" "$TILE_SPEF_DIR/$corner.spef"
+  if [ "$check" != pulse ]; then
+    need "$TOP_NETLIST" "$TOP_SPEF_DIR/$corner.spef"
+  fi
+done
+
+# two sessions at a time, with half the threads each
+run() {
+  local mode=${1%/*} corner=${1#*/}
+  local name=${check}_${mode}_$corner
+  env FLAT_MODE=$mode LIB_CORNER=$corner CHECK_REPORTS=$out/$name FLAT_REPORTS=$out/$name \
+    TILE_SPEF=$TILE_SPEF_DIR/$corner.spef TOP_SPEF=${TOP_SPEF_DIR:-}/$corner.spef \
+    timeout "$limit" openroad -threads $((threads > 1 ? threads / 2 : 1)) -no_init -exit "$script" \
+    > "$out/$name.log" 2>&1
+  echo $? > "$out/$name.status"
+}
+set -- $sessions
+while [ $# -gt 0 ]; do
+  run "$1" &
+  if [ $# -gt 1 ] && [ "$threads" -gt 1 ]; then
+    run "$2" &
+    shift
+  fi
+  shift
+  wait
+done
+
+# verdict
+failed=0
+figures=""
+for session in $sessions; do
+  mode=${session%/*}
+  corner=${session#*/}
+  name=${check}_${mode}_$corner
+  log=$out/$name.log
+  status=$(cat "$out/$name.status" 2>/dev/null || echo none)
+  if [ "$status" != 0 ]; then
+    reason="exit $status"
+    [ "$status" = 124 ] && reason="time-out after $limit s"
+    figures="$figures $mode/$corner:$reason"
+    failed=1
+    continue
+  fi
+  case $check in
+    flat)
+      setup=$(sed -n 's/^figure setup wns \(-\?[0-9.]*\) tns \(-\?[0-9.]*\) failing \([0-9]*\)$/\1 \2 \3/p' "$log")
+      hold=$(sed -n 's/^figure hold wns \(-\?[0-9.]*\) tns \(-\?[0-9.]*\) failing \([0-9]*\)$/\1 \2 \3/p' "$log")
+      warnings=$(sed -n 's/^figure check_setup_unbounded \([0-9]*\)$/\1/p' "$log")
+      uncut=$(sed -n 's/^figure loops_cut_by_timer_alone \([0-9]*\)$/\1/p' "$log")
+      annotation=$(sed -n 's/^figure annotation unannotated \([0-9]*\) partial \([0-9]*\)$/\1+\2/p' "$log")
+      if [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$warnings" ] || [ -z "$uncut" ] || [ -z "$annotation" ] || ! grep -q '^figure done$' "$log"; then
+        figures="$figures $mode/$corner:unparsed"
+        failed=1
+        continue
+      fi
+      read -r setup_wns setup_tns setup_failing <<< "$setup"
+      read -r hold_wns hold_tns hold_failing <<< "$hold"
+      figures="$figures $mode/$corner:setup=$setup_wns/$setup_tns,hold=$hold_wns/$hold_tns,check_setup=$warnings,uncut_loops=$uncut,unannotated=$annotation"
+      if [ "$setup_failing" != 0 ] || [ "$hold_failing" != 0 ] || [ "$warnings" != 0 ] || [ "$uncut" != 0 ] \
+          || [ "$annotation" != 0+0 ] \
+          || [[ $setup_wns == -* ]] || [[ $hold_wns == -* ]]; then
+        failed=1
+      fi ;;
+    skew)
+      result=$(sed -n 's/^figure result corner [A-Z]* tile_fclk \([0-9.]*\) tile_cfgclk \([0-9.]*\) macro_fclk \([0-9.]*\) macro_cfgclk \([0-9.]*\) failures \([0-9]*\)$/\1 \2 \3 \4 \5/p' "$log")
+      if [ -z "$result" ]; then
+        figures="$figures $corner:unparsed"
+        failed=1
+        continue
+      fi
+      read -r tile_fclk tile_cfgclk macro_fclk macro_cfgclk count <<< "$result"
+      annotation=$(sed -n 's/^figure annotation unannotated \([0-9]*\) partial \([0-9]*\)$/\1+\2/p' "$log")
+      figures="$figures $corner:tile=$tile_fclk/$tile_cfgclk,macro=$macro_fclk/$macro_cfgclk,unannotated=$annotation"
+      [ "$count" != 0 ] && failed=1 ;;
+    pulse)
+      result=$(sed -n 's/^figure result corner [A-Z]* widest \([0-9.]*\) W \([0-9.]*\) narrowest \([0-9.]*\) borrow \(-\?[0-9.]*\) limit \([0-9.]*\) width_margin \(-\?[0-9.]*\) failures \([0-9]*\)$/\1 \2 \3 \4 \5 \6 \7/p' "$log")
+      if [ -z "$result" ]; then
+        figures="$figures $corner:unparsed"
+        failed=1
+        continue
+      fi
+      read -r widest width narrowest borrow borrow_limit margin count <<< "$result"
+      annotation=$(sed -n 's/^figure annotation unannotated \([0-9]*\) partial \([0-9]*\)$/\1+\2/p' "$log")
+      figures="$figures $corner:widest=$widest/W$width,narrowest=$narrowest,borrow=$borrow/$borrow_limit,mpw_margin=$margin,unannotated=$annotation"
+      [ "$count" != 0 ] && failed=1 ;;
+  esac
+done
+
+if [ $failed = 0 ]; then
+  echo "$check PASS$figures"
+else
+  grep -h '^failure \|^unconstrained \|^Error' "$out"/${check}_*.log | head -20
+  echo "$check FAIL$figures"
+fi
+exit $failed

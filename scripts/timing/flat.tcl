@@ -1,0 +1,130 @@
+fconfigure stdout -buffering line
+source flow/common/kit.tcl
+
+# Reconvergence credit is left out. With it, each of the 27,424 configuration latches launches under a
+# clock state of its own, and one timing update of the flat design did not end in 20 minutes.
+set sta_crpr_enabled 0
+set mode $::env(FLAT_MODE)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+
+# both levels, linked with the tile as its netlist
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(TILE_NETLIST)
+link_design -hier efpga_top
+
+# parasitics, the tile's for every copy
+proc read_parasitics {} {
+  read_spef $::env(TOP_SPEF)
+  foreach tile [get_cells *u_tile] {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+  }
+}
+set tiles [llength [get_cells *u_tile]]
+if {$tiles != 8} {
+  error "$tiles tile copies found, 8 expected"
+}
+read_parasitics
+
+# the tile's clocks and loop cuts, the top's constraints, then the tile's exceptions
+set ::clock_tree_built 1
+source scripts/timing/flat_clocks.tcl
+
+# The top's constraints measure their port references at every register's clock pin, spelling out the
+# exceptions of each path there. The 27,424 configuration latches of the tiles would take hours, so
+# their word gates pass no clock while the constraints are read. The references then come from the
+# top's and the tiles' flops, closer to the top's own sign-off, where a tile is a macro.
+set word_gates [get_cells -hierarchical *.u_cfggate.u_icg]
+set_disable_timing -from CLK -to GCLK $word_gates
+read_sdc constraints/efpga_top/$mode.sdc
+unset_disable_timing -from CLK -to GCLK $word_gates
+source scripts/timing/flat_exceptions.tcl
+set_propagated_clock [all_clocks]
+
+# A load set in the constraints is timed wrongly until the parasitics are read again.
+read_parasitics
+
+proc report_text {file args} {
+  {*}$args > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Nets that cross a tile's edge are split between the two SPEF files, and the timer joins no such pair.
+# Their drivers show as unannotated or partly annotated, and the wire inside the tile then counts for
+# nothing, so the check fails on them.
+set annotation [report_text $reports/annotation.rpt report_parasitic_annotation]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "parasitic annotation unreadable"
+}
+puts "figure annotation unannotated $unannotated partial $partial"
+
+# port references chosen by the top's constraints
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "figure reference $key"
+}
+
+# constrained endpoints
+# check_setup lists the loops through the turns, cut or not, so they are judged by their cuts below. It
+# also lists the asynchronous reset ports and their first flops, which the top bounds by set_max_delay
+# with no input delay, so a listed port or endpoint passes only where a path with that bound reaches it.
+set setup_check [report_text $reports/check_setup.rpt check_setup -verbose]
+set unbounded 0
+set section ""
+foreach line [split $setup_check \n] {
+  if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} {
+    continue
+  }
+  if {[string match "*combinational loop*" $section] || ![regexp {^  ([^ |-].*)$} $line -> name]} {
+    continue
+  }
+  switch -- $section {
+    "input ports missing set_input_delay" {
+      set through [list -from [get_ports $name]]
+    }
+    "unconstrained endpoints" {
+      set endpoint [get_pins -quiet $name]
+      if {$endpoint eq {}} {
+        set endpoint [get_ports $name]
+      }
+      set through [list -to $endpoint]
+    }
+    default {
+      incr unbounded
+      puts "unconstrained $section: $name"
+      continue
+    }
+  }
+  set bound [report_text $reports/bound.rpt report_checks {*}$through -path_delay max]
+  if {![regexp -line {^\s*[0-9.]+\s+[0-9.]+\s+max_delay$} $bound]} {
+    incr unbounded
+    puts "unconstrained $section: $name"
+  }
+}
+set uncut 0
+foreach edge [sta::disabled_edges_sorted] {
+  if {[$edge is_disabled_loop] && ![$edge is_disabled_constraint]} {
+    incr uncut
+  }
+}
+puts "figure check_setup_unbounded $unbounded"
+puts "figure loops_cut_by_timer_alone $uncut"
+
+# slack
+foreach {side label} {max setup min hold} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set failing 0
+  if {$worst < 0} {
+    set failing [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  }
+  puts [format "figure %s wns %.1f tns %.1f failing %d" $label $worst $total $failing]
+  report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 > $reports/$label.rpt
+}
+
+# worst path by clock pair, for the record
+report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -format end -digits 1 > $reports/setup_ends.rpt
+puts "figure done"
