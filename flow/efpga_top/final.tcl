@@ -9,8 +9,11 @@ foreach tag $vt_tags {
 filler_placement $fill_cells
 check_placement -verbose
 
+# global_connect passes over held cells, which left the repeaters without supply
 suppress_message ODB 383
+unset_dont_touch $kit_cells
 global_connect
+set_dont_touch $kit_cells
 check_power_grid -net VDD
 check_power_grid -net VSS
 
