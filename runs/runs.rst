@@ -138,3 +138,33 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - \-
      - \-
      - \-
+   * - Tile: final layout and first full sign-off (sign-off, extracted)
+     - tile
+     - GDS and sign-off
+     - -22.3
+     - -130.3
+     - +12.3 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 2,964.4
+     - 27,290
+   * - Top level: clock trees, routing and final layout (flow, extracted)
+     - top
+     - GDS
+     - +64.2
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0 (router)
+     - \-
+     - 15,350
+   * - Bench: mutants and run time
+     - both
+     - sign-off bench, coverage and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -8,41 +8,64 @@ stream, registers 96 fabric inputs and 96 fabric outputs, repeats every track be
 serves a register port. The macro is signed off at two levels, `efpga_tile` and `efpga_top`, for
 static IR drop under a power-virus load without losing timing.
 
-![placed tile](doc/floorplan_tile.png)
+![routed tile](doc/floorplan_tile.png)
 
-The placed tile (78.3 um square): configuration latches coloured by cluster, other logic grey,
+The routed tile (78.3 um square): configuration latches coloured by cluster, other logic grey,
 switch-box turns and segment drivers red, user registers teal, pulse generators yellow, and the
-monitor hole dark red. The placed top is in `doc/floorplan_top.png`.
+monitor hole dark red. The routed top, with the eight tiles, is in `doc/floorplan_top.png`.
 
 ## Status
 
-Trial netlist with a first routed tile. Both levels are synthesized and placed on their designed
-floorplans, the tile also has its clock tree and is routed, and the top is not yet routed. The design
-is not signed off. Figures come from the run records in `runs/` (table in `runs/runs.rst`) and from
-the CI run on commit 71ce489, a clean clone in which `make ci` passed its 10 steps in 24.5 minutes with the mutant miss listed as open. The routed tile's timing was read with the constraints of
-commit c70cfc2, and the top's with those of commit dde1f5b. Timing is at SS unless stated; placement figures use ideal clocks and
-placement parasitics, the routed tile the flow's own extraction, not the sign-off command.
+First full pass. Both levels are routed with no router violation, filled and streamed to GDS, and
+`signoff run` has run on both, every mode and corner. Neither level is signed off: the tile misses
+setup at SS on one class of fabric path by 22.3 ps, and the items that fail stand in
+`signoff/pending` with their figures. The RTL is frozen (specification, section RTL freeze). The
+outline is 78.30 x 78.30 um (6,130.9 um2) for the tile and 366.606 x 181.710 um (66,616.0 um2) for
+the top, derived in the specification's section Outline.
+
+Figures come from commit 9a2676a and the fixes after it up to the commit that lands this table: the
+tile's sign-off run `signoff run signoff/efpga_tile.toml -j 8` and the top's
+`signoff run signoff/efpga_top.toml -j 6` on the layouts of `make tile-views` and `make top-final`,
+with the run records in `runs/` (table in `runs/runs.rst`). Sign-off times with extracted
+parasitics, 5% derates and the limits' uncertainty.
 
 | target (specification) | measured | from | state |
 |---|---|---|---|
 | 512 LUT4, 3 to 5 clusters a tile after trial synthesis | 4 clusters, 512 LUT4 | Tile: first synthesis and the cluster count | closed |
-| about 22,000 instances a tile (estimate) | 26,633 placed, 27,030 routed | CI run; Tile: clock tree, timing repair and routing | estimate exceeded; three clusters would cut the fabric to 384 LUT4 |
-| about 10,000 instances at the top (estimate) | 7,687 cells after synthesis, 14,236 placed with taps | Top level, first synthesis; placement records | closed for now |
-| tile square, 50% starting utilization | 78.30 x 78.30 um, 0.500 placed | CI run | closed at placement |
-| channels between tiles at most 10 um | 9.828 um and 8.100 um; die 366.606 x 181.710 um | Top level, floorplan and placement | closed |
-| tile setup within about 5% of each period at placement | -22.6 ps (fclk_p0), hold -35.3 ps before hold repair | CI run on commit 3554cfb | closed for placement (limit about -55 ps) |
-| top setup within about 5% of each period at placement | +77.4 ps, TNS 0 | Top level: placement timed with the rising-edge tile views | closed for placement |
-| setup and hold met in every mode (sign-off) | routed tile, func: setup met at SS and FF; hold -48.7 ps (SS) and -20.2 ps (FF) on frst, -4.2 ps on scan_in (FF); load and shift not read | Tile: clock tree, timing repair and routing | open |
-| skew 80 ps in a tile, 100 ps across the macro | 50.8 ps at the tile's user latches (SS); top not built | Tile: clock tree, timing repair and routing | open at the top |
-| static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | not run | | open |
-| SLVT at most 25% of instances | 0% (RVT and LVT only) | flow settings | open until sign-off |
-| load throughput at most 1.05 cycles a word | 867 cycles for 867 words (1.00) | bench, workload run | met in simulation |
-| testbench passes, coverage 90% of lines and branches | 8 runs pass (108 s in all, over the tool's 40 s aim); coverage 100% of lines and branches | sign-off bench and coverage groups | closed; run time open |
-| mutants: 26 of 30 and 14 of 20 in control logic | 16 of 30 and 10 of 20 (before the pattern loads, which catch 13 of 23 survivors by hand) | CI run | open (tb/pending) |
-| DRC, LVS, antennas, GDS | router 0 violations and 0 antenna faults on the tile; no deck run, no GDS | Tile: clock tree, timing repair and routing | open |
+| about 22,000 instances a tile (estimate) | 27,290 after the tree and repair | Tile: final layout and first full sign-off | estimate exceeded; three clusters would cut the fabric to 384 LUT4 |
+| about 10,000 instances at the top (estimate) | 15,350 without fill | Top level: clock trees, routing and final layout | estimate exceeded with port buffers and repeaters |
+| tile square, 50% starting utilization | 78.30 x 78.30 um, 0.524 after repair | Tile: final layout and first full sign-off | closed |
+| channels between tiles at most 10 um | 9.828 um and 8.100 um | Top level, floorplan and placement | closed |
+| setup and hold in every mode, SS and FF (tile) | setup -22.3 ps at SS in func and load (21 endpoints, south I/O read-back paths); hold met everywhere | tile sign-off | open (signoff/pending, design review L3) |
+| setup and hold in every mode, SS and FF (top) | met in every mode and corner (slack 45 of 45 items) | top sign-off | closed at the top, with the tile's views |
+| skew 80 ps in a tile, 100 ps across the macro | sign-off clocks pass at both levels; top flops 66 ps ahead of the tiles' latches; own flat skew check not closed | sign-off, Top level: clock trees | open: own check fails on unjoined boundary parasitics |
+| static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | sign-off ir see below; summed over both levels 1.19% VDD and 1.15% VSS on the previous layouts | IR summing record | open until summed on the final layouts |
+| SLVT at most 25% of instances | 0% (RVT and LVT only) | SLVT share script | closed |
+| load throughput at most 1.05 cycles a word | 867 cycles for 867 words (1.00) | bench, workload run | closed |
+| testbench under 40 s, coverage 90% | 8 runs in 21.0 s, 100% of lines and branches | Bench: mutants and run time | closed |
+| mutants: 26 of 30 and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top | Bench: mutants and run time | closed |
+| DRC, LVS, antennas, GDS | both levels: drc and lvs pass (ASAP7 has no antenna rules) | sign-off | closed |
+| scan chains shifted through | tile 32 flops; top 521, 256, 103, 103 | scan shift simulation | closed |
+| no control output unknown after reset | 0 unknown samples in 1,175 cycles | four-state simulation | closed |
 
-Open items that the sign-off command reports stand in `tb/pending` and `signoff/pending`, each with
-its figure. The full sign-off (`signoff run` without `--only`) has not been run on either level.
+### Open
+
+- Tile setup at SS: one-cycle local paths that leave a south-row cluster on a fabric I/O segment and
+  come back through a connection block and a second LUT borrow the whole pulse and still miss
+  (design review L3). The proposed fix narrows the usage rule so that these become hops.
+- The timer does not end on the fabric's transparent latch loops, so the constraints cut the user
+  registers' D-to-Q arcs and `make borrow` carries borrowed time instead (design review L2). It fails
+  at SS with the same paths (worst 86.3 ps against the 64 ps limit) and passes at FF.
+- Pulse width: the widest pulse at TT is 125.7 ps against W = 125 ps in the constraints. Setting W
+  again needs the whole tile flow, since every stage reads the constraints.
+- Tile scan_mode has no port buffer (sign-off electrical), because the flow's port buffering passes
+  over inputs under case analysis.
+- Top exceptions: sign-off finds no path under the cfgclk bound through the tiles' channel outputs,
+  which an OpenSTA session on the same database does time; not resolved.
+- Own flat timing and skew across the hierarchy fail because the tile's SPEF read with -path leaves
+  the nets that cross the tile edge unannotated.
+- The top's power and IR count the tile from its own sign-off run, which had not finished when the
+  top ran, so those figures are estimates.
 
 ## Tools
 
@@ -55,11 +78,10 @@ OpenSTA and KLayout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench and mutants of the top; the tile's lock and design; the tile flow through detailed placement with its constraint checks in every mode; early sign-off of both levels; the floorplan check. Prints `ci: N passed, N failed` |
-| `make` | builds every result from the committed files: the tile to detailed placement, its abstract and timing views, the checks and pictures, then the top to placement |
-| `make tile-place`, `make top-place` | one level through placement |
-| `make tile-route` | the tile's clock tree, timing repair, global and detailed routing |
-| `make top-timing` | the placed top timed at SS and FF with the tile's views |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top; the tile's lock and design; the tile flow through detailed placement with its constraint checks in every mode; early sign-off of both levels; the floorplan check. Prints `ci: N passed, N failed` |
+| `make` | builds every result from the committed files: the tile to GDS with its abstract, timing views, checks and picture, then the top to GDS |
+| `make signoff` | both levels to GDS, then `signoff run` on the tile and the top and the project's own checks (scan shift, four-state, flat timing, skew, pulse width, borrow, IR summing, SLVT share, arc table). Prints `signoff: N passed, N failed` |
+| `make tile-views`, `make top-final` | one level to GDS (the tile with its views) |
 | `signoff run signoff/efpga_top.toml --only design,bench --out build/signoff_bench` | the testbench alone |
 
 `.ci/run` installs what CI uses and calls `make ci`. The build folder `build/` is created by the
@@ -73,7 +95,7 @@ flow; on a workstation it may be a link to a cache disk.
 | `model/`, `tb/` | reference model and the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (`func`, `load`, `shift`) |
 | `flow/` | synthesis settings and the own Tcl stages of each level |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state, timing, borrow, power and arc table |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
