@@ -60,7 +60,13 @@ Layout
 Sign-off
 --------
 
-Every check ran. The items that failed are listed in signoff/pending with their figures.
+The run was stopped after 62 minutes, with every check done but gatesim, mutants and the project
+checks that follow them (levels, goals, record, faults), so it gave no verdict and wrote no report.
+Gate simulation of the eight tile copies inside the top's testbench took 5 to 9 minutes for each
+workload run and more than 40 minutes for each coded run. The workload passed from all ones and
+three random starts on both netlists (8 of 64 simulations done), and no simulation failed. The
+mutants of the tile's own draw were last run earlier the same day, before the latest testbench, and
+passed (2 of 2). The items that failed are listed in signoff/pending with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +76,11 @@ Every check ran. The items that failed are listed in signoff/pending with their 
    * - lock, placement, size, structure, design, equiv, rtl, lvs, grid, routing, crossings,
        constrained, clocks, exceptions, sdc, corners, parasitics, bench, coverage, drc
      - pass (drc on 36 of 64 windows, 11,717 markers in 14 rules that stock blocks break too)
+   * - power, ir
+     - pass: 6.23 mW over the workload's power window (1,826 to 2,159 ns), static drop 2.34 mV
+       (0.37%) on VDD and 1.72 mV (0.27%) on VSS at SS, against the tile's limit of 1.0%
+   * - gatesim, mutants, levels, goals, record, faults
+     - not finished (see above)
    * - slack
      - setup -22.3 ps at SS in func and load, 21 of 4,220 endpoints, -130.3 ps in all; every other
        mode and corner and every hold check passes

@@ -182,3 +182,32 @@ Not run
 Sign-off on the whole top, IR drop, DRC and LVS of the stream. Timing here is read with the tile's
 views and leaves out paths inside the tiles. No repair follows detailed routing, so the final hold
 margins of 5.7 ps at SS and 0.2 ps at FF are those that the global-route repair left.
+
+First full sign-off
+-------------------
+
+``signoff run signoff/efpga_top.toml -j 6`` on the final database with the repeaters joined to the
+supplies (commit 1 after 9a2676a) gave SIGNOFF FAIL with 26 checks passed and drc, exceptions, levels
+and record failed. The failures stand in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, clocks, electrical, sdc, constrained, corners, parasitics
+     - pass: setup +20.4 ps, hold +3.2 ps over every mode and corner; clock skew 41.6 ps, port skew
+       21.0 ps, latency 622.6 ps, clock slew 37.8 ps
+   * - lock, design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
+       macros, grid, routing, lvs, goals
+     - pass (mutants 28 of 30 and 20 of 20; gate simulation 16 of 16 with the tiles as RTL)
+   * - power, ir
+     - pass: 2.46 mW of the top's own cells, 2.81 mV (0.45%) on VDD and 1.89 mV (0.30%) on VSS at SS.
+       The tiles' current was left out, because the tile's own run had not finished
+   * - drc
+     - V6.S.1-2-3 (5,639 markers) in the top's own grid and M5.AUX.3 (344) in the east strip, on 141 of
+       703 windows
+   * - exceptions
+     - the cfgclk bound through the tiles' channel outputs is reported to match no path
+   * - levels, record
+     - no tile run has judged this GDS; runs/signoff.csv has no row yet

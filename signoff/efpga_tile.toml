@@ -84,7 +84,7 @@ to_ns = "power_end_ns"
 
 [[allow]]
 what = "latch"
-names = ["*.u_reg_?.u_latch", "*.u_cfglat.u_latch"]
+names = ["*.u_reg_a.u_latch", "*.u_reg_b.u_latch", "*.u_cfglat.u_latch"]
 reason = "user registers are pulsed latches and every configuration bit is a latch, as the specification's sections User registers and Frame map set out"
 
 [[allow]]

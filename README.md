@@ -34,17 +34,18 @@ parasitics, 5% derates and the limits' uncertainty.
 | 512 LUT4, 3 to 5 clusters a tile after trial synthesis | 4 clusters, 512 LUT4 | Tile: first synthesis and the cluster count | closed |
 | about 22,000 instances a tile (estimate) | 27,290 after the tree and repair | Tile: final layout and first full sign-off | estimate exceeded; three clusters would cut the fabric to 384 LUT4 |
 | about 10,000 instances at the top (estimate) | 15,350 without fill | Top level: clock trees, routing and final layout | estimate exceeded with port buffers and repeaters |
+| about 186,000 placed instances in all (estimate) | 218,651 (8 x 26,228 tile instances and 8,827 top cells, no fill) | SLVT share script | estimate exceeded |
 | tile square, 50% starting utilization | 78.30 x 78.30 um, 0.524 after repair | Tile: final layout and first full sign-off | closed |
 | channels between tiles at most 10 um | 9.828 um and 8.100 um | Top level, floorplan and placement | closed |
 | setup and hold in every mode, SS and FF (tile) | setup -22.3 ps at SS in func and load (21 endpoints, south I/O read-back paths); hold met everywhere | tile sign-off | open (signoff/pending, design review L3) |
-| setup and hold in every mode, SS and FF (top) | met in every mode and corner (slack 45 of 45 items) | top sign-off | closed at the top, with the tile's views |
-| skew 80 ps in a tile, 100 ps across the macro | sign-off clocks pass at both levels; top flops 66 ps ahead of the tiles' latches; own flat skew check not closed | sign-off, Top level: clock trees | open: own check fails on unjoined boundary parasitics |
-| static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | sign-off ir see below; summed over both levels 1.19% VDD and 1.15% VSS on the previous layouts | IR summing record | open until summed on the final layouts |
+| setup and hold in every mode, SS and FF (top) | setup +20.4 ps, hold +3.2 ps over every mode and corner | top sign-off | closed at the top, with the tile's views |
+| skew 80 ps in a tile, 100 ps across the macro | sign-off clocks pass at both levels (top clock skew 41.6 ps, port skew 21.0 ps); the top flops sit 66 ps ahead of the tiles' latches; the own flat skew check does not close | sign-off; Top level: clock trees, routing and final layout | open: the flat check fails on unjoined boundary parasitics |
+| static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | summed over both levels at 1.25 x: VDD 0.86% (clock cells 0.68%), VSS 0.77% (0.73%); tile alone at the virus power 0.37% VDD, 0.27% VSS; top 52.3 mW with eight tiles of 6.23 mW | IR summing script on the sign-off maps of both levels | closed |
 | SLVT at most 25% of instances | 0% (RVT and LVT only) | SLVT share script | closed |
 | load throughput at most 1.05 cycles a word | 867 cycles for 867 words (1.00) | bench, workload run | closed |
 | testbench under 40 s, coverage 90% | 8 runs in 21.0 s, 100% of lines and branches | Bench: mutants and run time | closed |
 | mutants: 26 of 30 and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top | Bench: mutants and run time | closed |
-| DRC, LVS, antennas, GDS | both levels: drc and lvs pass (ASAP7 has no antenna rules) | sign-off | closed |
+| DRC, LVS, antennas, GDS | tile: drc and lvs pass; top: lvs passes, drc fails V6 spacing (5,639) and M5 bends (344) in the top's own grid; ASAP7 has no antenna rules | sign-off | open at the top |
 | scan chains shifted through | tile 32 flops; top 521, 256, 103, 103 | scan shift simulation | closed |
 | no control output unknown after reset | 0 unknown samples in 1,175 cycles | four-state simulation | closed |
 
