@@ -95,3 +95,13 @@ took the tile through placement with the port delays referenced to the pulse clo
 
 Setup is within the 55 ps aimed at for placement. The hold figure is read with ideal clocks and before
 any hold repair, which the clock tree stage makes.
+
+CI after the bench and layout changes
+-------------------------------------
+
+``make ci`` in the working tree at commit f2ef506 (not a clean clone) passed 9 of 10 steps. The
+function groups of the top (lock, design, bench, coverage and mutants) passed, with mutants caught
+28 of 30 and 20 of 20. ``top_early`` failed because the top's cfgclk bound through the tiles'
+channel outputs matched no path once the routed tile's views were named; written from the tiles'
+cfgclk pins the same early run passes exceptions (lock, constrained, exceptions and sdc pass). CI was
+not run again after that change.

@@ -208,6 +208,8 @@ and record failed. The failures stand in signoff/pending.
      - V6.S.1-2-3 (5,639 markers) in the top's own grid and M5.AUX.3 (344) in the east strip, on 141 of
        703 windows
    * - exceptions
-     - the cfgclk bound through the tiles' channel outputs is reported to match no path
+     - the cfgclk bound through the tiles' channel outputs, written from the cfgclk clock, is reported
+       to match no path. Written from the tiles' cfgclk pins it matches 7,158 excepted endpoints in all
+       and the check passes (``--only timing`` on the same layout, setup and hold unchanged)
    * - levels, record
      - no tile run has judged this GDS; runs/signoff.csv has no row yet

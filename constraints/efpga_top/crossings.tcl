@@ -33,7 +33,8 @@ set_false_path -hold -from $reset_ports
 # arcs. The latches change only while the fabric clock is stopped, and the first fabric edge comes
 # at least 5.3 ns after the last write, so these paths take the tile's own bound of two cfgclk periods.
 set tile_channel_outputs [get_pins -quiet {*u_tile/chan_*_out*}]
-set_max_delay [expr {2 * $cfgclk_period}] -ignore_clock_latency -from [get_clocks cfgclk] \
+set tile_configuration_clocks [get_pins -quiet {*u_tile/cfgclk}]
+set_max_delay [expr {2 * $cfgclk_period}] -ignore_clock_latency -from $tile_configuration_clocks \
   -through $tile_channel_outputs -to [get_clocks fclk]
 # no hold check on the static configuration
-set_false_path -hold -from [get_clocks cfgclk] -through $tile_channel_outputs -to [get_clocks fclk]
+set_false_path -hold -from $tile_configuration_clocks -through $tile_channel_outputs -to [get_clocks fclk]

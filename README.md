@@ -43,7 +43,7 @@ parasitics, 5% derates and the limits' uncertainty.
 | static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | summed over both levels at 1.25 x: VDD 0.86% (clock cells 0.68%), VSS 0.77% (0.73%); tile alone at the virus power 0.37% VDD, 0.27% VSS; top 52.3 mW with eight tiles of 6.23 mW | IR summing script on the sign-off maps of both levels | closed |
 | SLVT at most 25% of instances | 0% (RVT and LVT only) | SLVT share script | closed |
 | load throughput at most 1.05 cycles a word | 867 cycles for 867 words (1.00) | bench, workload run | closed |
-| testbench under 40 s, coverage 90% | 8 runs in 21.0 s, 100% of lines and branches | Bench: mutants and run time | closed |
+| testbench under 40 s, coverage 90% | 8 runs in 21.0 s, 100% of lines and branches; coverage runs in CI | Bench: mutants and run time | closed |
 | mutants: 26 of 30 and 14 of 20 in control logic | 28 of 30 and 20 of 20 at the top | Bench: mutants and run time | closed |
 | DRC, LVS, antennas, GDS | tile: drc and lvs pass; top: lvs passes, drc fails V6 spacing (5,639) and M5 bends (344) in the top's own grid; ASAP7 has no antenna rules | sign-off | open at the top |
 | scan chains shifted through | tile 32 flops; top 521, 256, 103, 103 | scan shift simulation | closed |
@@ -61,8 +61,13 @@ parasitics, 5% derates and the limits' uncertainty.
   again needs the whole tile flow, since every stage reads the constraints.
 - Tile scan_mode has no port buffer (sign-off electrical), because the flow's port buffering passes
   over inputs under case analysis.
-- Top exceptions: sign-off finds no path under the cfgclk bound through the tiles' channel outputs,
-  which an OpenSTA session on the same database does time; not resolved.
+- The top's cfgclk bound through the tiles' channel outputs now starts at the tiles' cfgclk pins, and
+  sign-off's exceptions check passes with it on the final top (`--only timing`). The top layout was
+  built with the earlier form of that bound, so `make` builds the top again from its floorplan.
+- Top drc: V6 spacing in the top's own grid (5,639 markers) and M5 bends (344) in the east strip.
+- The tile's full sign-off run was stopped before its gate simulation ended (8 of 64 simulations in
+  an hour, all passing), so no tile run has judged the GDS and the top's levels check fails.
+- The turn arc table was not rebuilt on the final tile in this pass.
 - Own flat timing and skew across the hierarchy fail because the tile's SPEF read with -path leaves
   the nets that cross the tile edge unannotated.
 - The top's power and IR count the tile from its own sign-off run, which had not finished when the
