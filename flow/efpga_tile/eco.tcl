@@ -17,9 +17,10 @@ puts [format "eco: before setup %.1f hold %.1f" $setup_before $hold_before]
 # Repair runs only for a miss at SS. With the clock tree stage's margin of 40 ps as the trigger, the
 # router stopped on a port net whose wires the new buffer had cut (checkConnectivity, frame_data).
 set hold_margin 40
+# The routed database is passed on as it was read, since extraction drops the router's patches.
 if {$hold_before >= 0} {
   puts "eco: nothing to repair"
-  write_db $::env(OUTPUT)
+  file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
 
@@ -73,9 +74,9 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# the result, extracted again
+# the database goes out before extraction, which drops the router's patches
+write_db $::env(OUTPUT)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 puts [format "eco: after setup %.1f hold %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-write_db $::env(OUTPUT)
