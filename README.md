@@ -23,11 +23,12 @@ setup at SS on one class of fabric path by 22.3 ps, and the items that fail stan
 outline is 78.30 x 78.30 um (6,130.9 um2) for the tile and 366.606 x 181.710 um (66,616.0 um2) for
 the top, derived in the specification's section Outline.
 
-Figures come from commit 9a2676a and the fixes after it up to the commit that lands this table: the
-tile's sign-off run `signoff run signoff/efpga_tile.toml -j 8` and the top's
-`signoff run signoff/efpga_top.toml -j 6` on the layouts of `make tile-views` and `make top-final`,
-with the run records in `runs/` (table in `runs/runs.rst`). Sign-off times with extracted
-parasitics, 5% derates and the limits' uncertainty.
+Figures come from the layouts that the flow of commit b05e3c5 builds (`make tile-views`, and
+`make top-final` with the top's constraints before commit 1d3ee55), judged by the tile's sign-off run
+`signoff run signoff/efpga_tile.toml -j 8` (stopped before its gate simulation ended), the top's
+`signoff run signoff/efpga_top.toml -j 6`, the runs `--only power,ir` and `--only timing` of the top
+after it, and the project's own checks. Run records are in `runs/` (table in `runs/runs.rst`).
+Sign-off times with extracted parasitics, 5% derates and the limits' uncertainty.
 
 | target (specification) | measured | from | state |
 |---|---|---|---|
