@@ -117,8 +117,9 @@ tile-views: tile-final
 
 .PHONY: tile-cts tile-route tile-eco tile-final tile-views
 
-# both levels to GDS, then sign-off and the project's own checks
-signoff: tile-views top-final
+# the tile to its views, then the top's flow beside the tile's sign-off, the top's sign-off and the
+# project's own checks; SIGNOFF_RECORD=1 renews runs/signoff.csv
+signoff: tile-views
 	flow/common/signoff.sh
 
 .PHONY: signoff

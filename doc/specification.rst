@@ -963,9 +963,12 @@ Power grid
 The tile grid is M1 and M2 rails with M5 and M6 straps, denser over the cluster cores and closed by a
 ring around the monitor hole, where the lower grid is cut. The M6 straps are the tile's supply pins.
 The top adds M7 to M9 straps, and VDD and VSS bumps form a 50 um checkerboard centred on the die. With
-a bump at the die centre, there are 7 columns (x = 17 to 317 um) and 3 rows (y = 33 to 133 um),
-21 sites, 11 VDD (including the centre) and 10 VSS. The bump footprints on M9 are the supply
-sources for sign-off.
+a VDD bump at the die centre, the final outline holds 7 columns (x = 33.303 to 333.303 um) and 3 rows
+(y = 40.855 to 140.855 um), 21 sites, 11 VDD and 10 VSS. Each bump lands on a 16 um square footprint
+on M9, and the bump footprints are the supply sources for sign-off: each rail is fed at three points,
+6 um apart, along each of its M9 straps under a footprint of its own bumps (33 points for VDD and 60
+for VSS, since a VSS footprint covers two VSS straps). The points are written from the final layout
+by ``make top-bumps`` and committed in the top's sign-off configuration.
 
 Static IR drop scales with current, and the drops of the two levels add. The limits hold at 1.25 times
 the power-virus power, so at the virus power they are divided by 1.25:

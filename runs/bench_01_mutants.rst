@@ -125,7 +125,10 @@ cleared only by the fclk reset, which closes the root gate and clears ``gate_en`
 and the first edge out of reset loads ``fio_in``. ``gate_en`` rises no earlier than two synchronizer
 edges after the reset, and the output registers load only while it is 1, so no fabric edge and no
 output register ever takes the reset value. The sign-off's proof cuts out the latches and could not
-set the mutant aside.
+set the mutant aside. A scan capture with the synchronized reset set does show the value at
+``scan_out``, but the chains exist only in the layout netlist, so the project's scan check tests it
+there (run record "Scan shift and four-state simulations", section Capture of the fabric input registers)
+and the mutant stays listed in ``signoff/pending``.
 
 Mutant 24 holds at 0 the track input of the turn from the north into south output 14 of the switch
 box at fabric column 5 of the south row. Track 14 is a turn-around track, so the output returns as

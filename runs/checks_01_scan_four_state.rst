@@ -117,6 +117,88 @@ tied to 0:
 A netlist with an unknown cell failed on the compiler (``iverilog exited with 2``), and a run without
 iverilog on the path failed with ``iverilog not found``.
 
+Capture of the fabric input registers
+-------------------------------------
+
+In functional and load operation no port shows the reset value of the fabric input registers
+(u_fabric_io/fabric_in), because the fclk reset clears them and the root gate's enable at the same
+edge and the first edge out of reset reloads them from fio_in. A scan capture does show it, since
+the output flop of the fclk reset synchronizer (u_fabric_reset.rst) is itself on a chain. The top
+run of ``make scan-sim`` therefore continues after the flush with three capture tests, each run on
+fclk alone while cfgclk stays low:
+
+#. The fclk chains are loaded in 103 shift cycles with the synchronized reset and every fabric
+   input register set to the complement of the value that the test expects them to capture.
+#. fio_in is driven and scan_en is taken low, with scan_mode held at 1, for exactly one fclk edge.
+#. The chains are unloaded in 103 shift cycles, and each register's captured value is read from
+   its own position on the chain.
+
+The script finds the 96 registers by name and the reset flop as the one flop in the logic cone of
+their D pins, and fails where that flop does not reach all 96 or is not in u_fabric_reset. The
+polarity of each bit is taken from the number of QN stages and inverters between the scan input
+and the flop and between the flop and the scan output. The chain flush checks the sum of both, and
+the third test, in which each register captures its own fio_in bit, checks the unload side against a
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - synchronized reset
+     - fio_in
+     - registers loaded
+     - expected capture
+     - captured (final top)
+   * - 0
+     - asserted (1)
+     - all ones
+     - 1
+     - 0 in all 96
+     - 0 in 96
+   * - 1
+     - released (0)
+     - all ones
+     - 0
+     - 1 in all 96
+     - 1 in 96
+   * - 2
+     - released (0)
+     - 1 on even bits
+     - complement of fio_in
+     - fio_in
+     - 48 at 0, 48 at 1, all as driven
+
+On the final top netlist with the final tile netlist below it (``make scan-sim``, on two cores):
+
+::
+
+   capture: reset flop u_fabric_reset.rst$_DFF_P_, chain 2 position 13, 96 fabric input registers on chains 2, 3, 103 load and unload cycles
+   capture 0, reset asserted, fio_in ones: captured 0 in 96, 1 in 0, unknown in 0, expected 0 in 96, 1 in 0, pass
+   capture 1, reset released, fio_in ones: captured 0 in 0, 1 in 96, unknown in 0, expected 0 in 0, 1 in 96, pass
+   capture 2, reset released, fio_in alternating: captured 0 in 48, 1 in 48, unknown in 0, expected 0 in 48, 1 in 48, pass
+   scan: efpga_top chain 0 length 521, chain 1 length 256, chain 2 length 103, chain 3 length 103, capture 0 96/96, capture 1 96/96, capture 2 96/96 over 1106 shift cycles pass
+
+The chain flush gave the same lengths and polarities as before. The top run with the capture tests
+took 44 s alone and the whole target 77 s, with a peak of 2.9 GB.
+
+Two copies of the final top netlist were changed by sed in the build folder at fabric_in[7], the
+bit whose reset value the RTL mutant inverts. In the first, the register's D pin was tied to 1'b1.
+In the second, the reset input of the AND gate in front of it was tied to 1'b1, so that bit 7
+alone ignores the reset. Both failed:
+
+::
+
+   D tied to 1
+   structure: capture: reset flop u_fabric_reset.rst$_DFF_P_ reaches 95 of 96 fabric input D pins
+   capture 0, reset asserted, fio_in ones: captured 0 in 95, 1 in 1, unknown in 0, expected 0 in 96, 1 in 0, fail (fabric_in[7] 1)
+   capture 2, reset released, fio_in alternating: captured 0 in 47, 1 in 49, unknown in 0, expected 0 in 48, 1 in 48, fail (fabric_in[7] 1)
+   scan: efpga_top chain 0 length 521, chain 1 length 256, chain 2 length 103, chain 3 length 103, capture 0 95/96, capture 1 96/96, capture 2 95/96 over 1106 shift cycles fail
+
+   reset gating removed
+   structure: capture: reset flop u_fabric_reset.rst$_DFF_P_ reaches 95 of 96 fabric input D pins
+   capture 0, reset asserted, fio_in ones: captured 0 in 95, 1 in 1, unknown in 0, expected 0 in 96, 1 in 0, fail (fabric_in[7] 1)
+   scan: efpga_top chain 0 length 521, chain 1 length 256, chain 2 length 103, chain 3 length 103, capture 0 95/96, capture 1 96/96, capture 2 96/96 over 1106 shift cycles fail
+
 Four-state run
 --------------
 
@@ -163,6 +245,7 @@ Not run
 -------
 
 The simulations have no cell delays, so they show the chain order, length and polarity but say
-nothing of shift timing, which the shift mode of the sign-off timing covers. Capture cycles were not
-simulated. The four-state run covers the RTL with both resets from the start. A gate-level
+nothing of shift timing, which the shift mode of the sign-off timing covers. The only capture
+simulated is the one edge of the fabric input registers above, and only their captured values are
+checked. Capture on cfgclk and in the tiles was not simulated. The four-state run covers the RTL with both resets from the start. A gate-level
 four-state run, and the resets applied alone or in other orders, were not run here.

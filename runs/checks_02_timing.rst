@@ -665,3 +665,88 @@ Not run or not checked
 - The configuration bound was not made to fail, and the check was not run on the layout now being
   built.
 - The minimum pulse width holds on both tiles by 29.5 ps or more. It was not made to fail.
+
+Configuration latch slews in the flat check
+-------------------------------------------
+
+The flat check cuts the configuration latches' arcs to Q, so their outputs carry no slew, and every
+gate behind them was timed with a zero input slew on that pin. The gates' output slews, and so the
+delays after them, came out short by an amount that had not been measured. A tile session of its own
+(scripts/timing/latch_slews.tcl, load mode, where every word is written, propagated clocks and the
+tile's SPEF of the corner) now reads the slew at every gate input that a configuration latch drives,
+rise and fall, late and early, and flat.tcl assigns those slews to the same pins of all eight copies
+with ``set_assigned_transition``. Assigning them to the latches' Q pins instead was tried first: the
+timer keeps the annotation there, but passes nothing on to the loads, since the cut pin has no arc
+to drive them. A gate input missing from the design, an unreadable table line or a count other than
+eight times the table fails the session, and the check fails when a table or its figure line is
+missing.
+
+The run was ``make flat-timing TIMING_OUT=build/h_flat2`` on the sign-off outputs of the second full
+sign-off, the same inputs as the runs above. The tile session measured 12,283 gate inputs behind the
+3,428 latches, 98,264 in the flat design, with slews up to 240.0 ps at SS and 126.4 ps at FF
+(median 33 ps at SS).
+
+::
+
+   figure slews corner SS latches 3428 gate_inputs 12283 worst 240.0
+   figure slews corner FF latches 3428 gate_inputs 12283 worst 126.4
+   flat PASS func/SS:setup=0.0/0.0,hold=41.8/0.0,...,latch_slews=98264 func/FF:setup=0.0/0.0,hold=2.6/0.0,...
+     load/SS:setup=0.0/0.0,hold=41.8/0.0,... load/FF:setup=0.0/0.0,hold=2.6/0.0,...
+     shift/SS:setup=7445.7/0.0,hold=41.8/0.0,... shift/FF:setup=7636.8/0.0,hold=2.6/0.0,...
+
+.. list-table:: worst slack by mode, without and with the latch slews (ps)
+   :header-rows: 1
+
+   * - session
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+     - largest move of a group's worst path
+   * - func SS
+     - 0.0
+     - 0.0
+     - 41.8
+     - 41.8
+     - arrival +7.5 at a borrowing user register, slack -1.1
+   * - func FF
+     - 0.0
+     - 0.0
+     - 2.6
+     - 2.6
+     - slack -2.9
+   * - load SS
+     - 0.0
+     - 0.0
+     - 41.8
+     - 41.8
+     - arrival +7.5, slack -1.1
+   * - load FF
+     - 0.0
+     - 0.0
+     - 2.6
+     - 2.6
+     - slack -2.9
+   * - shift SS
+     - 7,445.7
+     - 7,445.7
+     - 41.8
+     - 41.8
+     - slack -14.2 on a group with 7.4 ns to spare
+   * - shift FF
+     - 7,636.8
+     - 7,636.8
+     - 2.6
+     - 2.6
+     - slack -6.7
+
+The worst setup stays at zero in func and load, because user registers that borrow end at zero slack,
+and the borrow check (``make borrow``) carries the borrowed time. The last column compares the worst
+path of each path group in setup_ends.rpt before and after. The worst hold paths do not pass a gate
+behind a configuration latch, so hold does not move. No verdict changed. The check has not been run
+at TT.
+
+A table with one gate input that is not in the design (``g_pos[9].no_such_gate/A``, added to the FF
+table by hand) stops the func session at FF, as it should::
+
+   Error: flat.tcl, 70 latch slew table: 8 gate inputs not found

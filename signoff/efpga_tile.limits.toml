@@ -31,3 +31,9 @@ top_supply_layer = "M6"
 
 [power]
 corner = "SS"
+
+# outline at RTL freeze: a 78.30 x 78.30 um square, from the synthesised cell area at 50% starting
+# utilization with the 12 x 12 um monitor hole, rounded to rows (specification, section Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 6131.0

@@ -68,3 +68,9 @@ corner = "SS"
 figure = "load_cycles_per_word"
 value = "bench_load_cycles / bench_load_words"
 max = 1.05
+
+# outline at RTL freeze: 366.606 x 181.710 um, eight tiles of that outline in 2 x 4 with channels of at
+# most 10 um, the west and south strips (specification, section Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 66617.0

@@ -1,4 +1,4 @@
-include = "signoff/efpga_top.limits.toml"
+include = ["signoff/efpga_top.limits.toml", "signoff/efpga_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -26,6 +26,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after placement"
+
+# the supply sources at the bumps, generated from the final top's M9 straps
+[[rebuilt]]
+committed = "signoff/efpga_top.bumps.toml"
+built = "build/efpga_top/final/efpga_top.bumps.toml"
 
 [[macro]]
 name = "efpga_tile"

@@ -11,7 +11,7 @@ source flow/efpga_top/open.tcl
 source flow/efpga_top/settings.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 if {$parasitics eq "route"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed [file rootname $::env(INPUT)]_$corner.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

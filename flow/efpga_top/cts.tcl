@@ -361,8 +361,7 @@ report_worst_slack -min
 # Shift paths get hold repair too, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]
 
-# timing repair
-# The hold margin covers the fast corner, which this session does not load.
+# timing repair at the slow and the fast corner
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 

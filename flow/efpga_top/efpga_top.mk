@@ -30,7 +30,7 @@ TOP_COMMON = flow/efpga_top/open.tcl flow/efpga_top/settings.tcl $(TOP_SDC) $(TO
 	$(wildcard $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF) constraints/efpga_top/*.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-timing top-picture top-cts top-route top-final \
-	top-cts-timing top-final-timing top-tile-latency
+	top-cts-timing top-final-timing top-tile-latency top-bumps
 
 # The front end copies generate-block constants of the black box into its instances as
 # parameters, which the netlist readers refuse, so they are dropped from the tile instances.
@@ -83,31 +83,43 @@ top-cts: top-place top-tile-latency
 	$(TOP_STAGE) top_cts $(TOP_BUILD)/5_cts.odb \
 		"$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/tile_latency_SS.tcl flow/efpga_top/cts.tcl flow/efpga_top/report.tcl $(TOP_COMMON)" \
 		env INPUT=$(TOP_BUILD)/4_place.odb OUTPUT=$(TOP_BUILD)/5_cts.odb TILE_LATENCY=$(TOP_BUILD)/tile_latency_SS.tcl \
-		$(TOP_OPENROAD) flow/efpga_top/cts.tcl
+		TOP_CORNERS='SS FF' $(TOP_OPENROAD) flow/efpga_top/cts.tcl
 
 top-cts-timing: top-cts
 	$(call top_corners,5_cts,placement,top_cts_timing)
 
+# routing, then hold repair on the routed top with extracted parasitics at both corners
 top-route: top-cts
 	$(TOP_STAGE) top_groute $(TOP_BUILD)/6_groute.odb \
 		"$(TOP_BUILD)/5_cts.odb flow/efpga_top/groute.tcl flow/efpga_top/report.tcl $(TOP_COMMON)" \
 		env INPUT=$(TOP_BUILD)/5_cts.odb OUTPUT=$(TOP_BUILD)/6_groute.odb \
-		$(TOP_OPENROAD) flow/efpga_top/groute.tcl
+		TOP_CORNERS='SS FF' $(TOP_OPENROAD) flow/efpga_top/groute.tcl
 	$(TOP_STAGE) top_route $(TOP_BUILD)/7_route.odb \
 		"$(TOP_BUILD)/6_groute.odb flow/efpga_top/route.tcl $(TOP_COMMON)" \
 		env INPUT=$(TOP_BUILD)/6_groute.odb OUTPUT=$(TOP_BUILD)/7_route.odb \
 		$(TOP_OPENROAD) flow/efpga_top/route.tcl
+	$(TOP_STAGE) top_eco $(TOP_BUILD)/8_eco.odb \
+		"$(TOP_BUILD)/7_route.odb flow/efpga_top/eco.tcl $(TOP_COMMON)" \
+		env INPUT=$(TOP_BUILD)/7_route.odb OUTPUT=$(TOP_BUILD)/8_eco.odb \
+		TOP_CORNERS='SS FF' $(TOP_OPENROAD) flow/efpga_top/eco.tcl
 
 # fill, final database, DEF and netlist, then the stream with the tile's layout merged
 top-final: top-route
 	$(TOP_STAGE) top_final $(TOP_BUILD)/final/efpga_top.odb \
-		"$(TOP_BUILD)/7_route.odb flow/efpga_top/final.tcl $(TOP_COMMON)" \
-		env DESIGN=efpga_top INPUT=$(TOP_BUILD)/7_route.odb OUTPUT=$(TOP_BUILD)/final/efpga_top.odb \
+		"$(TOP_BUILD)/8_eco.odb flow/efpga_top/final.tcl $(TOP_COMMON)" \
+		env DESIGN=efpga_top INPUT=$(TOP_BUILD)/8_eco.odb OUTPUT=$(TOP_BUILD)/final/efpga_top.odb \
 		$(TOP_OPENROAD) flow/efpga_top/final.tcl
 	$(TOP_STAGE) top_gds $(TOP_BUILD)/final/efpga_top.gds \
 		"$(TOP_BUILD)/final/efpga_top.odb flow/common/gds.sh $(TOP_TILE_LEF) $(TOP_TILE_GDS)" \
 		env ASAP7_USE_VT='RVT LVT' flow/common/gds.sh efpga_top $(TOP_BUILD)/final/efpga_top.def \
 		$(TOP_BUILD)/final/efpga_top.gds "$(abspath $(TOP_TILE_LEF))" "$(abspath $(TOP_TILE_GDS))"
+
+# sign-off's supply sources at the bumps, from the final top's M9 straps
+top-bumps: top-final
+	$(TOP_STAGE) top_bumps $(TOP_BUILD)/final/efpga_top.bumps.toml \
+		"$(TOP_BUILD)/final/efpga_top.odb flow/efpga_top/bumps.tcl flow/efpga_top/settings.tcl" \
+		env ASAP7_USE_VT='RVT LVT' TILE_LEF=$(TOP_TILE_LEF) INPUT=$(TOP_BUILD)/final/efpga_top.odb \
+		OUTPUT=$(TOP_BUILD)/final/efpga_top.bumps.toml taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/bumps.tcl
 
 top-final-timing: top-final
 	$(call top_corners,final/efpga_top,route,top_final_timing)

@@ -36,12 +36,16 @@ set rail_offset 2.16
 # limit. Full balance costs the fabric input registers' paths to the south tile pins about 60 ps,
 # which they have on the current tile views.
 set balance_tolerance 30.0
-set hold_margin 40
+# Hold is repaired with the slow and the fast corner loaded, and the fast corner binds.
+set hold_margin 20
 
 # routing
 # Extracted hold at the register port's inputs came out up to 46 ps under the global-route
-# estimate (reg_wdata[8] at -8.6 ps at FF), so the repair after global routing keeps more margin.
-set route_hold_margin 60
+# estimate (reg_wdata[8] at -8.6 ps at FF), so the repair after global routing keeps more margin,
+# and the routed database is repaired again with extracted parasitics where a corner is short.
+set route_hold_margin 30
+set eco_hold_trigger 5.0
+set eco_hold_margin 10
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -55,6 +59,11 @@ set m7_spacing 2.0
 set m7_straps_per_tile 9
 set mesh_width 1.6
 set mesh_pitch 10.0
+# bumps: VDD and VSS alternate at 50 um, each on a 16 um footprint, fed at three points along each of
+# its rail's M9 straps under the footprint
+set bump_pitch 50.0
+set bump_size 16.0
+set bump_source_step 6.0
 
 # scan chains of the top flops: scan input, scan output, clock
 set scan_chains {

@@ -4,13 +4,14 @@ TILE_FINAL ?= build/efpga_tile/final
 TOP_FINAL ?= build/efpga_top/final
 ARC_OUT ?= build/efpga_tile/views
 IR_REPORT ?= build/ir_sum/clock_cells.csv
+IR_MAPS ?= doc
 TILE_COPIES ?= 8
 ARC_VT ?= RVT LVT SLVT
 ARC_THREADS ?= 2
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 
-.PHONY: ir-sum vt-share arc-table
+.PHONY: ir-sum ir-maps vt-share arc-table
 
 # IR drop of both levels summed at every tile cell, at 1.25 times the virus power
 ir-sum:
@@ -18,6 +19,12 @@ ir-sum:
 	$(CHECK_PYTHON) scripts/power/ir_sum.py --tile $(SIGNOFF_TILE) --top $(SIGNOFF_TOP) \
 	  --limits signoff/efpga_tile.limits.toml signoff/efpga_top.limits.toml \
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --copies $(TILE_COPIES) --report $(IR_REPORT)
+
+# pictures of both levels' maps and of their sum, drawn by klayout's python
+ir-maps:
+	$(PYTHON_EXE) -B scripts/power/ir_maps.py --tile $(SIGNOFF_TILE) --top $(SIGNOFF_TOP) \
+	  --limits signoff/efpga_tile.limits.toml signoff/efpga_top.limits.toml \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --copies $(TILE_COPIES) --out $(IR_MAPS)
 
 # threshold flavours of the final netlists, every tile copy counted at the top
 vt-share:

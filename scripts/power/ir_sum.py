@@ -211,27 +211,40 @@ def on_shape(x, y, boxes):
                for x1, y1, x2, y2 in boxes)
 
 
-def top_pin_drops(tile, top, copies):
+def footprint(x0, y0, orientation, width, height):
+    if orientation in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x0, y0, x0 + width, y0 + height
+
+
+# The top's analysis puts each tile's current into one node a rail, so its drop across the tile is
+# not resolved. The worst point of the top's map anywhere over a tile's footprint bounds it instead.
+def footprint_drops(tile, top, copies):
     width, height, shapes = tile_pins(tile.def_path)
     placements = tile_placements(top.def_path)
     if len(placements) != copies:
         raise SumError(f"the top places {len(placements)} tiles, expected {copies}")
-    pin_drop = {}
-    for name, (x0, y0, orientation) in sorted(placements.items()):
-        for rail in RAILS:
+    boxes = {}
+    bound = {}
+    for rail in RAILS:
+        points = [point for rows in top.rows[rail].values() for point in rows]
+        for name, (x0, y0, orientation) in sorted(placements.items()):
             rows = top.rows[rail].get(name)
             if not rows:
                 raise SumError(f"the top's {rail} map has no rows at tile {name}")
-            boxes = []
+            pins = []
             for x1, y1, x2, y2 in shapes[rail]:
                 ax, ay = orient(x1, y1, orientation, width, height)
                 bx, by = orient(x2, y2, orientation, width, height)
-                boxes.append((x0 + min(ax, bx), y0 + min(ay, by), x0 + max(ax, bx), y0 + max(ay, by)))
-            off = [(x, y) for x, y, _ in rows if not on_shape(x, y, boxes)]
+                pins.append((x0 + min(ax, bx), y0 + min(ay, by), x0 + max(ax, bx), y0 + max(ay, by)))
+            off = [(x, y) for x, y, _ in rows if not on_shape(x, y, pins)]
             if off:
                 raise SumError(f"the top's {rail} map has a point of tile {name} off its pins at {off[0]}")
-            pin_drop[name, rail] = max(drop for _, _, drop in rows)
-    return pin_drop
+            box = footprint(x0, y0, orientation, width, height)
+            inside = [(drop, x, y) for x, y, drop in points if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            boxes[name] = box
+            bound[name, rail] = max(inside), len(inside)
+    return boxes, bound
 
 
 def main():
@@ -282,37 +295,40 @@ def main():
         if not Path(args.top).is_dir():
             raise SumError(f"missing sign-off folder {args.top}")
         top = Level(args.top, "efpga_top", volts)
-        pin_drop = top_pin_drops(tile, top, args.copies)
+        boxes, bound = footprint_drops(tile, top, args.copies)
     except (SumError, NetlistError, OSError, ValueError, AttributeError) as error:
         reasons.append(f"no sum: {error}")
         print(f"IR SUM FAIL: {'; '.join(reasons)}")
         return 1
 
-    copies = sorted({name for name, _ in pin_drop})
+    copies = sorted(boxes)
+    under = {key: point[0] for key, (point, _) in bound.items()}
     top_cells = [name for name in top.cells if name not in copies]
     top_clock = [name for name in top.clock if name not in copies]
     summary = []
     report = []
     for rail in RAILS:
-        copy = max(copies, key=lambda name: pin_drop[name, rail])
+        copy = max(copies, key=lambda name: under[name, rail])
         tile_worst, tile_name = worst(tile.drops[rail], tile.cells)
         clock_worst, clock_name = worst(tile.drops[rail], tile.clock)
         own_worst, own_name = worst(top.drops[rail], top_cells)
-        rail_total = max(tile_worst + pin_drop[copy, rail], own_worst)
-        clock_total = clock_worst + pin_drop[copy, rail]
+        rail_total = max(tile_worst + under[copy, rail], own_worst)
+        clock_total = clock_worst + under[copy, rail]
         top_clock_text = "none"
         if top_clock:
             top_clock_worst, top_clock_name = worst(top.drops[rail], top_clock)
             clock_total = max(clock_total, top_clock_worst)
             top_clock_text = f"{percent(top_clock_worst):.3f}% at {top_clock_name}"
 
-        print(f"{rail} top: {percent(pin_drop[copy, rail]):.3f}% at the pins of {copy} (target under the tiles"
-              f" {args.top_target}%), own cells {percent(own_worst):.3f}% at {own_name}, own clock cells"
-              f" {top_clock_text}, at the virus power")
+        (_, x, y), count = bound[copy, rail]
+        points = f"{count} map point{'s' if count > 1 else ''}"
+        print(f"{rail} top: {percent(under[copy, rail]):.3f}% over the footprint of {copy}, worst of {points} there"
+              f" at ({x:.3f}, {y:.3f}) (target under the tiles {args.top_target}%), own cells {percent(own_worst):.3f}%"
+              f" at {own_name}, own clock cells {top_clock_text}, at the virus power")
         for name in copies:
             for cell in sorted(tile.clock):
-                total = tile.drops[rail][cell] + pin_drop[name, rail]
-                report.append((rail, name, cell, tile.cells[cell], tile.drops[rail][cell], pin_drop[name, rail], scaled(total)))
+                total = tile.drops[rail][cell] + under[name, rail]
+                report.append((rail, name, cell, tile.cells[cell], tile.drops[rail][cell], under[name, rail], scaled(total)))
         for cell in sorted(top_clock):
             report.append((rail, "", cell, top.cells[cell], 0.0, top.drops[rail][cell], scaled(top.drops[rail][cell])))
 

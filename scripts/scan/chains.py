@@ -173,15 +173,17 @@ def trace(modules, module, scan_in, scan_out, enable="scan_en"):
     """Follow one chain from its input port to its output port.
 
     Returns the stages in order: a scan flop's name, or (instance, its own chain) for a hard macro,
-    and the number of inverters passed outside the flops."""
+    the number of inverters passed outside the flops, and the inverters met just before each stage
+    and before the output port."""
     stages = []
     inverters = 0
+    hops = []
     net = module.net(scan_in)
     target = module.net(scan_out)
     visited = set()
     while True:
         if net == target:
-            return stages, inverters
+            return stages, inverters, hops + [0]
         if net in visited:
             raise NetlistError(f"{module.name}: chain from {scan_in} loops at net {net}")
         visited.add(net)
@@ -194,8 +196,9 @@ def trace(modules, module, scan_in, scan_out, enable="scan_en"):
             raise NetlistError(f"{module.name}: chain from {scan_in} after {where} reaches {kinds}")
         kind, item, next_net, flips = found[0]
         inverters += flips
+        hops.append(flips)
         if kind == "end":
-            return stages, inverters
+            return stages, inverters, hops
         stages.append(item)
         net = module.net(next_net)
 
@@ -210,7 +213,7 @@ def successors(modules, module, net, target, enable, depth=0, flips=0):
             found.append(("flop", name, pins["QN"], flips))
         elif cell in modules and pin == "scan_in":
             child = modules[cell]
-            chain, child_flips = trace(modules, child, "scan_in", "scan_out", enable)
+            chain, child_flips, _ = trace(modules, child, "scan_in", "scan_out", enable)
             found.append(("macro", (name, chain, child_flips), pins["scan_out"], flips))
         elif is_cell(cell, BUFFERS) and pin == "A":
             found += hop(modules, module, pins["Y"], target, enable, depth, flips)
@@ -250,3 +253,28 @@ def inversions(stages, inverters):
         else:
             count += 1
     return count
+
+
+def fanin(module, net, depth=0):
+    """The scan flops and input ports that reach a net through logic alone."""
+    flops, ports = set(), set()
+    net = module.net(net)
+    if net in module.ports or re.sub(r"\[\d+\]$", "", net) in module.ports:
+        ports.add(net)
+        return flops, ports
+    if net not in module.driver or depth > 32:
+        return flops, ports
+    index, _ = module.driver[net]
+    cell, name, pins = module.insts[index]
+    if is_cell(cell, SCAN_FLOPS):
+        flops.add(name)
+        return flops, ports
+    if "_ASAP7_" not in cell:
+        return flops, ports
+    for pin, expression in pins.items():
+        if pin in OUTPUT_PINS or "'" in expression or expression.startswith("{"):
+            continue
+        more_flops, more_ports = fanin(module, expression, depth + 1)
+        flops |= more_flops
+        ports |= more_ports
+    return flops, ports

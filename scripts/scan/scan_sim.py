@@ -17,6 +17,14 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 FLAVOURS = ("R", "L", "SL")
 
+# synchronized reset before the capture edge and fio_in at the edge
+CAPTURE_CASES = (
+    ("asserted", 1, "ones"),
+    ("released", 0, "ones"),
+    ("released", 0, "alternating"),
+)
+FIO_VALUES = {"ones": lambda bit: 1, "alternating": lambda bit: 1 - bit % 2}
+
 
 class CheckError(Exception):
     pass
@@ -109,14 +117,14 @@ def trace_chains(modules, level, plan, problems):
     seen = {}
     for index, (scan_in, scan_out, expected, domain) in enumerate(plan):
         try:
-            stages, inverters = chains.trace(modules, module, scan_in, scan_out)
+            stages, inverters, hops = chains.trace(modules, module, scan_in, scan_out)
         except chains.NetlistError as error:
             problems.append(f"chain {index}: {error}")
             traced.append(None)
             continue
         flops = chains.flatten(stages)
         inversions = chains.inversions(stages, inverters)
-        traced.append((len(flops), inversions))
+        traced.append((len(flops), inversions, stages, hops))
         if len(flops) != expected:
             problems.append(f"chain {index}: {len(flops)} flops traced, {expected} counted")
         macros = [stage[0] for stage in stages if isinstance(stage, tuple)]
@@ -139,7 +147,81 @@ def trace_chains(modules, level, plan, problems):
     return traced
 
 
-def simulate(args, level, plan, cells, work):
+def capture_plan(modules, traced, problems):
+    """Chain positions and polarities of the fabric input registers and of the flop that resets them."""
+    top = modules["efpga_top"]
+    registers = {}
+    for name in chains.scan_flops(top):
+        match = re.match(r"u_fabric_io/fabric_in\[(\d+)\]", name)
+        if match:
+            registers[name] = int(match.group(1))
+    width = len(top.port_bits("fio_in"))
+    if sorted(registers.values()) != list(range(width)):
+        raise CheckError(f"{len(registers)} fabric input registers found for {width} fio_in bits")
+
+    # the reset flop is the one flop that reaches the D pins of the fabric input registers
+    reach = {}
+    pins = {name: pins for _, name, pins in top.insts}
+    for name in registers:
+        flops, _ = chains.fanin(top, pins[name]["D"])
+        for flop in flops:
+            reach.setdefault(flop, set()).add(name)
+    if not reach:
+        raise CheckError("no flop reaches the D pins of the fabric input registers")
+    reset = max(reach, key=lambda flop: len(reach[flop]))
+    if len(reach[reset]) != width:
+        problems.append(f"capture: reset flop {reset} reaches {len(reach[reset])} of {width} fabric input D pins")
+    if not reset.startswith("u_fabric_reset."):
+        problems.append(f"capture: {reset} is not a flop of the fclk reset synchronizer")
+    for flop in sorted(reach):
+        if flop != reset:
+            problems.append(f"capture: {flop} reaches {len(reach[flop])} fabric input D pins as well")
+
+    # stored value = scan input bit ^ inbound, scan output bit = stored value ^ outbound
+    where = {}
+    for chain, entry in enumerate(traced):
+        if entry is None:
+            continue
+        _, _, stages, hops = entry
+        length = len(stages)
+        for position, stage in enumerate(stages):
+            if isinstance(stage, tuple):
+                continue
+            inbound = (sum(hops[:position + 1]) + position) % 2
+            outbound = (sum(hops[position + 1:]) + length - position) % 2
+            where[stage] = (chain, position, length, inbound, outbound)
+    for name in list(registers) + [reset]:
+        if name not in where:
+            raise CheckError(f"{name} is on no traced chain")
+    chains_used = sorted({where[name][0] for name in list(registers) + [reset]})
+    for chain in chains_used:
+        if any(isinstance(stage, tuple) for stage in traced[chain][2]):
+            raise CheckError(f"chain {chain} holds a fabric input register and a macro")
+    return registers, reset, where, chains_used
+
+
+def capture_expected(registers, reset_value, fio):
+    return {name: 0 if reset_value else FIO_VALUES[fio](bit) for name, bit in registers.items()}
+
+
+def capture_load(plan, registers, reset, where, chains_used, reset_value, expected):
+    """Scan input bits, first bit first, that load the reset flop and the complement of each expected capture."""
+    load = max(where[name][2] for name in list(registers) + [reset])
+    bits = [[0] * len(plan) for _ in range(load)]
+    for chain in chains_used:
+        for name, (on, position, _, inbound, _) in where.items():
+            if on != chain:
+                continue
+            value = 0
+            if name == reset:
+                value = reset_value
+            elif name in registers:
+                value = 1 - expected[name]
+            bits[load - 1 - position][chain] = value ^ inbound
+    return bits, load
+
+
+def simulate(args, level, plan, cells, work, capture=None):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise CheckError(f"{tool} not found")
@@ -162,31 +244,50 @@ def simulate(args, level, plan, cells, work):
         command.append("-DTOP")
     run(command + sources, os.path.join(work, "compile.log"), args.timeout)
     log = os.path.join(work, "sim.log")
-    run(["vvp", "-n", image, f"+cycles={cycles}", f"+pattern={pattern_path}"], log, args.timeout)
+    command = ["vvp", "-n", image, f"+cycles={cycles}", f"+pattern={pattern_path}"]
+    if capture is not None:
+        loads, load, fios, fio_width = capture
+        capture_path = os.path.join(work, "capture.mem")
+        with open(capture_path, "w") as handle:
+            for bits in [bits for case in loads for bits in case]:
+                handle.write("".join(str(bit) for bit in reversed(bits)) + "\n")
+        fio_path = os.path.join(work, "fio_in.mem")
+        with open(fio_path, "w") as handle:
+            for fio in fios:
+                handle.write("".join(str(FIO_VALUES[fio](bit)) for bit in reversed(range(fio_width))) + "\n")
+        command += [f"+capture={capture_path}", f"+fio={fio_path}", f"+tests={len(loads)}", f"+load={load}"]
+    run(command, log, args.timeout)
 
     samples = {}
+    unloads = {}
     done = False
     with open(log) as handle:
         for line in handle:
-            match = re.fullmatch(r"sample (\d+) ([01xzXZ]+)\s*", line)
+            match = re.fullmatch(r"(sample|capture (\d+)) (\d+) ([01xzXZ]+)\s*", line)
             if match:
-                bits = match.group(2)[::-1]
+                bits = match.group(4)[::-1]
                 if len(bits) != width:
                     raise CheckError(f"sample line of the wrong width: {line.strip()}")
-                samples[int(match.group(1))] = bits
+                if match.group(2) is None:
+                    samples[int(match.group(3))] = bits
+                else:
+                    unloads[(int(match.group(2)), int(match.group(3)))] = bits
             elif re.fullmatch(r"done (\d+)\s*", line):
                 done = True
             elif re.search(r"error|ERROR", line):
                 raise CheckError(f"simulator: {line.strip()}")
     if not done or len(samples) != cycles:
         raise CheckError(f"simulation ended early: {len(samples)} of {cycles} samples (see {log})")
+    if capture is not None and len(unloads) != len(capture[0]) * capture[1]:
+        raise CheckError(f"capture ended early: {len(unloads)} of {len(capture[0]) * capture[1]} samples "
+                         f"(see {log})")
 
     results = []
     for chain in range(width):
         inputs = [bits[chain] for bits in pattern]
         outputs = [samples[k][chain] for k in range(cycles)]
         results.append(measure(inputs, outputs, cycles - 64))
-    return results, cycles
+    return results, cycles, unloads
 
 
 def measure(inputs, outputs, last_delay):
@@ -240,8 +341,18 @@ def main():
         plan, problems = chain_plan(modules, level)
         traced = trace_chains(modules, level, plan, problems)
 
+        capture = None
+        if level == "efpga_top":
+            registers, reset, where, chains_used = capture_plan(modules, traced, problems)
+            loads = []
+            for _, reset_value, fio in CAPTURE_CASES:
+                expected = capture_expected(registers, reset_value, fio)
+                bits, load = capture_load(plan, registers, reset, where, chains_used, reset_value, expected)
+                loads.append(bits)
+            capture = (loads, load, [fio for _, _, fio in CAPTURE_CASES], len(registers))
+
         cells = write_cells(args.work)
-        results, cycles = simulate(args, level, plan, cells, args.work)
+        results, cycles, unloads = simulate(args, level, plan, cells, args.work, capture)
     except CheckError as error:
         print(f"scan: {level} fail ({error})")
         return 1
@@ -268,6 +379,31 @@ def main():
               f"{'inverted' if seen_polarity else 'true'} (expected {'inverted' if polarity else 'true'}), "
               f"{unknown} unknown bits before the first, {'pass' if good else 'fail'}")
         figures.append(f"chain {index} length {delay}")
+
+    if capture is not None:
+        chain, position = where[reset][:2]
+        print(f"capture: reset flop {reset}, chain {chain} position {position}, "
+              f"{len(registers)} fabric input registers on chains {', '.join(str(c) for c in chains_used)}, "
+              f"{load} load and unload cycles")
+        for case, (label, reset_value, fio) in enumerate(CAPTURE_CASES):
+            expected = capture_expected(registers, reset_value, fio)
+            counts = {"0": 0, "1": 0, "x": 0}
+            wrong = []
+            for name, bit in sorted(registers.items(), key=lambda item: item[1]):
+                chain, position, length, _, outbound = where[name]
+                seen = unloads[(case, length - 1 - position)][chain]
+                value = str(int(seen) ^ outbound) if seen in "01" else "x"
+                counts[value] += 1
+                if value != str(expected[name]):
+                    wrong.append(f"fabric_in[{bit}] {value}")
+            good = not wrong
+            passed = passed and good
+            ones = sum(expected.values())
+            print(f"capture {case}, reset {label}, fio_in {fio}: captured 0 in {counts['0']}, 1 in {counts['1']}, "
+                  f"unknown in {counts['x']}, expected 0 in {len(registers) - ones}, 1 in {ones}, "
+                  f"{'pass' if good else 'fail'}"
+                  + (f" ({', '.join(wrong[:8])}{', ...' if len(wrong) > 8 else ''})" if wrong else ""))
+            figures.append(f"capture {case} {len(registers) - len(wrong)}/{len(registers)}")
 
     print(f"scan: {level} {', '.join(figures)} over {cycles} shift cycles {'pass' if passed else 'fail'}")
     return 0 if passed else 1

@@ -73,13 +73,31 @@ if [ "$check" != pulse ]; then
   done
 fi
 
+# slews at the gate inputs behind the configuration latches, from the tile alone at each corner
+if [ "$check" = flat ]; then
+  mkdir -p "$out/slews"
+  for corner in $(for session in $sessions; do echo "${session#*/}"; done | sort -u); do
+    env LIB_CORNER=$corner TILE_SPEF=$TILE_SPEF_DIR/$corner.spef SLEW_TABLE=$out/slews/$corner.txt \
+      timeout "$limit" openroad -threads 1 -no_init -exit scripts/timing/latch_slews.tcl > "$out/slews/$corner.log" 2>&1 &
+  done
+  wait
+  for corner in $(for session in $sessions; do echo "${session#*/}"; done | sort -u); do
+    if ! grep -q '^figure slews corner [A-Z]* latches 3428 gate_inputs [1-9][0-9]* worst ' "$out/slews/$corner.log" \
+        || [ ! -s "$out/slews/$corner.txt" ]; then
+      tail -n 5 "$out/slews/$corner.log"
+      echo "$check FAIL configuration latch slews of $corner not measured"
+      exit 1
+    fi
+  done
+fi
+
 # two sessions at a time, with half the threads each
 run() {
   local mode=${1%/*} corner=${1#*/}
   local name=${check}_${mode}_$corner
   env FLAT_MODE=$mode LIB_CORNER=$corner CHECK_REPORTS=$out/$name FLAT_REPORTS=$out/$name \
     TILE_SPEF=$TILE_SPEF_DIR/$corner.spef TOP_SPEF=${TOP_SPEF_DIR:-}/$corner.spef \
-    JOINED_SPEF=$out/parasitics/$corner.spef \
+    JOINED_SPEF=$out/parasitics/$corner.spef LATCH_SLEWS=$out/slews/$corner.txt \
     timeout "$limit" openroad -threads $((threads > 1 ? threads / 2 : 1)) -no_init -exit "$script" \
     > "$out/$name.log" 2>&1
   echo $? > "$out/$name.status"
@@ -118,14 +136,16 @@ for session in $sessions; do
       warnings=$(sed -n 's/^figure check_setup_unbounded \([0-9]*\)$/\1/p' "$log")
       uncut=$(sed -n 's/^figure loops_cut_by_timer_alone \([0-9]*\)$/\1/p' "$log")
       annotation=$(sed -n 's/^figure annotation unannotated \([0-9]*\) partial \([0-9]*\)$/\1+\2/p' "$log")
-      if [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$warnings" ] || [ -z "$uncut" ] || [ -z "$annotation" ] || ! grep -q '^figure done$' "$log"; then
+      slews=$(sed -n 's/^figure latch_slews gate_inputs \([0-9]*\)$/\1/p' "$log")
+      if [ -z "$setup" ] || [ -z "$hold" ] || [ -z "$warnings" ] || [ -z "$uncut" ] || [ -z "$annotation" ] || [ -z "$slews" ] \
+          || ! grep -q '^figure done$' "$log"; then
         figures="$figures $mode/$corner:unparsed"
         failed=1
         continue
       fi
       read -r setup_wns setup_tns setup_failing <<< "$setup"
       read -r hold_wns hold_tns hold_failing <<< "$hold"
-      figures="$figures $mode/$corner:setup=$setup_wns/$setup_tns,hold=$hold_wns/$hold_tns,check_setup=$warnings,uncut_loops=$uncut,unannotated=$annotation"
+      figures="$figures $mode/$corner:setup=$setup_wns/$setup_tns,hold=$hold_wns/$hold_tns,check_setup=$warnings,uncut_loops=$uncut,unannotated=$annotation,latch_slews=$slews"
       if [ "$setup_failing" != 0 ] || [ "$hold_failing" != 0 ] || [ "$warnings" != 0 ] || [ "$uncut" != 0 ] \
           || [ "$annotation" != 0+0 ] \
           || [[ $setup_wns == -* ]] || [[ $hold_wns == -* ]]; then

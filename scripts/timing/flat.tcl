@@ -40,6 +40,39 @@ unset_disable_timing -from CLK -to GCLK $word_gates
 source scripts/timing/flat_exceptions.tcl
 set_propagated_clock [all_clocks]
 
+# The configuration latches' cut arcs leave their outputs with no slew, so every gate input that they
+# drive gets the slew that the tile's own timing of the routed layout gives it at this corner.
+set slew_groups {}
+set table_pins 0
+set handle [open $::env(LATCH_SLEWS)]
+while {[gets $handle line] >= 0} {
+  if {[llength $line] != 5} {
+    error "latch slew table: unreadable line '$line'"
+  }
+  lassign $line pin max_rise max_fall min_rise min_fall
+  foreach key [list "rise max $max_rise" "fall max $max_fall" "rise min $min_rise" "fall min $min_fall"] {
+    dict lappend slew_groups $key {*}[lmap tile [dict keys $tiles] {string cat $tile / $pin}]
+  }
+  incr table_pins
+}
+close $handle
+set assigned_pins 0
+dict for {key names} $slew_groups {
+  lassign $key edge side slew
+  set pins [get_pins $names]
+  if {[llength $pins] != [llength $names]} {
+    error "latch slew table: [expr {[llength $names] - [llength $pins]}] gate inputs not found"
+  }
+  set_assigned_transition -$edge -$side $slew $pins
+  if {$edge eq "rise" && $side eq "max"} {
+    incr assigned_pins [llength $pins]
+  }
+}
+if {$table_pins == 0 || $assigned_pins != 8 * $table_pins} {
+  error "latch slew table: $assigned_pins gate inputs assigned for $table_pins in the table"
+}
+puts "figure latch_slews gate_inputs $assigned_pins"
+
 # A load set in the constraints is timed wrongly until the parasitics are read again.
 read_spef $::env(JOINED_SPEF)
 

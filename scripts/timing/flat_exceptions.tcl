@@ -49,7 +49,8 @@ if {$::env(FLAT_MODE) eq "shift"} {
 # one timing update did not end in 20 minutes. Their arcs to Q are cut, so they launch nothing, and the
 # bound starts unclocked at their outputs. The latches keep cfgclk, so the frame register into them
 # and the word-gate enables are still timed as in the tile. The bound leaves out the latches' own
-# clock-to-output delay. The timer warns that an output pin is no valid startpoint, but times its paths.
+# clock-to-output delay, and the gates behind them get their slew from the tile's own timing (flat.tcl).
+# The timer warns that an output pin is no valid startpoint, but times its paths.
 set configuration_outputs [get_pins -of_objects $configuration_latches -filter "direction == output"]
 set_disable_timing -from CLK -to Q $configuration_latches
 set_disable_timing -from D -to Q $configuration_latches
