@@ -1,146 +1,721 @@
 Integration notes
 =================
 
-mahaweli-efpga is delivered as one hard macro, ``efpga_top``, about 334 x 166 um in ASAP7, with
-eight instances of the hardened tile inside. These notes give what the chip team needs to place,
-supply, time and bring up the macro. The ports and registers are specified in :doc:`interface`, and
-the design in :doc:`specification`.
+``efpga_top`` is delivered as one hard macro of 366.606 x 181.710 um in ASAP7. It holds eight
+instances of the hardened tile ``efpga_tile`` in two rows of four, with the loader, the register
+port and the clock control in a strip along the west edge and the fabric I/O registers in a strip
+along the south edge. Signals use M1 to M7 and leave the macro on its south and west edges. M8 and M9
+carry VDD and VSS only, and the supply enters through bumps on M9. What is seen at the ports and
+registers is specified in the interface document, and the design in the specification.
 
-Views
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - content
-   * - GDS
-     - the routed macro, tiles included
-   * - LEF
-     - abstract of ``efpga_top`` with pins, obstructions and the M9 supply pins
-   * - Liberty
-     - one timing model per corner (SS, TT, FF), each written in a session with that corner alone
-   * - netlist
-     - the final Verilog netlist of ``efpga_top`` and of ``efpga_tile``
-   * - SPEF
-     - one per corner for each level
-   * - SDC
-     - one file per mode (``func``, ``load``, ``shift``) for each level
-   * - tile timing abstract
-     - the tile's own Liberty per corner, with no arc through a switch-box turn
-   * - arc-delay table
-     - per corner, the minimum and maximum delay of every switch-box and connection-block arc of the
-       routed tile, the top's repeater and turn-around arcs, and the pulse latency of every cluster
-   * - IR maps
-     - static IR drop per rail at the virus load, for the tile and the top
-
-Figures in these views are measured on the final layout. Until sign-off passes at both levels, the
-README's table says which targets are met.
-
-Pins and edges
---------------
-
-The 96 fabric inputs and 96 fabric outputs are on the south edge, in fabric column order from west
-to east (12 per cluster column). Every other signal is on the west edge: the configuration stream,
-the register port, both clocks, both resets and the scan ports, 125 pins in all. Signals use M1 to
-M7, and M8 and M9 carry supply only. The VDD and VSS bumps form a 50 um checkerboard centred on the
-macro, and their footprints on M9 are the supply connections.
-
-Each tile has a 12 x 12 um hole for one of the SoC's thermal and process monitors, blocked on M1 to
-M6. At the planning tile side of 70 um the holes lie at the die coordinates below, and they move
-with the tile size fixed after the first synthesis. The top keeps M7 signal routing off the holes so
-that a monitor can be connected from above.
+These notes give what the chip team needs to place, supply, time, test and bring up the macro.
+Every figure is read from a layout by query with ``make integration-figures``, which writes them to
+one file (``integration_figures.tsv``, see Views and make targets). Two layouts are read:
 
 .. list-table::
    :header-rows: 1
 
-   * - tile row
-     - y (um)
-     - tile column
-     - x (um)
-   * - 0
-     - 58.5 to 70.5
-     - 0, 1, 2, 3
-     - 66.5 to 78.5, 146.5 to 158.5, 226.5 to 238.5, 306.5 to 318.5
-   * - 1
-     - 138.5 to 150.5
-     - 0, 1, 2, 3
-     - as row 0
+   * - layout
+     - run record
+     - read for
+   * - final top (``build/efpga_top/final``)
+     - "Top level: hold repaired at both corners, and bump sources"
+     - outline, pins, monitor holes, bumps
+   * - sign-off top and tile (``build/signoff/efpga_top``, ``build/signoff/efpga_tile``)
+     - "Top level: second full sign-off" and "Tile: narrowed I/O usage rule and second full
+       sign-off"
+     - clock arrivals, repeater delays and pulse latencies, each with the SPEF that sign-off
+       extracted from that layout at the corner, and power
+
+The final top has no extracted parasitics of its own yet, so its clocks are not read. The query gives
+the same outline, pins, holes and bumps on both tops. The next full sign-off gives one layout for
+every figure, and the target reads it without change.
+
+Outline
+-------
+
+The outline is derived in the specification, section Outline. The planning figures there (334 x
+166 um, 70 um tiles) are superseded.
+
+.. list-table:: Outline of the final top (um)
+   :header-rows: 1
+
+   * - item
+     - x
+     - y
+     - size
+   * - die
+     - 0 to 366.606
+     - 0 to 181.710
+     - 66,616.0 um^2
+   * - core (rows)
+     - 0.432 to 366.174
+     - 0.540 to 181.170
+     -
+   * - tile (c, r), c = 0 to 3, r = 0 to 1, placed R0
+     - 19.872 + 88.128c
+     - 12.960 + 86.400r
+     - 78.300 square, lower-left corner given
+   * - west strip
+     - 0 to 19.872
+     -
+     - loader, register port, clock control
+   * - south strip
+     -
+     - 0 to 12.960
+     - fabric I/O registers, south turn-around repeaters
+   * - east and north strips
+     - 362.556 to 366.606
+     - 177.660 to 181.710
+     - 4.050 wide, turn-around repeaters
+   * - channels between tile columns
+     - 98.172 to 108.000, 186.300 to 196.128, 274.428 to 284.256
+     -
+     - 9.828 wide
+   * - channel between tile rows
+     -
+     - 91.260 to 99.360
+     - 8.100 high
+
+Pins
+----
+
+Every signal pin is on the south edge (M5) or the west edge (M4). There are no signal pins on the
+north and east edges. The supply pins are the 37 vertical M9 straps of each rail.
+
+.. list-table:: Signal pins by edge and layer (final top)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - smallest pitch (um)
+   * - south
+     - M5
+     - 192
+     - x = 46.044 to 357.228
+     - 0.192
+   * - west
+     - M4
+     - 125
+     - y = 66.876 to 114.492
+     - 0.384
+
+.. list-table:: Ports (final top), each bus with bit 0 at the west or south end of its span
+   :header-rows: 1
+
+   * - port
+     - dir
+     - edge, layer
+     - bits
+     - span (um)
+   * - ``fio_in``
+     - in
+     - south, M5
+     - 96
+     - x = 46.044 to 357.036
+   * - ``fio_out``
+     - out
+     - south, M5
+     - 96
+     - x = 46.236 to 357.228
+   * - ``cfg_data``
+     - in
+     - west, M4
+     - 32
+     - y = 66.876 to 78.780
+   * - ``cfg_valid``, ``cfg_ready``
+     - in, out
+     - west, M4
+     - 1 each
+     - y = 79.164, 79.548
+   * - ``cfgclk_rst_n``, ``cfgclk``, ``fclk``, ``fclk_rst_n``
+     - in
+     - west, M4
+     - 1 each
+     - y = 79.932, 80.316, 80.700, 81.084
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - west, M4
+     - 1 each
+     - y = 81.468, 81.852
+   * - ``scan_in``
+     - in
+     - west, M4
+     - 4
+     - y = 82.236 to 83.388
+   * - ``scan_out``
+     - out
+     - west, M4
+     - 4
+     - y = 83.772 to 84.924
+   * - ``reg_req``, ``reg_we``
+     - in
+     - west, M4
+     - 1 each
+     - y = 85.308, 85.692
+   * - ``reg_addr``
+     - in
+     - west, M4
+     - 10
+     - y = 86.076 to 89.532
+   * - ``reg_wdata``
+     - in
+     - west, M4
+     - 32
+     - y = 89.916 to 101.820
+   * - ``reg_ack``
+     - out
+     - west, M4
+     - 1
+     - y = 102.204
+   * - ``reg_rdata``
+     - out
+     - west, M4
+     - 32
+     - y = 102.588 to 114.492
+
+Monitor holes
+-------------
+
+Each tile has a 12 x 12 um hole for one of the SoC's thermal and process monitors. In the tile it
+spans x = 52.704 to 64.704 um and y = 52.650 to 64.650 um from the tile's lower-left corner, and it is
+blocked for placement and on M1 to M6. The top places an M7 obstruction over each hole, so that no
+signal of the top crosses it. The top's M8 and M9 supply straps (1.6 um wide at a 10 um pitch) do
+pass over every hole, two or three of each layer, so a monitor connection from above must come
+down between them.
+
+.. list-table:: Monitor holes on the final outline (um)
+   :header-rows: 1
+
+   * - tile
+     - x
+     - y
+     - centre
+   * - (0, 0)
+     - 72.576 to 84.576
+     - 65.610 to 77.610
+     - 78.576, 71.610
+   * - (1, 0)
+     - 160.704 to 172.704
+     - 65.610 to 77.610
+     - 166.704, 71.610
+   * - (2, 0)
+     - 248.832 to 260.832
+     - 65.610 to 77.610
+     - 254.832, 71.610
+   * - (3, 0)
+     - 336.960 to 348.960
+     - 65.610 to 77.610
+     - 342.960, 71.610
+   * - (0, 1)
+     - 72.576 to 84.576
+     - 152.010 to 164.010
+     - 78.576, 158.010
+   * - (1, 1)
+     - 160.704 to 172.704
+     - 152.010 to 164.010
+     - 166.704, 158.010
+   * - (2, 1)
+     - 248.832 to 260.832
+     - 152.010 to 164.010
+     - 254.832, 158.010
+   * - (3, 1)
+     - 336.960 to 348.960
+     - 152.010 to 164.010
+     - 342.960, 158.010
 
 Clocks
 ------
 
-.. list-table::
+``fclk`` (1.111 ns) and ``cfgclk`` (2.0 ns) enter on the west edge and are asynchronous to each
+other, so the macro needs no phase relation between them. Each clock runs on a trunk to the die
+centre and from there on an H-tree to the clock pins at the middle of the eight tiles' south edges.
+fclk passes the root clock gate at the centre. The top's own flops hang on a branch of their own,
+which the clock tree stage delays until it matches the tiles' sinks, because every fabric I/O and
+frame-bus path runs between the two.
+
+The table gives the insertion delay from the clock port. Arrivals are nominal (no derate), for the
+rising edge, and each is taken midway between its early and late arrival, as the port budgets take
+it. The tile sinks are the tile pin plus the tile's own latency, which is the user latches for fclk
+and the frame register for cfgclk (the configuration latches are within 1.5 ps of it).
+
+.. list-table:: Insertion delay in ps (sign-off top and tile, extracted)
    :header-rows: 1
 
    * - clock
-     - period
-     - uncertainty (setup, hold)
-     - use
-   * - ``fclk``
-     - 1.111 ns (900 MHz)
-     - 30 ps, 10 ps
-     - fabric, fabric I/O, clock control
-   * - ``cfgclk``
-     - 2.0 ns (500 MHz)
-     - 60 ps, 10 ps
-     - loader, register port, frame bus
-   * - both in shift
-     - 10 ns (100 MHz)
-     - 60 ps, 10 ps
-     - scan
+     - corner
+     - tile pins, mean (range)
+     - inside the tile
+     - tile sinks, mean (range)
+     - top's flops, mean (range)
+   * - fclk
+     - SS
+     - 424.8 (407.2 to 439.3)
+     - 257.7
+     - 682.5 (664.9 to 697.0)
+     - 680.6 (660.8 to 696.6), 206 flops
+   * - fclk
+     - TT
+     - 308.5 (293.3 to 321.1)
+     - 175.7
+     - 484.2 (469.0 to 496.8)
+     - 486.6 (469.4 to 498.7)
+   * - fclk
+     - FF
+     - 241.0 (227.7 to 251.8)
+     - 129.6
+     - 370.6 (357.3 to 381.4)
+     - 374.7 (359.1 to 385.6)
+   * - cfgclk
+     - SS
+     - 418.6 (414.5 to 424.4)
+     - 270.2
+     - 688.8 (684.7 to 694.6)
+     - 665.2 (659.6 to 672.7), 521 flops
+   * - cfgclk
+     - TT
+     - 302.7 (298.2 to 307.8)
+     - 187.7
+     - 490.4 (485.9 to 495.5)
+     - 457.8 (453.2 to 463.0)
+   * - cfgclk
+     - FF
+     - 236.1 (232.0 to 240.9)
+     - 139.6
+     - 375.7 (371.6 to 380.5)
+     - 340.1 (336.0 to 344.2)
 
-fclk and cfgclk are asynchronous to each other, and the macro needs no phase relation between them.
-Both clocks must run while their resets are asserted. The macro's own skew is at most 80 ps within a
-tile and 100 ps across the macro, and the port budgets count from the mean clock arrival at the port
-registers.
+The port budgets count from the mean arrival at the top's own flops, the last column. The SoC must
+therefore balance the registers that drive and capture the macro's ports to that figure at each
+corner. For the SoC's clock tree, the macro's fclk pin is a clock sink with an insertion delay of
+680.6 ps at SS, 486.6 ps at TT and 374.7 ps at FF, and its cfgclk pin one of 665.2, 457.8 and
+340.1 ps. Within the macro the
+tile sinks of fclk are balanced to the top's flops within 5 ps at every corner. The tile sinks of
+cfgclk sit 24 to 36 ps later than the top's flops. The clock tree stage balanced them with placement
+parasitics, a tolerance of 30 ps and the tile view's cfgclk latency, which is 13 ps below the
+extracted figure at SS.
+
+Timing views
+------------
+
+The Liberty view of the top is written once for each corner (SS, TT, FF), each in a session with that
+corner alone:
+
+* The kit's Liberty of the corner times the top's cells, and the tile's own Liberty view of the same
+  corner times the eight tiles.
+* The top's parasitics are extracted in that session with the kit's rules and via resistances, as
+  sign-off extracts them, and the SPEF of the session is handed off with the view.
+* The session reads the functional constraints, with their 5% derates.
+* No driving cell is set on the inputs, because ``write_timing_model`` would count it into every
+  arc. The chip times its own drivers.
+
+The views leave out every path inside the macro, which the macro's own sign-off closes. Each
+hand-off constraints file lists at its head what it leaves out. These are the bounds on the
+clock-crossing synchronizers and on the static configuration latches, the two-cycle multicycle
+through the repeaters between tiles, and the derates, which the chip sets for itself. The views are written in
+the functional mode only. ``scan_en``, ``scan_mode`` and the scan ports of chains 0, 2 and 3 carry
+no arc, so shift timing at the chip rests on the shift constraints alone. Routes through switch-box
+turns are timed by neither the views nor sign-off (see Routes through turns).
+
+.. list-table:: Port budgets (maximum external delay, minimum 0)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input
+     - output
+   * - ``fio_in``, ``fio_out``
+     - fclk
+     - 400 ps
+     - 400 ps
+   * - ``cfg_data``, ``cfg_valid``, ``cfg_ready``
+     - cfgclk
+     - 900 ps
+     - 1.0 ns
+   * - ``reg_*``
+     - cfgclk
+     - 1.0 ns
+     - 1.0 ns
+   * - ``scan_in``, ``scan_out`` [0] and [1]
+     - cfgclk
+     - 2.0 ns in shift, 1.0 ns otherwise
+     - 2.0 ns in shift, 1.0 ns otherwise
+   * - ``scan_in``, ``scan_out`` [2] and [3]
+     - fclk
+     - 2.0 ns in shift, 1.0 ns otherwise
+     - 2.0 ns in shift, 1.0 ns otherwise
+   * - ``fclk_rst_n``, ``cfgclk_rst_n``
+     - none
+     - one fclk period from the port, no hold check
+     -
+
+The hand-off constraints drive every input from a BUFx2_ASAP7_75t_R and load every output with
+5 fF, as sign-off does. The budgets count from the mean clock arrival at the top's own flops (see
+Clocks).
+
+Power
+-----
+
+.. list-table:: Power at SS, 0.63 V (top's second full sign-off)
+   :header-rows: 1
+
+   * - mode
+     - load
+     - power
+   * - func
+     - power virus (the testbench's workload, 1826 to 2159 ns)
+     - 51.9 mW, of which 49.44 mW in 8 tiles of 6.18 mW and 2.49 mW in the top's own cells (0.52 mW
+       clock, 0.04 mW leakage)
+   * - load
+     - not analysed
+     -
+   * - shift
+     - not analysed
+     -
+
+Each tile is counted at the power of the tile's own sign-off over the same workload window. The
+activity comes from a run without cell delays, so glitch power is left out. At 0.63 V the virus load
+draws 82 mA, on average 7.5 mA for each VDD bump. In load the root gate stops the tiles' fabric clock,
+and in shift the pulse generators and configuration word gates are held off, so neither mode clocks
+the latches that carry most of the virus power.
 
 IR drop
 -------
 
-The static IR limit of 3% per rail at 1.25 times the power-virus power is shared between the levels,
-because their drops add. At the virus power the tile is signed to 1.0% and the top to 1.4%, measured
-from the M9 bump footprints as ideal sources. Clock buffers, clock gates and pulse generators see at
-most 1.6% summed over both levels at the virus power (2% at 1.25 times). The drop in the SoC's
-package and bumps is outside this budget, so the supply at the bumps must be at the corner voltage
-(0.63 V at SS). The power virus is the testbench's workload configuration, with every LUT output and
-user register toggling each cycle.
+The limits hold at 1.25 times the virus power and are shared between the levels, because their drops
+add (specification, section Power grid). At 0.63 V, 1% is 6.3 mV.
 
-Timing of routes through turns
-------------------------------
+.. list-table:: IR budget at the virus power, and measured drop
+   :header-rows: 1
 
-Every switch-box turn is disabled in the timing views, so no view times a route that passes a turn.
-The fabric's place-and-route tool must time such routes itself from the arc-delay table, with the
-same rules as the timer applies to direct hops:
+   * - cells
+     - limit at 1.25 x virus
+     - limit at virus
+     - tile
+     - top
+     - measured, tile
+     - measured, top
+   * - every cell, per rail
+     - 3%
+     - 2.4%
+     - 1.0%
+     - 1.4%
+     - 0.37% VDD, 0.35% VSS
+     - 1.24% VDD, 1.22% VSS
+   * - clock buffers, clock gates, pulse generators (both levels)
+     - 2%
+     - 1.6%
+     - 0.6% (design target)
+     - 1.0% (design target)
+     - 0.21% VDD, 0.27% VSS
+     - 1.10% VDD, 1.22% VSS at the tiles' supply nodes
 
-* A route between user registers that load only on fphase = 1 edges has two fclk periods. The sum of
-  the maximum arc delays from the launching cluster's pulse to the capturing latch, plus the latch
-  setup and the difference between the two clusters' pulse latencies, must be within 2.222 ns less
-  30 ps of uncertainty.
-* A route that starts or ends at a fabric I/O register has one fclk period (1.111 ns less 30 ps).
-* The sum of the minimum arc delays must exceed W plus the latch hold and 10 ps, where W is the
-  corner's widest pulse given with the table.
-* No configuration may close a loop of turns without a user register in it.
+The tile's figures are those of its second full sign-off. The top's are from run record "Top level:
+hold repaired at both corners, and bump sources", which fed the sign-off top at its bump footprints
+(the second sign-off fed every M9 strap over its full length and read 0.43%). Summed over both levels
+at 1.25 times the virus power, the worst drop is 1.83% on VDD (1.64% at clock cells) and 1.96% on
+VSS (1.86% at clock cells), against 3% and 2%.
 
-Every configuration must also follow the usage rule for fphase (see the specification's timing
-model), which the testbench checks for every configuration that it loads.
+The budget ends at the bump footprints on M9, which sign-off takes as ideal sources at the corner
+voltage. The drop in the package, the bumps and their landing is outside it, so the SoC must hold
+the corner voltage (0.63 V at SS) at the footprints and carry that drop in its own budget.
+
+Bumps
+~~~~~
+
+VDD and VSS bumps alternate at a 50 um pitch in a checkerboard centred on the die, with a VDD bump
+at the centre (183.303, 90.855 um). The final outline holds 7 columns and 3 rows, 11 VDD and 10 VSS
+bumps, each on a 16 um square footprint on M9 over one VDD strap or two VSS straps.
+
+.. list-table:: Bump sites of the final top by centre, rows at y and columns at x (um)
+   :header-rows: 1
+
+   * - y
+     - 33.303
+     - 83.303
+     - 133.303
+     - 183.303
+     - 233.303
+     - 283.303
+     - 333.303
+   * - 140.855
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 90.855
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 40.855
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+``make top-bumps`` finds the same sites and writes them as sign-off's supply sources, three points
+6 um apart along each strap under a footprint. The result is committed as
+signoff/efpga_top.bumps.toml, and sign-off holds it to the layout.
+
+Scan
+----
+
+Every flop of the macro is on one of four chains. ASAP7's scan flop has only a QN output, so the
+value inverts at every flop, and a chain with an odd number of inversions gives its input inverted at
+its output.
+
+.. list-table:: Scan chains (final top netlist with the tile netlist)
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - content
+     - at scan_out
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - cfgclk
+     - 521
+     - the top's cfgclk flops
+     - inverted
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - cfgclk
+     - 256
+     - the tiles' frame registers, 32 flops each, tiles 0 to 7 in tile-index order
+     - true
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - fclk
+     - 103
+     - the western half of the top's fclk flops
+     - inverted
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - fclk
+     - 103
+     - the eastern half of the top's fclk flops
+     - inverted
+
+Each chain stays in one clock domain, so no lockup latch is needed. For a shift, ``scan_mode`` and
+``scan_en`` are held at 1 and both clocks run at 10 ns (100 MHz), with 60 ps of setup and 10 ps of
+hold uncertainty and 2.0 ns budgets at the scan ports. ``scan_mode`` holds the configuration word
+gates and the pulse generators off and opens the root gate. A full load of the longest chain takes
+521 shifts (5.21 us). Both ends of chains 0, 2 and 3 are gated by ``scan_en``, so their scan outputs
+are 0 outside shift. ``scan_en`` and ``scan_mode`` must be 0 in functional operation. The
+configuration and user latches are not scanned and are tested through configuration loads.
 
 Reset and load sequence
 -----------------------
 
-#. With both clocks running, hold ``fclk_rst_n`` and ``cfgclk_rst_n`` low for at least four cycles of
-   each clock (8 ns covers both), then release them in any order.
-#. Read ID to check the port, and STATUS, which reads STOPPED (0x00000020).
-#. To keep the fabric stopped after the load, clear RUN first. RUN resets to 1, so by default the
-   fabric starts by itself when the load completes.
-#. Send the stream (three header words, then the payload) on ``cfg_data`` with ``cfg_valid`` and
+Both resets are asserted asynchronously and released through a two-flop synchronizer on their own
+clock. The minimum assertion is four cycles of the domain's clock, with the clock running, and the
+first transfer is accepted at the second edge after the synchronizer samples the port high
+(interface, section Resets at the ports).
+
+#. With both clocks running, hold ``fclk_rst_n`` and ``cfgclk_rst_n`` low for at least 8 ns (four
+   cfgclk cycles, which covers four fclk cycles), then release them in any order.
+#. Read ID (0x45460401) to check the port, and STATUS, which reads STOPPED (0x00000020).
+#. To keep the fabric stopped after the load, clear RUN. RUN resets to 1, so by default the fabric
+   starts by itself when the load completes.
+#. Send the stream, three header words and then the payload, on ``cfg_data`` with ``cfg_valid`` and
    ``cfg_ready``.
-#. Poll STATUS until LOADING is 0. VALID = 1 with ERROR = 0 means the load completed, and RUNNING
-   shows the fabric running after its four-edge fabric reset.
+#. Poll STATUS until LOADING is 0. VALID = 1 with ERROR = 0 means that the load completed, and
+   RUNNING shows the fabric running after its fabric reset of four edges.
 #. After an error, read ERROR and the load counters, end the stream, write CLEAR (with the RUN value
    to keep) and send the stream again from its header.
 
 A running fabric can be reloaded by sending a new stream. The loader stops the fabric itself, and the
 fabric outputs hold their last values until the fabric restarts. For a small change, clear RUN, wait
-for STOPPED, write FRAME_INDEX and FRAME_DATA for each word, and set RUN to resume with the user state
-kept, or write START to restart with a fabric reset.
+for STOPPED, write FRAME_INDEX and FRAME_DATA for each word, and set RUN to resume with the user
+state kept, or write START to restart with a fabric reset. The bitstream is specified in the
+specification, section Bitstream, and the registers in the interface, section Register map.
+
+Routes through turns
+--------------------
+
+Every switch-box turn is disabled in the tile's constraints and views, so neither sign-off nor the
+timing views time a route that passes a turn. The fabric's place-and-route tool times such routes
+itself, from the arc-delay table of each corner and the figures below.
+
+Arc-delay table
+~~~~~~~~~~~~~~~
+
+``efpga_tile_arcs_<corner>.csv`` lists every arc of the switch boxes and connection blocks of the
+routed tile, 3,680 rows a corner, with the minimum and maximum delay and each of its rise and fall
+delays in ps. It is taken from the corner's Liberty and the tile's sign-off SPEF, with no derate.
+
+.. list-table:: Arcs of the table
+   :header-rows: 1
+
+   * - arc
+     - rows
+     - from
+     - to
+   * - turn
+     - 960
+     - a segment driver's output or a channel input port
+     - the next segment driver's output
+   * - register
+     - 1,280
+     - a user latch's clock pin (switch-box selects 4 to 7)
+     - the segment driver's output
+   * - exit
+     - 160
+     - a segment driver's output
+     - its channel output port
+   * - connection
+     - 1,280
+     - a track point (connection-block input j at select s)
+     - the worst user-latch D pin of the cluster
+
+Rows add along a route. A route that crosses a tile edge adds the exit arc, the repeater hop from the
+tile's output pin to the next tile's input pin, and then the arc that starts at that input pin.
+The top's repeaters are not in the table. Their hops, from the driving tile pin through the repeater
+to the receiving tile pin, lie in these ranges (sign-off top, extracted, nominal):
+
+.. list-table:: Repeater hops in ps (early to late)
+   :header-rows: 1
+
+   * - hop
+     - count
+     - SS
+     - TT
+     - FF
+   * - between tiles
+     - 800
+     - 32.2 to 42.0
+     - 22.4 to 27.4
+     - 16.7 to 19.5
+   * - turn-around at the array's edge
+     - 384
+     - 31.4 to 39.3
+     - 21.9 to 25.5
+     - 16.3 to 18.1
+
+The clock arrives at a cluster's user latches at its tile's fclk pin plus the cluster's pulse
+latency. The tiles of row 0 see fclk at 438.3 to 439.3 ps at SS (320.4 to 321.1 at TT, 251.1 to
+251.8 at FF) and those of row 1 at 407.2 to 414.3 ps (293.3 to 299.1, 227.7 to 233.1). Every tile
+copy has the same pulse latencies:
+
+.. list-table:: Pulse latency from the tile's fclk pin to the cluster's user latches, mean in ps (sign-off tile)
+   :header-rows: 1
+
+   * - cluster
+     - SS
+     - TT
+     - FF
+   * - 0
+     - 254.4
+     - 173.6
+     - 128.2
+   * - 1
+     - 256.5
+     - 174.8
+     - 129.0
+   * - 2
+     - 267.4
+     - 181.9
+     - 133.9
+   * - 3
+     - 252.5
+     - 172.3
+     - 127.4
+
+Rules
+~~~~~
+
+A route through turns between two user registers is a channel hop, so it is valid only under the
+usage rule of the specification, section Channel hop. The launching register, the capturing register
+and any register used as a routed enable must all load only on edges at which fphase is 1 (enable
+select 1, 2 or 3). The testbench asserts the rule for every configuration that it loads, and the fabric's
+tool must enforce it for every configuration that it writes. The specification, section Fabric I/O
+tracks, gives the only exceptions.
+
+With A the clock arrival at a cluster's latches, W the corner's widest pulse (198, 129 and 90 ps at
+SS, TT and FF, as the tile's constraints give it), and the latch's setup and hold from the kit's
+Liberty of the corner:
+
+* Setup: A(launch) + the sum of the maximum delays + setup must not exceed A(capture) + 2.222 ns -
+  30 ps.
+* Hold: A(launch) + the sum of the minimum delays must exceed A(capture) + W + hold + 10 ps.
+* No configuration may close a loop of turns without a user register in it, because such a loop
+  oscillates and the fabric does not detect it.
+
+Views and make targets
+----------------------
+
+``make handoff`` gathers every view into ``build/handoff``. It runs no flow stage, so each input must
+already exist from the target in the last column. ``make handoff-commit`` copies the text views into
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - built by
+   * - layout and databases
+     - ``efpga_top.gds``, ``efpga_top.odb``, ``efpga_tile.odb``
+     - ``make top-final``, ``make tile-final``
+   * - netlists
+     - ``efpga_top.v``, ``efpga_tile.v`` (no fill or taps)
+     - ``make top-final``, ``make handoff``
+   * - abstract of the top
+     - ``efpga_top.lef``, pins, obstructions and M9 supply pins
+     - ``make handoff``
+   * - timing views of the top
+     - ``efpga_top_{SS,TT,FF}.lib`` and ``.spef``
+     - ``make handoff``
+   * - integration constraints
+     - ``efpga_top_{func,load,shift}.sdc``
+     - ``make handoff``
+   * - tile abstract and timing views
+     - ``efpga_tile.lef``, ``efpga_tile_{SS,TT,FF}.lib`` and ``.spef``
+     - ``make tile-views``
+   * - arc-delay tables
+     - ``efpga_tile_arcs_{SS,TT,FF}.csv``
+     - ``make arc-table``
+   * - IR maps at the virus load
+     - ``ir_tile.png``, ``ir_top.png``, ``ir_sum.png``
+     - ``make ir-maps``
+   * - bump sources
+     - signoff/efpga_top.bumps.toml
+     - ``make top-bumps``
+   * - figures of these notes
+     - ``integration_figures.tsv`` in ``INTEGRATION_OUT`` (``build/integration``)
+     - ``make integration-figures``
+
+Open
+----
+
+* The figures come from two layouts, and the power and IR figures from the second sign-off and a
+  later IR run on its layout. The next full sign-off refreshes all of them, the 51.9 mW included.
+* The top's drop at the tiles' supply nodes, 1.10% (VDD) and 1.22% (VSS), is above the 1.0% design
+  target for the top under the tiles, though the summed limits hold. The top's analysis takes each
+  tile's current at one node, so the figure overstates the drop across a tile's footprint.
+* Power in load and shift was not analysed.
+* The clock-tree-path values in the top's Liberty views, which were written from the sign-off top,
+  do not agree with the insertion delays above. At SS the view gives cfgclk a maximum of 363.4 ps
+  for the rise, where the top's flops sit at 665.2 ps, and at FF its minimum for cfgclk (308.3 ps)
+  lies above its maximum (219.1 ps). This was not traced. Until it is, the chip should take the
+  insertion delays of the Clocks section.
+* Whether ``write_timing_model`` carries the session's 5% derates into the view's arcs was not
+  checked. If it does, a chip that derates the macro's arcs counts them twice.
+* The arc-delay table has no rows for the repeaters, whose hops are given above only as ranges, and
+  none for the fabric I/O registers' paths to and from the south tile pins, which a route through
+  turns from or to a fabric I/O track needs.
+* The views carry no shift timing, and the shift constraints are the only shift view.

@@ -1,0 +1,139 @@
+# included ahead of the project's own rules, so the default goal is left to them
+HANDOFF_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# Every view is made from the final layouts and the tile's views as they stand, so the hand-off never
+# runs a flow stage. A missing input stops it.
+HANDOFF = build/handoff
+HANDOFF_TOP = build/efpga_top/final
+HANDOFF_TILE = build/efpga_tile/final
+HANDOFF_TILE_VIEWS = build/efpga_tile/views
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func load shift
+HANDOFF_CPUS ?= 13,14
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_OPENROAD = env ASAP7_USE_VT='RVT LVT' TILE_LEF=$(HANDOFF_TILE_VIEWS)/efpga_tile.lef \
+	TILE_LIB_SS=$(HANDOFF_TILE_VIEWS)/efpga_tile_SS.lib TILE_LIB_TT=$(HANDOFF_TILE_VIEWS)/efpga_tile_TT.lib \
+	TILE_LIB_FF=$(HANDOFF_TILE_VIEWS)/efpga_tile_FF.lib \
+	taskset -c $(HANDOFF_CPUS) openroad -threads 2 -exit -no_init
+HANDOFF_TOP_OPEN = flow/efpga_top/open.tcl $(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl)
+
+# IR maps at the virus load, copied when present. Once they are committed, name them here, so that
+# a missing map stops the hand-off.
+HANDOFF_IR_MAPS ?=
+HANDOFF_IR_FOUND = $(sort $(HANDOFF_IR_MAPS) $(wildcard doc/ir_*.png))
+
+# text views that integration reads, each with a first line that names this target
+HANDOFF_TEXT = $(HANDOFF)/efpga_top.lef \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_top_%.lib) \
+	$(HANDOFF_MODES:%=$(HANDOFF)/efpga_top_%.sdc) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_tile_arcs_%.csv)
+HANDOFF_FILES = $(HANDOFF_TEXT) \
+	$(HANDOFF)/efpga_top.gds $(HANDOFF)/efpga_top.odb $(HANDOFF)/efpga_top.v \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_top_%.spef) \
+	$(HANDOFF)/efpga_tile.lef $(HANDOFF)/efpga_tile.odb $(HANDOFF)/efpga_tile.v \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_tile_%.lib) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_tile_%.spef) \
+	$(HANDOFF_IR_FOUND:doc/%=$(HANDOFF)/%)
+
+.PHONY: handoff handoff-commit
+
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+# layout and databases
+$(HANDOFF)/efpga_top.gds: $(HANDOFF_TOP)/efpga_top.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/efpga_top.odb: $(HANDOFF_TOP)/efpga_top.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/efpga_tile.odb: $(HANDOFF_TILE)/efpga_tile.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# netlists without fill and taps
+$(HANDOFF)/efpga_top.v: $(HANDOFF_TOP)/efpga_top.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/efpga_tile.v: $(HANDOFF_TILE)/efpga_tile.odb flow/handoff/netlist.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	env INPUT=$< OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl > $(HANDOFF_LOGS)/efpga_tile_netlist.log
+
+# abstract of the top
+$(HANDOFF)/efpga_top.lef: $(HANDOFF_TOP)/efpga_top.odb flow/handoff/abstract.tcl flow/handoff/lef_check.tcl \
+		flow/efpga_top/settings.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	env INPUT=$< OUTPUT=$(HANDOFF)/efpga_top.tmp.lef $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl \
+	  > $(HANDOFF_LOGS)/efpga_top_abstract.log
+	@grep '^abstract:' $(HANDOFF_LOGS)/efpga_top_abstract.log
+	env INPUT=$(HANDOFF)/efpga_top.tmp.lef $(HANDOFF_OPENROAD) flow/handoff/lef_check.tcl \
+	  > $(HANDOFF_LOGS)/efpga_top_lef_check.log 2>&1
+	@grep '^lef:' $(HANDOFF_LOGS)/efpga_top_lef_check.log
+	@! grep -E 'WARNING|ERROR|Error' $(HANDOFF_LOGS)/efpga_top_lef_check.log
+	mv $(HANDOFF)/efpga_top.tmp.lef $@
+
+# Timing views of the top, one corner a session, on its extracted parasitics and the tile's view of
+# the same corner. The SPEF of each corner comes out of the same session.
+$(HANDOFF)/efpga_top_%.lib $(HANDOFF)/efpga_top_%.spef: $(HANDOFF_TOP)/efpga_top.odb \
+		$(HANDOFF_TILE_VIEWS)/efpga_tile_%.lib $(HANDOFF_TILE_VIEWS)/efpga_tile.lef \
+		flow/handoff/liberty.tcl flow/handoff/spef.tcl flow/handoff/arcs.tcl $(HANDOFF_TOP_OPEN)
+	@mkdir -p $(HANDOFF_LOGS)
+	env LIB_CORNER=$* SDC=constraints/efpga_top/func.sdc INPUT=$< OUTPUT=$(HANDOFF)/efpga_top_$*.tmp.lib \
+	  SPEF=$(HANDOFF)/efpga_top_$*.raw.spef $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl \
+	  > $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
+	@grep '^liberty:' $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
+	tclsh flow/handoff/spef.tcl $(HANDOFF)/efpga_top_$*.raw.spef $(HANDOFF)/efpga_top_$*.spef
+	rm $(HANDOFF)/efpga_top_$*.raw.spef
+	env LIBERTY=$(HANDOFF)/efpga_top_$*.tmp.lib sta -no_splash -exit flow/handoff/arcs.tcl \
+	  > $(HANDOFF_LOGS)/efpga_top_$*_arcs.log
+	@grep '^arcs: [0-9]' $(HANDOFF_LOGS)/efpga_top_$*_arcs.log
+	mv $(HANDOFF)/efpga_top_$*.tmp.lib $(HANDOFF)/efpga_top_$*.lib
+
+# integration constraints, each read on the final top
+$(HANDOFF)/efpga_top_%.sdc: constraints/efpga_top/%.sdc $(HANDOFF_TOP)/efpga_top.odb flow/handoff/sdc.tcl \
+		flow/handoff/sdc_check.tcl $(HANDOFF_TOP_OPEN)
+	@mkdir -p $(HANDOFF_LOGS)
+	tclsh flow/handoff/sdc.tcl $< $(HANDOFF)/efpga_top_$*.tmp.sdc
+	env LIB_CORNER=SS SDC=$(HANDOFF)/efpga_top_$*.tmp.sdc INPUT=$(HANDOFF_TOP)/efpga_top.odb \
+	  $(HANDOFF_OPENROAD) flow/handoff/sdc_check.tcl > $(HANDOFF_LOGS)/efpga_top_$*_sdc.log 2>&1
+	@! grep -E 'WARNING STA|Error' $(HANDOFF_LOGS)/efpga_top_$*_sdc.log
+	mv $(HANDOFF)/efpga_top_$*.tmp.sdc $@
+
+# the tile's abstract and timing views
+$(HANDOFF)/efpga_tile.lef: $(HANDOFF_TILE_VIEWS)/efpga_tile.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/efpga_tile_%.lib: $(HANDOFF_TILE_VIEWS)/efpga_tile_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/efpga_tile_%.spef: $(HANDOFF_TILE_VIEWS)/efpga_tile_%.spef flow/handoff/spef.tcl
+	@mkdir -p $(@D)
+	tclsh flow/handoff/spef.tcl $< $@
+
+# arc-delay tables of make arc-table
+$(HANDOFF)/efpga_tile_arcs_%.csv: $(HANDOFF_TILE_VIEWS)/efpga_tile_arcs_%.csv
+	@mkdir -p $(@D)
+	{ echo "# generated by make handoff from the routed efpga_tile (make arc-table), do not edit"; cat $<; } > $@
+
+# IR maps
+$(HANDOFF)/%.png: doc/%.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The text views are committed in views/, where sign-off compares them with a fresh build.
+HANDOFF_VIEW_LIMIT = 2097152
+handoff-commit: $(HANDOFF_TEXT)
+	@mkdir -p views
+	cp $(HANDOFF_TEXT) views/
+	@for view in $(notdir $(HANDOFF_TEXT)); do \
+	  size=$$(stat -c %s views/$$view); \
+	  if [ $$size -gt $(HANDOFF_VIEW_LIMIT) ]; then echo "views/$$view: $$size bytes, over 2 MB"; exit 1; fi; \
+	  printf "%10d  views/%s\n" $$size $$view; \
+	done
+
+.DEFAULT_GOAL := $(HANDOFF_DEFAULT_GOAL)
