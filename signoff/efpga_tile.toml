@@ -99,3 +99,16 @@ reason = "routing loops close only through switch-box turns, and each is cut at 
 scheme = "static"
 from = ["*.u_cfglat.u_latch"]
 reason = "configuration latches are written only while the fabric clock is stopped, and the run request reaches fclk through a synchronizer in the top's clock control (specification, sections Frame interface and Fabric clock control); their outputs are bounded to two cfgclk periods in the constraints"
+
+# Cluster 2's delay chain loaded at SS, so that its pulse outlasts W, which the pulse-width script must
+# refuse. Copies of the project leave out sign-off's own run folders, so the script reads the flow's
+# final netlist and the parasitics written with the views, which equal sign-off's extraction.
+[[fault]]
+name = "pulse_wider_than_w"
+build = "python3 tests/faults/load_net.py build/efpga_tile/views/efpga_tile_SS.spef 'g_pos[2].g_cluster.u_cluster.u_pgen.delay1' 50"
+command = "mkdir -p build/faults/pulse && for corner in SS TT FF; do ln -sf ../../efpga_tile/views/efpga_tile_$corner.spef build/faults/pulse/$corner.spef; done && make pulse-width TIMING_TILE_NETLIST=build/efpga_tile/final/efpga_tile.v TIMING_TILE_SPEF_DIR=build/faults/pulse TIMING_THREADS=2"
+says = "above W"
+needs = [
+  "build/efpga_tile/final/efpga_tile.v", "build/efpga_tile/views/efpga_tile_SS.spef",
+  "build/efpga_tile/views/efpga_tile_TT.spef", "build/efpga_tile/views/efpga_tile_FF.spef",
+]

@@ -107,3 +107,8 @@ reason = "asynchronous configuration reset into its two-flop reset synchronizer 
 scheme = "static"
 from = ["g_row[*].g_col[*].u_tile.chan_n_out", "g_row[*].g_col[*].u_tile.chan_s_out", "g_row[*].g_col[*].u_tile.chan_e_out", "g_row[*].g_col[*].u_tile.chan_w_out"]
 reason = "the cfgclk part of a tile's channel outputs comes from its configuration latches, which are written only while the fabric clock is stopped; the fclk part is a timed channel hop"
+
+# a directed configuration whose hop captures on every edge, which the bench's rule check must refuse
+[[fault]]
+patch = "tests/faults/hop_without_fphase.patch"
+fails = "bench:run/test=user"
