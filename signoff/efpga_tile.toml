@@ -9,6 +9,11 @@ synth = "build/efpga_tile/synth/efpga_tile.v"
 odb = "build/efpga_tile/final/efpga_tile.odb"
 gds = "build/efpga_tile/final/efpga_tile.gds"
 
+# the arc-delay tables of the routed tile, committed for the fabric's place-and-route tool
+[[rebuilt]]
+committed = "views/efpga_tile_arcs_*.csv"
+built = "build/efpga_tile/views/efpga_tile_arcs_*.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/efpga_tile/func.sdc"]

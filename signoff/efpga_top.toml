@@ -27,7 +27,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after placement"
 
-# the supply sources at the bumps, generated from the final top's M9 straps
+# the hand-off views that integration reads, committed, and the supply sources at the bumps,
+# generated from the final top's M9 straps
+[[rebuilt]]
+committed = "views/efpga_top.lef"
+built = "build/handoff/efpga_top.lef"
+
+[[rebuilt]]
+committed = "views/efpga_top_*.lib"
+built = "build/handoff/efpga_top_*.lib"
+
+[[rebuilt]]
+committed = "views/efpga_top_*.sdc"
+built = "build/handoff/efpga_top_*.sdc"
+
 [[rebuilt]]
 committed = "signoff/efpga_top.bumps.toml"
 built = "build/efpga_top/final/efpga_top.bumps.toml"

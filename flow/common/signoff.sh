@@ -33,31 +33,53 @@ step() {
   count $name $?
 }
 
-# The top's flow runs beside the tile's sign-off, since it needs only the tile's views.
-stamp "top-flow"
-( make --no-print-directory top-bumps > $out/top-flow.log 2>&1; echo $? > $out/top-flow.status ) &
-top_flow=$!
+# make targets in the background, one after another; their results are counted by collect
+background() {
+  local group=$1
+  shift
+  stamp "$group: $*"
+  ( for target in "$@"; do
+      make --no-print-directory $target > $out/$target.log 2>&1
+      echo $? > $out/$target.status
+    done ) &
+}
+
+collect() {
+  for target in "$@"; do
+    count $target "$(cat $out/$target.status 2>/dev/null || echo none)"
+  done
+}
+
+# The arc tables come from the routed tile alone, and the tile's sign-off holds them to the
+# committed tables.
+step arc-table make --no-print-directory arc-table
+
+# The top's flow and its hand-off views need only the tile's views, so they run beside the tile's
+# sign-off.
+background top top-bumps handoff
+top_group=$!
 step tile signoff run signoff/efpga_tile.toml -j $tile_jobs $record
-wait $top_flow
-count top-flow "$(cat $out/top-flow.status 2>/dev/null || echo none)"
+wait $top_group
+collect top-bumps handoff
 
-# The top's levels check and its power read the tile's run. The checks of the tile alone run beside
-# the top's sign-off on the cores that it leaves.
-stamp "tile checks"
-( for check in pulse-width borrow arc-table; do
-    make --no-print-directory $check > $out/$check.log 2>&1
-    echo $? > $out/$check.status
-  done ) &
-tile_checks=$!
+# The top's levels check and its power read the tile's run, and its rebuilt check the hand-off
+# views. The checks of the tile alone run beside it on the cores that it leaves.
+background tile-checks pulse-width borrow
+tile_group=$!
 step top signoff run signoff/efpga_top.toml -j $top_jobs $record
-wait $tile_checks
-for check in pulse-width borrow arc-table; do
-  count $check "$(cat $out/$check.status 2>/dev/null || echo none)"
-done
+wait $tile_group
+collect pulse-width borrow
 
-for check in tile-check scan-sim four-state flat-timing skew ir-sum ir-maps vt-share; do
+# checks across both levels, the longer ones side by side
+background flat flat-timing
+flat_group=$!
+background views view-check
+views_group=$!
+for check in skew tile-check scan-sim four-state ir-sum ir-maps vt-share; do
   step $check make --no-print-directory $check
 done
+wait $flat_group $views_group
+collect flat-timing view-check
 
 # pictures of both layouts
 step tile-image make --no-print-directory tile-image

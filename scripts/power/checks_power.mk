@@ -7,7 +7,7 @@ IR_REPORT ?= build/ir_sum/clock_cells.csv
 IR_MAPS ?= doc
 TILE_COPIES ?= 8
 ARC_VT ?= RVT LVT SLVT
-ARC_THREADS ?= 2
+ARC_THREADS ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 
@@ -31,7 +31,16 @@ vt-share:
 	$(CHECK_PYTHON) scripts/power/vt_share.py --tile $(TILE_FINAL)/efpga_tile.v --top $(TOP_FINAL)/efpga_top.v \
 	  --copies $(TILE_COPIES)
 
-# switch-box and connection-block arc delays of the routed tile, one table per corner
+# Switch-box and connection-block arc delays of the routed tile, one table per corner, the corners side
+# by side. The tile's views stage writes the same extraction as sign-off's, so the tables need no
+# sign-off run. The last call checks all three tables.
+ARC_PARASITICS ?= $(ARC_OUT)
 arc-table:
-	$(CHECK_PYTHON) scripts/arcs/arc_table.py --odb $(TILE_FINAL)/efpga_tile.odb --parasitics $(SIGNOFF_TILE)/parasitics \
-	  --out $(ARC_OUT) --vt '$(ARC_VT)' --threads $(ARC_THREADS)
+	@mkdir -p $(ARC_OUT); \
+	for corner in SS TT FF; do \
+	  $(CHECK_PYTHON) scripts/arcs/arc_table.py --odb $(TILE_FINAL)/efpga_tile.odb --parasitics $(ARC_PARASITICS) \
+	    --out $(ARC_OUT) --vt '$(ARC_VT)' --threads $(ARC_THREADS) --corners $$corner > $(ARC_OUT)/arc_table_$$corner.txt 2>&1 & \
+	done; \
+	wait; \
+	cat $(ARC_OUT)/arc_table_SS.txt $(ARC_OUT)/arc_table_TT.txt $(ARC_OUT)/arc_table_FF.txt; \
+	$(CHECK_PYTHON) scripts/arcs/arc_table.py --out $(ARC_OUT)
