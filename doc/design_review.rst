@@ -169,7 +169,8 @@ is filled in from the run or test that covers the finding.
        missed
      - the borrow script on the final tile in func and load at SS and FF
      - pass on the tile of the second sign-off: 7 of 64 registers borrow at SS, worst 13.2 ps against
-       60 ps, none at FF
+       60 ps, none at FF. The timer's limit stays open in the sign-off's pending list as a tool row,
+       with ``make borrow`` standing in
    * - L3
      - A user register that drives a south fabric I/O track may use any enable select, so a register
        that reads that track back through a connection block is timed in one cycle. Those paths

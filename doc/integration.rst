@@ -10,7 +10,9 @@ registers is specified in the interface document, and the design in the specific
 
 These notes give what the chip team needs to place, supply, time, test and bring up the macro.
 Every figure is read from a layout by query with ``make integration-figures``, which writes them to
-one file (``integration_figures.tsv``, see Views and make targets). Two layouts are read:
+one file (``integration_figures.tsv``, see Views and make targets). All of them come from the final
+layouts of one clean full run, ``make signoff`` from an empty build of commit 190cee8, and from that
+run's sign-off of the same layouts:
 
 .. list-table::
    :header-rows: 1
@@ -18,18 +20,13 @@ one file (``integration_figures.tsv``, see Views and make targets). Two layouts 
    * - layout
      - run record
      - read for
-   * - final top (``build/efpga_top/final``)
-     - "Top level: hold repaired at both corners, and bump sources"
-     - outline, pins, monitor holes, bumps
-   * - sign-off top and tile (``build/signoff/efpga_top``, ``build/signoff/efpga_tile``)
-     - "Top level: second full sign-off" and "Tile: narrowed I/O usage rule and second full
-       sign-off"
+   * - final top and tile (``efpga_top/final``, ``efpga_tile/final``)
+     - "Clean full sign-off from an empty build"
+     - outline, pins, monitor holes, bumps, scan chains
+   * - the same top and tile in sign-off (``signoff/efpga_top``, ``signoff/efpga_tile``)
+     - "Clean full sign-off from an empty build"
      - clock arrivals, repeater delays and pulse latencies, each with the SPEF that sign-off
-       extracted from that layout at the corner, and power
-
-The final top has no extracted parasitics of its own yet, so its clocks are not read. The query gives
-the same outline, pins, holes and bumps on both tops. The next full sign-off gives one layout for
-every figure, and the target reads it without change.
+       extracted at the corner, and power and IR from the sign-off reports
 
 Outline
 -------
@@ -252,50 +249,49 @@ and the frame register for cfgclk (the configuration latches are within 1.5 ps o
      - top's flops, mean (range)
    * - fclk
      - SS
-     - 424.8 (407.2 to 439.3)
+     - 414.2 (398.8 to 431.5)
      - 257.7
-     - 682.5 (664.9 to 697.0)
-     - 680.6 (660.8 to 696.6), 206 flops
+     - 671.9 (656.5 to 689.2)
+     - 670.5 (650.2 to 688.3), 206 flops
    * - fclk
      - TT
-     - 308.5 (293.3 to 321.1)
+     - 299.8 (286.5 to 314.9)
      - 175.7
-     - 484.2 (469.0 to 496.8)
-     - 486.6 (469.4 to 498.7)
+     - 475.5 (462.2 to 490.6)
+     - 478.3 (460.6 to 492.2)
    * - fclk
      - FF
-     - 241.0 (227.7 to 251.8)
+     - 232.9 (221.4 to 246.0)
      - 129.6
-     - 370.6 (357.3 to 381.4)
-     - 374.7 (359.1 to 385.6)
+     - 362.5 (351.0 to 375.6)
+     - 367.1 (351.0 to 379.2)
    * - cfgclk
      - SS
-     - 418.6 (414.5 to 424.4)
+     - 426.0 (422.6 to 430.7)
      - 270.2
-     - 688.8 (684.7 to 694.6)
-     - 665.2 (659.6 to 672.7), 521 flops
+     - 696.2 (692.8 to 700.9)
+     - 675.9 (670.8 to 682.2), 521 flops
    * - cfgclk
      - TT
-     - 302.7 (298.2 to 307.8)
+     - 307.3 (303.3 to 312.7)
      - 187.7
-     - 490.4 (485.9 to 495.5)
-     - 457.8 (453.2 to 463.0)
+     - 495.0 (491.0 to 500.4)
+     - 464.8 (460.8 to 469.3)
    * - cfgclk
      - FF
-     - 236.1 (232.0 to 240.9)
+     - 238.6 (234.9 to 243.8)
      - 139.6
-     - 375.7 (371.6 to 380.5)
-     - 340.1 (336.0 to 344.2)
+     - 378.2 (374.5 to 383.4)
+     - 344.4 (340.7 to 348.4)
 
 The port budgets count from the mean arrival at the top's own flops, the last column. The SoC must
 therefore balance the registers that drive and capture the macro's ports to that figure at each
 corner. For the SoC's clock tree, the macro's fclk pin is a clock sink with an insertion delay of
-680.6 ps at SS, 486.6 ps at TT and 374.7 ps at FF, and its cfgclk pin one of 665.2, 457.8 and
-340.1 ps. Within the macro the
-tile sinks of fclk are balanced to the top's flops within 5 ps at every corner. The tile sinks of
-cfgclk sit 24 to 36 ps later than the top's flops. The clock tree stage balanced them with placement
-parasitics, a tolerance of 30 ps and the tile view's cfgclk latency, which is 13 ps below the
-extracted figure at SS.
+670.5 ps at SS, 478.3 ps at TT and 367.1 ps at FF, and its cfgclk pin one of 675.9, 464.8 and
+344.4 ps. Within the macro the tile sinks of fclk are balanced to the top's flops within 5 ps at
+every corner. The tile sinks of cfgclk sit 20 to 34 ps later than the top's flops. The clock tree
+stage balanced them with placement parasitics, a tolerance of 30 ps and the tile view's cfgclk
+latency, which is 13 ps below the extracted figure at SS.
 
 Timing views
 ------------
@@ -358,7 +354,7 @@ Clocks).
 Power
 -----
 
-.. list-table:: Power at SS, 0.63 V (top's second full sign-off)
+.. list-table:: Power at SS, 0.63 V (top's sign-off)
    :header-rows: 1
 
    * - mode
@@ -366,7 +362,7 @@ Power
      - power
    * - func
      - power virus (the testbench's workload, 1826 to 2159 ns)
-     - 51.9 mW, of which 49.44 mW in 8 tiles of 6.18 mW and 2.49 mW in the top's own cells (0.52 mW
+     - 52.03 mW, of which 49.44 mW in 8 tiles of 6.18 mW and 2.59 mW in the top's own cells (0.51 mW
        clock, 0.04 mW leakage)
    * - load
      - not analysed
@@ -377,7 +373,7 @@ Power
 
 Each tile is counted at the power of the tile's own sign-off over the same workload window. The
 activity comes from a run without cell delays, so glitch power is left out. At 0.63 V the virus load
-draws 82 mA, on average 7.5 mA for each VDD bump. In load the root gate stops the tiles' fabric clock,
+draws 83 mA, on average 7.5 mA for each VDD bump. In load the root gate stops the tiles' fabric clock,
 and in shift the pulse generators and configuration word gates are held off, so neither mode clocks
 the latches that carry most of the virus power.
 
@@ -403,7 +399,7 @@ add (specification, section Power grid). At 0.63 V, 1% is 6.3 mV.
      - 1.0%
      - 1.4%
      - 0.37% VDD, 0.35% VSS
-     - 1.24% VDD, 1.22% VSS
+     - 1.13% VDD, 1.22% VSS
    * - clock buffers, clock gates, pulse generators (both levels)
      - 2%
      - 1.6%
@@ -412,11 +408,10 @@ add (specification, section Power grid). At 0.63 V, 1% is 6.3 mV.
      - 0.21% VDD, 0.27% VSS
      - 1.10% VDD, 1.22% VSS at the tiles' supply nodes
 
-The tile's figures are those of its second full sign-off. The top's are from run record "Top level:
-hold repaired at both corners, and bump sources", which fed the sign-off top at its bump footprints
-(the second sign-off fed every M9 strap over its full length and read 0.43%). Summed over both levels
-at 1.25 times the virus power, the worst drop is 1.83% on VDD (1.64% at clock cells) and 1.96% on
-VSS (1.86% at clock cells), against 3% and 2%.
+The drops of every cell are read from the two sign-off reports, and the top's sign-off feeds its
+grid at the bump footprints. The clock-cell figures and the sums are from ``make ir-sum`` on the maps
+of the same sign-offs. Summed over both levels at 1.25 times the virus power, the worst drop is 1.83%
+on VDD (1.64% at clock cells) and 1.96% on VSS (1.86% at clock cells), against 3% and 2%.
 
 The budget ends at the bump footprints on M9, which sign-off takes as ideal sources at the corner
 voltage. The drop in the package, the bumps and their landing is outside it, so the SoC must hold
@@ -607,8 +602,8 @@ to the receiving tile pin, lie in these ranges (sign-off top, extracted, nominal
      - 16.3 to 18.1
 
 The clock arrives at a cluster's user latches at its tile's fclk pin plus the cluster's pulse
-latency. The tiles of row 0 see fclk at 438.3 to 439.3 ps at SS (320.4 to 321.1 at TT, 251.1 to
-251.8 at FF) and those of row 1 at 407.2 to 414.3 ps (293.3 to 299.1, 227.7 to 233.1). Every tile
+latency. The tiles of row 0 see fclk at 425.4 to 431.5 ps at SS (309.6 to 314.9 at TT, 241.2 to
+246.0 at FF) and those of row 1 at 398.8 to 400.7 ps (286.5 to 288.0, 221.4 to 222.8). Every tile
 copy has the same pulse latencies:
 
 .. list-table:: Pulse latency from the tile's fclk pin to the cluster's user latches, mean in ps (sign-off tile)
@@ -702,8 +697,6 @@ already exist from the target in the last column. ``make handoff-commit`` copies
 Open
 ----
 
-* The figures come from two layouts, and the power and IR figures from the second sign-off and a
-  later IR run on its layout. The next full sign-off refreshes all of them, the 51.9 mW included.
 * The top's drop at the tiles' supply nodes, 1.10% (VDD) and 1.22% (VSS), is above the 1.0% design
   target for the top under the tiles, though the summed limits hold. The top's analysis takes each
   tile's current at one node, so the figure overstates the drop across a tile's footprint.

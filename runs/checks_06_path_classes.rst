@@ -15,7 +15,7 @@ with ``clock_tree_built`` set, the level's SDC of the mode with the SIGNOFF_CORN
 SIGNOFF_MODE variables, every clock propagated, on-chip variation, recovery, removal and clock
 gating checks, and the SPEF read once more after the SDC. In all 12 sessions the worst setup and
 hold slack of the whole design agree with sign-off's to the last digit (tile: setup 0.0 ps with
-borrowing, hold +12.6 ps at FF; top: setup +9.6 ps at SS, hold +2.6 ps at FF).
+borrowing, hold +12.6 ps at FF; top: setup +4.9 ps at SS, hold +15.6 ps at FF).
 
 Classes
 -------
@@ -54,26 +54,30 @@ The top's classes are those of the top flow's report step (flow/efpga_top/report
 same searches, plus scan (to every SI pin and the tiles' ``scan_in`` pins, from ``scan_in``, to
 ``scan_out``).
 
-Each row of the table (build/h6/efpga_tile.tsv, build/h6/efpga_top.tsv) gives the slack, the
+Each row of the table (OUT/efpga_tile.tsv and OUT/efpga_top.tsv under CLASSES_OUT) gives the slack, the
 startpoint and endpoint, both clocks, the data arrival, the cells on the data path and their delay
 (the launching register's clock-to-output included), the wire delay, the launch and capture clock
 latency and their difference, the reconvergence credit, the time borrowed at a latch endpoint, the
 port delay and whether a clock or a path delay bounds the path. The full report of every row is in
-build/h6/LEVEL/MODE_CORNER.rpt. Wire delay is the RC delay of the nets alone, since the load of each
+OUT/LEVEL/MODE_CORNER.rpt. Wire delay is the RC delay of the nets alone, since the load of each
 net is in its driver's cell delay.
 
 Inputs and run
 --------------
 
-The run read the sign-off outputs of both levels as they stand: build/signoff/efpga_tile and
-build/signoff/efpga_top (layout/final.odb, parasitics/SS.spef and FF.spef, and the liberty copy),
-and build/efpga_tile/views/efpga_tile_{SS,FF}.lib at the top. The top's layout there is older than
-build/efpga_top/final, but its SPEF was extracted from it. The constraints are those of the
-checkout. A later run on a new sign-off will refresh every figure below.
+The figures below come from the sign-off outputs of the clean full run of commit 190cee8 (run record
+"Clean full sign-off from an empty build"): layout/final.odb, parasitics/SS.spef and FF.spef and the
+liberty copy of each level, and the tile's views of that run at the top. The target was run from
+the working checkout with the clean run's folders named, one level at a time. The tile's table is
+identical, row by row, to a first run on the second sign-off's tile, which the clean run rebuilt
+bit for bit.
 
 ::
 
-   taskset -c 12,13 make path-classes CLASSES_OUT=build/h6
+   taskset -c 12,13 make path-classes CLASSES_LEVELS=efpga_tile CLASSES_OUT=build/classes_clean \
+     TIMING_TILE_LAYOUT=CLEAN/signoff/efpga_tile CLASSES_TILE_VIEWS=CLEAN/efpga_tile/views
+   taskset -c 12,13 make path-classes CLASSES_LEVELS=efpga_top CLASSES_OUT=build/classes_clean_top \
+     TIMING_TOP_LAYOUT=CLEAN/signoff/efpga_top CLASSES_TILE_VIEWS=CLEAN/efpga_tile/views
 
 .. list-table:: Session run times (openroad, 2 threads)
    :header-rows: 1
@@ -86,23 +90,23 @@ checkout. A later run on a new sign-off will refresh every figure below.
      - load FF
      - shift FF
    * - efpga_tile
-     - 104 s
-     - 97 s
+     - 108 s
+     - 99 s
+     - 114 s
      - 106 s
-     - 92 s
-     - 94 s
-     - 86 s
+     - 98 s
+     - 88 s
    * - efpga_top
-     - 22 s
-     - 21 s
+     - 18 s
      - 19 s
      - 20 s
      - 19 s
-     - 19 s
+     - 20 s
+     - 18 s
 
-The whole target took 11 min 40 s. About 45 s of each tile session is spent reading the design and
-the first timing update, and the local class, which searches further until a path without a segment
-driver is found, takes most of the rest.
+About 45 s of each tile session is spent reading the design and the first timing update, and the
+local class, which searches further until a path without a segment driver is found, takes most of
+the rest.
 
 Results
 -------
@@ -203,37 +207,37 @@ borrow limit, since their write takes the high phase of cfgclk by design.
      - hold load
      - hold shift
    * - fabric inputs to registers
-     - 367.1
-     - 367.1
-     - 9226.1
-     - 2.6
-     - 2.6
-     - 2.6
+     - 332.8
+     - 332.8
+     - 9191.8
+     - 15.6
+     - 15.6
+     - 15.6
    * - fabric I/O registers to south tile pins
-     - 9.6
-     - 9.6
-     - 8868.6
-     - 178.7
-     - 178.7
-     - 178.7
+     - 4.9
+     - 4.9
+     - 8863.9
+     - 175.7
+     - 175.7
+     - 175.7
    * - south tile pins to fabric I/O registers
-     - 241.6
-     - 241.6
-     - 9100.6
-     - 210.1
-     - 210.1
-     - 210.1
+     - 238.6
+     - 238.6
+     - 9097.6
+     - 207.6
+     - 207.6
+     - 207.6
    * - fabric output registers to ports
-     - 436.0
-     - 436.0
-     - 9295.0
-     - 44.5
-     - 44.5
-     - 44.5
+     - 447.8
+     - 447.8
+     - 9306.8
+     - 43.7
+     - 43.7
+     - 43.7
    * - repeater hops
-     - 479.3
-     - 479.3
-     - 18227.3
+     - 478.8
+     - 478.8
+     - 18226.8
      - 321.1
      - 321.1
      - 321.1
@@ -245,99 +249,98 @@ borrow limit, since their write takes the high phase of cfgclk by design.
      - none
      - none
    * - loader and register port inside
-     - 572.5
-     - 572.5
-     - 8572.5
-     - 34.7
-     - 34.7
-     - 34.7
+     - 570.5
+     - 570.5
+     - 8570.5
+     - 34.6
+     - 34.6
+     - 34.6
    * - frame bus to tiles
-     - 698.1
-     - 698.1
-     - 8698.1
-     - 96.7
-     - 96.7
-     - 96.7
+     - 701.4
+     - 701.4
+     - 8701.4
+     - 88.3
+     - 88.3
+     - 88.3
    * - configuration and register ports in
-     - 21.7
-     - 21.7
-     - 8021.7
-     - 16.6
-     - 16.6
-     - 16.6
+     - 19.3
+     - 19.3
+     - 8019.3
+     - 26.9
+     - 26.9
+     - 26.9
    * - configuration and register ports out
-     - 269.7
-     - 269.7
-     - 8269.7
-     - 79.9
-     - 79.9
-     - 79.9
+     - 277.4
+     - 277.4
+     - 8277.4
+     - 78.2
+     - 78.2
+     - 78.2
    * - clock control to tiles
-     - 81.0
-     - 81.0
-     - 8940.0
-     - 134.5
-     - 134.5
-     - 134.5
+     - 84.1
+     - 84.1
+     - 8943.1
+     - 140.3
+     - 140.3
+     - 140.3
    * - scan
-     - 470.8
-     - 470.8
-     - 7470.8
-     - 16.1
-     - 16.1
-     - 16.1
+     - 476.8
+     - 476.8
+     - 7476.8
+     - 25.1
+     - 25.1
+     - 22.6
 
 Load mode times the same paths as func at both levels (the root gate stays free at the top, and
 the tile keeps fclk), so its figures are identical. Shift repeats the func hold figures, because
 hold does not depend on the period, except at the configuration latches, whose hold lies at the
-falling cfgclk edge. The tile's crossing in shift is ``scan_mode`` into the pulse generators' clock
+falling cfgclk edge, and at the top's scan class, whose worst shift hold (+22.6 ps, ``scan_in[0]``) has
+the shift input budget. The tile's crossing in shift is ``scan_mode`` into the pulse generators' clock
 gates, which has an input delay on cfgclk only in that mode.
 
 Thinnest classes
 ----------------
 
-**Top, fabric I/O registers to south tile pins, setup +9.6 ps at SS.** The path is two cells, the
-fabric input register's clock-to-output and the inverter behind its QN, 114.8 ps in all, with
-0.2 ps of wire. What limits it is clock arrival. The register is clocked at 731.2 ps and the tile's
-fclk pin at 410.9 ps, and the tile's view puts the capture 661.6 ps after its pin (its setup arc
-holds the tile's own tree and channel input path):
-
-::
-
-   731.25  731.25   clock network delay (propagated)
-    95.86  827.10 v u_fabric_io/fabric_in[5]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-    19.05  846.15 ^ u_fabric_io/_0723_/Y (INVx1_ASAP7_75t_L)
-   410.95 1521.95   clock network delay (propagated)
-  -661.62  855.90   library setup time
-             9.61   slack (MET)
+**Top, fabric I/O registers to south tile pins, setup +4.9 ps at SS.** The path is two cells, the
+fabric input register's clock-to-output and the inverter behind its QN, 114.6 ps in all, with
+0.2 ps of wire. What limits it is clock arrival. The register is clocked at 723.2 ps and the tile's
+fclk pin at 398.7 ps, and the tile's view puts the capture about 660 ps after its pin (its setup
+arc holds the tile's own tree and channel input path). The second sign-off's top read +9.6 ps on
+the same path; the repair at both corners left these registers without hold buffers, and the
+4.7 ps came from their clock arrival, which was not traced further.
 
 The tile's own class behind this pin (fabric I/O segments in) already borrows 9.4 ps at its 150 ps
 budget, so the margin cannot come from the tile without rebuilding it. The next step is to clock
 the 96 fabric input registers earlier, by about 25 ps, from an earlier tap of the I/O registers'
-branch of the fclk tree. That moves their launch and also helps their hold from ``fio_in`` (below).
-It costs setup from ``fio_in`` to the same registers, which has 367.1 ps. The registers must stay
-within sign-off's band for registers on port paths, so the skew figures are to be checked after the
-change. A stronger inverter behind QN could save a few ps more.
+branch of the fclk tree. That moves their launch, at the cost of their hold from ``fio_in``
+(below, +15.6 ps at FF) and of setup from ``fio_in``, which has 332.8 ps. The registers must stay
+within sign-off's band for registers on port paths, so the skew figures are to be checked after
+the change. A stronger inverter behind QN could save a few ps more.
 
-**Top, fabric inputs to registers, hold +2.6 ps at FF.** The data path is six cells (four hold
-buffers, the input buffer and an AND2) of 69.7 ps. The input delay counts from the mean fclk
-arrival (351.9 ps), and the capturing register is clocked at 406.1 ps, 54.2 ps after that mean, so
-clock arrival limits it. The earlier clock proposed above gains hold here by the same amount.
+**Top, fabric inputs to registers, hold +15.6 ps at FF.** The data path is seven cells (hold
+buffers, the input buffer and an AND2) of 80.8 ps. The input delay counts from the mean fclk
+arrival (344.2 ps), and the capturing register is clocked at 393.2 ps, 49.0 ps after that mean, so
+clock arrival limits it. The hold repair at both corners raised it from +2.6 ps; an earlier clock
+for these registers, proposed above for setup, would take some of it back, so both are to be
+balanced in one change.
 
-**Top, configuration and register ports in, hold +16.6 ps at FF and setup +21.7 ps at SS.** The hold
-path is ``cfg_data[23]`` into the skid buffer (four hold buffers, the input buffer and an AO21,
-72.9 ps), captured 44.1 ps after the mean cfgclk arrival. The top flow repairs hold at
-SS alone, so the next step is to repair hold at FF as well, with a margin of about 20 ps, on the
-data inputs only. The setup limit is a different path: ``reg_req`` decoded by the register port and
-the loader's frame counter (17 cells, 782.6 ps) into ``u_loader/load_frames[11]``, which is clocked
-83.4 ps before the mean. Hold buffers must therefore stay off ``reg_req``, and the useful change
-there is the clock of the load_frames flops, moved towards the mean.
+**Top, configuration and register ports in, setup +19.3 ps at SS and hold +26.9 ps at FF.** The setup
+limit is ``reg_req`` decoded by the register port and the loader's frame counter (17 cells,
+778.2 ps, 24.2 ps of wire) into ``u_loader/load_frames[11]``, which is clocked 84.9 ps before the
+launch reference. Logic depth and that early clock limit it, so the useful change is the clock of
+the load_frames flops, moved towards the mean, and hold buffers must stay off ``reg_req``. The
+hold figure is ``reg_addr[5]`` into ``u_regport/single_valid`` (five cells, 76.9 ps), captured
+40.4 ps after the reference.
+
+**Top, scan, hold +25.1 ps at FF in func and +22.6 ps in shift.** The first is a chain hop between
+two fabric input registers (two cells, 51.7 ps) with the capture 46.5 ps later, the second
+``scan_in[0]`` into the configuration reset synchronizer's scan input. Both are clock arrival.
 
 **Tile, scan and ports, hold +12.6 and +14.6 ps at FF.** Both are inputs with a minimum delay of 0
 from the mean cfgclk arrival into the frame register (``scan_in`` into SI, ``frame_data`` into D),
 whose clock is about 20 ps later than that mean, through four cells of about 47 ps. They are the
 tile's worst hold figures. At the top these pins are driven by the frame-bus register and the scan
-chain, and the top's own class (frame bus to tiles) has +96.7 ps, so the tile's budget is the
+chain, and the top's own class (frame bus to tiles) has +88.3 ps, so the tile's budget is the
 limit, not the silicon. Nothing needs to change unless the tile's input budget is tightened.
 
 **Tile, local setup +71.5 ps, and the borrowing classes.** The worst local path has 17 cells (997.2 ps,

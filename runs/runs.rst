@@ -198,3 +198,33 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,097.6
      - 8,895 placed cells
+   * - Top level: hold repaired at both corners, and bump sources (sign-off slack and ir on the test build)
+     - top
+     - GDS, sign-off slack, power and ir
+     - +4.9
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0 (router)
+     - 1,143.9
+     - 9,537 placed cells
+   * - Clean full sign-off from an empty build (commit 190cee8, tile)
+     - tile
+     - GDS and sign-off (PASS)
+     - 0.0 (borrowing)
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 2,955.4
+     - 26,133 placed cells
+   * - Clean full sign-off from an empty build (commit 190cee8, top)
+     - top
+     - GDS and sign-off (PASS)
+     - +4.9
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,143.9
+     - 9,537 placed cells

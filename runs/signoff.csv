@@ -23,18 +23,18 @@ efpga_top,bench_load_cycles,867
 efpga_top,bench_load_words,867
 efpga_top,bench_power_end_ns,2159
 efpga_top,bench_power_start_ns,1826
-efpga_top,cell_area_um2,1097.64
+efpga_top,cell_area_um2,1143.89
 efpga_top,core_area_um2,66064
 efpga_top,die_area_um2,66616
 efpga_top,excepted_endpoints,7158
 efpga_top,exceptions,15
-efpga_top,hold_slack_ns,0.002572
+efpga_top,hold_slack_ns,0.015649
 efpga_top,load_cycles_per_word,1
 efpga_top,max_delays_ns,35.111
 efpga_top,multicycles,3
 efpga_top,period_ns,1.111
-efpga_top,power_mw,51.9293
-efpga_top,setup_slack_ns,0.009612
+efpga_top,power_mw,52.0287
+efpga_top,setup_slack_ns,0.004915
 efpga_top,synth_cells,7687
 efpga_top,timed_endpoints,7755
-efpga_top,wire_length_um,87070.5
+efpga_top,wire_length_um,87347.9

@@ -1,5 +1,5 @@
 Top level: hold repaired at both corners, and bump sources
-=========================================================
+==========================================================
 
 The top's flow repaired hold at SS alone, with margins meant to cover FF, and its own timing of the
 final top read -0.8 ps of hold at FF on reg_wdata[10] where sign-off read +2.6 ps. This run moved

@@ -96,6 +96,14 @@ proc extract_routed {spef} {
   report_parasitic_annotation
 
   # The port budgets count from registers near the mean clock arrival, which is measured again with
-  # the parasitics in place.
+  # the parasitics in place. A load that the constraints set is timed wrongly until the parasitics
+  # are read once more.
   read_sdc $::env(SDC)
+  foreach lib_corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $lib_corner $spef
+    } else {
+      read_spef $spef
+    }
+  }
 }

@@ -43,9 +43,9 @@ def units(value):
     return round(value / DBU)
 
 
-# whole steps of 0.25, 0.5, 1 or 2 mV, at most six of them
+# whole steps of 0.25 to 10 mV, at most six of them
 def scale_steps(millivolts):
-    for step in (0.25, 0.5, 1.0, 2.0):
+    for step in (0.25, 0.5, 1.0, 2.0, 2.5, 5.0, 10.0):
         count = max(1, int(-(-millivolts // step)))
         if count <= 6:
             return step, count

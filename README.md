@@ -16,54 +16,72 @@ monitor hole dark red. The routed top, with the eight tiles, is in `doc/floorpla
 
 ## Status
 
-Second full pass. Both levels are routed with no router violation, filled and streamed to GDS, and
-both are signed off: `SIGNOFF PASS efpga_tile` and `SIGNOFF PASS efpga_top`, the top's levels check
-reading the tile's run. Every target that the project's own checks measure is met, and nothing is
-pending. The RTL is frozen (specification, section RTL freeze). The outline is
-78.30 x 78.30 um (6,130.9 um2) for the tile and 366.606 x 181.710 um (66,616.0 um2) for the top,
-derived in the specification's section Outline.
+Third full pass, closed from a clean checkout. One `make signoff SIGNOFF_RECORD=1` of commit 190cee8,
+started with `build/` a link to a new, empty folder, rebuilt both levels to GDS and signed both off:
+`SIGNOFF PASS efpga_tile` (26 checks) and `SIGNOFF PASS efpga_top` (29 checks, its levels check
+reading the tile's run), and every project check passed (flat timing, skew, pulse width, borrow, IR
+summing, SLVT share, arc table, floorplan, scan shift and four-state). One of its 16 steps failed:
+the IR pictures, whose colour scale ended below the top's drop once the top was fed at its bumps. The
+scale was widened and the pictures drawn again from that run's maps. Every figure below comes from that run
+(run record "Clean full sign-off from an empty build", runs/clean_01_make_signoff.rst), and
+`runs/signoff.csv` holds both levels' recorded figures. The tile rebuilt bit for bit from the second
+sign-off; the top differs by its hold repair, now made at SS and FF. Sign-off times with extracted
+parasitics, 5% derates and the limits' uncertainty, and feeds the top's supply at its bumps. The RTL
+is frozen (specification, section RTL freeze), and both outlines meet their die-area goals: the
+tile is 78.30 x 78.30 um (6,130.9 um2) and the top 366.606 x 181.710 um (66,616 um2).
 
-Figures come from the tile that the flow of commit 1e6e1e1 builds and the top that the flow of commit
-aa5e4b5 builds (its clock balance tolerance at 30 ps; later commits change neither flow), judged by
-`signoff run signoff/efpga_tile.toml -j 10 --record`, `signoff run signoff/efpga_top.toml -j 12
---record` and the project's own checks on those sign-off outputs. Run records are in `runs/` (table
-in `runs/runs.rst`), and `runs/signoff.csv` holds both levels' recorded figures. Sign-off times with
-extracted parasitics, 5% derates and the limits' uncertainty.
+Release 1.0 is not stated yet: the hand-off views, their check and the project faults have landed
+after that run and are listed under Open.
 
 | target (specification) | measured | from | state |
 |---|---|---|---|
 | 512 LUT4, 3 to 5 clusters a tile after trial synthesis | 4 clusters, 512 LUT4 | Tile: first synthesis and the cluster count | closed |
-| about 22,000 instances a tile (estimate) | 27,195 with taps, 26,133 placed cells | Tile: narrowed I/O usage rule and second full sign-off | estimate exceeded; three clusters would cut the fabric to 384 LUT4 |
-| about 10,000 instances at the top (estimate) | 8,895 placed cells without taps and fill | Top level: second full sign-off | within the estimate |
-| about 186,000 placed instances in all (estimate) | 217,959 (8 x 26,133 tile cells and 8,895 top cells, no fill) | SLVT share script | estimate exceeded |
-| tile square, 50% starting utilization | 78.30 x 78.30 um, 0.523 after repair | Tile: narrowed I/O usage rule and second full sign-off | closed |
-| channels between tiles at most 10 um | 9.828 um and 8.100 um | Top level, floorplan and placement | closed |
+| about 22,000 instances a tile (estimate) | 25,784 cells after synthesis; 23,497 cells counted by sign-off (buffers and ties aside) | tile sign-off | estimate exceeded; three clusters would cut the fabric to 384 LUT4 |
+| about 10,000 instances at the top (estimate) | 9,537 placed cells without taps and fill | top flow | within the estimate |
+| about 186,000 placed instances in all (estimate) | 218,601 (8 x 26,133 tile cells and 9,537 top cells, no fill) | SLVT share script | estimate exceeded |
+| tile square, 50% starting utilization, outline at RTL freeze | 78.30 x 78.30 um, 6,130.9 um2 against the goal of 6,131.0 | tile sign-off | closed |
+| top outline at RTL freeze, channels between tiles at most 10 um | 66,616 um2 against 66,617.0; channels 9.828 um and 8.100 um | top sign-off | closed |
 | setup and hold in every mode, SS and FF (tile) | setup met with borrowing within the limits (0 failing endpoints), hold +12.6 ps at FF | tile sign-off | closed |
-| setup and hold in every mode, SS and FF (top) | setup +9.6 ps at SS, hold +41.8 ps at SS and +2.6 ps at FF, every mode | top sign-off | closed at the top, with the tile's views |
-| flat timing across both levels, every mode at SS and FF | setup met (0 failing), hold +41.8 ps at SS and +2.6 ps at FF, every net annotated | flat timing script | closed |
-| skew 80 ps in a tile, 100 ps across the macro | sign-off clocks pass at both levels (tile 27.1 ps); own check at SS: in a tile 57.8 ps (fclk) and 49.1 ps (cfgclk), across the macro 86.0 ps and 60.8 ps (was 120.2 and 120.4 before the top's clocks were fully balanced) | skew script | closed |
+| setup and hold in every mode, SS and FF (top) | setup +4.9 ps at SS, hold +63.5 ps at SS and +15.6 ps at FF; the flow's own final timing reads the same | top sign-off | closed, with the tile's views |
+| flat timing across both levels, every mode at SS and FF | setup met in every mode (0 failing endpoints), hold +66.3 ps at SS (+40.8 ps in shift) and +15.6 ps at FF, every net annotated, the gates behind the configuration latches with their own slews | flat timing script | closed |
+| skew 80 ps in a tile, 100 ps across the macro | sign-off clocks pass at both levels; own check at SS: in a tile 57.7 ps (fclk) and 49.1 ps (cfgclk), across the macro 86.5 ps and 56.8 ps | sign-off clocks and skew script | closed |
 | pulse width within W and above the latch minimum, borrow within its limit | widest 187.5, 121.7, 85.3 ps against W 198, 129, 90 ps; every register within its borrow limit (worst 13.2 ps of 60 at SS) | pulse-width and borrow scripts | closed |
-| static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | summed over both levels at 1.25 x: VDD 0.85% (clock cells 0.65%), VSS 0.87% (0.77%); tile alone at the virus power 0.37% VDD, 0.35% VSS; eight tiles of 6.18 mW at the top | IR summing script on the sign-off maps of both levels | closed |
+| static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | summed over both levels at 1.25 x: VDD 1.83% (clock cells 1.64%), VSS 1.96% (clock cells 1.86%); at the virus power the tile 0.37% VDD and 0.35% VSS (limit 1.0%), the top 1.13% and 1.22% fed at its bumps (limit 1.4%) | sign-off ir and IR summing script | closed; the top's design target of 1.0% under the tiles is missed (see Open) |
 | SLVT at most 25% of instances | 0% (RVT and LVT only) | SLVT share script | closed |
 | load throughput at most 1.05 cycles a word | 867 cycles for 867 words (1.00) | bench, workload run | closed |
-| testbench under 40 s, coverage 90% | 8 runs in 23.0 s, 100% of lines and branches; coverage runs in CI | sign-off bench and coverage | closed |
+| testbench under 40 s, coverage 90% | 8 runs in 20.9 s, 100% of lines and branches at both levels | sign-off bench and coverage | closed |
 | mutants: 26 of 30 and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off mutants | closed |
 | DRC, LVS, antennas, GDS | drc and lvs pass at both levels; ASAP7 has no antenna rules | sign-off | closed |
-| scan chains shifted through | tile 32 flops; top 521, 256, 103, 103 | scan shift simulation | closed |
+| scan chains shifted through, fabric input reset captured | tile 32 flops; top 521, 256, 103, 103; all 96 fabric input registers capture their reset value | scan shift simulation | closed |
 | no control output unknown after reset | 0 unknown samples of 134 output bits in 755 fclk and 420 cfgclk cycles | four-state simulation | closed |
 
 ### Open
 
-- The timer does not end on the fabric's transparent latch loops, so the constraints cut the user
-  registers' D-to-Q arcs and `make borrow` carries borrowed time instead (design review L2). It passes
-  on this layout.
-- Fabric input registers' reset value: no port can show it (the registers load fio_in one edge before
-  the first fabric edge passes the root gate), so its mutant survives at the top.
-- The top flow repairs hold at SS alone. With the clocks fully balanced its own timing of the final
-  top reads -0.8 ps of hold at FF on reg_wdata[10], which sign-off, with the limits' corners and
-  derates, passes.
-- The flat check cuts the configuration latches' clock-to-output arcs, which leaves their outputs with
-  no slew, so gates behind them time a few ps fast; this was not measured across the design.
+- Tool limit, listed in `signoff/pending`: the timer does not end on the fabric's transparent latch
+  loops, so the constraints cut the user registers' D-to-Q arcs and `make borrow` stands in, carrying
+  borrowed time over the register paths (design review L2). It passes on this layout.
+- Top mutant 23 (fabric input register reset value), listed in `signoff/pending`: no port shows it in
+  functional or load operation, because the fclk reset closes the root gate at the edge that clears
+  the registers, and the first edge that the tiles or the output registers take is the fourth after
+  the reset. A scan capture shows it at `scan_out`, and the scan check tests that on the layout
+  netlist, but the RTL bench has no chains.
+- The top's drop at the tiles' supply nodes is 1.10% (VDD) and 1.22% (VSS) at the virus power, above
+  the specification's design target of 1.0% under the tiles, though the summed limits hold. Sign-off
+  puts each tile's current into one node a rail, so this overstates the drop across a tile; the IR
+  sum bounds the top's part by that node, as its map has no other point over a tile.
+- Hand-off (after the clean run): `make handoff` builds the views and `make view-check` compares the
+  top's Liberty with flat timing. On the clean run's layouts it fails: all 319 pins match, but
+  `scan_in[1]` and `scan_out[1]` differ by up to 29.4 ps at SS (from the tile's views), and the
+  output ports by 8.0 ps at FF to 18.4 ps at SS against the check's 6 ps tolerance, the view on the
+  pessimistic side. On the second sign-off's layouts, with views written before the port references
+  were measured on the parasitics, the outputs had agreed within 0.3 ps. Not traced yet. The
+  integration SDC states the budgets against the clock at the macro pin, so a chip must add the
+  insertion delays of the integration notes. The views' clock tree path values are not the measured
+  insertion delays, and the views carry no shift-mode arcs.
+- Project faults in the sign-off: the fphase-rule and pulse-width faults are entered and caught. A
+  single switch-box turn left enabled fails no sign-off item (one turn closes no loop), and faults
+  for the IR sum and skew checks cannot reach sign-off's run folders, which a fault's copy leaves out.
+- Release 1.0 (`signoff run --release` and a second clean run with the hand-off) is not done.
 
 ## Tools
 
@@ -78,7 +96,9 @@ OpenSTA and KLayout.
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top; the tile's lock and design; the tile flow through detailed placement with its constraint checks in every mode; early sign-off of both levels; the floorplan check. Prints `ci: N passed, N failed` |
 | `make` | builds every result from the committed files: the tile to GDS with its abstract, timing views, checks and picture, then the top to GDS |
-| `make signoff` | both levels to GDS, then `signoff run` on the tile and the top and the project's own checks (scan shift, four-state, flat timing, skew, pulse width, borrow, IR summing, SLVT share, arc table). Prints `signoff: N passed, N failed` |
+| `make signoff` | both levels to GDS and sign-off in one run of about three hours: the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views from the final layouts into `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, integration SDC per mode, databases, arc tables, IR maps); `make handoff-commit` copies the text views into `views/` |
+| `make view-check`, `make integration-figures`, `make path-classes` | the views against flat timing and the layout; the figures of the integration notes, read from the layouts; the worst path of each class at both levels |
 | `make tile-views`, `make top-final` | one level to GDS (the tile with its views) |
 | `signoff run signoff/efpga_top.toml --only design,bench --out build/signoff_bench` | the testbench alone |
 
@@ -97,4 +117,5 @@ flow; on a workstation it may be a link to a cache disk.
 | `signoff/` | sign-off configurations and locked limits (and the pending list while an item is open) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/cases/` | the two-latch timing case |
+| `views/` | the hand-off views that integration reads, generated by `make handoff-commit` and held to the layout by sign-off |
+| `tests/cases/`, `tests/faults/` | the two-latch timing case; the project faults that sign-off plants |
