@@ -701,13 +701,16 @@ Open
   target for the top under the tiles, though the summed limits hold. The top's analysis takes each
   tile's current at one node, so the figure overstates the drop across a tile's footprint.
 * Power in load and shift was not analysed.
-* The clock-tree-path values in the top's Liberty views, which were written from the sign-off top,
-  do not agree with the insertion delays above. At SS the view gives cfgclk a maximum of 363.4 ps
-  for the rise, where the top's flops sit at 665.2 ps, and at FF its minimum for cfgclk (308.3 ps)
-  lies above its maximum (219.1 ps). This was not traced. Until it is, the chip should take the
-  insertion delays of the Clocks section.
-* Whether ``write_timing_model`` carries the session's 5% derates into the view's arcs was not
-  checked. If it does, a chip that derates the macro's arcs counts them twice.
+* The clock-tree-path values in the top's Liberty views (``views/``) do not agree with the insertion
+  delays above. At SS the view gives cfgclk a maximum of 361.2 ps for the rise, where the top's
+  flops sit at 675.9 ps, and at FF its minimum for cfgclk (310.1 ps) lies above its maximum
+  (219.1 ps). This was not traced. Until it is, the chip should take the insertion delays of the
+  Clocks section.
+* The view check (``make view-check``) fails on ``scan_in[1]`` and ``scan_out[1]``, whose paths start
+  or end inside a tile: the view overstates their setup by up to 29.4 ps at SS. Every other port
+  agrees with flat timing of the layout within 6 ps.
+* The views carry no OCV derate: writing them with and without the session's 5% derates gave the
+  same arcs, so the chip applies its own.
 * The arc-delay table has no rows for the repeaters, whose hops are given above only as ranges, and
   none for the fabric I/O registers' paths to and from the south tile pins, which a route through
   turns from or to a fabric I/O track needs.

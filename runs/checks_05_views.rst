@@ -291,3 +291,33 @@ Not checked
 - The tile's own views, which the difference on chain 1 points at.
 - Derates: the view carries none, and the comparison runs without them on both sides.
 - The integration SDC, the GDS, the netlists and SPEF of the hand-off, and the arc-delay table.
+
+On the clean run's layouts
+--------------------------
+
+The views were rebuilt by ``make handoff`` from the final top of the clean full sign-off (run record
+"Clean full sign-off from an empty build"), whose layout equals the build that the views above were
+first compared on, and ``make view-check`` was pointed at that run's sign-off folders::
+
+   make view-check VIEW_TOP_LAYOUT=CLEAN/signoff/efpga_top VIEW_TILE_LAYOUT=CLEAN/signoff/efpga_tile
+
+The first rebuild read the constraints again after the parasitics, so that the port references are
+measured on them, and the output ports then differed from flat timing by 8.0 ps at FF to 18.4 ps at
+SS, the view on the pessimistic side. A load that the constraints set is timed wrongly until the
+parasitics are read once more (the flat check reads them again for the same reason), and the
+extraction step of the top now does so. The SS view written that way equals, byte for byte, one
+written without the second reading of the constraints. With it:
+
+::
+
+   view-check FAIL pins=319/319,supply=2,pin_failures=0 SS:setup=129.6(reg_in),hold=142.0(reg_in),difference=+29.4/6,output_hold_gap=395.8,time=290s
+     TT:setup=382.0(reg_in),hold=86.9(fio_in),difference=+24.2/6,output_hold_gap=304.9,time=295s
+     FF:setup=524.3(reg_in),hold=55.9(fio_in),difference=-17.3/6,output_hold_gap=251.0,time=296s
+   failure port scan_in[1] setup view 662.0 flat 632.6 differ by +29.4
+   failure port scan_in[1] hold view 215.1 flat 241.6 differ by -26.5
+   failure port scan_out[1] setup view 498.4 flat 471.2 differ by +27.2
+   failure port scan_out[1] hold view 428.6 flat 455.8 differ by -27.2
+
+Only chain 1's two scan ports fail, at every corner, as on the earlier layout: their paths start or
+end inside a tile, and the difference lies in the tile's views. Every other port and every pin
+agree. The failure stays open.
