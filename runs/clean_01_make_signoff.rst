@@ -11,7 +11,8 @@ top flow 4 on cores 8 to 11, tile sign-off ``-j 10``, top sign-off ``-j 12``, ow
    make signoff SIGNOFF_RECORD=1
 
 It ran from 15:03:32 to 18:00:58 UTC, 2 h 57 min in all, and ended with ``signoff: 15 passed, 1
-failed``. Both levels signed off, and every project check passed:
+failed`` (make exit 2). The failed step is the IR pictures, not a check (see Project checks). Both
+levels signed off, and every project check passed:
 
 ::
 

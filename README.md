@@ -16,19 +16,21 @@ monitor hole dark red. The routed top, with the eight tiles, is in `doc/floorpla
 
 ## Status
 
-Third full pass, closed from a clean checkout. One `make signoff SIGNOFF_RECORD=1` of commit 190cee8,
-started with `build/` a link to a new, empty folder, rebuilt both levels to GDS and signed both off:
-`SIGNOFF PASS efpga_tile` (26 checks) and `SIGNOFF PASS efpga_top` (29 checks, its levels check
-reading the tile's run), and every project check passed (flat timing, skew, pulse width, borrow, IR
-summing, SLVT share, arc table, floorplan, scan shift and four-state). One of its 16 steps failed:
-the IR pictures, whose colour scale ended below the top's drop once the top was fed at its bumps. The
-scale was widened and the pictures drawn again from that run's maps. Every figure below comes from that run
-(run record "Clean full sign-off from an empty build", runs/clean_01_make_signoff.rst), and
-`runs/signoff.csv` holds both levels' recorded figures. The tile rebuilt bit for bit from the second
-sign-off; the top differs by its hold repair, now made at SS and FF. Sign-off times with extracted
-parasitics, 5% derates and the limits' uncertainty, and feeds the top's supply at its bumps. The RTL
-is frozen (specification, section RTL freeze), and both outlines meet their die-area goals: the
-tile is 78.30 x 78.30 um (6,130.9 um2) and the top 366.606 x 181.710 um (66,616 um2).
+Third full pass, closed from a clean checkout. One `make signoff SIGNOFF_RECORD=1` of commit
+190cee8, started with `build/` a link to a new, empty folder, rebuilt both levels to GDS and signed
+both off: `SIGNOFF PASS efpga_tile` (26 checks) and `SIGNOFF PASS efpga_top` (29 checks, its levels
+check reading the tile's run). Every project check passed: flat timing, skew, pulse width, borrow,
+IR summing, SLVT share, arc table, floorplan, scan shift and four-state. One of the run's 16 steps
+failed, the IR pictures, whose colour scale ended below the top's drop once the top was fed at its
+bumps; the scale was widened and the pictures drawn again from that run's maps.
+
+Every figure below comes from that run (run record "Clean full sign-off from an empty build"), and
+`runs/signoff.csv` holds both levels' recorded figures. The tile rebuilt identically to the second
+sign-off's (databases, netlist and views; the GDS differs only in its time stamp), and the top
+differs by its hold repair, now made at SS and FF. Sign-off times with extracted parasitics, 5%
+derates and the limits' uncertainty, and feeds the top's supply at its bumps. The RTL is frozen
+(specification, section RTL freeze), and both outlines meet their die-area goals: the tile is
+78.30 x 78.30 um (6,130.9 um2) and the top 366.606 x 181.710 um (66,616 um2).
 
 Release 1.0 is not stated yet: the hand-off views, their check and the project faults have landed
 after that run and are listed under Open.
@@ -79,6 +81,9 @@ after that run and are listed under Open.
 - Project faults in the sign-off: the fphase-rule and pulse-width faults are entered and caught. A
   single switch-box turn left enabled fails no sign-off item (one turn closes no loop), and faults
   for the IR sum and skew checks cannot reach sign-off's run folders, which a fault's copy leaves out.
+- `make signoff` as it stands (arc tables first, the hand-off beside the tile's sign-off, the view
+  check beside flat timing, [[rebuilt]] on the views) has not been run as one command; the clean
+  run above used the order of commit 190cee8. Its parts were run one by one on that run's layouts.
 - Release 1.0 (`signoff run --release` and a second clean run with the hand-off) is not done.
 
 ## Tools
