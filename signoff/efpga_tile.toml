@@ -117,3 +117,11 @@ needs = [
   "build/efpga_tile/final/efpga_tile.v", "build/efpga_tile/views/efpga_tile_SS.spef",
   "build/efpga_tile/views/efpga_tile_TT.spef", "build/efpga_tile/views/efpga_tile_FF.spef",
 ]
+
+# one switch-box turn left out of the constraints' cut, which the tile's constraint check must refuse
+[[fault]]
+name = "turn_left_enabled"
+patch = "tests/faults/turn_left_enabled.patch"
+command = "env INPUT=build/efpga_tile/8_placed.odb SDC=constraints/efpga_tile/func.sdc ASAP7_USE_VT='RVT LVT' openroad -threads 2 -exit -no_init flow/efpga_tile/ci_checks.tcl"
+says = "turn arcs left enabled"
+needs = ["build/efpga_tile/8_placed.odb"]

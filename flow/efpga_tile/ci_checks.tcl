@@ -9,6 +9,22 @@ set faults 0
 # every endpoint constrained, read from the warnings by the caller
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
 
+# every switch-box turn's track arc cut by the constraints
+set turns [get_cells -quiet *.u_arc.u_turn]
+set cut 0
+foreach edge [sta::disabled_edges_sorted] {
+  set from [[$edge from] pin]
+  if {[$edge is_disabled_constraint] && [string match *.u_arc.u_turn [get_full_name [$from instance]]]
+      && [get_name [$from port]] eq "A"} {
+    incr cut
+  }
+}
+puts "ci-check turn_arcs_cut $cut of [llength $turns]"
+if {[llength $turns] == 0 || $cut != [llength $turns]} {
+  puts "ci-check turn arcs left enabled: [expr {[llength $turns] - $cut}]"
+  incr faults
+}
+
 # every supply pin on its net, and the grid whole
 set floating 0
 foreach inst [$block getInsts] {

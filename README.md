@@ -78,9 +78,11 @@ after that run and are listed under Open.
   within it and all 319 pins match. The integration SDC states the budgets against the clock at the
   macro pin, so a chip must add the insertion delays of the integration notes. The views' clock tree
   path values are not the measured insertion delays, and the views carry no shift-mode arcs.
-- Project faults in the sign-off: the fphase-rule and pulse-width faults are entered and caught. A
-  single switch-box turn left enabled fails no sign-off item (one turn closes no loop), and faults
-  for the IR sum and skew checks cannot reach sign-off's run folders, which a fault's copy leaves out.
+- Project faults in the sign-off: a configuration that breaks the fphase rule (bench), a pulse wider
+  than W (pulse-width script) and a switch-box turn left enabled (the tile's constraint check, which
+  now counts the 960 cut turn arcs; one turn left enabled fails no sign-off item) are entered and
+  caught. Faults for the IR sum and skew checks are not entered: they read sign-off's run folders,
+  which a fault's copy of the project leaves out.
 - `make signoff` as it stands (arc tables first, the hand-off beside the tile's sign-off, the view
   check beside flat timing, [[rebuilt]] on the views) has not been run as one command; the clean
   run above used the order of commit 190cee8. Its parts were run one by one on that run's layouts.
