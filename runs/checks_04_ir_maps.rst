@@ -3,9 +3,11 @@ Checks: IR maps, hot spots and the footprint bound of the summed drop
 
 The static IR maps of both levels at the virus load are drawn from the sign-off outputs, and the
 summing check now bounds the top's part under each tile by the top's worst drop over that tile's
-footprint. Every figure here comes from the sign-off outputs of the current layouts, which are those
-of the second full sign-off (``build/signoff/efpga_tile/ir`` and ``build/signoff/efpga_top/ir``,
-with each level's power table, netlist and DEF). The supply is that of the power corner, SS at 0.63 V.
+footprint. The figures of the sections below come from the sign-off outputs of the second full
+sign-off (``build/signoff/efpga_tile/ir`` and ``build/signoff/efpga_top/ir``, with each level's power
+table, netlist and DEF), where the top was still fed over its whole M9 straps. The pictures now in
+``doc/`` are those of the clean full sign-off, whose top is fed at its bumps (last section). The
+supply is that of the power corner, SS at 0.63 V.
 
 Pictures
 --------
@@ -219,3 +221,29 @@ Not run or not covered
   strap is therefore not in these maps.
 * The cause of the hot rows at y = 52.4 to 52.7 um in the tile's middle column was not traced.
 * No sign-off run was made for this record. The figures are those of the second sign-off's outputs.
+
+On the clean run's maps, fed at the bumps
+-----------------------------------------
+
+The clean full sign-off (run record "Clean full sign-off from an empty build") feeds the top at the
+points of its bump footprints (run record "Top level: hold repaired at both corners, and bump
+sources"). Its own ``make ir-maps`` step stopped, since the colour scale ended at six steps of 2 mV::
+
+   IR MAPS FAIL: drop of 12.4 mV is off the scale
+
+The scale now takes steps of up to 10 mV, and the pictures in ``doc/`` were drawn from that run's
+maps with ``make ir-maps`` pointed at its sign-off folders:
+
+::
+
+   VDD: tile 2.31 mV 0.366% at (1.32, 32.67), top 7.13 mV 1.132% at (267.00, 0.81), summed at 1.25 x 11.56 mV 1.835% at (285.58, 132.03)
+   VSS: tile 2.21 mV 0.350% at (1.32, 30.78), top 7.69 mV 1.220% at (326.49, 143.18), summed at 1.25 x 12.37 mV 1.963% at (285.58, 130.14)
+
+The tile's maps are unchanged. The top's drop is now 6 to 8 mV nearly everywhere, lowest along the
+bump columns and highest in the south strip and at the north-east tile's supply node, which is the
+farthest from a VSS bump. The summed worst lies in the north-east tile. ``make ir-sum`` on the same
+maps: VDD 1.83% (clock cells 1.64%) and VSS 1.96% (clock cells 1.86%) at 1.25 times the virus power,
+against 3% and 2%. The top's drop at the tiles' nodes (1.10% VDD, 1.22% VSS) is above the design
+target of 1.0% under the tiles; the sign-off puts each tile's current into that one node, which
+overstates it, and the grid was not changed for it.
+
