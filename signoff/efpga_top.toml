@@ -125,3 +125,26 @@ reason = "the cfgclk part of a tile's channel outputs comes from its configurati
 [[fault]]
 patch = "tests/faults/hop_without_fphase.patch"
 fails = "bench:run/test=user"
+
+# the fclk branch of tiles (0,2) and (0,3) loaded at SS, which the skew check must refuse across the
+# macro. The check reads the flow's netlists and the hand-off's parasitics, because copies of the
+# project leave out sign-off's run folders.
+[[fault]]
+name = "loaded_fclk_branch"
+build = "python3 tests/faults/load_net.py build/handoff/efpga_top_SS.spef fclk_branch_0_1_out 20"
+command = "mkdir -p build/faults/skew/top build/faults/skew/tile && for corner in SS TT FF; do ln -sf ../../../handoff/efpga_top_$corner.spef build/faults/skew/top/$corner.spef; ln -sf ../../../efpga_tile/views/efpga_tile_$corner.spef build/faults/skew/tile/$corner.spef; done && make skew TIMING_TOP_NETLIST=build/efpga_top/final/efpga_top.v TIMING_TILE_NETLIST=build/efpga_tile/final/efpga_tile.v TIMING_TOP_SPEF_DIR=build/faults/skew/top TIMING_TILE_SPEF_DIR=build/faults/skew/tile TIMING_OUT=build/faults/skew TIMING_THREADS=2"
+says = "macro fclk skew"
+needs = [
+  "build/efpga_top/final/efpga_top.v", "build/efpga_tile/final/efpga_tile.v",
+  "build/handoff/efpga_top_SS.spef", "build/handoff/efpga_top_TT.spef", "build/handoff/efpga_top_FF.spef",
+  "build/efpga_tile/views/efpga_tile_SS.spef", "build/efpga_tile/views/efpga_tile_TT.spef",
+  "build/efpga_tile/views/efpga_tile_FF.spef",
+]
+
+# a pulse generator's clock gate 10 mV deeper in the tile's VDD map of the generated IR case, which the
+# IR summing script must refuse at the clock cells
+[[fault]]
+name = "clock_gate_drop"
+build = "python3 tests/cases/ir_sum/case.py build/cases/ir_sum && python3 tests/faults/raise_drop.py build/cases/ir_sum/tile/ir/VDD.voltage.csv 'g_pos[0].g_cluster.u_cluster.u_pgen.u_pgen_gate.u_icg' 10"
+command = "make ir-sum-case"
+says = "summed at clock cells"

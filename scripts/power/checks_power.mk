@@ -11,7 +11,7 @@ ARC_THREADS ?= 1
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3) -B
 
-.PHONY: ir-sum ir-maps vt-share arc-table
+.PHONY: ir-sum ir-sum-case ir-maps vt-share arc-table
 
 # IR drop of both levels summed at every tile cell, at 1.25 times the virus power
 ir-sum:
@@ -19,6 +19,17 @@ ir-sum:
 	$(CHECK_PYTHON) scripts/power/ir_sum.py --tile $(SIGNOFF_TILE) --top $(SIGNOFF_TOP) \
 	  --limits signoff/efpga_tile.limits.toml signoff/efpga_top.limits.toml \
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --copies $(TILE_COPIES) --report $(IR_REPORT)
+
+# the same sum on a small generated case of both levels, which must pass as generated
+# The case is made again only when its generator changes, so that a map doctored after generation is
+# what the sum reads.
+IR_CASE ?= build/cases/ir_sum
+ir-sum-case: $(IR_CASE)/top/layout/final.def
+	@$(MAKE) --no-print-directory ir-sum SIGNOFF_TILE=$(IR_CASE)/tile SIGNOFF_TOP=$(IR_CASE)/top \
+	  IR_REPORT=$(IR_CASE)/clock_cells.csv TILE_COPIES=8
+
+$(IR_CASE)/top/layout/final.def: tests/cases/ir_sum/case.py
+	$(CHECK_PYTHON) tests/cases/ir_sum/case.py $(IR_CASE)
 
 # pictures of both levels' maps and of their sum, drawn by klayout's python
 ir-maps:
