@@ -170,7 +170,9 @@ is filled in from the run or test that covers the finding.
      - the borrow script on the final tile in func and load at SS and FF
      - pass on the tile of the second sign-off: 7 of 64 registers borrow at SS, worst 13.2 ps against
        60 ps, none at FF. The timer's limit stays open in the sign-off's pending list as a tool row,
-       with ``make borrow`` standing in
+       with ``make borrow`` standing in. Tried again with signoff 1.6d: sign-off's slack and power
+       sessions with the arcs in place end in minutes, every slack unchanged, but its constraint
+       audit still does not end (run record "Checks: user register arcs in sign-off, tried again")
    * - L3
      - A user register that drives a south fabric I/O track may use any enable select, so a register
        that reads that track back through a connection block is timed in one cycle. Those paths

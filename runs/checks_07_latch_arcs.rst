@@ -1,0 +1,71 @@
+Checks: user register arcs in sign-off, tried again
+===================================================
+
+The tile's constraints cut the D-to-Q arcs of the 64 user registers, because with them in place the
+timer's latch iteration around the fabric's register loops did not end within an hour (design review
+L2), and ``make borrow`` stands in for the borrowed time that the cut leaves out. The limit stays in
+signoff/pending as a tool row. It was tried again on the routed tile of the clean full sign-off, with
+signoff 1.6d, OpenSTA 3.1.0 and every switch-box turn arc cut as the constraints now do.
+
+Method
+------
+
+A scratch copy of the project, on the same build, had the ``set_disable_timing -from D -to Q`` of the
+user registers taken out of the tile's constraints (constraints/efpga_tile/fabric.tcl, section user
+registers). Two runs were made on it, each with its own output folder:
+
+::
+
+   signoff run signoff/efpga_tile.toml --only slack -j 2
+   signoff run signoff/efpga_tile.toml --only timing,power -j 3
+
+A third run on the working checkout set the arcs by a mode variable in the sign-off configuration
+instead, to confirm that sign-off's effective constraints then hold no cut on a user register (0 of
+the 64 ``set_disable_timing`` lines, against 64 with the cut).
+
+Results
+-------
+
+::
+
+   PASS  slack        45 of 45 items passed, 229 s
+   figures: period_ns=1.111 setup_slack_ns=0 hold_slack_ns=0.012576
+
+The slack session ended in under four minutes. Its setup and hold met in every mode at SS and FF,
+and every slack row of its tables (8,430 endpoints in func and load, 8,438 in shift, at SS and FF)
+equals the run with the arcs cut. No register borrows enough to move a downstream endpoint's worst
+slack.
+
+The timing group's constraint audit did not end. It runs in a session of its own, which first times
+the tile with the path exceptions (false paths, multicycles and maximum delays) held back. At func SS
+it wrote no line of its log or table in over an hour of processor time, where the audit with the arcs
+cut wrote its constraints after one minute and ended after eleven. The checks clocks, sdc, constrained
+and exceptions depend on it. The run was stopped after 61 minutes of the audit. The power check had
+passed by then with the arcs in place::
+
+   PASS  power        4 of 4 items passed, 2319 s
+
+Its power session took about a minute, after the 38 minutes of its activity simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session, tile func SS
+     - arcs cut (clean run)
+     - arcs in place
+   * - slack (sta)
+     - about 1 min
+     - about 1 min, equal slacks
+   * - constraint audit
+     - 11 min
+     - no output after 60 min, stopped
+   * - power
+     - passes
+     - passes, session about 1 min
+
+Outcome
+-------
+
+The constraints keep the cut, the tool row stays in signoff/pending with these findings, and
+``make borrow`` still stands in. Keeping the arcs for the slack session alone would need sign-off to
+read other constraints in its audit, which its configuration does not offer.
