@@ -297,15 +297,30 @@ Timing views
 ------------
 
 The Liberty view of the top is written once for each corner (SS, TT, FF), each in a session with that
-corner alone:
+corner alone, from the flat design: the top's and the tile's final netlists, with the top's and the
+tile's parasitics joined at the tile pins, as the flat timing check reads them.
 
-* The kit's Liberty of the corner times the top's cells, and the tile's own Liberty view of the same
-  corner times the eight tiles.
-* The top's parasitics are extracted in that session with the kit's rules and via resistances, as
-  sign-off extracts them, and the SPEF of the session is handed off with the view.
-* The session reads the functional constraints, with their 5% derates.
-* No driving cell is set on the inputs, because ``write_timing_model`` would count it into every
+* The kit's Liberty of the corner times every cell of both levels. A view written on the tile's own
+  views loses what those cannot show, because their checks are single values for an ideal edge at
+  the tile's pins and their clock-to-output tables take no clock slew. Chain 1's scan ports, whose
+  paths start or end inside a tile, then differed from the flat layout by up to 29 ps at SS.
+* The top's parasitics are extracted with the kit's rules and via resistances, as sign-off extracts
+  them, in a session of the top with the tile's view of the corner, and that SPEF is handed off with
+  the view.
+* The session reads the functional constraints of the top, and the tile's clocks and exceptions on
+  every copy. ``write_timing_model`` sets the derates aside, so the views carry none.
+* No driving cell is set on any input, because ``write_timing_model`` would count it into every
   arc. The chip times its own drivers.
+
+The integration constraints (``efpga_top_{func,load,shift}.sdc``) state each port budget against a
+virtual clock whose latency is the clock arrival at the port reference, the register of the top from
+which the budgets of that clock count. The file holds the arrival and the register of each clock at
+every corner. Before reading it, the chip sets the Tcl variable ``efpga_top_corner`` to the corner of
+the view that it reads (SS, TT or FF), and the file stops with an error otherwise. The arrivals are
+measured from an ideal edge at the clock pins, as the views are written, on the top with the tiles'
+views, so each reference is the register that the top's sign-off takes. Outputs are captured by a
+virtual clock of their own with the early and late arrival swapped, and the clock pins get no
+driver. ``make view-check`` reads these constraints with the view of each corner in a wrapper.
 
 The views leave out every path inside the macro, which the macro's own sign-off closes. Each
 hand-off constraints file lists at its head what it leaves out. These are the bounds on the
@@ -347,9 +362,9 @@ turns are timed by neither the views nor sign-off (see Routes through turns).
      - one fclk period from the port, no hold check
      -
 
-The hand-off constraints drive every input from a BUFx2_ASAP7_75t_R and load every output with
-5 fF, as sign-off does. The budgets count from the mean clock arrival at the top's own flops (see
-Clocks).
+The hand-off constraints drive every data input from a BUFx2_ASAP7_75t_R and load every output
+with 5 fF, as sign-off does. The budgets count from the mean clock arrival at the top's own flops
+(see Clocks).
 
 Power
 -----

@@ -113,6 +113,7 @@ name = "pulse_wider_than_w"
 build = "python3 tests/faults/load_net.py build/efpga_tile/views/efpga_tile_SS.spef 'g_pos[2].g_cluster.u_cluster.u_pgen.delay1' 50"
 command = "mkdir -p build/faults/pulse && for corner in SS TT FF; do ln -sf ../../efpga_tile/views/efpga_tile_$corner.spef build/faults/pulse/$corner.spef; done && make pulse-width TIMING_TILE_NETLIST=build/efpga_tile/final/efpga_tile.v TIMING_TILE_SPEF_DIR=build/faults/pulse TIMING_THREADS=2"
 says = "above W"
+release = true
 needs = [
   "build/efpga_tile/final/efpga_tile.v", "build/efpga_tile/views/efpga_tile_SS.spef",
   "build/efpga_tile/views/efpga_tile_TT.spef", "build/efpga_tile/views/efpga_tile_FF.spef",

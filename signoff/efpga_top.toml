@@ -134,6 +134,7 @@ name = "loaded_fclk_branch"
 build = "python3 tests/faults/load_net.py build/handoff/efpga_top_SS.spef fclk_branch_0_1_out 20"
 command = "mkdir -p build/faults/skew/top build/faults/skew/tile && for corner in SS TT FF; do ln -sf ../../../handoff/efpga_top_$corner.spef build/faults/skew/top/$corner.spef; ln -sf ../../../efpga_tile/views/efpga_tile_$corner.spef build/faults/skew/tile/$corner.spef; done && make skew TIMING_TOP_NETLIST=build/efpga_top/final/efpga_top.v TIMING_TILE_NETLIST=build/efpga_tile/final/efpga_tile.v TIMING_TOP_SPEF_DIR=build/faults/skew/top TIMING_TILE_SPEF_DIR=build/faults/skew/tile TIMING_OUT=build/faults/skew TIMING_THREADS=2"
 says = "macro fclk skew"
+release = true
 needs = [
   "build/efpga_top/final/efpga_top.v", "build/efpga_tile/final/efpga_tile.v",
   "build/handoff/efpga_top_SS.spef", "build/handoff/efpga_top_TT.spef", "build/handoff/efpga_top_FF.spef",

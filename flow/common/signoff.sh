@@ -8,6 +8,7 @@ failed=0
 tile_jobs=${SIGNOFF_TILE_JOBS:-10}
 top_jobs=${SIGNOFF_TOP_JOBS:-12}
 record=${SIGNOFF_RECORD:+--record}
+release=${SIGNOFF_RELEASE:+--release}
 
 stamp() {
   echo "signoff: $(date -u +%H:%M:%S) $*"
@@ -58,7 +59,7 @@ step arc-table make --no-print-directory arc-table
 # sign-off.
 background top top-bumps handoff
 top_group=$!
-step tile signoff run signoff/efpga_tile.toml -j $tile_jobs $record
+step tile signoff run signoff/efpga_tile.toml -j $tile_jobs $record $release
 wait $top_group
 collect top-bumps handoff
 
@@ -66,7 +67,7 @@ collect top-bumps handoff
 # views. The checks of the tile alone run beside it on the cores that it leaves.
 background tile-checks pulse-width borrow
 tile_group=$!
-step top signoff run signoff/efpga_top.toml -j $top_jobs $record
+step top signoff run signoff/efpga_top.toml -j $top_jobs $record $release
 wait $tile_group
 collect pulse-width borrow
 

@@ -75,28 +75,59 @@ $(HANDOFF)/efpga_top.lef: $(HANDOFF_TOP)/efpga_top.odb flow/handoff/abstract.tcl
 	@! grep -E 'WARNING|ERROR|Error' $(HANDOFF_LOGS)/efpga_top_lef_check.log
 	mv $(HANDOFF)/efpga_top.tmp.lef $@
 
-# Timing views of the top, one corner a session, on its extracted parasitics and the tile's view of
-# the same corner. The SPEF of each corner comes out of the same session.
-$(HANDOFF)/efpga_top_%.lib $(HANDOFF)/efpga_top_%.spef: $(HANDOFF_TOP)/efpga_top.odb \
+# The top's parasitics, one corner a session, on the tile's view of the same corner
+$(HANDOFF)/efpga_top_%.spef: $(HANDOFF_TOP)/efpga_top.odb \
 		$(HANDOFF_TILE_VIEWS)/efpga_tile_%.lib $(HANDOFF_TILE_VIEWS)/efpga_tile.lef \
-		flow/handoff/liberty.tcl flow/handoff/spef.tcl flow/handoff/arcs.tcl $(HANDOFF_TOP_OPEN)
+		flow/handoff/extract.tcl flow/handoff/spef.tcl $(HANDOFF_TOP_OPEN)
 	@mkdir -p $(HANDOFF_LOGS)
-	env LIB_CORNER=$* SDC=constraints/efpga_top/func.sdc INPUT=$< OUTPUT=$(HANDOFF)/efpga_top_$*.tmp.lib \
-	  SPEF=$(HANDOFF)/efpga_top_$*.raw.spef $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl \
-	  > $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
-	@grep '^liberty:' $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
-	tclsh flow/handoff/spef.tcl $(HANDOFF)/efpga_top_$*.raw.spef $(HANDOFF)/efpga_top_$*.spef
+	env LIB_CORNER=$* SDC=constraints/efpga_top/func.sdc INPUT=$< SPEF=$(HANDOFF)/efpga_top_$*.raw.spef \
+	  $(HANDOFF_OPENROAD) flow/handoff/extract.tcl > $(HANDOFF_LOGS)/efpga_top_$*_extract.log
+	@grep '^extract:' $(HANDOFF_LOGS)/efpga_top_$*_extract.log
+	tclsh flow/handoff/spef.tcl $(HANDOFF)/efpga_top_$*.raw.spef $@
 	rm $(HANDOFF)/efpga_top_$*.raw.spef
+
+# Timing views of the top, one corner a session, from the flat design of both levels with their
+# parasitics joined at the tile pins. The joined SPEF is a scratch file.
+HANDOFF_FLAT = flow/handoff/liberty.tcl flow/handoff/arcs.tcl scripts/timing/join_spef.py \
+	scripts/timing/flat_clocks.tcl scripts/timing/flat_exceptions.tcl \
+	$(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl) \
+	$(wildcard constraints/efpga_tile/*.sdc constraints/efpga_tile/*.tcl)
+$(HANDOFF)/efpga_top_%.lib: $(HANDOFF)/efpga_top_%.spef $(HANDOFF_TILE_VIEWS)/efpga_tile_%.spef \
+		$(HANDOFF)/efpga_top.v $(HANDOFF)/efpga_tile.v $(HANDOFF_FLAT)
+	@mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/timing/join_spef.py --copies 8 $(HANDOFF)/efpga_top_$*.spef \
+	  $(HANDOFF_TILE_VIEWS)/efpga_tile_$*.spef $(HANDOFF)/joined_$*.spef > $(HANDOFF_LOGS)/efpga_top_$*_join.log
+	env LIB_CORNER=$* TOP_NETLIST=$(HANDOFF)/efpga_top.v TILE_NETLIST=$(HANDOFF)/efpga_tile.v \
+	  JOINED_SPEF=$(HANDOFF)/joined_$*.spef OUTPUT=$(HANDOFF)/efpga_top_$*.tmp.lib \
+	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl > $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
+	@grep '^liberty:' $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
+	rm $(HANDOFF)/joined_$*.spef
 	env LIBERTY=$(HANDOFF)/efpga_top_$*.tmp.lib sta -no_splash -exit flow/handoff/arcs.tcl \
 	  > $(HANDOFF_LOGS)/efpga_top_$*_arcs.log
 	@grep '^arcs: [0-9]' $(HANDOFF_LOGS)/efpga_top_$*_arcs.log
-	mv $(HANDOFF)/efpga_top_$*.tmp.lib $(HANDOFF)/efpga_top_$*.lib
+	mv $(HANDOFF)/efpga_top_$*.tmp.lib $@
+
+# clock arrival at the port references of each mode, at every corner, on the top's parasitics
+$(HANDOFF_LOGS)/efpga_top_%_references.txt: constraints/efpga_top/%.sdc $(HANDOFF_TOP)/efpga_top.odb \
+		$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_top_%.spef) flow/handoff/references.tcl $(HANDOFF_TOP_OPEN)
+	@mkdir -p $(HANDOFF_LOGS)
+	rm -f $@.tmp
+	for corner in $(HANDOFF_CORNERS); do \
+	  env LIB_CORNER=$$corner SDC=$< INPUT=$(HANDOFF_TOP)/efpga_top.odb SPEF=$(HANDOFF)/efpga_top_$$corner.spef \
+	    $(HANDOFF_OPENROAD) flow/handoff/references.tcl > $(HANDOFF_LOGS)/efpga_top_$*_$${corner}_references.log \
+	    || exit 1; \
+	  grep '^references:' $(HANDOFF_LOGS)/efpga_top_$*_$${corner}_references.log >> $@.tmp; \
+	done
+	@test $$(wc -l < $@.tmp) -eq 6
+	mv $@.tmp $@
+
+.PRECIOUS: $(HANDOFF_LOGS)/efpga_top_%_references.txt
 
 # integration constraints, each read on the final top
-$(HANDOFF)/efpga_top_%.sdc: constraints/efpga_top/%.sdc $(HANDOFF_TOP)/efpga_top.odb flow/handoff/sdc.tcl \
-		flow/handoff/sdc_check.tcl $(HANDOFF_TOP_OPEN)
+$(HANDOFF)/efpga_top_%.sdc: constraints/efpga_top/%.sdc $(HANDOFF_LOGS)/efpga_top_%_references.txt \
+		$(HANDOFF_TOP)/efpga_top.odb flow/handoff/sdc.tcl flow/handoff/sdc_check.tcl $(HANDOFF_TOP_OPEN)
 	@mkdir -p $(HANDOFF_LOGS)
-	tclsh flow/handoff/sdc.tcl $< $(HANDOFF)/efpga_top_$*.tmp.sdc
+	tclsh flow/handoff/sdc.tcl $< $(HANDOFF_LOGS)/efpga_top_$*_references.txt $(HANDOFF)/efpga_top_$*.tmp.sdc
 	env LIB_CORNER=SS SDC=$(HANDOFF)/efpga_top_$*.tmp.sdc INPUT=$(HANDOFF_TOP)/efpga_top.odb \
 	  $(HANDOFF_OPENROAD) flow/handoff/sdc_check.tcl > $(HANDOFF_LOGS)/efpga_top_$*_sdc.log 2>&1
 	@! grep -E 'WARNING STA|Error' $(HANDOFF_LOGS)/efpga_top_$*_sdc.log

@@ -38,6 +38,8 @@ need "$VIEW_LEF" "$TOP_DEF" "$TOP_NETLIST" "$TILE_NETLIST"
 for corner in $corners; do
   need "$VIEW_DIR/efpga_top_$corner.lib" "$TOP_SPEF_DIR/$corner.spef" "$TILE_SPEF_DIR/$corner.spef"
 done
+view_sdc=${VIEW_SDC:-$VIEW_DIR/efpga_top_$mode.sdc}
+need "$view_sdc"
 
 # pins of the abstract against the layout
 python3 scripts/views/pins.py "$VIEW_LEF" "$TOP_DEF" > "$out/pins.log" 2>&1
@@ -73,7 +75,14 @@ for corner in $corners; do
     continue
   fi
 
-  if ! session flat_$corner env LIB_CORNER=$corner VIEW_MODE=$mode VIEW_DERATE=none \
+  reference_pins=$(sed -n "s/^#   reference $corner \(fclk\|cfgclk\) \(\S*\)$/\1 \2/p" "$view_sdc" | tr '\n' ' ')
+  if [ $(wc -w <<< "$reference_pins") != 4 ]; then
+    figures="$figures $corner:no_references_in_sdc"
+    failed=1
+    continue
+  fi
+
+  if ! session flat_$corner env LIB_CORNER=$corner VIEW_MODE=$mode VIEW_DERATE=none VIEW_REFERENCE_PINS="$reference_pins" \
       TOP_NETLIST="$TOP_NETLIST" TILE_NETLIST="$TILE_NETLIST" JOINED_SPEF="$out/parasitics/$corner.spef" \
       PORT_TABLE="$out/flat_$corner.txt" openroad -threads "$threads" -no_init -exit scripts/views/flat_ports.tcl \
       || ! grep -q '^figure done$' "$out/flat_$corner.log"; then
@@ -94,7 +103,7 @@ for corner in $corners; do
   fi
 
   if ! session view_$corner env LIB_CORNER=$corner VIEW_LEF="$VIEW_LEF" VIEW_LIBERTY="$VIEW_DIR/efpga_top_$corner.lib" \
-      VIEW_REFERENCES="$references" PORT_TABLE="$out/view_$corner.txt" openroad -threads 1 -no_init -exit scripts/views/wrapper.tcl \
+      VIEW_SDC="$view_sdc" PORT_TABLE="$out/view_$corner.txt" openroad -threads 1 -no_init -exit scripts/views/wrapper.tcl \
       || ! grep -q '^figure done$' "$out/view_$corner.log"; then
     figures="$figures $corner:view_session_failed"
     failed=1

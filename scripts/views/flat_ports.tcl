@@ -23,6 +23,38 @@ unset_disable_timing -from CLK -to GCLK $word_gates
 source scripts/timing/flat_exceptions.tcl
 set_propagated_clock [all_clocks]
 
+# port references of the integration constraints
+# Over the flat design the mean clock arrival takes in the tiles' registers as well, and picks a
+# later port register than the top's sign-off, where the tiles are macros. The port budgets are
+# therefore set again from the registers that the integration constraints name.
+array unset ::clock_arrival::chosen
+foreach {clock name} $::env(VIEW_REFERENCE_PINS) {
+  set reference_pin($clock) ""
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_full_name $pin] eq $name} {
+      set reference_pin($clock) $pin
+      break
+    }
+  }
+  if {$reference_pin($clock) eq ""} {
+    error "no register clock pin $name for $clock"
+  }
+  set ::clock_arrival::chosen($clock,$name) $reference_pin($clock)
+}
+proc at_mean_arrival {clock} {
+  list -clock $clock -reference_pin $::reference_pin($clock)
+}
+rename source view_source
+proc source {file} {
+  if {![string match /opt/* $file]} {
+    uplevel #0 [list view_source $file]
+  }
+}
+set mode $::env(VIEW_MODE)
+source constraints/efpga_top/ports.tcl
+rename source {}
+rename view_source source
+
 # A view's arcs are written for an ideal edge at its clock pins, so the clock ports get no driver
 # here. The budgets count from the clock arrival at the port registers, so a driver on a clock port
 # would move both ends of every port path alike.

@@ -11,8 +11,9 @@ if {[get_property [get_cells u_macro] ref_name] ne "efpga_top"} {
   error "u_macro is no efpga_top"
 }
 
-set reference_arrival $::env(VIEW_REFERENCES)
-read_sdc scripts/views/wrapper.sdc
+# the integration constraints of the hand-off, at this corner
+set ::efpga_top_corner $::env(LIB_CORNER)
+read_sdc $::env(VIEW_SDC)
 
 write_port_slacks $::env(PORT_TABLE)
 puts "figure done"
