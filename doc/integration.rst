@@ -322,6 +322,37 @@ views, so each reference is the register that the top's sign-off takes. Outputs 
 virtual clock of their own with the early and late arrival swapped, and the clock pins get no
 driver. ``make view-check`` reads these constraints with the view of each corner in a wrapper.
 
+.. list-table:: Port references of the integration constraints, the same in every mode (ps, from an
+   ideal edge at the clock pin, no derate)
+   :header-rows: 1
+
+   * - corner
+     - fclk register
+     - fclk late / early
+     - cfgclk register
+     - cfgclk late / early
+   * - SS
+     - ``u_fabric_io/fio_out[81]``
+     - 636.95 / 622.04
+     - ``u_loader/frame_data[15]``
+     - 609.29 / 595.02
+   * - TT
+     - ``u_fabric_io/fio_out[78]``
+     - 459.29 / 448.49
+     - ``u_loader/src_word[13]``
+     - 425.23 / 416.41
+   * - FF
+     - ``u_fabric_io/fabric_in[86]``
+     - 355.70 / 347.23
+     - ``u_loader/coded``
+     - 320.22 / 313.57
+
+Taken midway between late and early, these arrivals lie below the top's flops in the Clocks section
+by 41 ps (fclk) and 74 ps (cfgclk) at SS, 24 and 44 ps at TT, and 16 and 28 ps at FF, because the
+Clocks section is measured with the BUFx2 driver that sign-off puts on each clock port, whose own
+delay and slower edge come ahead of the clock root. The views' clock tree paths are measured from an
+ideal edge as the references are.
+
 The views leave out every path inside the macro, which the macro's own sign-off closes. Each
 hand-off constraints file lists at its head what it leaves out. These are the bounds on the
 clock-crossing synchronizers and on the static configuration latches, the two-cycle multicycle
@@ -716,14 +747,6 @@ Open
   target for the top under the tiles, though the summed limits hold. The top's analysis takes each
   tile's current at one node, so the figure overstates the drop across a tile's footprint.
 * Power in load and shift was not analysed.
-* The clock-tree-path values in the top's Liberty views (``views/``) do not agree with the insertion
-  delays above. At SS the view gives cfgclk a maximum of 361.2 ps for the rise, where the top's
-  flops sit at 675.9 ps, and at FF its minimum for cfgclk (310.1 ps) lies above its maximum
-  (219.1 ps). This was not traced. Until it is, the chip should take the insertion delays of the
-  Clocks section.
-* The view check (``make view-check``) fails on ``scan_in[1]`` and ``scan_out[1]``, whose paths start
-  or end inside a tile: the view overstates their setup by up to 29.4 ps at SS. Every other port
-  agrees with flat timing of the layout within 6 ps.
 * The views carry no OCV derate: writing them with and without the session's 5% derates gave the
   same arcs, so the chip applies its own.
 * The arc-delay table has no rows for the repeaters, whose hops are given above only as ranges, and

@@ -321,3 +321,82 @@ written without the second reading of the constraints. With it:
 Only chain 1's two scan ports fail, at every corner, as on the earlier layout: their paths start or
 end inside a tile, and the difference lies in the tile's views. Every other port and every pin
 agree. The failure stays open.
+
+Views from the flat design and the integration constraints
+----------------------------------------------------------
+
+Both open points above were traced to how the view was written and how the budgets were stated.
+
+The top's Liberty views are now written from the flat design of both levels (flow/handoff/liberty.tcl),
+with the top's and the tile's netlists and their parasitics joined at the tile pins, one corner a
+session. On chain 1, the SS view's clock-to-output table of ``scan_out[1]`` rose by 27.0 ps at every
+load, the difference that the check had found, and the views' clock tree paths now span the top's
+flops and the tiles' sinks (at FF, cfgclk 310.1 to 370.0 ps for the rise, where the old view gave a
+minimum above its maximum). A corner takes about three minutes and 3.1 GB.
+
+The integration constraints of ``make handoff`` now state each budget against a virtual clock whose
+latency is the arrival at the port reference (flow/handoff/references.tcl, one session a mode and a
+corner on the top with its extracted parasitics, ideal clock edges and no derate), with the three
+corners' arrivals and reference registers in the file and ``efpga_top_corner`` to choose one. The view
+check reads these constraints in its wrapper in place of its own, so it now judges them too, and
+its flat session takes the port references that they name. Over the flat design the mean clock
+arrival includes the tiles' registers and picked ``fabric_in[89]`` for fclk at SS, 13 ps later than
+the top's own choice, ``fio_out[81]``. The arrivals at the same register agree between the two
+sessions to the 0.01 ps (636.95 and 622.04 ps at SS).
+
+Two bad inputs were seen to fail on the way. The first version of the constraints left the clocks
+ideal, and the timer then added the views' clock tree path once more: 617 port checks failed at SS,
+by 580 to 655 ps. A copy of the constraints without the reference lines fails at SS ahead of the flat session
+(``view-check FAIL ... SS:no_references_in_sdc``).
+
+::
+
+   view-check PASS pins=319/319,supply=2,pin_failures=0
+     SS:setup=130.6(reg_in),hold=138.5(reg_in),difference=+4.8/6,output_hold_gap=395.8,time=282s
+     TT:setup=386.8(reg_in),hold=86.9(fio_in),difference=+3.1/6,output_hold_gap=304.9,time=280s
+     FF:setup=528.3(reg_in),hold=55.9(fio_in),difference=+1.9/6,output_hold_gap=251.0,time=276s
+
+.. list-table:: Largest difference of a port's slack, view less flat (ps), flat views
+   :header-rows: 1
+
+   * - group
+     - SS
+     - TT
+     - FF
+   * - fio_in
+     - 3.7
+     - 2.8
+     - 1.7
+   * - fio_out
+     - -0.3
+     - 0.3
+     - 0.4
+   * - cfg_data, cfg_valid
+     - 4.8
+     - 3.1
+     - 1.9
+   * - cfg_ready
+     - 0.3
+     - 0.3
+     - 0.3
+   * - register port inputs
+     - 4.4
+     - 2.8
+     - 1.8
+   * - reg_ack, reg_rdata
+     - 0.2
+     - 0.2
+     - 0.3
+   * - scan_in[1]
+     - 3.8
+     - 2.4
+     - 1.7
+   * - scan_out[1]
+     - -0.2
+     - -0.2
+     - -0.2
+
+The views were built by ``make handoff HANDOFF=build/handoff_flat`` from the clean run's layouts
+(the same top and tile) and the check pointed at that run's sign-off folders. The views committed in
+views/ are these. The output hold gap is unchanged, since the view still keeps only the longest
+clock-to-output path.
