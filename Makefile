@@ -120,6 +120,7 @@ tile-views: tile-final
 
 # the tile to its views, then the top's flow beside the tile's sign-off, the top's sign-off and the
 # project's own checks; SIGNOFF_RECORD=1 renews runs/signoff.csv, SIGNOFF_RELEASE=1 applies the release bars
+# against it instead
 signoff: tile-views
 	flow/common/signoff.sh
 

@@ -10,6 +10,12 @@ top_jobs=${SIGNOFF_TOP_JOBS:-12}
 record=${SIGNOFF_RECORD:+--record}
 release=${SIGNOFF_RELEASE:+--release}
 
+# A release compares its figures with the record, so sign-off refuses to record in the same run.
+if [ -n "$record" ] && [ -n "$release" ]; then
+  echo "signoff: SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other"
+  exit 2
+fi
+
 stamp() {
   echo "signoff: $(date -u +%H:%M:%S) $*"
 }
