@@ -12,7 +12,9 @@ These notes give what the chip team needs to place, supply, time, test and bring
 Every figure is read from a layout by query with ``make integration-figures``, which writes them to
 one file (``integration_figures.tsv``, see Views and make targets). All of them come from the final
 layouts of one clean full run, ``make signoff`` from an empty build of commit 190cee8, and from that
-run's sign-off of the same layouts:
+run's sign-off of the same layouts. The release run rebuilt those layouts bit for bit, and the views
+and the port references come from its ``make handoff`` (run record "Clean full sign-off and release
+1.0").
 
 .. list-table::
    :header-rows: 1

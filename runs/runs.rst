@@ -228,3 +228,23 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,143.9
      - 9,537 placed cells
+   * - Clean full sign-off and release 1.0 (commit 4189eb9 and a57c8a5, tile)
+     - tile
+     - GDS and sign-off with the release bars (PASS)
+     - 0.0 (borrowing)
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 2,955.4
+     - 26,133 placed cells
+   * - Clean full sign-off and release 1.0 (commit 4189eb9 and a57c8a5, top)
+     - top
+     - GDS and sign-off with the release bars (PASS)
+     - +4.9
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,143.9
+     - 9,537 placed cells

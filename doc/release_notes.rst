@@ -1,0 +1,155 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``efpga_top`` is the hard macro of commit 4189eb9: eight hardened ``efpga_tile``
+instances in two rows of four with the top's loader, register port, clock control and fabric I/O
+registers, 366.606 x 181.710 um in ASAP7, for 900 MHz. Both levels were rebuilt to GDS from a fresh
+clone with an empty build by ``make signoff SIGNOFF_RELEASE=1``, which runs ``signoff run --release``
+at each level and every project check, and ``make handoff`` then succeeded on the same build (run
+record "Clean full sign-off and release 1.0"). The run was started at commit 4189eb9 and finished at
+a57c8a5, whose only change makes ``make signoff`` refuse to record in a release run, as sign-off
+does. The layouts, views and figures equal those of the clean full sign-off of commit 190cee8.
+
+.. list-table:: Sign-off of release 1.0
+   :header-rows: 1
+
+   * - level
+     - verdict with the release bars
+     - checks
+   * - ``efpga_tile``
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: frozen, macros, antenna, levels
+   * - ``efpga_top``
+     - ``SIGNOFF PASS``
+     - 32 passed; not applicable: frozen, antenna
+
+Contents
+--------
+
+Every view is built by ``make handoff`` from the final layouts into ``build/handoff``, without running
+a flow stage. The text views that integration reads are committed in ``views/`` and held to the
+layout by sign-off (``[[rebuilt]]``). The rest are build products, too large to commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - made by
+     - committed
+   * - layout and databases
+     - ``efpga_top.gds`` (tiles merged), ``efpga_top.odb``, ``efpga_tile.odb``
+     - ``make top-final``, ``make tile-final``
+     - no
+   * - netlists
+     - ``efpga_top.v``, ``efpga_tile.v``
+     - ``make top-final``, ``make handoff``
+     - no
+   * - abstract of the top
+     - ``efpga_top.lef``: pins by edge and layer, obstructions with the M7 blockages over the monitor
+       holes, M9 supply pins
+     - ``make handoff``
+     - ``views/``
+   * - timing views of the top
+     - ``efpga_top_{SS,TT,FF}.lib``, each written in a session of its own corner from the flat design
+       of both levels with extracted parasitics and no driving cell
+     - ``make handoff``
+     - ``views/``
+   * - parasitics
+     - ``efpga_top_{SS,TT,FF}.spef``, ``efpga_tile_{SS,TT,FF}.spef``
+     - ``make handoff``, ``make tile-views``
+     - no
+   * - integration constraints
+     - ``efpga_top_{func,load,shift}.sdc``: clocks, port budgets against the port references' arrival
+       at the chosen corner, case analysis of the mode, the macro's inner exceptions listed as left out
+     - ``make handoff``
+     - ``views/``
+   * - tile abstract and timing views
+     - ``efpga_tile.lef``, ``efpga_tile_{SS,TT,FF}.lib``
+     - ``make tile-views``
+     - no
+   * - arc-delay tables for the fabric's place-and-route tool
+     - ``efpga_tile_arcs_{SS,TT,FF}.csv``
+     - ``make arc-table``
+     - ``views/``
+   * - IR maps at the virus load
+     - ``ir_tile.png``, ``ir_top.png``, ``ir_sum.png``
+     - ``make ir-maps``
+     - ``doc/``
+
+The integration notes give the outline, pins, monitor holes, clocks and their insertion delays,
+port budgets, power, IR budget, bumps, scan, reset and load sequence, and the fphase usage rule.
+
+Figures
+-------
+
+All figures are from the release run and equal the record (runs/signoff.csv). Timing is at SS for
+setup and FF for hold, with extracted parasitics and 5% derates, in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``efpga_tile``
+     - ``efpga_top``
+   * - outline
+     - 78.30 x 78.30 um (6,130.9 um2)
+     - 366.606 x 181.710 um (66,616 um2)
+   * - placed cells (no fill or taps)
+     - 26,133
+     - 9,537 of its own, 218,601 with the tiles
+   * - setup slack
+     - 0.0 ps, with borrowing within the limits
+     - +4.9 ps
+   * - hold slack
+     - +12.6 ps
+     - +15.6 ps (+63.5 ps at SS)
+   * - flat timing of both levels
+     -
+     - setup met in every mode, hold +66.3 ps at SS and +15.6 ps at FF
+   * - skew at SS, fclk and cfgclk
+     - 57.7 and 49.1 ps (limit 80)
+     - 86.5 and 56.8 ps across the macro (limit 100)
+   * - power at the virus load, SS
+     - 6.18 mW
+     - 52.03 mW
+   * - static IR drop at the virus load, VDD and VSS
+     - 0.37% and 0.35% (limit 1.0%)
+     - 1.13% and 1.22% fed at the bumps (limit 1.4%)
+   * - IR drop summed over both levels at 1.25 x the virus power
+     -
+     - VDD 1.83% (clock cells 1.64%), VSS 1.96% (clock cells 1.86%), against 3% and 2%
+   * - views against flat timing of the layout
+     -
+     - every port within 4.8 ps at SS, 3.1 ps at TT and 1.9 ps at FF (tolerance 6 ps), 319 of 319 pins
+   * - mutants caught (all and control)
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - SLVT share
+     - 0%
+     - 0%
+
+Open
+----
+
+* The timer does not end on the fabric's transparent latch loops with the user registers' D-to-Q
+  arcs in place, so the constraints cut them and ``make borrow`` carries the borrowed time over the
+  register paths (worst 13.2 ps of 60 at SS). This stays in signoff/pending as a tool row. With
+  signoff 1.6d, the slack and power sessions end with the arcs in place, but the constraint audit
+  does not (run record "Checks: user register arcs in sign-off, tried again").
+* Mutant 23 of the top (the fabric input registers' reset value) survives the RTL bench, because no
+  port shows that value in functional or load operation. The scan check captures it on the layout
+  netlist. It stays in signoff/pending.
+* The top's drop at the tiles' supply nodes, 1.10% (VDD) and 1.22% (VSS), is above the
+  specification's design target of 1.0% for the top under the tiles. The summed limits hold.
+  Sign-off takes each tile's current at one node a rail, so the figure overstates the drop across a
+  tile's footprint.
+* The timing views are written in functional mode and keep only the longest clock-to-output path,
+  so they carry no shift arcs and cannot show output hold. The view check holds the layout's output
+  hold positive at every corner.
+* Power in load and shift was not analysed.
+* The arc-delay table has no rows for the repeaters or for the fabric I/O registers' paths to and
+  from the south tile pins (integration notes, section Open).

@@ -16,24 +16,23 @@ monitor hole dark red. The routed top, with the eight tiles, is in `doc/floorpla
 
 ## Status
 
-Third full pass, closed from a clean checkout. One `make signoff SIGNOFF_RECORD=1` of commit
-190cee8, started with `build/` a link to a new, empty folder, rebuilt both levels to GDS and signed
-both off: `SIGNOFF PASS efpga_tile` (26 checks) and `SIGNOFF PASS efpga_top` (29 checks, its levels
-check reading the tile's run). Every project check passed: flat timing, skew, pulse width, borrow,
-IR summing, SLVT share, arc table, floorplan, scan shift and four-state. One of the run's 16 steps
-failed, the IR pictures, whose colour scale ended below the top's drop once the top was fed at its
-bumps; the scale was widened and the pictures drawn again from that run's maps.
+Release 1.0 is signed off. From a fresh clone with an empty build, `make signoff SIGNOFF_RELEASE=1`
+(started at commit 4189eb9 and finished at a57c8a5, whose only change keeps a release run from
+recording) rebuilt both levels to GDS and gave `SIGNOFF PASS efpga_tile` (30 checks) and
+`SIGNOFF PASS efpga_top` (32 checks), both with the release bars, every figure equal to the record,
+and every project fault caught. All 18 steps passed, among them flat timing, the view check, skew,
+pulse width, borrow, IR summing, SLVT share, arc tables, floorplan, scan shift and four-state, and
+`make handoff` then succeeded (run record "Clean full sign-off and release 1.0"). Two items stay
+in `signoff/pending` under the project's own keys, a tool limit and a surviving mutant. They and the
+other open points are listed under Open.
 
-Every figure below comes from that run (run record "Clean full sign-off from an empty build"), and
-`runs/signoff.csv` holds both levels' recorded figures. The tile rebuilt identically to the second
-sign-off's (databases, netlist and views; the GDS differs only in its time stamp), and the top
-differs by its hold repair, now made at SS and FF. Sign-off times with extracted parasitics, 5%
-derates and the limits' uncertainty, and feeds the top's supply at its bumps. The RTL is frozen
-(specification, section RTL freeze), and both outlines meet their die-area goals: the tile is
-78.30 x 78.30 um (6,130.9 um2) and the top 366.606 x 181.710 um (66,616 um2).
-
-Release 1.0 is not stated yet: the hand-off views, their check and the project faults have landed
-after that run and are listed under Open.
+Every figure below comes from the release run. Its layouts equal, bit for bit, those of the clean
+full sign-off of commit 190cee8 (run record "Clean full sign-off from an empty build"), which wrote
+`runs/signoff.csv`, and every figure matched that record. Sign-off times with extracted parasitics,
+5% derates and the limits' uncertainty, and feeds the top's supply at its bumps. The RTL is frozen (specification,
+section RTL freeze), and both outlines meet their die-area goals: the tile is 78.30 x 78.30 um
+(6,130.9 um2) and the top 366.606 x 181.710 um (66,616 um2). The hand-off views, their contents and
+the open items are in `doc/release_notes.rst` and the integration notes (`doc/integration.rst`).
 
 | target (specification) | measured | from | state |
 |---|---|---|---|
@@ -54,6 +53,8 @@ after that run and are listed under Open.
 | testbench under 40 s, coverage 90% | 8 runs in 20.9 s, 100% of lines and branches at both levels | sign-off bench and coverage | closed |
 | mutants: 26 of 30 and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off mutants | closed |
 | DRC, LVS, antennas, GDS | drc and lvs pass at both levels; ASAP7 has no antenna rules | sign-off | closed |
+| hand-off views by make, held to the layout | GDS, LEF, Liberty at SS, TT and FF written from the flat design, integration SDC per mode, netlists, SPEF, databases, arc tables and IR maps; the committed text views rebuild equal; every port of the views within 4.8 ps of flat timing at SS (3.1 at TT, 1.9 at FF), 319 of 319 pins as in the layout | `make handoff`, sign-off rebuilt, view check | closed |
+| the design's hazards shown to sign-off | 5 project faults caught: the fphase rule broken (bench), a turn left enabled (constraint check), a pulse wider than W, a loaded clock branch (skew), a clock gate over the IR limit (IR sum) | sign-off faults, release run | closed |
 | scan chains shifted through, fabric input reset captured | tile 32 flops; top 521, 256, 103, 103; all 96 fabric input registers capture their reset value | scan shift simulation | closed |
 | no control output unknown after reset | 0 unknown samples of 134 output bits in 755 fclk and 420 cfgclk cycles | four-state simulation | closed |
 
@@ -61,7 +62,10 @@ after that run and are listed under Open.
 
 - Tool limit, listed in `signoff/pending`: the timer does not end on the fabric's transparent latch
   loops, so the constraints cut the user registers' D-to-Q arcs and `make borrow` stands in, carrying
-  borrowed time over the register paths (design review L2). It passes on this layout.
+  borrowed time over the register paths (design review L2). It passes on this layout. Tried again
+  with signoff 1.6d: sign-off's slack and power sessions now end with the arcs in place, every slack
+  unchanged, but its constraint audit still gives no result in an hour (run record "Checks: user
+  register arcs in sign-off, tried again").
 - Top mutant 23 (fabric input register reset value), listed in `signoff/pending`: no port shows it in
   functional or load operation, because the fclk reset closes the root gate at the edge that clears
   the registers, and the first edge that the tiles or the output registers take is the fourth after
@@ -70,23 +74,10 @@ after that run and are listed under Open.
 - The top's drop at the tiles' supply nodes is 1.10% (VDD) and 1.22% (VSS) at the virus power, above
   the specification's design target of 1.0% under the tiles, though the summed limits hold. Sign-off
   puts each tile's current into one node a rail, so this overstates the drop across a tile; the IR
-  sum bounds the top's part by that node, as its map has no other point over a tile.
-- Hand-off (after the clean run): `make handoff` builds the views and `make view-check` compares the
-  top's Liberty with flat timing. On the clean run's layouts it fails on chain 1's scan ports only:
-  `scan_in[1]` and `scan_out[1]` differ by up to 29.4 ps at SS, 24.2 ps at TT and 17.3 ps at FF
-  against the check's 6 ps tolerance, which points at the tile's own views; every other port agrees
-  within it and all 319 pins match. The integration SDC states the budgets against the clock at the
-  macro pin, so a chip must add the insertion delays of the integration notes. The views' clock tree
-  path values are not the measured insertion delays, and the views carry no shift-mode arcs.
-- Project faults in the sign-off: a configuration that breaks the fphase rule (bench), a pulse wider
-  than W (pulse-width script) and a switch-box turn left enabled (the tile's constraint check, which
-  now counts the 960 cut turn arcs; one turn left enabled fails no sign-off item) are entered and
-  caught. Faults for the IR sum and skew checks are not entered: they read sign-off's run folders,
-  which a fault's copy of the project leaves out.
-- `make signoff` as it stands (arc tables first, the hand-off beside the tile's sign-off, the view
-  check beside flat timing, [[rebuilt]] on the views) has not been run as one command; the clean
-  run above used the order of commit 190cee8. Its parts were run one by one on that run's layouts.
-- Release 1.0 (`signoff run --release` and a second clean run with the hand-off) is not done.
+  sum bounds the top's part by the worst point of the top's map over each tile's footprint.
+- The timing views are written in functional mode only and carry no shift arcs, and they keep only
+  the longest clock-to-output path, so they cannot show output hold; the view check holds the
+  layout's own output hold positive at every corner. Power in load and shift was not analysed.
 
 ## Tools
 
@@ -101,7 +92,7 @@ OpenSTA and KLayout.
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top; the tile's lock and design; the tile flow through detailed placement with its constraint checks in every mode; early sign-off of both levels; the floorplan check. Prints `ci: N passed, N failed` |
 | `make` | builds every result from the committed files: the tile to GDS with its abstract, timing views, checks and picture, then the top to GDS |
-| `make signoff` | both levels to GDS and sign-off in one run of about three hours: the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | both levels to GDS and sign-off in one run of about three hours: the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs sign-off with the release bars, against that record |
 | `make handoff` | the hand-off views from the final layouts into `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, integration SDC per mode, databases, arc tables, IR maps); `make handoff-commit` copies the text views into `views/` |
 | `make view-check`, `make integration-figures`, `make path-classes` | the views against flat timing and the layout; the figures of the integration notes, read from the layouts; the worst path of each class at both levels |
 | `make tile-views`, `make top-final` | one level to GDS (the tile with its views) |
@@ -120,7 +111,7 @@ flow; on a workstation it may be a link to a cache disk.
 | `flow/` | synthesis settings and the own Tcl stages of each level |
 | `scripts/` | the project's own checks: floorplan, scan shift, four-state, timing, borrow, power and arc table |
 | `signoff/` | sign-off configurations and locked limits (and the pending list while an item is open) |
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes, IR pictures |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `views/` | the hand-off views that integration reads, generated by `make handoff-commit` and held to the layout by sign-off |
-| `tests/cases/`, `tests/faults/` | the two-latch timing case; the project faults that sign-off plants |
+| `tests/cases/`, `tests/faults/` | the two-latch timing case and the generator of the two-level IR case; the project faults that sign-off plants |
