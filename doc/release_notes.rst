@@ -11,7 +11,7 @@ clone with an empty build by ``make signoff SIGNOFF_RELEASE=1``, which runs ``si
 at each level and every project check, and ``make handoff`` then succeeded on the same build (run
 record "Clean full sign-off and release 1.0"). The run was started at commit 4189eb9 and finished at
 a57c8a5, whose only change makes ``make signoff`` refuse to record in a release run, as sign-off
-does. The layouts, views and figures equal those of the clean full sign-off of commit 190cee8.
+does. The layouts and the recorded figures equal those of the clean full sign-off of commit 190cee8.
 
 .. list-table:: Sign-off of release 1.0
    :header-rows: 1
