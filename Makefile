@@ -120,7 +120,8 @@ tile-views: tile-final
 
 # the tile to its views, then the top's flow beside the tile's sign-off, the top's sign-off and the
 # project's own checks; SIGNOFF_RECORD=1 renews runs/signoff.csv, SIGNOFF_RELEASE=1 applies the release bars
-# against it instead
+# against it instead; a later run on the same build skips each step that passed with the same inputs
+# (SIGNOFF_FRESH=1 runs them all)
 signoff: tile-views
 	flow/common/signoff.sh
 
