@@ -26,8 +26,9 @@ stamp() {
   echo "signoff: $(date -u +%H:%M:%S) $*"
 }
 
-# Paths that no step reads: the docs and run records (runs/signoff.csv, the record, stays in).
-common_skip=':(exclude)doc :(exclude)README.md :(exclude)runs/*.rst'
+# Paths that no step reads: the docs and run records (runs/signoff.csv, the record, stays in), and this
+# script, whose command for the step is part of the key instead.
+common_skip=':(exclude)doc :(exclude)README.md :(exclude)runs/*.rst :(exclude)flow/common/signoff.sh'
 # Paths that only the top's flow and hand-off, the view check and the top's own sign-off read; the
 # tile's sign-off and the tile's own checks judge the tile alone.
 top_only=":(exclude)flow/efpga_top :(exclude)flow/handoff :(exclude)scripts/views :(exclude)views/efpga_top* :(exclude)signoff/efpga_top*"
@@ -40,11 +41,12 @@ top_layout="$tile_layout build/efpga_top/synth/efpga_top.v build/efpga_top/final
 # key NAME SKIP LAYOUT: the step's key, or nothing when a file that it names is missing
 key() {
   local name=$1 skip=$2 layout=$3 file
+  local command=${commands[$name]}
   for file in $layout; do
     [ -f $file ] || return 1
   done
   {
-    echo "$name release=$release record=$record"
+    echo "$name release=$release record=$record $command"
     signoff --version 2>&1
     git ls-files -s -- . $skip
     git diff HEAD -- . $skip
@@ -77,12 +79,13 @@ count() {
   tail -n 3 $out/$name.log
 }
 
-declare -A keys
+declare -A keys commands
 
 # step NAME SKIP LAYOUT COMMAND...: runs the command unless it passed before with the same key
 step() {
   local name=$1 skip=$2 layout=$3
   shift 3
+  commands[$name]="$*"
   if done_before $name "$skip" "$layout"; then
     passed=$((passed + 1))
     stamp "$name passed before with the same key, not run again"
@@ -115,6 +118,7 @@ background() {
   shift 3
   local targets=()
   for target in "$@"; do
+    commands[$target]="make $target"
     if done_before $target "$skip" "$layout"; then
       echo 0 > $out/$target.status
       echo before > $out/$target.resumed
