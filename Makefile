@@ -132,3 +132,7 @@ borrow:
 	scripts/borrow/borrow.sh build/signoff/efpga_tile/layout/final.odb build/signoff/efpga_tile/parasitics build/checks_borrow
 
 .PHONY: borrow
+
+# further rules of the hand-off and of the checks on its views, in files of their own
+HANDOFF_INCLUDED = flow/handoff/handoff.mk scripts/views/integration.mk scripts/views/checks_views.mk
+-include $(filter-out $(HANDOFF_INCLUDED),$(sort $(wildcard flow/handoff/*.mk scripts/views/*.mk)))
