@@ -92,7 +92,7 @@ OpenSTA and KLayout.
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top; the tile's lock and design; the tile flow through detailed placement with its constraint checks in every mode; early sign-off of both levels; the floorplan check. Prints `ci: N passed, N failed` |
 | `make` | builds every result from the committed files: the tile to GDS with its abstract, timing views, checks and picture, then the top to GDS |
-| `make signoff` | both levels to GDS and sign-off in one run of about three hours: the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs sign-off with the release bars, against that record |
+| `make signoff` | both levels to GDS and sign-off in one run of 2 h 50 min to 6 h on 15 cores (the tile's sign-off, mostly its gate-level simulation, sets the time): the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs sign-off with the release bars, against that record. A run that was cut short can be started again on the same build: each step that passed keeps a key of the files that it read and the layouts that it judged, and is skipped while the key is unchanged (`SIGNOFF_FRESH=1` runs every step) |
 | `make handoff` | the hand-off views from the final layouts into `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, integration SDC per mode, databases, arc tables, IR maps); `make handoff-commit` copies the text views into `views/` |
 | `make view-check`, `make integration-figures`, `make path-classes` | the views against flat timing and the layout; the figures of the integration notes, read from the layouts; the worst path of each class at both levels |
 | `make tile-views`, `make top-final` | one level to GDS (the tile with its views) |
