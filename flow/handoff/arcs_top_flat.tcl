@@ -1,0 +1,126 @@
+fconfigure stdout -buffering line
+source flow/common/kit.tcl
+
+proc fail {message} {
+  puts "TOP ARC PATH FAIL: $message"
+  exit 1
+}
+
+proc escape {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc one {kind name} {
+  set found [get_$kind -quiet [escape $name]]
+  if {[llength $found] != 1} {
+    fail "no single $kind $name"
+  }
+  return $found
+}
+
+# both levels, linked flat, with their parasitics joined at the tile pins
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(TILE_NETLIST)
+link_design efpga_top
+read_spef $::env(JOINED_SPEF)
+
+create_clock -name fclk -period 1111 [get_ports fclk]
+set_propagated_clock [get_clocks fclk]
+
+# Only the turns of the route keep their track arc, so that the route is the one path through them and
+# no loop of turns is left for the timer to break. The user registers' data arcs are cut as in the
+# flat timing check. No derate, as in the tables.
+set route_turns [lmap name $::env(TURNS) {get_full_name [one cells $name]}]
+set other_turns {}
+foreach cell [get_cells -hierarchical *.u_arc.u_turn] {
+  if {[get_full_name $cell] ni $route_turns} {
+    lappend other_turns $cell
+  }
+}
+if {[llength $other_turns] + [llength $route_turns] != 7680} {
+  fail "[expr {[llength $other_turns] + [llength $route_turns]}] turn cells found, 7680 expected"
+}
+set_disable_timing -from A -to Y $other_turns
+set_disable_timing -from D -to Q [get_cells -hierarchical *.u_reg_?.u_latch]
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "parasitic annotation unreadable"
+}
+puts "flat: annotation unannotated $unannotated partial $partial"
+if {$unannotated || $partial} {
+  fail "$unannotated drivers without parasitics and $partial partly annotated"
+}
+
+# The top's register names hold a slash of their own, so the registers are found by their full name.
+proc register_pin {name} {
+  set divider [string last / $name]
+  set instance [string range $name 0 [expr {$divider - 1}]]
+  set port [string range $name [expr {$divider + 1}] end]
+  set stem [lindex [split [string range $instance [expr {[string last / $instance] + 1}] end] {[}] 0]
+  foreach cell [get_cells -quiet *$stem*] {
+    if {[get_full_name $cell] eq $instance} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $port} {
+          return $pin
+        }
+      }
+    }
+  }
+  fail "no register pin $name"
+}
+
+proc clock_arrival {pin side} {
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set arrival [sta::time_sta_ui [[$paths next] arrival]]
+    if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
+      set found $arrival
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  return $found
+}
+
+set start [register_pin $::env(START)]
+set end [register_pin $::env(END)]
+set through {}
+foreach name $::env(THROUGH) {
+  lappend through -through [one pins $name]
+}
+
+# data path from the launching clock pin to the capturing register's input, by edge at that input
+foreach side {max min} {
+  foreach transition {rise fall} {
+    set path_ends [find_timing_paths -from $start {*}$through -${transition}_to $end -path_delay $side]
+    if {[llength $path_ends] != 1} {
+      fail "[llength $path_ends] $side paths with a $transition at [get_full_name $end]"
+    }
+    set path_end [lindex $path_ends 0]
+    # the path's first point is the register's output, and its clock arrival is read at the clock pin
+    set points [get_property $path_end points]
+    set first [lindex $points 0]
+    set last [lindex $points end]
+    if {[[get_property $first pin] instance] ne [$start instance]
+        || [get_full_name [get_property $last pin]] ne [get_full_name $end]} {
+      fail "the $side path does not run from [get_full_name $start] to [get_full_name $end]"
+    }
+    set clock [clock_arrival $start $side]
+    set delay [expr {[get_property $last arrival] - $clock}]
+    set margin [sta::time_sta_ui [$path_end margin]]
+    puts [format "flat: %s %s delay %.2f clock %.2f margin %.2f check %s points %d" $side $transition $delay \
+      $clock $margin [$path_end check_role] [llength $points]]
+    foreach point $points {
+      puts [format "flat:   %s %.2f" [get_full_name [get_property $point pin]] [get_property $point arrival]]
+    }
+  }
+}
+puts "flat: done $::env(LIB_CORNER)"
