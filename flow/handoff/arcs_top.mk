@@ -36,8 +36,8 @@ handoff-commit: $(ARCS_TOP_TABLES)
 HANDOFF_TEXT += $(ARCS_TOP_TABLES)
 
 # The tables summed along one route from a fabric input register east across the channel between tiles
-# (0, 0) and (1, 0) and out to a fabric output register, against flat timing of both levels on the
-# hand-off netlists with their parasitics joined at the tile pins.
+# (0, 0) and (1, 0) and out to a fabric output register, and every tile's exit rows, against flat timing
+# of both levels on the hand-off netlists with their parasitics joined at the tile pins
 ARCS_TOP_PATH_OUT ?= build/checks_top_arcs
 ARCS_TOP_PATH_CORNERS ?= SS FF
 ARCS_TOP_PATH_TRACK ?= 5

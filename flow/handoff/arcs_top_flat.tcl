@@ -123,4 +123,69 @@ foreach side {max min} {
     }
   }
 }
+
+# every exit of every tile in place, from its segment driver through the tile's output buffers to the
+# first pin of the top, for comparison with the tile's exit rows, which were taken with 5 fF on the port
+proc edge_sense {edge} {
+  set sense [$edge sim_timing_sense]
+  if {$sense in {unknown ""}} {
+    set sense [$edge sense]
+  }
+  return $sense
+}
+
+proc vertex_of {pin} {
+  set vertices [sta::Pin_vertices $pin]
+  return [lindex $vertices [expr {[llength $vertices] - 1}]]
+}
+
+proc through {arrival edge} {
+  lassign $arrival min_rise min_fall max_rise max_fall
+  foreach side {min_rise min_fall max_rise max_fall} {
+    set delay($side) [get_property $edge delay_$side]
+  }
+  if {[edge_sense $edge] eq "positive_unate"} {
+    return [list [expr {$min_rise + $delay(min_rise)}] [expr {$min_fall + $delay(min_fall)}] \
+              [expr {$max_rise + $delay(max_rise)}] [expr {$max_fall + $delay(max_fall)}]]
+  }
+  fail "[get_full_name [$edge from_pin]] -> [get_full_name [$edge to_pin]] is not positive unate"
+}
+
+if {[info exists ::env(EXITS)]} {
+  set handle [open $::env(EXITS)]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  foreach name $names {
+    set ends {}
+    # the exit is a tree of buffers, so the walk follows buffer inputs only
+    set pending [list [list [one pins $name] {0.0 0.0 0.0 0.0}]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] pin arrival
+      set pending [lrange $pending 1 end]
+      set iterator [[vertex_of $pin] out_edge_iterator]
+      while {[$iterator has_next]} {
+        set edge [$iterator next]
+        if {[$edge role] ne "wire"} {
+          continue
+        }
+        set to [$edge to_pin]
+        if {![string match *u_tile/* [get_full_name $to]]} {
+          lappend ends [list $to [through $arrival $edge]]
+        } elseif {[string match BUF* [get_property [$to instance] ref_name]]} {
+          set output [get_pins -of_objects [$to instance] -filter "direction == output"]
+          lappend pending [list $output [through [through $arrival $edge] [get_timing_edges -from $to -to $output]]]
+        }
+      }
+      $iterator finish
+    }
+    if {[llength $ends] != 1} {
+      fail "the exit from $name reaches [llength $ends] pins of the top"
+    }
+    lassign [lindex $ends 0] end arrival
+    lassign $arrival min_rise min_fall max_rise max_fall
+    puts [format "flat: exit %s %s %.2f %.2f" $name [get_full_name $end] [expr {min($min_rise, $min_fall)}] \
+      [expr {max($max_rise, $max_fall)}]]
+  }
+}
+
 puts "flat: done $::env(LIB_CORNER)"

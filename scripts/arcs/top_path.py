@@ -79,7 +79,7 @@ def table_sums(parameters, steps, tile_rows, top_rows):
     return rows, sums
 
 
-def flat(args, parameters, corner, rows, out):
+def flat(args, parameters, corner, rows, tile_rows, out):
     joined = out / f"joined_{corner}.spef"
     log = out / f"flat_{corner}.log"
     with open(out / f"join_{corner}.log", "w") as handle:
@@ -89,13 +89,16 @@ def flat(args, parameters, corner, rows, out):
                                 stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise TableError(f"{corner}: parasitics not joined, see {handle.name}")
+    exits = out / f"exits_{corner}.txt"
+    exits.write_text("".join(f"{flat_name(parameters, tile, row['from'])}\n" for tile in range(parameters["TILES"])
+                             for key, row in tile_rows.items() if key[0] == "exit"))
     turns = [turn_cell(parameters, tile, key) for tile, key, _ in rows if tile is not None and key[0] == "turn"]
-    # tile ports are no leaf pins of the flat design, so the route is held by the segment drivers
+    # tile ports are not leaf pins of the flat design, so the route is held by its segment drivers
     through = [flat_name(parameters, tile, row["to"]) for tile, key, row in rows if tile is not None and key[0] == "turn"]
     environment = dict(os.environ, LIB_CORNER=corner, ASAP7_USE_VT=args.vt, TOP_NETLIST=args.top_netlist,
                        TILE_NETLIST=args.tile_netlist, JOINED_SPEF=str(joined), START=rows[0][2]["from"],
                        END=rows[-1][2]["to"], TURNS=" ".join("{" + name + "}" for name in turns),
-                       THROUGH=" ".join("{" + name + "}" for name in through))
+                       THROUGH=" ".join("{" + name + "}" for name in through), EXITS=str(exits))
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-threads", str(args.threads), "-exit", "-no_init",
                                  str(ROOT / "flow/handoff/arcs_top_flat.tcl")],
@@ -111,7 +114,25 @@ def flat(args, parameters, corner, rows, out):
         paths[(side, transition)] = (float(delay), float(margin))
     if len(paths) != 4:
         raise TableError(f"{corner}: {len(paths)} of 4 flat paths read from {log}")
-    return paths
+    in_place = {name: (end, float(early), float(late)) for name, end, early, late in
+                re.findall(r"^flat: exit (\S+) (\S+) ([-0-9.]+) ([-0-9.]+)$", text, re.M)}
+    return paths, in_place
+
+
+def exit_differences(parameters, tile_rows, in_place):
+    """Each exit row of the tile against the same exit in place, by the kind of pin that it drives."""
+    differences = {}
+    for tile in range(parameters["TILES"]):
+        for key, row in tile_rows.items():
+            if key[0] != "exit":
+                continue
+            name = flat_name(parameters, tile, row["from"])
+            if name not in in_place:
+                raise TableError(f"no exit in place from {name}")
+            end, early, late = in_place[name]
+            kind = "repeater" if "u_rep" in end else "fabric output"
+            differences.setdefault(kind, []).append((float(row["min_ps"]) - early, float(row["max_ps"]) - late, name))
+    return differences
 
 
 def main():
@@ -145,7 +166,11 @@ def main():
                       f"{row['from']} -> {row['to']} {row['min_ps']} {row['max_ps']}")
             setup = float(rows[-1][2]["setup_ps"])
             hold = float(rows[-1][2]["hold_ps"])
-            paths = flat(args, parameters, corner, rows, out)
+            paths, in_place = flat(args, parameters, corner, rows, tile_rows, out)
+            for kind, found in sorted(exit_differences(parameters, tile_rows, in_place).items()):
+                print(f"{corner}: {len(found)} exits to a {kind}, tile row less in place: min"
+                      f" {min(d[0] for d in found):+.2f} to {max(d[0] for d in found):+.2f} ps, max"
+                      f" {min(d[1] for d in found):+.2f} to {max(d[1] for d in found):+.2f} ps")
             flat_max = max(paths[("max", "rise")][0], paths[("max", "fall")][0])
             flat_min = min(paths[("min", "rise")][0], paths[("min", "fall")][0])
             flat_setup = max(paths[("max", "rise")][1], paths[("max", "fall")][1])
