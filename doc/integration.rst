@@ -592,7 +592,7 @@ Routes through turns
 
 Every switch-box turn is disabled in the tile's constraints and views, so neither sign-off nor the
 timing views time a route that passes a turn. The fabric's place-and-route tool times such routes
-itself, from the arc-delay table of each corner and the figures below.
+itself, from the arc-delay tables of the tile and of the top at each corner and the figures below.
 
 Arc-delay table
 ~~~~~~~~~~~~~~~
@@ -625,10 +625,10 @@ delays in ps. It is taken from the corner's Liberty and the tile's sign-off SPEF
      - a track point (connection-block input j at select s)
      - the worst user-latch D pin of the cluster
 
-Rows add along a route. A route that crosses a tile edge adds the exit arc, the repeater hop from the
-tile's output pin to the next tile's input pin, and then the arc that starts at that input pin.
-The top's repeaters are not in the table. Their hops, from the driving tile pin through the repeater
-to the receiving tile pin, lie in these ranges (sign-off top, extracted, nominal):
+Rows add along a route. A route that crosses a tile edge adds the exit arc, the hop through the
+top's repeater from the tile's output pin to the next tile's input pin, and then the arc that starts
+at that input pin. The top's tables (below) give every hop. They lie in these ranges (sign-off top,
+extracted, nominal):
 
 .. list-table:: Repeater hops in ps (early to late)
    :header-rows: 1
@@ -678,23 +678,115 @@ copy has the same pulse latencies:
      - 172.3
      - 127.4
 
+Arc tables of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``efpga_top_arcs_<corner>.csv`` lists the arcs of the routed top that a route through turns needs
+beyond the tile's table, 1,376 rows a corner: every hop through a repeater, and the paths between
+the fabric I/O registers and the south tile pins. It is taken in one session a corner from the final
+top, with the top's extracted parasitics of that corner and the tile's timing view of the same
+corner, and with no derate, as the tile's table is. The committed tables come from the layouts of
+the release 1.1 run (run record "Checks: arc tables of the top"). A tile's pin is named by the tile
+instance and its port, for example ``g_row[0].g_col[1].u_tile/chan_w_in[5]``, and the tile's own
+table names the same port without the instance.
+
+.. list-table:: Columns of the top's table
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``arc``
+     - the kind of row (below)
+   * - ``tile``
+     - the tile 4r + c of the row's channel pin, for tile (c, r) with c from west to east and r from
+       south to north. A hop gives the driving tile
+   * - ``edge``, ``track``
+     - the tile edge (``n``, ``e``, ``s`` or ``w``) and the bit of that pin's channel port
+   * - ``from``, ``to``
+     - the pins at which the arc starts and ends
+   * - ``min_ps``, ``max_ps`` and the four rise and fall columns
+     - the delay as in the tile's table, by the edge at ``to``
+   * - ``clock_early_ps``, ``clock_late_ps``
+     - input and output rows only: the early and late arrival of the rising fclk edge at the row's
+       register, with sign-off's driving cell on the fclk pin, as the tile pin arrivals above
+   * - ``setup_ps``, ``hold_ps``
+     - output rows only: the output register's setup and hold at its D pin, the larger of rise and
+       fall
+
+.. list-table:: Arcs of the top's table
+   :header-rows: 1
+
+   * - arc
+     - rows
+     - from
+     - to
+   * - link
+     - 800
+     - a channel output pin of a tile
+     - the input pin of the same index on the facing edge of the neighbouring tile, through one
+       repeater
+   * - turnaround
+     - 384
+     - a channel output pin on the array's north, east or west edge, or one of tracks 12 to 19 of a
+       south-row cluster column
+     - the input pin of the same index of the same tile, through one repeater
+   * - input
+     - 96
+     - a fabric input register's clock pin
+     - its south-row tile's ``chan_s_in`` pin
+   * - output
+     - 96
+     - a south-row tile's ``chan_s_out`` pin
+     - its fabric output register's D pin
+
+A route is summed from rows that meet at pins. Every row of the top's table ends at a tile's input
+pin, where the tile's turn or connection row that starts at that port follows, except the output
+rows, which end at the register. A route leaves a tile through the tile's exit row, whose port is
+where the next row of the top's table starts. Fabric I/O k is track k mod 12 of cluster column
+k / 12 (rounded down), so it lies on tile c = column / 2 (rounded down) at ``chan_s_in`` and
+``chan_s_out`` bit 20 (column mod 2) + k mod 12. For example, the route from fabric input 5 east out
+of tile (0, 0) into tile (1, 0) and out on fabric output 29 is the input row (0, s, 5), the tile's
+turns from ``chan_s_in[5]`` east through positions 0 and 1 and the exit of output 25 of position 1,
+the link row (0, e, 5), the turn of tile 1 from ``chan_w_in[5]`` south at position 0 and its exit,
+and the output row (1, s, 5).
+
 Rules
 ~~~~~
 
 A route through turns between two user registers is a channel hop, so it is valid only under the
 usage rule of the specification, section Channel hop. The launching register, the capturing register
 and any register used as a routed enable must all load only on edges at which fphase is 1 (enable
-select 1, 2 or 3). The testbench asserts the rule for every configuration that it loads, and the fabric's
-tool must enforce it for every configuration that it writes. The specification, section Fabric I/O
-tracks, gives the only exceptions.
+select 1, 2 or 3). A route that crosses between tiles or turns around at the array's edge is a hop
+in the same way, with two cycles under the same rule, and its sum includes the top's row of each
+repeater that it passes. The testbench asserts the rule for every configuration that it loads, and
+the fabric's tool must enforce it for every configuration that it writes.
 
-With A the clock arrival at a cluster's latches, W the corner's widest pulse (198, 129 and 90 ps at
-SS, TT and FF, as the tile's constraints give it), and the latch's setup and hold from the kit's
-Liberty of the corner:
+The fabric input and output registers load at every edge (specification, section Fabric I/O
+tracks). A route that starts at a fabric input register or ends at a fabric output register
+therefore has one cycle, whatever turns and repeaters it passes. The user register at its other end
+may use any enable select only where it reads a fabric input track through the CBY of a south-row
+cluster, or drives a fabric output track from the south outputs of a south-row switch box that no
+enabled cluster reads back. Every other such register loads only on edges at which fphase is 1. It
+then samples or presents every second value, and the route keeps its one cycle. A fabric output
+track that an enabled cluster reads back also carries a hop from its register to the reader, and
+both follow the rule (design review L3).
 
-* Setup: A(launch) + the sum of the maximum delays + setup must not exceed A(capture) + 2.222 ns -
-  30 ps.
-* Hold: A(launch) + the sum of the minimum delays must exceed A(capture) + W + hold + 10 ps.
+The testbench's user test (``+test=user``) loads a directed configuration with such a route. Register
+8 of cluster (1, 2), whose pair loads on fphase, drives track 2 south out of tile (0, 1) through the
+repeater into tile (0, 0), where turns at SB(1, 1) and SB(1, 0) carry it to fabric output 14. The
+test compares ``fio_out`` with the reference model at every falling fclk edge.
+
+With A the clock arrival at a cluster's latches (the tile's fclk pin plus the cluster's pulse
+latency) or at a fabric I/O register (the clock columns of its row), W the corner's widest pulse
+(198, 129 and 90 ps at SS, TT and FF, as the tile's constraints give it), and setup and hold from
+the kit's Liberty of the corner for a latch and from the output row for a fabric output register:
+
+* Setup of a hop: A(launch) + the sum of the maximum delays + setup must not exceed A(capture) +
+  2.222 ns - 30 ps.
+* Setup of a route from or to a fabric I/O register: the same with A(capture) + 1.111 ns - 30 ps.
+* Hold: A(launch) + the sum of the minimum delays must exceed A(capture) + hold + 10 ps, with W
+  added to A(capture) when a user register captures. Each exit row in the sum counts 16 ps less at
+  SS, 10 ps less at TT and 7 ps less at FF (see Open).
 * No configuration may close a loop of turns without a user register in it, because such a loop
   oscillates and the fabric does not detect it.
 
@@ -730,8 +822,8 @@ already exist from the target in the last column. ``make handoff-commit`` copies
      - ``efpga_tile.lef``, ``efpga_tile_{SS,TT,FF}.lib`` and ``.spef``
      - ``make tile-views``
    * - arc-delay tables
-     - ``efpga_tile_arcs_{SS,TT,FF}.csv``
-     - ``make arc-table``
+     - ``efpga_tile_arcs_{SS,TT,FF}.csv`` of the tile, ``efpga_top_arcs_{SS,TT,FF}.csv`` of the top
+     - ``make arc-table`` for the tile's, ``make handoff`` or ``make top-arc-table`` for the top's
    * - IR maps at the virus load
      - ``ir_tile.png``, ``ir_top.png``, ``ir_sum.png``
      - ``make ir-maps``
@@ -751,7 +843,12 @@ Open
 * Power in load and shift was not analysed.
 * The views carry no OCV derate: writing them with and without the session's 5% derates gave the
   same arcs, so the chip applies its own.
-* The arc-delay table has no rows for the repeaters, whose hops are given above only as ranges, and
-  none for the fabric I/O registers' paths to and from the south tile pins, which a route through
-  turns from or to a fabric I/O track needs.
+* The tile's exit rows are taken with each channel output port loaded with 5 fF, as the tile's
+  constraints load it, while in place a port drives the top's short wire to a repeater or a fabric
+  output register. Against flat timing of both levels, every exit row is 11.6 to 15.8 ps too long at
+  SS (7.3 to 10.0 at TT, 4.9 to 6.9 at FF) in its minimum delay, so a sum of rows is pessimistic for
+  setup and optimistic for hold by that much for each tile that a route leaves, hence the hold margin
+  of the rules above. On the route of the example above, which leaves two tiles, the sum exceeds flat
+  timing by 21.7 ps (minimum) and 25.5 ps (maximum) at SS and 11.7 and 10.6 ps at FF, and every other
+  row agrees within 1.5 ps (run record "Checks: arc tables of the top").
 * The views carry no shift timing, and the shift constraints are the only shift view.

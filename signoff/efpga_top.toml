@@ -149,3 +149,9 @@ name = "clock_gate_drop"
 build = "python3 tests/cases/ir_sum/case.py build/cases/ir_sum && python3 tests/faults/raise_drop.py build/cases/ir_sum/tile/ir/VDD.voltage.csv 'g_pos[0].g_cluster.u_cluster.u_pgen.u_pgen_gate.u_icg' 10"
 command = "make ir-sum-case"
 says = "summed at clock cells"
+
+# the top's arc tables for the fabric's place-and-route tool, written by make handoff from the final
+# top with its extracted parasitics
+[[rebuilt]]
+committed = "views/efpga_top_arcs_*.csv"
+built = "build/handoff/efpga_top_arcs_*.csv"
