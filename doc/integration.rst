@@ -756,8 +756,8 @@ Rules
 A route through turns between two user registers is a channel hop, so it is valid only under the
 usage rule of the specification, section Channel hop. The launching register, the capturing register
 and any register used as a routed enable must all load only on edges at which fphase is 1 (enable
-select 1, 2 or 3). A route that crosses between tiles or turns around at the array's edge is a hop
-in the same way, with two cycles under the same rule, and its sum includes the top's row of each
+select 1, 2 or 3). Such a route that crosses between tiles or turns around at the array's edge is a
+hop in the same way, with two cycles under the same rule, and its sum includes the top's row of each
 repeater that it passes. The testbench asserts the rule for every configuration that it loads, and
 the fabric's tool must enforce it for every configuration that it writes.
 
@@ -771,10 +771,11 @@ then samples or presents every second value, and the route keeps its one cycle. 
 track that an enabled cluster reads back also carries a hop from its register to the reader, and
 both follow the rule (design review L3).
 
-The testbench's user test (``+test=user``) loads a directed configuration with such a route. Register
-8 of cluster (1, 2), whose pair loads on fphase, drives track 2 south out of tile (0, 1) through the
-repeater into tile (0, 0), where turns at SB(1, 1) and SB(1, 0) carry it to fabric output 14. The
-test compares ``fio_out`` with the reference model at every falling fclk edge.
+The testbench's user test (``+test=user``) loads a directed configuration with such a route. In the
+fabric's cluster grid, register 8 of the cluster in column 1 and row 2 (position 1 of tile (0, 1)),
+whose pair loads on fphase, drives track 2 south out of its tile through the repeater into tile
+(0, 0). There the switch boxes of positions 3 and 1 turn it south, and it leaves on fabric output 14.
+The test compares ``fio_out`` with the reference model at every falling fclk edge.
 
 With A the clock arrival at a cluster's latches (the tile's fclk pin plus the cluster's pulse
 latency) or at a fabric I/O register (the clock columns of its row), W the corner's widest pulse

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# deliberate test bug: copies the top's arc tables and spoils one corner, by leaving out one row
-# (drop), by cutting one row's delay short (garble) or by leaving out the whole table (remove)
+# deliberate test bug: copies the top's arc tables, or takes them in place, and spoils one corner by
+# leaving out one row (drop), by cutting one row's delay short (garble) or by leaving out the whole
+# table (remove)
 import shutil
 import sys
 from pathlib import Path
@@ -15,7 +16,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     copied = 0
     for table in sorted(tables.glob("efpga_top_arcs_*.csv")):
-        shutil.copyfile(table, out / table.name)
+        if out.resolve() != tables.resolve():
+            shutil.copyfile(table, out / table.name)
         copied += 1
     target = out / f"efpga_top_arcs_{corner}.csv"
     if not copied or not target.is_file():
