@@ -196,11 +196,28 @@ take 16, 10 and 7 ps at SS, TT and FF off each exit row's minimum delay in a hol
 tile's table with the load that the top puts on each port would remove the error, but it would
 change the tile's committed tables, which the tile's sign-off holds, so it was not done.
 
+Sign-off's rebuilt check
+------------------------
+
+With the release run's hand-off views copied into ``build/handoff`` beside the new tables,
+``signoff run signoff/efpga_top.toml --only rebuilt`` held the three committed tables equal to the
+built ones:
+
+::
+
+   pass views/efpga_top_arcs_FF.csv: equals build/handoff/efpga_top_arcs_FF.csv
+   pass views/efpga_top_arcs_SS.csv: equals build/handoff/efpga_top_arcs_SS.csv
+   pass views/efpga_top_arcs_TT.csv: equals build/handoff/efpga_top_arcs_TT.csv
+
+In the same run the committed LEF and bump sources passed, and the committed Liberty views and
+integration constraints of the top did not equal the release run's (40 or 41 entries differ in each
+Liberty view, the first ``reg_req`` setup at SS, 189.33 against 184.99 ps), so the check failed as a
+whole. Those views are not written by these targets.
+
 Not run
 -------
 
 ``make handoff`` was not run end to end with the new tables in it, since its Liberty views take a
 flat session of both levels at each corner. The tables were written by the same rule that it
-calls, and ``make top-arc-table`` found them up to date. Sign-off's rebuilt check, which now holds
-the committed tables to ``build/handoff``, was not run. The testbench was not run, since it is
+calls, and ``make top-arc-table`` found them up to date. The testbench was not run, since it is
 unchanged.
