@@ -155,3 +155,10 @@ says = "summed at clock cells"
 [[rebuilt]]
 committed = "views/efpga_top_arcs_*.csv"
 built = "build/handoff/efpga_top_arcs_*.csv"
+
+# one repeater hop left out of the top's TT arc table, which the table check must refuse
+[[fault]]
+name = "top_arc_row_missing"
+build = "python3 tests/faults/top_arcs_doctor.py views views drop TT link,5,s,17"
+command = "make top-arc-check"
+says = "arcs missing"

@@ -32,7 +32,8 @@ common_skip=':(exclude)doc :(exclude)README.md :(exclude)runs/*.rst :(exclude)fl
 # Paths that only the top's flow and hand-off, the view check and the top's own sign-off read; the
 # tile's sign-off and the tile's own checks judge the tile alone.
 top_only=":(exclude)flow/efpga_top :(exclude)flow/handoff :(exclude)scripts/views :(exclude)views/efpga_top* :(exclude)signoff/efpga_top*
-  :(exclude)tests/faults/view_* :(exclude)tests/faults/top_* :(exclude)tests/cases/modes :(exclude)scripts/modes"
+  :(exclude)tests/faults/view_* :(exclude)tests/faults/top_* :(exclude)tests/cases/modes :(exclude)scripts/modes
+  :(exclude)scripts/arcs/top_*"
 arc_skip="$common_skip $top_only"
 # The tile's sign-off holds the committed arc tables, not the script that writes them.
 tile_skip="$arc_skip :(exclude)scripts/arcs"
@@ -179,6 +180,7 @@ views_group=$!
 for check in skew tile-check scan-sim four-state ir-sum ir-maps vt-share; do
   step $check "$checks_skip" "$top_layout" make --no-print-directory $check
 done
+step top-arc-check "$common_skip" "" make --no-print-directory top-arc-check
 wait $flat_group $views_group
 collect flat-timing view-check
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# deliberate test bug: copies the top's arc tables, or takes them in place, and spoils one corner by
+# spoils the top's arc tables for the table check's faults: copies them, or takes them in place, and breaks one corner by
 # leaving out one row (drop), by cutting one row's delay short (garble) or by leaving out the whole
 # table (remove)
 import shutil
