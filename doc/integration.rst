@@ -402,28 +402,48 @@ with 5 fF, as sign-off does. The budgets count from the mean clock arrival at th
 Power
 -----
 
-.. list-table:: Power at SS, 0.63 V (top's sign-off)
+.. list-table:: Power at SS, 0.63 V
    :header-rows: 1
 
    * - mode
      - load
      - power
+     - from
    * - func
      - power virus (the testbench's workload, 1826 to 2159 ns)
      - 52.03 mW, of which 49.44 mW in 8 tiles of 6.18 mW and 2.59 mW in the top's own cells (0.51 mW
        clock, 0.04 mW leakage)
+     - top's sign-off
+   * - func
+     - the same virus, 300 fclk cycles of the mode simulation
+     - 50.20 mW, of which 47.71 mW in the tiles and 2.50 mW in the top's own cells
+     - ``make mode-power``
    * - load
-     - not analysed
-     -
+     - raw load of the virus over a random configuration, one frame word at each cfgclk edge at
+       500 MHz, the tiles' fclk stopped at the root gate (860 cycles)
+     - 15.68 mW, of which 13.49 mW in the tiles and 2.19 mW in the top's own cells
+     - ``make mode-power``
    * - shift
-     - not analysed
-     -
+     - random bits into all four chains, both clocks at 100 MHz (521 shifts after the chains are
+       filled)
+     - 3.16 mW, of which 2.63 mW in the tiles and 0.53 mW in the top's own cells
+     - ``make mode-power``
 
-Each tile is counted at the power of the tile's own sign-off over the same workload window. The
-activity comes from a run without cell delays, so glitch power is left out. At 0.63 V the virus load
-draws 83 mA, on average 7.5 mA for each VDD bump. In load the root gate stops the tiles' fabric clock,
-and in shift the pulse generators and configuration word gates are held off, so neither mode clocks
-the latches that carry most of the virus power.
+In sign-off each tile is counted at the power of the tile's own sign-off over the same workload
+window. The activity comes from a run without cell delays, so glitch power is left out. At 0.63 V
+the virus load draws 83 mA, on average 7.5 mA for each VDD bump.
+
+The load and shift figures are the project's own analysis, next to sign-off's power check, which
+measures the workload alone. ``make mode-power`` simulates both final netlists together, all eight
+tile copies, from the ports through a reload of the virus, the virus run and a scan shift, and reads
+each window's activity in OpenROAD on the flat design with the SPEF of both levels joined (run
+record "Checks: power in load and shift"). They were measured on the hand-off of the release run of
+commit 6c76a65, whose layouts are not those of the record, and its virus run there gives 50.20 mW,
+3.5% below sign-off's recorded figure. In load the root gate stops the tiles' fabric clock, and in
+shift the pulse generators and configuration word gates are held off, so neither mode clocks the
+user registers that carry most of the virus power. At 1.25 times their power, load (19.60 mW) and
+shift (3.95 mW) stay below half the virus power (26.01 mW), so the IR analysis at the virus load
+covers both modes and no static IR drop was run for them.
 
 IR drop
 -------
@@ -748,7 +768,9 @@ Open
 * The top's drop at the tiles' supply nodes, 1.10% (VDD) and 1.22% (VSS), is above the 1.0% design
   target for the top under the tiles, though the summed limits hold. The top's analysis takes each
   tile's current at one node, so the figure overstates the drop across a tile's footprint.
-* Power in load and shift was not analysed.
+* Power in load and shift is the project's own analysis at SS only. It rests on one random
+  configuration before the load, a zero-delay simulation that leaves glitches out, and ``fio_in``
+  inverting at every fclk edge during the load and still in shift.
 * The views carry no OCV derate: writing them with and without the session's 5% derates gave the
   same arcs, so the chip applies its own.
 * The arc-delay table has no rows for the repeaters, whose hops are given above only as ranges, and
