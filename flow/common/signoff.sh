@@ -175,14 +175,14 @@ collect pulse-width borrow
 # checks across both levels, the longer ones side by side
 background flat "$checks_skip" "$top_layout" flat-timing
 flat_group=$!
-background views "$common_skip" "$top_layout" view-check
+background views "$common_skip" "$top_layout" view-check mode-power
 views_group=$!
 for check in skew tile-check scan-sim four-state ir-sum ir-maps vt-share; do
   step $check "$checks_skip" "$top_layout" make --no-print-directory $check
 done
 step top-arc-check "$common_skip" "" make --no-print-directory top-arc-check
 wait $flat_group $views_group
-collect flat-timing view-check
+collect flat-timing view-check mode-power
 
 # pictures of both layouts
 step tile-image "$tile_skip" "$tile_layout" make --no-print-directory tile-image
