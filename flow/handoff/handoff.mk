@@ -22,9 +22,12 @@ HANDOFF_TOP_OPEN = flow/efpga_top/open.tcl $(wildcard constraints/efpga_top/*.sd
 HANDOFF_IR_MAPS ?=
 HANDOFF_IR_FOUND = $(sort $(HANDOFF_IR_MAPS) $(wildcard doc/ir_*.png))
 
+# timing views of the top, a late and an early one for every mode and corner
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=efpga_top_$(mode)_%))
+
 # text views that integration reads, each with a first line that names this target
 HANDOFF_TEXT = $(HANDOFF)/efpga_top.lef \
-	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_top_%.lib) \
+	$(HANDOFF_VIEWS:%=$(HANDOFF)/%_late.lib) $(HANDOFF_VIEWS:%=$(HANDOFF)/%_early.lib) \
 	$(HANDOFF_MODES:%=$(HANDOFF)/efpga_top_%.sdc) \
 	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_tile_arcs_%.csv)
 HANDOFF_FILES = $(HANDOFF_TEXT) \
@@ -86,26 +89,42 @@ $(HANDOFF)/efpga_top_%.spef: $(HANDOFF_TOP)/efpga_top.odb \
 	tclsh flow/handoff/spef.tcl $(HANDOFF)/efpga_top_$*.raw.spef $@
 	rm $(HANDOFF)/efpga_top_$*.raw.spef
 
-# Timing views of the top, one corner a session, from the flat design of both levels with their
-# parasitics joined at the tile pins. The joined SPEF is a scratch file.
-HANDOFF_FLAT = flow/handoff/liberty.tcl flow/handoff/arcs.tcl scripts/timing/join_spef.py \
+# Timing views of the top, one mode and corner a session, from the flat design of both levels with
+# their parasitics joined at the tile pins. The joined SPEF of a corner serves its three modes and is
+# then removed.
+$(HANDOFF)/joined_%.spef: $(HANDOFF)/efpga_top_%.spef $(HANDOFF_TILE_VIEWS)/efpga_tile_%.spef scripts/timing/join_spef.py
+	@mkdir -p $(HANDOFF_LOGS)
+	python3 scripts/timing/join_spef.py --copies 8 $< $(HANDOFF_TILE_VIEWS)/efpga_tile_$*.spef $@.tmp \
+	  > $(HANDOFF_LOGS)/efpga_top_$*_join.log
+	mv $@.tmp $@
+
+.INTERMEDIATE: $(HANDOFF_CORNERS:%=$(HANDOFF)/joined_%.spef)
+
+HANDOFF_FLAT = flow/handoff/liberty.tcl flow/handoff/early.tcl flow/handoff/arcs.tcl \
 	scripts/timing/flat_clocks.tcl scripts/timing/flat_exceptions.tcl \
 	$(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl) \
 	$(wildcard constraints/efpga_tile/*.sdc constraints/efpga_tile/*.tcl)
-$(HANDOFF)/efpga_top_%.lib: $(HANDOFF)/efpga_top_%.spef $(HANDOFF_TILE_VIEWS)/efpga_tile_%.spef \
+
+# view MODE CORNER: both views of one mode and corner from one session
+define HANDOFF_VIEW
+$(HANDOFF)/efpga_top_$(1)_$(2)_late.lib $(HANDOFF)/efpga_top_$(1)_$(2)_early.lib &: $(HANDOFF)/joined_$(2).spef \
 		$(HANDOFF)/efpga_top.v $(HANDOFF)/efpga_tile.v $(HANDOFF_FLAT)
 	@mkdir -p $(HANDOFF_LOGS)
-	python3 scripts/timing/join_spef.py --copies 8 $(HANDOFF)/efpga_top_$*.spef \
-	  $(HANDOFF_TILE_VIEWS)/efpga_tile_$*.spef $(HANDOFF)/joined_$*.spef > $(HANDOFF_LOGS)/efpga_top_$*_join.log
-	env LIB_CORNER=$* TOP_NETLIST=$(HANDOFF)/efpga_top.v TILE_NETLIST=$(HANDOFF)/efpga_tile.v \
-	  JOINED_SPEF=$(HANDOFF)/joined_$*.spef OUTPUT=$(HANDOFF)/efpga_top_$*.tmp.lib \
-	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl > $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
-	@grep '^liberty:' $(HANDOFF_LOGS)/efpga_top_$*_liberty.log
-	rm $(HANDOFF)/joined_$*.spef
-	env LIBERTY=$(HANDOFF)/efpga_top_$*.tmp.lib sta -no_splash -exit flow/handoff/arcs.tcl \
-	  > $(HANDOFF_LOGS)/efpga_top_$*_arcs.log
-	@grep '^arcs: [0-9]' $(HANDOFF_LOGS)/efpga_top_$*_arcs.log
-	mv $(HANDOFF)/efpga_top_$*.tmp.lib $@
+	env LIB_CORNER=$(2) LIB_MODE=$(1) TOP_NETLIST=$(HANDOFF)/efpga_top.v TILE_NETLIST=$(HANDOFF)/efpga_tile.v \
+	  JOINED_SPEF=$(HANDOFF)/joined_$(2).spef OUTPUT_LATE=$(HANDOFF)/efpga_top_$(1)_$(2)_late.tmp.lib \
+	  OUTPUT_EARLY=$(HANDOFF)/efpga_top_$(1)_$(2)_early.tmp.lib \
+	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl > $(HANDOFF_LOGS)/efpga_top_$(1)_$(2)_liberty.log
+	@grep '^liberty:' $(HANDOFF_LOGS)/efpga_top_$(1)_$(2)_liberty.log
+	for side in late early; do \
+	  env LIBERTY=$(HANDOFF)/efpga_top_$(1)_$(2)_$$$$side.tmp.lib sta -no_splash -exit flow/handoff/arcs.tcl \
+	    > $(HANDOFF_LOGS)/efpga_top_$(1)_$(2)_$$$${side}_arcs.log || exit 1; \
+	  grep '^arcs: [0-9]' $(HANDOFF_LOGS)/efpga_top_$(1)_$(2)_$$$${side}_arcs.log || exit 1; \
+	done
+	mv $(HANDOFF)/efpga_top_$(1)_$(2)_late.tmp.lib $(HANDOFF)/efpga_top_$(1)_$(2)_late.lib
+	mv $(HANDOFF)/efpga_top_$(1)_$(2)_early.tmp.lib $(HANDOFF)/efpga_top_$(1)_$(2)_early.lib
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_VIEW,$(mode),$(corner)))))
 
 # clock arrival at the port references of each mode, at every corner, on the top's parasitics
 $(HANDOFF_LOGS)/efpga_top_%_references.txt: constraints/efpga_top/%.sdc $(HANDOFF_TOP)/efpga_top.odb \

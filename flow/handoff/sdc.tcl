@@ -187,6 +187,13 @@ foreach corner $corners {
     puts $file "#   reference $corner $clock [dict get $reference_pins $corner $clock]"
   }
 }
+puts $file "# timing views of this mode, to read with this file at the same corner: the late view for setup"
+puts $file "# (read_liberty -max) and the early view for hold (read_liberty -min)"
+foreach corner $corners {
+  foreach side {late early} {
+    puts $file "#   view $corner $side efpga_top_${mode}_${corner}_$side.lib"
+  }
+}
 puts $file "# clock arrival at the port references (ps, late and early)"
 puts $file "set ::efpga_top_references {"
 foreach corner $corners {
