@@ -149,3 +149,20 @@ name = "clock_gate_drop"
 build = "python3 tests/cases/ir_sum/case.py build/cases/ir_sum && python3 tests/faults/raise_drop.py build/cases/ir_sum/tile/ir/VDD.voltage.csv 'g_pos[0].g_cluster.u_cluster.u_pgen.u_pgen_gate.u_icg' 10"
 command = "make ir-sum-case"
 says = "summed at clock cells"
+
+# the early clock-to-output arc of the output whose arcs differ most, replaced by its late arc in the
+# func view at FF, which the view check must refuse as an output hold unlike the layout's. The check
+# reads the flow's netlists and the hand-off's parasitics, because copies of the project leave out
+# sign-off's run folders.
+[[fault]]
+name = "late_arc_as_early"
+build = "python3 tests/faults/view_late_as_early.py build/handoff/efpga_top_func_FF_late.lib build/handoff/efpga_top_func_FF_early.lib"
+command = "mkdir -p build/faults/views/top build/faults/views/tile && ln -sf ../../../handoff/efpga_top_FF.spef build/faults/views/top/FF.spef && ln -sf ../../../efpga_tile/views/efpga_tile_FF.spef build/faults/views/tile/FF.spef && make view-check VIEW_MODES=func VIEW_CORNERS=FF VIEW_OUT=build/faults/views/check VIEW_TOP_DEF=build/efpga_top/final/efpga_top.def VIEW_TOP_NETLIST=build/efpga_top/final/efpga_top.v VIEW_TILE_NETLIST=build/efpga_tile/final/efpga_tile.v VIEW_TOP_SPEF_DIR=build/faults/views/top VIEW_TILE_SPEF_DIR=build/faults/views/tile"
+says = "hold view"
+release = true
+needs = [
+  "build/efpga_top/final/efpga_top.v", "build/efpga_top/final/efpga_top.def", "build/efpga_tile/final/efpga_tile.v",
+  "build/handoff/efpga_top.lef", "build/handoff/efpga_top_func.sdc",
+  "build/handoff/efpga_top_func_FF_late.lib", "build/handoff/efpga_top_func_FF_early.lib",
+  "build/handoff/efpga_top_FF.spef", "build/efpga_tile/views/efpga_tile_FF.spef",
+]

@@ -16,53 +16,55 @@ proc lowest {values} {
   return [expr {[llength $values] ? [format %.2f [tcl::mathfunc::min {*}$values]] : "none"}]
 }
 
-# worst setup and hold slack of every port with a budget, one line a port
+# worst setup and hold slack of every port with a budget, and an output's longest and shortest
+# arrival from the clock pin's edge, one line a port
 # The resets carry a bound of the constraints instead of a budget, and scan_en and scan_mode are held
-# by case analysis outside shift, so they are left out.
+# by case analysis, so they are left out.
 proc write_port_slacks {file} {
   set handle [open $file w]
   set ports [get_ports {fio_in* fio_out* cfg_data* cfg_valid cfg_ready reg_* scan_in* scan_out*}]
   foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
     set direction [get_property [get_ports $port] direction]
+    set clock none
     set setup none
     set hold none
-    set longest none
-    set clock none
+    set late none
+    set early none
     if {$direction eq "input"} {
-      set late [worst_path max -from [get_ports $port]]
-      set early [worst_path min -from [get_ports $port]]
-      if {$late ne ""} {
-        lassign $late setup - clock
+      set worst_late [worst_path max -from [get_ports $port]]
+      set worst_early [worst_path min -from [get_ports $port]]
+      if {$worst_late ne ""} {
+        lassign $worst_late setup - clock
       }
-      if {$early ne ""} {
-        set hold [lindex $early 0]
-        set longest $hold
+      if {$worst_early ne ""} {
+        set hold [lindex $worst_early 0]
       }
     } else {
-      # A view keeps only the longest clock-to-output path of each edge, so an output's hold is also
-      # given for the arrival of that path.
       set setups {}
       set holds {}
-      set longests {}
+      set lates {}
+      set earlies {}
       foreach edge {rise fall} {
-        set late [worst_path max -${edge}_to [get_ports $port]]
-        set early [worst_path min -${edge}_to [get_ports $port]]
-        if {$late ne ""} {
-          lappend setups [lindex $late 0]
-          set clock [lindex $late 2]
+        set worst_late [worst_path max -${edge}_to [get_ports $port]]
+        set worst_early [worst_path min -${edge}_to [get_ports $port]]
+        if {$worst_late ne ""} {
+          lappend setups [lindex $worst_late 0]
+          lappend lates [lindex $worst_late 1]
+          set clock [lindex $worst_late 2]
         }
-        if {$early ne ""} {
-          lappend holds [lindex $early 0]
-        }
-        if {$late ne "" && $early ne ""} {
-          lappend longests [expr {[lindex $early 0] + [lindex $late 1] - [lindex $early 1]}]
+        if {$worst_early ne ""} {
+          lappend holds [lindex $worst_early 0]
+          lappend earlies [lindex $worst_early 1]
         }
       }
       set setup [lowest $setups]
       set hold [lowest $holds]
-      set longest [lowest $longests]
+      set early [lowest $earlies]
+      if {[llength $lates]} {
+        set late [tcl::mathfunc::max {*}$lates]
+      }
     }
-    puts $handle [join [lmap value [list $port $direction $setup $clock $hold $clock $longest] {
+    puts $handle [join [lmap value [list $port $direction $clock $setup $hold $late $early] {
       expr {[string is double -strict $value] ? [format %.2f $value] : $value}
     }] " "]
   }
@@ -72,7 +74,7 @@ proc write_port_slacks {file} {
   # one path of each kind, for the record
   set report [file rootname $file].rpt
   file delete $report
-  foreach {ends port} {-from fio_in[0] -to fio_out[0] -from cfg_data[0] -to reg_rdata[0]} {
+  foreach {ends port} {-from fio_in[0] -to fio_out[0] -from cfg_data[0] -to reg_rdata[0] -from scan_in[1] -to scan_out[1]} {
     foreach side {max min} {
       report_checks $ends [get_ports $port] -path_delay $side -format full_clock_expanded -fields {slew cap} -digits 2 >> $report
     }

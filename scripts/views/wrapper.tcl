@@ -2,9 +2,17 @@ fconfigure stdout -buffering line
 source flow/common/kit.tcl
 source scripts/views/port_slacks.tcl
 
-# one instance of the view, its ports brought out
+# one instance of the views, its ports brought out
+# The late view serves the longest paths and the early view the shortest, so that hold is timed on
+# the early arcs.
 read_lef $::env(VIEW_LEF)
-read_liberty $::env(VIEW_LIBERTY)
+read_liberty -max $::env(VIEW_LATE)
+read_liberty -min $::env(VIEW_EARLY)
+foreach side {late early} {
+  if {[llength [get_libs -quiet efpga_top_*_$side]] != 1} {
+    error "no single $side view of efpga_top"
+  }
+}
 read_verilog scripts/views/efpga_wrapper.v
 link_design efpga_wrapper
 if {[get_property [get_cells u_macro] ref_name] ne "efpga_top"} {
