@@ -298,9 +298,10 @@ latency, which is 13 ps below the extracted figure at SS.
 Timing views
 ------------
 
-The Liberty view of the top is written once for each corner (SS, TT, FF), each in a session with that
-corner alone, from the flat design: the top's and the tile's final netlists, with the top's and the
-tile's parasitics joined at the tile pins, as the flat timing check reads them.
+The Liberty views of the top are written for each mode (func, load and shift) at each corner (SS, TT,
+FF), each in a session with that corner alone, from the flat design: the top's and the tile's final
+netlists, with the top's and the tile's parasitics joined at the tile pins, as the flat timing check
+reads them.
 
 * The kit's Liberty of the corner times every cell of both levels. A view written on the tile's own
   views loses what those cannot show, because their checks are single values for an ideal edge at
@@ -308,11 +309,92 @@ tile's parasitics joined at the tile pins, as the flat timing check reads them.
   paths start or end inside a tile, then differed from the flat layout by up to 29 ps at SS.
 * The top's parasitics are extracted with the kit's rules and via resistances, as sign-off extracts
   them, in a session of the top with the tile's view of the corner, and that SPEF is handed off with
-  the view.
-* The session reads the functional constraints of the top, and the tile's clocks and exceptions on
-  every copy. ``write_timing_model`` sets the derates aside, so the views carry none.
+  the views.
+* The session reads the top's constraints of its mode, and the tile's clocks and exceptions of the
+  same mode on every copy. ``write_timing_model`` sets the derates aside, so the views carry none.
 * No driving cell is set on any input, because ``write_timing_model`` would count it into every
   arc. The chip times its own drivers.
+
+Each mode and corner has a late and an early view. ``write_timing_model`` keeps only the longest
+clock-to-output delay of each arc, which suits setup at the chip but would hide the macro's output
+hold. The late view is the one that it writes. The early view is the same file with every
+clock-to-output table moved by the shortest less the longest arrival of its arc, for the same clock
+edge and output edge. The session measures both arrivals on the flat design right after writing the
+late view, with no load at the outputs and no derate, as ``write_timing_model`` times the arc. The
+setup and hold checks of the inputs and the clock tree paths are the same in both views, because
+``write_timing_model`` already takes the longest data path against the shortest clock path for setup
+and the reverse for hold. No view has an arc from an input to an output.
+
+.. list-table:: Timing views by mode, with the corner (SS, TT or FF) in place of CORNER
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - setup, longest paths (late)
+     - hold, shortest paths (early)
+   * - func
+     - ``efpga_top_func.sdc``
+     - ``efpga_top_func_CORNER_late.lib``
+     - ``efpga_top_func_CORNER_early.lib``
+   * - load
+     - ``efpga_top_load.sdc``
+     - ``efpga_top_load_CORNER_late.lib``
+     - ``efpga_top_load_CORNER_early.lib``
+   * - shift
+     - ``efpga_top_shift.sdc``
+     - ``efpga_top_shift_CORNER_late.lib``
+     - ``efpga_top_shift_CORNER_early.lib``
+
+The chip reads both views of one mode and corner together, so that its setup checks use the late
+arcs and its hold checks the early ones. OpenSTA reads them with ``read_liberty -max`` for the late
+view and ``read_liberty -min`` for the early one, and other timers take the early view as their
+minimum library. Each integration constraints file names its views at every corner in its head. The
+views of release 1.0, ``efpga_top_{SS,TT,FF}.lib``, are withdrawn. They were functional only and
+carried the longest paths alone, like the late func views.
+
+The func and load views carry the same arcs, value for value, because the two modes' constraints
+time the macro's ports alike (the root gate stays free in load, see the specification, section
+Clocks and modes). Both are handed off, so that each mode's constraints have views of their own. Outside shift,
+``scan_en``, ``scan_mode`` and the scan ports of chains 0, 2 and 3 carry no arc, since those chain
+ends reach no functional logic.
+
+The shift views are written on the 10 ns shift clocks with ``scan_mode`` and ``scan_en`` held at 1, as
+the shift constraints hold them, so those two ports carry no arc. They time setup and hold at all
+four ``scan_in`` and the clock-to-output of all four ``scan_out``, chains 0 and 1 on cfgclk and chains
+2 and 3 on fclk. The other ports keep the arcs that they have in shift. At the fabric I/O,
+configuration and register ports these equal the func views' arcs, except the checks of
+``fio_in[47]``, which differ by up to 3.6 ps. The longest clock tree paths are shorter than in func
+(cfgclk 358.5 against 370.0 ps at FF for the rise), because shift holds the configuration word gates
+closed.
+
+.. list-table:: Clock-to-output at FF from an ideal clock edge, no load (ps, flat layout, shortest
+   to longest)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func and load
+     - shift
+   * - ``fio_out``
+     - fclk
+     - 396.3 to 452.8
+     - 396.3 to 452.8
+   * - ``cfg_ready``
+     - cfgclk
+     - 398.6 to 650.1
+     - 398.6 to 650.1
+   * - ``reg_ack``, ``reg_rdata``
+     - cfgclk
+     - 413.0 to 668.4
+     - 413.0 to 668.4
+   * - ``scan_out`` [0] and [1]
+     - cfgclk
+     - 575.3 to 599.2 (chain 1 only)
+     - 403.6 to 599.2
+   * - ``scan_out`` [2] and [3]
+     - fclk
+     - no arc
+     - 491.4 to 600.4
 
 The integration constraints (``efpga_top_{func,load,shift}.sdc``) state each port budget against a
 virtual clock whose latency is the clock arrival at the port reference, the register of the top from
@@ -322,7 +404,8 @@ the view that it reads (SS, TT or FF), and the file stops with an error otherwis
 measured from an ideal edge at the clock pins, as the views are written, on the top with the tiles'
 views, so each reference is the register that the top's sign-off takes. Outputs are captured by a
 virtual clock of their own with the early and late arrival swapped, and the clock pins get no
-driver. ``make view-check`` reads these constraints with the view of each corner in a wrapper.
+driver. ``make view-check`` reads these constraints with the two views of each mode and corner in a
+wrapper.
 
 .. list-table:: Port references of the integration constraints, the same in every mode (ps, from an
    ideal edge at the clock pin, no derate)
@@ -335,22 +418,22 @@ driver. ``make view-check`` reads these constraints with the view of each corner
      - cfgclk late / early
    * - SS
      - ``u_fabric_io/fio_out[81]``
-     - 636.95 / 622.04
-     - ``u_loader/frame_data[15]``
-     - 609.29 / 595.02
+     - 636.98 / 622.07
+     - ``u_loader/u_window.window[21]``
+     - 609.23 / 595.38
    * - TT
      - ``u_fabric_io/fio_out[78]``
-     - 459.29 / 448.49
-     - ``u_loader/src_word[13]``
-     - 425.23 / 416.41
+     - 459.23 / 448.43
+     - ``u_loader/first[2]``
+     - 425.54 / 416.42
    * - FF
      - ``u_fabric_io/fabric_in[86]``
-     - 355.70 / 347.23
-     - ``u_loader/coded``
-     - 320.22 / 313.57
+     - 355.72 / 347.25
+     - ``u_loader/frame_data[7]``
+     - 320.47 / 313.69
 
 Taken midway between late and early, these arrivals lie below the top's flops in the Clocks section
-by 41 ps (fclk) and 74 ps (cfgclk) at SS, 24 and 44 ps at TT, and 16 and 28 ps at FF, because the
+by 41 ps (fclk) and 74 ps (cfgclk) at SS, 24 and 44 ps at TT, and 16 and 27 ps at FF, because the
 Clocks section is measured with the BUFx2 driver that sign-off puts on each clock port, whose own
 delay and slower edge come ahead of the clock root. The views' clock tree paths are measured from an
 ideal edge as the references are.
@@ -358,10 +441,8 @@ ideal edge as the references are.
 The views leave out every path inside the macro, which the macro's own sign-off closes. Each
 hand-off constraints file lists at its head what it leaves out. These are the bounds on the
 clock-crossing synchronizers and on the static configuration latches, the two-cycle multicycle
-through the repeaters between tiles, and the derates, which the chip sets for itself. The views are written in
-the functional mode only. ``scan_en``, ``scan_mode`` and the scan ports of chains 0, 2 and 3 carry
-no arc, so shift timing at the chip rests on the shift constraints alone. Routes through switch-box
-turns are timed by neither the views nor sign-off (see Routes through turns).
+through the repeaters between tiles, and the derates, which the chip sets for itself. Routes
+through switch-box turns are timed by neither the views nor sign-off (see Routes through turns).
 
 .. list-table:: Port budgets (maximum external delay, minimum 0)
    :header-rows: 1
@@ -398,6 +479,52 @@ turns are timed by neither the views nor sign-off (see Routes through turns).
 The hand-off constraints drive every data input from a BUFx2_ASAP7_75t_R and load every output
 with 5 fF, as sign-off does. The budgets count from the mean clock arrival at the top's own flops
 (see Clocks).
+
+``make view-check`` times the two views of every mode and corner in the wrapper with these
+constraints, and compares every port with flat timing of the layout in the same mode. Every port's
+setup and hold slack, and every output's longest and shortest clock-to-output, agree within the
+check's tolerance of 6 ps (run record "Checks: timing views of every mode, early and late"). The
+views, the port references above and the figures of this section come from ``make handoff`` on the
+final layouts of the release run of this version, which that run record names.
+
+.. list-table:: View check, views against the flat layout (ps, no derate)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup slack
+     - worst hold slack
+     - largest difference
+   * - func, load
+     - SS
+     - 134.4 (register port inputs)
+     - 122.0 (``fio_out``)
+     - 4.8
+   * - func, load
+     - TT
+     - 389.4 (register port inputs)
+     - 73.3 (``fio_out``)
+     - 3.1
+   * - func, load
+     - FF
+     - 530.7 (register port inputs)
+     - 46.3 (``fio_out``)
+     - 1.9
+   * - shift
+     - SS
+     - 7,471.2 (``scan_out``)
+     - 109.8 (``scan_in``)
+     - 4.8
+   * - shift
+     - TT
+     - 7,584.3 (``scan_out``)
+     - 73.3 (``fio_out``)
+     - 3.1
+   * - shift
+     - FF
+     - 7,653.6 (``scan_out``)
+     - 46.3 (``fio_out``)
+     - 1.9
 
 Power
 -----
@@ -721,7 +848,7 @@ already exist from the target in the last column. ``make handoff-commit`` copies
      - ``efpga_top.lef``, pins, obstructions and M9 supply pins
      - ``make handoff``
    * - timing views of the top
-     - ``efpga_top_{SS,TT,FF}.lib`` and ``.spef``
+     - ``efpga_top_{func,load,shift}_{SS,TT,FF}_late.lib`` and ``_early.lib``, ``efpga_top_{SS,TT,FF}.spef``
      - ``make handoff``
    * - integration constraints
      - ``efpga_top_{func,load,shift}.sdc``
@@ -754,4 +881,3 @@ Open
 * The arc-delay table has no rows for the repeaters, whose hops are given above only as ranges, and
   none for the fabric I/O registers' paths to and from the south tile pins, which a route through
   turns from or to a fabric I/O track needs.
-* The views carry no shift timing, and the shift constraints are the only shift view.

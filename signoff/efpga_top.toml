@@ -34,8 +34,12 @@ committed = "views/efpga_top.lef"
 built = "build/handoff/efpga_top.lef"
 
 [[rebuilt]]
-committed = "views/efpga_top_*.lib"
-built = "build/handoff/efpga_top_*.lib"
+committed = "views/efpga_top_*_late.lib"
+built = "build/handoff/efpga_top_*_late.lib"
+
+[[rebuilt]]
+committed = "views/efpga_top_*_early.lib"
+built = "build/handoff/efpga_top_*_early.lib"
 
 [[rebuilt]]
 committed = "views/efpga_top_*.sdc"
