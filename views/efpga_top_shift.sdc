@@ -30,6 +30,14 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 #   reference TT cfgclk u_loader/first[2]$_DFFE_PP_/CLK
 #   reference FF fclk u_fabric_io/fabric_in[86]$_SDFF_PP0_/CLK
 #   reference FF cfgclk u_loader/frame_data[7]$_SDFFE_PP0P_/CLK
+# timing views of this mode, to read with this file at the same corner: the late view for setup
+# (read_liberty -max) and the early view for hold (read_liberty -min)
+#   view SS late efpga_top_shift_SS_late.lib
+#   view SS early efpga_top_shift_SS_early.lib
+#   view TT late efpga_top_shift_TT_late.lib
+#   view TT early efpga_top_shift_TT_early.lib
+#   view FF late efpga_top_shift_FF_late.lib
+#   view FF early efpga_top_shift_FF_early.lib
 # clock arrival at the port references (ps, late and early)
 set ::efpga_top_references {
   SS {cfgclk {609.23 595.38} fclk {636.98 622.07}}
