@@ -175,13 +175,15 @@ collect pulse-width borrow
 # checks across both levels, the longer ones side by side
 background flat "$checks_skip" "$top_layout" flat-timing
 flat_group=$!
-background views "$common_skip" "$top_layout" view-check mode-power
+background views "$common_skip" "$top_layout" view-check
 views_group=$!
+background modes "$common_skip" "$top_layout" mode-power
+modes_group=$!
 for check in skew tile-check scan-sim four-state ir-sum ir-maps vt-share; do
   step $check "$checks_skip" "$top_layout" make --no-print-directory $check
 done
 step top-arc-check "$common_skip" "" make --no-print-directory top-arc-check
-wait $flat_group $views_group
+wait $flat_group $views_group $modes_group
 collect flat-timing view-check mode-power
 
 # pictures of both layouts
