@@ -172,7 +172,9 @@ is filled in from the run or test that covers the finding.
        60 ps, none at FF. The timer's limit stays open in the sign-off's pending list as a tool row,
        with ``make borrow`` standing in. Tried again with signoff 1.6d: sign-off's slack and power
        sessions with the arcs in place end in minutes, every slack unchanged, but its constraint
-       audit still does not end (run record "Checks: user register arcs in sign-off, tried again")
+       audit still does not end, nor on the release 1.1 tile in 2 h 55 min of processor time, where
+       the borrow script gives 13.8 ps against 60 ps (run record "Checks: user register arcs in
+       sign-off, tried again")
    * - L3
      - A user register that drives a south fabric I/O track may use any enable select, so a register
        that reads that track back through a connection block is timed in one cycle. Those paths

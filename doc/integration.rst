@@ -10,11 +10,17 @@ registers is specified in the interface document, and the design in the specific
 
 These notes give what the chip team needs to place, supply, time, test and bring up the macro.
 Every figure is read from a layout by query with ``make integration-figures``, which writes them to
-one file (``integration_figures.tsv``, see Views and make targets). All of them come from the final
+one file (``integration_figures.tsv``, see Views and make targets). Most of them come from the final
 layouts of one clean full run, ``make signoff`` from an empty build of commit 190cee8, and from that
-run's sign-off of the same layouts. The release run rebuilt those layouts bit for bit, and the views
-and the port references come from its ``make handoff`` (run record "Clean full sign-off and release
-1.0").
+run's sign-off of the same layouts, which release 1.0 rebuilt bit for bit.
+
+Release 1.1 was built on another machine, where the same committed flow gives layouts that differ
+slightly from those of release 1.0 (run record "Release 1.1 from an empty build"). The tile's arc
+delays moved by up to 7 ps and the top's slacks by under 2 ps, and the outline, pins, bumps and cell
+areas are unchanged. The timing views, the integration constraints with their port references, the
+arc tables of both levels, the power in every mode and the IR maps in these notes come from the
+release 1.1 layouts. The figures of the other sections, such as the clock arrivals and the pulse
+latencies, were not read again from them.
 
 .. list-table::
    :header-rows: 1

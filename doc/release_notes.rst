@@ -1,6 +1,121 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 completes the hand-off of release 1.0 and changes no flow stage. It adds timing views of
+every mode with early and late arcs, arc tables of the top for the fabric's place-and-route tool,
+the macro's power in load and shift, and a ``make signoff`` that can be resumed. Both levels were
+rebuilt to GDS from a fresh clone with an empty build by ``make signoff SIGNOFF_RELEASE=1``, and
+``make handoff`` then succeeded on the same build (run record "Release 1.1 from an empty build").
+The run was started at commit 284d6f6, restarted once and resumed twice on the same build, the last
+time at 3ca6a8c.
+
+.. list-table:: Sign-off of release 1.1
+   :header-rows: 1
+
+   * - level
+     - verdict with the release bars
+     - checks
+   * - ``efpga_tile``
+     - ``SIGNOFF PASS``
+     - 30 passed; not applicable: frozen, macros, antenna, levels
+   * - ``efpga_top``
+     - ``SIGNOFF PASS``
+     - 32 passed; not applicable: frozen, antenna
+
+The run was made on a new machine, where the committed flow does not give the layouts of release
+1.0, though it repeats them exactly from one run to the next. The tile's arc delays differ by up to
+7 ps and the top's Liberty values by up to 0.5%, while the outline, pins, bump sources and cell
+areas are the same, and every sign-off figure lies within 2% of the record. The views of release
+1.1 are written from these layouts, whose digests the run record gives for the next release.
+
+What is new
+~~~~~~~~~~~
+
+* Timing views of every mode and corner. ``efpga_top_{func,load,shift}_{SS,TT,FF}_late.lib`` carry the
+  longest clock-to-output paths and ``_early.lib`` the shortest, each pair written in one session of
+  its corner from the flat design with extracted parasitics and no driving cell. The chip reads the
+  late view for setup and the early one for hold (``read_liberty -max`` and ``-min`` in OpenSTA).
+  The shift views time all four ``scan_in`` and ``scan_out`` on the shift clocks. Each integration
+  constraints file names its views. The views of release 1.0, ``efpga_top_{SS,TT,FF}.lib``, are
+  withdrawn.
+* The view check compares all 18 views with flat timing of the layout in their mode, port by port:
+  setup, hold, and the shortest and longest clock-to-output. A late arc put in an early view fails
+  it, and sign-off plants that fault at a release.
+* Arc tables of the top, ``efpga_top_arcs_{SS,TT,FF}.csv``: every repeater hop between tiles and
+  every turn-around at the array's edge, each fabric input register to its south tile pin and each
+  south tile pin to its fabric output register, so that a route from ``fio_in`` to ``fio_out`` can
+  be timed from the tables. Their check takes the required rows from the RTL, and sign-off plants a
+  missing row as a fault. The integration notes give the fphase rule for routes through repeaters
+  and at the fabric I/O registers.
+* Power in load and shift at SS from gate-level simulation of the layout netlists (``make
+  mode-power``): 15.68 mW while loading one frame word a cfgclk cycle and 3.16 mW in scan shift at
+  100 MHz, against 52.03 mW at the virus load. At 1.25 times, neither reaches half the virus power,
+  so no IR analysis of them is needed.
+* ``make signoff`` keeps a key for each step that passes and skips it in a later run on the same
+  build while the key is unchanged.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``efpga_tile``
+     - ``efpga_top``
+   * - setup slack
+     - 0.0 ps, with borrowing within the limits
+     - +6.7 ps
+   * - hold slack
+     - +12.5 ps
+     - +15.6 ps (+63.5 ps at SS)
+   * - power at the virus load, SS
+     - 6.18 mW
+     - 52.03 mW
+   * - power in load and in shift, SS (own analysis)
+     -
+     - 15.68 mW and 3.16 mW
+   * - IR drop summed over both levels at 1.25 x the virus power
+     -
+     - VDD 1.83% (clock cells 1.64%), VSS 1.96% (clock cells 1.86%)
+   * - views against flat timing of the layout
+     -
+     - every port of all 18 views within 4.8 ps at SS, 3.1 ps at TT and 1.9 ps at FF (tolerance 6 ps)
+   * - shortest and longest clock-to-output at FF, no load
+     -
+     - ``fio_out`` 396.3 to 452.8 ps, ``scan_out`` in shift 403.6 to 600.4 ps
+   * - arc tables
+     - 3,680 rows a corner, longest 929.2 ps at SS
+     - 1,376 rows a corner (800 hops, 384 turn-arounds, 96 inputs, 96 outputs)
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The timer does not end on the fabric's transparent latch loops with the user registers' D-to-Q
+  arcs in place, so the constraints cut them and ``make borrow`` carries the borrowed time over the
+  register paths. This stays in signoff/pending as a tool row. Tried again with signoff 1.6d on the
+  release 1.1 tile, the constraint audit still gave no output (run record "Checks: user register
+  arcs in sign-off, tried again").
+* Mutant 23 of the top (the fabric input registers' reset value) survives the RTL bench, because no
+  port shows that value in functional or load operation. The scan check captures it on the layout
+  netlist. It stays in signoff/pending.
+* The top's drop at the tiles' supply nodes, 1.10% (VDD) and 1.22% (VSS), is above the
+  specification's design target of 1.0% for the top under the tiles. The summed limits hold.
+* The tile's exit rows are taken at 5 fF and read 11.6 to 15.8 ps long at SS against flat timing, so
+  a sum of rows is optimistic for hold by that much a tile left. The integration notes give the
+  margin that the fabric's tool must add; the tile's own tables were not changed.
+* Power in load and shift is analysed at SS only, with zero-delay simulation, so glitches are left
+  out.
+* The figures of the integration notes other than the views, arc tables, power and IR maps were read
+  from the layouts of release 1.0 and were not read again from those of release 1.1.
+* The layouts of release 1.0 were built on another machine and could not be compared by checksum,
+  since no digest of them was kept. Both final databases and both GDS files (time stamps aside) of
+  release 1.1 equal, by checksum, a second build of commit 284d6f6, the commit of release 1.0, on
+  this machine.
+
 Release 1.0
 -----------
 
@@ -26,8 +141,8 @@ does. The layouts and the recorded figures equal those of the clean full sign-of
      - ``SIGNOFF PASS``
      - 32 passed; not applicable: frozen, antenna
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Every view is built by ``make handoff`` from the final layouts into ``build/handoff``, without running
 a flow stage. The text views that integration reads are committed in ``views/`` and held to the
@@ -83,8 +198,8 @@ layout by sign-off (``[[rebuilt]]``). The rest are build products, too large to 
 The integration notes give the outline, pins, monitor holes, clocks and their insertion delays,
 port budgets, power, IR budget, bumps, scan, reset and load sequence, and the fphase usage rule.
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 All figures are from the release run and equal the record (runs/signoff.csv). Timing is at SS for
 setup and FF for hold, with extracted parasitics and 5% derates, in every mode.
@@ -132,8 +247,8 @@ setup and FF for hold, with extracted parasitics and 5% derates, in every mode.
      - 0%
      - 0%
 
-Open
-----
+Open at release 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * The timer does not end on the fabric's transparent latch loops with the user registers' D-to-Q
   arcs in place, so the constraints cut them and ``make borrow`` carries the borrowed time over the

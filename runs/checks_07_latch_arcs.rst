@@ -69,3 +69,19 @@ Outcome
 The constraints keep the cut, the tool row stays in signoff/pending with these findings, and
 ``make borrow`` still stands in. Keeping the arcs for the slack session alone would need sign-off to
 read other constraints in its audit, which its configuration does not offer.
+
+Tried a third time
+------------------
+
+The row was tried again on the tile of release 1.1, still with signoff 1.6d and OpenSTA 3.1.0, in a
+scratch copy whose tile constraints had the ``set_disable_timing -from D -to Q`` of the user
+registers commented out, on a copy of the release run's tile build::
+
+   signoff run signoff/efpga_tile.toml --only sdc -j 1 --out build/signoff_l2
+
+The constraint audit of func SS started at 06:54 UTC. It had written nothing to its log or table
+after 2 h 55 min of processor time (4 h of wall time at low priority beside the release run), when
+it was stopped at 10:53. With the arcs cut, the release run's sdc check, which waits on the same
+audit, passed 974 s after its sign-off began. The result is the same as before: the cut stays, the
+tool row stays in signoff/pending, and ``make borrow`` still stands in (worst 13.8 ps of 60 at load
+SS on the release 1.1 tile).

@@ -248,3 +248,23 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,143.9
      - 9,537 placed cells
+   * - Release 1.1 from an empty build (commit 284d6f6 to 3ca6a8c, tile)
+     - tile
+     - GDS and sign-off with the release bars (PASS)
+     - 0.0 (borrowing)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 2,955.4
+     - 26,133 placed cells
+   * - Release 1.1 from an empty build (commit 284d6f6 to 3ca6a8c, top)
+     - top
+     - GDS and sign-off with the release bars (PASS)
+     - +6.7
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,143.9
+     - 9,537 placed cells

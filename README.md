@@ -16,20 +16,29 @@ monitor hole dark red. The routed top, with the eight tiles, is in `doc/floorpla
 
 ## Status
 
-Release 1.0 is signed off. From a fresh clone with an empty build, `make signoff SIGNOFF_RELEASE=1`
-(started at commit 4189eb9 and finished at a57c8a5, whose only change keeps a release run from
-recording) rebuilt both levels to GDS and gave `SIGNOFF PASS efpga_tile` (30 checks) and
-`SIGNOFF PASS efpga_top` (32 checks), both with the release bars, every figure equal to the record,
-and every project fault caught. All 18 steps passed, among them flat timing, the view check, skew,
-pulse width, borrow, IR summing, SLVT share, arc tables, floorplan, scan shift and four-state, and
-`make handoff` then succeeded (run record "Clean full sign-off and release 1.0"). Two items stay
-in `signoff/pending` under the project's own keys, a tool limit and a surviving mutant. They and the
+Release 1.1 is signed off. It adds to release 1.0 timing views of every mode with early and late
+arcs, arc tables of the top for the fabric's place-and-route tool, and power in load and shift, and
+changes no flow stage. From a fresh clone with an empty build on a new machine, `make signoff
+SIGNOFF_RELEASE=1` rebuilt both levels to GDS and gave `SIGNOFF PASS efpga_tile` (30 checks) and
+`SIGNOFF PASS efpga_top` (32 checks), both with the release bars, and every project fault caught.
+All 20 steps passed, among them flat timing, the view check on all 18 views, power in load and
+shift, skew, pulse width, borrow, IR summing, SLVT share, the arc tables of both levels, floorplan,
+scan shift and four-state, and `make handoff` then succeeded (run record "Release 1.1 from an empty
+build"). The run was started at commit 284d6f6, restarted once and resumed twice on the same build,
+and finished at 3ca6a8c. Later commits change only documents, run records and the order of two
+steps in `flow/common/signoff.sh`. Two items stay in
+`signoff/pending` under the project's own keys, a tool limit and a surviving mutant. They and the
 other open points are listed under Open.
 
-Every figure below comes from the release run. Its layouts equal, bit for bit, those of the clean
-full sign-off of commit 190cee8 (run record "Clean full sign-off from an empty build"), which wrote
-`runs/signoff.csv`, and every figure matched that record. Sign-off times with extracted parasitics,
-5% derates and the limits' uncertainty, and feeds the top's supply at its bumps. The RTL is frozen (specification,
+On this machine the committed flow does not give the layouts of release 1.0, although it repeats
+exactly here: a second build of release 1.0's commit gave both levels' databases and GDS files with
+the checksums of release 1.1. Against release 1.0, the tile's arc delays differ by up to 7 ps and
+the top's slacks by under 2 ps, while the outline, pins and bumps are unchanged. The views and
+figures of release 1.1 therefore come from this machine's layouts, whose digests the run record
+gives. Every figure below comes from the release 1.1 run, and every sign-off figure lies within 2%
+of `runs/signoff.csv`, written by the
+clean full sign-off of commit 190cee8. Sign-off times with extracted parasitics, 5% derates and the
+limits' uncertainty, and feeds the top's supply at its bumps. The RTL is frozen (specification,
 section RTL freeze), and both outlines meet their die-area goals: the tile is 78.30 x 78.30 um
 (6,130.9 um2) and the top 366.606 x 181.710 um (66,616 um2). The hand-off views, their contents and
 the open items are in `doc/release_notes.rst` and the integration notes (`doc/integration.rst`).
@@ -42,19 +51,20 @@ the open items are in `doc/release_notes.rst` and the integration notes (`doc/in
 | about 186,000 placed instances in all (estimate) | 218,601 (8 x 26,133 tile cells and 9,537 top cells, no fill) | SLVT share script | estimate exceeded |
 | tile square, 50% starting utilization, outline at RTL freeze | 78.30 x 78.30 um, 6,130.9 um2 against the goal of 6,131.0 | tile sign-off | closed |
 | top outline at RTL freeze, channels between tiles at most 10 um | 66,616 um2 against 66,617.0; channels 9.828 um and 8.100 um | top sign-off | closed |
-| setup and hold in every mode, SS and FF (tile) | setup met with borrowing within the limits (0 failing endpoints), hold +12.6 ps at FF | tile sign-off | closed |
-| setup and hold in every mode, SS and FF (top) | setup +4.9 ps at SS, hold +63.5 ps at SS and +15.6 ps at FF; the flow's own final timing reads the same | top sign-off | closed, with the tile's views |
+| setup and hold in every mode, SS and FF (tile) | setup met with borrowing within the limits (0 failing endpoints), hold +12.5 ps at FF | tile sign-off | closed |
+| setup and hold in every mode, SS and FF (top) | setup +6.7 ps at SS, hold +15.6 ps at FF and +35.9 ps at SS (shift; +63.8 ps in func); the flow's own final timing reads +6.7 ps setup and +16.9 ps hold at FF | top sign-off | closed, with the tile's views |
 | flat timing across both levels, every mode at SS and FF | setup met in every mode (0 failing endpoints), hold +66.3 ps at SS (+40.8 ps in shift) and +15.6 ps at FF, every net annotated, the gates behind the configuration latches with their own slews | flat timing script | closed |
-| skew 80 ps in a tile, 100 ps across the macro | sign-off clocks pass at both levels; own check at SS: in a tile 57.7 ps (fclk) and 49.1 ps (cfgclk), across the macro 86.5 ps and 56.8 ps | sign-off clocks and skew script | closed |
-| pulse width within W and above the latch minimum, borrow within its limit | widest 187.5, 121.7, 85.3 ps against W 198, 129, 90 ps; every register within its borrow limit (worst 13.2 ps of 60 at SS) | pulse-width and borrow scripts | closed |
+| skew 80 ps in a tile, 100 ps across the macro | sign-off clocks pass at both levels; own check at SS: in a tile 57.5 ps (fclk) and 48.9 ps (cfgclk), across the macro 86.3 ps and 56.9 ps | sign-off clocks and skew script | closed |
+| pulse width within W and above the latch minimum, borrow within its limit | widest 187.5, 121.7, 85.3 ps against W 198, 129, 90 ps; every register within its borrow limit (worst 13.8 ps of 60 at SS) | pulse-width and borrow scripts | closed |
 | static IR drop 3% per rail at 1.25 x virus power, 2% at clock cells | summed over both levels at 1.25 x: VDD 1.83% (clock cells 1.64%), VSS 1.96% (clock cells 1.86%); at the virus power the tile 0.37% VDD and 0.35% VSS (limit 1.0%), the top 1.13% and 1.22% fed at its bumps (limit 1.4%) | sign-off ir and IR summing script | closed; the top's design target of 1.0% under the tiles is missed (see Open) |
+| power in every mode (hand-off) | virus load 52.03 mW (sign-off); at SS, 15.68 mW in load and 3.16 mW in shift, neither reaching half the virus power at 1.25 x | sign-off power, `make mode-power` (own analysis) | closed |
 | SLVT at most 25% of instances | 0% (RVT and LVT only) | SLVT share script | closed |
 | load throughput at most 1.05 cycles a word | 867 cycles for 867 words (1.00) | bench, workload run | closed |
 | testbench under 40 s, coverage 90% | 8 runs in 20.9 s, 100% of lines and branches at both levels | sign-off bench and coverage | closed |
 | mutants: 26 of 30 and 14 of 20 in control logic | tile 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 | sign-off mutants | closed |
 | DRC, LVS, antennas, GDS | drc and lvs pass at both levels; ASAP7 has no antenna rules | sign-off | closed |
-| hand-off views by make, held to the layout | GDS, LEF, Liberty at SS, TT and FF written from the flat design, integration SDC per mode, netlists, SPEF, databases, arc tables and IR maps; the committed text views rebuild equal; every port of the views within 4.8 ps of flat timing at SS (3.1 at TT, 1.9 at FF), 319 of 319 pins as in the layout | `make handoff`, sign-off rebuilt, view check | closed |
-| the design's hazards shown to sign-off | 5 project faults caught: the fphase rule broken (bench), a turn left enabled (constraint check), a pulse wider than W, a loaded clock branch (skew), a clock gate over the IR limit (IR sum) | sign-off faults, release run | closed |
+| hand-off views by make, held to the layout | GDS, LEF, late and early Liberty views of every mode (func, load, shift) at SS, TT and FF written from the flat design, integration SDC per mode naming its views, netlists, SPEF, databases, arc tables of the tile and of the top (repeater hops and fabric I/O registers) and IR maps; the committed text views rebuild equal; VIEWCHECK | `make handoff`, sign-off rebuilt, view check, top arc-table check | closed |
+| the design's hazards shown to sign-off | 7 project faults caught: the fphase rule broken (bench), a turn left enabled (constraint check), a pulse wider than W, a loaded clock branch (skew), a clock gate over the IR limit (IR sum), a repeater hop missing from the top's arc table, a late arc in an early view (view check) | sign-off faults, release run | closed |
 | scan chains shifted through, fabric input reset captured | tile 32 flops; top 521, 256, 103, 103; all 96 fabric input registers capture their reset value | scan shift simulation | closed |
 | no control output unknown after reset | 0 unknown samples of 134 output bits in 755 fclk and 420 cfgclk cycles | four-state simulation | closed |
 
@@ -63,9 +73,9 @@ the open items are in `doc/release_notes.rst` and the integration notes (`doc/in
 - Tool limit, listed in `signoff/pending`: the timer does not end on the fabric's transparent latch
   loops, so the constraints cut the user registers' D-to-Q arcs and `make borrow` stands in, carrying
   borrowed time over the register paths (design review L2). It passes on this layout. Tried again
-  with signoff 1.6d: sign-off's slack and power sessions now end with the arcs in place, every slack
-  unchanged, but its constraint audit still gives no result in an hour (run record "Checks: user
-  register arcs in sign-off, tried again").
+  with signoff 1.6d: sign-off's slack and power sessions end with the arcs in place, every slack
+  unchanged, but its constraint audit gives no result, after more than two hours of processor time
+  on the release 1.1 tile (run record "Checks: user register arcs in sign-off, tried again").
 - Top mutant 23 (fabric input register reset value), listed in `signoff/pending`: no port shows it in
   functional or load operation, because the fclk reset closes the root gate at the edge that clears
   the registers, and the first edge that the tiles or the output registers take is the fourth after
@@ -75,9 +85,14 @@ the open items are in `doc/release_notes.rst` and the integration notes (`doc/in
   the specification's design target of 1.0% under the tiles, though the summed limits hold. Sign-off
   puts each tile's current into one node a rail, so this overstates the drop across a tile; the IR
   sum bounds the top's part by the worst point of the top's map over each tile's footprint.
-- The timing views are written in functional mode only and carry no shift arcs, and they keep only
-  the longest clock-to-output path, so they cannot show output hold; the view check holds the
-  layout's own output hold positive at every corner. Power in load and shift was not analysed.
+- The tile's arc tables take each channel output at 5 fF, so their exit rows read 11.6 to 15.8 ps
+  long at SS against flat timing, and a route summed from the tables is optimistic for hold by that
+  much a tile left. The integration notes give the margin that the fabric's tool must add.
+- Power in load and shift is analysed at SS only, from zero-delay simulation, so glitches are left
+  out.
+- The layouts of release 1.0 are not reproduced on this machine (see Status). The figures of the
+  integration notes other than the views, arc tables, power and IR maps were read from the release
+  1.0 layouts and not read again.
 
 ## Tools
 
@@ -92,9 +107,10 @@ OpenSTA and KLayout.
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top; the tile's lock and design; the tile flow through detailed placement with its constraint checks in every mode; early sign-off of both levels; the floorplan check. Prints `ci: N passed, N failed` |
 | `make` | builds every result from the committed files: the tile to GDS with its abstract, timing views, checks and picture, then the top to GDS |
-| `make signoff` | both levels to GDS and sign-off in one run of 2 h 50 min to 6 h on 15 cores (the tile's sign-off, mostly its gate-level simulation, sets the time): the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs sign-off with the release bars, against that record. A run that was cut short can be started again on the same build: each step that passed keeps a key of the files that it read and the layouts that it judged, and is skipped while the key is unchanged (`SIGNOFF_FRESH=1` runs every step) |
-| `make handoff` | the hand-off views from the final layouts into `build/handoff/` (GDS, LEF, Liberty per corner, netlists, SPEF, integration SDC per mode, databases, arc tables, IR maps); `make handoff-commit` copies the text views into `views/` |
-| `make view-check`, `make integration-figures`, `make path-classes` | the views against flat timing and the layout; the figures of the integration notes, read from the layouts; the worst path of each class at both levels |
+| `make signoff` | both levels to GDS and sign-off in one run of 2 h 50 min to 6 h on 15 cores (the tile's sign-off, mostly its gate-level simulation, sets the time): the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, power in load and shift, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share, the top's arc-table check and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs sign-off with the release bars, against that record. A run that was cut short can be started again on the same build: each step that passed keeps a key of the files that it read and the layouts that it judged, and is skipped while the key is unchanged (`SIGNOFF_FRESH=1` runs every step) |
+| `make handoff` | the hand-off views from the final layouts into `build/handoff/` (GDS, LEF, late and early Liberty per mode and corner, netlists, SPEF, integration SDC per mode, databases, arc tables of both levels, IR maps); `make handoff-commit` copies the text views into `views/`; `make release-digests` prints the digests of both levels' final layouts |
+| `make view-check`, `make mode-power`, `make integration-figures`, `make path-classes` | the views of every mode against flat timing and the layout; power in load and shift at SS from gate-level simulation; the figures of the integration notes, read from the layouts; the worst path of each class at both levels |
+| `make top-arc-table`, `make top-arc-check`, `make top-arc-path` | the top's arc tables (repeater hops, fabric I/O registers); their check against the RTL; one route summed from the tables against flat timing |
 | `make tile-views`, `make top-final` | one level to GDS (the tile with its views) |
 | `signoff run signoff/efpga_top.toml --only design,bench --out build/signoff_bench` | the testbench alone |
 
