@@ -9,6 +9,10 @@
 # layouts that the step judges. SIGNOFF_FRESH=1 runs every step again.
 out=build/signoff_steps
 mkdir -p $out
+
+# tools and processor of this run
+python3 flow/common/provenance.py || exit 2
+
 passed=0
 failed=0
 tile_jobs=${SIGNOFF_TILE_JOBS:-10}

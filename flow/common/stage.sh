@@ -19,7 +19,7 @@ for input in $inputs; do
     exit 1
   fi
 done
-digest=$( (cat $inputs; echo "$*"; env | grep -E '^(ASAP7_USE_VT|SDC|DESIGN|NUM_CORES|LIB_CORNER)=' | sort) | md5sum | cut -d' ' -f1)
+digest=$( (cat $inputs; echo "$*"; env | grep -E '^(ASAP7_USE_VT|SDC|DESIGN|NUM_CORES|LIB_CORNER|GLIBC_TUNABLES)=' | sort) | md5sum | cut -d' ' -f1)
 
 if [ -e "$output" ] && [ -e "$stamp" ] && [ "$(cat $stamp)" = "$digest" ]; then
   echo "$name: up to date"
