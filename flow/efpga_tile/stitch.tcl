@@ -5,6 +5,34 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Spare clusters go north of the frame register and decode, which also hold the chain's ends, and
+# among the four pulse generators. Their flops run on cfgclk, as the frame register does.
+proc centroid {pattern} {
+  global block dbu
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "spares: no cell matches $pattern"
+  }
+  return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+source flow/common/spares.tcl
+set configuration_clock [[$block findBTerm cfgclk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+lassign [centroid u_frame*] frame_x frame_y
+spare_cluster spare_frame [list $frame_x [expr {$frame_y + 5.0}]] $configuration_clock $scan_enable
+spare_cluster spare_pulse [centroid *u_pgen*] $configuration_clock $scan_enable
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
