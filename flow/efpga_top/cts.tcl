@@ -186,10 +186,9 @@ proc tile_htree {clock pin input} {
 }
 
 # The register branch gets buffers until its mean arrival comes within the tolerance of the tiles'
-# pins plus their insertion delay, or the H-tree gets them if the tiles are late. It stops at the
-# first step past the balance point.
-proc balance {clock register_inst trunk_inst latency} {
-  global balance_tolerance
+# pins plus their insertion delay less the lead, or the H-tree gets them if the tiles are late. It
+# stops at the first step past the balance point.
+proc balance {clock register_inst trunk_inst latency lead tolerance} {
   set tile_pins [get_pins *u_tile/$clock]
   set register_pins [register_clock_pins $clock]
   set last_sign 0
@@ -197,11 +196,11 @@ proc balance {clock register_inst trunk_inst latency} {
     estimate_parasitics -placement
     set tile_arrival [expr {[mean_arrival $tile_pins] + $latency}]
     set register_arrival [mean_arrival $register_pins]
-    set gap [expr {$tile_arrival - $register_arrival}]
-    puts [format "clock tree: %s step %d, tile latches %.1f ps, top registers %.1f ps" \
-      $clock $step $tile_arrival $register_arrival]
+    set gap [expr {$tile_arrival - $lead - $register_arrival}]
+    puts [format "clock tree: %s step %d, tile latches %.1f ps, top registers %.1f ps, lead %.1f ps" \
+      $clock $step $tile_arrival $register_arrival $lead]
     set sign [expr {$gap > 0 ? 1 : -1}]
-    if {abs($gap) <= $balance_tolerance || ($last_sign != 0 && $sign != $last_sign)} {
+    if {abs($gap) <= $tolerance || ($last_sign != 0 && $sign != $last_sign)} {
       return
     }
     set last_sign $sign
@@ -255,6 +254,106 @@ proc register_branch {clock input start registers centre} {
     $iterm connect $net
   }
   return $net
+}
+
+# The tree builder's sink clustering can put a long stretch of the thin south strip on one leaf (140 um
+# with the spare flops in), and with a sink count one above a multiple of the leaf size it hangs the
+# odd sink on a higher level, about 50 ps early. So the fclk branch's sinks are regrouped along the
+# strips, the west strip north to south and then the south strip west to east, into as many groups
+# as the tree has leaves. The leaf buffers, taken in the same order, each take one group and move to
+# its centre. On cfgclk, whose flops fill a block of the west strip, only a stray sink joins its nearest
+# leaf.
+proc regroup_leaves {root_net clock} {
+  global block dbu west_strip
+  set root [$root_net getName]
+  set leaves {}
+  set sinks {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {$name ne $root && ![string match clknet_*_${root} $name]} {
+      continue
+    }
+    set is_leaf [string match clknet_leaf_* $name]
+    if {$is_leaf} {
+      lappend leaves $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks [list $iterm $is_leaf]
+      }
+    }
+  }
+  if {$leaves eq {}} {
+    error "clock tree: no leaves under $root"
+  }
+  if {$clock eq "cfgclk"} {
+    foreach sink $sinks {
+      lassign $sink iterm is_leaf
+      if {$is_leaf} {
+        continue
+      }
+      lassign [centre_of [$iterm getInst]] x y
+      set nearest [lindex [lsort -real -index 1 [lmap net $leaves {list $net [distance_to_driver $net $x $y]}]] 0 0]
+      $iterm disconnect
+      $iterm connect $nearest
+      puts "clock tree: [[$iterm getInst] getName] moved to [$nearest getName]"
+    }
+    return
+  }
+
+  set west_edge [expr {[[$block getCoreArea] xMin] + $west_strip * $dbu}]
+  set keyed {}
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    lassign [centre_of [$iterm getInst]] x y
+    lappend keyed [list $iterm [expr {$x < $west_edge ? -$y : $x}] $x $y]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set count [llength $leaves]
+  set total [llength $keyed]
+  set ordered {}
+  foreach net $leaves {
+    lassign [centre_of [net_driver $net]] x y
+    lappend ordered [list $net [expr {$x < $west_edge ? -$y : $x}]]
+  }
+  set ordered [lmap pair [lsort -real -index 1 $ordered] {lindex $pair 0}]
+  set start 0
+  for {set group 0} {$group < $count} {incr group} {
+    set end [expr {round(($group + 1) * $total / double($count))}]
+    set members [lrange $keyed $start [expr {$end - 1}]]
+    set start $end
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 2]}]
+      set sum_y [expr {$sum_y + [lindex $member 3]}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set net [lindex $ordered $group]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set driver [net_driver $net]
+    set master [$driver getMaster]
+    $driver setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+  }
+  puts "clock tree: $clock, $total sinks regrouped on $count leaves"
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance_to_driver {net x y} {
+  lassign [centre_of [net_driver $net]] dx dy
+  return [expr {abs($dx - $x) + abs($dy - $y)}]
 }
 
 # buffers along a trunk, its last leg ending at the die centre
@@ -341,6 +440,8 @@ clock_tree_synthesis -clk_nets "[$fabric_register_net getName] [$configuration_r
   -sink_clustering_max_diameter $leaf_diameter \
   -dont_use_dummy_load \
   -repair_clock_nets
+regroup_leaves $fabric_register_net fclk
+regroup_leaves $configuration_register_net cfgclk
 detailed_placement
 
 set ::clock_tree_built 1
@@ -349,8 +450,8 @@ read_sdc $::env(SDC)
 # balance, then legalize the delay buffers
 set fabric_latency [tile_insertion fclk]
 set configuration_latency [tile_insertion cfgclk]
-balance fclk $fabric_register_end $fabric_tile_start $fabric_latency
-balance cfgclk $configuration_register_end $configuration_tile_start $configuration_latency
+balance fclk $fabric_register_end $fabric_tile_start $fabric_latency $fabric_register_lead $fabric_register_tolerance
+balance cfgclk $configuration_register_end $configuration_tile_start $configuration_latency 0.0 $balance_tolerance
 detailed_placement
 estimate_parasitics -placement
 clock_summary fclk $fabric_latency
@@ -362,7 +463,7 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 
 # timing repair at the slow and the fast corner
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

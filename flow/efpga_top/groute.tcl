@@ -20,7 +20,7 @@ unset_case_analysis [get_ports scan_en]
 # The routed slews of the long nets come out up to half as much again as the estimate here (the
 # frame bus inverters at 389 ps against the 320 ps limit after a 20% margin), so the margin is wide.
 repair_design -slew_margin 50 -cap_margin 20
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 
 # The scan ports get 1.0 ns of the fabric cycle outside shift, where scan_en holds them off, which

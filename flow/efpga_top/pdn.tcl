@@ -62,7 +62,6 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $east_spacing -pit
   -number_of_straps 1 -offset $east_offset
 
 # M8 and M9 mesh, pairs centred on the rows and columns of the bump checkerboard
-set mesh_spacing 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset [pair_offset [expr {$die_height / 2}] $mesh_width $mesh_spacing $mesh_pitch]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \

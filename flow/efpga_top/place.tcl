@@ -103,6 +103,47 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# Spare clusters are spread along the west strip over the span of the loader's and register port's
+# flops, on cfgclk, and along the south strip over the span of the fabric I/O registers, on the
+# ungated fclk. Their flops join the chains of that clock.
+proc flop_span {patterns axis} {
+  set low inf
+  set high -inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        set centre [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2.0 : ([$box yMin] + [$box yMax]) / 2.0}]
+        set low [expr {min($low, $centre)}]
+        set high [expr {max($high, $centre)}]
+        break
+      }
+    }
+  }
+  if {$low == inf} {
+    error "spares: no flop matches $patterns"
+  }
+  return [list [expr {$low / $::dbu}] [expr {$high / $::dbu}]]
+}
+
+source flow/common/spares.tcl
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set west_x [expr {([$core xMin] + $west_edge) / 2.0 / $dbu}]
+lassign [flop_span {u_loader/* u_regport/*} y] west_y0 west_y1
+for {set i 0} {$i < $spare_clusters_west} {incr i} {
+  set y [expr {$west_y0 + ($i + 0.5) * ($west_y1 - $west_y0) / $spare_clusters_west}]
+  spare_cluster spare_west_$i [list $west_x $y] [[$block findBTerm cfgclk] getNet] $scan_enable_net
+}
+set south_y [expr {([$core yMin] + [lindex $ys 0 0]) / 2.0 / $dbu}]
+lassign [flop_span {u_fabric_io/*} x] south_x0 south_x1
+for {set i 0} {$i < $spare_clusters_south} {incr i} {
+  set x [expr {$south_x0 + ($i + 0.5) * ($south_x1 - $south_x0) / $spare_clusters_south}]
+  spare_cluster spare_south_$i [list $x $south_y] [[$block findBTerm fclk] getNet] $scan_enable_net
+}
+
 source flow/efpga_top/scan_stitch.tcl
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -incremental
 

@@ -9,6 +9,9 @@ set tap_distance 25
 
 # placement
 set west_density 0.8
+# spare clusters of 19 cells, about 2% of the top's cells
+set spare_clusters_west 4
+set spare_clusters_south 6
 
 # tile origins sit on the site grid and on the M4 and M5 tracks, so that the tile pins are on
 # the top's tracks
@@ -36,6 +39,14 @@ set rail_offset 2.16
 # limit. Full balance costs the fabric input registers' paths to the south tile pins about 60 ps,
 # which they have on the current tile views.
 set balance_tolerance 30.0
+# The fabric I/O registers then lead the tiles' latches by about one delay step, since the input
+# registers' one-cycle paths to the south tile pins had only their own delay to spare (+6.7 ps at SS).
+# The output registers' paths from the tiles had +241 ps, and the tiles' input hold at FF +175 ps.
+# The stop is held to half a step.
+set fabric_register_lead 35.0
+set fabric_register_tolerance 17.0
+# Setup is repaired to a margin, so that the routed top keeps it at SS.
+set setup_margin 25
 # Hold is repaired with the slow and the fast corner loaded, and the fast corner binds.
 set hold_margin 20
 
@@ -57,8 +68,12 @@ set rail_width 0.018
 set m7_width 0.544
 set m7_spacing 2.0
 set m7_straps_per_tile 9
+# M8 and M9 carry supply only. Most of the top's own drop is lateral on them between the bumps, so
+# they carry a pair every 5 um. With a pair every 10 um the drop at the virus power read 1.13% on
+# VDD and 1.22% on VSS. The straps can be no wider than 2 um.
 set mesh_width 1.6
-set mesh_pitch 10.0
+set mesh_spacing 0.8
+set mesh_pitch 5.0
 # bumps: VDD and VSS alternate at 50 um, each on a 16 um footprint, fed at three points along each of
 # its rail's M9 straps under the footprint
 set bump_pitch 50.0
