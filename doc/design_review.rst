@@ -189,3 +189,56 @@ is filled in from the run or test that covers the finding.
      - the borrow script and sign-off setup at SS on the final tile
      - pass: the tile's second sign-off meets setup at SS in every mode (0 failing endpoints, was 21 at
        -22.3 ps) and is signed off; run record "Tile: narrowed I/O usage rule and second full sign-off"
+
+Changes of release 1.2
+----------------------
+
+Release 1.2 changes the layout and the hand-off, not the RTL. Its changes to the plan are listed
+below and are reviewed like the plan itself, by working concrete cases through the sections of the
+specification that each row names. Findings of that review join the table above with their failing
+case, fix and covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 26 26 12
+
+   * - id
+     - change
+     - reason
+     - covered by
+     - result
+   * - C1
+     - Spare clusters of 19 cells: 10 at the top (4 in the west strip, 6 in the south strip) and 2 in
+       the tile. Gate inputs are tied low and the gates fixed, and the spare flops are clocked by
+       their strip's clock and stitched into its chain (sections Spare cells and Scan)
+     - metal-only ECOs beside the loader, the register port, the fabric I/O registers and the tile's
+       frame interface, every register within about 35 um of a cluster
+     - equivalence, LVS, scan shift, four-state, IR and power in the release 1.2 sign-off run
+     - open: not run
+   * - C2
+     - The top's M8 and M9 straps are 3.2 um wide at the 10 um pitch, each pair 2.0 um apart. M7,
+       the bumps and the rule for the source points are kept (section Power grid)
+     - the top's drop is 1.22% on VSS at the virus power against the 1.0% design target, and lies
+       mostly along M8 and M9 (0.83% with their sheet resistance halved)
+     - the top's sign-off ir and the IR summing script on the release 1.2 layouts, at most 1.0% per
+       rail for the top at the virus power
+     - open: not run
+   * - C3
+     - The branch of the fabric I/O registers and the clock control leads the tiles' latches by one
+       BUFx4 step, about 33 ps at SS. Margins of +20 ps for setup at SS at the top in every mode,
+       +10 ps for hold at FF at the top, in the tile and flat, and a repair margin of 25 ps on the
+       register port's cfgclk inputs (sections Fabric I/O clock and Margins)
+     - the worst setup of the top, +6.7 ps at SS, is a fabric input register into a tile's
+       ``chan_s_in``, set by the register's late clock, while the other one-cycle paths of the
+       branch have over 85 ps
+     - the top's sign-off and flat timing in every mode at SS and FF on the release 1.2 layouts
+     - open: not run
+   * - C4
+     - Shift mode times capture as well as shift: scan_mode at 1, scan_en free with the scan port
+       budget against each test clock, and fclk and cfgclk one synchronous pair at 10 ns. The shift
+       views carry scan_en arcs (sections Clocks and modes, Shift mode and Scan)
+     - with scan_en held at 1, no mode times capture and no view carries scan_en, so the chip cannot
+       time its scan-enable net
+     - check_setup clean in shift at both levels, sign-off's shift mode and flat timing at SS and FF,
+       and the view check on the shift views with a fault on the scan_en arc
+     - open: not run

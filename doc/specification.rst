@@ -685,15 +685,16 @@ Clocks and modes
      - 60 ps, 10 ps
      - loader, register port, frame bus, configuration gates
    * - both, shift mode
-     - ports
+     - ports, from one tester clock with their rising edges together
      - 10 ns
      - 60 ps, 10 ps
      - scan flops
 
-fclk and cfgclk are asynchronous to each other. The crossings are the run request and its echo
-(two-flop synchronizers), ``rst_req`` (stable while sampled), the resets (synchronizers) and the
-configuration latches, which change only while the fabric clock is stopped. Latch outputs into
-fabric logic are bounded in the func and load modes as a crossing.
+In the func and load modes fclk and cfgclk are asynchronous to each other. The crossings are the
+run request and its echo (two-flop synchronizers), ``rst_req`` (stable while sampled), the resets
+(synchronizers) and the configuration latches, which change only while the fabric clock is stopped.
+Latch outputs into fabric logic are bounded in the func and load modes as a crossing. In shift mode
+the two clocks are one synchronous pair (see Shift mode).
 
 .. list-table::
    :header-rows: 1
@@ -711,9 +712,10 @@ fabric logic are bounded in the func and load modes as a crossing.
        top the root gate is left free, since the tiles' channel inputs would otherwise have no
        timed path, so load mode times a superset of the fabric paths
    * - ``shift``
-     - both ports at 10 ns
-     - scan_en = 1. At the top scan_mode = 1 as well. In the tile scan_mode is left free, because
-       stopping the pulse clocks there would leave the channel outputs with no timed path
+     - both ports at 10 ns, rising edges together
+     - scan_mode = 1, scan_en free, so that shift and capture are both timed. In the tile's own
+       constraints scan_mode is left free, because at 1 it would stop the pulse clocks there and
+       leave the channel outputs with no timed path, and timing both of its values covers capture
 
 Case analysis that stops a clock leaves the stopped registers unclocked, and the timer then reports
 every endpoint that only those registers feed as unconstrained. A mode stops a clock only where every
@@ -726,6 +728,37 @@ one cfgclk period after the last write opens its latches, and the first fabric e
 gate three fclk edges later, 5.3 ns in all. Their outputs are therefore bounded to two cfgclk periods
 (4.0 ns) with no hold check. Every level's constraints are checked in all three modes with a clean
 check_setup.
+
+Shift mode
+~~~~~~~~~~
+
+``scan_mode`` is a static input: the chip holds it at 0 in func and load and at 1 in shift.
+``scan_en`` switches within a scan test, at 1 for a shift and at 0 for a capture, so shift mode
+leaves it free and the timer checks the scan path and the functional path into every scan flop in
+the one mode. ``scan_en`` takes the scan port budget of 2.0 ns (minimum 0) against each test clock
+whose flops it reaches.
+
+With scan_mode at 1 the pulse generators and the configuration word gates are closed. A capture
+therefore clocks flops only, and the user registers and configuration latches hold. The capture
+paths run between the top's flops and the tiles' frame registers.
+
+The tester drives fclk and cfgclk from one 100 MHz source with their rising edges together, so in
+shift mode the two clocks are timed as one synchronous pair, with no clock groups. Every path
+between the two domains is timed in the full 10 ns cycle, for setup and for hold. These are the run
+handshake's synchronizers and the restart request, and at the top the tile views' cfgclk arcs from
+the configuration latches, which the loader writes through the tiles' frame interface, to the
+channel outputs. Each tree reaches its registers less than 0.7 ns after its port (mean arrival 0.671
+ns for fclk and 0.677 ns for cfgclk at SS, 0.367 and 0.345 ns at FF, in the sign-off of release 1.1,
+run record "Release 1.1 from an empty build"). A path between the domains therefore sees at most one
+tree's latency as skew, under 7% of the period, which leaves more than 9 ns for setup. Since the two
+trees reach their registers within 25 ps of each other on the mean, a hold check between the domains
+is of the same size as one within a domain and is repaired in the same way. That hold check assumes
+the two edges together at the ports, so the chip's test clocking must keep the skew between them
+within the hold slack that sign-off reports for those paths.
+
+Shift and capture are timed for setup and hold at SS and FF in the flow's repair and final reports,
+in sign-off's shift mode and in flat timing. The shift views carry setup and hold arcs for
+``scan_en``, and none for ``scan_mode``, which is static.
 
 Timing model
 ------------
@@ -791,6 +824,62 @@ The tile's hop multicycle is therefore written through every segment driver, the
 output drivers included, and ends only at user register inputs and pair clock-gate enables, so the
 paths from those drivers to the channel output ports keep one cycle.
 
+Fabric I/O clock
+~~~~~~~~~~~~~~~~
+
+The fabric input and output registers and the clock-control flops (the phase flop among them) are
+on their own ungated branch of the top's fclk tree. The tree builder balances that branch against
+the tiles' latches, that is the tiles' fclk pins plus the tile's own insertion delay, by adding
+delay buffers (BUFx4) to the branch or to the H-tree, and stops one buffer short of the balance
+point. The branch therefore leads the latches by one delay step, about 33 ps at SS.
+
+The lead is there because the one-cycle paths between the branch and the tiles are not symmetric.
+With the branch balanced, the worst setup path of the top is a fabric input register into a tile's
+``chan_s_in``, set by the register's late clock, while the paths in the other direction and the
+hold checks between the branch and the tiles have far more slack. A lead of one step moves slack
+from the second group to the first. The balanced figures are from the sign-off and the flat timing
+of release 1.1 (run record "Release 1.1 from an empty build"):
+
+.. list-table:: One-cycle paths of the branch
+   :header-rows: 1
+
+   * - path
+     - check
+     - slack, balanced
+     - slack with the lead (estimate)
+   * - fabric input register to tile ``chan_s_in``
+     - setup at SS
+     - +6.7 ps
+     - about +40 ps
+   * - clock control (``frst``) to the tiles
+     - setup at SS
+     - +85.3 ps
+     - about +118 ps
+   * - tile ``chan_s_out`` to fabric output register
+     - setup at SS
+     - +240.9 ps
+     - about +208 ps
+   * - fabric input register to tile ``chan_s_in``
+     - hold at FF
+     - +175.5 ps
+     - above +142 ps
+   * - clock control (``fphase``) to the tiles
+     - hold at FF
+     - +140.4 ps
+     - above +107 ps
+   * - clock control and fabric input registers to user registers, flat timing
+     - hold at FF
+     - +82.7 ps
+     - above +49 ps
+   * - ``fio_in`` to fabric input register, fabric output register to ``fio_out``
+     - hold at FF
+     - +15.6 ps, +43.7 ps
+     - unchanged
+
+A delay step is shorter at FF than at SS, so the hold figures with the lead, which take off the SS
+step, are lower bounds. The fabric I/O ports keep their slack, because their budgets count from the
+mean clock arrival at the top's fclk registers, which moves with the branch.
+
 Routes through turns
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -818,6 +907,29 @@ latch input by 150 ps, so no value races through a transparent latch in the puls
 
 Hold at the fast corner is the main timing risk. A user-register hold check lies W after the edge,
 and the shortest local path is only the crossbar, the LUT and the hold cell.
+
+Margins
+~~~~~~~
+
+Both levels are closed with margin over the limits, so that the next layout change or a small ECO
+does not reopen timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - margin
+     - applies to
+   * - setup at SS
+     - +20 ps
+     - the top, in every mode
+   * - hold at FF
+     - +10 ps
+     - the top, the tile and flat timing
+
+The cfgclk input paths of the register port (``reg_req`` to the loader's frame counter, +23.3 ps at
+SS in sign-off of release 1.1) lie closest to the setup margin, so the top's repair gives them a
+setup margin of 25 ps.
 
 Resets
 ------
@@ -908,15 +1020,15 @@ is built from the tiles, channels and strips:
      - south strip 12 um, 2 tiles of 70 um, 1 channel of 10 um, north strip 4 um
      - 166 um
 
-The west strip holds the loader, register port and clock control beside their pins. The south strip
-holds the fabric I/O registers and the turn-around repeaters of the south edge. The channels hold the
-repeaters between tiles (80 tracks across each tile boundary), and the 4 um north and east strips
-hold the turn-around repeaters of those edges. Tile (c, r) has its south-west corner at
-(20 + 80c, 12 + 80r) um.
+The west strip holds the loader, register port and clock control beside their pins, and four spare
+clusters. The south strip holds the fabric I/O registers, the turn-around repeaters of the south
+edge and six spare clusters (see Spare cells). The channels hold the repeaters between tiles (80
+tracks across each tile boundary), and the 4 um north and east strips hold the turn-around repeaters
+of those edges. Tile (c, r) has its south-west corner at (20 + 80c, 12 + 80r) um.
 
-The fclk tree is an H-tree from the die centre to the middle of each tile's south edge, with the
-fabric I/O registers on their own branch. Skew is at most 80 ps within a tile and 100 ps across the
-macro.
+The fclk tree is an H-tree from the die centre to the middle of each tile's south edge. The fabric
+I/O registers and the clock control are on their own branch, which leads the tiles' latches by one
+delay step (see Fabric I/O clock). Skew is at most 80 ps within a tile and 100 ps across the macro.
 
 Outline
 ~~~~~~~
@@ -957,18 +1069,164 @@ caps. The top's strips and channels are rounded to its track grid.
 Tile (c, r) is placed unrotated with its south-west corner at (19.872 + 88.128c, 12.960 + 86.400r) um.
 The planning figures of the previous section (70 um tiles, 334 x 166 um) are superseded by these.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed at both levels so that a logic fix can be made as a metal-only ECO, which
+changes wiring and vias and leaves the cells where they are. They are grouped in spare clusters. A
+spare cluster holds 19 cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - SDFHx1
+     - 2
+     - scan flop
+   * - NAND2x1, NOR2x1
+     - 2 each
+     -
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     -
+   * - XOR2x1
+     - 1
+     -
+   * - AO22x1
+     - 1
+     - with an inverter, the two-input mux, since the library has no mux cell
+   * - INVx2, BUFx2
+     - 2 each
+     -
+   * - TIELOx1
+     - 1
+     - ties the cluster's unused inputs low
+   * - TIEHIx1
+     - 1
+     - a constant 1 for an ECO
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - place
+     - clock of the spare flops
+   * - ``efpga_top``
+     - 4
+     - 76
+     - west strip, spread evenly along its height beside the loader and register port
+     - cfgclk
+   * - ``efpga_top``
+     - 6
+     - 114
+     - south strip, spread evenly along its length beside the fabric I/O registers
+     - fclk, from the ungated fabric I/O branch
+   * - ``efpga_tile``
+     - 1
+     - 19
+     - middle of the south edge, beside the frame register and decode, where the tile's scan chain
+       enters and leaves
+     - cfgclk
+   * - ``efpga_tile``
+     - 1
+     - 19
+     - middle of the tile, among the four clusters' pulse generators, where placement has room
+     - cfgclk
+
+The top's 190 spare cells are about 2% of its 9,537 placed cells, and the tile has 38.
+
+Each cluster of the top sits on its strip's centre line, in the middle of an equal part of the
+strip's length. No register then lies farther from its nearest cluster than half a part along the
+strip and half the strip's width across:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - length
+     - clusters
+     - along
+     - across
+     - farthest register
+   * - west (19.872 um wide)
+     - 181.7 um
+     - 4
+     - 22.7 um
+     - 9.9 um
+     - 32.7 um
+   * - south (12.960 um high), east of the west strip
+     - 346.7 um
+     - 6
+     - 28.9 um
+     - 6.5 um
+     - 35.4 um
+
+Every register of the loader, register port and fabric I/O strip is therefore within about 35 um of
+a spare cluster, a short route on M2 to M4. At the platform's layer values, 35 um of M3 is about
+1.3 kOhm and 5.5 fF, about 3.5 ps of wire delay, so an ECO there needs no repeater.
+
+The clusters are placed after global placement and before scan stitching and the clock tree. Every
+gate input is tied to the cluster's TIELO cell, and the gates are fixed in place (dont_touch,
+placement FIRM), so that repair and legalization leave them alone. The spare flops have D tied low
+and SE on ``scan_en``, and are left free, because the clock tree builder stops on a flop that is
+held in that way. They are clocked by their strip's clock, so the location-ordered stitch puts them
+in that clock's chain (see Scan). An ECO that uses a spare flop therefore keeps it scanned, and the
+scan shift simulation covers the spare flops through the longer chains.
+
+Equivalence, LVS, the scan shift and four-state simulations, IR drop and power are run with the spare
+cells in place, and the sign-off run of release 1.2 covers them.
+
 Power grid
 ----------
 
 The tile grid is M1 and M2 rails with M5 and M6 straps, denser over the cluster cores and closed by a
 ring around the monitor hole, where the lower grid is cut. The M6 straps are the tile's supply pins.
-The top adds M7 to M9 straps, and VDD and VSS bumps form a 50 um checkerboard centred on the die. With
-a VDD bump at the die centre, the final outline holds 7 columns (x = 33.303 to 333.303 um) and 3 rows
-(y = 40.855 to 140.855 um), 21 sites, 11 VDD and 10 VSS. Each bump lands on a 16 um square footprint
-on M9, and the bump footprints are the supply sources for sign-off: each rail is fed at three points,
-6 um apart, along each of its M9 straps under a footprint of its own bumps (33 points for VDD and 60
-for VSS, since a VSS footprint covers two VSS straps). The points are written from the final layout
-by ``make top-bumps`` and committed in the top's sign-off configuration.
+
+The top has M1 and M2 rails in its strips and channels, and VDD and VSS strap pairs on M7 to M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width
+     - VDD to VSS
+     - pitch of a pair
+     - joins
+   * - M7
+     - vertical
+     - 0.544 um
+     - 2.0 um
+     - 9.792 um (a ninth of the tile pitch)
+     - the rails, through stacks of at most four cuts, and the tiles' M6 pins
+   * - M8
+     - horizontal
+     - 3.2 um
+     - 2.0 um
+     - 10 um
+     - M7, by V7 cuts where it crosses the M7 straps
+   * - M9
+     - vertical
+     - 3.2 um
+     - 2.0 um
+     - 10 um
+     - M8, by V8 arrays over the whole overlap, and the bumps
+
+The M8 and M9 pairs are centred on the rows and columns of the bump checkerboard, and 1.6 um
+remains between neighbouring pairs. M7 also carries the top's signals, so its straps are left at
+0.544 um and no M7 signal track goes to supply. The M8 straps add V7 cuts only where they cross the
+M7 supply straps, and the V8 arrays grow with the M8 and M9 overlap.
+
+VDD and VSS bumps form a 50 um checkerboard centred on the die. With a VDD bump at the die centre,
+the final outline holds 7 columns (x = 33.303 to 333.303 um) and 3 rows (y = 40.855 to 140.855 um),
+21 sites, 11 VDD and 10 VSS. Each bump lands on a 16 um square footprint on M9, and the bump
+footprints are the supply sources for sign-off: each rail is fed at three points, 6 um apart, along
+each of its M9 straps under a footprint of its own bumps. The points are written from the final
+layout by ``make top-bumps`` and committed in the top's sign-off configuration.
 
 Static IR drop scales with current, and the drops of the two levels add. The limits hold at 1.25 times
 the power-virus power, so at the virus power they are divided by 1.25:
@@ -997,6 +1255,31 @@ and pulse generator and fails above 1.6%. The power virus is a configuration in 
 output and user register toggles each cycle, with every cluster enabled and the fabric clock
 running. It is the testbench's workload run, which also gives the activity for the power analysis.
 
+The top's grid is designed for a drop of at most 1.0% per rail over its whole map at the virus
+power, the design target that the clock cells under the tiles need, while its signed limit stays
+1.4%. The width of the M8 and M9 straps is set by that target. With straps of 1.6 um, sign-off's IR
+check of release 1.1 read 1.13% on VDD and 1.22% on VSS (7.69 mV) for the top fed at its bumps (run
+record "Release 1.1 from an empty build"). The same check on that layout, repeated with one group of
+resistances halved at a time, shows where the drop lies:
+
+.. list-table:: Top's drop on VSS at the virus power, release 1.1 layout
+   :header-rows: 1
+
+   * - resistance halved
+     - drop
+   * - none
+     - 1.22%
+   * - M8 and M9 sheet resistance
+     - 0.83%
+   * - M7 sheet resistance
+     - 1.15%
+   * - V7 and V8 via resistance
+     - 1.19%
+
+The drop is therefore mostly lateral, along M8 and M9 between the bumps. Doubling the M8 and M9
+straps to 3.2 um at the same pitch halves their resistance, which the second row models, and leaves
+about 0.17% (1.1 mV) below the target.
+
 Scan
 ----
 
@@ -1011,21 +1294,28 @@ simulation expects that polarity.
    * - chain
      - content
      - clock
+     - flops
    * - tile ``scan_in`` to ``scan_out``
-     - the 32 frame-register flops
+     - the 32 frame-register flops and the 4 spare flops
      - cfgclk
+     - 36
    * - top 0
-     - the top's cfgclk flops
+     - the top's cfgclk flops, the 8 spare flops of the west strip among them
      - cfgclk
+     - 529
    * - top 1
      - tiles 0 to 7 in tile-index order
      - cfgclk
+     - 288
    * - top 2 and 3
-     - the top's fclk flops
+     - the top's fclk flops, the 12 spare flops of the south strip among them, shared west to east
      - fclk
+     - 109 each
 
-Each chain stays in one clock domain, so no lockup latch is needed. In shift the configuration gates
-and pulse generators are held off by scan_mode. Latches are tested through configuration loads.
+Each chain stays in one clock domain, so no lockup latch is needed. In shift mode scan_mode holds
+the configuration gates and pulse generators off, so a capture (scan_en at 0) clocks the flops
+alone and the latches hold. Its timing is given under Shift mode. Latches are tested through
+configuration loads.
 
 RTL freeze
 ----------
