@@ -830,8 +830,15 @@ Fabric I/O clock
 The fabric input and output registers and the clock-control flops (the phase flop among them) are
 on their own ungated branch of the top's fclk tree. The tree builder balances that branch against
 the tiles' latches, that is the tiles' fclk pins plus the tile's own insertion delay, by adding
-delay buffers (BUFx4) to the branch or to the H-tree, and stops one buffer short of the balance
-point. The branch therefore leads the latches by one delay step, about 33 ps at SS.
+delay buffers (BUFx4, about 33 ps each at SS) to the branch or to the H-tree. It aims at a lead of
+35 ps over the latches and stops within half a step of it, so the branch leads the latches by one
+delay step.
+
+The branch's sinks lie along the thin west and south strips. The tree builder's sink clustering
+can give one leaf buffer sinks more than 100 um apart there, which puts that leaf's clock slew near
+90 ps at SS. After the tree is built, the sinks are therefore regrouped along the strips (the west
+strip north to south, then the south strip west to east) into as many groups of equal size as the
+tree has leaves, and each leaf buffer, taken in the same order, moves to its group's centre.
 
 The lead is there because the one-cycle paths between the branch and the tiles are not symmetric.
 With the branch balanced, the worst setup path of the top is a fabric input register into a tile's
@@ -1118,12 +1125,12 @@ spare cluster holds 19 cells, all RVT:
    * - ``efpga_top``
      - 4
      - 76
-     - west strip, spread evenly along its height beside the loader and register port
+     - west strip, spread evenly over the span of the loader's and register port's flops
      - cfgclk
    * - ``efpga_top``
      - 6
      - 114
-     - south strip, spread evenly along its length beside the fabric I/O registers
+     - south strip, spread evenly over the span of the fabric I/O registers
      - fclk, from the ungated fabric I/O branch
    * - ``efpga_tile``
      - 1
@@ -1139,33 +1146,34 @@ spare cluster holds 19 cells, all RVT:
 
 The top's 190 spare cells are about 2% of its 9,537 placed cells, and the tile has 38.
 
-Each cluster of the top sits on its strip's centre line, in the middle of an equal part of the
-strip's length. No register then lies farther from its nearest cluster than half a part along the
-strip and half the strip's width across:
+Each cluster of the top sits on its strip's centre line, in the middle of an equal part of the span
+of the flops it serves. No such register then lies farther from its nearest cluster than half a part
+along the strip and half the strip's width across. The spans are those of the placed flops (release
+1.2 placement, the same as in release 1.1 to within a row):
 
 .. list-table::
    :header-rows: 1
 
    * - strip
-     - length
+     - span of the flops
      - clusters
      - along
      - across
      - farthest register
    * - west (19.872 um wide)
-     - 181.7 um
+     - y = 29.0 to 109.8 um
      - 4
-     - 22.7 um
+     - 10.1 um
      - 9.9 um
-     - 32.7 um
-   * - south (12.960 um high), east of the west strip
-     - 346.7 um
+     - 20.0 um
+   * - south (12.960 um high)
+     - x = 44.8 to 358.4 um
      - 6
-     - 28.9 um
+     - 26.1 um
      - 6.5 um
-     - 35.4 um
+     - 32.6 um
 
-Every register of the loader, register port and fabric I/O strip is therefore within about 35 um of
+Every register of the loader, register port and fabric I/O strip is therefore within about 33 um of
 a spare cluster, a short route on M2 to M4. At the platform's layer values, 35 um of M3 is about
 1.3 kOhm and 5.5 fF, about 3.5 ps of wire delay, so an ECO there needs no repeater.
 
@@ -1205,21 +1213,23 @@ The top has M1 and M2 rails in its strips and channels, and VDD and VSS strap pa
      - the rails, through stacks of at most four cuts, and the tiles' M6 pins
    * - M8
      - horizontal
-     - 3.2 um
-     - 2.0 um
-     - 10 um
+     - 1.6 um
+     - 0.8 um
+     - 5 um
      - M7, by V7 cuts where it crosses the M7 straps
    * - M9
      - vertical
-     - 3.2 um
-     - 2.0 um
-     - 10 um
+     - 1.6 um
+     - 0.8 um
+     - 5 um
      - M8, by V8 arrays over the whole overlap, and the bumps
 
-The M8 and M9 pairs are centred on the rows and columns of the bump checkerboard, and 1.6 um
-remains between neighbouring pairs. M7 also carries the top's signals, so its straps are left at
-0.544 um and no M7 signal track goes to supply. The M8 straps add V7 cuts only where they cross the
-M7 supply straps, and the V8 arrays grow with the M8 and M9 overlap.
+The M8 and M9 pairs are centred on the rows and columns of the bump checkerboard (5 um divides the
+50 um bump pitch), and 1.0 um remains between neighbouring pairs. The kit allows no M8 or M9 strap
+wider than 2 um, so the metal is added as more pairs rather than wider straps. M7 also carries the
+top's signals, so its straps are left at 0.544 um and no M7 signal track goes to supply. The M8
+straps add V7 cuts only where they cross the M7 supply straps, and the V8 arrays grow with the
+number of M8 and M9 crossings.
 
 VDD and VSS bumps form a 50 um checkerboard centred on the die. With a VDD bump at the die centre,
 the final outline holds 7 columns (x = 33.303 to 333.303 um) and 3 rows (y = 40.855 to 140.855 um),
@@ -1257,7 +1267,7 @@ running. It is the testbench's workload run, which also gives the activity for t
 
 The top's grid is designed for a drop of at most 1.0% per rail over its whole map at the virus
 power, the design target that the clock cells under the tiles need, while its signed limit stays
-1.4%. The width of the M8 and M9 straps is set by that target. With straps of 1.6 um, sign-off's IR
+1.4%. The pitch of the M8 and M9 pairs is set by that target. With a pair every 10 um, sign-off's IR
 check of release 1.1 read 1.13% on VDD and 1.22% on VSS (7.69 mV) for the top fed at its bumps (run
 record "Release 1.1 from an empty build"). The same check on that layout, repeated with one group of
 resistances halved at a time, shows where the drop lies:
@@ -1276,9 +1286,9 @@ resistances halved at a time, shows where the drop lies:
    * - V7 and V8 via resistance
      - 1.19%
 
-The drop is therefore mostly lateral, along M8 and M9 between the bumps. Doubling the M8 and M9
-straps to 3.2 um at the same pitch halves their resistance, which the second row models, and leaves
-about 0.17% (1.1 mV) below the target.
+The drop is therefore mostly lateral, along M8 and M9 between the bumps. A pair every 5 um in place
+of every 10 um halves their resistance, which the second row models, and leaves about 0.17% (1.1 mV)
+below the target on VSS. The run is recorded in "Top: supply grid for the 1.0% target".
 
 Scan
 ----
