@@ -60,7 +60,7 @@ tile-global: tile-scan
 
 # chain, repair and detailed placement
 tile-stitch: tile-global
-	@$(STAGE) stitch $(TILE_BUILD)/6_stitch.odb "$(TILE_BUILD)/5_global.odb flow/efpga_tile/stitch.tcl $(TILE_COMMON)" \
+	@$(STAGE) stitch $(TILE_BUILD)/6_stitch.odb "$(TILE_BUILD)/5_global.odb flow/efpga_tile/stitch.tcl flow/common/spares.tcl $(TILE_COMMON)" \
 	  env INPUT=$(TILE_BUILD)/5_global.odb OUTPUT=$(TILE_BUILD)/6_stitch.odb $(OPENROAD) flow/efpga_tile/stitch.tcl
 
 tile-repair: tile-stitch

@@ -242,3 +242,111 @@ case, fix and covering test or run.
      - check_setup clean in shift at both levels, sign-off's shift mode and flat timing at SS and FF,
        and the view check on the shift views with a fault on the scan_en arc
      - open: not run
+
+The review of these changes worked the cases below through the changed sections. Each was fixed in
+the plan and the flow before the release 1.2 layouts were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 6 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - C-R1
+     - M8 and M9 pairs of 1.6 um straps 0.8 um apart. The kit wants 1.0 um between straps of 1 um
+       width or more that run side by side for 1.8 um or more, and the pairs run the die's length
+     - high
+     - straps of 1.5 um, 1.0 um apart within a pair and between pairs, at the 5 um pitch
+     - the top's sign-off drc and ir on the release 1.2 layout
+     - open: not run
+   * - C-R2
+     - In shift mode the hold checks between fclk and cfgclk (the run handshake's synchronizers) keep
+       only the repair margin, about 10 ps, against any skew between the two test clocks at the
+       macro's pins. 30 ps of skew from the chip's test clocking takes the run request into the
+       synchronizer a capture early
+     - high
+     - a skew budget between the two test clocks at the pins, stated in the integration notes and
+       timed in shift mode as a clock uncertainty between the two clocks, to which the flow repairs
+     - sign-off's shift mode at FF, hold of the crossing paths
+     - open: not run
+   * - C-R3
+     - Regrouping the branch's sinks over both strips gives a group with 14 west-strip and 13
+       south-strip sinks whose centre lies inside tile (0,0), so its leaf buffer lands on the macro
+       and its sinks stay far apart
+     - medium
+     - each strip is regrouped on its own, with leaves in proportion to its sinks (at least one),
+       groups differ by at most one sink, and each leaf buffer goes beside the sink nearest its
+       group's centre; the lead is set after the regrouping
+     - the clock tree stage's clock report; sign-off's clock slew and the project's skew check
+     - open: not run
+   * - C-R4
+     - The stop rule allows a lead of 18.5 to 51.5 ps. With a tile at its 80 ps skew limit, the
+       branch's spread and the lead could take the macro's skew past 100 ps
+     - medium
+     - the branch's sinks count in the project's macro skew check, which fails above 100 ps; the lead
+       that the flow reached is recorded with it
+     - the skew check on the release 1.2 layouts at SS, TT and FF
+     - open: not run
+   * - C-R5
+     - The west strip's spare flops were all on cfgclk, but the clock control beside them is on fclk.
+       The nearest fclk spare flop was 74 um away, and using a cfgclk one would put an fclk flop in
+       a cfgclk chain
+     - medium
+     - each west cluster has one spare flop on cfgclk and one on fclk, each stitched into its own
+       clock's chains
+     - the scan shift simulation on the layout netlist
+     - open: not run
+   * - C-R6
+     - The tile's second cluster sits near SB(0,0), where four 40-track segments meet, and the first
+       beside the south channel pins
+     - medium
+     - kept: the cluster at the pulse generators lies about 8 um south of SB(0,0), and the tile's
+       global route with both clusters shows no overflow and 0.1% more wire (157,814 against
+       157,634 um), with placed setup and hold unchanged
+     - the tile's global route and sign-off on the release 1.2 layout
+     - open: not run
+   * - C-R7
+     - The cluster's list held 18 cells, not 19
+     - low
+     - a NAND3x1 completes the cluster to 19 cells
+     - the spare count in the placement log
+     - open: not run
+   * - C-R8
+     - "One delay step" does not follow from the stop rule, which allows 18.5 to 51.5 ps, and at
+       18.5 ps the input registers' setup is only 25 ps
+     - low
+     - the lead is stated as aimed at 35 ps within half a step, and the lead reached is taken from
+       the clock tree stage's report
+     - the top's sign-off setup at SS
+     - open: not run
+   * - C-R9
+     - The configuration latches' arcs were counted as capture paths in shift mode although the
+       latches hold there, and the latch bound was not kept in shift mode
+     - low
+     - the configuration latches keep their bound with no hold check in shift mode at both levels
+     - check_setup and sign-off's shift mode at both levels
+     - open: not run
+   * - C-R10
+     - "Stacks of at most four cuts" from M7 to the rails: the stack takes a cut on every layer from
+       V2 to V6
+     - low
+     - the text names the four-cut width of the stacks' via arrays
+     - the text
+     - fixed
+   * - C-R11
+     - Pairs centred on the bump grid at a 5 um pitch would stand partly outside the die at its edges
+     - low
+     - pdngen keeps only straps that lie wholly in the core, so the edge pairs are dropped (seen on
+       the placed grid: no M8 or M9 shape outside the die)
+     - the top's power grid stage
+     - pass
+   * - C-R12
+     - The frame interface text still called the frame register's 32 flops the tile's only flops
+     - low
+     - the text counts the 4 spare flops
+     - the text
+     - fixed

@@ -258,7 +258,8 @@ Frame interface
 
 The frame bus enters on the south edge: ``frame_data[31:0]``, ``frame_addr[7:0]`` (position in bits
 7:5, word in bits 4:0) and ``frame_we``, all driven by the top's frame-bus register on cfgclk.
-The tile registers ``frame_data`` in its frame register of 32 scan flops (its only flops), reset
+The tile registers ``frame_data`` in its frame register of 32 scan flops (its only flops besides
+the 4 spare flops), reset
 to 0 by ``crst``. Each frame word has its own clock gate (ICGx1) on cfgclk beside its 32 latches,
 with the enable
 
@@ -1095,6 +1096,9 @@ spare cluster holds 19 cells, all RVT:
    * - NAND2x1, NOR2x1
      - 2 each
      -
+   * - NAND3x1
+     - 1
+     -
    * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
      - 1 each
      -
@@ -1126,7 +1130,7 @@ spare cluster holds 19 cells, all RVT:
      - 4
      - 76
      - west strip, spread evenly over the span of the loader's and register port's flops
-     - cfgclk
+     - one on cfgclk and one on fclk, from the fabric I/O branch, for the clock control beside them
    * - ``efpga_top``
      - 6
      - 114
@@ -1135,13 +1139,13 @@ spare cluster holds 19 cells, all RVT:
    * - ``efpga_tile``
      - 1
      - 19
-     - middle of the south edge, beside the frame register and decode, where the tile's scan chain
-       enters and leaves
+     - 5 um north of the frame register and decode, in the middle of the south edge, where the
+       tile's scan chain enters and leaves
      - cfgclk
    * - ``efpga_tile``
      - 1
      - 19
-     - middle of the tile, among the four clusters' pulse generators, where placement has room
+     - at the centre of the four clusters' pulse generators, about 8 um south of SB(0,0)
      - cfgclk
 
 The top's 190 spare cells are about 2% of its 9,537 placed cells, and the tile has 38.
@@ -1210,7 +1214,7 @@ The top has M1 and M2 rails in its strips and channels, and VDD and VSS strap pa
      - 0.544 um
      - 2.0 um
      - 9.792 um (a ninth of the tile pitch)
-     - the rails, through stacks of at most four cuts, and the tiles' M6 pins
+     - the rails, through via stacks whose arrays are at most four cuts wide, and the tiles' M6 pins
    * - M8
      - horizontal
      - 1.6 um
@@ -1310,17 +1314,18 @@ simulation expects that polarity.
      - cfgclk
      - 36
    * - top 0
-     - the top's cfgclk flops, the 8 spare flops of the west strip among them
+     - the top's cfgclk flops, 4 spare flops of the west strip among them
      - cfgclk
-     - 529
+     - 525
    * - top 1
      - tiles 0 to 7 in tile-index order
      - cfgclk
      - 288
    * - top 2 and 3
-     - the top's fclk flops, the 12 spare flops of the south strip among them, shared west to east
+     - the top's fclk flops, the 12 spare flops of the south strip and 4 of the west strip among
+       them, shared west to east
      - fclk
-     - 109 each
+     - 111 each
 
 Each chain stays in one clock domain, so no lockup latch is needed. In shift mode scan_mode holds
 the configuration gates and pulse generators off, so a capture (scan_en at 0) clocks the flops

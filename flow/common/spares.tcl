@@ -14,10 +14,11 @@ set spare_cells {
 }
 
 # One cluster around a point, in um, in rows of about 5 um. Gate inputs and flop data inputs are
-# tied low; the flops get the clock and the scan enable, and the stitch connects their scan inputs.
+# tied low; the flops take the clocks in turn and get the scan enable, and the stitch connects their
+# scan inputs.
 # Gates and ties are held for the resizer by dont_touch; the flops stay free, since the clock tree
 # builder refuses a dont_touch sink.
-proc spare_cluster {name point clock_net enable_net} {
+proc spare_cluster {name point clock_nets enable_net} {
   global spare_cells
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -40,6 +41,7 @@ proc spare_cluster {name point clock_net enable_net} {
   set y $y0
   set placed [list $low]
   set index 0
+  set flops 0
   foreach master_name $spare_cells {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -56,7 +58,8 @@ proc spare_cluster {name point clock_net enable_net} {
       } elseif {$type eq "GROUND"} {
         $iterm connect [$block findNet VSS]
       } elseif {$pin eq "CLK"} {
-        $iterm connect $clock_net
+        $iterm connect [lindex $clock_nets [expr {$flops % [llength $clock_nets]}]]
+        incr flops
       } elseif {$pin eq "SE"} {
         $iterm connect $enable_net
       } elseif {$pin eq "SI"} {

@@ -259,9 +259,9 @@ proc register_branch {clock input start registers centre} {
 # The tree builder's sink clustering can put a long stretch of the thin south strip on one leaf (140 um
 # with the spare flops in), and with a sink count one above a multiple of the leaf size it hangs the
 # odd sink on a higher level, about 50 ps early. So the fclk branch's sinks are regrouped along the
-# strips, the west strip north to south and then the south strip west to east, into as many groups
-# as the tree has leaves. The leaf buffers, taken in the same order, each take one group and move to
-# its centre. On cfgclk, whose flops fill a block of the west strip, only a stray sink joins its nearest
+# strips, the west strip north to south and the south strip west to east, into as many groups as the
+# tree has leaves, shared between the strips by their sinks. The leaf buffers, taken in the same
+# order, each take one group and move beside the sink nearest its centre. On cfgclk, whose flops fill a block of the west strip, only a stray sink joins its nearest
 # leaf.
 proc regroup_leaves {root_net clock} {
   global block dbu west_strip
@@ -302,26 +302,40 @@ proc regroup_leaves {root_net clock} {
   }
 
   set west_edge [expr {[[$block getCoreArea] xMin] + $west_strip * $dbu}]
-  set keyed {}
+  set west {}
+  set south {}
   foreach sink $sinks {
     set iterm [lindex $sink 0]
     lassign [centre_of [$iterm getInst]] x y
-    lappend keyed [list $iterm [expr {$x < $west_edge ? -$y : $x}] $x $y]
+    if {$x < $west_edge} {
+      lappend west [list $iterm [expr {-$y}] $x $y]
+    } else {
+      lappend south [list $iterm $x $x $y]
+    }
   }
-  set keyed [lsort -real -index 1 $keyed]
-  set count [llength $leaves]
-  set total [llength $keyed]
   set ordered {}
   foreach net $leaves {
     lassign [centre_of [net_driver $net]] x y
-    lappend ordered [list $net [expr {$x < $west_edge ? -$y : $x}]]
+    lappend ordered [list $net [expr {$x < $west_edge ? -1e9 - $y : $x}]]
   }
   set ordered [lmap pair [lsort -real -index 1 $ordered] {lindex $pair 0}]
-  set start 0
-  for {set group 0} {$group < $count} {incr group} {
-    set end [expr {round(($group + 1) * $total / double($count))}]
-    set members [lrange $keyed $start [expr {$end - 1}]]
-    set start $end
+  set count [llength $leaves]
+  set total [llength $sinks]
+
+  # each strip gets leaves in proportion to its sinks, at least one where it has any
+  set west_leaves [expr {[llength $west] == 0 ? 0 : max(1, round($count * [llength $west] / double($total)))}]
+  set groups {}
+  foreach strip [list $west $south] leaves [list $west_leaves [expr {$count - $west_leaves}]] {
+    set strip [lsort -real -index 1 $strip]
+    set start 0
+    for {set group 0} {$group < $leaves} {incr group} {
+      set end [expr {round(($group + 1) * [llength $strip] / double($leaves))}]
+      lappend groups [lrange $strip $start [expr {$end - 1}]]
+      set start $end
+    }
+  }
+
+  foreach members $groups net $ordered {
     set sum_x 0.0
     set sum_y 0.0
     foreach member $members {
@@ -330,7 +344,9 @@ proc regroup_leaves {root_net clock} {
     }
     set x [expr {$sum_x / [llength $members]}]
     set y [expr {$sum_y / [llength $members]}]
-    set net [lindex $ordered $group]
+    # the buffer goes to the sink nearest the centre, which lies in the strip
+    set nearest [lindex [lsort -real -index 1 [lmap member $members {
+      list $member [expr {abs([lindex $member 2] - $x) + abs([lindex $member 3] - $y)}]}]] 0 0]
     foreach member $members {
       set iterm [lindex $member 0]
       if {[$iterm getNet] ne $net} {
@@ -340,7 +356,8 @@ proc regroup_leaves {root_net clock} {
     }
     set driver [net_driver $net]
     set master [$driver getMaster]
-    $driver setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+    $driver setLocation [expr {round([lindex $nearest 2]) - [$master getWidth] / 2}] \
+      [expr {round([lindex $nearest 3]) - [$master getHeight] / 2}]
     $driver setPlacementStatus PLACED
   }
   puts "clock tree: $clock, $total sinks regrouped on $count leaves"

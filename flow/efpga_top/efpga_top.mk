@@ -53,7 +53,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_STAGE) top_place $(TOP_BUILD)/4_place.odb \
-		"$(TOP_BUILD)/3_pdn.odb flow/efpga_top/place.tcl flow/efpga_top/scan_stitch.tcl flow/efpga_top/report.tcl flow/common/scan_swap.tcl $(TOP_COMMON)" \
+		"$(TOP_BUILD)/3_pdn.odb flow/efpga_top/place.tcl flow/efpga_top/scan_stitch.tcl flow/efpga_top/report.tcl flow/common/scan_swap.tcl flow/common/spares.tcl $(TOP_COMMON)" \
 		env INPUT=$(TOP_BUILD)/3_pdn.odb OUTPUT=$(TOP_BUILD)/4_place.odb \
 		$(TOP_OPENROAD) flow/efpga_top/place.tcl
 

@@ -104,8 +104,9 @@ foreach inst $held {
 }
 
 # Spare clusters are spread along the west strip over the span of the loader's and register port's
-# flops, on cfgclk, and along the south strip over the span of the fabric I/O registers, on the
-# ungated fclk. Their flops join the chains of that clock.
+# flops, with a flop on cfgclk and one on fclk, since the clock control lies there too, and along the
+# south strip over the span of the fabric I/O registers, with both flops on the ungated fclk. Their
+# flops join the chains of their clock.
 proc flop_span {patterns axis} {
   set low inf
   set high -inf
@@ -135,7 +136,8 @@ set west_x [expr {([$core xMin] + $west_edge) / 2.0 / $dbu}]
 lassign [flop_span {u_loader/* u_regport/*} y] west_y0 west_y1
 for {set i 0} {$i < $spare_clusters_west} {incr i} {
   set y [expr {$west_y0 + ($i + 0.5) * ($west_y1 - $west_y0) / $spare_clusters_west}]
-  spare_cluster spare_west_$i [list $west_x $y] [[$block findBTerm cfgclk] getNet] $scan_enable_net
+  spare_cluster spare_west_$i [list $west_x $y] [list [[$block findBTerm cfgclk] getNet] [[$block findBTerm fclk] getNet]] \
+    $scan_enable_net
 }
 set south_y [expr {([$core yMin] + [lindex $ys 0 0]) / 2.0 / $dbu}]
 lassign [flop_span {u_fabric_io/*} x] south_x0 south_x1

@@ -70,9 +70,10 @@ set m7_spacing 2.0
 set m7_straps_per_tile 9
 # M8 and M9 carry supply only. Most of the top's own drop is lateral on them between the bumps, so
 # they carry a pair every 5 um. With a pair every 10 um the drop at the virus power read 1.13% on
-# VDD and 1.22% on VSS. The straps can be no wider than 2 um.
-set mesh_width 1.6
-set mesh_spacing 0.8
+# VDD and 1.22% on VSS. The straps can be no wider than 2 um, and from 1 um wide they need 1 um of
+# spacing.
+set mesh_width 1.5
+set mesh_spacing 1.0
 set mesh_pitch 5.0
 # bumps: VDD and VSS alternate at 50 um, each on a 16 um footprint, fed at three points along each of
 # its rail's M9 straps under the footprint
