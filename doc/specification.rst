@@ -1217,20 +1217,21 @@ The top has M1 and M2 rails in its strips and channels, and VDD and VSS strap pa
      - the rails, through via stacks whose arrays are at most four cuts wide, and the tiles' M6 pins
    * - M8
      - horizontal
-     - 1.6 um
-     - 0.8 um
+     - 1.5 um
+     - 1.0 um
      - 5 um
      - M7, by V7 cuts where it crosses the M7 straps
    * - M9
      - vertical
-     - 1.6 um
-     - 0.8 um
+     - 1.5 um
+     - 1.0 um
      - 5 um
      - M8, by V8 arrays over the whole overlap, and the bumps
 
 The M8 and M9 pairs are centred on the rows and columns of the bump checkerboard (5 um divides the
 50 um bump pitch), and 1.0 um remains between neighbouring pairs. The kit allows no M8 or M9 strap
-wider than 2 um, so the metal is added as more pairs rather than wider straps. M7 also carries the
+wider than 2 um, and straps of 1 um or more need 1 um of spacing, so the metal is added as more
+pairs rather than wider straps. M7 also carries the
 top's signals, so its straps are left at 0.544 um and no M7 signal track goes to supply. The M8
 straps add V7 cuts only where they cross the M7 supply straps, and the V8 arrays grow with the
 number of M8 and M9 crossings.
@@ -1291,8 +1292,8 @@ resistances halved at a time, shows where the drop lies:
      - 1.19%
 
 The drop is therefore mostly lateral, along M8 and M9 between the bumps. A pair every 5 um in place
-of every 10 um halves their resistance, which the second row models, and leaves about 0.17% (1.1 mV)
-below the target on VSS. The run is recorded in "Top: supply grid for the 1.0% target".
+of every 10 um, with straps of 1.5 um in place of 1.6 um, takes their resistance to 0.53 of what it
+was, close to the second row, for an estimate of 0.86% on VSS. The run is recorded in "Top: supply grid for the 1.0% target".
 
 Scan
 ----
