@@ -25,10 +25,16 @@ time at 3ca6a8c.
      - ``SIGNOFF PASS``
      - 32 passed; not applicable: frozen, antenna
 
+All 20 steps of ``make signoff`` passed, the project's own checks among them, and sign-off caught
+each of the seven faults that it plants, two in the tile and five at the top. The commits that
+follow 3ca6a8c in release 1.1 change only documents, run records and the order of two steps in
+flow/common/signoff.sh.
+
 The run was made on a new machine, where the committed flow does not give the layouts of release
 1.0, though it repeats them exactly from one run to the next. The tile's arc delays differ by up to
-7 ps and the top's Liberty values by up to 0.5%, while the outline, pins, bump sources and cell
-areas are the same, and every sign-off figure lies within 2% of the record. The views of release
+7 ps, the top's Liberty values by up to 0.5% and the top's slacks by under 2 ps, while the outline,
+pins, bump sources and cell areas are the same, and every sign-off figure lies within 2% of the
+record (runs/signoff.csv, written by the clean full sign-off of commit 190cee8). The views of release
 1.1 are written from these layouts, whose digests the run record gives for the next release.
 
 What is new
