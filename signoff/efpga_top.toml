@@ -160,6 +160,12 @@ says = "summed at clock cells"
 committed = "views/efpga_top_arcs_*.csv"
 built = "build/handoff/efpga_top_arcs_*.csv"
 
+# the loads and slews of the tile's channel pins in place, from the final top with its extracted
+# parasitics, which the tile's arc tables read
+[[rebuilt]]
+committed = "views/efpga_tile_pin_loads_*.csv"
+built = "build/handoff/efpga_tile_pin_loads_*.csv"
+
 # one repeater hop left out of the top's TT arc table, which the table check must refuse
 [[fault]]
 name = "top_arc_row_missing"

@@ -11,7 +11,7 @@ ARCS_TOP_SCRIPTS = scripts/arcs/top_arcs.py scripts/arcs/arc_table.py flow/hando
 	flow/efpga_top/open.tcl rtl/common/efpga_pkg.sv rtl/top/efpga_top.sv \
 	$(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl)
 
-.PHONY: top-arc-table top-arc-check top-arc-path top-arc-fault
+.PHONY: top-arc-table top-arc-check top-arc-path top-arc-fault tile-pin-loads tile-pin-loads-commit
 
 # Repeater hops and the fabric I/O registers' paths to and from the south tile pins, for the fabric's
 # place-and-route tool, one session a corner on the final top with its extracted parasitics and the
@@ -30,20 +30,47 @@ top-arc-table: $(ARCS_TOP_TABLES)
 top-arc-check:
 	$(ARCS_TOP_PYTHON) scripts/arcs/top_arcs.py --out views
 
-# The hand-off builds the tables with its other views, and handoff-commit copies them into views/.
-handoff: $(ARCS_TOP_TABLES)
-handoff-commit: $(ARCS_TOP_TABLES)
-HANDOFF_TEXT += $(ARCS_TOP_TABLES)
+# Loads and slews of the tile's channel pins in place, the lightest and the heaviest of the eight
+# placements, one session a corner on the final top with its extracted parasitics. The tile's arc
+# tables read the committed copy in views/.
+PIN_LOADS_TABLES = $(ARCS_TOP_CORNERS:%=$(ARCS_TOP_OUT)/efpga_tile_pin_loads_%.csv)
+PIN_LOADS_SCRIPTS = scripts/arcs/top_pin_loads.py scripts/arcs/arc_table.py flow/handoff/pin_loads.tcl \
+	flow/efpga_top/open.tcl rtl/common/efpga_pkg.sv $(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl)
 
-# The tables summed along one route from a fabric input register east across the channel between tiles
-# (0, 0) and (1, 0) and out to a fabric output register, and every tile's exit rows, against flat timing
-# of both levels on the hand-off netlists with their parasitics joined at the tile pins
+$(ARCS_TOP_OUT)/efpga_tile_pin_loads_%.csv: $(ARCS_TOP_ODB) $(ARCS_TOP_PARASITICS)/efpga_top_%.spef \
+		$(ARCS_TOP_TILE_VIEWS)/efpga_tile_%.lib $(ARCS_TOP_TILE_VIEWS)/efpga_tile.lef $(PIN_LOADS_SCRIPTS)
+	@mkdir -p $(@D)
+	$(ARCS_TOP_RUN) scripts/arcs/top_pin_loads.py --odb $(ARCS_TOP_ODB) --parasitics $(ARCS_TOP_PARASITICS) \
+	  --tile-views $(ARCS_TOP_TILE_VIEWS) --out $(@D) --corners $*
+
+tile-pin-loads: $(PIN_LOADS_TABLES)
+	$(ARCS_TOP_PYTHON) scripts/arcs/top_pin_loads.py --out $(ARCS_TOP_OUT)
+
+# On a new layout the bounds are committed first, then the tile's tables are taken again from them and
+# committed with the other views: make tile-pin-loads-commit arc-table handoff-commit
+tile-pin-loads-commit: $(PIN_LOADS_TABLES)
+	cp $(PIN_LOADS_TABLES) views/
+
+# The hand-off builds the tables and the bounds with its other views, and handoff-commit copies them
+# into views/.
+handoff: $(ARCS_TOP_TABLES) $(PIN_LOADS_TABLES)
+handoff-commit: $(ARCS_TOP_TABLES) $(PIN_LOADS_TABLES)
+HANDOFF_TEXT += $(ARCS_TOP_TABLES) $(PIN_LOADS_TABLES)
+
+# The tables summed along three routes, against flat timing of both levels on the hand-off netlists with
+# their parasitics joined at the tile pins: from a user register west across two tile edges into a user
+# register, from a user register south across two tile edges to a fabric output register, and from a
+# fabric input register east across one tile edge to a fabric output register. The same sessions time
+# every tile's exits in place. The check fails where an early sum or exit row exceeds flat timing, or a
+# late one falls short of it, by more than the tolerance.
 ARCS_TOP_PATH_OUT ?= build/checks_top_arcs
-ARCS_TOP_PATH_CORNERS ?= SS FF
+ARCS_TOP_PATH_CORNERS ?= SS TT FF
 ARCS_TOP_PATH_TRACK ?= 5
+ARCS_TOP_PATH_TOLERANCE ?= 0.5
+ARCS_TOP_PATH_TILE_TABLES ?= $(ARCS_TOP_TILE_VIEWS)
 top-arc-path: $(ARCS_TOP_TABLES) build/handoff/efpga_top.v build/handoff/efpga_tile.v
 	$(ARCS_TOP_RUN) scripts/arcs/top_path.py --corners $(ARCS_TOP_PATH_CORNERS) --track $(ARCS_TOP_PATH_TRACK) \
-	  --tile-tables $(ARCS_TOP_TILE_VIEWS) --top-tables $(ARCS_TOP_OUT) \
+	  --tolerance $(ARCS_TOP_PATH_TOLERANCE) --tile-tables $(ARCS_TOP_PATH_TILE_TABLES) --top-tables $(ARCS_TOP_OUT) \
 	  --top-netlist build/handoff/efpga_top.v --tile-netlist build/handoff/efpga_tile.v \
 	  --top-parasitics $(ARCS_TOP_PARASITICS) --tile-parasitics $(ARCS_TOP_TILE_VIEWS) --out $(ARCS_TOP_PATH_OUT)
 

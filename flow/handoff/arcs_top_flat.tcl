@@ -24,23 +24,27 @@ read_verilog $::env(TILE_NETLIST)
 link_design efpga_top
 read_spef $::env(JOINED_SPEF)
 
+# fclk and the cluster pulses, each pulse a clock of its own as in the flat timing check
 create_clock -name fclk -period 1111 [get_ports fclk]
-set_propagated_clock [get_clocks fclk]
+set pulse_pins [get_pins -hierarchical *.u_pgen.u_pgen_and/Y]
+if {[llength $pulse_pins] != 32} {
+  fail "[llength $pulse_pins] pulse generators found, 32 expected"
+}
+set pulses 0
+foreach pulse_pin $pulse_pins {
+  create_generated_clock -name fclk_pulse[incr pulses] -source [get_ports fclk] -edges {1 1 3} -edge_shift {0 0 0} \
+    $pulse_pin
+}
+set_propagated_clock [all_clocks]
 
-# Only the turns of the route keep their track arc, so that the route is the one path through them and
-# no loop of turns is left for the timer to break. The user registers' data arcs are cut as in the
+# Every turn is cut but those of the route being timed, so that the route is the one path through them
+# and no loop of turns is left for the timer to break. The user registers' data arcs are cut as in the
 # flat timing check. No derate, as in the tables.
-set route_turns [lmap name $::env(TURNS) {get_full_name [one cells $name]}]
-set other_turns {}
-foreach cell [get_cells -hierarchical *.u_arc.u_turn] {
-  if {[get_full_name $cell] ni $route_turns} {
-    lappend other_turns $cell
-  }
+set turns [get_cells -hierarchical *.u_arc.u_turn]
+if {[llength $turns] != 7680} {
+  fail "[llength $turns] turn cells found, 7680 expected"
 }
-if {[llength $other_turns] + [llength $route_turns] != 7680} {
-  fail "[expr {[llength $other_turns] + [llength $route_turns]}] turn cells found, 7680 expected"
-}
-set_disable_timing -from A -to Y $other_turns
+set_disable_timing -from A -to Y $turns
 set_disable_timing -from D -to Q [get_cells -hierarchical *.u_reg_?.u_latch]
 
 sta::redirect_string_begin
@@ -57,6 +61,10 @@ if {$unannotated || $partial} {
 
 # The top's register names hold a slash of their own, so the registers are found by their full name.
 proc register_pin {name} {
+  set pin [get_pins -quiet [escape $name]]
+  if {[llength $pin] == 1} {
+    return $pin
+  }
   set divider [string last / $name]
   set instance [string range $name 0 [expr {$divider - 1}]]
   set port [string range $name [expr {$divider + 1}] end]
@@ -90,42 +98,67 @@ proc clock_arrival {pin side} {
   return $found
 }
 
-set start [register_pin $::env(START)]
-set end [register_pin $::env(END)]
-set through {}
-foreach name $::env(THROUGH) {
-  lappend through -through [one pins $name]
-}
+# routes
+# Each line of the route file holds the route's name, its start and end pins, its turn cells, the
+# segment drivers that it passes and the configuration latch outputs that select its connection
+# block input, with their values.
+set handle [open $::env(ROUTES)]
+set routes [split [string trim [read $handle]] \n]
+close $handle
 
-# data path from the launching clock pin to the capturing register's input, by edge at that input
-foreach side {max min} {
-  foreach transition {rise fall} {
-    set path_ends [find_timing_paths -from $start {*}$through -${transition}_to $end -path_delay $side]
-    if {[llength $path_ends] != 1} {
-      fail "[llength $path_ends] $side paths with a $transition at [get_full_name $end]"
+foreach route $routes {
+  lassign $route name start_name end_name turn_names through_names cases
+  set start [register_pin $start_name]
+  set end [register_pin $end_name]
+  set route_turns [lmap turn $turn_names {one cells $turn}]
+  set through {}
+  foreach pin $through_names {
+    lappend through -through [one pins $pin]
+  }
+  if {[llength $route_turns]} {
+    unset_disable_timing -from A -to Y $route_turns
+  }
+  foreach {pin value} $cases {
+    set_case_analysis $value [one pins $pin]
+  }
+
+  # data path from the launching clock pin to the end, by edge at the end
+  foreach side {max min} {
+    foreach transition {rise fall} {
+      set path_ends [find_timing_paths -from $start {*}$through -${transition}_to $end -path_delay $side]
+      if {[llength $path_ends] != 1} {
+        fail "$name: [llength $path_ends] $side paths with a $transition at [get_full_name $end]"
+      }
+      set path_end [lindex $path_ends 0]
+      # the path's first point is the register's output, and its clock arrival is read at the clock pin
+      set points [get_property $path_end points]
+      set first [lindex $points 0]
+      set last [lindex $points end]
+      if {[[get_property $first pin] instance] ne [$start instance]
+          || [get_full_name [get_property $last pin]] ne [get_full_name $end]} {
+        fail "$name: the $side path does not run from [get_full_name $start] to [get_full_name $end]"
+      }
+      set clock [clock_arrival $start $side]
+      set delay [expr {[get_property $last arrival] - $clock}]
+      set margin [sta::time_sta_ui [$path_end margin]]
+      puts [format "flat: %s %s %s delay %.2f clock %.2f margin %.2f check %s points %d" $name $side $transition \
+        $delay $clock $margin [$path_end check_role] [llength $points]]
+      foreach point $points {
+        puts [format "flat:   %s %.2f" [get_full_name [get_property $point pin]] [get_property $point arrival]]
+      }
     }
-    set path_end [lindex $path_ends 0]
-    # the path's first point is the register's output, and its clock arrival is read at the clock pin
-    set points [get_property $path_end points]
-    set first [lindex $points 0]
-    set last [lindex $points end]
-    if {[[get_property $first pin] instance] ne [$start instance]
-        || [get_full_name [get_property $last pin]] ne [get_full_name $end]} {
-      fail "the $side path does not run from [get_full_name $start] to [get_full_name $end]"
-    }
-    set clock [clock_arrival $start $side]
-    set delay [expr {[get_property $last arrival] - $clock}]
-    set margin [sta::time_sta_ui [$path_end margin]]
-    puts [format "flat: %s %s delay %.2f clock %.2f margin %.2f check %s points %d" $side $transition $delay \
-      $clock $margin [$path_end check_role] [llength $points]]
-    foreach point $points {
-      puts [format "flat:   %s %.2f" [get_full_name [get_property $point pin]] [get_property $point arrival]]
-    }
+  }
+
+  if {[llength $route_turns]} {
+    set_disable_timing -from A -to Y $route_turns
+  }
+  foreach {pin value} $cases {
+    unset_case_analysis [one pins $pin]
   }
 }
 
 # every exit of every tile in place, from its segment driver through the tile's output buffers to the
-# first pin of the top, for comparison with the tile's exit rows, which were taken with 5 fF on the port
+# first pin of the top, for comparison with the tile's exit rows
 proc edge_sense {edge} {
   set sense [$edge sim_timing_sense]
   if {$sense in {unknown ""}} {
@@ -151,41 +184,39 @@ proc through {arrival edge} {
   fail "[get_full_name [$edge from_pin]] -> [get_full_name [$edge to_pin]] is not positive unate"
 }
 
-if {[info exists ::env(EXITS)]} {
-  set handle [open $::env(EXITS)]
-  set names [split [string trim [read $handle]] \n]
-  close $handle
-  foreach name $names {
-    set ends {}
-    # the exit is a tree of buffers, so the walk follows buffer inputs only
-    set pending [list [list [one pins $name] {0.0 0.0 0.0 0.0}]]
-    while {[llength $pending]} {
-      lassign [lindex $pending 0] pin arrival
-      set pending [lrange $pending 1 end]
-      set iterator [[vertex_of $pin] out_edge_iterator]
-      while {[$iterator has_next]} {
-        set edge [$iterator next]
-        if {[$edge role] ne "wire"} {
-          continue
-        }
-        set to [$edge to_pin]
-        if {![string match *u_tile/* [get_full_name $to]]} {
-          lappend ends [list $to [through $arrival $edge]]
-        } elseif {[string match BUF* [get_property [$to instance] ref_name]]} {
-          set output [get_pins -of_objects [$to instance] -filter "direction == output"]
-          lappend pending [list $output [through [through $arrival $edge] [get_timing_edges -from $to -to $output]]]
-        }
+set handle [open $::env(EXITS)]
+set names [split [string trim [read $handle]] \n]
+close $handle
+foreach name $names {
+  set ends {}
+  # the exit is a tree of buffers, so the walk follows buffer inputs only
+  set pending [list [list [one pins $name] {0.0 0.0 0.0 0.0}]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] pin arrival
+    set pending [lrange $pending 1 end]
+    set iterator [[vertex_of $pin] out_edge_iterator]
+    while {[$iterator has_next]} {
+      set edge [$iterator next]
+      if {[$edge role] ne "wire"} {
+        continue
       }
-      $iterator finish
+      set to [$edge to_pin]
+      if {![string match *u_tile/* [get_full_name $to]]} {
+        lappend ends [list $to [through $arrival $edge]]
+      } elseif {[string match BUF* [get_property [$to instance] ref_name]]} {
+        set output [get_pins -of_objects [$to instance] -filter "direction == output"]
+        lappend pending [list $output [through [through $arrival $edge] [get_timing_edges -from $to -to $output]]]
+      }
     }
-    if {[llength $ends] != 1} {
-      fail "the exit from $name reaches [llength $ends] pins of the top"
-    }
-    lassign [lindex $ends 0] end arrival
-    lassign $arrival min_rise min_fall max_rise max_fall
-    puts [format "flat: exit %s %s %.2f %.2f" $name [get_full_name $end] [expr {min($min_rise, $min_fall)}] \
-      [expr {max($max_rise, $max_fall)}]]
+    $iterator finish
   }
+  if {[llength $ends] != 1} {
+    fail "the exit from $name reaches [llength $ends] pins of the top"
+  }
+  lassign [lindex $ends 0] end arrival
+  lassign $arrival min_rise min_fall max_rise max_fall
+  puts [format "flat: exit %s %s %.2f %.2f" $name [get_full_name $end] [expr {min($min_rise, $min_fall)}] \
+    [expr {max($max_rise, $max_fall)}]]
 }
 
 puts "flat: done $::env(LIB_CORNER)"

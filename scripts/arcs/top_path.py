@@ -11,30 +11,76 @@ sys.path.insert(0, str(Path(__file__).parent))
 from arc_table import TableError, package_parameters  # noqa: E402
 
 ROOT = Path(__file__).parents[2]
-SIDE_INDEX = {"n": 0, "e": 1, "s": 2, "w": 3}
+SIDES = {"n": 0, "e": 1, "s": 2, "w": 3}
+DELAYS = ("min_ps", "max_ps", "min_rise_ps", "min_fall_ps", "max_rise_ps", "max_fall_ps")
 
 
-def route(parameters, track):
-    """Fabric input register, east through tile (0, 0), across the channel, south out of tile (1, 0).
+def turn_select(direction, side):
+    """Switch-box selects 1 to 3 take the sides other than the output's own in N E S W order."""
+    return side + 1 if side < direction else side
 
-    Each step is (tile or None for the top, key of the row). Switch-box output t = 20 D + i, and
-    selects 1 to 3 take the other sides in N E S W order.
+
+def routes(parameters, track):
+    """Each route as its steps: the tile, or None for the top, and the key of the row.
+
+    Switch-box output t = 20 D + i, and select 4 to 7 of output i takes user register
+    4 (i mod 4) + select - 4 of its cluster.
     """
     tracks = parameters["TRACKS"]
+    columns = parameters["GRID_COLS"]
+    rows = parameters["GRID_ROWS"]
+    tile_columns = parameters["TILE_COLS"]
     if not 0 <= track < parameters["IO_PER_COL"]:
         raise TableError(f"track {track} carries no fabric I/O")
-    east = tracks * SIDE_INDEX["e"] + track
-    south = tracks * SIDE_INDEX["s"] + track
-    return [
-        (None, ("input", "0", "s", str(track))),
-        (0, ("turn", "0", "sbox", str(east), "2")),
-        (0, ("turn", "1", "sbox", str(east), "3")),
-        (0, ("exit", "1", "sbox", str(east), "0")),
-        (None, ("link", "0", "e", str(track))),
-        (1, ("turn", "0", "sbox", str(south), "3")),
-        (1, ("exit", "0", "sbox", str(south), "0")),
-        (None, ("output", "1", "s", str(track))),
-    ]
+    if tile_columns < 3 or parameters["TILE_ROWS"] < 2:
+        raise TableError("the routes need three tile columns and two tile rows")
+
+    def out(side, number):
+        return str(tracks * SIDES[side] + number)
+
+    def turn(position, side, number, entered):
+        return ("turn", str(position), "sbox", out(side, number), str(turn_select(SIDES[side], SIDES[entered])))
+
+    def exit_row(position, side, number):
+        return ("exit", str(position), "sbox", out(side, number), "0")
+
+    # West along row 0 of the tiles: a user register of tile (2, 0) leaves west, crosses tile (1, 0) and
+    # enters tile (0, 0), where the connection block of its east cluster takes the track from that
+    # cluster's own west segment driver, 4 j + s = 20 + 3, into a user register.
+    west_track = 3
+    east = columns - 1
+    segment = tracks + west_track
+    west = [(2, ("register", "0", "sbox", out("w", west_track), "4")),
+            (2, exit_row(0, "w", west_track)),
+            (None, ("link", "2", "w", str(west_track)))]
+    west += [(1, turn(x, "w", west_track, "e")) for x in range(east, -1, -1)]
+    west += [(1, exit_row(0, "w", west_track)),
+             (None, ("link", "1", "w", str(west_track))),
+             (0, turn(east, "w", west_track, "e")),
+             (0, ("connection", str(east), "cbx", str(segment // 4), str(segment % 4)))]
+
+    # South down column 0 of the clusters in tile column 1: a user register of tile (1, 1) crosses into
+    # tile (1, 0) and leaves on a fabric output track.
+    south_track = 6
+    top = columns * (rows - 1)
+    south = [(tile_columns + 1, ("register", str(top), "sbox", out("s", south_track), "5"))]
+    south += [(tile_columns + 1, turn(columns * y, "s", south_track, "n")) for y in range(rows - 2, -1, -1)]
+    south += [(tile_columns + 1, exit_row(0, "s", south_track)),
+              (None, ("link", str(tile_columns + 1), "s", str(south_track)))]
+    south += [(1, turn(columns * y, "s", south_track, "n")) for y in range(rows - 1, -1, -1)]
+    south += [(1, exit_row(0, "s", south_track)),
+              (None, ("output", "1", "s", str(south_track)))]
+
+    # A fabric input register, east through tile (0, 0), across the channel and south out of tile
+    # (1, 0) to a fabric output register.
+    fabric = [(None, ("input", "0", "s", str(track)))]
+    fabric += [(0, turn(x, "e", track, "s" if x == 0 else "w")) for x in range(columns)]
+    fabric += [(0, exit_row(east, "e", track)),
+               (None, ("link", "0", "e", str(track))),
+               (1, turn(0, "s", track, "w")),
+               (1, exit_row(0, "s", track)),
+               (None, ("output", "1", "s", str(track)))]
+    return {"east to west": west, "north to south": south, "fabric I/O": fabric}
 
 
 def read_rows(path, width):
@@ -61,6 +107,19 @@ def turn_cell(parameters, tile, key):
                                        f".g_track[{output % tracks}].g_turn[{select - 1}].u_arc.u_turn")
 
 
+def select_latches(parameters, tile, key):
+    """The configuration latch outputs that hold a connection row's select, with their values."""
+    position, select = int(key[1]), int(key[4])
+    bits = parameters["CB_SEL"]
+    cases = []
+    for bit in range(2 * parameters["CB_INPUTS"] * bits):
+        word = parameters["ROUTE_FIRST_WORD"] + bit // parameters["WORD_BITS"]
+        name = (f"g_pos[{position}].g_cluster.u_cluster.g_word[{word}].u_word.g_bit[{bit % parameters['WORD_BITS']}]"
+                f".u_cfglat.u_latch/Q")
+        cases += [flat_name(parameters, tile, name), str((select >> (bit % bits)) & 1)]
+    return cases
+
+
 def table_sums(parameters, steps, tile_rows, top_rows):
     rows = []
     previous = None
@@ -74,12 +133,25 @@ def table_sums(parameters, steps, tile_rows, top_rows):
             raise TableError(f"row {key} starts at {start}, not at {previous} where the route stands")
         previous = flat_name(parameters, tile, row["to"])
         rows.append((tile, key, row))
-    sums = {name: sum(float(row[name]) for _, _, row in rows)
-            for name in ("min_ps", "max_ps", "min_rise_ps", "min_fall_ps", "max_rise_ps", "max_fall_ps")}
+    sums = {name: sum(float(row[name]) for _, _, row in rows) for name in DELAYS}
     return rows, sums
 
 
-def flat(args, parameters, corner, rows, tile_rows, out):
+def route_line(parameters, name, rows):
+    """One route for the flat session, as a Tcl list."""
+    tiles = [(tile, key, row) for tile, key, row in rows if tile is not None]
+    turns = [turn_cell(parameters, tile, key) for tile, key, _ in tiles if key[0] == "turn"]
+    # tile ports are not leaf pins of the flat design, so the route is held by its segment drivers
+    through = [flat_name(parameters, tile, row["to"]) for tile, key, row in tiles if key[0] in ("turn", "register")]
+    cases = [value for tile, key, _ in tiles if key[0] == "connection"
+             for value in select_latches(parameters, tile, key)]
+    start = flat_name(parameters, rows[0][0], rows[0][2]["from"])
+    end = flat_name(parameters, rows[-1][0], rows[-1][2]["to"])
+    fields = [name.replace(" ", "_"), start, end, " ".join(turns), " ".join(through), " ".join(cases)]
+    return " ".join("{" + field + "}" for field in fields)
+
+
+def flat(args, parameters, corner, routed, tile_rows, out):
     joined = out / f"joined_{corner}.spef"
     log = out / f"flat_{corner}.log"
     with open(out / f"join_{corner}.log", "w") as handle:
@@ -92,13 +164,11 @@ def flat(args, parameters, corner, rows, tile_rows, out):
     exits = out / f"exits_{corner}.txt"
     exits.write_text("".join(f"{flat_name(parameters, tile, row['from'])}\n" for tile in range(parameters["TILES"])
                              for key, row in tile_rows.items() if key[0] == "exit"))
-    turns = [turn_cell(parameters, tile, key) for tile, key, _ in rows if tile is not None and key[0] == "turn"]
-    # tile ports are not leaf pins of the flat design, so the route is held by its segment drivers
-    through = [flat_name(parameters, tile, row["to"]) for tile, key, row in rows if tile is not None and key[0] == "turn"]
+    route_file = out / f"routes_{corner}.txt"
+    route_file.write_text("".join(route_line(parameters, name, rows) + "\n" for name, rows in routed.items()))
     environment = dict(os.environ, LIB_CORNER=corner, ASAP7_USE_VT=args.vt, TOP_NETLIST=args.top_netlist,
-                       TILE_NETLIST=args.tile_netlist, JOINED_SPEF=str(joined), START=rows[0][2]["from"],
-                       END=rows[-1][2]["to"], TURNS=" ".join("{" + name + "}" for name in turns),
-                       THROUGH=" ".join("{" + name + "}" for name in through), EXITS=str(exits))
+                       TILE_NETLIST=args.tile_netlist, JOINED_SPEF=str(joined), ROUTES=str(route_file),
+                       EXITS=str(exits))
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-threads", str(args.threads), "-exit", "-no_init",
                                  str(ROOT / "flow/handoff/arcs_top_flat.tcl")],
@@ -109,18 +179,19 @@ def flat(args, parameters, corner, rows, tile_rows, out):
         lines = [line for line in text.splitlines() if "FAIL" in line or "Error" in line]
         raise TableError(f"{corner}: flat session exit {result.returncode}: {lines[-1] if lines else 'see ' + str(log)}")
     paths = {}
-    for side, transition, delay, margin in re.findall(
-            r"^flat: (max|min) (rise|fall) delay ([-0-9.]+) clock [-0-9.]+ margin ([-0-9.]+)", text, re.M):
-        paths[(side, transition)] = (float(delay), float(margin))
-    if len(paths) != 4:
-        raise TableError(f"{corner}: {len(paths)} of 4 flat paths read from {log}")
+    for route, side, transition, delay, margin in re.findall(
+            r"^flat: (\S+) (max|min) (rise|fall) delay ([-0-9.]+) clock [-0-9.]+ margin ([-0-9.]+)", text, re.M):
+        paths[(route.replace("_", " "), side, transition)] = (float(delay), float(margin))
+    for name in routed:
+        if len([key for key in paths if key[0] == name]) != 4:
+            raise TableError(f"{corner}: {name}: not 4 flat paths in {log}")
     in_place = {name: (end, float(early), float(late)) for name, end, early, late in
                 re.findall(r"^flat: exit (\S+) (\S+) ([-0-9.]+) ([-0-9.]+)$", text, re.M)}
     return paths, in_place
 
 
 def exit_differences(parameters, tile_rows, in_place):
-    """Each exit row of the tile against the same exit in place, by the kind of pin that it drives."""
+    """Each exit row of the tile against the same exit in every placement, by the kind of pin that it drives."""
     differences = {}
     for tile in range(parameters["TILES"]):
         for key, row in tile_rows.items():
@@ -138,8 +209,10 @@ def exit_differences(parameters, tile_rows, in_place):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--package", default="rtl/common/efpga_pkg.sv")
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
-    parser.add_argument("--track", type=int, default=5)
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--track", type=int, default=5, help="fabric I/O track of the route from input to output")
+    parser.add_argument("--tolerance", type=float, default=0.5,
+                        help="ps by which a sum of rows may pass flat timing on the unsafe side")
     parser.add_argument("--tile-tables", required=True, help="folder of efpga_tile_arcs_CORNER.csv")
     parser.add_argument("--top-tables", required=True, help="folder of efpga_top_arcs_CORNER.csv")
     parser.add_argument("--top-netlist", required=True)
@@ -153,43 +226,72 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    worst = 0.0
+    unsafe = []
     try:
         parameters = package_parameters(args.package)
-        steps = route(parameters, args.track)
+        steps = routes(parameters, args.track)
         for corner in args.corners:
             tile_rows = read_rows(Path(args.tile_tables) / f"efpga_tile_arcs_{corner}.csv", 5)
             top_rows = read_rows(Path(args.top_tables) / f"efpga_top_arcs_{corner}.csv", 4)
-            rows, sums = table_sums(parameters, steps, tile_rows, top_rows)
-            for tile, key, row in rows:
-                print(f"{corner}: {'top' if tile is None else 'tile ' + str(tile)} {','.join(key)} "
-                      f"{row['from']} -> {row['to']} {row['min_ps']} {row['max_ps']}")
-            setup = float(rows[-1][2]["setup_ps"])
-            hold = float(rows[-1][2]["hold_ps"])
-            paths, in_place = flat(args, parameters, corner, rows, tile_rows, out)
+            routed = {}
+            sums = {}
+            for name, route in steps.items():
+                routed[name], sums[name] = table_sums(parameters, route, tile_rows, top_rows)
+                for tile, key, row in routed[name]:
+                    print(f"{corner}: {name}: {'top' if tile is None else 'tile ' + str(tile)} {','.join(key)} "
+                          f"{row['from']} -> {row['to']} {row['min_ps']} {row['max_ps']}")
+            paths, in_place = flat(args, parameters, corner, routed, tile_rows, out)
+
             for kind, found in sorted(exit_differences(parameters, tile_rows, in_place).items()):
                 print(f"{corner}: {len(found)} exits to a {kind}, tile row less in place: min"
                       f" {min(d[0] for d in found):+.2f} to {max(d[0] for d in found):+.2f} ps, max"
                       f" {min(d[1] for d in found):+.2f} to {max(d[1] for d in found):+.2f} ps")
-            flat_max = max(paths[("max", "rise")][0], paths[("max", "fall")][0])
-            flat_min = min(paths[("min", "rise")][0], paths[("min", "fall")][0])
-            flat_setup = max(paths[("max", "rise")][1], paths[("max", "fall")][1])
-            flat_hold = max(paths[("min", "rise")][1], paths[("min", "fall")][1])
-            for label, table, measured in (
-                    ("max", sums["max_ps"], flat_max), ("min", sums["min_ps"], flat_min),
-                    ("max rise", sums["max_rise_ps"], paths[("max", "rise")][0]),
-                    ("max fall", sums["max_fall_ps"], paths[("max", "fall")][0]),
-                    ("min rise", sums["min_rise_ps"], paths[("min", "rise")][0]),
-                    ("min fall", sums["min_fall_ps"], paths[("min", "fall")][0]),
-                    ("setup", setup, flat_setup), ("hold", hold, flat_hold)):
-                print(f"{corner}: {label} table {table:.2f} flat {measured:.2f} difference {table - measured:+.2f} ps")
-                if label in ("max", "min"):
-                    worst = max(worst, abs(table - measured))
+                early = [(d[0], d[2]) for d in found if d[0] > args.tolerance]
+                late = [(d[1], d[2]) for d in found if d[1] < -args.tolerance]
+                if early:
+                    worst = max(early)
+                    unsafe.append(f"{corner}: {len(early)} exit rows to a {kind} above the shortest delay in place,"
+                                  f" by up to {worst[0]:+.2f} ps from {worst[1]}")
+                if late:
+                    worst = min(late)
+                    unsafe.append(f"{corner}: {len(late)} exit rows to a {kind} below the longest delay in place,"
+                                  f" by up to {worst[0]:+.2f} ps from {worst[1]}")
+
+            for name, rows in routed.items():
+                measured = {(side, transition): paths[(name, side, transition)][0]
+                            for side in ("max", "min") for transition in ("rise", "fall")}
+                flat_max = max(measured[("max", "rise")], measured[("max", "fall")])
+                flat_min = min(measured[("min", "rise")], measured[("min", "fall")])
+                total = sums[name]
+                for label, table, value in (
+                        ("max", total["max_ps"], flat_max), ("min", total["min_ps"], flat_min),
+                        ("max rise", total["max_rise_ps"], measured[("max", "rise")]),
+                        ("max fall", total["max_fall_ps"], measured[("max", "fall")]),
+                        ("min rise", total["min_rise_ps"], measured[("min", "rise")]),
+                        ("min fall", total["min_fall_ps"], measured[("min", "fall")])):
+                    print(f"{corner}: {name}: {label} rows {table:.2f} flat {value:.2f} difference {table - value:+.2f} ps")
+                early = total["min_ps"] - flat_min
+                late = total["max_ps"] - flat_max
+                if early > args.tolerance:
+                    unsafe.append(f"{corner}: {name}: early sum {early:+.2f} ps above the shortest flat path")
+                if late < -args.tolerance:
+                    unsafe.append(f"{corner}: {name}: late sum {late:+.2f} ps below the longest flat path")
+                if rows[-1][1][0] == "output":
+                    margins = {side: max(paths[(name, side, transition)][1] for transition in ("rise", "fall"))
+                               for side in ("max", "min")}
+                    print(f"{corner}: {name}: setup row {float(rows[-1][2]['setup_ps']):.2f} flat {margins['max']:.2f},"
+                          f" hold row {float(rows[-1][2]['hold_ps']):.2f} flat {margins['min']:.2f} ps")
     except (TableError, OSError, KeyError, ValueError) as error:
         print(f"TOP ARC PATH FAIL: {error}")
         return 1
-    print(f"TOP ARC PATH DONE: {len(steps)} rows summed against flat timing at {', '.join(args.corners)},"
-          f" largest difference {worst:.2f} ps")
+    for line in unsafe:
+        print(f"unsafe {line}")
+    if unsafe:
+        print(f"TOP ARC PATH FAIL: {len(unsafe)} findings beyond flat timing by more than {args.tolerance:.2f} ps"
+              f" on the unsafe side")
+        return 1
+    print(f"TOP ARC PATH PASS: {len(steps)} routes and every exit in place at {', '.join(args.corners)}, early sums"
+          f" at most and late sums at least flat timing within {args.tolerance:.2f} ps")
     return 0
 
 

@@ -44,13 +44,16 @@ vt-share:
 
 # Switch-box and connection-block arc delays of the routed tile, one table per corner, the corners side
 # by side. The tile's views stage writes the same extraction as sign-off's, so the tables need no
-# sign-off run. The last call checks all three tables.
+# sign-off run. Channel ports take the committed loads and slews of the top's layout
+# (efpga_tile_pin_loads_*.csv, make tile-pin-loads). The last call checks all three tables.
 ARC_PARASITICS ?= $(ARC_OUT)
+ARC_PIN_LOADS ?= views
 arc-table:
 	@mkdir -p $(ARC_OUT); \
 	for corner in SS TT FF; do \
 	  $(CHECK_PYTHON) scripts/arcs/arc_table.py --odb $(TILE_FINAL)/efpga_tile.odb --parasitics $(ARC_PARASITICS) \
-	    --out $(ARC_OUT) --vt '$(ARC_VT)' --threads $(ARC_THREADS) --corners $$corner > $(ARC_OUT)/arc_table_$$corner.txt 2>&1 & \
+	    --pin-loads $(ARC_PIN_LOADS) --out $(ARC_OUT) --vt '$(ARC_VT)' --threads $(ARC_THREADS) --corners $$corner \
+	    > $(ARC_OUT)/arc_table_$$corner.txt 2>&1 & \
 	done; \
 	wait; \
 	cat $(ARC_OUT)/arc_table_SS.txt $(ARC_OUT)/arc_table_TT.txt $(ARC_OUT)/arc_table_FF.txt; \
