@@ -753,6 +753,13 @@ Arc-delay table
 ``efpga_tile_arcs_<corner>.csv`` lists every arc of the switch boxes and connection blocks of the
 routed tile, 3,680 rows a corner, with the minimum and maximum delay and each of its rise and fall
 delays in ps. It is taken from the corner's Liberty and the tile's sign-off SPEF, with no derate.
+Each channel port is loaded or driven as the top loads or drives it in place. The minimum delays
+take, for every channel output, the lightest load of the eight placements and, for every channel
+input, the fastest slew. The maximum delays take the heaviest load and the slowest slew. These
+bounds are read from the final top with its extracted parasitics and kept in
+``efpga_tile_pin_loads_<corner>.csv``. A sum of minimum delays along a route is then no longer, and
+a sum of maximum delays no shorter, than the route in any placement, which the check below holds to
+flat timing.
 
 .. list-table:: Arcs of the table
    :header-rows: 1
@@ -903,6 +910,52 @@ turns from ``chan_s_in[5]`` east through positions 0 and 1 and the exit of outpu
 the link row (0, e, 5), the turn of tile 1 from ``chan_w_in[5]`` south at position 0 and its exit,
 and the output row (1, s, 5).
 
+``make top-arc-path`` holds the tables to flat timing of both levels at SS, TT and FF on three
+routes: from a user register of tile (2, 0) west across two tile edges into a user register of
+tile (0, 0), from a user register of tile (1, 1) south across two tile edges to fabric output 30,
+and the example above. On each route the sum of minimum delays must not exceed the shortest flat
+path, and the sum of maximum delays must not fall below the longest, by more than 0.5 ps. The same
+sessions hold every exit row of the tile to all eight placements of its exit. On the release 1.1
+layouts, with the tile's tables taken in place as above, the sums lie on the safe side of flat
+timing at every corner (run record "Checks: tile arc tables in place"):
+
+.. list-table:: Sum of the rows less flat timing, release 1.1 layouts (ps, no derate)
+   :header-rows: 1
+
+   * - route
+     - SS, min
+     - SS, max
+     - TT, min
+     - TT, max
+     - FF, min
+     - FF, max
+   * - user register west to user register
+     - -120.08
+     - +30.28
+     - -78.05
+     - +26.70
+     - -55.66
+     - +24.16
+   * - user register south to fabric output
+     - -2.28
+     - +1.83
+     - -1.44
+     - +1.19
+     - -1.03
+     - +0.89
+   * - fabric input east to fabric output
+     - -10.15
+     - +7.17
+     - -4.62
+     - +3.09
+     - -2.49
+     - +1.45
+
+The connection row ends at the cluster's worst user register for its maximum and takes the earliest
+of all for its minimum, so a route into a user register is pessimistic in both directions. A
+route's minimum also lies below flat timing where a placement of a tile on the route loads an exit
+more heavily than the lightest placement, or drives an entry more slowly than the fastest.
+
 Rules
 ~~~~~
 
@@ -939,8 +992,7 @@ the kit's Liberty of the corner for a latch and from the output row for a fabric
   2.222 ns - 30 ps.
 * Setup of a route from or to a fabric I/O register: the same with A(capture) + 1.111 ns - 30 ps.
 * Hold: A(launch) + the sum of the minimum delays must exceed A(capture) + hold + 10 ps, with W
-  added to A(capture) when a user register captures. Each exit row in the sum counts 16 ps less at
-  SS, 10 ps less at TT and 7 ps less at FF (see Open).
+  added to A(capture) when a user register captures.
 * No configuration may close a loop of turns without a user register in it, because such a loop
   oscillates and the fabric does not detect it.
 
@@ -978,6 +1030,9 @@ already exist from the target in the last column. ``make handoff-commit`` copies
    * - arc-delay tables
      - ``efpga_tile_arcs_{SS,TT,FF}.csv`` of the tile, ``efpga_top_arcs_{SS,TT,FF}.csv`` of the top
      - ``make arc-table`` for the tile's, ``make handoff`` or ``make top-arc-table`` for the top's
+   * - loads and slews of the tile's channel pins in place, which the tile's tables read
+     - ``efpga_tile_pin_loads_{SS,TT,FF}.csv``
+     - ``make handoff`` or ``make tile-pin-loads``
    * - IR maps at the virus load
      - ``ir_tile.png``, ``ir_top.png``, ``ir_sum.png``
      - ``make ir-maps``
@@ -999,11 +1054,5 @@ Open
   inverting at every fclk edge during the load and still in shift.
 * The views carry no OCV derate: writing them with and without the session's 5% derates gave the
   same arcs, so the chip applies its own.
-* The tile's exit rows are taken with each channel output port loaded with 5 fF, as the tile's
-  constraints load it, while in place a port drives the top's short wire to a repeater or a fabric
-  output register. Against flat timing of both levels, every exit row is 11.6 to 15.8 ps too long at
-  SS (7.3 to 10.0 at TT, 4.9 to 6.9 at FF) in its minimum delay, so a sum of rows is pessimistic for
-  setup and optimistic for hold by that much for each tile that a route leaves, hence the hold margin
-  of the rules above. On the route of the example above, which leaves two tiles, the sum exceeds flat
-  timing by 21.7 ps (minimum) and 25.5 ps (maximum) at SS and 11.7 and 10.6 ps at FF, and every other
-  row agrees within 1.5 ps (run record "Checks: arc tables of the top").
+* The tables are held to flat timing on three routes and at every exit. Other routes are summed from
+  the same rows but were not timed flat.

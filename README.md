@@ -85,9 +85,12 @@ the open items are in `doc/release_notes.rst` and the integration notes (`doc/in
   the specification's design target of 1.0% under the tiles, though the summed limits hold. Sign-off
   puts each tile's current into one node a rail, so this overstates the drop across a tile; the IR
   sum bounds the top's part by the worst point of the top's map over each tile's footprint.
-- The tile's arc tables take each channel output at 5 fF, so their exit rows read 11.6 to 15.8 ps
-  long at SS against flat timing, and a route summed from the tables is optimistic for hold by that
-  much a tile left. The integration notes give the margin that the fabric's tool must add.
+- The committed tile arc tables of release 1.1 take each channel output at 5 fF, so their exit rows
+  read 11.6 to 15.8 ps long at SS against flat timing. `make arc-table` now takes every channel pin
+  at its load or slew in place (`views/efpga_tile_pin_loads_*.csv`), and on the release 1.1 layouts
+  the tables so taken bound three routes and every exit on the safe side of flat timing (run record
+  "Checks: tile arc tables in place"). The committed tables and bounds are written again from the
+  next layout.
 - Power in load and shift is analysed at SS only, from zero-delay simulation, so glitches are left
   out.
 - The layouts of release 1.0 are not reproduced on this machine (see Status). The figures of the
@@ -110,7 +113,8 @@ OpenSTA and KLayout.
 | `make signoff` | both levels to GDS and sign-off in one run of 2 h 50 min to 6 h on 15 cores (the tile's sign-off, mostly its gate-level simulation, sets the time): the tile to its views, the arc tables, the tile's `signoff run` beside the top's flow and `make handoff`, the top's `signoff run` beside the pulse-width and borrow checks, then flat timing, the view check, power in load and shift, skew, floorplan, scan shift, four-state, IR summing, IR maps, SLVT share, the top's arc-table check and the pictures. Prints `signoff: N passed, N failed`; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` runs sign-off with the release bars, against that record. A run that was cut short can be started again on the same build: each step that passed keeps a key of the files that it read and the layouts that it judged, and is skipped while the key is unchanged (`SIGNOFF_FRESH=1` runs every step) |
 | `make handoff` | the hand-off views from the final layouts into `build/handoff/` (GDS, LEF, late and early Liberty per mode and corner, netlists, SPEF, integration SDC per mode, databases, arc tables of both levels, IR maps); `make handoff-commit` copies the text views into `views/`; `make release-digests` prints the digests of both levels' final layouts |
 | `make view-check`, `make mode-power`, `make integration-figures`, `make path-classes` | the views of every mode against flat timing and the layout; power in load and shift at SS from gate-level simulation; the figures of the integration notes, read from the layouts; the worst path of each class at both levels |
-| `make top-arc-table`, `make top-arc-check`, `make top-arc-path` | the top's arc tables (repeater hops, fabric I/O registers); their check against the RTL; one route summed from the tables against flat timing |
+| `make top-arc-table`, `make top-arc-check`, `make top-arc-path` | the top's arc tables (repeater hops, fabric I/O registers); their check against the RTL; three routes and every tile exit summed from the tables against flat timing |
+| `make tile-pin-loads`, `make tile-pin-loads-commit` | the loads and slews of the tile's channel pins in place, from the final top, which `make arc-table` reads from `views/`; on a new layout `make tile-pin-loads-commit arc-table handoff-commit` commits them and then the tile's tables taken from them |
 | `make tile-views`, `make top-final` | one level to GDS (the tile with its views) |
 | `signoff run signoff/efpga_top.toml --only design,bench --out build/signoff_bench` | the testbench alone |
 
