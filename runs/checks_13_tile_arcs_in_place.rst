@@ -262,13 +262,14 @@ At TT and FF the same four findings stand, the exits by up to +9.99 and +6.87 ps
    unsafe FF: north to south: early sum +12.76 ps above the shortest flat path
    unsafe FF: fabric I/O: early sum +11.71 ps above the shortest flat path
 
-The tables in place pass at each corner:
+The tables in place pass at each corner. They were taken a second time by ``make arc-table`` with the
+bounds of ``make tile-pin-loads``, equal byte for byte to the first, and ``make top-arc-path`` on them
+(12 minutes for the three corners on two threads) repeated every figure above:
 
 ::
 
-   TOP ARC PATH PASS: 3 routes and every exit in place at SS, early sums at most and late sums at least flat timing within 0.50 ps
-   TOP ARC PATH PASS: 3 routes and every exit in place at TT, early sums at most and late sums at least flat timing within 0.50 ps
-   TOP ARC PATH PASS: 3 routes and every exit in place at FF, early sums at most and late sums at least flat timing within 0.50 ps
+   $ make top-arc-path ARCS_TOP_PATH_TILE_TABLES=build/arc_make
+   TOP ARC PATH PASS: 3 routes and every exit in place at SS, TT, FF, early sums at most and late sums at least flat timing within 0.50 ps
 
 The bounds check refused each of four spoiled copies of the bounds:
 
