@@ -289,7 +289,11 @@ Not run
 The tables and bounds of this run were not committed, since the next layout writes them again. The
 committed ``views/efpga_tile_arcs_*.csv`` are still those of release 1.1, and their first line
 differs from what ``make arc-table`` now writes, so the tile's rebuilt check fails until they are
-committed again. ``make handoff`` and sign-off were not run. The top's tables written again by
+committed again. With the release 1.1 hand-off views copied into this build and the bounds put in
+``views/`` for the run only, ``signoff run signoff/efpga_top.toml --only rebuilt`` passed all 27
+items, the three bounds among them. Without the bounds in ``views/`` it failed with ``there is no
+file views/efpga_tile_pin_loads_*.csv``. ``make handoff`` and the other sign-off checks were not
+run. The top's tables written again by
 ``make top-arc-table`` after the change to ``arc_table.py``, which they import, equal the committed
 ones. Entry rows were held to flat timing only on the five channel inputs that the routes enter, and
 the slews come from the top's session, where a tile input is a lumped pin capacitance. Routes other
