@@ -293,8 +293,7 @@ committed again. With the release 1.1 hand-off views copied into this build and 
 ``views/`` for the run only, ``signoff run signoff/efpga_top.toml --only rebuilt`` passed all 27
 items, the three bounds among them. Without the bounds in ``views/`` it failed with ``there is no
 file views/efpga_tile_pin_loads_*.csv``. ``make handoff`` and the other sign-off checks were not
-run. The top's tables written again by
-``make top-arc-table`` after the change to ``arc_table.py``, which they import, equal the committed
-ones. Entry rows were held to flat timing only on the five channel inputs that the routes enter, and
+run. The top's tables written again by ``make top-arc-table`` after the change to ``arc_table.py``,
+which they import, equal the committed ones. Entry rows were held to flat timing only on the five channel inputs that the routes enter, and
 the slews come from the top's session, where a tile input is a lumped pin capacitance. Routes other
 than these three were not timed flat.
