@@ -73,9 +73,12 @@ release notes and the integration notes. These items are open:
   supply nodes, above its design target of 1.0%, though the summed limits hold. It lies mostly
   along M8 and M9 between the bumps (specification, section Power grid). Sign-off puts each tile's
   current into one node a rail, which overstates the drop across a tile.
-- The tile's arc tables take each channel output at 5 fF, so their exit rows read 11.6 to 15.8 ps
-  long at SS, and a route summed from them is optimistic for hold by that much for each tile that
-  it leaves. The integration notes give the margin that the fabric's tool must add.
+- The committed tile arc tables of release 1.1 take each channel output at 5 fF, so their exit rows
+  read 11.6 to 15.8 ps long at SS against flat timing. `make arc-table` now takes every channel pin
+  at its load or slew in place (`views/efpga_tile_pin_loads_*.csv`), and on the release 1.1 layouts
+  the tables so taken bound three routes and every exit on the safe side of flat timing (run record
+  "Checks: tile arc tables in place"). The committed tables and bounds are written again from the
+  next layout.
 - Power in load and shift is analysed at SS only, from zero-delay simulation without glitches.
 - The layouts of release 1.0 are not reproduced on this machine. The figures of the integration
   notes other than the views, arc tables, power and IR maps come from those layouts.
@@ -95,7 +98,8 @@ OpenSTA, KLayout and Python 3 (`$PYTHON_EXE` with the klayout module for the pic
 | `make handoff` | the hand-off views from the final layouts into `build/handoff/` (GDS, LEF, late and early Liberty per mode and corner, netlists, SPEF, integration SDC per mode, databases, arc tables of both levels, IR maps); `make handoff-commit` copies the text views into `views/` |
 | `make release-digests`, `make stage-digests`, `make stage-compare DIGESTS=list` | the tools and processor with the digests of both levels' final layouts; the digests of all 30 stage outputs in `build/stage_digests.txt`; the first stage that differs from a list |
 | `make view-check`, `make mode-power`, `make integration-figures`, `make path-classes` | the views of every mode against flat timing and the layout; power in load and shift at SS from gate-level simulation; the figures of the integration notes, read from the layouts; the worst path of each class at both levels |
-| `make top-arc-table`, `make top-arc-check`, `make top-arc-path` | the top's arc tables (repeater hops, fabric I/O registers); their check against the RTL; one route summed from the tables against flat timing |
+| `make top-arc-table`, `make top-arc-check`, `make top-arc-path` | the top's arc tables (repeater hops, fabric I/O registers); their check against the RTL; three routes and every tile exit summed from the tables against flat timing |
+| `make tile-pin-loads`, `make tile-pin-loads-commit` | the loads and slews of the tile's channel pins in place, from the final top, which `make arc-table` reads from `views/`; on a new layout `make tile-pin-loads-commit arc-table handoff-commit` commits them and then the tile's tables taken from them |
 | `make tile-views`, `make top-final` | one level to GDS (the tile with its views) |
 | `signoff run signoff/efpga_top.toml --only design,bench --out build/signoff_bench` | the testbench alone |
 
