@@ -156,8 +156,11 @@ collect() {
 # Paths left out of the keys of the top's own checks: the hand-off and view check, which they don't read
 checks_skip="$common_skip :(exclude)flow/handoff :(exclude)scripts/views :(exclude)views/efpga_top*"
 
-# The arc tables come from the routed tile alone, and the tile's sign-off holds them to the
-# committed tables.
+# The arc tables come from the routed tile and the committed loads and slews of its channel pins in
+# place, and the tile's sign-off holds them to the committed tables. The hand-off writes those loads
+# and slews again from the final top, and the top's sign-off holds them to the committed copy, so on a
+# new layout both are committed once (make tile-pin-loads-commit arc-table handoff-commit) and the run
+# is resumed.
 step arc-table "$arc_skip" "$tile_layout" make --no-print-directory arc-table
 
 # The top's flow and its hand-off views need only the tile's views, so they run beside the tile's
@@ -183,12 +186,14 @@ background views "$common_skip" "$top_layout" view-check
 views_group=$!
 background modes "$common_skip" "$top_layout" mode-power
 modes_group=$!
+background routes "$common_skip" "$top_layout" top-arc-path
+routes_group=$!
 for check in skew tile-check scan-sim four-state ir-sum ir-maps vt-share; do
   step $check "$checks_skip" "$top_layout" make --no-print-directory $check
 done
 step top-arc-check "$common_skip" "" make --no-print-directory top-arc-check
-wait $flat_group $views_group $modes_group
-collect flat-timing view-check mode-power
+wait $flat_group $views_group $modes_group $routes_group
+collect flat-timing view-check mode-power top-arc-path
 
 # pictures of both layouts
 step tile-image "$tile_skip" "$tile_layout" make --no-print-directory tile-image
