@@ -278,9 +278,10 @@ the plan and the flow before the release 1.2 layouts were built.
        south-strip sinks whose centre lies inside tile (0,0), so its leaf buffer lands on the macro
        and its sinks stay far apart
      - medium
-     - each strip is regrouped on its own, with leaves in proportion to its sinks (at least one),
-       groups differ by at most one sink, and each leaf buffer goes beside the sink nearest its
-       group's centre; the lead is set after the regrouping
+     - the branch's leaves are built before the tree from consecutive groups along the strips, each
+       leaf buffer beside the sink nearest its group's centre, and equalized by whole delay steps
+       after the tree; the lead is set after that. Regrouping after the tree, per strip or over
+       both, spread the branch by up to 110 ps
      - the clock tree stage's clock report; sign-off's clock slew and the project's skew check
      - open: not run
    * - C-R4
@@ -296,8 +297,9 @@ the plan and the flow before the release 1.2 layouts were built.
        The nearest fclk spare flop was 74 um away, and using a cfgclk one would put an fclk flop in
        a cfgclk chain
      - medium
-     - each west cluster has one spare flop on cfgclk and one on fclk, each stitched into its own
-       clock's chains
+     - the west cluster nearest the clock control has one spare flop on fclk, stitched into the fclk
+       chains. With one in every west cluster the fclk leaf that took them spanned 85 um of the
+       strip and arrived 70 ps late
      - the scan shift simulation on the layout netlist
      - open: not run
    * - C-R6

@@ -836,10 +836,12 @@ delay buffers (BUFx4, about 33 ps each at SS) to the branch or to the H-tree. It
 delay step.
 
 The branch's sinks lie along the thin west and south strips. The tree builder's sink clustering
-can give one leaf buffer sinks more than 100 um apart there, which puts that leaf's clock slew near
-90 ps at SS. After the tree is built, the sinks are therefore regrouped along the strips (the west
-strip north to south, then the south strip west to east) into as many groups of equal size as the
-tree has leaves, and each leaf buffer, taken in the same order, moves to its group's centre.
+gave one leaf buffer sinks 140 um apart there, with a clock slew near 90 ps at SS, and moving its
+leaves afterwards unbalanced the tree. The branch's leaves are therefore built before the tree: its
+sinks, taken along the strips (the west strip north to south, then the south strip west to east),
+are cut into groups of at most 12, their sizes one apart at most, and each group gets a BUFx8 beside
+the sink nearest its centre. The tree builder builds the branch above those leaves, and each leaf
+then gets as many delay buffers as whole steps it is early against the latest leaf.
 
 The lead is there because the one-cycle paths between the branch and the tiles are not symmetric.
 With the branch balanced, the worst setup path of the top is a fabric input register into a tile's
@@ -1130,7 +1132,8 @@ spare cluster holds 19 cells, all RVT:
      - 4
      - 76
      - west strip, spread evenly over the span of the loader's and register port's flops
-     - one on cfgclk and one on fclk, from the fabric I/O branch, for the clock control beside them
+     - cfgclk, but one flop of the cluster nearest the clock control on fclk, from the fabric I/O
+       branch
    * - ``efpga_top``
      - 6
      - 114
@@ -1315,18 +1318,18 @@ simulation expects that polarity.
      - cfgclk
      - 36
    * - top 0
-     - the top's cfgclk flops, 4 spare flops of the west strip among them
+     - the top's cfgclk flops, 7 spare flops of the west strip among them
      - cfgclk
-     - 525
+     - 528
    * - top 1
      - tiles 0 to 7 in tile-index order
      - cfgclk
      - 288
    * - top 2 and 3
-     - the top's fclk flops, the 12 spare flops of the south strip and 4 of the west strip among
+     - the top's fclk flops, the 12 spare flops of the south strip and 1 of the west strip among
        them, shared west to east
      - fclk
-     - 111 each
+     - 110 and 109
 
 Each chain stays in one clock domain, so no lockup latch is needed. In shift mode scan_mode holds
 the configuration gates and pulse generators off, so a capture (scan_en at 0) clocks the flops

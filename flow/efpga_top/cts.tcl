@@ -256,86 +256,31 @@ proc register_branch {clock input start registers centre} {
   return $net
 }
 
-# The tree builder's sink clustering can put a long stretch of the thin south strip on one leaf (140 um
-# with the spare flops in), and with a sink count one above a multiple of the leaf size it hangs the
-# odd sink on a higher level, about 50 ps early. So the fclk branch's sinks are regrouped along the
-# strips, the west strip north to south and the south strip west to east, into as many groups as the
-# tree has leaves, shared between the strips by their sinks. The leaf buffers, taken in the same
-# order, each take one group and move beside the sink nearest its centre. On cfgclk, whose flops fill a block of the west strip, only a stray sink joins its nearest
-# leaf.
-proc regroup_leaves {root_net clock} {
-  global block dbu west_strip
-  set root [$root_net getName]
-  set leaves {}
-  set sinks {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {$name ne $root && ![string match clknet_*_${root} $name]} {
+# The tree builder's sink clustering puts long stretches of the thin south strip on one leaf (140 um
+# with the spare flops in, near 90 ps of clock slew at SS), and moving its leaves afterwards unbalanced
+# the tree by up to 110 ps. So the fclk branch's leaves are built first: its sinks, taken along the
+# strips (the west strip north to south, then the south strip west to east), are cut into groups of
+# at most the leaf fanout, sizes one apart at most, and each group gets a leaf buffer beside the sink
+# nearest its centre, which lies in a strip. The tree builder then builds the branch above them.
+proc build_leaves {net clock} {
+  global block dbu west_strip leaf_fanout leaf_buffer
+  set west_edge [expr {[[$block getCoreArea] xMin] + $west_strip * $dbu}]
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set is_leaf [string match clknet_leaf_* $name]
-    if {$is_leaf} {
-      lappend leaves $net
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend sinks [list $iterm $is_leaf]
-      }
-    }
-  }
-  if {$leaves eq {}} {
-    error "clock tree: no leaves under $root"
-  }
-  if {$clock eq "cfgclk"} {
-    foreach sink $sinks {
-      lassign $sink iterm is_leaf
-      if {$is_leaf} {
-        continue
-      }
-      lassign [centre_of [$iterm getInst]] x y
-      set nearest [lindex [lsort -real -index 1 [lmap net $leaves {list $net [distance_to_driver $net $x $y]}]] 0 0]
-      $iterm disconnect
-      $iterm connect $nearest
-      puts "clock tree: [[$iterm getInst] getName] moved to [$nearest getName]"
-    }
-    return
-  }
-
-  set west_edge [expr {[[$block getCoreArea] xMin] + $west_strip * $dbu}]
-  set west {}
-  set south {}
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
     lassign [centre_of [$iterm getInst]] x y
-    if {$x < $west_edge} {
-      lappend west [list $iterm [expr {-$y}] $x $y]
-    } else {
-      lappend south [list $iterm $x $x $y]
-    }
+    lappend keyed [list $iterm [expr {$x < $west_edge ? -$y : $x}] $x $y]
   }
-  set ordered {}
-  foreach net $leaves {
-    lassign [centre_of [net_driver $net]] x y
-    lappend ordered [list $net [expr {$x < $west_edge ? -1e9 - $y : $x}]]
-  }
-  set ordered [lmap pair [lsort -real -index 1 $ordered] {lindex $pair 0}]
-  set count [llength $leaves]
-  set total [llength $sinks]
-
-  # each strip gets leaves in proportion to its sinks, at least one where it has any
-  set west_leaves [expr {[llength $west] == 0 ? 0 : max(1, round($count * [llength $west] / double($total)))}]
-  set groups {}
-  foreach strip [list $west $south] leaves [list $west_leaves [expr {$count - $west_leaves}]] {
-    set strip [lsort -real -index 1 $strip]
-    set start 0
-    for {set group 0} {$group < $leaves} {incr group} {
-      set end [expr {round(($group + 1) * [llength $strip] / double($leaves))}]
-      lappend groups [lrange $strip $start [expr {$end - 1}]]
-      set start $end
-    }
-  }
-
-  foreach members $groups net $ordered {
+  set keyed [lsort -real -index 1 $keyed]
+  set total [llength $keyed]
+  set count [expr {int(ceil($total / double($leaf_fanout)))}]
+  set start 0
+  for {set group 0} {$group < $count} {incr group} {
+    set end [expr {round(($group + 1) * $total / double($count))}]
+    set members [lrange $keyed $start [expr {$end - 1}]]
+    set start $end
     set sum_x 0.0
     set sum_y 0.0
     foreach member $members {
@@ -344,23 +289,85 @@ proc regroup_leaves {root_net clock} {
     }
     set x [expr {$sum_x / [llength $members]}]
     set y [expr {$sum_y / [llength $members]}]
-    # the buffer goes to the sink nearest the centre, which lies in the strip
     set nearest [lindex [lsort -real -index 1 [lmap member $members {
       list $member [expr {abs([lindex $member 2] - $x) + abs([lindex $member 3] - $y)}]}]] 0 0]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] ${clock}_leaf_$group]
+    set leaf_net [clock_net ${clock}_leaf_${group}_out]
     foreach member $members {
       set iterm [lindex $member 0]
-      if {[$iterm getNet] ne $net} {
-        $iterm disconnect
-        $iterm connect $net
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    place_cell $leaf [list [expr {[lindex $nearest 2] / $dbu}] [expr {[lindex $nearest 3] / $dbu}]]
+  }
+  puts "clock tree: $clock, $total sinks on $count leaves built along the strips"
+}
+
+# The tree builder drives the built leaves from a few long nets, so their arrivals spread by some
+# 40 ps. Each leaf gets as many delay buffers in front of it as whole delay steps it is early against
+# the latest leaf, so that every leaf ends within half a step of it.
+proc equalize_leaves {clock} {
+  global block delay_buffer delay_step
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match ${clock}_leaf_* [$inst getName]] && [[$inst getMaster] getName] ne $delay_buffer} {
+      lappend leaves $inst
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach leaf $leaves {
+    set pins [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"]
+    lappend arrivals [list $leaf [mean_arrival $pins]]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap pair $arrivals {lindex $pair 1}]]
+  set earliest [tcl::mathfunc::min {*}[lmap pair $arrivals {lindex $pair 1}]]
+  set added 0
+  foreach pair $arrivals {
+    lassign $pair leaf arrival
+    set steps [expr {round(($latest - $arrival) / $delay_step)}]
+    for {set step 0} {$step < $steps} {incr step} {
+      add_delay $leaf [$leaf getName]_delay_$step
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  set after [lmap leaf $leaves {mean_arrival [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"]}]
+  puts [format "clock tree: %s leaves from %.1f to %.1f ps, %d delays added, then from %.1f to %.1f ps" $clock \
+    $earliest $latest $added [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+}
+
+# With a sink count one above a multiple of the leaf size, the tree builder hangs the odd sink on a
+# higher level, about 50 ps early, so such a sink joins its nearest leaf.
+proc join_stray_sinks {root_net} {
+  global block
+  set root [$root_net getName]
+  set leaves {}
+  set strays {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {$name ne $root && ![string match clknet_*_${root} $name]} {
+      continue
+    }
+    if {[string match clknet_leaf_* $name]} {
+      lappend leaves $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend strays $iterm
       }
     }
-    set driver [net_driver $net]
-    set master [$driver getMaster]
-    $driver setLocation [expr {round([lindex $nearest 2]) - [$master getWidth] / 2}] \
-      [expr {round([lindex $nearest 3]) - [$master getHeight] / 2}]
-    $driver setPlacementStatus PLACED
   }
-  puts "clock tree: $clock, $total sinks regrouped on $count leaves"
+  foreach iterm $strays {
+    lassign [centre_of [$iterm getInst]] x y
+    set nearest [lindex [lsort -real -index 1 [lmap net $leaves {list $net [distance_to_driver $net $x $y]}]] 0 0]
+    $iterm disconnect
+    $iterm connect $nearest
+    puts "clock tree: [[$iterm getInst] getName] moved to [$nearest getName]"
+  }
 }
 
 proc centre_of {inst} {
@@ -449,6 +456,9 @@ set configuration_tile_start [$block findInst cfgclk_centre]
 # register trees
 set fabric_register_end [net_driver $fabric_register_net]
 set configuration_register_end [net_driver $configuration_register_net]
+# One run of the tree builder takes both branches: a second run in the same session stops in its
+# characterization (CTS-0065).
+build_leaves $fabric_register_net fclk
 clock_tree_synthesis -clk_nets "[$fabric_register_net getName] [$configuration_register_net getName]" \
   -root_buf $clock_buffer \
   -buf_list $tree_buffers \
@@ -457,12 +467,12 @@ clock_tree_synthesis -clk_nets "[$fabric_register_net getName] [$configuration_r
   -sink_clustering_max_diameter $leaf_diameter \
   -dont_use_dummy_load \
   -repair_clock_nets
-regroup_leaves $fabric_register_net fclk
-regroup_leaves $configuration_register_net cfgclk
+join_stray_sinks $configuration_register_net
 detailed_placement
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+equalize_leaves fclk
 
 # balance, then legalize the delay buffers
 set fabric_latency [tile_insertion fclk]

@@ -104,9 +104,9 @@ foreach inst $held {
 }
 
 # Spare clusters are spread along the west strip over the span of the loader's and register port's
-# flops, with a flop on cfgclk and one on fclk, since the clock control lies there too, and along the
-# south strip over the span of the fabric I/O registers, with both flops on the ungated fclk. Their
-# flops join the chains of their clock.
+# flops, on cfgclk, and along the south strip over the span of the fabric I/O registers, on the
+# ungated fclk. The west cluster nearest the clock control has one flop on fclk for it, since the
+# nearest south cluster lies 55 um away. Their flops join the chains of their clock.
 proc flop_span {patterns axis} {
   set low inf
   set high -inf
@@ -134,10 +134,18 @@ source flow/common/spares.tcl
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set west_x [expr {([$core xMin] + $west_edge) / 2.0 / $dbu}]
 lassign [flop_span {u_loader/* u_regport/*} y] west_y0 west_y1
+set control_y [lindex [flop_span {u_clock_ctrl/*} y] 0]
+set configuration_port_net [[$block findBTerm cfgclk] getNet]
+set fabric_port_net [[$block findBTerm fclk] getNet]
+set west_ys {}
 for {set i 0} {$i < $spare_clusters_west} {incr i} {
-  set y [expr {$west_y0 + ($i + 0.5) * ($west_y1 - $west_y0) / $spare_clusters_west}]
-  spare_cluster spare_west_$i [list $west_x $y] [list [[$block findBTerm cfgclk] getNet] [[$block findBTerm fclk] getNet]] \
-    $scan_enable_net
+  lappend west_ys [expr {$west_y0 + ($i + 0.5) * ($west_y1 - $west_y0) / $spare_clusters_west}]
+}
+set nearest_west [lindex [lsort -real -index 1 [lmap i [lsearch -all $west_ys *] {
+  list $i [expr {abs([lindex $west_ys $i] - $control_y)}]}]] 0 0]
+for {set i 0} {$i < $spare_clusters_west} {incr i} {
+  set clocks [expr {$i == $nearest_west ? [list $configuration_port_net $fabric_port_net] : $configuration_port_net}]
+  spare_cluster spare_west_$i [list $west_x [lindex $west_ys $i]] $clocks $scan_enable_net
 }
 set south_y [expr {([$core yMin] + [lindex $ys 0 0]) / 2.0 / $dbu}]
 lassign [flop_span {u_fabric_io/*} x] south_x0 south_x1

@@ -28,10 +28,12 @@ set hole_centre {0.75 0.75}
 set clock_buffer BUFx12_ASAP7_75t_R
 set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set delay_buffer BUFx4_ASAP7_75t_R
+set delay_step 33.0
 set trunk_spacing 50.0
 # Leaves of the stock size left one fabric input register at 66 ps of clock slew at TT, over the
 # 60 ps limit.
 set leaf_fanout 12
+set leaf_buffer BUFx8_ASAP7_75t_R
 set leaf_diameter 30
 set rail_offset 2.16
 # The top's flops are balanced to within 30 ps of the tiles' latches, which with 33 ps delay steps
