@@ -130,7 +130,8 @@ Top ports
      - 2.0 ns
 
 Budgets count from the mean clock arrival at the port registers. Minimum external delays are 0.
-``scan_en`` and ``scan_mode`` are 0 outside shift. Every output is driven from a register, except
+``scan_en`` and ``scan_mode`` are 0 outside test. ``scan_mode`` stays 1 through a whole test, while
+``scan_en`` is 1 to shift and 0 for a capture cycle. Every output is driven from a register, except
 ``cfg_ready``, ``reg_ack`` and ``reg_rdata``, which are registers gated by the inverse of the
 domain's synchronized reset. The gating keeps them 0 in the first cycle of a reset, which a register
 alone would reach one edge late.

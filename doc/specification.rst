@@ -711,9 +711,15 @@ fabric logic are bounded in the func and load modes as a crossing.
        top the root gate is left free, since the tiles' channel inputs would otherwise have no
        timed path, so load mode times a superset of the fabric paths
    * - ``shift``
-     - both ports at 10 ns
-     - scan_en = 1. At the top scan_mode = 1 as well. In the tile scan_mode is left free, because
-       stopping the pulse clocks there would leave the channel outputs with no timed path
+     - both ports at 10 ns, one synchronous pair
+     - scan_en is free, so that capture (scan_en = 0) is timed with shift. At the top scan_mode = 1.
+       In the tile scan_mode is left free too, because stopping the pulse clocks there would leave
+       the channel outputs with no timed path
+
+In test the tester drives fclk and cfgclk from one 100 MHz source with their rising edges together,
+so the shift mode has no clock groups and times a path between the two clocks in the full cycle.
+scan_en reaches the scan flops of both clocks and is budgeted against each. The run handshake and
+the resets keep their bounds of one cycle with no hold check in shift as well.
 
 Case analysis that stops a clock leaves the stopped registers unclocked, and the timer then reports
 every endpoint that only those registers feed as unconstrained. A mode stops a clock only where every

@@ -93,10 +93,11 @@ set_input_delay {*}$configuration_clock -min 0 $frame_inputs
 
 # scan
 # The tile's chain runs on cfgclk. Outside shift mode its ports get half a cfgclk period like the frame bus.
+# In shift mode scan_en reaches only the frame register's scan flops, so it counts from cfgclk alone.
 set scan_budget [expr {$mode eq "shift" ? 2000 : $cfgclk_period / 2}]
 set scan_inputs [get_ports scan_in]
 if {$mode eq "shift"} {
-  lappend scan_inputs [get_ports scan_mode]
+  set scan_inputs [get_ports {scan_in scan_mode scan_en}]
 }
 set_input_delay {*}$configuration_clock -max $scan_budget $scan_inputs
 set_input_delay {*}$configuration_clock -min 0 $scan_inputs

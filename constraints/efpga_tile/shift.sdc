@@ -5,6 +5,9 @@ set fclk_setup_uncertainty 60
 set hold_uncertainty 10
 
 # clocks
+# The tester drives fclk and cfgclk from one 100 MHz source with their rising edges together, so in
+# shift mode the two are one synchronous pair, with no clock groups, and a path between them is timed
+# in the full 10 ns cycle.
 create_clock -name fclk -period $fclk_period [get_ports fclk]
 set_clock_uncertainty -setup $fclk_setup_uncertainty [get_clocks fclk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks fclk]
@@ -16,9 +19,10 @@ set_clock_uncertainty -hold $hold_uncertainty [get_clocks cfgclk]
 source constraints/efpga_tile/fabric.tcl
 
 # mode
-# Shift mode holds the scan enable. scan_mode stays free, because at 1 it stops the pulse generators in
-# the timer and leaves the channel outputs with no timed path.
-set_case_analysis 1 [get_ports scan_en]
+# No port is held, so that this mode times capture (scan_en at 0) as well as shift. scan_mode is 1
+# through a whole test, but at 1 it stops the pulse generators and word gates in the timer and leaves
+# the channel outputs, which only their latches drive, with no timed path. It only closes those clock
+# gates, so timing it free covers its value in test as well.
 
 # configuration crossing
 # Configuration latches are written only by a load, never during a shift, so their outputs are bounded

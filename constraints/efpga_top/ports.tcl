@@ -47,3 +47,13 @@ set_input_delay {*}$fabric_clock -max $scan_budget [get_ports {scan_in[2] scan_i
 set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$fabric_clock -max $scan_budget [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[2] scan_out[3]}]
+
+# scan enable
+# In shift mode scan_en selects between shift and capture, and it reaches the scan flops of both
+# clocks, so its budget is stated against each.
+if {$mode eq "shift"} {
+  set_input_delay {*}$configuration_clock -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$configuration_clock -min 0 [get_ports scan_en]
+  set_input_delay {*}$fabric_clock -max $scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports scan_en]
+}
