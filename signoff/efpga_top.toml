@@ -183,3 +183,19 @@ needs = [
   "build/handoff/efpga_top_func_FF_late.lib", "build/handoff/efpga_top_func_FF_early.lib",
   "build/handoff/efpga_top_FF.spef", "build/efpga_tile/views/efpga_tile_FF.spef",
 ]
+
+# the scan_en checks against fclk left out of both shift views at FF, which the view check must refuse
+# as a port timed in the layout alone. The check reads the flow's netlists and the hand-off's
+# parasitics, as for the fault above.
+[[fault]]
+name = "scan_en_arc_missing"
+build = "python3 tests/faults/view_scan_en_arc.py build/handoff/efpga_top_shift_FF_late.lib build/handoff/efpga_top_shift_FF_early.lib --clock fclk"
+command = "mkdir -p build/faults/views/top build/faults/views/tile && ln -sf ../../../handoff/efpga_top_FF.spef build/faults/views/top/FF.spef && ln -sf ../../../efpga_tile/views/efpga_tile_FF.spef build/faults/views/tile/FF.spef && make view-check VIEW_MODES=shift VIEW_CORNERS=FF VIEW_OUT=build/faults/views/scan VIEW_TOP_DEF=build/efpga_top/final/efpga_top.def VIEW_TOP_NETLIST=build/efpga_top/final/efpga_top.v VIEW_TILE_NETLIST=build/efpga_tile/final/efpga_tile.v VIEW_TOP_SPEF_DIR=build/faults/views/top VIEW_TILE_SPEF_DIR=build/faults/views/tile"
+says = "scan_en@fclk setup timed only in the flat design"
+release = true
+needs = [
+  "build/efpga_top/final/efpga_top.v", "build/efpga_top/final/efpga_top.def", "build/efpga_tile/final/efpga_tile.v",
+  "build/handoff/efpga_top.lef", "build/handoff/efpga_top_shift.sdc",
+  "build/handoff/efpga_top_shift_FF_late.lib", "build/handoff/efpga_top_shift_FF_early.lib",
+  "build/handoff/efpga_top_FF.spef", "build/efpga_tile/views/efpga_tile_FF.spef",
+]

@@ -16,6 +16,8 @@ GROUPS = (
     # outside shift, only the chain ends that reach functional logic are timed
     ("scan_in", lambda name: name.startswith("scan_in["), ("shift",)),
     ("scan_out", lambda name: name.startswith("scan_out["), ("shift",)),
+    # one line for each clock whose checks scan_en reaches
+    ("scan_en", lambda name: name.startswith("scan_en@"), ("shift",)),
 )
 
 # figures of a port line, after its name and direction

@@ -11,6 +11,40 @@ proc worst_path {side args} {
   return $worst
 }
 
+# worst path of one side from an input to the checks of one clock inside the macro, leaving out the
+# paths that pass through to an output
+proc worst_check {side port clock} {
+  set worst {}
+  foreach path [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $side \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[[get_property $path endpoint] is_top_level_port]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# longest or shortest arrival at an output from a clock edge, leaving out the paths that start at an
+# input port
+proc clock_to_output {side edge port} {
+  set found {}
+  foreach path [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side -group_path_count 16 \
+      -endpoint_path_count 16] {
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      continue
+    }
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    if {$found eq "" || ($side eq "max" && $arrival > $found) || ($side eq "min" && $arrival < $found)} {
+      set found $arrival
+    }
+  }
+  return $found
+}
+
 proc lowest {values} {
   set values [lsearch -all -inline -not $values none]
   return [expr {[llength $values] ? [format %.2f [tcl::mathfunc::min {*}$values]] : "none"}]
@@ -18,11 +52,21 @@ proc lowest {values} {
 
 # worst setup and hold slack of every port with a budget, and an output's longest and shortest
 # arrival from the clock pin's edge, one line a port
-# The resets carry a bound of the constraints instead of a budget, and scan_en and scan_mode are held
-# by case analysis, so they are left out.
+# The resets carry a bound of the constraints instead of a budget, and scan_mode is held by case
+# analysis, so they are left out. scan_en reaches the scan flops of both clocks, and also passes
+# through the chain-end gates to scan_out, so it gets one line for each clock with the checks inside
+# the macro alone. Its paths to scan_out count at scan_out's setup and hold, but not in its
+# clock-to-output.
 proc write_port_slacks {file} {
   set handle [open $file w]
   set ports [get_ports {fio_in* fio_out* cfg_data* cfg_valid cfg_ready reg_* scan_in* scan_out*}]
+  foreach clock {cfgclk fclk} {
+    set setup [worst_check max scan_en $clock]
+    set hold [worst_check min scan_en $clock]
+    puts $handle [join [lmap value [list scan_en@$clock input $clock $setup $hold none none] {
+      expr {[string is double -strict $value] ? [format %.2f $value] : ($value eq "" ? "none" : $value)}
+    }] " "]
+  }
   foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
     set direction [get_property [get_ports $port] direction]
     set clock none
@@ -49,12 +93,18 @@ proc write_port_slacks {file} {
         set worst_early [worst_path min -${edge}_to [get_ports $port]]
         if {$worst_late ne ""} {
           lappend setups [lindex $worst_late 0]
-          lappend lates [lindex $worst_late 1]
           set clock [lindex $worst_late 2]
         }
         if {$worst_early ne ""} {
           lappend holds [lindex $worst_early 0]
-          lappend earlies [lindex $worst_early 1]
+        }
+        set late_arrival [clock_to_output max $edge $port]
+        set early_arrival [clock_to_output min $edge $port]
+        if {$late_arrival ne ""} {
+          lappend lates $late_arrival
+        }
+        if {$early_arrival ne ""} {
+          lappend earlies $early_arrival
         }
       }
       set setup [lowest $setups]
