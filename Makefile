@@ -116,7 +116,20 @@ tile-views: tile-final
 	    $(OPENROAD) flow/efpga_tile/views.tcl || exit 1; \
 	done
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-views
+# timing of the final tile with its extracted parasitics at SS and FF, in func mode and in shift
+# mode, whose scan_en paths the flow's repair leaves untimed; one session each
+tile-final-timing: tile-final
+	@mkdir -p $(TILE_BUILD)/timing
+	@for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(TILE_ENV) SDC=constraints/efpga_tile/$$mode.sdc LIB_CORNER=$$corner INPUT=$(TILE_BUILD)/final/efpga_tile.odb \
+	      SPEF=$(TILE_BUILD)/timing/efpga_tile_$$corner.spef $(OPENROAD) flow/efpga_tile/corner.tcl \
+	      > $(TILE_BUILD)/timing/$${mode}_$$corner.log || exit 1; \
+	    grep -E '^(figure (corner|setup)|worst slack|tns)' $(TILE_BUILD)/timing/$${mode}_$$corner.log; \
+	  done; \
+	done
+
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-final-timing
 
 # the tile to its views, then the top's flow beside the tile's sign-off, the top's sign-off and the
 # project's own checks; SIGNOFF_RECORD=1 renews runs/signoff.csv, SIGNOFF_RELEASE=1 applies the release bars

@@ -235,9 +235,22 @@ foreach chain $scan_chains {
     lappend faults "$in_port: does not reach $out_port after $length flops"
   }
 }
-set enable_net [[$block findBTerm scan_en] getNet]
+# scan enables on scan_en, through its port buffer
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend enable_nets [$output getNet]
+        }
+      }
+    }
+  }
+}
 foreach flop $scan_flops {
-  if {[[$flop findITerm SE] getNet] ne $enable_net} {
+  if {[[$flop findITerm SE] getNet] ni $enable_nets} {
     lappend faults "[$flop getName]: SE not on scan_en"
   }
 }

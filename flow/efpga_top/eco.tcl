@@ -19,6 +19,22 @@ proc worst_hold {} {
 }
 
 puts "eco: before"
+worst_hold
+
+# scan_en is left free, as in the clock tree stage, and the scan ports get the budgets of the global
+# route stage: the scan inputs the room of shift mode, and scan_en the minimum of its shift budget
+# with no setup check. The setup figures with scan_en free include the scan outputs at functional
+# speed, which scan_en holds off in operation.
+unset_case_analysis [get_ports scan_en]
+foreach {clock ports} {cfgclk {scan_in[0] scan_in[1]} fclk {scan_in[2] scan_in[3]}} {
+  set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports $ports]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
+}
+foreach clock {cfgclk fclk} {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+}
+set_false_path -setup -from [get_ports scan_en]
+puts "eco: before, scan_en free"
 set hold_before [worst_hold]
 
 # Repair runs only where hold is short of the trigger at a corner. The routed database is passed
@@ -37,8 +53,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
-# hold repair at both corners, scan_en free as in the clock tree stage
-unset_case_analysis [get_ports scan_en]
+# hold repair at both corners
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement

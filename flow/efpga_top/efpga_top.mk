@@ -57,18 +57,21 @@ top-place: top-floorplan
 		env INPUT=$(TOP_BUILD)/3_pdn.odb OUTPUT=$(TOP_BUILD)/4_place.odb \
 		$(TOP_OPENROAD) flow/efpga_top/place.tcl
 
-# a database at each corner, with the tile's view of the same corner, one corner a session:
-# database, parasitics (placement or route), log name
+# a database at each corner, with the tile's view of the same corner, one corner and mode a session:
+# database, parasitics (placement or route), log name, modes
 define top_corners
-	for corner in SS FF; do \
-		env LIB_CORNER=$$corner PARASITICS=$(2) INPUT=$(TOP_BUILD)/$(1).odb $(TOP_OPENROAD) flow/efpga_top/corner.tcl \
-			> $(TOP_BUILD)/logs/$(3)_$$corner.log || exit 1; \
-		grep -E '^(report|tns|wns|worst)|[0-9]\.[0-9]+$$' $(TOP_BUILD)/logs/$(3)_$$corner.log; \
+	for mode in $(4); do \
+		for corner in SS FF; do \
+			env LIB_CORNER=$$corner PARASITICS=$(2) INPUT=$(TOP_BUILD)/$(1).odb \
+				$(subst SDC=$(TOP_SDC),SDC=constraints/efpga_top/$$mode.sdc,$(TOP_OPENROAD)) flow/efpga_top/corner.tcl \
+				> $(TOP_BUILD)/logs/$(3)_$${mode}_$$corner.log || exit 1; \
+			grep -E '^(report|tns|wns|worst)|[0-9]\.[0-9]+$$' $(TOP_BUILD)/logs/$(3)_$${mode}_$$corner.log; \
+		done; \
 	done
 endef
 
 top-timing: top-place
-	$(call top_corners,4_place,placement,top_timing)
+	$(call top_corners,4_place,placement,top_timing,func)
 
 # the routed tile's fclk latency at SS, which its views leave out
 top-tile-latency:
@@ -86,7 +89,7 @@ top-cts: top-place top-tile-latency
 		TOP_CORNERS='SS FF' $(TOP_OPENROAD) flow/efpga_top/cts.tcl
 
 top-cts-timing: top-cts
-	$(call top_corners,5_cts,placement,top_cts_timing)
+	$(call top_corners,5_cts,placement,top_cts_timing,func)
 
 # routing, then hold repair on the routed top with extracted parasitics at both corners
 top-route: top-cts
@@ -121,8 +124,10 @@ top-bumps: top-final
 		env ASAP7_USE_VT='RVT LVT' TILE_LEF=$(TOP_TILE_LEF) INPUT=$(TOP_BUILD)/final/efpga_top.odb \
 		OUTPUT=$(TOP_BUILD)/final/efpga_top.bumps.toml taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/bumps.tcl
 
+# shift mode as well, since the flow's repair times the scan paths only at functional speed and
+# leaves scan_en untimed
 top-final-timing: top-final
-	$(call top_corners,final/efpga_top,route,top_final_timing)
+	$(call top_corners,final/efpga_top,route,top_final_timing,func shift)
 
 # picture of the routed top: tiles, cells by unit, clock tree and pins
 top-picture: top-final

@@ -31,6 +31,15 @@ foreach {clock ports} {cfgclk {scan_in[0] scan_in[1]} fclk {scan_in[2] scan_in[3
   set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports $ports]
   set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
 }
+# scan_en has no budget outside shift, so its hold into the scan flops (-52 ps at SS in capture on
+# the release 1.1 layout) was never repaired. It gets the minimum of its shift budget against both
+# clocks here. Its setup is left to shift mode: at the functional periods the timer finds no common
+# period for the two clocks, and the setup misses that it then reads between them kept the resizer
+# from adding any hold buffer.
+foreach clock {cfgclk fclk} {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+}
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin
 
 # the moved and new cells are routed again

@@ -34,7 +34,10 @@ set classes [dict create \
   "frame bus to tiles" [list -from [get_pins u_loader/*/CLK] -to [get_pins -quiet {*u_tile/frame_* *u_tile/crst}]] \
   "configuration and register ports in" [list -from [get_ports {cfg_* reg_*}]] \
   "configuration and register ports out" [list -to [get_ports {cfg_* reg_*}]] \
-  "clock control to tiles" [list -from [get_pins u_clock_ctrl/*/CLK] -to [get_pins -quiet {*u_tile/fphase *u_tile/frst}]]]
+  "clock control to tiles" [list -from [get_pins u_clock_ctrl/*/CLK] -to [get_pins -quiet {*u_tile/fphase *u_tile/frst}]] \
+  "scan enable" [list -from [get_ports scan_en]] \
+  "fclk to cfgclk" [list -from [get_clocks fclk] -to [get_clocks cfgclk]] \
+  "cfgclk to fclk" [list -from [get_clocks cfgclk] -to [get_clocks fclk]]]
 dict for {class arguments} $classes {
   puts "report: class $class"
   report_checks -path_delay max -group_path_count 1 {*}$arguments -format summary
