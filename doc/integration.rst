@@ -364,10 +364,13 @@ Clocks and modes). Both are handed off, so that each mode's constraints have vie
 ``scan_en``, ``scan_mode`` and the scan ports of chains 0, 2 and 3 carry no arc, since those chain
 ends reach no functional logic.
 
-The shift views are written on the 10 ns shift clocks with ``scan_mode`` and ``scan_en`` held at 1, as
-the shift constraints hold them, so those two ports carry no arc. They time setup and hold at all
-four ``scan_in`` and the clock-to-output of all four ``scan_out``, chains 0 and 1 on cfgclk and chains
-2 and 3 on fclk. The other ports keep the arcs that they have in shift. At the fabric I/O,
+The shift views are written on the 10 ns shift clocks with ``scan_mode`` held at 1 and ``scan_en``
+free, as the shift constraints hold them, so that they serve capture as well as shift. ``scan_mode``
+carries no arc. ``scan_en`` carries a setup and a hold check against each clock, since it reaches the
+scan flops of both, and a combinational arc to ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[3]``
+through the gates at the ends of those chains. The views time setup and hold at all four ``scan_in``
+and the clock-to-output of all four ``scan_out``, chains 0 and 1 on cfgclk and chains 2 and 3 on
+fclk. The other ports keep the arcs that they have in shift. At the fabric I/O,
 configuration and register ports these equal the func views' arcs, except the checks of
 ``fio_in[47]``, which differ by up to 3.6 ps. The longest clock tree paths are shorter than in func
 (cfgclk 358.5 against 370.0 ps at FF for the rise), because shift holds the configuration word gates
@@ -477,6 +480,10 @@ through switch-box turns are timed by neither the views nor sign-off (see Routes
      - fclk
      - 2.0 ns in shift, 1.0 ns otherwise
      - 2.0 ns in shift, 1.0 ns otherwise
+   * - ``scan_en``
+     - fclk and cfgclk
+     - 2.0 ns in shift, held at 0 otherwise
+     -
    * - ``fclk_rst_n``, ``cfgclk_rst_n``
      - none
      - one fclk period from the port, no hold check
@@ -489,9 +496,12 @@ with 5 fF, as sign-off does. The budgets count from the mean clock arrival at th
 ``make view-check`` times the two views of every mode and corner in the wrapper with these
 constraints, and compares every port with flat timing of the layout in the same mode. Every port's
 setup and hold slack, and every output's longest and shortest clock-to-output, agree within the
-check's tolerance of 6 ps (run record "Checks: timing views of every mode, early and late"). The
-views, the port references above and the figures of this section come from ``make handoff`` on the
-final layouts of the release run of this version, which that run record names.
+check's tolerance of 6 ps (run record "Checks: timing views of every mode, early and late"). In
+shift, ``scan_en`` is compared once for each clock, at the macro's own checks, and its paths through
+to ``scan_out`` count in that output's setup and hold but not in its clock-to-output. The views, the
+port references above and the figures of this section come from ``make handoff`` on the final
+layouts of the release run of this version, which that run record names. The shift rows were read
+again on the same layouts with ``scan_en`` free (run record "Checks: scan capture in shift mode").
 
 .. list-table:: View check, views against the flat layout (ps, no derate)
    :header-rows: 1
@@ -518,19 +528,19 @@ final layouts of the release run of this version, which that run record names.
      - 1.9
    * - shift
      - SS
-     - 7,471.2 (``scan_out``)
-     - 109.8 (``scan_in``)
+     - 5,764.0 (``scan_out``, from ``scan_en``)
+     - 23.5 (``scan_en``)
      - 4.8
    * - shift
      - TT
-     - 7,584.3 (``scan_out``)
-     - 73.3 (``fio_out``)
+     - 5,808.8 (``scan_out``, from ``scan_en``)
+     - 17.1 (``scan_en``)
      - 3.1
    * - shift
      - FF
-     - 7,653.6 (``scan_out``)
-     - 46.3 (``fio_out``)
-     - 1.9
+     - 5,834.8 (``scan_out``, from ``scan_en``)
+     - 6.1 (``scan_en``)
+     - 2.1
 
 Power
 -----
@@ -706,13 +716,40 @@ its output.
      - the eastern half of the top's fclk flops
      - inverted
 
-Each chain stays in one clock domain, so no lockup latch is needed. For a shift, ``scan_mode`` and
-``scan_en`` are held at 1 and both clocks run at 10 ns (100 MHz), with 60 ps of setup and 10 ps of
-hold uncertainty and 2.0 ns budgets at the scan ports. ``scan_mode`` holds the configuration word
-gates and the pulse generators off and opens the root gate. A full load of the longest chain takes
-521 shifts (5.21 us). Both ends of chains 0, 2 and 3 are gated by ``scan_en``, so their scan outputs
-are 0 outside shift. ``scan_en`` and ``scan_mode`` must be 0 in functional operation. The
-configuration and user latches are not scanned and are tested through configuration loads.
+Each chain stays in one clock domain, so no lockup latch is needed. In test both clocks run at 10 ns
+(100 MHz), driven by the tester from one source with their rising edges together, with 60 ps of
+setup and 10 ps of hold uncertainty and 2.0 ns budgets at the scan ports. A full load of the longest
+chain takes 521 shifts (5.21 us). Both ends of chains 0, 2 and 3 are gated by ``scan_en``, so their
+scan outputs are 0 outside shift. The configuration and user latches are not scanned and are tested
+through configuration loads.
+
+``scan_mode`` is a static input. It is set before a test and held through every shift and capture
+cycle of it, and at 1 it holds the configuration word gates and the pulse generators off. ``scan_en``
+is 1 while the chains shift and 0 in a capture cycle, and while it is 1 it also opens the root gate.
+
+.. list-table:: Scan controls by mode, as the constraints of each mode hold them
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+   * - func
+     - 0
+     - 0
+   * - load
+     - 0
+     - 0
+   * - shift
+     - 1
+     - free: 1 to shift, 0 to capture
+
+The shift mode therefore times capture with shift. ``scan_en`` has the 2.0 ns budget (minimum 0)
+against both clocks, and the two clocks are one synchronous pair, so a path between them is timed in
+the full 10 ns cycle. The run handshake's crossings and the resets keep their bounds of one cycle
+with no hold check in shift too, so a capture pattern must treat the first stages of the handshake
+synchronizers (``u_clock_ctrl/u_run_sync.stage1`` and ``u_run_ctrl/u_echo_sync.stage1``) as unknown.
+Timed without those bounds, every such path holds at SS and FF but the run request's first stage,
+3.7 ps short at FF (run record "Checks: scan capture in shift mode").
 
 Reset and load sequence
 -----------------------
