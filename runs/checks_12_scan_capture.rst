@@ -253,7 +253,11 @@ release 1.1 layouts::
      - 6,847.8 / 6.1 against 6,846.0 / 7.4
 
 The check times both ends without derates, as the views are written, so its hold stays positive
-where sign-off's derated hold fails.
+where sign-off's derated hold fails. Against release 1.1's tables, only the setup and hold of
+``scan_out[0]``, ``scan_out[2]`` and ``scan_out[3]`` moved, to the paths from ``scan_en`` (at FF,
+``scan_out[2]`` hold from 136.9 to 11.9 ps flat), and every clock-to-output is unchanged. The func
+check at FF with the changed scripts gave release 1.1's tables line for line, with ``none`` in both
+``scan_en`` lines.
 
 The new fault script tests/faults/view_scan_en_arc.py leaves out the ``scan_en`` checks against one
 clock in a pair of views, or moves them by a number of ps. Both were run on copies of the FF shift
