@@ -713,10 +713,10 @@ the two clocks are one synchronous pair (see Shift mode).
        top the root gate is left free, since the tiles' channel inputs would otherwise have no
        timed path, so load mode times a superset of the fabric paths
    * - ``shift``
-     - both ports at 10 ns, rising edges together
-     - scan_mode = 1, scan_en free, so that shift and capture are both timed. In the tile's own
-       constraints scan_mode is left free, because at 1 it would stop the pulse clocks there and
-       leave the channel outputs with no timed path, and timing both of its values covers capture
+     - both ports at 10 ns, one synchronous pair
+     - scan_en is free, so that capture (scan_en = 0) is timed with shift. At the top scan_mode = 1.
+       In the tile scan_mode is left free too, because stopping the pulse clocks there would leave
+       the channel outputs with no timed path
 
 Case analysis that stops a clock leaves the stopped registers unclocked, and the timer then reports
 every endpoint that only those registers feed as unconstrained. A mode stops a clock only where every
@@ -739,23 +739,21 @@ leaves it free and the timer checks the scan path and the functional path into e
 the one mode. ``scan_en`` takes the scan port budget of 2.0 ns (minimum 0) against each test clock
 whose flops it reaches.
 
-With scan_mode at 1 the pulse generators and the configuration word gates are closed. A capture
-therefore clocks flops only, and the user registers and configuration latches hold. The capture
-paths run between the top's flops and the tiles' frame registers.
+At the top, scan_mode at 1 closes the pulse generators and the configuration word gates, so a
+capture clocks flops only, and the user registers and configuration latches hold. The tile's own
+shift mode leaves scan_mode free, because at 1 it would leave the channel outputs, which only the
+latches drive, with no timed path, and timing both of its values covers its value in test. The
+configuration latches keep their bound of one cycle with no hold check in shift mode too.
 
 The tester drives fclk and cfgclk from one 100 MHz source with their rising edges together, so in
-shift mode the two clocks are timed as one synchronous pair, with no clock groups. Every path
-between the two domains is timed in the full 10 ns cycle, for setup and for hold. These are the run
-handshake's synchronizers and the restart request, and at the top the tile views' cfgclk arcs from
-the configuration latches, which the loader writes through the tiles' frame interface, to the
-channel outputs. Each tree reaches its registers less than 0.7 ns after its port (mean arrival 0.671
-ns for fclk and 0.677 ns for cfgclk at SS, 0.367 and 0.345 ns at FF, in the sign-off of release 1.1,
-run record "Release 1.1 from an empty build"). A path between the domains therefore sees at most one
-tree's latency as skew, under 7% of the period, which leaves more than 9 ns for setup. Since the two
-trees reach their registers within 25 ps of each other on the mean, a hold check between the domains
-is of the same size as one within a domain and is repaired in the same way. That hold check assumes
-the two edges together at the ports, so the chip's test clocking must keep the skew between them
-within the hold slack that sign-off reports for those paths.
+shift mode the two clocks are timed as one synchronous pair, with no clock groups, and a path between
+the two domains is timed in the full 10 ns cycle. The only such paths are the run handshake, the
+restart request and the resets, and they keep the bounds of their crossings with no hold check, as in
+the func and load modes (setup has 9.6 to 9.8 ns of the cycle). Their hold would otherwise rest on
+the skew between the two test clocks at the macro's pins, which the chip sets: without the bounds,
+the run request into its synchronizer reads -3.7 ps of hold at FF on the release 1.1 layout. A
+capture can therefore change a synchronizer's first stage, and the capture patterns treat those
+stages as unknown (see the integration notes).
 
 Shift and capture are timed for setup and hold at SS and FF in the flow's repair and final reports,
 in sign-off's shift mode and in flat timing. The shift views carry setup and hold arcs for
