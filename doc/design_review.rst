@@ -269,10 +269,14 @@ the plan and the flow before the release 1.2 layouts were built.
        macro's pins. 30 ps of skew from the chip's test clocking takes the run request into the
        synchronizer a capture early
      - high
-     - a skew budget between the two test clocks at the pins, stated in the integration notes and
-       timed in shift mode as a clock uncertainty between the two clocks, to which the flow repairs
-     - sign-off's shift mode at FF, hold of the crossing paths
-     - open: not run
+     - the paths between the two clocks (run handshake, restart request, resets) keep the bounds
+       of their crossings in shift mode, with no hold check, so no hold rests on the skew between
+       the test clocks; capture patterns treat the synchronizers' first stages as unknown, as the
+       integration notes state. Without the bounds the run request reads -3.7 ps of hold at FF on
+       the release 1.1 layout
+     - check_setup and sign-off's shift mode at both levels; run record "Checks: scan capture in
+       shift mode"
+     - open: not run on the release 1.2 layouts
    * - C-R3
      - Regrouping the branch's sinks over both strips gives a group with 14 west-strip and 13
        south-strip sinks whose centre lies inside tile (0,0), so its leaf buffer lands on the macro
@@ -329,9 +333,11 @@ the plan and the flow before the release 1.2 layouts were built.
      - The configuration latches' arcs were counted as capture paths in shift mode although the
        latches hold there, and the latch bound was not kept in shift mode
      - low
-     - the configuration latches keep their bound with no hold check in shift mode at both levels
+     - the configuration latches keep their bound with no hold check in shift mode at both levels,
+       and the text names the paths between the clocks as the run handshake, the restart request
+       and the resets
      - check_setup and sign-off's shift mode at both levels
-     - open: not run
+     - open: not run on the release 1.2 layouts
    * - C-R10
      - "Stacks of at most four cuts" from M7 to the rails: the stack takes a cut on every layer from
        V2 to V6
