@@ -751,6 +751,74 @@ synchronizers (``u_clock_ctrl/u_run_sync.stage1`` and ``u_run_ctrl/u_echo_sync.s
 Timed without those bounds, every such path holds at SS and FF but the run request's first stage,
 3.7 ps short at FF (run record "Checks: scan capture in shift mode").
 
+Spare cells
+-----------
+
+Spare cells are placed for metal-only ECOs. They are grouped in clusters of 19 RVT cells, each with
+its gate inputs tied to the cluster's TIELO cell and its flops' D tied low. The gates and tie cells
+are fixed in place and marked dont_touch. The spare flops are clocked and stitched into the scan
+chains, so a flop taken by an ECO stays scanned. An ECO reconnects a spare's inputs from the tie net
+to the logic it needs and its output onward, on M2 to M4.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - note
+   * - SDFHx1
+     - 2
+     - scan flop, on the clock named below, D tied low, SE on ``scan_en``
+   * - NAND2x1, NOR2x1
+     - 2 each
+     -
+   * - NAND3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1
+     - 1 each
+     -
+   * - AO22x1
+     - 1
+     - with an INVx2 of the cluster, a two-input mux (the library has no mux cell)
+   * - INVx2, BUFx2
+     - 2 each
+     -
+   * - TIELOx1
+     - 1
+     - drives every tied input of the cluster
+   * - TIEHIx1
+     - 1
+     - a constant 1 for an ECO, output unconnected
+
+.. list-table:: Spare clusters (instance names ``spare_<cluster>_<cell>_<index>``)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - region
+     - flops
+   * - ``efpga_top``
+     - ``spare_west_0`` to ``spare_west_3``
+     - west strip, x = 9.6 um, spread over the loader's and register port's flops (y = 39.1, 59.3,
+       79.5 and 99.7 um)
+     - cfgclk, chain 0, but ``spare_west_0_sdfhx1_1``, the flop nearest the clock control, on fclk
+       in chain 2
+   * - ``efpga_top``
+     - ``spare_south_0`` to ``spare_south_5``
+     - south strip, y = 6.2 um, spread over the fabric I/O registers (x = 71.0, 123.2, 175.5, 227.7,
+       280.0 and 332.3 um)
+     - fclk, ungated, chains 2 and 3
+   * - ``efpga_tile``
+     - ``spare_frame``
+     - 5 um north of the frame register, in the middle of the south edge
+     - cfgclk, the tile's chain
+   * - ``efpga_tile``
+     - ``spare_pulse``
+     - at the centre of the four pulse generators, about 8 um south of the tile's centre
+     - cfgclk, the tile's chain
+
+The top has 190 spare cells (20 flops), and each tile 38 (4 flops), 304 in the eight tiles. Every
+register of the loader, the register port and the fabric I/O strip lies within about 33 um of a
+cluster (specification, section Spare cells).
+
 Reset and load sequence
 -----------------------
 
