@@ -21,8 +21,10 @@ foreach port {scan_mode scan_en} {
 }
 repair_design
 
-# The frame decode is constant in func mode, where frame_we is 0, and switches in load mode.
-unset_case_analysis [get_ports frame_we]
+# The frame decode is constant in func mode, where frame_we is 0, and switches in load mode. scan_en
+# switches in shift mode, and its net reaches the spare flops among the pulse generators too, 30 um
+# from the frame register (357 ps of slew at SS against 320 unrepaired).
+unset_case_analysis [get_ports {frame_we scan_en}]
 repair_design
 
 # new buffers join the supplies

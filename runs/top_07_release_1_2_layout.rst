@@ -1,0 +1,135 @@
+Top: spare cells, supply grid and fabric I/O clock of release 1.2
+===================================================================
+
+Release 1.2 adds spare cells to both levels, brings the top's own static drop under its 1.0% design
+target, and moves the fabric I/O registers' clock for setup margin. These runs built the top with
+``make top-bumps`` on this machine's build, first on the release 1.1 tile's views and then on the
+tile with its spare cells, and timed the results with ``signoff run --only``. They are development
+runs; the record and release runs of release 1.2 are separate.
+
+Supply grid
+-----------
+
+Sign-off's IR check on the release 1.1 top (a pair of M8 and M9 straps every 10 um, 1.6 um wide) was
+repeated outside sign-off with its own script and one group of layer or via resistances halved at
+a time, to find where the drop lies:
+
+.. list-table:: Top's own drop at the virus power, release 1.1 layout
+   :header-rows: 1
+
+   * - resistance halved
+     - VDD
+     - VSS
+   * - none (sign-off)
+     - 1.13%
+     - 1.22%
+   * - M8 and M9 sheet resistance
+     - 0.78%
+     - 0.83%
+   * - M7 sheet resistance
+     - 1.07%
+     - 1.15%
+   * - V7 and V8 cuts
+     - 1.11%
+     - 1.19%
+
+Most of the drop is lateral on M8 and M9 between the bumps. Straps of 3.2 um stopped pdngen
+(``PDN-0107 Width (3.2000 um) specified for layer M8 is greater than maximum width (2.0000 um)``),
+so the metal went into more pairs: a pair every 5 um. The first such grid, 1.6 um straps 0.8 um
+apart, broke the kit's spacing of 1.0 um between straps of 1 um or more (design review C-R1), and
+the grid is now 1.5 um straps, 1.0 um apart, every 5 um. pdngen drops the edge pairs that would
+stand outside the core. The bump footprints cover more straps, so the committed sources grow from
+33 and 60 points to 99 and 90.
+
+.. list-table:: Top's own drop at the virus power, sign-off's ir
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - release 1.1, 1.6 um every 10 um
+     - 1.13%
+     - 1.22%
+   * - 1.5 um every 5 um, release 1.1 tile's views, leaves regrouped per strip
+     - 0.77%
+     - 0.78%
+   * - 1.5 um every 5 um, built leaves (run 6)
+     - 0.62%
+     - 0.78%
+
+Fabric I/O clock
+----------------
+
+The worst top setup of release 1.1, +6.7 ps at SS, is a fabric input register into a tile's
+``chan_s_in``, one cycle, set by the register's late clock. The fclk register branch now aims at a
+lead of 35 ps over the tiles' latches and stops within half a delay step of it.
+
+The first build with the lead gained only 3 ps at global route (-24.3 against -27.7 ps). The path
+showed why::
+
+   88.8    0.0  762.9 ^ u_fabric_io/fabric_in[25]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+   1.4   39.6  109.8  872.7 v u_fabric_io/fabric_in[25]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+
+The clock slew at the register was 88.8 ps (37.5 ps in release 1.1), and its clock-to-output 14 ps
+longer. With the 12 spare flops of the south strip in, the tree builder's sink clustering gave one
+leaf sinks from x = 128 to 268 um. In release 1.1 its leaves spanned up to 82 um. Three ways of
+mending the leaves after the tree were tried, read by the clock tree stage's report of the branch's
+widest register from the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaves
+     - widest from the mean
+   * - release 1.1, the tree builder's clustering
+     - 24.1 ps
+   * - regrouped after the tree along both strips, buffer at the group's centre
+     - 20.5 ps
+   * - regrouped per strip, leaves shared by sinks, one fclk spare flop in every west cluster
+     - 111.5 ps
+   * - regrouped along both strips, buffer beside a sink, same spare flops
+     - 107.4 ps
+   * - built before the tree along both strips, equalized by whole delay steps after it, one fclk
+       spare flop in the west cluster nearest the clock control
+     - 22.3 ps
+
+Moving a leaf buffer after the tree leaves its input net as the tree builder balanced it, so a leaf
+moved far, into the west strip, came 70 to 110 ps late; the fclk spare flops spread along the west
+strip, up to 85 um from the clock control, added their own late leaf. The flow now builds the
+branch's leaves first (``build_leaves`` in flow/efpga_top/cts.tcl): 19 leaves of 11 or 12 sinks in
+order along the strips, each BUFx8 beside the sink nearest its group's centre. The tree builder
+takes them as its sinks (a second run of it in the same session stops with ``CTS-0065``, so one run
+takes both branches) and drives them from two long nets, which spread their arrivals from 514.1 to
+554.9 ps; 13 delay buffers in front of the early leaves bring them to 535.5 to 570.6 ps. The
+cfgclk tree hung one of its 529 sinks on a higher level, 48.5 ps early, so such a sink now joins
+its nearest leaf.
+
+Run 6, on the release 1.1 tile's views with the release 1.1 constraints, timed by
+``signoff run --only slack,clocks,electrical,power,ir,equiv,placement,routing,grid,drc,lvs``:
+11 of 11 checks passed, setup +33.3 ps at SS, hold +20.7 ps, power 52.09 mW, drop 0.62% and 0.78%.
+Its flow ECO stage read ``SS setup 33.1 hold 71.2`` and ``FF setup 475.1 hold 24.2``. The branch
+stopped at 723.0 against 773.9 ps of tile latch arrival at placement, a lead of 51 ps, the upper end
+of the stop rule's range (design review C-R8).
+
+Spare cells
+-----------
+
+Ten clusters of 19 cells at the top (190 cells, 2.0% of the top's 9,537) and two in the tile (38
+cells). The placement log of the top::
+
+   spares: spare_west_0, 19 cells at 9.612 39.103
+   ...
+   spares: spare_south_5, 19 cells at 332.27091666666666 6.21
+   scan stitch: scan_in[0] to scan_out[0] through 528 flops on cfgclk
+   scan stitch: scan_in[2] to scan_out[2] through 110 flops on fclk
+   scan stitch: scan_in[3] to scan_out[3] through 109 flops on fclk
+
+and of the tile::
+
+   spares: spare_frame, 19 cells at 39.26003125 7.874375000000001
+   spares: spare_pulse, 19 cells at 37.9285 31.2535
+   stitch: chain scan_in to scan_out, 36 flops, first u_frame.data\[18\]$_SDFF_PP0_, last spare_pulse_sdfhx1_0
+
+The tile with its spares routes as before: global route without overflow, 157,814 um of wire
+against 157,634 um, and the same placed setup (0 ps, borrowing) and hold (-61.4 ps before repair)
+as release 1.1. Equivalence and LVS pass at the top with the spares in (run 6).
