@@ -14,9 +14,19 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: before setup %.1f hold %.1f" $setup_before $hold_before]
 
+# scan_en switches in shift mode, where it has a budget against cfgclk, whose flops alone it reaches.
+# Here it gets the minimum of that budget and no setup check, so that its hold into the scan flops
+# is repaired too: the buffered scan_en net read -17.4 ps of hold at SS in shift.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival cfgclk] -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: before, scan_en free, hold %.1f" $hold_before]
+
 # Repair runs only for a miss at SS. With the clock tree stage's margin of 40 ps as the trigger, the
-# router stopped on a port net whose wires the new buffer had cut (checkConnectivity, frame_data).
-set hold_margin 40
+# router stopped on a port net whose wires the new buffer had cut (checkConnectivity, frame_data),
+# so the margin is the specification's 10 ps for hold, which no functional endpoint is below.
+set hold_margin 10
 # The routed database is passed on as it was read, since extraction drops the router's patches.
 if {$hold_before >= 0} {
   puts "eco: nothing to repair"
@@ -36,8 +46,6 @@ foreach inst [$block getInsts] {
 # hold repair
 # Setup is not repaired here. On the routed tile the resizer read the south I/O segment paths at
 # -146.8 ps against -9.3 ps extracted, and crashed when it rebuffered them (RSZ-0075, signal 11).
-# scan_en is left free, as in the clock tree stage, so that shift paths keep their hold.
-unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 # hold cells are freed as in the clock tree stage
 set hold_cells [get_cells *.u_reg_?.u_hold]
