@@ -4,35 +4,49 @@ source flow/efpga_tile/settings.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock M4-$max_routing_layer
 
-# extracted parasitics of the routed tile
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(OUTPUT)].spef
-write_spef $spef
-read_spef $spef
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before setup %.1f hold %.1f" $setup_before $hold_before]
-
 # scan_en switches in shift mode, where it has a budget against cfgclk, whose flops alone it reaches.
 # Here it gets the minimum of that budget and no setup check, so that its hold into the scan flops
 # is repaired too: the buffered scan_en net read -17.4 ps of hold at SS in shift.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival cfgclk] -min 0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco: before, scan_en free, hold %.1f" $hold_before]
-
-# Repair runs only for a miss at SS. With the clock tree stage's margin of 40 ps as the trigger, the
-# router stopped on a port net whose wires the new buffer had cut (checkConnectivity, frame_data),
-# so the margin is the specification's 10 ps for hold, which no functional endpoint is below.
-set hold_margin 10
-# The routed database is passed on as it was read, since extraction drops the router's patches.
-if {$hold_before >= 0} {
-  puts "eco: nothing to repair"
-  file copy -force $::env(INPUT) $::env(OUTPUT)
-  exit
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival cfgclk] -min 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
+
+# Extraction drops the router's patches, which the router then reads as broken nets
+# (checkConnectivity on frame_data[7] and 26 others), so the repair runs in a session of its own on
+# the routed database as read, with the parasitics of this one.
+if {![info exists ::env(ECO_SPEF)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(OUTPUT)].spef
+  write_spef $spef
+  read_spef $spef
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: before setup %.1f hold %.1f" $setup_before $hold_before]
+  free_scan_enable
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco: before, scan_en free, hold %.1f" $hold_before]
+
+  # Repair runs only for a miss at SS.
+  if {$hold_before >= 0} {
+    puts "eco: nothing to repair"
+    file copy -force $::env(INPUT) $::env(OUTPUT)
+    exit
+  }
+  set status [catch {exec env ECO_SPEF=$spef openroad -threads $::env(NUM_CORES) -exit -no_init \
+    flow/efpga_tile/eco.tcl >@ stdout 2>@ stderr}]
+  exit $status
+}
+
+read_spef $::env(ECO_SPEF)
+set spef $::env(ECO_SPEF)
+free_scan_enable
+# With the clock tree stage's margin of 40 ps, the router stopped on a port net whose wires the new
+# buffer had cut (checkConnectivity, frame_data), so the margin is the specification's 10 ps for
+# hold, which no functional endpoint is below.
+set hold_margin 10
 
 # cells as routed
 # They are locked, so that only new hold buffers are placed and only their nets are routed again.
@@ -93,6 +107,7 @@ check_power_grid -net VSS
 
 # the database goes out before extraction, which drops the router's patches
 write_db $::env(OUTPUT)
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
