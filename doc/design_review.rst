@@ -262,7 +262,7 @@ the plan and the flow before the release 1.2 layouts were built.
      - high
      - straps of 1.5 um, 1.0 um apart within a pair and between pairs, at the 5 um pitch
      - the top's sign-off drc and ir on the release 1.2 layout
-     - open: not run
+     - pass in development runs: the top's drc with the 1.5 um straps, and ir 0.63% and 0.78%
    * - C-R2
      - In shift mode the hold checks between fclk and cfgclk (the run handshake's synchronizers) keep
        only the repair margin, about 10 ps, against any skew between the two test clocks at the
@@ -287,7 +287,7 @@ the plan and the flow before the release 1.2 layouts were built.
        after the tree; the lead is set after that. Regrouping after the tree, per strip or over
        both, spread the branch by up to 110 ps
      - the clock tree stage's clock report; sign-off's clock slew and the project's skew check
-     - open: not run
+     - pass in a development run: sign-off's clocks at the top (port skew, clock slew); widest fclk register 22.3 ps from the mean at placement
    * - C-R4
      - The stop rule allows a lead of 18.5 to 51.5 ps. With a tile at its 80 ps skew limit, the
        branch's spread and the lead could take the macro's skew past 100 ps
@@ -320,7 +320,7 @@ the plan and the flow before the release 1.2 layouts were built.
      - low
      - a NAND3x1 completes the cluster to 19 cells
      - the spare count in the placement log
-     - open: not run
+     - pass: 19 cells a cluster in the placement logs of both levels
    * - C-R8
      - "One delay step" does not follow from the stop rule, which allows 18.5 to 51.5 ps, and at
        18.5 ps the input registers' setup is only 25 ps

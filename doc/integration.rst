@@ -187,9 +187,9 @@ Monitor holes
 Each tile has a 12 x 12 um hole for one of the SoC's thermal and process monitors. In the tile it
 spans x = 52.704 to 64.704 um and y = 52.650 to 64.650 um from the tile's lower-left corner, and it is
 blocked for placement and on M1 to M6. The top places an M7 obstruction over each hole, so that no
-signal of the top crosses it. The top's M8 and M9 supply straps (1.6 um wide at a 10 um pitch) do
-pass over every hole, two or three of each layer, so a monitor connection from above must come
-down between them.
+signal of the top crosses it. The top's M8 and M9 supply straps (1.5 um wide, a VDD and VSS pair
+every 5 um, 1.0 um apart) pass over every hole, four or five of each layer, so a monitor connection
+from above must come down through the 1.0 um gaps between them.
 
 .. list-table:: Monitor holes on the final outline (um)
    :header-rows: 1
@@ -633,7 +633,7 @@ Bumps
 
 VDD and VSS bumps alternate at a 50 um pitch in a checkerboard centred on the die, with a VDD bump
 at the centre (183.303, 90.855 um). The final outline holds 7 columns and 3 rows, 11 VDD and 10 VSS
-bumps, each on a 16 um square footprint on M9 over one VDD strap or two VSS straps.
+bumps, each on a 16 um square footprint on M9 over three straps of its own rail.
 
 .. list-table:: Bump sites of the final top by centre, rows at y and columns at x (um)
    :header-rows: 1

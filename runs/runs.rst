@@ -268,3 +268,23 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,143.9
      - 9,537 placed cells
+   * - Top: spare cells, supply grid and fabric I/O clock of release 1.2
+     - top
+     - sign-off slack, clocks, constrained, power and ir on the spare tile (development)
+     - +29.2
+     - 0
+     - +22.6
+     - 0
+     - not run
+     - not read
+     - not read
+   * - Top: spare cells, supply grid and fabric I/O clock of release 1.2 (run 6, release 1.1 tile's views)
+     - top
+     - sign-off slack, clocks, power, ir, equiv, placement, routing, grid, drc and lvs (development)
+     - +33.3
+     - 0
+     - +20.7
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,178.4
+     - 9,839 placed cells

@@ -133,3 +133,62 @@ and of the tile::
 The tile with its spares routes as before: global route without overflow, 157,814 um of wire
 against 157,634 um, and the same placed setup (0 ps, borrowing) and hold (-61.4 ps before repair)
 as release 1.1. Equivalence and LVS pass at the top with the spares in (run 6).
+
+On the tile with its spares and the constraints of release 1.2
+--------------------------------------------------------------
+
+The tile was rebuilt with its spare cells and the scan capture changes (``scan_en`` buffered at its
+port and repaired for slew with the frame decode), at commit 974c625. ``signoff run --only`` of
+placement, structure, lvs, crossings, equiv, electrical, parasitics, corners, routing, grid, drc and
+slack passed every check but slack, which missed hold in shift mode on ``scan_en`` at every corner::
+
+   fail hold/shift/SS: -0.017353 ns (at least 0), scan_en to u_frame.data[20]$_SDFF_PP0_/SE; 11 of 3740 endpoints miss
+
+The tile's flow gave ``scan_en`` no budget, so its repair never timed that path; with the net now
+buffered the SE pins see it 40 ps sooner than in release 1.1. The tile's ECO stage now times
+``scan_en`` with the minimum of its shift budget and repairs hold to 10 ps. Its first attempt
+repaired 3 buffers, and the router then stopped on 27 nets that nobody had touched::
+
+   Error: checkConnectivity break, net frame_data[7]
+
+since extraction had dropped the router's patches in that session. The repair now runs in a session
+of its own on the routed database as read, with the first session's parasitics; that run was still
+routing when this record was written.
+
+The top built on that tile (before its ECO), with the constraints of release 1.2 and the bump
+sources written from it, timed by ``signoff run --only slack,clocks,constrained,power,ir``::
+
+   PASS  slack        45 of 45 items passed, 130 s
+   PASS  power        4 of 4 items passed, 220 s
+   PASS  clocks       24 of 24 items passed, 257 s
+   PASS  constrained  26 of 26 items passed, 257 s
+   PASS  ir           2 of 2 items passed, 410 s
+   figures: power_mw=52.092 period_ns=1.111 setup_slack_ns=0.029239 hold_slack_ns=0.022612
+
+and the flow's ECO stage::
+
+   eco: SS setup 29.0 hold 70.7
+   eco: FF setup 475.4 hold 23.5
+
+.. list-table:: Top, release 1.1 against release 1.2 development run
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 development
+   * - setup at SS
+     - +6.7 ps
+     - +29.2 ps
+   * - hold at FF
+     - +15.6 ps
+     - +22.6 ps
+   * - own drop VDD, VSS
+     - 1.13%, 1.22%
+     - 0.63%, 0.78%
+   * - power at the virus load
+     - 52.03 mW
+     - 52.09 mW
+
+Not run on the release 1.2 layouts: the tile after its ECO, sign-off's bench, gate-level simulation,
+mutants, coverage, rebuilt and faults, the hand-off views, and the project's own checks (skew, flat
+timing, scan shift, four-state, IR sum, view check, arc tables). They are the record run's.

@@ -56,10 +56,30 @@ uncertainty, and feeds the top's supply at its bumps.
 ## Status
 
 Release 1.1 is signed off. Both levels gave `SIGNOFF PASS` with the release bars and every project
-check passed. The RTL is frozen (specification, section RTL freeze). The changes made since
-release 1.1 (spare cells, the top's M8 and M9 straps and clock tree, and the builds' tool records
-and stage digests) have not yet been through `make signoff`. The hand-off is described in the
-release notes and the integration notes. These items are open:
+check passed. The RTL is frozen (specification, section RTL freeze). The hand-off is described in the
+release notes and the integration notes.
+
+Release 1.2 is in progress and not signed off. Its layout changes have landed in the flow: spare
+cells at both levels, M8 and M9 strap pairs every 5 um, the fabric I/O branch leading the tiles'
+latches, scan capture timed in shift mode with `scan_en` in the views, tile arc tables taken at
+their pins' loads in place, and builds that record their tools, processor and stage digests. They
+have been built and partly timed on this machine's build, but not yet through `make signoff`
+(figures below; run records "Top: spare cells, supply grid and fabric I/O clock of release 1.2",
+"Checks: scan capture in shift mode", "Checks: tile arc tables in place" and "Checks: builds that
+repeat"):
+
+| target | limit | release 1.2 layouts, development runs | run |
+|---|---|---|---|
+| top setup at SS, every mode | at least +20 ps (design margin) | +29.2 ps (release 1.1: +6.7 ps) | top on the spare tile, `signoff run --only slack,clocks,constrained,power,ir`, commit 974c625 |
+| top hold at FF | at least +10 ps | +22.6 ps | same run |
+| top's own drop at the virus power | 1.0% per rail (design target) | VDD 0.63%, VSS 0.78% (release 1.1: 1.13%, 1.22%) | same run |
+| top clocks, power | sign-off's clocks; given | clocks pass (port skew, clock slew); 52.09 mW | same run |
+| spare cells | about 2% of the top's cells, in both levels | 190 at the top (2.0%), 38 a tile; equivalence, LVS and DRC pass at the top with them | placement logs; run 6 of the top record |
+| tile with spares | timing and routing kept | equivalence, LVS, DRC, electrical, crossings and routing pass; hold in shift mode missed on `scan_en` (-17.4 ps), repaired by the tile's ECO stage (rerouting when this was written) | tile sign-off checks, commit 974c625 |
+| scan capture | timed in shift at SS and FF | `scan_en` budgeted against both clocks, in the shift views and the view check; the top's shift hold met | run record "Checks: scan capture in shift mode" |
+| tile arc tables | safe for setup and hold on three routes | on the release 1.1 layouts, sums of early rows at or below flat shortest and of late rows at or above flat longest within 0.5 ps; release 1.1's tables fail | run record "Checks: tile arc tables in place" |
+
+These items are open:
 
 - The timer does not end on the fabric's latch loops with the user registers' D-to-Q arcs in
   place, a tool limit listed in `signoff/pending`. The constraints cut the arcs and `make borrow`
@@ -69,10 +89,13 @@ release notes and the integration notes. These items are open:
   shows at no port in functional or load operation, because the first edge that the tiles or the
   output registers take is the fourth after the fclk reset. The scan check captures it on the
   layout netlist, but the RTL bench has no chains.
-- The top's drop is 1.13% (VDD) and 1.22% (VSS) at the virus power, 1.10% and 1.22% at the tiles'
-  supply nodes, above its design target of 1.0%, though the summed limits hold. It lies mostly
-  along M8 and M9 between the bumps (specification, section Power grid). Sign-off puts each tile's
-  current into one node a rail, which overstates the drop across a tile.
+- Release 1.1's top drops 1.13% (VDD) and 1.22% (VSS) at the virus power, above its design target
+  of 1.0%, though the summed limits hold. The release 1.2 grid reads 0.63% and 0.78% in development
+  runs, to be confirmed by the release run. Sign-off puts each tile's current into one node a rail,
+  which overstates the drop across a tile.
+- Release 1.2 still needs its record run (`make signoff SIGNOFF_RECORD=1`), the views and tables
+  regenerated and committed from its layouts, the integration notes' figures read again from them,
+  and the release run from an empty build.
 - The committed tile arc tables of release 1.1 take each channel output at 5 fF, so their exit rows
   read 11.6 to 15.8 ps long at SS against flat timing. `make arc-table` now takes every channel pin
   at its load or slew in place (`views/efpga_tile_pin_loads_*.csv`), and on the release 1.1 layouts
