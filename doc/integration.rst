@@ -716,6 +716,9 @@ its output.
      - the eastern half of the top's fclk flops
      - inverted
 
+The table gives the chains of release 1.1. The spare flops of release 1.2 lengthen them to 528, 288
+(36 flops a tile), 110 and 109 flops on its layouts, as the placement logs give them.
+
 Each chain stays in one clock domain, so no lockup latch is needed. In test both clocks run at 10 ns
 (100 MHz), driven by the tester from one source with their rising edges together, with 60 ps of
 setup and 10 ps of hold uncertainty and 2.0 ns budgets at the scan ports. A full load of the longest
