@@ -152,8 +152,20 @@ repaired 3 buffers, and the router then stopped on 27 nets that nobody had touch
    Error: checkConnectivity break, net frame_data[7]
 
 since extraction had dropped the router's patches in that session. The repair now runs in a session
-of its own on the routed database as read, with the first session's parasitics; that run was still
-routing when this record was written.
+of its own on the routed database as read, with the first session's parasitics (commit 9765f4e)::
+
+   eco: before, scan_en free, hold -17.4
+   eco: 5 nets rerouted
+   Completing 100% with 0 violations.
+   eco: after setup 0.0 hold 17.0
+
+``signoff run --only slack,electrical,equiv,lvs,routing,placement`` on that tile passed all but
+slack, whose hold in shift is now met at SS and TT but not at FF::
+
+   fail hold/shift/FF: -0.002083 ns (at least 0), scan_en to u_frame.data[26]$_SDFF_PP0_/SE; 2 of 3740 endpoints miss
+
+The ECO stage loads SS alone, and its hold buffers on ``scan_en`` lose about 19 ps at FF. It has to
+repair at FF as well; that is left to the next run.
 
 The top built on that tile (before its ECO), with the constraints of release 1.2 and the bump
 sources written from it, timed by ``signoff run --only slack,clocks,constrained,power,ir``::
