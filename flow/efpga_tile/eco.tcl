@@ -43,10 +43,10 @@ if {![info exists ::env(ECO_SPEF)]} {
 read_spef $::env(ECO_SPEF)
 set spef $::env(ECO_SPEF)
 free_scan_enable
-# With the clock tree stage's margin of 40 ps, the router stopped on a port net whose wires the new
-# buffer had cut (checkConnectivity, frame_data), so the margin is the specification's 10 ps for
-# hold, which no functional endpoint is below.
-set hold_margin 10
+# The session times SS alone, and the hold buffers on scan_en lose about 19 ps from SS to FF: with a
+# margin of 10 ps the shift hold read -2.1 ps at FF. So the margin is 30 ps, which no functional
+# endpoint is below (+30.4 ps at SS).
+set hold_margin 30
 
 # cells as routed
 # They are locked, so that only new hold buffers are placed and only their nets are routed again.
