@@ -164,8 +164,19 @@ slack, whose hold in shift is now met at SS and TT but not at FF::
 
    fail hold/shift/FF: -0.002083 ns (at least 0), scan_en to u_frame.data[26]$_SDFF_PP0_/SE; 2 of 3740 endpoints miss
 
-The ECO stage loads SS alone, and its hold buffers on ``scan_en`` lose about 19 ps at FF. It has to
-repair at FF as well; that is left to the next run.
+The ECO stage loads SS alone, and its hold buffers on ``scan_en`` lose about 19 ps at FF, so its
+margin went from 10 to 30 ps (commit 77d1816)::
+
+   eco: 4 nets rerouted
+   eco: after setup 0.0 hold 30.8
+
+and ``signoff run --only slack`` on that tile passed at every mode and corner::
+
+   PASS  slack        45 of 45 items passed, 130 s
+   figures: period_ns=1.111 setup_slack_ns=0 hold_slack_ns=0.004016
+
+The worst hold, +4.0 ps, is short of the specification's 10 ps design margin. The top was not
+rebuilt on this tile; its figures above come from the tile before the ECO.
 
 The top built on that tile (before its ECO), with the constraints of release 1.2 and the bump
 sources written from it, timed by ``signoff run --only slack,clocks,constrained,power,ir``::

@@ -75,7 +75,7 @@ repeat"):
 | top's own drop at the virus power | 1.0% per rail (design target) | VDD 0.63%, VSS 0.78% (release 1.1: 1.13%, 1.22%) | same run |
 | top clocks, power | sign-off's clocks; given | clocks pass (port skew, clock slew); 52.09 mW | same run |
 | spare cells | about 2% of the top's cells, in both levels | 190 at the top (2.0%), 38 a tile; equivalence, LVS and DRC pass at the top with them | placement logs; run 6 of the top record |
-| tile with spares | timing and routing kept | equivalence, LVS, DRC, electrical, crossings and routing pass (commit 974c625); after the ECO stage's `scan_en` repair (commit 9765f4e) setup, electrical, equivalence and LVS pass and hold in shift is met at SS but misses at FF by 2.1 ps on 2 `scan_en` endpoints, since the ECO repairs at SS alone | tile sign-off checks |
+| tile with spares | timing and routing kept | equivalence, LVS, DRC, electrical, crossings and routing pass (commit 974c625); with the ECO stage repairing `scan_en`'s hold to 30 ps at SS (commit 77d1816), sign-off's slack passes in every mode and corner, worst hold +4.0 ps, short of the 10 ps design margin | tile sign-off checks |
 | scan capture | timed in shift at SS and FF | `scan_en` budgeted against both clocks, in the shift views and the view check; the top's shift hold met | run record "Checks: scan capture in shift mode" |
 | tile arc tables | safe for setup and hold on three routes | on the release 1.1 layouts, sums of early rows at or below flat shortest and of late rows at or above flat longest within 0.5 ps; release 1.1's tables fail | run record "Checks: tile arc tables in place" |
 
@@ -93,9 +93,9 @@ These items are open:
   of 1.0%, though the summed limits hold. The release 1.2 grid reads 0.63% and 0.78% in development
   runs, to be confirmed by the release run. Sign-off puts each tile's current into one node a rail,
   which overstates the drop across a tile.
-- The tile's hold in shift mode misses by 2.1 ps at FF on `scan_en` into two frame-register SE pins
-  (development run after the ECO stage). The ECO stage repairs hold at SS alone, to 10 ps, and its
-  buffers lose about 19 ps at FF; it must repair at FF as well.
+- The tile's worst hold is +4.0 ps in a development run, short of the 10 ps design margin. The ECO
+  stage repairs `scan_en`'s hold in shift at SS alone (to 30 ps), and its buffers lose about 19 ps
+  at FF. The top was not rebuilt on that tile.
 - Release 1.2 still needs its record run (`make signoff SIGNOFF_RECORD=1`), the views and tables
   regenerated and committed from its layouts, the integration notes' figures read again from them,
   and the release run from an empty build.
