@@ -16,6 +16,19 @@ proc free_scan_enable {} {
 # Extraction drops the router's patches, which the router then reads as broken nets
 # (checkConnectivity on frame_data[7] and 26 others), so the repair runs in a session of its own on
 # the routed database as read, with the parasitics of this one.
+#
+# That session times FF, where the tile's hold is least. On the routed tile with scan_en free, the
+# endpoints under 40 ps of hold were the same at SS and FF: scan_en to eleven frame register SE pins
+# (-17.4 ps at SS, -17.9 ps at FF) and frame_data to the frame register's D pins (+35 ps at SS, +4.4 to
+# +8.7 ps at FF). A repair at SS alone, with a margin of 30 ps, left sign-off at +4.0 ps (shift) and
+# +7.8 ps (func) at FF, under the tile's 10 ps design margin. A hold buffer is slower at SS than at FF,
+# so what FF meets, SS meets with more. Endpoints under 20 ps at FF are repaired.
+proc repair_session {corner margin input} {
+  set status [catch {exec env ECO_SPEF=$::spef ECO_MARGIN=$margin LIB_CORNER=$corner INPUT=$input \
+    openroad -threads $::env(NUM_CORES) -exit -no_init flow/efpga_tile/eco.tcl >@ stdout 2>@ stderr}]
+  exit $status
+}
+
 if {![info exists ::env(ECO_SPEF)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -24,29 +37,26 @@ if {![info exists ::env(ECO_SPEF)]} {
   read_spef $spef
   set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco: before setup %.1f hold %.1f" $setup_before $hold_before]
+  puts [format "eco: SS before setup %.1f hold %.1f" $setup_before $hold_before]
   free_scan_enable
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco: before, scan_en free, hold %.1f" $hold_before]
-
-  # Repair runs only for a miss at SS.
-  if {$hold_before >= 0} {
-    puts "eco: nothing to repair"
-    file copy -force $::env(INPUT) $::env(OUTPUT)
-    exit
-  }
-  set status [catch {exec env ECO_SPEF=$spef openroad -threads $::env(NUM_CORES) -exit -no_init \
-    flow/efpga_tile/eco.tcl >@ stdout 2>@ stderr}]
-  exit $status
+  puts [format "eco: SS before, scan_en free, hold %.1f" $hold_before]
+  repair_session FF 20 $::env(INPUT)
 }
 
 read_spef $::env(ECO_SPEF)
 set spef $::env(ECO_SPEF)
 free_scan_enable
-# The session times SS alone, and the hold buffers on scan_en lose about 19 ps from SS to FF: with a
-# margin of 10 ps the shift hold read -2.1 ps at FF. So the margin is 30 ps, which no functional
-# endpoint is below (+30.4 ps at SS).
-set hold_margin 30
+set hold_margin $::env(ECO_MARGIN)
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %s before, scan_en free, hold %.1f, margin %d" $corner $hold_before $hold_margin]
+if {$hold_before >= $hold_margin} {
+  puts "eco: $corner nothing to repair"
+  if {[file normalize $::env(INPUT)] ne [file normalize $::env(OUTPUT)]} {
+    file copy -force $::env(INPUT) $::env(OUTPUT)
+  }
+  exit
+}
 
 # cells as routed
 # They are locked, so that only new hold buffers are placed and only their nets are routed again.
@@ -111,4 +121,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
-puts [format "eco: after setup %.1f hold %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts [format "eco: %s after setup %.1f hold %.1f" $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
