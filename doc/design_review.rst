@@ -293,7 +293,10 @@ the plan and the flow before the release 1.2 layouts were built.
        branch's spread and the lead could take the macro's skew past 100 ps
      - medium
      - the branch's sinks count in the project's macro skew check, which fails above 100 ps; the lead
-       that the flow reached is recorded with it
+       that the flow reached is recorded with it. Release 1.1's flat timing puts the latches from
+       51.7 ps before their mean to 34.6 ps after it at SS, so a lead past about 43 ps breaks the
+       limit, and the 51 ps of the first release 1.2 run would have. The clock tree stage now trims
+       the lead into 28 to 38 ps and fails outside it (see C-R8)
      - the skew check on the release 1.2 layouts at SS, TT and FF
      - open: not run
    * - C-R5
@@ -326,7 +329,10 @@ the plan and the flow before the release 1.2 layouts were built.
        18.5 ps the input registers' setup is only 25 ps
      - low
      - the lead is stated as aimed at 35 ps within half a step, and the lead reached is taken from
-       the clock tree stage's report
+       the clock tree stage's report. On the tile of release 1.2 the whole steps stopped at 18.8 ps,
+       and the flow's setup at SS read +13.7 ps. The lead is now trimmed into 28 to 38 ps: one more
+       step if above, then the branch's delay buffers swapped to LVT one at a time (12.4 ps each on
+       that layout) until it is no longer below
      - the top's sign-off setup at SS
      - open: not run
    * - C-R9

@@ -830,8 +830,19 @@ The fabric input and output registers and the clock-control flops (the phase flo
 on their own ungated branch of the top's fclk tree. The tree builder balances that branch against
 the tiles' latches, that is the tiles' fclk pins plus the tile's own insertion delay, by adding
 delay buffers (BUFx4, about 33 ps each at SS) to the branch or to the H-tree. It aims at a lead of
-35 ps over the latches and stops within half a step of it, so the branch leads the latches by one
-delay step.
+35 ps over the latches and stops within half a step of it, which leaves the lead anywhere from 18
+to 52 ps. The lead is then trimmed into a window of 28 to 38 ps: one more step on the branch if it
+is above the window, then the branch's delay buffers are swapped one at a time to LVT, each of which
+brings the registers' clock earlier, until the lead is no longer under the window. The stage fails
+if the lead ends outside it.
+
+The window has two bounds. At a lead of 18.8 ps, the first that whole steps reached on the release
+1.2 tile, the top's setup at SS read +13.7 ps in the flow, under the 20 ps design margin; at 51 ps it
+read +29.2 ps. On the other side, the macro's fclk skew counts the fabric I/O registers with the
+tiles' latches. In the flat timing of release 1.1 the latches' arrivals at SS spread from 51.7 ps
+before their mean to 34.6 ps after it (86.3 ps), and the I/O registers lie up to 22 ps from their
+own mean, so once the lead passes about 30 ps the skew grows with it, to about 57 ps plus the lead,
+and a lead over 43 ps breaks the 100 ps limit.
 
 The branch's sinks lie along the thin west and south strips. The tree builder's sink clustering
 gave one leaf buffer sinks 140 um apart there, with a clock slew near 90 ps at SS, and moving its
@@ -844,8 +855,8 @@ then gets as many delay buffers as whole steps it is early against the latest le
 The lead is there because the one-cycle paths between the branch and the tiles are not symmetric.
 With the branch balanced, the worst setup path of the top is a fabric input register into a tile's
 ``chan_s_in``, set by the register's late clock, while the paths in the other direction and the
-hold checks between the branch and the tiles have far more slack. A lead of one step moves slack
-from the second group to the first. The balanced figures are from the sign-off and the flat timing
+hold checks between the branch and the tiles have far more slack. A lead of one step (33 ps) moves
+slack from the second group to the first; the trimmed lead of 28 to 38 ps moves about as much. The balanced figures are from the sign-off and the flat timing
 of release 1.1 (run record "Release 1.1 from an empty build"):
 
 .. list-table:: One-cycle paths of the branch
@@ -1035,8 +1046,8 @@ tracks across each tile boundary), and the 4 um north and east strips hold the t
 of those edges. Tile (c, r) has its south-west corner at (20 + 80c, 12 + 80r) um.
 
 The fclk tree is an H-tree from the die centre to the middle of each tile's south edge. The fabric
-I/O registers and the clock control are on their own branch, which leads the tiles' latches by one
-delay step (see Fabric I/O clock). Skew is at most 80 ps within a tile and 100 ps across the macro.
+I/O registers and the clock control are on their own branch, which leads the tiles' latches by 28
+to 38 ps (see Fabric I/O clock). Skew is at most 80 ps within a tile and 100 ps across the macro.
 
 Outline
 ~~~~~~~

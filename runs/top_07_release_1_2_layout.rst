@@ -176,7 +176,46 @@ and ``signoff run --only slack`` on that tile passed at every mode and corner::
    figures: period_ns=1.111 setup_slack_ns=0 hold_slack_ns=0.004016
 
 The worst hold, +4.0 ps, is short of the specification's 10 ps design margin. The top was not
-rebuilt on this tile; its figures above come from the tile before the ECO.
+rebuilt on this tile.
+
+The paths were then read on the routed tile before its ECO, with ``scan_en`` free, in one session a
+corner. Every endpoint under 40 ps of hold was an input of the frame register, the same at both
+corners, and FF was the lower:
+
+.. list-table:: Hold on the routed tile before its ECO, ``scan_en`` free (flow timing, extracted)
+   :header-rows: 1
+
+   * - endpoints
+     - SS
+     - FF
+   * - ``scan_en`` to eleven SE pins of ``u_frame.data``
+     - -17.4 to -14.7 ps
+     - -17.9 to -15.0 ps
+   * - ``frame_data`` to the D pins of ``u_frame.data``
+     - +34.9 ps and more
+     - +4.4 to +8.7 ps
+
+A hold buffer is slower at SS than at FF, so a repair that meets FF meets SS with more. The ECO
+stage now repairs in one session at FF, every endpoint under 20 ps, in place of SS at 30 ps
+(commit df7ed95). The router again reroutes the whole tile, with 759 violations after its first
+pass and none after its seventh, in 29 minutes on 8 threads (the stage took 33 minutes)::
+
+   eco: SS before, scan_en free, hold -17.4
+   eco: FF before, scan_en free, hold -17.9, margin 20
+   [INFO RSZ-0046] Found 55 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 64 hold buffers.
+   eco: 127 nets rerouted
+   eco: FF after setup 0.0 hold 19.4
+
+``signoff run --only slack`` on the final tile of that commit::
+
+   PASS  slack        45 of 45 items passed, 239 s
+   figures: period_ns=1.111 setup_slack_ns=0 hold_slack_ns=0.023214
+
+The worst hold is +23.2 ps at FF in every mode (``frame_data[11]`` to its register), +36.7 ps at TT
+and +66.9 ps at SS, against +12.6 ps in release 1.1. ``make tile-final-timing`` reads a worst hold of
++66.9 ps at SS and +23.2 ps at FF in func and shift. The figures of the top above come from the tile
+before its ECO.
 
 The top built on that tile (before its ECO), with the constraints of release 1.2 and the bump
 sources written from it, timed by ``signoff run --only slack,clocks,constrained,power,ir``::
@@ -212,6 +251,47 @@ and the flow's ECO stage::
      - 52.03 mW
      - 52.09 mW
 
-Not run on the release 1.2 layouts: the tile after its ECO, sign-off's bench, gate-level simulation,
+Not run on the release 1.2 layouts in these runs: sign-off's bench, gate-level simulation,
 mutants, coverage, rebuilt and faults, the hand-off views, and the project's own checks (skew, flat
 timing, scan shift, four-state, IR sum, view check, arc tables). They are the record run's.
+
+Fabric I/O lead trimmed
+-----------------------
+
+The top was rebuilt on the tile after its FF repair (commit df7ed95). Whole delay steps stopped the
+fclk branch at a lead of 18.8 ps (``clock tree: fclk step 6, tile latches 775.0 ps, top registers
+756.2 ps``), and the flow's ECO stage read ``eco: SS setup 13.7 hold 64.8``, under the 20 ps design
+margin. At the 51 ps lead of the first release 1.2 run the setup was +29.2 ps, but release 1.1's flat
+timing puts the latches from 51.7 ps before their mean to 34.6 ps after it at SS (latch arrivals
+583.8 to 670.1 ps, I/O registers 602.4 to 652.2 ps), so a lead of about 43 ps or more takes the
+macro's fclk skew past 100 ps (design review C-R4 and C-R8). The clock tree stage now trims the lead
+into 28 to 38 ps. On this layout one delay buffer went to LVT::
+
+   clock tree: fclk lead 18.8 ps, window 28.0 to 38.0 ps
+   clock tree: fclk fclk_register_delay_0 to BUFx4_ASAP7_75t_L, lead 31.2 ps (12.4 ps more)
+   clock report: fclk, 219 top registers, mean 746.8 ps, min 724.5, max 762.7, widest from the mean 22.3 ps
+
+and the flow's ECO stage then read::
+
+   eco: SS setup 45.4 hold 65.5
+   eco: FF setup 481.0 hold 23.5
+
+A swap moves the lead by 12.4 ps here, more than the window's 10 ps, so a lead that whole steps leave
+between about 15.6 and 18 ps or between 25.6 and 28 ps would be swapped past the window, and the stage
+would then stop with an error rather than go on.
+
+Spare outputs in the project's annotation checks
+------------------------------------------------
+
+The tile's pin loads on this top (``make tile-pin-loads``) stopped at the annotation check::
+
+   PIN LOADS FAIL: SS: openroad exit 1: PIN LOADS FAIL: 160 drivers without parasitics and 0 partly annotated
+
+The 160 drivers are the spare cells' free outputs, 16 a cluster (14 gate outputs and the TIEHI
+output), which have no net, so extraction writes none. Ten of the project's timing scripts fail on
+any unannotated driver. They now count the annotation with one procedure
+(flow/common/annotation.tcl), which sets a listed driver aside only if it is a spare cell's output
+with no net or with no other pin on its net, and fails when the report lists a different number of
+drivers than it counts. On the final top with its SPEF it returns ``0 0 160`` (unannotated, partly
+annotated, spare outputs set aside); with no SPEF read it returns ``11158 0 160``, which fails the
+checks.

@@ -213,6 +213,49 @@ proc balance {clock register_inst trunk_inst latency lead tolerance} {
   error "clock tree: $clock did not balance"
 }
 
+# The lead that whole steps reach lies anywhere within half a step of its aim, 18 to 52 ps. The
+# fabric input registers' setup into the south tile pins wants the upper part, the macro's fclk skew
+# the lower, so the lead is trimmed into a window: one more step on the branch if it is above the
+# window, then the branch's delay buffers swapped one at a time to the faster threshold, each of
+# which brings the registers' clock earlier, until it is no longer under it.
+proc lead_now {clock latency} {
+  estimate_parasitics -placement
+  set tile_arrival [expr {[mean_arrival [get_pins *u_tile/$clock]] + $latency}]
+  return [expr {$tile_arrival - [mean_arrival [register_clock_pins $clock]]}]
+}
+
+proc trim_lead {clock register_inst latency low high} {
+  global block trim_buffer
+  set lead [lead_now $clock $latency]
+  puts [format "clock tree: %s lead %.1f ps, window %.1f to %.1f ps" $clock $lead $low $high]
+  if {$lead > $high} {
+    add_delay $register_inst ${clock}_register_delay_trim
+    set lead [lead_now $clock $latency]
+    puts [format "clock tree: %s one more step, lead %.1f ps" $clock $lead]
+  }
+  set fast [[ord::get_db] findMaster $trim_buffer]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match "${clock}_register_delay_*" [$inst getName]]} {
+      lappend delays [$inst getName]
+    }
+  }
+  foreach name [lsort -dictionary $delays] {
+    if {$lead >= $low} {
+      break
+    }
+    set inst [$block findInst $name]
+    $inst swapMaster $fast
+    set before $lead
+    set lead [lead_now $clock $latency]
+    puts [format "clock tree: %s %s to %s, lead %.1f ps (%.1f ps more)" $clock $name $trim_buffer $lead \
+      [expr {$lead - $before}]]
+  }
+  if {$lead < $low || $lead > $high} {
+    error [format "clock tree: %s lead %.1f ps outside %.1f to %.1f ps" $clock $lead $low $high]
+  }
+}
+
 proc clock_summary {clock latency} {
   set arrivals [lmap pin [register_clock_pins $clock] {get_property $pin arrival_max_rise}]
   set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -478,6 +521,7 @@ equalize_leaves fclk
 set fabric_latency [tile_insertion fclk]
 set configuration_latency [tile_insertion cfgclk]
 balance fclk $fabric_register_end $fabric_tile_start $fabric_latency $fabric_register_lead $fabric_register_tolerance
+trim_lead fclk $fabric_register_end $fabric_latency $fabric_lead_low $fabric_lead_high
 balance cfgclk $configuration_register_end $configuration_tile_start $configuration_latency 0.0 $balance_tolerance
 detailed_placement
 estimate_parasitics -placement

@@ -47,6 +47,15 @@ set balance_tolerance 30.0
 # The stop is held to half a step.
 set fabric_register_lead 35.0
 set fabric_register_tolerance 17.0
+# The stop rule left the lead at 18.8 ps on the tile of release 1.2, and the top's setup at SS at
+# +13.7 ps; at 51 ps it read +29.2 ps, but the earliest I/O register then comes about 73 ps before the
+# latches' mean, where the latest latch (release 1.1 flat timing) lies 35 ps after it, past the
+# macro's 100 ps skew. The lead is therefore trimmed to 28 to 38 ps: about +23 to +33 ps of setup,
+# and a macro fclk skew of about 85 to 95 ps. The trim swaps the branch's delay buffers to LVT, each
+# of which brings its clock earlier.
+set fabric_lead_low 28.0
+set fabric_lead_high 38.0
+set trim_buffer BUFx4_ASAP7_75t_L
 # Setup is repaired to a margin, so that the routed top keeps it at SS.
 set setup_margin 25
 # Hold is repaired with the slow and the fast corner loaded, and the fast corner binds.
