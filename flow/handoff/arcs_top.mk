@@ -7,7 +7,7 @@ ARCS_TOP_TABLES = $(ARCS_TOP_CORNERS:%=$(ARCS_TOP_OUT)/efpga_top_arcs_%.csv)
 ARCS_TOP_CPUS ?= $(HANDOFF_CPUS)
 ARCS_TOP_PYTHON ?= python3 -B
 ARCS_TOP_RUN = $(if $(ARCS_TOP_CPUS),taskset -c $(ARCS_TOP_CPUS)) $(ARCS_TOP_PYTHON)
-ARCS_TOP_SCRIPTS = scripts/arcs/top_arcs.py scripts/arcs/arc_table.py flow/handoff/arcs_top.tcl \
+ARCS_TOP_SCRIPTS = scripts/arcs/top_arcs.py scripts/arcs/arc_table.py flow/handoff/arcs_top.tcl flow/common/annotation.tcl \
 	flow/efpga_top/open.tcl rtl/common/efpga_pkg.sv rtl/top/efpga_top.sv \
 	$(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl)
 
@@ -34,7 +34,7 @@ top-arc-check:
 # placements, one session a corner on the final top with its extracted parasitics. The tile's arc
 # tables read the committed copy in views/.
 PIN_LOADS_TABLES = $(ARCS_TOP_CORNERS:%=$(ARCS_TOP_OUT)/efpga_tile_pin_loads_%.csv)
-PIN_LOADS_SCRIPTS = scripts/arcs/top_pin_loads.py scripts/arcs/arc_table.py flow/handoff/pin_loads.tcl \
+PIN_LOADS_SCRIPTS = scripts/arcs/top_pin_loads.py scripts/arcs/arc_table.py flow/handoff/pin_loads.tcl flow/common/annotation.tcl \
 	flow/efpga_top/open.tcl rtl/common/efpga_pkg.sv $(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl)
 
 $(ARCS_TOP_OUT)/efpga_tile_pin_loads_%.csv: $(ARCS_TOP_ODB) $(ARCS_TOP_PARASITICS)/efpga_top_%.spef \

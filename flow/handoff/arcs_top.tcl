@@ -2,6 +2,7 @@ fconfigure stdout -buffering line
 set ::clock_tree_built 1
 set corner $::env(LIB_CORNER)
 source flow/efpga_top/open.tcl
+source flow/common/annotation.tcl
 
 proc fail {message} {
   puts "TOP ARC TABLE FAIL: $message"
@@ -20,10 +21,9 @@ unset_timing_derate
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "parasitic annotation unreadable"
-}
+# the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+lassign [parasitic_annotation] unannotated partial spare_outputs
+puts "annotation: spare outputs without a net set aside $spare_outputs"
 if {$unannotated || $partial} {
   fail "$unannotated drivers without parasitics and $partial partly annotated"
 }

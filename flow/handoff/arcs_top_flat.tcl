@@ -1,5 +1,6 @@
 fconfigure stdout -buffering line
 source flow/common/kit.tcl
+source flow/common/annotation.tcl
 
 proc fail {message} {
   puts "TOP ARC PATH FAIL: $message"
@@ -50,10 +51,9 @@ set_disable_timing -from D -to Q [get_cells -hierarchical *.u_reg_?.u_latch]
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "parasitic annotation unreadable"
-}
+# the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+lassign [parasitic_annotation] unannotated partial spare_outputs
+puts "annotation: spare outputs without a net set aside $spare_outputs"
 puts "flat: annotation unannotated $unannotated partial $partial"
 if {$unannotated || $partial} {
   fail "$unannotated drivers without parasitics and $partial partly annotated"

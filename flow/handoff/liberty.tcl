@@ -9,6 +9,7 @@ fconfigure stdout -buffering line
 set corner $::env(LIB_CORNER)
 set mode $::env(LIB_MODE)
 source flow/common/kit.tcl
+source flow/common/annotation.tcl
 
 set sta_crpr_enabled 1
 set ::env(FLAT_MODE) $mode
@@ -35,10 +36,9 @@ read_spef $::env(JOINED_SPEF)
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "liberty: parasitic annotation unreadable"
-}
+# the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+lassign [parasitic_annotation] unannotated partial spare_outputs
+puts "annotation: spare outputs without a net set aside $spare_outputs"
 if {$unannotated || $partial} {
   error "liberty: $unannotated unannotated and $partial partially annotated drivers"
 }

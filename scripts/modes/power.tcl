@@ -1,5 +1,6 @@
 fconfigure stdout -buffering line
 source flow/common/kit.tcl
+source flow/common/annotation.tcl
 set window $::env(MODE_WINDOW)
 set reports $::env(MODE_REPORTS)
 file mkdir $reports
@@ -28,10 +29,9 @@ proc report_text {file args} {
 }
 
 set annotation [report_text $reports/$window.parasitics.rpt report_parasitic_annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "parasitic annotation unreadable"
-}
+# the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+lassign [parasitic_annotation] unannotated partial spare_outputs
+puts "annotation: spare outputs without a net set aside $spare_outputs"
 puts "figure parasitics unannotated $unannotated partial $partial"
 
 # read_vcd refuses a design without clocks. The clock is virtual, so that every pin, clock pins too,

@@ -1,5 +1,6 @@
 fconfigure stdout -buffering line
 source flow/common/kit.tcl
+source flow/common/annotation.tcl
 
 # The common clock path carries the same derates as in each level's own sign-off, so reconvergence
 # credit is taken here too. flat_exceptions.tcl keeps the configuration latches from launching under a
@@ -86,10 +87,9 @@ proc report_text {file args} {
 
 # An unannotated or partly annotated driver times its wire as nothing, so the check fails on it.
 set annotation [report_text $reports/annotation.rpt report_parasitic_annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "parasitic annotation unreadable"
-}
+# the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+lassign [parasitic_annotation] unannotated partial spare_outputs
+puts "annotation: spare outputs without a net set aside $spare_outputs"
 puts "figure annotation unannotated $unannotated partial $partial"
 
 # port references chosen by the top's constraints

@@ -1,5 +1,6 @@
 fconfigure stdout -buffering line
 source flow/common/kit.tcl
+source flow/common/annotation.tcl
 set reports $::env(CHECK_REPORTS)
 file mkdir $reports
 
@@ -22,10 +23,9 @@ report_parasitic_annotation > $reports/annotation.rpt
 set handle [open $reports/annotation.rpt]
 set annotation [read $handle]
 close $handle
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "parasitic annotation unreadable"
-}
+# the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+lassign [parasitic_annotation] unannotated partial spare_outputs
+puts "annotation: spare outputs without a net set aside $spare_outputs"
 puts "figure annotation unannotated $unannotated partial $partial"
 
 # clocks alone

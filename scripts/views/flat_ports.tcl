@@ -1,5 +1,6 @@
 fconfigure stdout -buffering line
 source flow/common/kit.tcl
+source flow/common/annotation.tcl
 source scripts/views/port_slacks.tcl
 
 # both levels, flattened and joined as for the flat timing check
@@ -70,10 +71,9 @@ if {$::env(VIEW_DERATE) ne "kept"} {
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "parasitic annotation unreadable"
-}
+# the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+lassign [parasitic_annotation] unannotated partial spare_outputs
+puts "annotation: spare outputs without a net set aside $spare_outputs"
 puts "figure annotation unannotated $unannotated partial $partial"
 
 # clock arrival at each port reference

@@ -1,4 +1,5 @@
 fconfigure stdout -buffering line
+source flow/common/annotation.tcl
 set part $::env(FIGURES)
 set figures [open $::env(OUTPUT).tmp w]
 
@@ -59,10 +60,9 @@ proc check_annotation {corner} {
   set annotation [read $handle]
   close $handle
   file delete $::env(OUTPUT).annotation
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "integration figures: parasitic annotation unreadable"
-  }
+  # the spare cells' free outputs have no wire and are counted apart (flow/common/annotation.tcl)
+  lassign [parasitic_annotation] unannotated partial spare_outputs
+  puts "annotation: spare outputs without a net set aside $spare_outputs"
   row parasitics $corner unannotated=$unannotated partial=$partial
   if {$unannotated || $partial} {
     error "integration figures: $unannotated drivers without parasitics and $partial partly annotated"
