@@ -294,4 +294,8 @@ any unannotated driver. They now count the annotation with one procedure
 with no net or with no other pin on its net, and fails when the report lists a different number of
 drivers than it counts. On the final top with its SPEF it returns ``0 0 160`` (unannotated, partly
 annotated, spare outputs set aside); with no SPEF read it returns ``11158 0 160``, which fails the
-checks.
+checks. In a flat session of both netlists with the joined SPEF, where the report names the tiles'
+pins with escaped brackets and a cell's name carries its hierarchy, it returns ``0 0 416`` (160 at
+the top and 32 in each tile), and ``219526 0 416`` with no SPEF read. The first version matched the
+spare cells by a hierarchical search, which found only the top's, and stopped the hand-off's first
+Liberty view with ``liberty: 256 unannotated and 0 partially annotated drivers``.

@@ -2,8 +2,8 @@
 # nothing, so the spare cells' free outputs (their gates' outputs and the TIEHI outputs, 16 a
 # cluster) are listed as unannotated drivers, though they have no wire to time. They are counted
 # apart: a listed driver is set aside only if it is the output of a spare cell with no net, or whose
-# net has no other pin and no port. Returns {unannotated partial spare_outputs}, and fails on a report that it
-# cannot read.
+# net has no other pin and no port. Returns {unannotated partial spare_outputs}, and fails on a
+# report that it cannot read.
 proc parasitic_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -11,21 +11,6 @@ proc parasitic_annotation {} {
   if {![regexp {Found (\d+) unannotated drivers} $text -> count]
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "parasitic annotation unreadable"
-  }
-  # the free outputs of the spare cells
-  set free {}
-  foreach cell [get_cells -quiet -hierarchical spare_*] {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || $net eq "NULL"} {
-        dict set free [get_full_name $pin] 1
-        continue
-      }
-      set others [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
-      if {$others == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} {
-        dict set free [get_full_name $pin] 1
-      }
-    }
   }
   # the drivers listed between the two counts
   set listed {}
@@ -42,9 +27,20 @@ proc parasitic_annotation {} {
   if {[llength $listed] != $count} {
     error "parasitic annotation lists [llength $listed] of $count unannotated drivers"
   }
+  # The report names each pin as the timer reads it, with brackets escaped, in a flat design too.
   set spare 0
   foreach name $listed {
-    if {[dict exists $free $name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    # the cell's own name, below any hierarchy
+    if {![string match spare_* [lindex [split [get_full_name [get_cells -of_objects $pin]] /] end]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"
+        || ([llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
       incr spare
     }
   }
