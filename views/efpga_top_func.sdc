@@ -24,12 +24,12 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 }
 
 # port references, the register clock pins from which the budgets count, by corner
-#   reference SS fclk u_fabric_io/fio_out[81]$_SDFFE_PP0P_/CLK
-#   reference SS cfgclk u_loader/u_window.window[21]$_SDFF_PP0_/CLK
-#   reference TT fclk u_fabric_io/fio_out[78]$_SDFFE_PP0P_/CLK
-#   reference TT cfgclk u_loader/first[2]$_DFFE_PP_/CLK
-#   reference FF fclk u_fabric_io/fabric_in[86]$_SDFF_PP0_/CLK
-#   reference FF cfgclk u_loader/frame_data[7]$_SDFFE_PP0P_/CLK
+#   reference SS fclk u_fabric_io/fio_out[66]$_SDFFE_PP0P_/CLK
+#   reference SS cfgclk u_loader/frame_data[13]$_SDFFE_PP0P_/CLK
+#   reference TT fclk u_fabric_io/fabric_in[75]$_SDFF_PP0_/CLK
+#   reference TT cfgclk u_loader/u_skid.out_data[6]$_DFFE_PP_/CLK
+#   reference FF fclk u_fabric_io/fabric_in[3]$_SDFF_PP0_/CLK
+#   reference FF cfgclk u_loader/u_skid.out_data[23]$_DFFE_PP_/CLK
 # timing views of this mode, to read with this file at the same corner: the late view for setup
 # (read_liberty -max) and the early view for hold (read_liberty -min)
 #   view SS late efpga_top_func_SS_late.lib
@@ -40,9 +40,9 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 #   view FF early efpga_top_func_FF_early.lib
 # clock arrival at the port references (ps, late and early)
 set ::efpga_top_references {
-  SS {cfgclk {609.23 595.38} fclk {636.98 622.07}}
-  TT {cfgclk {425.54 416.42} fclk {459.23 448.43}}
-  FF {cfgclk {320.47 313.69} fclk {355.72 347.25}}
+  SS {cfgclk {612.26 598.46} fclk {614.07 600.55}}
+  TT {cfgclk {426.99 417.98} fclk {444.27 434.32}}
+  FF {cfgclk {321.01 314.55} fclk {345.79 337.94}}
 }
 
 create_clock -name fclk -period 1111 [get_ports fclk]
