@@ -5,28 +5,35 @@ Release 1.2, in progress
 ------------------------
 
 Release 1.2 revises the layout of both levels and the hand-off; the RTL is unchanged. It is not yet
-released: its record run and its release run from an empty build are still to be made, and its
-views, arc tables and integration figures are still to be written from its layouts. What has
-landed:
+released: its record run was under way and its release run from an empty build was still to be
+made when these notes were written, and the integration figures other than the views, pin loads
+and arc tables are still to be read from its layouts. What has landed:
 
 - Spare cells for metal-only ECOs: clusters of 19 cells (scan flops, NAND, NOR, AOI, OAI, XOR,
   AO22 as the mux, inverters, buffers, ties), ten at the top along the west and south strips (190
   cells, 2.0% of the top's) and two in the tile (38 cells). Gates are tied low and held in place,
   and the spare flops are clocked and stitched into the scan chains (specification, section Spare
-  cells; integration notes, section Spare cells).
+  cells; integration notes, section Spare cells). The project's timing checks set the spare cells'
+  160 free outputs at the top (416 in a flat session) aside from their count of unannotated
+  drivers, since they have no net to extract.
 - The top's M8 and M9 straps: a VDD and VSS pair every 5 um, 1.5 um wide and 1.0 um apart, in
-  place of a pair every 10 um. The top's own drop at the virus power reads 0.63% and 0.78% in
+  place of a pair every 10 um. The top's own drop at the virus power reads 0.68% and 0.78% in
   development runs, against 1.13% and 1.22% in release 1.1 and the design target of 1.0%.
-- The fabric I/O branch of fclk leads the tiles' latches by one delay step, its leaves built along
-  the strips before the tree. Top setup at SS reads +29.2 ps in development runs (release 1.1:
-  +6.7 ps), hold at FF +22.6 ps.
+- The fabric I/O branch of fclk leads the tiles' latches by 28 to 38 ps (31.2 ps on the release
+  1.2 layout), its leaves built along the strips before the tree, and the lead trimmed by swapping
+  delay buffers to LVT. Top setup at SS reads +45.3 ps in development runs (release 1.1: +6.7 ps),
+  hold at FF +23.5 ps, and the macro's fclk skew 84.9 ps at SS.
+- The tile's ECO stage repairs hold after routing at FF, where its frame register's inputs
+  (``frame_data`` and ``scan_en``) bind; its hold at FF reads +23.2 ps in every mode (release 1.1:
+  +12.6 ps).
 - Scan capture is timed within the shift mode, with ``scan_en`` free and budgeted against both test
   clocks, and the shift views carry ``scan_en`` (run record "Checks: scan capture in shift mode").
 - The tile's arc tables take each channel pin at its loads and slews in place, and their sums are
   held to flat timing on three routes (run record "Checks: tile arc tables in place").
 - Every build names its tools and processor, and keeps a digest of every stage of both levels
   (run record "Checks: builds that repeat"). Masking the processor's AVX2 and FMA from glibc changed
-  no stage's output on this machine.
+  no stage's output on this machine. Against release 1.1, the tile's stages first differ at the scan
+  stitch (its spare cells) and the top's at the power grid (the new straps).
 - The change was written into the specification and reviewed first; the twelve findings and their
   fixes are in the design review, section Changes of release 1.2.
 

@@ -276,9 +276,9 @@ and the flow's ECO stage then read::
    eco: SS setup 45.4 hold 65.5
    eco: FF setup 481.0 hold 23.5
 
-A swap moves the lead by 12.4 ps here, more than the window's 10 ps, so a lead that whole steps leave
-between about 15.6 and 18 ps or between 25.6 and 28 ps would be swapped past the window, and the stage
-would then stop with an error rather than go on.
+A swap moves the lead by 12.4 ps here, more than the window's 10 ps, so a lead between 25.6 and 28 ps,
+after the whole steps or after the extra step (from 46.2 to 48.6 ps), would be swapped past the
+window, and the stage would then stop with an error rather than go on.
 
 Spare outputs in the project's annotation checks
 ------------------------------------------------
@@ -299,3 +299,52 @@ pins with escaped brackets and a cell's name carries its hierarchy, it returns `
 the top and 32 in each tile), and ``219526 0 416`` with no SPEF read. The first version matched the
 spare cells by a hierarchical search, which found only the top's, and stopped the hand-off's first
 Liberty view with ``liberty: 256 unannotated and 0 partially annotated drivers``.
+
+Top on the FF-repaired tile with the trimmed lead
+-------------------------------------------------
+
+The layouts of commit e83163e (tile flow of df7ed95, top flow of e83163e; the later commits change no
+stage input), with the views of commit 2f9f37d, timed by ``signoff run signoff/efpga_top.toml --only
+slack,ir -j 3`` in an output folder of its own::
+
+   PASS  ir           2 of 2 items passed, 547 s
+   figures: period_ns=1.111 setup_slack_ns=0.045332 hold_slack_ns=0.023525
+
+.. list-table:: Top on the release 1.2 layouts (sign-off's slack and ir)
+   :header-rows: 1
+
+   * - item
+     - value
+     - at
+   * - setup at SS, func and load
+     - +45.3 ps
+     - ``reg_req`` to ``u_loader/load_frames[11]``
+   * - setup at SS, shift
+     - +6.09 ns
+     - ``scan_en`` to ``u_fabric_io/fabric_in[84]`` SE
+   * - hold at FF, every mode
+     - +23.5 ps
+     - ``spare_south_0_sdfhx1_1/QN`` to ``u_fabric_io/fabric_in[12]`` SI
+   * - hold at SS, shift
+     - +58.9 ps
+     - ``scan_en`` to ``u_cfg_reset.rst`` SI
+   * - drop VDD
+     - 0.68%, 4.27 mV
+     - ``clkbuf_0_fclk_register_1_out`` (186.5, 10.5)
+   * - drop VSS
+     - 0.78%, 4.94 mV
+     - tile (3, 1) (326.5, 143.2)
+
+The fabric input registers' paths into the south tile pins, the worst setup of release 1.1, are no
+longer the worst. ``make skew`` on the hand-off netlists and joined SPEF of the same layouts::
+
+   skew PASS SS:tile=56.1/47.9,macro=84.9/56.1,unannotated=0+0 TT:tile=36.8/35.2,macro=62.5/57.2,unannotated=0+0 FF:tile=26.2/28.1,macro=48.6/58.6,unannotated=0+0
+
+so the fclk skew across the macro is 84.9 ps at SS with the 31.2 ps lead (release 1.1: 86.3 ps),
+under the 100 ps limit.
+
+``make stage-compare DIGESTS=runs/digests/release_1.1.txt`` on this build: 9 of 30 stage outputs
+equal release 1.1's. At the tile, synthesis, floorplan, pins, power grid, scan and global placement
+are equal, and the first difference is the scan stitch stage, which places the tile's spare cells.
+At the top, synthesis and floorplan are equal, and the first difference is the power grid stage, with
+the new M8 and M9 straps. The tile's LEF is equal, since its outline and pins are unchanged.

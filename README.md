@@ -61,53 +61,50 @@ release notes and the integration notes.
 
 Release 1.2 is in progress and not signed off. Its layout changes have landed in the flow: spare
 cells at both levels, M8 and M9 strap pairs every 5 um, the fabric I/O branch leading the tiles'
-latches, scan capture timed in shift mode with `scan_en` in the views, tile arc tables taken at
-their pins' loads in place, and builds that record their tools, processor and stage digests. They
-have been built and partly timed on this machine's build, but not yet through `make signoff`
-(figures below; run records "Top: spare cells, supply grid and fabric I/O clock of release 1.2",
-"Checks: scan capture in shift mode", "Checks: tile arc tables in place" and "Checks: builds that
-repeat"):
+latches by a trimmed 28 to 38 ps, the tile's hold repaired at FF after routing, scan capture timed
+in shift mode with `scan_en` in the views, tile arc tables taken at their pins' loads in place, and
+builds that record their tools, processor and stage digests. The views, pin loads and arc tables of
+both levels are written from its layouts and committed (commit 2f9f37d). The layouts come from the
+flow of commit e83163e, which later commits leave unchanged. Development runs on them give the
+figures below (run record "Top: spare cells, supply grid and fabric I/O clock of release 1.2"); the
+record run, `make signoff SIGNOFF_RECORD=1`, is under way on the same layouts, and the release run
+from an empty build has not been made:
 
 | target | limit | release 1.2 layouts, development runs | run |
 |---|---|---|---|
-| top setup at SS, every mode | at least +20 ps (design margin) | +29.2 ps (release 1.1: +6.7 ps) | top on the spare tile, `signoff run --only slack,clocks,constrained,power,ir`, commit 974c625 |
-| top hold at FF | at least +10 ps | +22.6 ps | same run |
-| top's own drop at the virus power | 1.0% per rail (design target) | VDD 0.63%, VSS 0.78% (release 1.1: 1.13%, 1.22%) | same run |
-| top clocks, power | sign-off's clocks; given | clocks pass (port skew, clock slew); 52.09 mW | same run |
+| top setup at SS, every mode | at least +20 ps (design margin) | +45.3 ps (release 1.1: +6.7 ps), now at `reg_req` into the loader; the fabric I/O lead 31.2 ps | `signoff run --only slack,ir` on the layouts of e83163e |
+| top hold at FF | at least +10 ps | +23.5 ps | same run |
+| tile hold at FF, every mode | at least +10 ps (design margin) | +23.2 ps (release 1.1: +12.6 ps), after the ECO stage's repair at FF | `signoff run --only slack` on the tile of df7ed95 |
+| top's own drop at the virus power | 1.0% per rail (design target) | VDD 0.68%, VSS 0.78% (release 1.1: 1.13%, 1.22%) | `signoff run --only slack,ir` on the layouts of e83163e |
+| clock skew across the macro and in a tile, SS | 100 ps and 80 ps | fclk 84.9 ps across the macro (release 1.1: 86.3 ps), 56.1 ps in a tile; cfgclk 56.1 and 47.9 ps | `make skew` on the same layouts |
 | spare cells | about 2% of the top's cells, in both levels | 190 at the top (2.0%), 38 a tile; equivalence, LVS and DRC pass at the top with them | placement logs; run 6 of the top record |
-| tile with spares | timing and routing kept | equivalence, LVS, DRC, electrical, crossings and routing pass (commit 974c625); with the ECO stage repairing `scan_en`'s hold to 30 ps at SS (commit 77d1816), sign-off's slack passes in every mode and corner, worst hold +4.0 ps, short of the 10 ps design margin | tile sign-off checks |
-| scan capture | timed in shift at SS and FF | `scan_en` budgeted against both clocks, in the shift views and the view check; the top's shift hold met | run record "Checks: scan capture in shift mode" |
+| scan capture | timed in shift at SS and FF | `scan_en` budgeted against both clocks and in the shift views; top shift hold +23.5 ps at FF, setup +6.09 ns at SS | run record "Checks: scan capture in shift mode"; `signoff run --only slack` above |
 | tile arc tables | safe for setup and hold on three routes | on the release 1.1 layouts, sums of early rows at or below flat shortest and of late rows at or above flat longest within 0.5 ps; release 1.1's tables fail | run record "Checks: tile arc tables in place" |
+| stage digests against release 1.1 | first stage that differs, and why | tile: synthesis to global placement equal, first difference at the scan stitch (the tile's spare cells); top: synthesis and floorplan equal, first difference at the power grid (the new straps) | `make stage-compare DIGESTS=runs/digests/release_1.1.txt` on this build |
 
 These items are open:
 
+- Release 1.2 has no record run and no release run yet. The record run, `make signoff
+  SIGNOFF_RECORD=1`, is under way on the layouts above; the release run from an empty build, with
+  `make handoff`, its digests and its run record, follows it. Until then the targets table above
+  gives release 1.1.
+- The figures of the integration notes other than the views, arc tables and pin loads (clock
+  arrivals, pulse latencies and the rest) have not yet been read again from the release 1.2 layouts
+  with `make integration-figures`.
 - The timer does not end on the fabric's latch loops with the user registers' D-to-Q arcs in
   place, a tool limit listed in `signoff/pending`. The constraints cut the arcs and `make borrow`
-  stands in (worst 13.8 ps of 60 ps). With signoff 1.6d the constraint audit still does not end
-  (run record "Checks: user register arcs in sign-off, tried again").
+  stands in (worst 13.8 ps of 60 ps in release 1.1). With signoff 1.6d the constraint audit still
+  does not end (run record "Checks: user register arcs in sign-off, tried again"); the installed
+  version is still 1.6d.
 - Top mutant 23 (bit 7 of the fabric input registers' reset value), listed in `signoff/pending`,
   shows at no port in functional or load operation, because the first edge that the tiles or the
   output registers take is the fourth after the fclk reset. The scan check captures it on the
   layout netlist, but the RTL bench has no chains.
-- Release 1.1's top drops 1.13% (VDD) and 1.22% (VSS) at the virus power, above its design target
-  of 1.0%, though the summed limits hold. The release 1.2 grid reads 0.63% and 0.78% in development
-  runs, to be confirmed by the release run. Sign-off puts each tile's current into one node a rail,
-  which overstates the drop across a tile.
-- The tile's worst hold is +4.0 ps in a development run, short of the 10 ps design margin. The ECO
-  stage repairs `scan_en`'s hold in shift at SS alone (to 30 ps), and its buffers lose about 19 ps
-  at FF. The top was not rebuilt on that tile.
-- Release 1.2 still needs its record run (`make signoff SIGNOFF_RECORD=1`), the views and tables
-  regenerated and committed from its layouts, the integration notes' figures read again from them,
-  and the release run from an empty build.
-- The committed tile arc tables of release 1.1 take each channel output at 5 fF, so their exit rows
-  read 11.6 to 15.8 ps long at SS against flat timing. `make arc-table` now takes every channel pin
-  at its load or slew in place (`views/efpga_tile_pin_loads_*.csv`), and on the release 1.1 layouts
-  the tables so taken bound three routes and every exit on the safe side of flat timing (run record
-  "Checks: tile arc tables in place"). The committed tables and bounds are written again from the
-  next layout.
+- Sign-off puts each tile's current into one node a rail, which overstates the drop across a tile.
+- The fabric I/O lead is trimmed by swapping delay buffers to LVT, 12.4 ps a swap on this layout,
+  which is more than the window's 10 ps: a layout whose lead comes within 2.4 ps under the window,
+  after whole steps or after the extra step, stops the clock tree stage with an error.
 - Power in load and shift is analysed at SS only, from zero-delay simulation without glitches.
-- The layouts of release 1.0 are not reproduced on this machine. The figures of the integration
-  notes other than the views, arc tables, power and IR maps come from those layouts.
 
 ## Use
 
