@@ -22,7 +22,9 @@ and arc tables are still to be read from its layouts. What has landed:
 - The fabric I/O branch of fclk leads the tiles' latches by 28 to 38 ps (31.2 ps on the release
   1.2 layout), its leaves built along the strips before the tree, and the lead trimmed by swapping
   delay buffers to LVT. Top setup at SS reads +45.3 ps in development runs (release 1.1: +6.7 ps),
-  hold at FF +23.5 ps, and the macro's fclk skew 84.9 ps at SS.
+  hold at FF +23.5 ps. The macro's fclk skew, however, reads 108.9 ps at SS in the record run,
+  over the 100 ps limit: the I/O registers lead the latches by 44.0 ps in flat timing and spread
+  over 61.5 ps (run record "Release 1.2: record run").
 - The tile's ECO stage repairs hold after routing at FF, where its frame register's inputs
   (``frame_data`` and ``scan_en``) bind; its hold at FF reads +23.2 ps in every mode (release 1.1:
   +12.6 ps).

@@ -288,3 +288,33 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,178.4
      - 9,839 placed cells
+   * - Top: spare cells, supply grid and fabric I/O clock of release 1.2 (tile repaired at FF, lead trimmed)
+     - top
+     - sign-off slack and ir (development)
+     - +45.3
+     - 0
+     - +23.5
+     - 0
+     - not run
+     - 1,178.5
+     - 9,847 own cells
+   * - Release 1.2: record run (commit e777faf, tile)
+     - tile
+     - GDS and sign-off, recording (PASS)
+     - 0
+     - 0
+     - +23.2 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 2,965.6
+     - 25,784 after synthesis
+   * - Release 1.2: record run (commit e777faf, top)
+     - top
+     - GDS and sign-off, recording (PASS); project checks skew and top-arc-path fail
+     - +45.3
+     - 0
+     - +23.5 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,178.5
+     - 9,847 own cells

@@ -336,12 +336,45 @@ slack,ir -j 3`` in an output folder of its own::
      - tile (3, 1) (326.5, 143.2)
 
 The fabric input registers' paths into the south tile pins, the worst setup of release 1.1, are no
-longer the worst. ``make skew`` on the hand-off netlists and joined SPEF of the same layouts::
+longer the worst.
 
-   skew PASS SS:tile=56.1/47.9,macro=84.9/56.1,unannotated=0+0 TT:tile=36.8/35.2,macro=62.5/57.2,unannotated=0+0 FF:tile=26.2/28.1,macro=48.6/58.6,unannotated=0+0
+A ``make skew`` made beside the record run read 84.9 ps across the macro at SS, but it read the
+netlists and SPEF of ``build/signoff``, which at that time still held an earlier development run's
+top; the figure is not of these layouts and is withdrawn. The record run's own skew check, on these
+layouts, fails (run record "Release 1.2: record run"):
 
-so the fclk skew across the macro is 84.9 ps at SS with the 31.2 ps lead (release 1.1: 86.3 ps),
-under the 100 ps limit.
+   failure macro fclk skew 108.9 above 100
+   skew FAIL SS:tile=56.0/48.0,macro=108.9/70.5,unannotated=0+0 TT:tile=36.7/35.2,macro=76.4/55.7,unannotated=0+0 FF:tile=26.1/28.2,macro=57.5/55.6,unannotated=0+0
+
+.. list-table:: fclk arrivals at SS in the record run's skew check (ps, nominal, no derate)
+   :header-rows: 1
+
+   * - sinks
+     - earliest
+     - latest
+     - mean
+   * - 512 user register latches
+     - 588.6
+     - 680.8
+     - 644.8
+   * - 96 fabric input registers
+     - 572.4
+     - 633.4
+     - 602.1
+   * - 96 fabric output registers
+     - 571.9
+     - 633.3
+     - 599.5
+
+In flat timing the lead is 44.0 ps between the means, where the clock tree stage's estimate at
+placement read 31.2 ps, and the I/O registers spread over 61.5 ps, where the stage read 22.3 ps from
+the mean at most. The latches alone spread over 92.2 ps (release 1.1: 86.3 ps). With the spread as it
+is, a flat lead of more than about 35 ps breaks the 100 ps limit, while the setup at SS wants a
+lead of more than about 25 ps at the stage's estimate: at its 18.8 ps the flow read +13.7 ps. Both
+bounds can hold only with a tighter I/O branch. Its leaves are equalized by whole delay steps of
+33 ps, which leave them up to half a step apart, and the fabric input and output registers share
+leaves along the strip, so they cannot be given different leads. Finer equalization of the leaves
+(for example by the same LVT swap, about 12 ps) is the next attempt; it was not made in this session.
 
 ``make stage-compare DIGESTS=runs/digests/release_1.1.txt`` on this build: 9 of 30 stage outputs
 equal release 1.1's. At the tile, synthesis, floorplan, pins, power grid, scan and global placement

@@ -66,17 +66,23 @@ in shift mode with `scan_en` in the views, tile arc tables taken at their pins' 
 builds that record their tools, processor and stage digests. The views, pin loads and arc tables of
 both levels are written from its layouts and committed (commit 2f9f37d). The layouts come from the
 flow of commit e83163e, which later commits leave unchanged. Development runs on them give the
-figures below (run record "Top: spare cells, supply grid and fabric I/O clock of release 1.2"); the
-record run, `make signoff SIGNOFF_RECORD=1`, is under way on the same layouts, and the release run
-from an empty build has not been made:
+figures below (run record "Top: spare cells, supply grid and fabric I/O clock of release 1.2"). The
+record run, `make signoff SIGNOFF_RECORD=1` on the same layouts from commit e777faf, gave
+`SIGNOFF PASS efpga_tile: 29 passed` and `SIGNOFF PASS efpga_top: 31 passed` and renewed
+`runs/signoff.csv`, but two of the project's checks failed, the macro skew and the top's arc-path
+sums (run record "Release 1.2: record run"). The release run from an empty build has not been
+made:
 
-| target | limit | release 1.2 layouts, development runs | run |
+| target | limit | release 1.2 layouts | run |
 |---|---|---|---|
-| top setup at SS, every mode | at least +20 ps (design margin) | +45.3 ps (release 1.1: +6.7 ps), now at `reg_req` into the loader; the fabric I/O lead 31.2 ps | `signoff run --only slack,ir` on the layouts of e83163e |
-| top hold at FF | at least +10 ps | +23.5 ps | same run |
-| tile hold at FF, every mode | at least +10 ps (design margin) | +23.2 ps (release 1.1: +12.6 ps), after the ECO stage's repair at FF | `signoff run --only slack` on the tile of df7ed95 |
-| top's own drop at the virus power | 1.0% per rail (design target) | VDD 0.68%, VSS 0.78% (release 1.1: 1.13%, 1.22%) | `signoff run --only slack,ir` on the layouts of e83163e |
-| clock skew across the macro and in a tile, SS | 100 ps and 80 ps | fclk 84.9 ps across the macro (release 1.1: 86.3 ps), 56.1 ps in a tile; cfgclk 56.1 and 47.9 ps | `make skew` on the same layouts |
+| top setup at SS, every mode | at least +20 ps (design margin) | +45.3 ps (release 1.1: +6.7 ps), now at `reg_req` into the loader; the fabric I/O lead 31.2 ps at the clock tree stage's estimate, 44.0 ps in flat timing | record run, top sign-off |
+| flat timing, every mode | met at SS and FF, hold at least +10 ps | setup met; hold +23.5 ps at FF, +65.7 ps at SS (+58.9 ps in shift) | record run, flat-timing |
+| summed drop at 1.25 x the virus power | 3% per rail, 2% at clock cells | VDD 1.18% (clock cells 0.98%), VSS 1.42% (clock cells 1.31%); release 1.1: 1.83% (1.64%), 1.96% (1.86%) | record run, ir-sum |
+| top's arc tables summed on three routes | within 0.5 ps of flat timing | **fails**: the flat session finds no path from a turn's output to its segment driver in tile (0, 0) on the `fio_in` to `fio_out` route, so the route is not summed | record run, top-arc-path |
+| top hold at FF | at least +10 ps | +23.5 ps | record run, top sign-off |
+| tile hold at FF, every mode | at least +10 ps (design margin) | +23.2 ps (release 1.1: +12.6 ps), after the ECO stage's repair at FF | record run, tile sign-off |
+| top's own drop at the virus power | 1.0% per rail (design target) | VDD 0.68%, VSS 0.78% (release 1.1: 1.13%, 1.22%) | record run, top sign-off |
+| clock skew across the macro and in a tile, SS | 100 ps and 80 ps | **missed**: fclk 108.9 ps across the macro (release 1.1: 86.3 ps), since the fabric I/O registers lead the latches by 44.0 ps in flat timing and spread over 61.5 ps; 56.0 ps in a tile; cfgclk 70.5 and 48.0 ps | record run, skew |
 | spare cells | about 2% of the top's cells, in both levels | 190 at the top (2.0%), 38 a tile; equivalence, LVS and DRC pass at the top with them | placement logs; run 6 of the top record |
 | scan capture | timed in shift at SS and FF | `scan_en` budgeted against both clocks and in the shift views; top shift hold +23.5 ps at FF, setup +6.09 ns at SS | run record "Checks: scan capture in shift mode"; `signoff run --only slack` above |
 | tile arc tables | safe for setup and hold on three routes | on the release 1.1 layouts, sums of early rows at or below flat shortest and of late rows at or above flat longest within 0.5 ps; release 1.1's tables fail | run record "Checks: tile arc tables in place" |
@@ -84,10 +90,19 @@ from an empty build has not been made:
 
 These items are open:
 
-- Release 1.2 has no record run and no release run yet. The record run, `make signoff
-  SIGNOFF_RECORD=1`, is under way on the layouts above; the release run from an empty build, with
-  `make handoff`, its digests and its run record, follows it. Until then the targets table above
-  gives release 1.1.
+- The macro's fclk skew is 108.9 ps at SS on the release 1.2 layouts, over the 100 ps limit. The
+  fabric I/O registers lead the latches by 44.0 ps in flat timing and spread over 61.5 ps, one leaf
+  of their branch (10 registers) 16 ps before the others. Two attempts are made (whole steps:
+  setup +13.7 ps in the flow; the trimmed lead: skew 108.9 ps); the next is to equalize the
+  branch's leaves on extracted parasitics and set the lead from flat arrivals.
+- The top's arc-path check fails on its `fio_in` to `fio_out` route: no timed path runs from an
+  enabled turn's output to its segment driver in tile (0, 0), which release 1.1's layouts gave.
+  The cause is not found.
+- The view check of the record run had not ended when these notes were written, and the record
+  run's pictures were not yet taken.
+- Release 1.2 has no release run yet: `make signoff SIGNOFF_RELEASE=1` from an empty build, with
+  `make handoff`, its digests and its run record, follows the two fixes above. Until then the
+  targets table above gives release 1.1.
 - The figures of the integration notes other than the views, arc tables and pin loads (clock
   arrivals, pulse latencies and the rest) have not yet been read again from the release 1.2 layouts
   with `make integration-figures`.
