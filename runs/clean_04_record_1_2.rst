@@ -129,8 +129,14 @@ The project's checks
    * - mode-power
      - pass: 15.83 mW in load and 3.19 mW in shift at SS, against 50.33 mW for the virus run here and
        52.10 mW in sign-off
-   * - view-check, pictures
-     - see the last section
+   * - view-check
+     - pass: 319 of 319 pins as in the layout, every port of the 18 views within 4.8 ps of flat timing
+       (tolerance 6 ps), 0 failures
+   * - tile-image, top-picture
+     - pass: doc/floorplan_tile.png and doc/floorplan_top.png written again
+
+The run ended at 01:11:25 UTC on 2026-12-27 with ``signoff: 01:11:25 19 passed, 2 failed``: skew
+and top-arc-path. It took 4 h 2 min.
 
 The skew check fails
 --------------------
@@ -152,12 +158,11 @@ skew 108.9 ps). The next attempt equalizes the I/O branch's leaves on extracted 
 instance by swapping leaf delay buffers between RVT and LVT on the routed database, which needs no
 new routing, and sets the lead from flat arrivals rather than the placement estimate.
 
-Figures not yet read
+The arc-path failure
 --------------------
 
-At the time of this record the view check was still running and the pictures had not been
-written; their results are not given here. A run that is resumed on the same build runs again only
-the steps that failed or did not finish.
+A run that is resumed on the same build runs again only the steps that failed, and those whose key
+has changed.
 
 The top-arc-path failure was followed in a flat session of its own on the same netlists and joined
 SPEF, with the route's turns enabled and its cases set. A longest path runs from ``fabric_in[5]``

@@ -10,7 +10,7 @@ for static IR drop under a power-virus load without losing timing.
 
 <img src="doc/floorplan_top.png" alt="routed efpga_top" width="550">
 
-The routed top of release 1.1: tiles grey under the hatched supply straps, loader red, register
+The routed top of release 1.2 (record run): tiles grey under the hatched supply straps, loader red, register
 port blue, clock control purple, fabric I/O registers orange, repeaters green, clock routes cyan.
 
 ## Targets and results
@@ -69,8 +69,9 @@ flow of commit e83163e, which later commits leave unchanged. Development runs on
 figures below (run record "Top: spare cells, supply grid and fabric I/O clock of release 1.2"). The
 record run, `make signoff SIGNOFF_RECORD=1` on the same layouts from commit e777faf, gave
 `SIGNOFF PASS efpga_tile: 29 passed` and `SIGNOFF PASS efpga_top: 31 passed` and renewed
-`runs/signoff.csv`, but two of the project's checks failed, the macro skew and the top's arc-path
-sums (run record "Release 1.2: record run"). The release run from an empty build has not been
+`runs/signoff.csv`; of its 21 steps 19 passed, the view check among them (every port within 4.8 ps of
+flat timing), and two of the project's checks failed, the macro skew and the top's arc-path sums
+(run record "Release 1.2: record run"). The release run from an empty build has not been
 made:
 
 | target | limit | release 1.2 layouts | run |
@@ -98,8 +99,6 @@ These items are open:
 - The top's arc-path check fails on its `fio_in` to `fio_out` route: no timed path runs from an
   enabled turn's output to its segment driver in tile (0, 0), which release 1.1's layouts gave.
   The cause is not found.
-- The view check of the record run had not ended when these notes were written, and the record
-  run's pictures were not yet taken.
 - Release 1.2 has no release run yet: `make signoff SIGNOFF_RELEASE=1` from an empty build, with
   `make handoff`, its digests and its run record, follows the two fixes above. Until then the
   targets table above gives release 1.1.
