@@ -1148,6 +1148,83 @@ already exist from the target in the last column. ``make handoff-commit`` copies
      - ``integration_figures.tsv`` in ``INTEGRATION_OUT`` (``build/integration``)
      - ``make integration-figures``
 
+Make targets
+~~~~~~~~~~~~
+
+The flow needs the machine's sign-off command, ``signoff``, which judges every level against the
+limits in ``signoff/*.limits.toml``, together with OpenROAD and OpenROAD-flow-scripts (with the ASAP7
+platform in ``$FLOW_HOME``), Yosys with its slang front end, Verilator, Icarus Verilog, OpenSTA,
+KLayout and Python 3. The pictures are drawn by ``$PYTHON_EXE``, which has the klayout module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make ci``
+     - the test command: sign-off lock, design, bench, coverage and mutants of the top, the tile's
+       lock and design, the tile flow through detailed placement with its constraint checks in every
+       mode, early sign-off of both levels, and the floorplan check. It prints ``ci: N passed, N
+       failed``
+   * - ``make``
+     - builds every result from the committed files: the tile to GDS with its abstract, timing
+       views, checks and picture, then the top to GDS
+   * - ``make signoff``
+     - both levels to GDS and sign-off in one run of 2 h 50 min to 6 h on 15 cores (the tile's
+       sign-off, mostly its gate-level simulation, sets the time). It builds the tile to its views,
+       then the arc tables, runs the tile's ``signoff run`` beside the top's flow and ``make
+       handoff``, and the top's ``signoff run`` beside the pulse-width and borrow checks, then flat
+       timing, the view check, power in load and shift, skew, floorplan, scan shift, four-state, IR
+       summing, IR maps, SLVT share, the top's arc-table check and the pictures. It prints
+       ``signoff: N passed, N failed``. ``SIGNOFF_RECORD=1`` renews runs/signoff.csv, and
+       ``SIGNOFF_RELEASE=1`` runs sign-off with the release bars, against that record. A run that
+       was cut short can be started again on the same build, because each step that passed keeps a
+       key of the files that it read and the layouts that it judged, and is skipped while the key
+       is unchanged (``SIGNOFF_FRESH=1`` runs every step)
+   * - ``make handoff``
+     - the hand-off views from the final layouts into ``build/handoff/`` (GDS, LEF, late and early
+       Liberty per mode and corner, netlists, SPEF, integration SDC per mode, databases, arc tables
+       of both levels, IR maps). ``make handoff-commit`` copies the text views into ``views/``
+   * - ``make release-digests``, ``make stage-digests``, ``make stage-compare DIGESTS=list``
+     - the tools and processor with the digests of both levels' final layouts, the digests of all 30
+       stage outputs in ``build/stage_digests.txt``, and the first stage that differs from a list
+   * - ``make view-check``, ``make mode-power``, ``make integration-figures``, ``make path-classes``
+     - the views of every mode against flat timing and the layout, power in load and shift at SS
+       from gate-level simulation, the figures of these notes read from the layouts, and the worst
+       path of each class at both levels
+   * - ``make top-arc-table``, ``make top-arc-check``, ``make top-arc-path``
+     - the top's arc tables (repeater hops, fabric I/O registers), their check against the RTL, and
+       three routes and every tile exit summed from the tables against flat timing
+   * - ``make tile-pin-loads``, ``make tile-pin-loads-commit``
+     - the loads and slews of the tile's channel pins in place, from the final top, which ``make
+       arc-table`` reads from ``views/``. On a new layout, ``make tile-pin-loads-commit arc-table
+       handoff-commit`` commits them and then the tile's tables taken from them
+   * - ``make tile-views``, ``make top-final``
+     - one level to GDS (the tile with its views)
+   * - ``signoff run signoff/efpga_top.toml --only design,bench --out build/signoff_bench``
+     - the testbench alone
+
+``.ci/run`` installs what CI uses and calls ``make ci``. The build folder ``build/`` is created by
+the flow, and on a workstation it may be a link to a cache disk. ``make signoff`` prints the tools
+with their versions and paths and the processor (``flow/common/provenance.py``) at its start, and
+stops when one of them cannot be read.
+
+Builds on another machine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed flow repeats exactly on one machine. A second build of the same commit, and every
+stage run again from its own inputs, gave files with the same SHA-256 (GDS time stamps aside). Two
+machines have given layouts whose tile arc delays differ by up to 7 ps, and sign-off's rebuilt
+check compares the committed views with those that the judged build writes.
+
+On another machine the committed flow is therefore run again there (``make tile-views top-final``,
+then ``make arc-table`` and ``make handoff``), and ``make stage-compare`` is run against the digests
+of the release that is checked out. The default, runs/digests/release_1.2.txt, serves release 1.2,
+and runs/digests/release_1.1.txt serves release 1.1. When a stage differs, the views of that build
+are committed again with ``make handoff-commit``, and ``build/efpga_top/final/efpga_top.bumps.toml``
+is copied to signoff/efpga_top.bumps.toml if it changed, before ``make signoff`` judges the build
+(run record "Checks: builds that repeat").
+
 Open
 ----
 

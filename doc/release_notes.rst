@@ -7,7 +7,9 @@ Release 1.2
 Release 1.2 revises the layout of both levels and the hand-off; the RTL is unchanged. Both levels
 were rebuilt to GDS from a fresh clone with an empty build, and ``make signoff SIGNOFF_RELEASE=1``
 at commit 6b939f1 and ``make handoff`` then ran on that build (run record "Release 1.2 from an empty
-build").
+build"). All 21 steps of the run passed (``signoff: 21 passed, 0 failed``), the project's own checks
+among them, and ``make handoff`` succeeded on the same build. The commits after 6b939f1 change only documents, run
+records, pictures, the stage digests and the text of signoff/pending.
 
 .. list-table:: Sign-off of release 1.2
    :header-rows: 1
@@ -27,6 +29,13 @@ Top setup at SS is +26.3 ps (release 1.1: +6.7 ps) and hold at FF +23.5 ps; the 
 1.22%), and the sum at 1.25 times the virus power VDD 1.18% and VSS 1.42%, 0.98% and 1.31% at clock
 cells (1.83%, 1.96%, 1.64% and 1.86%). The macro's fclk skew is 86.2 ps at SS. The integration notes
 are read again from these layouts.
+
+The targets that release 1.2 sets for the layout are met: spare cells at both levels, the top's own
+drop at most 1.0% per rail, top setup at least +20 ps at SS with hold kept, scan capture and
+``scan_en`` timed and carried by the views, tile arc tables that are safe on three routes (the
+tables of release 1.1 fail the same check), and builds that record their tools, processor and stage
+digests. The layouts repeat exactly on this machine, because the release build's tile and top
+databases have the same SHA-256 as those of the development build of the same commit.
 
 What is new
 ~~~~~~~~~~~
@@ -70,6 +79,190 @@ What is new
 The figures in this list come from development runs on this machine's build (run records "Top:
 spare cells, supply grid and fabric I/O clock of release 1.2" and "Checks: the arc-path loop cut
 and the routed clock trim"); the release run's figures are above.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the release run (run record "Release 1.2 from an empty build"), and the run
+column names the step of that run that gave each one, or another run record in quotes. Sign-off
+times with extracted parasitics, 5% derates and the limits' uncertainty, and feeds the top's supply
+at its bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+     - run
+   * - LUT4 and clusters
+     - 512 LUT4, 3 to 5 clusters a tile after trial synthesis
+     - 512 LUT4 in 4 clusters a tile
+     - "Tile: first synthesis and the cluster count"
+   * - instances a tile
+     - about 22,000 (estimate)
+     - 25,784 cells after synthesis, 23,497 counted by sign-off (buffers and ties aside), so the
+       estimate is exceeded. Three clusters would cut the fabric to 384 LUT4
+     - tile sign-off
+   * - instances at the top
+     - about 10,000 (estimate)
+     - 9,847 placed cells without taps and fill, 190 spare cells among them
+     - top sign-off
+   * - placed instances in all
+     - about 186,000 (estimate)
+     - 219,759 (8 x 26,239 tile cells and 9,847 top cells, no fill), so the estimate is exceeded
+     - SLVT share
+   * - tile outline
+     - square, 50% starting utilization, 6,131.0 um2 at RTL freeze
+     - 78.30 x 78.30 um, 6,130.9 um2
+     - tile sign-off
+   * - top outline
+     - 66,617.0 um2 at RTL freeze
+     - 366.606 x 181.710 um, 66,616 um2
+     - top sign-off
+   * - channels between tiles
+     - 10 um
+     - 9.828 um between columns, 8.100 um between rows
+     - integration figures
+   * - tile setup and hold, every mode
+     - met, hold at least +10 ps at FF (design margin)
+     - setup met with borrowing within the limits (0 failing endpoints), hold +23.2 ps at FF
+     - tile sign-off
+   * - top setup and hold, every mode
+     - met, setup at least +20 ps at SS and hold at least +10 ps at FF (design margins)
+     - setup +26.3 ps at SS, hold +23.5 ps at FF (+65.6 ps at SS, and +52.0 ps at SS in shift)
+     - top sign-off
+   * - flat timing across both levels, every mode
+     - met at SS and FF, hold at least +10 ps
+     - setup met (0 failing endpoints), hold +23.5 ps at FF and +65.7 ps at SS (+52.0 ps at SS in
+       shift), every driver annotated, no uncut loop
+     - flat timing
+   * - clock skew
+     - 80 ps in a tile, 100 ps across the macro
+     - at SS, in a tile 56.0 ps (fclk) and 48.0 ps (cfgclk), across the macro 86.2 ps and 70.5 ps
+     - skew
+   * - pulse width
+     - within W, above the latch minimum
+     - widest 186.5, 121.1 and 84.9 ps against W of 198, 129 and 90 ps at SS, TT and FF
+     - pulse width
+   * - time borrowed at the user registers
+     - each register's borrow limit (60 ps at SS)
+     - every register within its limit, worst 22.6 ps at load SS
+     - borrow
+   * - static IR drop summed over both levels
+     - 3% per rail at 1.25 x virus power
+     - VDD 1.18%, VSS 1.42%
+     - IR sum
+   * - static IR drop summed at clock cells
+     - 2% per rail at 1.25 x virus power
+     - VDD 0.98%, VSS 1.31%
+     - IR sum
+   * - tile's IR drop
+     - 1.0% per rail at the virus power
+     - VDD 0.37%, VSS 0.35%
+     - tile sign-off
+   * - top's own IR drop
+     - 1.4% per rail at the virus power, 1.0% as the design target
+     - VDD 0.68%, VSS 0.78%, fed at its bumps
+     - top sign-off
+   * - power in every mode
+     - given in the hand-off
+     - 52.11 mW at the virus load. At SS, 15.83 mW in load and 3.19 mW in shift, neither reaching
+       half the virus power at 1.25 x
+     - top sign-off, mode power
+   * - SLVT share
+     - at most 25% of instances
+     - 0% (RVT and LVT only)
+     - SLVT share
+   * - load throughput
+     - at most 1.05 cycles a word
+     - 867 cycles for 867 words (1.00)
+     - sign-off bench
+   * - testbench run time
+     - under 40 s
+     - 8 runs in 29.2 s
+     - top sign-off bench
+   * - coverage
+     - 90% of lines and branches
+     - 100% of lines and branches at both levels
+     - sign-off coverage
+   * - mutants caught
+     - 26 of 30, and 14 of 20 in control logic
+     - tile 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20
+     - sign-off mutants
+   * - DRC, LVS and antennas
+     - no error class beyond a stock block's
+     - drc and lvs pass at both levels. ASAP7 has no antenna rules
+     - sign-off
+   * - spare cells
+     - about 2% of the top's cells, and a group in the tile
+     - 190 at the top (2.0%, ten groups of 19 in the west and south strips), 38 in each tile, the
+       flops clocked and in the scan chains
+     - placement logs, scan shift simulation
+   * - scan
+     - every chain shifted through, fabric input reset captured
+     - tile 36 flops, top chains of 528, 288, 110 and 109 flops with spare flops among them, and all
+       96 fabric input registers capture their reset value
+     - scan shift simulation
+   * - scan capture
+     - timed in shift at SS and FF, ``scan_en`` in the views
+     - ``scan_en`` budgeted against both test clocks and carried by the shift views, which the view
+       check holds to flat timing
+     - top sign-off, view check
+   * - four-state
+     - no control output unknown after reset
+     - 0 unknown samples of 134 output bits in 755 fclk and 420 cfgclk cycles
+     - four-state simulation
+   * - hand-off views
+     - built by make and held to the layout
+     - GDS, LEF, late and early Liberty of func, load and shift at SS, TT and FF, integration SDC
+       per mode, netlists, SPEF, databases, arc tables of both levels and IR maps. The committed
+       text views rebuild equal. Every port of all 18 views lies within 4.8 ps of flat timing at SS
+       (3.1 at TT, 1.9 at FF, tolerance 6 ps), hold from the early views and setup from the late,
+       and 319 of 319 pins are as in the layout
+     - ``make handoff``, sign-off rebuilt, view check
+   * - tile and top arc tables
+     - every RTL arc once, sums safe for setup and hold
+     - tile 3,680 arcs a corner and top 1,376, each required by the RTL and each once. Three routes
+       (east to west, north to south, ``fio_in`` to ``fio_out``) and every tile exit are summed from
+       the tables at SS, TT and FF, early sums at most and late sums at least flat timing within
+       0.5 ps
+     - arc tables, top arc check, top arc path
+   * - the design's hazards shown to sign-off
+     - every planted fault caught
+     - 8 project faults caught: a turn left enabled and a pulse wider than W in the tile, and a clock
+       gate over the IR limit, a missing top arc row, a hop without the fphase rule, a loaded fclk
+       branch, a missing ``scan_en`` arc and a late arc in an early view at the top
+     - sign-off faults
+   * - builds that repeat
+     - tools, processor and stage digests recorded
+     - every stage of both levels in runs/digests/release_1.2.txt with the tools and processor.
+       Against release 1.1 the tile first differs at the scan stitch (its spare cells) and the top
+       at the power grid (its new straps)
+     - ``make stage-digests``, ``make stage-compare``
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* The timer does not end on the fabric's latch loops with the user registers' D-to-Q arcs in place,
+  a tool limit listed in signoff/pending. The constraints cut the arcs and ``make borrow`` stands in
+  (worst 22.6 ps of 60 ps). The sign-off command is still 1.6d, with which the row was tried four
+  times (run record "Checks: user register arcs in sign-off, tried again").
+* Mutant 23 of the top (bit 7 of the fabric input registers' reset value), listed in
+  signoff/pending, shows at no port in functional or load operation, because the first edge that
+  the tiles or the output registers take is the fourth after the fclk reset. The scan check
+  captures it on the layout netlist, but the RTL bench has no chains.
+* Sign-off puts each tile's current into one node a rail, which overstates the drop across a tile.
+* The lead of the fabric I/O registers is trimmed by swapping delay buffers to LVT, 7.8 to 12.4 ps
+  a swap on this layout, which can be more than the window's 10 ps. A layout whose lead falls in
+  such a gap stops the clock tree stage or the clock trim stage with an error.
+* The clock trim stage balances only the rows of the fclk H-tree. The cfgclk rows are 14.6 ps apart
+  in the flow's timing at SS and are left as built, since cfgclk's skew across the macro (70.5 ps)
+  is within its limit.
+* Power in load and shift is analysed at SS only, from zero-delay simulation without glitches.
+* Layouts built on another machine can differ (release 1.0 against 1.1). The run records name the
+  tools and processor of each build, and ``make stage-compare`` finds the first stage that differs
+  (integration notes, section Builds on another machine).
 
 Release 1.1
 -----------
