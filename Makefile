@@ -1,6 +1,7 @@
 -include flow/efpga_top/efpga_top.mk
 -include scripts/checks_sim.mk scripts/timing/checks_timing.mk scripts/power/checks_power.mk
 -include flow/handoff/handoff.mk scripts/views/integration.mk scripts/views/checks_views.mk
+-include eco/eco.mk
 
 NUM_CORES ?= 8
 TILE_BUILD := build/efpga_tile

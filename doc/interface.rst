@@ -186,7 +186,8 @@ change ``cfg_valid`` and ``cfg_data`` in any cycle.
 ``cfg_ready`` is 1 while the loader waits for a header, while it drops words after an error, and
 during a load whenever the skid buffer has room. During a load it can fall while the loader waits
 for the fabric to stop and while a run is expanded. Once the stop is acknowledged, a raw load takes
-one word per cycle. ``cfg_ready`` is 0 in every cycle of the cfgclk reset.
+one word per cycle. ``cfg_ready`` is 0 in every cycle of the cfgclk reset, and in every cycle in
+which LOCK is 1 (release 1.3).
 
 The stream format and its checks are given in the specification's bitstream section.
 
@@ -223,7 +224,7 @@ including that edge are written, and the configuration latches keep them. A stre
 the last frame of the earlier codewords at its own edge, while an ABORT or a refused single-frame
 write sends no frame at the edge that accepts it.
 
-While ERROR is not 0, every stream word is taken (``cfg_ready`` = 1) and dropped, and no load starts,
+While ERROR is not 0, every stream word is taken (``cfg_ready`` = 1 unless LOCK is 1) and dropped, and no load starts,
 whatever any length field says. Words in the skid buffer and the bit window at the ending edge are
 dropped too.
 
@@ -290,7 +291,7 @@ read-only registers are acknowledged and ignored.
    * - 0x000
      - ID
      - RO
-     - 0x45460401 (0x45460301 and 0x45460501 at three and five clusters)
+     - 0x45460402 (0x45460302 and 0x45460502 at three and five clusters)
    * - 0x001
      - CONTROL
      - RW, W1 commands
@@ -339,7 +340,7 @@ ID
    * - [11:8]
      - CLUSTERS
    * - [7:0]
-     - 0x01
+     - metal revision, 0x02 from release 1.3 (0x01 in release 1.2)
 
 CONTROL
 ~~~~~~~
@@ -374,7 +375,13 @@ CONTROL
      - 0
      - while LOADING is 0 and ERROR is 0: VALID = 1 and a restart with fabric reset becomes
        pending. Ignored otherwise
-   * - 31:4
+   * - 4
+     - LOCK
+     - W1S
+     - 0
+     - while LOADING is 0: set to 1. Ignored while LOADING is 1, and a write of 0 has no effect. Reads
+       back, and only the cfgclk reset clears it (release 1.3)
+   * - 31:5
      -
      - reads 0
      - 0
@@ -497,10 +504,36 @@ FRAME_INDEX and FRAME_DATA
 FRAME_INDEX[11:0] is the global frame index for a single-frame write, and bits 31:12 read 0. It can be
 written at any time and does not advance. A write of FRAME_DATA accepted at edge N is a single-frame
 write of ``reg_wdata`` to frame FRAME_INDEX. It is performed when, in the cycle before edge N,
-LOADING is 0, ERROR is 0, STOPPED is 1 and FRAME_INDEX is below the number of frames. The frame is
+LOADING is 0, ERROR is 0, STOPPED is 1, LOCK is 0 and FRAME_INDEX is below the number of frames. The frame is
 then sent at edge N+1 and is in its latches half a period after edge N+2. Otherwise nothing is
 written and ERROR becomes REFUSED (if it was 0). A single-frame write never changes VALID and never
 starts the fabric.
+
+Configuration lock
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3, software can lock the configuration after boot. A write of CONTROL with bit 4 set,
+accepted at edge N while LOADING is 0 in the cycle before edge N, sets LOCK from edge N. From then
+until the cfgclk reset, neither the stream nor the register port can change a configuration latch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request while LOCK is 1
+     - outcome
+   * - stream word
+     - not taken, ``cfg_ready`` is 0 in every cycle from the cycle after edge N
+   * - FRAME_DATA write
+     - refused like any refused single-frame write: nothing is written, and ERROR becomes REFUSED if
+       it was 0
+   * - FRAME_INDEX write, RUN, ABORT, CLEAR, START
+     - as without the lock, so the fabric can be stopped and resumed with its state kept, and ERROR
+       can be cleared
+
+The cfgclk reset clears LOCK. LOCK has no reset pin of its own: its register loads 0 at every cfgclk
+edge in reset, that is at edges A+2 to B+1 (see Resets at the ports), so it is 0 from edge A+2 on.
+The port shows nothing of it during the reset, since ``cfg_ready``, ``reg_ack`` and ``reg_rdata``
+are 0 from cycle A+1.
 
 Fabric run control
 ------------------
@@ -570,6 +603,25 @@ Where requests meet
        kept. If RUN is set again before the stop is acknowledged, the stop completes first
    * - RUN cleared during a fabric reset
      - the fabric reset completes its four edges, then the fabric stops. It resumes with fphase = 0
+   * - LOCK set at the edge at which a stream word is taken
+     - the word is taken, since ``cfg_ready`` was 1 in the cycle before the edge, and LOCK is set,
+       since LOADING was 0. The loader goes on with the words taken up to that edge. If they begin a
+       header, LOADING becomes 1 when the loader takes H0, and the header waits for a word that is
+       never taken, so no frame is sent. ABORT then ends the header with ERROR = ABORTED, and the
+       cfgclk reset ends it with no error
+   * - FRAME_DATA write at the first edge after the one that sets LOCK
+     - refused, ERROR = REFUSED if it was 0. The port accepts no transfer at the edge right after
+       the write of LOCK, at which ``reg_ack`` is 1, so this is two edges after it at the earliest
+   * - LOCK in one write with ABORT, CLEAR or START
+     - each bit is judged on the state before the edge. During a load, ABORT ends the load and LOCK
+       is ignored. With no load running, ABORT is ignored, and CLEAR and START act as without LOCK
+       while LOCK is set at the same edge. RUN is written from ``reg_wdata[0]`` as in every write of
+       CONTROL
+   * - write of LOCK at the first edge out of the cfgclk reset
+     - LOCK is set. A stream word offered in the cycle before that edge is taken at it
+   * - cfgclk reset while LOCK is 1, with stream words offered
+     - no word is taken from the assertion up to edge B+1. LOCK is 0 from edge A+2, and the first word
+       is taken at edge B+2 as H0
    * - cfgclk reset during a load
      - the load is abandoned with no error code. Frames sent before the reset stay, a frame on the
        frame bus is written whole or not at all, VALID = 0 and the fabric stays stopped. The host
