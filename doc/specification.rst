@@ -429,6 +429,12 @@ aborts and the register commands are specified in :doc:`interface`.
 Single-frame writes from the register port use the same frame-bus register. They are accepted only
 while no stream load runs and the fabric is stopped, so they never meet a stream frame on the bus.
 
+From release 1.3 the register port holds the configuration lock (CONTROL[4]). While it is set, the
+skid buffer's ``cfg_ready`` is held at 0 and single-frame writes are refused, so that no
+configuration latch can change until the cfgclk reset. The lock is cleared synchronously by the
+synchronized cfgclk reset, because the spare scan flop that holds it has no reset pin. The change is
+made as a metal-only ECO (see Release 1.3 ECO).
+
 Fabric clock control
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1359,9 +1365,145 @@ the configuration gates and pulse generators off, so a capture (scan_en at 0) cl
 alone and the latches hold. Its timing is given under Shift mode. Latches are tested through
 configuration loads.
 
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds the configuration lock and raises the metal revision in ID[7:0] from 0x01 to 0x02
+(:doc:`interface`, sections CONTROL and Configuration lock). The change is made in metal only, on
+the routed and clock-trimmed top of release 1.2 with its fill. Every cell keeps its place and
+orientation, the tile is not touched, and only wires and vias change. The release 1.2 sources build
+the base, and the change to the RTL, the reference model and the testbench is a patch in eco/ that
+make applies to a copy. The copy's RTL is synthesised with the top's settings for the equivalence
+check.
+
+The change maps onto the gates that synthesis gave the register port and the loader. Every net below
+was identified by simulating the base netlist against the RTL's signals (random stimulus on the
+register port, the flops and the tile outputs), and the same simulation of the changed netlist
+matches the new RTL on every changed flop input and on ``cfg_ready``.
+
+.. list-table:: Function in the base netlist
+   :header-rows: 1
+
+   * - RTL signal
+     - net in the base top
+   * - ``control_write``, low
+     - ``u_regport/_0281_`` (NAND2 of the write strobe and the CONTROL decode)
+   * - CONTROL decode, ID decode
+     - ``u_regport/_0274_``, ``u_regport/_0218_``
+   * - ``loading``
+     - ``loading``
+   * - ``reg_wdata[4]``, after its input and hold buffers
+     - ``u_regport/net1200``
+   * - cfgclk reset, low
+     - ``u_regport/_0779_``
+   * - skid buffer ``ready``, low
+     - ``u_loader/_0075_`` (QN of ``u_loader/u_skid.ready``), into the NOR2 ``u_loader/_8469_`` that
+       makes ``in_ready`` and drives ``cfg_ready``
+   * - STOPPED, low
+     - ``u_regport/_0278_``, one input of the OR5 ``u_regport/_1608_`` that makes the single-frame
+       refusal (``~frame_allowed``) for both ``refuse`` and ``single_valid``
+   * - read data terms
+     - ``u_regport/_0261_`` (bit 4, into OA21 ``_1581_``), ``u_regport/_0272_`` (bit 1, into OA21
+       ``_1595_``), and the ID term of bit 0 at pin C of AO221 ``_1598_``
+
+The ECO takes 12 cells of the two spare clusters nearest the register port and the TIELO output of
+one of them. Both clusters lie in the west strip, 2 to 12 um from the gates that they join.
+
+.. list-table:: Spare cells taken
+   :header-rows: 1
+
+   * - spare
+     - function
+   * - ``spare_west_1_sdfhx1_0`` (cfgclk)
+     - LOCK register. It keeps its scan connections, and QN gives LOCK low
+   * - ``spare_west_1_nor2x1_4``, ``spare_west_1_nand2x1_2``
+     - LOCK set, low: a CONTROL write with ``reg_wdata[4]`` while LOADING is 0
+   * - ``spare_west_1_invx2_14``
+     - cfgclk reset, high, from ``u_regport/_0779_``
+   * - ``spare_west_1_aoi21x1_6``
+     - LOCK next state: not reset, and LOCK or LOCK set
+   * - ``spare_west_1_invx2_13``
+     - LOCK, high
+   * - ``spare_west_1_ao22x1_12``
+     - ready low or LOCK, into pin A of ``u_loader/_8469_``, so ``cfg_ready`` is 0 while locked
+   * - ``spare_west_0_nor2x1_5``, ``spare_west_0_invx2_14``
+     - STOPPED low or LOCK, into pin A of ``u_regport/_1608_``, so a single-frame write is refused
+       while locked
+   * - ``spare_west_0_ao22x1_12``
+     - bit 4 term or CONTROL decode and LOCK, into pin A2 of ``u_regport/_1581_``
+   * - ``spare_west_0_nor2x1_4``, ``spare_west_0_invx2_13``
+     - bit 1 term or ID decode, into pin A2 of ``u_regport/_1595_``
+   * - ``spare_west_0_tie_low``
+     - ties pin C of ``u_regport/_1598_``, so bit 0 of ID reads 0
+
+The ECO leaves 178 spare cells:
+
+.. list-table:: Spare cells left
+   :header-rows: 1
+
+   * - cluster
+     - cells left
+   * - west 0
+     - both SDFHx1 (one on cfgclk, one on fclk), both NAND2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+       NAND3x1, XOR2x1, both BUFx2, TIEHIx1
+   * - west 1
+     - one SDFHx1 (cfgclk), one NAND2x1, one NOR2x1, OAI21x1, AOI22x1, OAI22x1, NAND3x1, XOR2x1,
+       both BUFx2, TIEHIx1
+   * - west 2 and 3, south 0 to 5
+     - all 18 cells of each besides the TIELO
+
+The committed lists eco/spares.txt (each spare's cell, place and orientation) and
+eco/lock_edits.txt (each pin with its net before and after) drive the ECO stage. It fails if a
+spare is missing or not where its list puts it, or if a pin is not on the net that its list gives
+before the change. Its 40 connection changes touch 24 nets: 11 new ones named ``eco_*``, and 13 of
+the base whose pins change (``u_regport/_0281_``, ``loading``, ``u_regport/net1200``,
+``u_regport/_0779_``, ``spare_west_1_sdfhx1_0_qn``, ``u_loader/_0075_``, ``u_regport/_0278_``,
+``u_regport/_0274_``, ``u_regport/_0261_``, ``u_regport/_0272_``, ``u_regport/_0218_``,
+``spare_west_0_low`` and ``spare_west_1_low``). Only those nets lose their wires and are routed
+again. In the base they use M1 to M4 alone, and the new routes are short and local, so the masks that
+change are M1 to M4 and V1 to V3. M5 and above (the grid, the upper routing and every tile's pins)
+and all cell layers stay as in release 1.2, which the frozen check of the ECO's sign-off holds.
+
+.. list-table:: New paths, estimated at SS before the ECO
+   :header-rows: 1
+
+   * - path
+     - gates added
+     - estimate
+   * - LOCK to ``cfg_ready``
+     - QN, INVx2, AO22, the NOR2 ``_8469_``, the output buffer
+     - about 0.25 ns after the clock pin against 0.94 ns of the output budget
+   * - LOCK to the refusal (``refuse`` into the loader's error and halt, ``single_valid``)
+     - QN, INVx2, NOR2, INVx2, then the refusal's OR5 and AND5
+     - under 0.6 ns to the loader's flops against 1.94 ns. The refusal's binding input stays the
+       register port's request, with its 1.0 ns input delay
+   * - LOCK into ``reg_rdata``
+     - QN, INVx2, AO22, the OA21 ``_1581_`` into ``u_regport/rdata[4]``
+     - about 0.2 ns. The CONTROL decode into the same AO22 adds one gate, about 30 ps, to paths
+       from the register port's inputs that had about 0.4 ns to spare
+   * - ID bits
+     - NOR2 and INVx2 on bit 1, one AO221 input tied on bit 0
+     - one gate, about 30 ps, on the ID decode's path into ``u_regport/rdata[1]``
+   * - LOCK set into the LOCK register
+     - ``reg_wdata[4]`` and the CONTROL write through NOR2, NAND2 and AOI21
+     - about 1.3 ns from the 1.0 ns input delay, against 1.94 ns. Hold rests on the hold buffers
+       already on ``reg_wdata[4]``, which the tap follows
+
+Every pin that gains a load gains one gate input, about 0.5 fF, and the register port's request
+paths (45 ps to spare at SS in release 1.2) pass through ``u_regport/_0281_`` and ``loading``, so
+they lose a few picoseconds at most.
+
 RTL freeze
 ----------
 
 The RTL is frozen at the state that this specification describes, with ``CLUSTERS`` = 4. A later
 change to rtl/ needs a reason from a sign-off report, a review or a failing test, and is recorded in
 the design review with that reason.
+
+Release 1.3 changes the function at the integrating SoC's request: its software must be able to
+lock the fabric's configuration after boot, so that neither the stream nor the register port can
+change a configuration latch until the next cfgclk reset, and it must be able to tell the metal
+revision from release 1.2. Because the block is already released and placed in SoC layouts, the
+change is made in metal only on the spare cells (see Release 1.3 ECO). rtl/ stays at release 1.2,
+which the base layout is built from, and the new RTL is the patch eco/release_1_3.patch applied to a
+copy.
