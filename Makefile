@@ -1,3 +1,6 @@
+# the top that is handed off and judged: release 1.3's, the ECO on the routed release 1.2 top
+TOP_FINAL ?= build/eco/final
+
 -include flow/efpga_top/efpga_top.mk
 -include scripts/checks_sim.mk scripts/timing/checks_timing.mk scripts/power/checks_power.mk
 -include flow/handoff/handoff.mk scripts/views/integration.mk scripts/views/checks_views.mk

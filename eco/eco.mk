@@ -12,10 +12,9 @@ ECO_STAGE = BUILD=$(ECO_BUILD) flow/common/stage.sh
 
 # the patched copy, made again whenever a source or the patch changes
 eco-src:
-	$(ECO_STAGE) eco_src $(ECO_SRC)/design.json "$(ECO_COPIED) $(ECO_PATCH)" \
+	$(ECO_STAGE) eco_src $(ECO_SRC)/design.json "$(ECO_COPIED) $(ECO_PATCH) eco/design.py" \
 		sh -c "rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp --parents $(ECO_COPIED) $(ECO_SRC) && \
-		patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH) && \
-		sed -i 's#\"\\(rtl\\|model\\|tb\\)/#\"$(ECO_SRC)/\\1/#' $(ECO_SRC)/design.json"
+		patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH) && python3 eco/design.py $(ECO_SRC)"
 
 # synthesis of the patched RTL with the top's own settings, for sign-off's equivalence check
 ECO_RTL = $(ECO_SRC)/rtl/common/efpga_pkg.sv \
@@ -33,3 +32,46 @@ eco-synth-run:
 		sh -c "rm -f $(ECO_RESULTS)/1_*yosys* && TMPDIR=/tmp taskset -c $(TOP_CPUS) $(ECO_ORFS) 'VERILOG_FILES=$(ECO_RTL)' $(ECO_RESULTS)/1_2_yosys.v"
 	mkdir -p $(ECO_BUILD)/synth
 	perl -0pe 's/\befpga_tile #\(.*?\n  \) /efpga_tile /gs' $(ECO_RESULTS)/1_2_yosys.v > $(ECO_BUILD)/synth/efpga_top.v
+
+# the ECO on the routed, trimmed and filled release 1.2 top; then the route comparison with the
+# base and the stream
+ECO_FINAL = $(ECO_BUILD)/final
+
+.PHONY: top-eco
+
+ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_TILE_LEF)
+ECO_BASE = $(TOP_BUILD)/final/efpga_top
+
+top-eco: top-final eco-synth
+	$(ECO_STAGE) eco_lock $(ECO_FINAL)/efpga_top.odb \
+		"$(ECO_BASE).odb $(ECO_BASE).def eco/lock.py eco/spares.txt eco/lock_edits.txt $(ECO_LEFS)" \
+		env INPUT=$(ECO_BASE).odb INPUT_DEF=$(ECO_BASE).def 'LEFS=$(ECO_LEFS)' OUTPUT=$(ECO_FINAL)/efpga_top.odb \
+		EDITS=eco/lock_edits.txt SPARES=eco/spares.txt TOP_LAYER=M4 DRC_REPORT=$(ECO_BUILD)/logs/eco_lock_drc.rpt \
+		taskset -c $(TOP_CPUS) openroad -python -threads 4 -exit -no_init eco/lock.py
+	$(ECO_STAGE) eco_outputs $(ECO_FINAL)/efpga_top.def "$(ECO_FINAL)/efpga_top.odb eco/outputs.tcl" \
+		env INPUT=$(ECO_FINAL)/efpga_top.odb taskset -c $(TOP_CPUS) openroad -exit -no_init eco/outputs.tcl
+	$(ECO_STAGE) eco_routes $(ECO_BUILD)/routes.txt \
+		"$(ECO_BASE).def $(ECO_FINAL)/efpga_top.def $(ECO_FINAL)/efpga_top.nets eco/routes.py" \
+		python3 eco/routes.py $(ECO_BASE).def $(ECO_FINAL)/efpga_top.def $(ECO_FINAL)/efpga_top.nets M4 $(ECO_BUILD)/routes.txt
+	$(ECO_STAGE) eco_gds $(ECO_FINAL)/efpga_top.gds \
+		"$(ECO_FINAL)/efpga_top.odb flow/common/gds.sh $(TOP_TILE_LEF) $(TOP_TILE_GDS)" \
+		env ASAP7_USE_VT='RVT LVT' flow/common/gds.sh efpga_top $(ECO_FINAL)/efpga_top.def \
+		$(ECO_FINAL)/efpga_top.gds "$(abspath $(TOP_TILE_LEF))" "$(abspath $(TOP_TILE_GDS))"
+
+# the new paths at SS and FF in every mode, read from the ECO's routed top with extracted parasitics
+ECO_PATH_MODES = func load shift
+
+.PHONY: eco-paths
+
+eco-paths:
+	mkdir -p $(ECO_BUILD)/paths
+	for mode in $(ECO_PATH_MODES); do \
+		for corner in SS FF; do \
+			env LIB_CORNER=$$corner INPUT=$(ECO_FINAL)/efpga_top.odb OUTPUT=$(ECO_BUILD)/paths/$${mode}_$$corner.log \
+				$(subst SDC=$(TOP_SDC),SDC=constraints/efpga_top/$$mode.sdc,$(TOP_OPENROAD)) eco/paths.tcl \
+				> $(ECO_BUILD)/paths/$${mode}_$$corner.log 2>&1 || { tail -5 $(ECO_BUILD)/paths/$${mode}_$$corner.log; exit 1; }; \
+			grep '^paths: ' $(ECO_BUILD)/paths/$${mode}_$$corner.log; \
+		done; \
+	done

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Compares the routing of the ECO's DEF with the base DEF, net by net.
 
-usage: routes.py BASE.def ECO.def CHANGED_NETS TOP_LAYER
+usage: routes.py BASE.def ECO.def CHANGED_NETS TOP_LAYER REPORT
+
+The report is written only when the comparison passes.
 
 Fails when a net that the ECO changed is routed above TOP_LAYER, when a net that it did not change
 has other wires above TOP_LAYER, or when the supply wiring differs.
@@ -65,9 +67,16 @@ top = level(sys.argv[4])
 base = nets(base_text)
 eco = nets(eco_text)
 failed = False
+lines = []
+
+
+def say(line):
+    print(line)
+    lines.append(line)
+
 
 if section(base_text, 'SPECIALNETS') != section(eco_text, 'SPECIALNETS'):
-    print('routes: FAIL the supply wiring differs')
+    say('routes: FAIL the supply wiring differs')
     failed = True
 
 for name in sorted(set(base) | set(eco)):
@@ -77,20 +86,22 @@ for name in sorted(set(base) | set(eco)):
         continue
     used = sorted({'M%d' % number for segment in segments(after or []) for number in levels(segment)})
     if name in changed:
-        print('routes: changed net %s on %s' % (name, ' '.join(used)))
+        say('routes: changed net %s on %s' % (name, ' '.join(used)))
         if upper(after or [], top):
-            print('routes: FAIL %s is routed above M%d' % (name, top))
+            say('routes: FAIL %s is routed above M%d' % (name, top))
             failed = True
     elif before is None or after is None:
-        print('routes: FAIL %s is %s' % (name, 'new' if before is None else 'gone'))
+        say('routes: FAIL %s is %s' % (name, 'new' if before is None else 'gone'))
         failed = True
     else:
-        print('routes: net %s touched by the router, now on %s' % (name, ' '.join(used)))
+        say('routes: net %s touched by the router, now on %s' % (name, ' '.join(used)))
         if upper(before, top) != upper(after, top):
-            print('routes: FAIL %s has other wires above M%d' % (name, top))
+            say('routes: FAIL %s has other wires above M%d' % (name, top))
             failed = True
 
 touched = [name for name in set(base) | set(eco) if base.get(name) != eco.get(name)]
-print('routes: %d nets differ, %d of them changed by the ECO, %d nets compared' %
+say('routes: %d nets differ, %d of them changed by the ECO, %d nets compared' %
       (len(touched), len(changed & set(touched)), len(set(base) | set(eco))))
+if not failed:
+    open(sys.argv[5], 'w').write('\n'.join(lines) + '\n')
 sys.exit(1 if failed else 0)

@@ -1,7 +1,7 @@
 # scan shift and four-state simulations
 PYTHON ?= python3
 SCAN_TILE_NETLIST ?= build/efpga_tile/final/efpga_tile.v
-SCAN_TOP_NETLIST ?= build/efpga_top/final/efpga_top.v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL)/efpga_top.v
 SIM_CHECKS_BUILD ?= build/checks_sim
 
 .PHONY: scan-sim four-state

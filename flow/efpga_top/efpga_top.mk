@@ -135,8 +135,8 @@ top-final-timing: top-final
 	$(call top_corners,final/efpga_top,route,top_final_timing,func shift)
 
 # picture of the routed top: tiles, cells by unit, clock tree and pins
-top-picture: top-final
-	env INPUT=$(TOP_BUILD)/final/efpga_top.odb OUTPUT=$(TOP_BUILD)/picture.txt STRAP_LAYERS=M9 taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/picture.tcl > $(TOP_BUILD)/logs/top_picture.log
+top-picture: top-eco
+	env INPUT=$(TOP_FINAL)/efpga_top.odb OUTPUT=$(TOP_BUILD)/picture.txt STRAP_LAYERS=M9 taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/picture.tcl > $(TOP_BUILD)/logs/top_picture.log
 	$(PYTHON_EXE) flow/efpga_top/picture.py $(TOP_BUILD)/picture.txt doc/floorplan_top.png
 
 .DEFAULT_GOAL := $(TOP_DEFAULT_GOAL)

@@ -1,5 +1,5 @@
 ARCS_TOP_OUT ?= build/handoff
-ARCS_TOP_ODB ?= build/efpga_top/final/efpga_top.odb
+ARCS_TOP_ODB ?= $(TOP_FINAL)/efpga_top.odb
 ARCS_TOP_PARASITICS ?= build/handoff
 ARCS_TOP_TILE_VIEWS ?= build/efpga_tile/views
 ARCS_TOP_CORNERS = SS TT FF

@@ -4,7 +4,7 @@ HANDOFF_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 # Every view is made from the final layouts and the tile's views as they stand, so the hand-off never
 # runs a flow stage. A missing input stops it.
 HANDOFF = build/handoff
-HANDOFF_TOP = build/efpga_top/final
+HANDOFF_TOP = $(TOP_FINAL)
 HANDOFF_TILE = build/efpga_tile/final
 HANDOFF_TILE_VIEWS = build/efpga_tile/views
 HANDOFF_CORNERS = SS TT FF

@@ -1,6 +1,6 @@
 # figures of the integration notes, read from the final layouts and the sign-off outputs
 INTEGRATION_OUT ?= build/integration
-INTEGRATION_TOP ?= build/efpga_top/final
+INTEGRATION_TOP ?= $(TOP_FINAL)
 INTEGRATION_TILE ?= build/efpga_tile/final
 INTEGRATION_TILE_VIEWS ?= build/efpga_tile/views
 INTEGRATION_TOP_SIGNOFF ?= build/signoff/efpga_top
