@@ -1,0 +1,155 @@
+ECO: the configuration lock on the routed top
+=============================================
+
+Release 1.3 adds the configuration lock and the metal revision 0x02 as a metal-only ECO on the
+routed, trimmed and filled top of release 1.2 (specification, section Release 1.3 ECO). These runs
+were made on this machine's development build of release 1.2, whose stages equal
+runs/digests/release_1.2.txt (``make stage-compare``: 31 of 31 files), at commits e8bd39c to d49f780
+on 2026-12-27.
+
+Mapping the change onto the base netlist
+----------------------------------------
+
+The nets that carry the RTL's signals were found by simulating the base netlist's combinational
+logic with random values on the register port, the flops and the tile outputs (4,096 patterns,
+upper address bits mostly 0), and comparing every net with the RTL's ``control_write``, CONTROL and
+ID decodes, ``loading``, the cfgclk reset and the skid buffer's ``ready``. The same simulation of the
+edited netlist then matched the new RTL on the LOCK register's input, ``in_ready`` (``cfg_ready``),
+``refuse``, ``single_valid`` and the inputs of ``rdata[0]``, ``rdata[1]`` and ``rdata[4]``. Sign-off's
+equivalence check later proved it (below).
+
+Routing the changed nets
+------------------------
+
+The ECO changes 40 connections on 24 nets. Three ways of routing them were tried.
+
+**On the routed database, as a hold ECO is routed.** The changed nets lost their wires,
+``global_route -start_incremental`` and ``-end_incremental`` rerouted exactly those 24 nets (314 um),
+and ``detailed_route`` ran on the whole top: 52 violations after its first pass and 0 at the end, in
+16 min 16 s on four threads. The route comparison (eco/routes.py) then failed:
+
+::
+
+   routes: FAIL clknet_0_cfgclk_register_1_out has other wires above M4
+   routes: FAIL eco_lock is routed above M4
+   routes: 44 nets differ, 24 of them changed by the ECO, 11171 nets compared
+
+The router had rerouted 20 nets that the ECO does not touch, among them the cfgclk and fclk trunks
+(``cfgclk_register_1_out``, ``clknet_0_cfgclk_register_1_out``, ``fclk_register_1_out``,
+``clknet_0_fclk_register_1_out``). Five of them changed on M5 to M7, and four changed nets were
+routed on M5 (``eco_lock``, ``u_regport/_0278_``, ``u_regport/_0281_``, ``u_regport/net1200``).
+
+**In a scratch copy with every other net held.** Every signal net outside the 24 had its wire turned
+into fixed special wiring, shape for shape, and the old guides were cleared. The global and detailed
+routers then saw only the 24 nets, on M2 to M4. Read from the base's .odb, the copy routed to 0
+violations and then stopped with a crash as the router wrote its pin access back::
+
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+**The same, with the scratch copy read from the base's DEF.** The stage took 254 s, 3 min 12 s of
+it in the detailed router: 50 violations after the first pass, 0 at the end, 273 um of wire (M2 45 um, M3 196 um,
+the rest on M4). The wires were then copied into the base database, which had the same edits
+applied, and whose every other net is therefore untouched. This is the ECO stage (``make top-eco``,
+eco/lock.py). Its route comparison passes::
+
+   routes: changed net eco_lock on M1 M2 M3 M4
+   routes: 24 nets differ, 24 of them changed by the ECO, 11171 nets compared
+
+The supply wiring is equal to the base's, every net outside the 24 has the same wires, and the
+changed nets use M1 to M4 and V1 to V3 only.
+
+Sign-off's proof of the ECO
+---------------------------
+
+``signoff run signoff/efpga_top_eco.toml --only frozen,equiv,rtl`` on the ECO's database:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 42 s
+   PASS  rtl          6 of 6 items passed, 57 s
+   PASS  frozen       19 of 19 items passed, 73 s
+
+.. list-table:: frozen figures
+   :header-rows: 1
+
+   * - cells_added
+     - cells_removed
+     - cells_resized
+     - cells_moved
+     - nets_rerouted
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 24
+
+The frozen check held ports, placement, base layers (every cell and the fill), the clock tree,
+pins, pin order and outline, and the wiring on V4 and M5 to M9 and Pad, with no exception.
+
+The new paths
+-------------
+
+``make eco-paths`` times them on the ECO's routed top with its extracted parasitics, one session a
+mode and corner (the flow's timing with the top's derates, not sign-off's). The worst slack of each,
+in picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - LOCK to ``cfg_ready``
+     - 596.2
+     - 269.9
+     - 780.7
+     - 117.9
+   * - LOCK to the refusal (to the loader's flops, ``single_valid``)
+     - 1,056.3
+     - 245.6
+     - 1,497.1
+     - 109.0
+   * - LOCK into ``reg_rdata[4]``
+     - 1,635.8
+     - 187.3
+     - 1,795.4
+     - 83.4
+   * - ID bit 1 (through the new NOR2 and inverter)
+     - 369.0
+     - 132.8
+     - 660.3
+     - 60.8
+   * - ID bit 0 (every path into ``rdata[0]``)
+     - 408.6
+     - 99.5
+     - 675.9
+     - 41.5
+   * - LOCK set (into the LOCK register)
+     - 477.0
+     - 102.5
+     - 710.2
+     - 43.4
+   * - skid buffer ``ready`` into ``cfg_ready``
+     - 596.2
+     - 223.5
+     - 780.7
+     - 100.6
+   * - stream words taken (through ``u_loader/_8469_``)
+     - 992.0
+     - 218.3
+     - 1,415.5
+     - 98.9
+
+Load mode reads the same, and shift mode 8 ns more for setup at 10 ns. Every new path has over
+0.36 ns of setup slack and 41 ps of hold slack, against the margins of +20 ps and +10 ps.
+
+Not checked here
+----------------
+
+The full sign-off of the ECO's top, the project's checks on it and the hand-off views are recorded
+separately. The DRC of the changed wires rests on the detailed router's own count (0) until
+sign-off's drc runs.
