@@ -25,6 +25,20 @@ CAPTURE_CASES = (
 )
 FIO_VALUES = {"ones": lambda bit: 1, "alternating": lambda bit: 1 - bit % 2}
 
+# LOCK before the capture edge: synchronized cfgclk reset, LOCK, a CONTROL write with bit 4 at the
+# edge, and LOADING
+LOCK_CASES = (
+    ("reset asserted, LOCK 1", 1, 1, 0, 0),
+    ("reset asserted, LOCK 0, CONTROL write", 1, 0, 1, 0),
+    ("reset released, LOCK 1", 0, 1, 0, 0),
+    ("reset released, LOCK 0", 0, 0, 0, 0),
+    ("reset released, LOCK 0, CONTROL write", 0, 0, 1, 0),
+    ("reset released, LOCK 0, CONTROL write while loading", 0, 0, 1, 1),
+)
+REG_CONTROL = 0x001
+LOCK_BIT = 4
+FCLK, CFGCLK = 0, 1
+
 
 class CheckError(Exception):
     pass
@@ -177,6 +191,13 @@ def capture_plan(modules, traced, problems):
         if flop != reset:
             problems.append(f"capture: {flop} reaches {len(reach[flop])} fabric input D pins as well")
 
+    where = positions(traced)
+    chains_used = used_chains(traced, where, list(registers) + [reset], "a fabric input register")
+    return registers, reset, where, chains_used
+
+
+def positions(traced):
+    """Chain, position, chain length and polarities of every flop of the module's own chains."""
     # stored value = scan input bit ^ inbound, scan output bit = stored value ^ outbound
     where = {}
     for chain, entry in enumerate(traced):
@@ -190,35 +211,79 @@ def capture_plan(modules, traced, problems):
             inbound = (sum(hops[:position + 1]) + position) % 2
             outbound = (sum(hops[position + 1:]) + length - position) % 2
             where[stage] = (chain, position, length, inbound, outbound)
-    for name in list(registers) + [reset]:
+    return where
+
+
+def used_chains(traced, where, names, what):
+    for name in names:
         if name not in where:
             raise CheckError(f"{name} is on no traced chain")
-    chains_used = sorted({where[name][0] for name in list(registers) + [reset]})
+    chains_used = sorted({where[name][0] for name in names})
     for chain in chains_used:
         if any(isinstance(stage, tuple) for stage in traced[chain][2]):
-            raise CheckError(f"chain {chain} holds a fabric input register and a macro")
-    return registers, reset, where, chains_used
+            raise CheckError(f"chain {chain} holds {what} and a macro")
+    return chains_used
+
+
+def lock_plan(modules, traced, lock, problems):
+    """LOCK's chain position, the cfgclk reset flop and the loader's state flops, as the capture test loads them."""
+    top = modules["efpga_top"]
+    clocks = chains.flop_clocks(top)
+    if lock not in clocks:
+        raise CheckError(f"no scan flop {lock} for LOCK")
+    if clocks[lock] != "cfgclk":
+        problems.append(f"lock: {lock} is clocked from {clocks[lock]}, not cfgclk")
+    pins = {name: pins for _, name, pins in top.insts}
+
+    # the synchronizer's output flop is the one whose D comes from its first stage, not from the port
+    reset = []
+    for name in clocks:
+        if name.startswith("u_cfg_reset."):
+            flops, ports = chains.fanin(top, pins[name]["D"])
+            if not ports and flops and all(flop.startswith("u_cfg_reset.") for flop in flops):
+                reset.append(name)
+    if len(reset) != 1:
+        raise CheckError(f"{len(reset)} output flops of the cfgclk reset synchronizer found, 1 expected")
+    reset = reset[0]
+    states = sorted(name for name in clocks if re.match(r"u_loader/state\[\d+\]", name))
+    if not states:
+        raise CheckError("no state flops of the loader found")
+
+    reach, ports = chains.fanin(top, pins[lock]["D"])
+    for flop in [reset, lock] + states:
+        if flop not in reach:
+            problems.append(f"lock: {flop} does not reach the D pin of {lock}")
+    others = sorted(reach - {reset, lock} - set(states))
+    where = positions(traced)
+    chains_used = used_chains(traced, where, [lock, reset] + states, "LOCK")
+    return reset, states, others, sorted(ports), where, chains_used
+
+
+def lock_expected(reset_value, held, write, loading):
+    if reset_value:
+        return 0
+    return 1 if write and not loading else held
 
 
 def capture_expected(registers, reset_value, fio):
     return {name: 0 if reset_value else FIO_VALUES[fio](bit) for name, bit in registers.items()}
 
 
-def capture_load(plan, registers, reset, where, chains_used, reset_value, expected):
-    """Scan input bits, first bit first, that load the reset flop and the complement of each expected capture."""
-    load = max(where[name][2] for name in list(registers) + [reset])
+def capture_load(plan, where, chains_used, values):
+    """Scan input bits, first bit first, that load the given values and 0 in every other flop of the chains used."""
+    load = max(where[name][2] for name in values)
     bits = [[0] * len(plan) for _ in range(load)]
     for chain in chains_used:
         for name, (on, position, _, inbound, _) in where.items():
-            if on != chain:
-                continue
-            value = 0
-            if name == reset:
-                value = reset_value
-            elif name in registers:
-                value = 1 - expected[name]
-            bits[load - 1 - position][chain] = value ^ inbound
+            if on == chain:
+                bits[load - 1 - position][chain] = values.get(name, 0) ^ inbound
     return bits, load
+
+
+def unloaded(unloads, where, test, name):
+    chain, position, length, _, outbound = where[name]
+    seen = unloads[(test, length - 1 - position)][chain]
+    return str(int(seen) ^ outbound) if seen in "01" else "x"
 
 
 def simulate(args, level, plan, cells, work, capture=None):
@@ -245,17 +310,22 @@ def simulate(args, level, plan, cells, work, capture=None):
     run(command + sources, os.path.join(work, "compile.log"), args.timeout)
     log = os.path.join(work, "sim.log")
     command = ["vvp", "-n", image, f"+cycles={cycles}", f"+pattern={pattern_path}"]
-    if capture is not None:
-        loads, load, fios, fio_width = capture
-        capture_path = os.path.join(work, "capture.mem")
-        with open(capture_path, "w") as handle:
-            for bits in [bits for case in loads for bits in case]:
-                handle.write("".join(str(bit) for bit in reversed(bits)) + "\n")
-        fio_path = os.path.join(work, "fio_in.mem")
-        with open(fio_path, "w") as handle:
-            for fio in fios:
-                handle.write("".join(str(FIO_VALUES[fio](bit)) for bit in reversed(range(fio_width))) + "\n")
-        command += [f"+capture={capture_path}", f"+fio={fio_path}", f"+tests={len(loads)}", f"+load={load}"]
+    if capture:
+        files = {name: os.path.join(work, f"{name}.mem") for name in ("capture", "clocks", "loads", "fio", "port")}
+        with open(files["capture"], "w") as handle:
+            for test in capture:
+                for bits in test["bits"]:
+                    handle.write("".join(str(bit) for bit in reversed(bits)) + "\n")
+        with open(files["clocks"], "w") as handle:
+            handle.write("".join(f"{test['clock']}\n" for test in capture))
+        with open(files["loads"], "w") as handle:
+            handle.write("".join(f"{len(test['bits']):04x}\n" for test in capture))
+        with open(files["fio"], "w") as handle:
+            for test in capture:
+                handle.write("".join(str(bit) for bit in reversed(test["fio"])) + "\n")
+        with open(files["port"], "w") as handle:
+            handle.write("".join(f"{test['port']:011x}\n" for test in capture))
+        command += [f"+{name}={path}" for name, path in files.items()] + [f"+tests={len(capture)}"]
     run(command, log, args.timeout)
 
     samples = {}
@@ -278,9 +348,9 @@ def simulate(args, level, plan, cells, work, capture=None):
                 raise CheckError(f"simulator: {line.strip()}")
     if not done or len(samples) != cycles:
         raise CheckError(f"simulation ended early: {len(samples)} of {cycles} samples (see {log})")
-    if capture is not None and len(unloads) != len(capture[0]) * capture[1]:
-        raise CheckError(f"capture ended early: {len(unloads)} of {len(capture[0]) * capture[1]} samples "
-                         f"(see {log})")
+    expected = sum(len(test["bits"]) for test in capture or [])
+    if len(unloads) != expected:
+        raise CheckError(f"capture ended early: {len(unloads)} of {expected} samples (see {log})")
 
     results = []
     for chain in range(width):
@@ -313,11 +383,34 @@ def run(command, log, timeout):
         raise CheckError(f"{command[0]} exited with {result.returncode} (see {log})")
 
 
+def read_chains(netlists, level):
+    try:
+        modules = chains.read_netlist(netlists)
+        chains.link(modules, level)
+    except chains.NetlistError as error:
+        raise CheckError(str(error))
+    plan, problems = chain_plan(modules, level)
+    traced = trace_chains(modules, level, plan, problems)
+    return modules, plan, traced, problems
+
+
+def base_chains(args):
+    """Flop order of each top chain in the base netlist, which LOCK's place is held to."""
+    if not os.path.isfile(args.base_netlist):
+        raise CheckError(f"netlist missing: {args.base_netlist}")
+    _, _, traced, problems = read_chains([args.base_netlist, args.tile_netlist], "efpga_top")
+    if problems:
+        raise CheckError(f"base netlist: {problems[0]}")
+    return [chains.flatten(entry[2]) for entry in traced]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=("efpga_tile", "efpga_top"), required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tile-netlist")
+    parser.add_argument("--lock", metavar="FLOP", help="the scan flop that holds LOCK (release 1.3)")
+    parser.add_argument("--base-netlist", help="the top netlist that the ECO started from")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -327,29 +420,43 @@ def main():
     try:
         if level == "efpga_top" and not args.tile_netlist:
             raise CheckError("the top needs --tile-netlist")
+        if args.lock and (level != "efpga_top" or not args.base_netlist):
+            raise CheckError("--lock needs the top and --base-netlist")
         netlists = [args.netlist] + ([args.tile_netlist] if level == "efpga_top" else [])
         for path in netlists:
             if not os.path.isfile(path):
                 raise CheckError(f"netlist missing: {path}")
         os.makedirs(args.work, exist_ok=True)
 
-        try:
-            modules = chains.read_netlist(netlists)
-            chains.link(modules, level)
-        except chains.NetlistError as error:
-            raise CheckError(str(error))
-        plan, problems = chain_plan(modules, level)
-        traced = trace_chains(modules, level, plan, problems)
+        modules, plan, traced, problems = read_chains(netlists, level)
 
-        capture = None
+        capture = []
         if level == "efpga_top":
             registers, reset, where, chains_used = capture_plan(modules, traced, problems)
-            loads = []
+            fio_width = len(registers)
             for _, reset_value, fio in CAPTURE_CASES:
                 expected = capture_expected(registers, reset_value, fio)
-                bits, load = capture_load(plan, registers, reset, where, chains_used, reset_value, expected)
-                loads.append(bits)
-            capture = (loads, load, [fio for _, _, fio in CAPTURE_CASES], len(registers))
+                values = {name: 1 - value for name, value in expected.items()}
+                values[reset] = reset_value
+                bits, load = capture_load(plan, where, chains_used, values)
+                capture.append({"clock": FCLK, "bits": bits, "port": 0,
+                                "fio": [FIO_VALUES[fio](bit) for bit in range(fio_width)]})
+
+        if args.lock:
+            lock_reset, states, others, lock_ports, where, lock_chains = lock_plan(modules, traced, args.lock, problems)
+            base = base_chains(args)
+            lock_chain, lock_position, lock_length = where[args.lock][:3]
+            base_place = [(chain, order.index(args.lock), len(order))
+                          for chain, order in enumerate(base) if args.lock in order]
+            same_chains = sum(1 for chain, entry in enumerate(traced)
+                              if entry is not None and chain < len(base) and chains.flatten(entry[2]) == base[chain])
+            write = (1 << 43) | (1 << 42) | (REG_CONTROL << 32) | (1 << LOCK_BIT)
+            for _, reset_value, held, written, loading in LOCK_CASES:
+                values = {args.lock: held, lock_reset: reset_value}
+                values.update({name: loading for name in states})
+                bits, load = capture_load(plan, where, lock_chains, values)
+                capture.append({"clock": CFGCLK, "bits": bits, "port": write if written else 0,
+                                "fio": [0] * len(modules["efpga_top"].port_bits("fio_in"))})
 
         cells = write_cells(args.work)
         results, cycles, unloads = simulate(args, level, plan, cells, args.work, capture)
@@ -380,19 +487,17 @@ def main():
               f"{unknown} unknown bits before the first, {'pass' if good else 'fail'}")
         figures.append(f"chain {index} length {delay}")
 
-    if capture is not None:
+    if level == "efpga_top":
         chain, position = where[reset][:2]
         print(f"capture: reset flop {reset}, chain {chain} position {position}, "
               f"{len(registers)} fabric input registers on chains {', '.join(str(c) for c in chains_used)}, "
-              f"{load} load and unload cycles")
+              f"{len(capture[0]['bits'])} load and unload cycles")
         for case, (label, reset_value, fio) in enumerate(CAPTURE_CASES):
             expected = capture_expected(registers, reset_value, fio)
             counts = {"0": 0, "1": 0, "x": 0}
             wrong = []
             for name, bit in sorted(registers.items(), key=lambda item: item[1]):
-                chain, position, length, _, outbound = where[name]
-                seen = unloads[(case, length - 1 - position)][chain]
-                value = str(int(seen) ^ outbound) if seen in "01" else "x"
+                value = unloaded(unloads, where, case, name)
                 counts[value] += 1
                 if value != str(expected[name]):
                     wrong.append(f"fabric_in[{bit}] {value}")
@@ -404,6 +509,31 @@ def main():
                   f"{'pass' if good else 'fail'}"
                   + (f" ({', '.join(wrong[:8])}{', ...' if len(wrong) > 8 else ''})" if wrong else ""))
             figures.append(f"capture {case} {len(registers) - len(wrong)}/{len(registers)}")
+
+    if args.lock:
+        good = base_place == [(lock_chain, lock_position, lock_length)]
+        passed = passed and good
+        base_text = ", ".join(f"chain {c} position {p} of {n}" for c, p, n in base_place) or "on no chain"
+        print(f"lock: {args.lock} on chain {lock_chain} (cfgclk) at position {lock_position} of {lock_length} "
+              f"from {plan[lock_chain][0]}, in the base netlist {base_text}, {'pass' if good else 'fail'}")
+        print(f"lock: {same_chains} of {len(plan)} chains in the same order as in the base netlist")
+        print(f"lock: reset flop {lock_reset}, loader state {', '.join(states)}, also reaching D "
+              f"{', '.join(others) or 'none'} (loaded 0), ports {', '.join(lock_ports) or 'none'}, "
+              f"{len(capture[-1]['bits'])} load and unload cycles on cfgclk")
+        figures.append(f"lock position {lock_position}")
+        first = len(CAPTURE_CASES)
+        right = 0
+        for case, (label, reset_value, held, written, loading) in enumerate(LOCK_CASES):
+            expected = str(lock_expected(reset_value, held, written, loading))
+            value = unloaded(unloads, where, first + case, args.lock)
+            good = value == expected
+            right += good
+            passed = passed and good
+            print(f"capture {first + case}, {label}: LOCK captured {value}, expected {expected}, "
+                  f"{'pass' if good else 'fail'}")
+        figures.append(f"lock capture {right}/{len(LOCK_CASES)}")
+    elif level == "efpga_top":
+        print("lock: no LOCK flop given (--lock), LOCK not checked")
 
     print(f"scan: {level} {', '.join(figures)} over {cycles} shift cycles {'pass' if passed else 'fail'}")
     return 0 if passed else 1

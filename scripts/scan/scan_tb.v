@@ -22,15 +22,26 @@ module scan_tb;
   integer cycles;
   integer k;
 
-  reg [CHAINS-1:0] capture_bits [0:MAX_CYCLES-1];
-  reg [95:0] fio_values [0:15];
-  reg [8*512-1:0] capture_file;
-  reg [8*512-1:0] fio_file;
-  integer tests;
-  integer load;
-  integer test;
+  reg reg_req = 1'b0;
+  reg reg_we = 1'b0;
+  reg [9:0] reg_addr = 10'b0;
+  reg [31:0] reg_wdata = 32'b0;
 
-  // shift mode: scan_mode and scan_en held, every functional input at 0
+  reg [CHAINS-1:0] capture_bits [0:MAX_CYCLES-1];
+  reg test_clocks [0:15];
+  reg [15:0] test_loads [0:15];
+  reg [95:0] fio_values [0:15];
+  reg [43:0] port_values [0:15];
+  reg [8*512-1:0] capture_file;
+  reg [8*512-1:0] clocks_file;
+  reg [8*512-1:0] loads_file;
+  reg [8*512-1:0] fio_file;
+  reg [8*512-1:0] port_file;
+  integer tests;
+  integer test;
+  integer offset;
+
+  // shift mode: scan_mode and scan_en held, every functional input at 0 outside a capture
 `ifdef TOP
   efpga_top dut (
     .fio_in(fio_in),
@@ -38,10 +49,10 @@ module scan_tb;
     .cfg_data(32'b0),
     .cfg_valid(1'b0),
     .cfg_ready(),
-    .reg_req(1'b0),
-    .reg_we(1'b0),
-    .reg_addr(10'b0),
-    .reg_wdata(32'b0),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
     .reg_ack(),
     .reg_rdata(),
     .fclk(fclk),
@@ -82,10 +93,19 @@ module scan_tb;
   always #5 if (running) fclk = ~fclk;
   always #5 if (running) cfgclk = ~cfgclk;
 
-  task fclk_cycle;
+  // one cycle of fclk (0) or cfgclk (1) alone
+  task clock_cycle(input clock);
     begin
-      #5 fclk = 1'b1;
-      #5 fclk = 1'b0;
+      #5;
+      if (clock)
+        cfgclk = 1'b1;
+      else
+        fclk = 1'b1;
+      #5;
+      if (clock)
+        cfgclk = 1'b0;
+      else
+        fclk = 1'b0;
     end
   endtask
 
@@ -106,36 +126,51 @@ module scan_tb;
       scan_in = pattern[k];
     end
 
-    // capture tests on fclk alone: load, one edge with scan_en low, unload
+    // capture tests, each on one clock alone: load, one edge with scan_en low, unload
     if ($value$plusargs("capture=%s", capture_file)) begin
-      if (!$value$plusargs("fio=%s", fio_file) || !$value$plusargs("tests=%d", tests)
-          || !$value$plusargs("load=%d", load)) begin
-        $display("error: +capture needs +fio, +tests and +load");
+      if (!$value$plusargs("tests=%d", tests) || !$value$plusargs("clocks=%s", clocks_file)
+          || !$value$plusargs("loads=%s", loads_file) || !$value$plusargs("fio=%s", fio_file)
+          || !$value$plusargs("port=%s", port_file)) begin
+        $display("error: +capture needs +tests, +clocks, +loads, +fio and +port");
         $finish;
       end
-      if (tests * load > MAX_CYCLES || tests > 16) begin
-        $display("error: %0d capture tests of %0d cycles are too many", tests, load);
+      if (tests > 16) begin
+        $display("error: %0d capture tests, at most 16", tests);
         $finish;
       end
       running = 1'b0;
-      $readmemb(capture_file, capture_bits, 0, tests * load - 1);
+      $readmemb(clocks_file, test_clocks, 0, tests - 1);
+      $readmemh(loads_file, test_loads, 0, tests - 1);
       $readmemb(fio_file, fio_values, 0, tests - 1);
+      $readmemh(port_file, port_values, 0, tests - 1);
+      offset = 0;
+      for (test = 0; test < tests; test = test + 1)
+        offset = offset + test_loads[test];
+      if (offset > MAX_CYCLES) begin
+        $display("error: %0d capture load cycles, at most %0d", offset, MAX_CYCLES);
+        $finish;
+      end
+      $readmemb(capture_file, capture_bits, 0, offset - 1);
+      offset = 0;
       for (test = 0; test < tests; test = test + 1) begin
         fio_in = 96'b0;
-        for (k = 0; k < load; k = k + 1) begin
-          scan_in = capture_bits[test * load + k];
-          fclk_cycle;
+        for (k = 0; k < test_loads[test]; k = k + 1) begin
+          scan_in = capture_bits[offset + k];
+          clock_cycle(test_clocks[test]);
         end
         scan_en = 1'b0;
         fio_in = fio_values[test];
-        fclk_cycle;
+        {reg_req, reg_we, reg_addr, reg_wdata} = port_values[test];
+        clock_cycle(test_clocks[test]);
         scan_en = 1'b1;
+        {reg_req, reg_we, reg_addr, reg_wdata} = 44'b0;
         scan_in = {CHAINS{1'b0}};
         #1;
-        for (k = 0; k < load; k = k + 1) begin
+        for (k = 0; k < test_loads[test]; k = k + 1) begin
           $display("capture %0d %0d %b", test, k, scan_out);
-          fclk_cycle;
+          clock_cycle(test_clocks[test]);
         end
+        offset = offset + test_loads[test];
       end
     end
     $display("done %0d", cycles);
