@@ -20,5 +20,11 @@ scan-sim:
 	  --work $(SIM_CHECKS_BUILD)/scan_top || status=1; \
 	exit $$status
 
+# release 1.3 is the patched copy that make eco-src writes, with LOCK checked beside the outputs;
+# FOUR_STATE_DESIGN=design.json FOUR_STATE_REGISTERS= runs the release 1.2 sources
+FOUR_STATE_DESIGN ?= $(ECO_SRC)/design.json
+FOUR_STATE_REGISTERS ?= cfgclk:u_regport.lock
+
 four-state:
-	$(PYTHON) scripts/four_state/four_state.py --work $(SIM_CHECKS_BUILD)/four_state
+	$(PYTHON) scripts/four_state/four_state.py --design $(FOUR_STATE_DESIGN) \
+	  $(FOUR_STATE_REGISTERS:%=--register %) --work $(SIM_CHECKS_BUILD)/four_state

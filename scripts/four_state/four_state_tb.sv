@@ -101,6 +101,9 @@ module four_state_tb;
         note("scan_out", 96'(scan_out), unknown_scan_out);
     end
 
+  // internal registers named to the check
+  `include "registers.svh"
+
   // register read, holding the request until it is acknowledged
   task automatic read_register(input logic [9:0] address);
     int wait_cycles;
@@ -146,6 +149,7 @@ module four_state_tb;
     $display("port cfg_ready 1 %0d %0d", cfgclk_samples, unknown_cfg_ready);
     $display("port reg_ack 1 %0d %0d", cfgclk_samples, unknown_reg_ack);
     $display("port reg_rdata 32 %0d %0d", cfgclk_samples, unknown_reg_rdata);
+    report_registers();
     $display("done");
     $finish;
   end
