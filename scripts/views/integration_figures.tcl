@@ -69,7 +69,108 @@ proc check_annotation {corner} {
   }
 }
 
+# Spare cells of one level by cluster and type. A spare counts as used when one of the inputs that
+# placement tied low (every gate input, a flop's D) is on a net other than its cluster's TIELO output.
+# CLK, SE and SI of the flops are left out, since they are joined at placement and stitch. The TIEHI
+# has no input and counts as used once its output is on a net, and the TIELO never counts as used,
+# since it still ties the rest of its cluster.
+proc spare_figures {level block clusters} {
+  set members [dict create]
+  set ties [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set type [lindex [split $master _] 0]
+    if {[regexp {^spare_(\w+)_tie_low$} $name -> cluster]} {
+      set net [[$inst findITerm L] getNet]
+      if {$net eq "NULL"} {
+        error "integration figures: $name drives no net"
+      }
+      dict set ties $cluster [$net getName]
+      dict lappend members $cluster [list 99 $type $inst]
+    } elseif {[regexp {^spare_(\w+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind index] && $kind eq [string tolower $type]} {
+      dict lappend members $cluster [list $index $type $inst]
+    }
+  }
+  if {[lsort [dict keys $members]] ne [lsort [dict keys $ties]] || [dict size $ties] != $clusters} {
+    error "integration figures: $level has spare clusters [lsort [dict keys $members]] with ties [lsort [dict keys $ties]], $clusters expected"
+  }
+
+  set types {}
+  set totals [dict create]
+  foreach cluster [lsort -dictionary [dict keys $members]] {
+    set cells [lsort -integer -index 0 [dict get $members $cluster]]
+    if {[llength $cells] != 19} {
+      error "integration figures: spare cluster $cluster of $level has [llength $cells] cells, 19 expected"
+    }
+    set tie [dict get $ties $cluster]
+    set left [dict create]
+    set used_cells 0
+    foreach cell $cells {
+      lassign $cell index type inst
+      if {$type ni $types} {
+        lappend types $type
+      }
+      set used 0
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+        if {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
+          if {$net_name ne $tie} {
+            set used 1
+          }
+          lappend pins $pin=$net_name
+        } elseif {[$iterm isOutputSignal]} {
+          lappend pins $pin=$net_name
+          if {$type eq "TIEHIx1" && $net ne "NULL"} {
+            set used 1
+          }
+        }
+      }
+      if {$type eq "TIELOx1"} {
+        set used 0
+      }
+      if {$used} {
+        row spare_used $level $cluster [$inst getName] {*}$pins
+        incr used_cells
+      }
+      dict incr left $type [expr {!$used}]
+      dict incr totals "$type cells"
+      dict incr totals "$type left" [expr {!$used}]
+    }
+    row spare $level $cluster cells=[llength $cells] used=$used_cells left=[expr {[llength $cells] - $used_cells}] tie=$tie \
+      left_by_type=[join [lmap type $types {list $type:[dict get $left $type]}] ,]
+  }
+
+  set cells [::tcl::mathop::+ {*}[lmap type $types {dict get $totals "$type cells"}]]
+  set left [::tcl::mathop::+ {*}[lmap type $types {dict get $totals "$type left"}]]
+  return [list cells=$cells used=[expr {$cells - $left}] left=$left \
+    left_by_type=[join [lmap type $types {list $type:[dict get $totals "$type left"]}] ,] \
+    cells_by_type=[join [lmap type $types {list $type:[dict get $totals "$type cells"]}] ,]]
+}
+
 switch $part {
+  spares {
+    set top_db [odb::dbDatabase_create]
+    odb::read_db $top_db $::env(INPUT)
+    set block [[$top_db getChip] getBlock]
+    set tile_db [odb::dbDatabase_create]
+    odb::read_db $tile_db $::env(TILE_ODB)
+    set tile_block [[$tile_db getChip] getBlock]
+    row source spares $::env(INPUT) $::env(TILE_ODB)
+
+    row spare efpga_top all {*}[spare_figures efpga_top $block 10]
+    set placed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "efpga_tile"} {
+        incr placed
+      }
+    }
+    row spare efpga_tile all {*}[spare_figures efpga_tile $tile_block 2] placed=$placed
+  }
+
   layout {
     source flow/common/kit.tcl
     read_lef $::env(TILE_LEF)
@@ -435,7 +536,7 @@ switch $part {
   }
 
   default {
-    error "integration figures: FIGURES is layout, tile or top, not $part"
+    error "integration figures: FIGURES is layout, spares, tile or top, not $part"
   }
 }
 
