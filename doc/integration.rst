@@ -819,6 +819,11 @@ The top has 190 spare cells (20 flops), and each tile 38 (4 flops), 304 in the e
 register of the loader, the register port and the fabric I/O strip lies within about 33 um of a
 cluster (specification, section Spare cells).
 
+Release 1.3 takes 12 of the top's spare cells for the configuration lock, all in ``spare_west_0``
+and ``spare_west_1``, and leaves 178 of 190 at the top and every cell of the tiles (specification,
+section Release 1.3 ECO). ``make integration-spares`` counts the cells left by cluster and type
+from the final layouts (run record "Checks: the configuration lock of release 1.3").
+
 Reset and load sequence
 -----------------------
 
@@ -1190,8 +1195,9 @@ KLayout and Python 3. The pictures are drawn by ``$PYTHON_EXE``, which has the k
        stage outputs in ``build/stage_digests.txt``, and the first stage that differs from a list
    * - ``make view-check``, ``make mode-power``, ``make integration-figures``, ``make path-classes``
      - the views of every mode against flat timing and the layout, power in load and shift at SS
-       from gate-level simulation, the figures of these notes read from the layouts, and the worst
-       path of each class at both levels
+       from gate-level simulation, the figures of these notes read from the layouts (``make
+       integration-spares`` writes the spare cells left alone), and the worst path of each class at
+       both levels
    * - ``make top-arc-table``, ``make top-arc-check``, ``make top-arc-path``
      - the top's arc tables (repeater hops, fabric I/O registers), their check against the RTL, and
        three routes and every tile exit summed from the tables against flat timing

@@ -1493,6 +1493,11 @@ Every pin that gains a load gains one gate input, about 0.5 fF, and the register
 paths (45 ps to spare at SS in release 1.2) pass through ``u_regport/_0281_`` and ``loading``, so
 they lose a few picoseconds at most.
 
+The LOCK register keeps the spare flop's place in scan chain 0 (position 184 of 528, counted from
+``scan_in[0]``), so every chain is that of release 1.2. The scan shift simulation holds it to that
+place and captures it on cfgclk, and the four-state run checks that ``u_regport.lock`` is never
+unknown after reset.
+
 RTL freeze
 ----------
 
