@@ -4,6 +4,11 @@ SCAN_TILE_NETLIST ?= build/efpga_tile/final/efpga_tile.v
 SCAN_TOP_NETLIST ?= $(TOP_FINAL)/efpga_top.v
 SIM_CHECKS_BUILD ?= build/checks_sim
 
+# LOCK of release 1.3 is a spare flop of the base top, held to its place in the base netlist's chain;
+# SCAN_LOCK= checks a top without it
+SCAN_LOCK ?= spare_west_1_sdfhx1_0
+SCAN_BASE_NETLIST ?= $(TOP_BUILD)/final/efpga_top.v
+
 .PHONY: scan-sim four-state
 
 scan-sim:
@@ -11,8 +16,15 @@ scan-sim:
 	$(PYTHON) scripts/scan/scan_sim.py --level efpga_tile --netlist $(SCAN_TILE_NETLIST) \
 	  --work $(SIM_CHECKS_BUILD)/scan_tile || status=1; \
 	$(PYTHON) scripts/scan/scan_sim.py --level efpga_top --netlist $(SCAN_TOP_NETLIST) \
-	  --tile-netlist $(SCAN_TILE_NETLIST) --work $(SIM_CHECKS_BUILD)/scan_top || status=1; \
+	  --tile-netlist $(SCAN_TILE_NETLIST) $(if $(SCAN_LOCK),--lock $(SCAN_LOCK) --base-netlist $(SCAN_BASE_NETLIST)) \
+	  --work $(SIM_CHECKS_BUILD)/scan_top || status=1; \
 	exit $$status
 
+# release 1.3 is the patched copy that make eco-src writes, with LOCK checked beside the outputs;
+# FOUR_STATE_DESIGN=design.json FOUR_STATE_REGISTERS= runs the release 1.2 sources
+FOUR_STATE_DESIGN ?= $(ECO_SRC)/design.json
+FOUR_STATE_REGISTERS ?= cfgclk:u_regport.lock
+
 four-state:
-	$(PYTHON) scripts/four_state/four_state.py --work $(SIM_CHECKS_BUILD)/four_state
+	$(PYTHON) scripts/four_state/four_state.py --design $(FOUR_STATE_DESIGN) \
+	  $(FOUR_STATE_REGISTERS:%=--register %) --work $(SIM_CHECKS_BUILD)/four_state
