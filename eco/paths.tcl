@@ -25,8 +25,8 @@ foreach {name arguments} $paths {
       continue
     }
     set path [lindex $found 0]
-    puts [format "paths: %-22s %-5s slack %8.1f ps, from %s to %s" $name $check \
-      [expr {[$path slack] * 1e12}] [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    puts [format "paths: %-22s %-5s slack %8.1f ps at %s" $name $check \
+      [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
   }
   report_checks {*}$arguments -path_delay min_max -format full_clock_expanded -digits 1
 }
