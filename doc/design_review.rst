@@ -374,3 +374,125 @@ the plan and the flow before the release 1.2 layouts were built.
      - the text counts the 4 spare flops
      - the text
      - fixed
+
+Changes of release 1.3
+----------------------
+
+Release 1.3 changes the function, in metal only (specification, sections Release 1.3 ECO and RTL
+freeze). Its plan was reviewed like the plan itself, against the change request and the
+requirements, by working concrete cases through the changed sections, the RTL patch, the ECO's
+lists and the base netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 26 26 12
+
+   * - id
+     - change
+     - reason
+     - covered by
+     - result
+   * - D1
+     - CONTROL[4] LOCK, set while LOADING is 0 and cleared only by the cfgclk reset, holds
+       ``cfg_ready`` at 0 and refuses single-frame writes; ID[7:0] reads 0x02. The RTL, model and
+       bench change as a patch applied to a copy, and the change is mapped onto 12 spare cells of
+       the west strip (sections Loader, Release 1.3 ECO; interface, sections CONTROL and
+       Configuration lock)
+     - the SoC must lock the configuration after boot and tell the metal revision from release 1.2
+     - the bench on the patched copy, sign-off's equivalence and RTL checks on the ECO's netlist,
+       the scan shift and four-state checks with LOCK
+     - equiv, rtl and frozen pass (run record "ECO: the configuration lock on the routed top");
+       scan and four-state pass (run record "Checks: the release 1.3 lock in scan and four-state
+       simulation")
+   * - D2
+     - The ECO stage routes the changed nets in a scratch copy read from the base DEF, with every
+       other net held as fixed wiring, and copies their wires into the base database with the same
+       edits; a route comparison with the base fails on any other difference above M4 or on the
+       supply
+     - the router moves nets that an ECO does not touch, the clock trunks among them, and routes
+       changed nets on M5 when it may
+     - eco/routes.py in the stage, sign-off's frozen check with V4 and M5 to M9 held
+     - pass: 24 nets differ from the base, all of them the ECO's, on M1 to M4; frozen 19 of 19, 0
+       cells added, removed, resized or moved, 24 nets rerouted
+
+The review found the faults below. Each was fixed in the plan, the patch or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 6 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - The patch changed the RTL alone. On the patched copy the bench's regport run expects ID
+       0x45460401, writes CONTROL = 0xFFFFFFF1 and expects 0x1 back (LOCK now reads 0x11), and its
+       next single-frame write and load are refused; the resets run fails on the ID read
+     - high
+     - the model and the bench change in the same patch: ID 0x02, LOCK in the model, bit 4 clear in
+       the existing CONTROL writes, and directed runs for every rule of Configuration lock and each
+       new row of Where requests meet
+     - every bench run on the patched copy, gatesim, coverage and mutants in the ECO's sign-off
+     - open until the ECO's sign-off bench passes
+   * - E2
+     - Routed on the routed database (global route on M2 to M7, plain detailed route), 4 changed
+       nets took M5 and 20 other nets changed, the cfgclk and fclk trunks among them, 6 of them
+       above M4
+     - high
+     - the ECO stage of D2, with the route comparison as a failing step
+     - eco/routes.py and sign-off's frozen check
+     - pass (run record "ECO: the configuration lock on the routed top")
+   * - E3
+     - No ECO layout stage or sign-off configuration existed, so make signoff would judge release
+       1.2 again
+     - medium
+     - ``make top-eco`` (lock, outputs, routes, GDS) and signoff/efpga_top_eco.toml with the same
+       limits, files.synth from the patched RTL and the frozen table; make signoff and the hand-off
+       read the ECO's top
+     - make signoff on the ECO's configuration
+     - frozen, equiv and rtl pass; the full run is recorded with the release
+   * - E4
+     - LOCK is in the top's scan chain 0 (position 184 of 528), so a scan shift clears or sets it
+       without a reset: after CONTROL = 0x11, a shift of zeros with scan_mode 1 leaves LOCK 0, and a
+       later single-frame write reaches a tile
+     - medium
+     - the interface and the integration notes state that scan shift and capture change LOCK like
+       any register of the top, that the lock holds only while scan_mode is 0, and that a cfgclk
+       reset must follow every scan session
+     - the scan shift check, which loads LOCK through its chain and captures it
+     - fixed in the text; the scan check shifts LOCK to 1 and 0 and captures it (6 of 6)
+   * - E5
+     - The spare AO22 sits in the existing ready-to-``cfg_ready`` path (+21 ps at FF on the min path),
+       which the plan's table left out, and the hand-off views were not rebuilt
+     - medium
+     - the path is in the table and in make eco-paths; the hand-off views and integration figures
+       are built from the ECO's top
+     - the view check and sign-off's rebuilt check on the ECO's layout
+     - open until the ECO's sign-off and view check run
+   * - E6
+     - The estimates were low: LOCK to the refusal reaches the loader's flops 834 ps after the clock
+       pin against under 0.6 ns planned, and the load on ``u_regport/_0779_`` rose from 7.8 to
+       11.0 fF, not 0.5 fF a pin
+     - low
+     - the plan's table gives the layout's slacks beside the estimates
+     - make eco-paths on the ECO's layout
+     - fixed: every new path has over 0.36 ns of setup and 41 ps of hold slack
+   * - E7
+     - "From edge N no latch changes" is half a period early: a single-frame write accepted at edge
+       N-2 is sent at N-1 and lands half a period after N
+     - low
+     - the text says that no request accepted from edge N writes a latch, and that a frame sent
+       before N lands up to half a period after it
+     - a directed bench case
+     - fixed in the text
+   * - E8
+     - Software written for release 1.2 that writes ones to CONTROL's reserved bits now locks the
+       configuration
+     - low
+     - the interface and the release notes say that CONTROL[4] must be written as 0 unless a lock is
+       meant
+     - the bench's CONTROL writes
+     - fixed in the text

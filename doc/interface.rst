@@ -513,8 +513,11 @@ Configuration lock
 ~~~~~~~~~~~~~~~~~~
 
 From release 1.3, software can lock the configuration after boot. A write of CONTROL with bit 4 set,
-accepted at edge N while LOADING is 0 in the cycle before edge N, sets LOCK from edge N. From then
-until the cfgclk reset, neither the stream nor the register port can change a configuration latch:
+accepted at edge N while LOADING is 0 in the cycle before edge N, sets LOCK from edge N. No request
+accepted from edge N on writes a configuration latch until the cfgclk reset. A frame sent before
+edge N still lands, up to half a cfgclk period after it: a single-frame write accepted at edge N-2
+(the latest one before the write of LOCK, since the port accepts nothing at edge N-1) is sent at edge
+N-1 and is in its latches half a period after edge N.
 
 .. list-table::
    :header-rows: 1
@@ -534,6 +537,14 @@ The cfgclk reset clears LOCK. LOCK has no reset pin of its own: its register loa
 edge in reset, that is at edges A+2 to B+1 (see Resets at the ports), so it is 0 from edge A+2 on.
 The port shows nothing of it during the reset, since ``cfg_ready``, ``reg_ack`` and ``reg_rdata``
 are 0 from cycle A+1.
+
+LOCK's register is in the top's first scan chain, like every other register of the top, so a scan
+shift or capture sets or clears it along with the reset synchronizer. The lock therefore holds only
+while ``scan_mode`` stays 0, and a cfgclk reset must follow every scan session before the fabric is
+configured or locked again.
+
+Software written for release 1.2 must write CONTROL[4] as 0 unless it means to lock: in release 1.2
+the bit was reserved and ignored, and a write of ones to the reserved bits now sets LOCK.
 
 Fabric run control
 ------------------

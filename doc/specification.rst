@@ -1464,39 +1464,44 @@ again. In the base they use M1 to M4 alone, and the new routes are short and loc
 change are M1 to M4 and V1 to V3. M5 and above (the grid, the upper routing and every tile's pins)
 and all cell layers stay as in release 1.2, which the frozen check of the ECO's sign-off holds.
 
-.. list-table:: New paths, estimated at SS before the ECO
+.. list-table:: New paths at SS, estimated before the ECO and measured on its layout
    :header-rows: 1
 
    * - path
      - gates added
      - estimate
+     - setup slack on the layout
    * - LOCK to ``cfg_ready``
      - QN, INVx2, AO22, the NOR2 ``_8469_``, the output buffer
      - about 0.25 ns after the clock pin against 0.94 ns of the output budget
+     - 596 ps
+   * - skid buffer ``ready`` to ``cfg_ready``
+     - the AO22 on the existing path
+     - about 30 ps more
+     - 596 ps (hold at FF 101 ps)
    * - LOCK to the refusal (``refuse`` into the loader's error and halt, ``single_valid``)
      - QN, INVx2, NOR2, INVx2, then the refusal's OR5 and AND5
-     - under 0.6 ns to the loader's flops against 1.94 ns. The refusal's binding input stays the
-       register port's request, with its 1.0 ns input delay
+     - under 0.6 ns to the loader's flops against 1.94 ns
+     - 1,056 ps
    * - LOCK into ``reg_rdata``
      - QN, INVx2, AO22, the OA21 ``_1581_`` into ``u_regport/rdata[4]``
-     - about 0.2 ns. The CONTROL decode into the same AO22 adds one gate, about 30 ps, to paths
-       from the register port's inputs that had about 0.4 ns to spare
+     - about 0.2 ns
+     - 1,636 ps
    * - ID bits
      - NOR2 and INVx2 on bit 1, one AO221 input tied on bit 0
      - one gate, about 30 ps, on the ID decode's path into ``u_regport/rdata[1]``
+     - 369 ps (bit 1) and 409 ps (bit 0)
    * - LOCK set into the LOCK register
      - ``reg_wdata[4]`` and the CONTROL write through NOR2, NAND2 and AOI21
      - about 1.3 ns from the 1.0 ns input delay, against 1.94 ns. Hold rests on the hold buffers
        already on ``reg_wdata[4]``, which the tap follows
+     - 477 ps (hold at FF 43 ps)
 
-Every pin that gains a load gains one gate input, about 0.5 fF, and the register port's request
-paths (45 ps to spare at SS in release 1.2) pass through ``u_regport/_0281_`` and ``loading``, so
-they lose a few picoseconds at most.
-
-The LOCK register keeps the spare flop's place in scan chain 0 (position 184 of 528, counted from
-``scan_in[0]``), so every chain is that of release 1.2. The scan shift simulation holds it to that
-place and captures it on cfgclk, and the four-state run checks that ``u_regport.lock`` is never
-unknown after reset.
+The estimates were low by up to 0.3 ns (LOCK to the refusal reaches the loader's flops 834 ps after
+the clock pin, since the refusal already had 528 ps to the loader's flops in the base), and the
+register port's request paths lost up to 32 ps, not a few: the load on ``u_regport/_0779_`` rose from
+7.8 to 11.0 fF. Every path kept more than its margin. The measured figures are those of the ECO's
+layout (run record "ECO: the configuration lock on the routed top").
 
 RTL freeze
 ----------
