@@ -12,8 +12,10 @@
 # after the other's, the late row's H-tree buffers are swapped to LVT, its two branch buffers first,
 # then its rail buffer. It then trims the fabric I/O registers' lead into the window of the clock tree
 # stage, measured here on the routed wires: the branch's delay buffers are swapped to LVT while the
-# lead is under the window, and back to RVT while it is above it. A swap between thresholds keeps the
-# cell's outline and pins, so no net is routed again.
+# lead is under the window, and back to RVT while it is above it. Where the lead still ends outside
+# the window, the delay buffers and the H-tree's centre buffer, which both rows share, are searched
+# for the combination of thresholds nearest its centre. A swap between thresholds keeps the cell's
+# outline and pins, so no net is routed again.
 #
 # Extraction drops the router's patches, so this session only decides the swaps and writes them to a
 # list; a second session applies them to the routed database as read and writes it out.
@@ -22,17 +24,7 @@ source flow/efpga_top/open.tcl
 source flow/efpga_top/settings.tcl
 set block [ord::get_db_block]
 
-proc swap_to {inst tag} {
-  set master [[$inst getMaster] getName]
-  if {![regsub {_[RL]$} $master "_$tag" target]} {
-    error "clock trim: [$inst getName] is a $master, with no threshold to swap"
-  }
-  set found [[ord::get_db] findMaster $target]
-  if {$found eq "NULL"} {
-    error "clock trim: no cell $target"
-  }
-  $inst swapMaster $found
-}
+source flow/efpga_top/lead_search.tcl
 
 # the second session: the swaps on the database as routed
 if {[info exists ::env(CLOCK_TRIM_SWAPS)]} {
@@ -48,7 +40,7 @@ if {[info exists ::env(CLOCK_TRIM_SWAPS)]} {
     if {$inst eq "NULL"} {
       error "clock trim: no instance $name"
     }
-    swap_to $inst $tag
+    threshold_swap $inst $tag
     puts "clock trim: $name to [[$inst getMaster] getName]"
   }
   puts "clock trim: [llength $swaps] swaps applied"
@@ -141,7 +133,7 @@ proc row_pins {clock row} {
 set swaps {}
 proc swap {inst tag} {
   global swaps
-  swap_to $inst $tag
+  threshold_swap $inst $tag
   lappend swaps [list [$inst getName] $tag]
 }
 
@@ -217,6 +209,10 @@ foreach name [lreverse $delays] {
   swap $inst R
   set lead [lead $clock $latency]
   puts [format "clock trim: %s to RVT, lead %.1f ps" $name $lead]
+}
+if {$lead < $fabric_lead_low || $lead > $fabric_lead_high} {
+  set lead [reach_window "clock trim: $clock" [concat $delays ${clock}_centre] [list lead $clock $latency] swap \
+    $fabric_lead_low $fabric_lead_high]
 }
 if {$lead < $fabric_lead_low || $lead > $fabric_lead_high} {
   error [format "clock trim: %s lead %.1f ps outside %.1f to %.1f ps" $clock $lead $fabric_lead_low $fabric_lead_high]

@@ -1,5 +1,6 @@
 source flow/efpga_top/open.tcl
 source flow/efpga_top/settings.tcl
+source flow/efpga_top/lead_search.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_wire_rc -clock -layer M5
 
@@ -217,7 +218,9 @@ proc balance {clock register_inst trunk_inst latency lead tolerance} {
 # fabric input registers' setup into the south tile pins wants the upper part, the macro's fclk skew
 # the lower, so the lead is trimmed into a window: one more step on the branch if it is above the
 # window, then the branch's delay buffers swapped one at a time to the faster threshold, each of
-# which brings the registers' clock earlier, until it is no longer under it.
+# which brings the registers' clock earlier, until it is no longer under it. Where the lead still
+# ends outside the window, the delay buffers and the H-tree's centre buffer are searched for the
+# combination of thresholds that comes nearest its centre.
 proc lead_now {clock latency} {
   estimate_parasitics -placement
   set tile_arrival [expr {[mean_arrival [get_pins *u_tile/$clock]] + $latency}]
@@ -250,6 +253,10 @@ proc trim_lead {clock register_inst latency low high} {
     set lead [lead_now $clock $latency]
     puts [format "clock tree: %s %s to %s, lead %.1f ps (%.1f ps more)" $clock $name $trim_buffer $lead \
       [expr {$lead - $before}]]
+  }
+  if {$lead < $low || $lead > $high} {
+    set lead [reach_window "clock tree: $clock" [concat [lsort -dictionary $delays] ${clock}_centre] \
+      [list lead_now $clock $latency] threshold_swap $low $high]
   }
   if {$lead < $low || $lead > $high} {
     error [format "clock tree: %s lead %.1f ps outside %.1f to %.1f ps" $clock $lead $low $high]

@@ -84,7 +84,7 @@ top-tile-latency:
 # clock trees of fclk and cfgclk, then setup and hold repair
 top-cts: top-place top-tile-latency
 	$(TOP_STAGE) top_cts $(TOP_BUILD)/5_cts.odb \
-		"$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/tile_latency_SS.tcl flow/efpga_top/cts.tcl flow/efpga_top/report.tcl $(TOP_COMMON)" \
+		"$(TOP_BUILD)/4_place.odb $(TOP_BUILD)/tile_latency_SS.tcl flow/efpga_top/cts.tcl flow/efpga_top/lead_search.tcl flow/efpga_top/report.tcl $(TOP_COMMON)" \
 		env INPUT=$(TOP_BUILD)/4_place.odb OUTPUT=$(TOP_BUILD)/5_cts.odb TILE_LATENCY=$(TOP_BUILD)/tile_latency_SS.tcl \
 		TOP_CORNERS='SS FF' $(TOP_OPENROAD) flow/efpga_top/cts.tcl
 
@@ -103,7 +103,7 @@ top-route: top-cts
 		env INPUT=$(TOP_BUILD)/6_groute.odb OUTPUT=$(TOP_BUILD)/7_route.odb \
 		$(TOP_OPENROAD) flow/efpga_top/route.tcl
 	$(TOP_STAGE) top_trim $(TOP_BUILD)/7_trim.odb \
-		"$(TOP_BUILD)/7_route.odb flow/efpga_top/clock_trim.tcl $(TOP_BUILD)/tile_latency_SS.tcl $(TOP_COMMON)" \
+		"$(TOP_BUILD)/7_route.odb flow/efpga_top/clock_trim.tcl flow/efpga_top/lead_search.tcl $(TOP_BUILD)/tile_latency_SS.tcl $(TOP_COMMON)" \
 		env INPUT=$(TOP_BUILD)/7_route.odb OUTPUT=$(TOP_BUILD)/7_trim.odb TILE_LATENCY=$(TOP_BUILD)/tile_latency_SS.tcl \
 		$(TOP_OPENROAD) flow/efpga_top/clock_trim.tcl
 	$(TOP_STAGE) top_eco $(TOP_BUILD)/8_eco.odb \
