@@ -13,9 +13,9 @@
 # then its rail buffer. It then trims the fabric I/O registers' lead into the window of the clock tree
 # stage, measured here on the routed wires: the branch's delay buffers are swapped to LVT while the
 # lead is under the window, and back to RVT while it is above it. Where the lead still ends outside
-# the window, the delay buffers and the H-tree's centre buffer, which both rows share, are searched
-# for the combination of thresholds nearest its centre. A swap between thresholds keeps the cell's
-# outline and pins, so no net is routed again.
+# the window, the delay buffers, and the H-tree's centre buffer and root gate, which both rows share,
+# are searched for the combination of thresholds nearest its centre. A swap between thresholds keeps
+# the cell's outline and pins, so no net is routed again.
 #
 # Extraction drops the router's patches, so this session only decides the swaps and writes them to a
 # list; a second session applies them to the routed database as read and writes it out.
@@ -211,8 +211,8 @@ foreach name [lreverse $delays] {
   puts [format "clock trim: %s to RVT, lead %.1f ps" $name $lead]
 }
 if {$lead < $fabric_lead_low || $lead > $fabric_lead_high} {
-  set lead [reach_window "clock trim: $clock" [concat $delays ${clock}_centre] [list lead $clock $latency] swap \
-    $fabric_lead_low $fabric_lead_high]
+  set lead [reach_window "clock trim: $clock" [concat $delays ${clock}_centre u_root_gate.u_icg] \
+    [list lead $clock $latency] swap $fabric_lead_low $fabric_lead_high]
 }
 if {$lead < $fabric_lead_low || $lead > $fabric_lead_high} {
   error [format "clock trim: %s lead %.1f ps outside %.1f to %.1f ps" $clock $lead $fabric_lead_low $fabric_lead_high]

@@ -219,8 +219,8 @@ proc balance {clock register_inst trunk_inst latency lead tolerance} {
 # the lower, so the lead is trimmed into a window: one more step on the branch if it is above the
 # window, then the branch's delay buffers swapped one at a time to the faster threshold, each of
 # which brings the registers' clock earlier, until it is no longer under it. Where the lead still
-# ends outside the window, the delay buffers and the H-tree's centre buffer are searched for the
-# combination of thresholds that comes nearest its centre.
+# ends outside the window, the delay buffers, the H-tree's centre buffer and the root gate are
+# searched for the combination of thresholds that comes nearest its centre.
 proc lead_now {clock latency} {
   estimate_parasitics -placement
   set tile_arrival [expr {[mean_arrival [get_pins *u_tile/$clock]] + $latency}]
@@ -255,8 +255,8 @@ proc trim_lead {clock register_inst latency low high} {
       [expr {$lead - $before}]]
   }
   if {$lead < $low || $lead > $high} {
-    set lead [reach_window "clock tree: $clock" [concat [lsort -dictionary $delays] ${clock}_centre] \
-      [list lead_now $clock $latency] threshold_swap $low $high]
+    set names [concat [lsort -dictionary $delays] ${clock}_centre u_root_gate.u_icg]
+    set lead [reach_window "clock tree: $clock" $names [list lead_now $clock $latency] threshold_swap $low $high]
   }
   if {$lead < $low || $lead > $high} {
     error [format "clock tree: %s lead %.1f ps outside %.1f to %.1f ps" $clock $lead $low $high]
