@@ -833,8 +833,16 @@ delay buffers (BUFx4, about 33 ps each at SS) to the branch or to the H-tree. It
 35 ps over the latches and stops within half a step of it, which leaves the lead anywhere from 18
 to 52 ps. The lead is then trimmed into a window of 28 to 38 ps: one more step on the branch if it
 is above the window, then the branch's delay buffers are swapped one at a time to LVT, each of which
-brings the registers' clock earlier, until the lead is no longer under the window. The stage fails
-if the lead ends outside it.
+brings the registers' clock earlier, until the lead is no longer under the window. A swap moved the
+lead by 7.8 to 12.4 ps on the release 1.2 layout, more than the window is wide at the upper end, so
+a lead just under the window could be swapped past it. Where the swaps in order leave the lead
+outside the window, each delay buffer of the branch, the H-tree's centre buffer and the root gate
+is swapped alone to its other threshold and back, and the lead's change is measured. Of the
+combinations whose summed changes put the lead 2 ps or more inside the window, the one with the
+fewest swaps is then applied, the nearest the window's centre among equals (the nearest the centre
+if none is that far inside). The search is repeated from its result while the lead is still outside
+the window, three times at most, before the stage fails. A layout that the swaps in order bring
+into the window gets no search.
 
 The clock tree stage works on placement estimates, and routing can move the tree. On the release 1.2
 layout the router took the south rail of the tiles' fclk H-tree on M4 and the north rail on M6, so
@@ -845,10 +853,10 @@ after routing therefore trims the clock on the extracted wires at SS (flow/efpga
 It first balances the H-tree rows: while one row's tile pins come more than 10 ps after the other's,
 the late row's buffers are swapped to LVT, its two branch buffers first, then its rail buffer. It
 then trims the lead into the same window of 28 to 38 ps, swapping the branch's delay buffers to LVT
-while the lead is under it and back to RVT while it is over it, and fails if the lead ends outside
-it. A swap between thresholds keeps the cell's outline and pins, so no net is routed again. The
-cfgclk rows are reported and left as built, since cfgclk's skew across the macro is well inside its
-limit.
+while the lead is under it and back to RVT while it is over it, with the same search where that
+ends outside the window, and fails if the lead is still outside it. A swap between thresholds keeps
+the cell's outline and pins, so no net is routed again. The cfgclk rows are reported and left as
+built, since cfgclk's skew across the macro is well inside its limit.
 
 The window has two bounds. At a lead of 18.8 ps, the first that whole steps reached on the release
 1.2 tile, the top's setup at SS read +13.7 ps in the flow, under the 20 ps design margin; at 51 ps it

@@ -12,9 +12,10 @@ proc threshold_swap {inst tag} {
 
 # The lead change of each single swap is measured from the present state and undone. Sums of these
 # changes, rounded to 0.1 ps, then stand for every combination, each sum kept with its fewest swaps,
-# so the search stays small however many delay buffers the branch has. Of the combinations within
-# 0.5 ps of the one nearest the window's centre, the one with the fewest swaps is returned.
-proc nearest_lead {names measure low high} {
+# so the search stays small however many delay buffers the branch has. The combination returned is
+# the one with the fewest swaps that puts the lead 2 ps or more inside the window, the nearest the
+# centre among equals, or the nearest the centre if none does.
+proc lead_swaps {names measure low high} {
   set block [ord::get_db_block]
   set lead [{*}$measure]
   set sums [dict create 0 {}]
@@ -39,16 +40,20 @@ proc nearest_lead {names measure low high} {
   }
 
   set centre [expr {($low + $high) / 2.0}]
+  set inside [expr {($high - $low) / 2.0 - 2.0}]
   set ranked {}
   dict for {sum swaps} $sums {
     lappend ranked [list [expr {abs($lead + $sum / 10.0 - $centre)}] [llength $swaps] $sum $swaps]
   }
-  set nearest [lindex [lsort -real -index 0 $ranked] 0 0]
-  foreach entry [lsort -integer -index 1 [lsort -real -index 0 $ranked]] {
-    if {[lindex $entry 0] <= $nearest + 0.5} {
-      return [list [expr {$lead + [lindex $entry 2] / 10.0}] [lindex $entry 3]]
+  set ranked [lsort -real -index 0 $ranked]
+  set chosen [lindex $ranked 0]
+  foreach entry [lsort -integer -index 1 $ranked] {
+    if {[lindex $entry 0] <= $inside} {
+      set chosen $entry
+      break
     }
   }
+  return [list [expr {$lead + [lindex $chosen 2] / 10.0}] [lindex $chosen 3]]
 }
 
 # Swaps in a fixed order can step over the window, since one swap can move the lead by more than
@@ -58,7 +63,7 @@ proc nearest_lead {names measure low high} {
 proc reach_window {label names measure apply low high} {
   set lead [{*}$measure]
   for {set round 1} {$round <= 3 && ($lead < $low || $lead > $high)} {incr round} {
-    lassign [nearest_lead $names $measure $low $high] predicted swaps
+    lassign [lead_swaps $names $measure $low $high] predicted swaps
     puts [format "%s search %d from %.1f ps, %d swaps for %.1f ps" $label $round $lead [llength $swaps] $predicted]
     foreach swap $swaps {
       lassign $swap name tag
