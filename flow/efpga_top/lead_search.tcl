@@ -64,7 +64,8 @@ proc reach_window {label names measure apply low high} {
   set lead [{*}$measure]
   for {set round 1} {$round <= 3 && ($lead < $low || $lead > $high)} {incr round} {
     lassign [lead_swaps $names $measure $low $high] predicted swaps
-    puts [format "%s search %d from %.1f ps, %d swaps for %.1f ps" $label $round $lead [llength $swaps] $predicted]
+    puts [format "%s search %d from %.1f ps, %d %s for %.1f ps" $label $round $lead [llength $swaps] \
+      [expr {[llength $swaps] == 1 ? "swap" : "swaps"}] $predicted]
     foreach swap $swaps {
       lassign $swap name tag
       set inst [[ord::get_db_block] findInst $name]
