@@ -348,3 +348,25 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,178.5
      - 9,847 own cells
+   * - Top: the fabric I/O lead reached from a gap between swaps (forced cases)
+     - top
+     - clock tree and clock trim on copies of the release 1.2 databases, lead forced into a gap: old
+       stages stop, new ones land (development; the tile delay is false, so no timing is given)
+     - \-
+     - \-
+     - \-
+     - \-
+     - not run
+     - \-
+     - \-
+   * - Top: the fabric I/O lead reached from a gap between swaps (rebuild)
+     - top
+     - the top again from the clock tree to GDS with the lead search (development, CPUs 4 to 7);
+       every output equal to release 1.2
+     - +26.3
+     - 0
+     - +23.5 (FF)
+     - 0
+     - 0 (router)
+     - 1,178.5
+     - 9,847 own cells
