@@ -62,8 +62,6 @@ These items are open (release notes, section Open at release 1.2):
 - Top mutant 23 (bit 7 of the fabric input reset value), also in `signoff/pending`, shows at no
   port outside scan, so the RTL bench misses it. The scan check catches it on the layout netlist.
 - Sign-off takes each tile's current at one node a rail, which overstates the drop across a tile.
-- An LVT swap moves the fabric I/O lead by up to 12.4 ps, more than the trim's 10 ps window, so a
-  layout can stop the clock tree or clock trim stage with an error.
 - The clock trim balances only the fclk rows. The cfgclk rows are left as built, within their
   skew limit.
 - Power in load and shift is analysed at SS only, without glitches.
