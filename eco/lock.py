@@ -6,7 +6,8 @@ held as fixed (special) wiring. Their new wires are then copied into the base da
 same edits, where no other wire has changed.
 
 Environment: INPUT and INPUT_DEF (the base database and its DEF), LEFS (those that the base was
-read with, in the same order), OUTPUT (the ECO's database), EDITS, SPARES, TOP_LAYER, DRC_REPORT.
+read with, in the same order), OUTPUT (the ECO's database), EDITS, SPARES, TOP_LAYER, DRC_REPORT, and
+BLOCKAGES (optional: a layer and a box in um a line, kept clear in the scratch copy).
 """
 import os
 import sys
@@ -168,6 +169,22 @@ def main():
             odb.dbWire.destroy(net.getWire())
         print("eco: net %s, %d pins, routed again" % (name, len(net.getITerms())))
     print("eco: %d other nets held as fixed wiring" % hold(scratch, changed))
+
+    # The held nets' wires are plain shapes to the router, so it passes corners that the rule check
+    # of the routed database counts against their wire ends. Each such place found in an earlier
+    # round is kept clear here, on its layer.
+    dbu = scratch.getDbUnitsPerMicron()
+    margin = 0.05
+    blockages = os.environ.get("BLOCKAGES", "")
+    if blockages and os.path.isfile(blockages):
+        for layer_name, x1, y1, x2, y2 in rows(blockages):
+            layer = tech.getDB().getTech().findLayer(layer_name)
+            if layer is None:
+                fail("no layer %s for a blockage" % layer_name)
+            box = [round((float(value) + sign * margin) * dbu) for value, sign in
+                   ((x1, -1), (y1, -1), (x2, 1), (y2, 1))]
+            odb.dbObstruction.create(scratch, layer, *box)
+            print("eco: blockage on %s at %s %s %s %s um" % (layer_name, x1, y1, x2, y2))
     design.evalTclString("set_routing_layers -signal M2-%s" % top_layer)
     design.evalTclString("global_route -verbose")
     design.evalTclString("detailed_route -output_drc %s -verbose 1" % os.environ["DRC_REPORT"])
