@@ -423,7 +423,7 @@ STATUS
      - DRAINING
      - 0
      - the loader drops stream words. This is the case whenever ERROR is not 0, so bits 3 and 4 read
-       alike
+       alike. While LOCK is 1 no word is taken, and DRAINING still reads as bit 3
    * - 5
      - STOPPED
      - 1
@@ -618,11 +618,12 @@ Where requests meet
      - the word is taken, since ``cfg_ready`` was 1 in the cycle before the edge, and LOCK is set,
        since LOADING was 0. The loader goes on with the words taken up to that edge. If they begin a
        header, LOADING becomes 1 when the loader takes H0, and the header waits for a word that is
-       never taken, so no frame is sent. ABORT then ends the header with ERROR = ABORTED, and the
-       cfgclk reset ends it with no error
-   * - FRAME_DATA write at the first edge after the one that sets LOCK
+       never taken, so no frame is sent. ABORT then ends the header with ERROR = ABORTED, a
+       single-frame write ends it with ERROR = REFUSED, and the cfgclk reset ends it with no error
+   * - FRAME_DATA write at the next edge that accepts a transfer after the write of LOCK
      - refused, ERROR = REFUSED if it was 0. The port accepts no transfer at the edge right after
-       the write of LOCK, at which ``reg_ack`` is 1, so this is two edges after it at the earliest
+       the write of LOCK, at which ``reg_ack`` is 1, so this edge is two edges after it at the
+       earliest
    * - LOCK in one write with ABORT, CLEAR or START
      - each bit is judged on the state before the edge. During a load, ABORT ends the load and LOCK
        is ignored. With no load running, ABORT is ignored, and CLEAR and START act as without LOCK

@@ -138,9 +138,11 @@ scheme = "static"
 from = ["g_row[*].g_col[*].u_tile.chan_n_out", "g_row[*].g_col[*].u_tile.chan_s_out", "g_row[*].g_col[*].u_tile.chan_e_out", "g_row[*].g_col[*].u_tile.chan_w_out"]
 reason = "the cfgclk part of a tile's channel outputs comes from its configuration latches, which are written only while the fabric clock is stopped; the fclk part is a timed channel hop"
 
-# a directed configuration whose hop captures on every edge, which the bench's rule check must refuse
+# a directed configuration whose hop captures on every edge, which the bench's rule check must refuse;
+# planted in the base bench, from which make eco-src writes release 1.3's copy
 [[fault]]
-patch = "tests/faults/hop_without_fphase_eco.patch"
+patch = "tests/faults/hop_without_fphase.patch"
+build = "make eco-src"
 fails = "bench:run/test=user"
 
 # the fclk branch of tiles (0,2) and (0,3) loaded at SS, which the skew check must refuse across the
