@@ -98,3 +98,16 @@ The constraint audit of func SS started at 02:34 UTC on 2026-12-27, on one core 
 beside the release run and CI. Its log and table were still empty after 2 h 55 min of wall time and
 2 h 29 min of processor time, when it was stopped at 05:29. The cut stays, the tool row stays in
 signoff/pending, and ``make borrow`` still stands in.
+
+Tried a fifth time
+------------------
+
+signoff was still 1.6d on 2026-12-27, when the row was tried again in the same way, on the tile of
+release 1.2 in a scratch copy of commit c30a86a with the same line commented out, on the release
+build::
+
+   signoff run signoff/efpga_tile.toml --only sdc -j 1 --out out
+
+The constraint audit of func SS started at 08:27 UTC on one core at low priority. Its log and table
+were still empty after 3 h 0 min of wall time and 2 h 59 min of processor time, when it was stopped
+at 11:27. The cut stays, the tool row stays in signoff/pending, and ``make borrow`` still stands in.
