@@ -1403,7 +1403,7 @@ matches the new RTL on every changed flop input and on ``cfg_ready``.
    * - ``reg_wdata[4]``, after its input and hold buffers
      - ``u_regport/net1200``
    * - cfgclk reset, low
-     - ``u_regport/_0779_``
+     - ``u_loader/_2217_`` (the loader's copy, beside spare cluster west 1)
    * - skid buffer ``ready``, low
      - ``u_loader/_0075_`` (QN of ``u_loader/u_skid.ready``), into the NOR2 ``u_loader/_8469_`` that
        makes ``in_ready`` and drives ``cfg_ready``
@@ -1427,7 +1427,7 @@ one of them. Both clusters lie in the west strip, 2 to 12 um from the gates that
    * - ``spare_west_1_nor2x1_4``, ``spare_west_1_nand2x1_2``
      - LOCK set, low: a CONTROL write with ``reg_wdata[4]`` while LOADING is 0
    * - ``spare_west_1_invx2_14``
-     - cfgclk reset, high, from ``u_regport/_0779_``
+     - cfgclk reset, high, from ``u_loader/_2217_``
    * - ``spare_west_1_aoi21x1_6``
      - LOCK next state: not reset, and LOCK or LOCK set
    * - ``spare_west_1_invx2_13``
@@ -1465,12 +1465,21 @@ eco/lock_edits.txt (each pin with its net before and after) drive the ECO stage.
 spare is missing or not where its list puts it, or if a pin is not on the net that its list gives
 before the change. Its 40 connection changes touch 24 nets: 11 new ones named ``eco_*``, and 13 of
 the base whose pins change (``u_regport/_0281_``, ``loading``, ``u_regport/net1200``,
-``u_regport/_0779_``, ``spare_west_1_sdfhx1_0_qn``, ``u_loader/_0075_``, ``u_regport/_0278_``,
+``u_loader/_2217_``, ``spare_west_1_sdfhx1_0_qn``, ``u_loader/_0075_``, ``u_regport/_0278_``,
 ``u_regport/_0274_``, ``u_regport/_0261_``, ``u_regport/_0272_``, ``u_regport/_0218_``,
 ``spare_west_0_low`` and ``spare_west_1_low``). Only those nets lose their wires and are routed
 again. In the base they use M1 to M4 alone, and the new routes are short and local, so the masks that
 change are M1 to M4 and V1 to V3. M5 and above (the grid, the upper routing and every tile's pins)
 and all cell layers stay as in release 1.2, which the frozen check of the ECO's sign-off holds.
+
+The router moves wires of nets that an ECO does not touch, so the stage routes the changed nets in a
+scratch copy of the base, read from its DEF, in which every other signal net is held as fixed
+special wiring, on M2 to M4 only. Their wires are then copied into the base database with the same
+edits, where no other wire has changed. The router's rule check of that database around the changed
+nets follows, because the held wires are plain shapes to the router and hide corner spacing from it.
+A violation on a changed net gets a blockage in the scratch copy and the nets are routed again, three
+rounds at most. A comparison of the DEF with the base's then fails on any other net's change above
+M4 and on any change of the supply wiring, and names every net that differs.
 
 .. list-table:: New paths at SS, estimated before the ECO and measured on its layout
    :header-rows: 1
@@ -1505,11 +1514,10 @@ and all cell layers stay as in release 1.2, which the frozen check of the ECO's 
        already on ``reg_wdata[4]``, which the tap follows
      - 477 ps (hold at FF 43 ps)
 
-The estimates were low by up to 0.3 ns (LOCK to the refusal reaches the loader's flops 834 ps after
-the clock pin, since the refusal already had 528 ps to the loader's flops in the base), and the
-register port's request paths lost up to 32 ps, not a few: the load on ``u_regport/_0779_`` rose from
-7.8 to 11.0 fF. Every path kept more than its margin. The measured figures are those of the ECO's
-layout (run record "ECO: the configuration lock on the routed top").
+The estimates were low by up to 0.3 ns: LOCK to the refusal reaches the loader's flops 834 ps after
+the clock pin, since the refusal already had 528 ps to the loader's flops in the base. Every path
+kept more than its margin. The measured figures are those of the ECO's layout (run record "ECO: the
+configuration lock on the routed top").
 
 RTL freeze
 ----------

@@ -47,7 +47,7 @@ ECO_BASE = $(TOP_BUILD)/final/efpga_top
 top-eco: top-final eco-synth
 	$(ECO_STAGE) eco_lock $(ECO_FINAL)/efpga_top.odb \
 		"$(ECO_BASE).odb $(ECO_BASE).def eco/lock.sh eco/lock.py eco/check.tcl eco/markers.py eco/spares.txt \
-		eco/lock_edits.txt $(ECO_LEFS)" \
+		eco/lock_edits.txt eco/blockages.txt $(ECO_LEFS)" \
 		env INPUT=$(ECO_BASE).odb INPUT_DEF=$(ECO_BASE).def 'LEFS=$(ECO_LEFS)' OUTPUT=$(ECO_FINAL)/efpga_top.odb \
 		EDITS=eco/lock_edits.txt SPARES=eco/spares.txt TOP_LAYER=M4 DRC_REPORT=$(ECO_BUILD)/logs/eco_lock_drc.rpt \
 		taskset -c $(TOP_CPUS) eco/lock.sh

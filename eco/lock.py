@@ -170,21 +170,25 @@ def main():
         print("eco: net %s, %d pins, routed again" % (name, len(net.getITerms())))
     print("eco: %d other nets held as fixed wiring" % hold(scratch, changed))
 
-    # The held nets' wires are plain shapes to the router, so it passes corners that the rule check
-    # of the routed database counts against their wire ends. Each such place found in an earlier
-    # round is kept clear here, on its layer.
+    # The held nets' wires are plain shapes to the router, so it leaves via landings closer to
+    # their corners than the rule check of the routed database allows. At each such place found in
+    # an earlier round, the cut layers next to the metal are blocked (V1 aside, which reaches the
+    # cells' pins), so that the changed net's via moves away and its metal runs on as a wire.
     dbu = scratch.getDbUnitsPerMicron()
-    margin = 0.05
+    margin = float(os.environ.get("BLOCKAGE_MARGIN", "0.03"))
     blockages = os.environ.get("BLOCKAGES", "")
     if blockages and os.path.isfile(blockages):
         for layer_name, x1, y1, x2, y2 in rows(blockages):
-            layer = tech.getDB().getTech().findLayer(layer_name)
-            if layer is None:
-                fail("no layer %s for a blockage" % layer_name)
-            box = [round((float(value) + sign * margin) * dbu) for value, sign in
-                   ((x1, -1), (y1, -1), (x2, 1), (y2, 1))]
-            odb.dbObstruction.create(scratch, layer, *box)
-            print("eco: blockage on %s at %s %s %s %s um" % (layer_name, x1, y1, x2, y2))
+            level = int(layer_name[1:])
+            for cut in ("V%d" % (level - 1), "V%d" % level):
+                if cut == "V1" or cut == "V0":
+                    continue
+                layer = tech.getDB().getTech().findLayer(cut)
+                box = [round((float(value) + sign * margin) * dbu) for value, sign in
+                       ((x1, -1), (y1, -1), (x2, 1), (y2, 1))]
+                odb.dbObstruction.create(scratch, layer, *box)
+                print("eco: blockage on %s at %s %s %s %s um" % (cut, x1, y1, x2, y2))
+
     design.evalTclString("set_routing_layers -signal M2-%s" % top_layer)
     design.evalTclString("global_route -verbose")
     design.evalTclString("detailed_route -output_drc %s -verbose 1" % os.environ["DRC_REPORT"])

@@ -1,10 +1,12 @@
 #!/bin/bash
 # The ECO, then the router's rule check of its database around the changed nets. A violation on a
 # changed net gets a blockage in the scratch copy, and the nets are routed again, three rounds at most.
+# The blockages found so far are committed in eco/blockages.txt, so a build of the same base routes
+# once.
 set -euo pipefail
 name=${OUTPUT%.odb}
 blockages=$name.blockages
-: > $blockages
+cp eco/blockages.txt $blockages
 for round in 1 2 3; do
   echo "eco: round $round"
   env BLOCKAGES=$blockages openroad -python -threads 4 -exit -no_init eco/lock.py

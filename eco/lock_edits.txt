@@ -6,7 +6,7 @@ spare_west_1_nor2x1_4   Y   -                 eco_lock_write_idle
 spare_west_1_nand2x1_2  A   spare_west_1_low  eco_lock_write_idle
 spare_west_1_nand2x1_2  B   spare_west_1_low  u_regport/net1200
 spare_west_1_nand2x1_2  Y   -                 eco_lock_set_n
-spare_west_1_invx2_14   A   spare_west_1_low  u_regport/_0779_
+spare_west_1_invx2_14   A   spare_west_1_low  u_loader/_2217_
 spare_west_1_invx2_14   Y   -                 eco_lock_reset
 spare_west_1_aoi21x1_6  A1  spare_west_1_low  spare_west_1_sdfhx1_0_qn
 spare_west_1_aoi21x1_6  A2  spare_west_1_low  eco_lock_set_n

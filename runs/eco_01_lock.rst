@@ -60,6 +60,27 @@ eco/lock.py). Its route comparison passes::
 The supply wiring is equal to the base's, every net outside the 24 has the same wires, and the
 changed nets use M1 to M4 and V1 to V3 only.
 
+**The router's rule check of the result.** Sign-off's routing check then found 6 corner-spacing
+violations (M2 and M3, 0.02 um between convex corners), each between a changed net and a held one:
+
+::
+
+   FAIL  routing      5 of 7 items passed, 484 s
+   fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: u_regport/_0779_ and u_regport/_0789_ at 12.912 48.195 um
+
+In the scratch copy the held wires are plain fixed shapes, so the router's own check had passed
+them. The stage now runs the router's rule check (``drt::check_drc``, as sign-off does) on its
+database around the changed nets, and routes again with a blockage at each violation on a changed
+net. Blocking the metal itself at the violation (0.05 um and 0.02 um beyond it) left the router with
+2 and 5 violations it could not clear, since the blockage covered a pin's access; blocking only the
+cut layers next to the metal (V1 aside) moved the via landings away. One violation stayed: the
+cfgclk reset tap ``u_regport/_0779_``, once rerouted, reached pin C of ``u_regport/_1402_`` from
+the lower end of its via, whose corner lies 0.014 um from the via of ``u_regport/_0789_`` on pin B.
+The reset is therefore taken from the loader's copy ``u_loader/_2217_`` beside spare cluster west 1.
+With that tap, three rounds ended with no violation on a changed net (6, then 1, then 0), and the
+seven blockages found are committed in eco/blockages.txt, so that a build of the same base routes
+once. The route comparison on that result again names the 24 changed nets alone, on M1 to M4.
+
 Sign-off's proof of the ECO
 ---------------------------
 
