@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the block's first functional change after release: the configuration lock
+(CONTROL[4]) and the metal revision 0x02 in ID[7:0], made in metal only on the spare cells of the
+routed release 1.2 top (specification, sections Release 1.3 ECO and RTL freeze; interface, sections
+CONTROL and Configuration lock). Every cell keeps its place, orientation and fill, the tile is not
+touched, and only wires and vias on M1 to M4 and V1 to V3 change. Release 1.3 is not released yet:
+its record run and its release run from an empty build are still to be made, and the figures below
+come from development runs on this machine's build.
+
+What is new
+~~~~~~~~~~~
+
+- CONTROL[4] LOCK: set by a write of 1 while LOADING is 0, read back, and cleared only by the cfgclk
+  reset. While it is 1, ``cfg_ready`` is 0 and single-frame writes are refused with ERROR =
+  REFUSED; FRAME_INDEX, RUN, ABORT, CLEAR and START act as before. ID reads 0x45460402 (0x45460302
+  and 0x45460502 at three and five clusters). Software written for release 1.2 must write
+  CONTROL[4] as 0 unless it means to lock, and the lock holds only while ``scan_mode`` stays 0.
+- The change to the RTL, the reference model and the testbench is eco/release_1_3.patch, which make
+  applies to a copy (``make eco-src``); rtl/, model/ and tb/ stay at release 1.2 and build the base.
+  The copy's RTL is synthesised with the top's settings (``make eco-synth``) for sign-off's
+  equivalence check.
+- The ECO stage (``make top-eco``) takes 12 spare cells of clusters west 0 and west 1 by name from
+  eco/spares.txt, changes 40 connections from eco/lock_edits.txt, and routes the 24 nets whose pins
+  change in a scratch copy with every other net held, then copies their wires into the base. The
+  router's rule check of the result and a comparison with the base's routing follow (run record
+  "ECO: the configuration lock on the routed top").
+- The ECO's sign-off configuration, signoff/efpga_top_eco.toml, has the top's limits, the frozen
+  table against the base database of the same build, and the patched copy's design and bench. make
+  signoff, the hand-off and the project's checks read the ECO's top.
+- The clock tree and clock trim stages reach the fabric I/O lead's window from any lead, by a search
+  over threshold swaps where the swaps in order miss it. The release 1.2 layout is unchanged by it
+  (run record "Top: the fabric I/O lead reached from a gap between swaps").
+- The scan shift check captures LOCK and holds its chain position to the base netlist's; the
+  four-state check runs on the patched copy with LOCK among the signals that must never be unknown
+  (run record "Checks: the release 1.3 lock in scan and four-state simulation"). The integration
+  figures give the spare cells left by type and cluster.
+- The design review of the change (design review, section Changes of release 1.3) found eight faults,
+  each fixed in the plan, the patch or the flow.
+
+ECO figures
+~~~~~~~~~~~
+
+.. list-table:: frozen check of the ECO's sign-off against the base database
+   :header-rows: 1
+
+   * - cells_added
+     - cells_removed
+     - cells_resized
+     - cells_moved
+     - nets_rerouted
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 24
+
+The spare cells left after the ECO are 178 of 190 at the top (14 of 19 in cluster west 0, 12 of 19
+in west 1, all in the other eight) and 38 of 38 in each tile.
+
 Release 1.2
 -----------
 

@@ -49,15 +49,24 @@ section Figures of release 1.2, give each figure in full.
 Release 1.2 is signed off at commit 6b939f1. From a fresh clone with an empty build, `make
 signoff SIGNOFF_RELEASE=1` gave `SIGNOFF PASS` at both levels with the release bars (tile 30
 passed, top 32 passed), every one of its 21 steps passed, and `make handoff` succeeded on the
-same build. Later commits change only
-documents, records, pictures, digests and the pending list's text. The RTL is frozen
-(specification, section RTL freeze). Every target above is met, those new in release 1.2 included
-(release notes, section Release 1.2), and the integration notes describe the hand-off.
+same build. The figures above are that run's.
+
+Release 1.3 is in development: the configuration lock (CONTROL[4]) and the metal revision 0x02,
+made as a metal-only ECO on the spare cells of the routed release 1.2 top (release notes, section
+Release 1.3). The release 1.2 sources still build the base, and `make stage-compare` against
+`runs/digests/release_1.2.txt` passes on this machine (31 of 31 files). At commit b848cee on the
+development build, the ECO's sign-off (`signoff/efpga_top_eco.toml`) passed 32 checks, frozen
+among them (0 cells added, removed, resized or moved, 24 nets rerouted, V4 and M5 to M9
+unchanged), with the top's setup at +26.3 ps at SS, hold at +23.5 ps at FF and its drop at 0.78%,
+as in release 1.2. Its `rebuilt` check failed, since the hand-off views of the new top were being
+written during the run (run record "ECO: the configuration lock on the routed top"). The record
+run and the release run of release 1.3 from an empty build are still to be made, so release 1.3
+is not signed off.
 
 These items are open (release notes, section Open at release 1.2):
 
 - The timer does not end on the latch loops with the user registers' D-to-Q arcs in place (a tool
-  row in `signoff/pending`, tried four times with signoff 1.6d). The constraints cut the arcs and
+  row in `signoff/pending`, tried five times with signoff 1.6d). The constraints cut the arcs and
   `make borrow` stands in.
 - Top mutant 23 (bit 7 of the fabric input reset value), also in `signoff/pending`, shows at no
   port outside scan, so the RTL bench misses it. The scan check catches it on the layout netlist.
