@@ -436,7 +436,8 @@ The review found the faults below. Each was fixed in the plan, the patch or the 
        the existing CONTROL writes, and directed runs for every rule of Configuration lock and each
        new row of Where requests meet
      - every bench run on the patched copy, gatesim, coverage and mutants in the ECO's sign-off
-     - open until the ECO's sign-off bench passes
+     - pass in a development run of the ECO's sign-off: bench 12 of 12 items, gatesim 16 of 16,
+       lines and branches 100%, mutants 29 of 30 (mutant 23 of signoff/pending)
    * - E2
      - Routed on the routed database (global route on M2 to M7, plain detailed route), 4 changed
        nets took M5 and 20 other nets changed, the cfgclk and fclk trunks among them, 6 of them
@@ -453,7 +454,8 @@ The review found the faults below. Each was fixed in the plan, the patch or the 
        limits, files.synth from the patched RTL and the frozen table; make signoff and the hand-off
        read the ECO's top
      - make signoff on the ECO's configuration
-     - frozen, equiv and rtl pass; the full run is recorded with the release
+     - development run of the ECO's configuration: 32 passed, rebuilt failed while the hand-off
+       views were being written; the record and release runs are still to be made
    * - E4
      - LOCK is in the top's scan chain 0 (position 184 of 528), so a scan shift clears or sets it
        without a reset: after CONTROL = 0x11, a shift of zeros with scan_mode 1 leaves LOCK 0, and a

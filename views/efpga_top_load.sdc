@@ -25,11 +25,11 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 
 # port references, the register clock pins from which the budgets count, by corner
 #   reference SS fclk u_fabric_io/fio_out[66]$_SDFFE_PP0P_/CLK
-#   reference SS cfgclk u_loader/frame_data[13]$_SDFFE_PP0P_/CLK
+#   reference SS cfgclk u_loader/frame_data[23]$_SDFFE_PP0P_/CLK
 #   reference TT fclk u_fabric_io/fabric_in[75]$_SDFF_PP0_/CLK
-#   reference TT cfgclk u_loader/u_skid.out_data[6]$_DFFE_PP_/CLK
+#   reference TT cfgclk u_loader/load_cycles[27]$_SDFFE_PP0P_/CLK
 #   reference FF fclk u_fabric_io/fabric_in[3]$_SDFF_PP0_/CLK
-#   reference FF cfgclk u_loader/u_skid.out_data[23]$_DFFE_PP_/CLK
+#   reference FF cfgclk u_loader/words_left[6]$_DFFE_PP_/CLK
 # timing views of this mode, to read with this file at the same corner: the late view for setup
 # (read_liberty -max) and the early view for hold (read_liberty -min)
 #   view SS late efpga_top_load_SS_late.lib
@@ -40,9 +40,9 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 #   view FF early efpga_top_load_FF_early.lib
 # clock arrival at the port references (ps, late and early)
 set ::efpga_top_references {
-  SS {cfgclk {612.26 598.46} fclk {606.61 593.22}}
-  TT {cfgclk {426.99 417.98} fclk {440.26 430.38}}
-  FF {cfgclk {321.01 314.55} fclk {343.49 335.70}}
+  SS {cfgclk {612.46 598.67} fclk {606.61 593.22}}
+  TT {cfgclk {427.20 418.02} fclk {440.26 430.38}}
+  FF {cfgclk {321.25 314.47} fclk {343.49 335.70}}
 }
 
 create_clock -name fclk -period 1111 [get_ports fclk]
