@@ -402,8 +402,8 @@ lists and the base netlist.
      - the bench on the patched copy, sign-off's equivalence and RTL checks on the ECO's netlist,
        the scan shift and four-state checks with LOCK
      - equiv, rtl and frozen pass (run record "ECO: the configuration lock on the routed top");
-       scan and four-state pass (run record "Checks: the release 1.3 lock in scan and four-state
-       simulation")
+       scan and four-state pass (run record "Checks: the configuration lock of
+       release 1.3")
    * - D2
      - The ECO stage routes the changed nets in a scratch copy read from the base DEF, with every
        other net held as fixed wiring, and copies their wires into the base database with the same

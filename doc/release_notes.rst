@@ -37,7 +37,7 @@ What is new
   (run record "Top: the fabric I/O lead reached from a gap between swaps").
 - The scan shift check captures LOCK and holds its chain position to the base netlist's; the
   four-state check runs on the patched copy with LOCK among the signals that must never be unknown
-  (run record "Checks: the release 1.3 lock in scan and four-state simulation"). The integration
+  (run record "Checks: the configuration lock of release 1.3"). The integration
   figures give the spare cells left by type and cluster.
 - The design review of the change (design review, section Changes of release 1.3) found eight faults,
   each fixed in the plan, the patch or the flow.

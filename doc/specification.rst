@@ -1499,7 +1499,7 @@ M4 and on any change of the supply wiring, and names every net that differs.
    * - LOCK to the refusal (``refuse`` into the loader's error and halt, ``single_valid``)
      - QN, INVx2, NOR2, INVx2, then the refusal's OR5 and AND5
      - under 0.6 ns to the loader's flops against 1.94 ns
-     - 1,056 ps
+     - 1,057 ps
    * - LOCK into ``reg_rdata``
      - QN, INVx2, AO22, the OA21 ``_1581_`` into ``u_regport/rdata[4]``
      - about 0.2 ns
@@ -1507,12 +1507,12 @@ M4 and on any change of the supply wiring, and names every net that differs.
    * - ID bits
      - NOR2 and INVx2 on bit 1, one AO221 input tied on bit 0
      - one gate, about 30 ps, on the ID decode's path into ``u_regport/rdata[1]``
-     - 369 ps (bit 1) and 409 ps (bit 0)
+     - 370 ps (bit 1) and 409 ps (bit 0)
    * - LOCK set into the LOCK register
      - ``reg_wdata[4]`` and the CONTROL write through NOR2, NAND2 and AOI21
      - about 1.3 ns from the 1.0 ns input delay, against 1.94 ns. Hold rests on the hold buffers
        already on ``reg_wdata[4]``, which the tap follows
-     - 477 ps (hold at FF 43 ps)
+     - 475 ps (hold at FF 44 ps)
 
 The estimates were low by up to 0.3 ns: LOCK to the refusal reaches the loader's flops 834 ps after
 the clock pin, since the refusal already had 528 ps to the loader's flops in the base. Every path

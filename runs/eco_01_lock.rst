@@ -112,9 +112,9 @@ pins, pin order and outline, and the wiring on V4 and M5 to M9 and Pad, with no 
 The new paths
 -------------
 
-``make eco-paths`` times them on the ECO's routed top with its extracted parasitics, one session a
-mode and corner (the flow's timing with the top's derates, not sign-off's). The worst slack of each,
-in picoseconds:
+``make eco-paths`` times them on the ECO's routed top (the stage's final result, commit b848cee)
+with its extracted parasitics, one session a mode and corner (the flow's timing with the top's
+derates, not sign-off's). The worst slack of each, in picoseconds:
 
 .. list-table::
    :header-rows: 1
@@ -126,43 +126,43 @@ in picoseconds:
      - hold FF
    * - LOCK to ``cfg_ready``
      - 596.2
-     - 269.9
-     - 780.7
-     - 117.9
+     - 269.5
+     - 780.8
+     - 117.8
    * - LOCK to the refusal (to the loader's flops, ``single_valid``)
-     - 1,056.3
-     - 245.6
-     - 1,497.1
-     - 109.0
+     - 1,056.6
+     - 245.3
+     - 1,497.3
+     - 108.8
    * - LOCK into ``reg_rdata[4]``
-     - 1,635.8
-     - 187.3
+     - 1,635.9
+     - 187.1
      - 1,795.4
      - 83.4
    * - ID bit 1 (through the new NOR2 and inverter)
-     - 369.0
-     - 132.8
-     - 660.3
-     - 60.8
+     - 370.2
+     - 131.4
+     - 660.7
+     - 60.1
    * - ID bit 0 (every path into ``rdata[0]``)
-     - 408.6
-     - 99.5
+     - 408.8
+     - 99.6
      - 675.9
      - 41.5
    * - LOCK set (into the LOCK register)
-     - 477.0
-     - 102.5
-     - 710.2
-     - 43.4
+     - 474.7
+     - 102.9
+     - 709.3
+     - 43.6
    * - skid buffer ``ready`` into ``cfg_ready``
      - 596.2
-     - 223.5
-     - 780.7
+     - 223.3
+     - 780.8
      - 100.6
    * - stream words taken (through ``u_loader/_8469_``)
-     - 992.0
+     - 991.8
      - 218.3
-     - 1,415.5
+     - 1,415.4
      - 98.9
 
 Load mode reads the same, and shift mode 8 ns more for setup at 10 ns. Every new path has over

@@ -370,3 +370,26 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router)
      - 1,178.5
      - 9,847 own cells
+   * - ECO: the configuration lock on the routed top (routed on the routed database)
+     - top
+     - ECO routed in place; failed the route comparison: 20 other nets changed, 6 above M4, and 4
+       changed nets on M5 (development)
+     - not run
+     - \-
+     - not run
+     - 0
+     - 0 (router)
+     - 1,178.5
+     - 9,847 own cells
+   * - ECO: the configuration lock on the routed top (held nets, from DEF, rule check rounds)
+     - top
+     - ECO stage to GDS and the ECO's sign-off: 32 passed, rebuilt failed while the views were being
+       written, then rebuilt 29 of 29 on the committed views; frozen 0 cells changed, 24 nets
+       rerouted (development, commit b848cee)
+     - +26.3
+     - 0
+     - +23.5 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,178.5
+     - 9,847 own cells
