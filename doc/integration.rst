@@ -15,7 +15,12 @@ to one file (``integration_figures.tsv``, see Views and make targets). They come
 1.2 layouts and their sign-off in the release run of release 1.2, ``make signoff SIGNOFF_RELEASE=1``
 from an empty build (run record "Release 1.2 from an empty build"). The timing views, the
 integration constraints and the arc tables of both levels are written from the same layouts by that
-run's ``make handoff``.
+run's ``make handoff``. Release 1.3 changes the top's wiring on M1 to M4 in the west strip only. Its
+views, constraints and top arc tables in views/ are written from the ECO's top by ``make handoff``
+on the development build, and its integration figures, read the same way, differ from release 1.2's
+by at most 0.2 ps, in the cfgclk arrivals, and in the cfgclk registers chosen as port references,
+which the tables below give (run record "ECO: the configuration lock on the
+routed top").
 
 .. list-table::
    :header-rows: 1
@@ -273,25 +278,25 @@ and the frame register for cfgclk (the configuration latches are within 7.6 ps o
      - 417.4 (405.9 to 427.2)
      - 275.5
      - 692.9 (681.4 to 702.7)
-     - 676.8 (672.5 to 682.6), 528 flops
+     - 677.0 (672.6 to 682.8), 528 flops
    * - cfgclk
      - TT
      - 300.8 (290.2 to 309.4)
      - 192.4
      - 493.2 (482.6 to 501.8)
-     - 465.0 (461.6 to 469.0)
+     - 465.2 (461.7 to 469.1)
    * - cfgclk
      - FF
      - 233.4 (224.0 to 240.9)
      - 144.1
      - 377.5 (368.1 to 385.0)
-     - 344.6 (341.6 to 347.8)
+     - 344.7 (341.7 to 347.9)
 
 The port budgets count from the mean arrival at the top's own flops, the last column. The SoC must
 therefore balance the registers that drive and capture the macro's ports to that figure at each
 corner. For the SoC's clock tree, the macro's fclk pin is a clock sink with an insertion delay of
-652.0 ps at SS, 465.6 ps at TT and 358.3 ps at FF, and its cfgclk pin one of 676.8, 465.0 and
-344.6 ps. Within the macro the tile sinks of fclk sit 24 ps later than the top's flops at SS,
+652.0 ps at SS, 465.6 ps at TT and 358.3 ps at FF, and its cfgclk pin one of 677.0, 465.2 and
+344.7 ps. Within the macro the tile sinks of fclk sit 24 ps later than the top's flops at SS,
 13 ps at TT and 8 ps at FF, because the fabric I/O branch leads the tiles' latches
 (specification, section Fabric I/O clock). The tile sinks of cfgclk sit 16 to 33 ps later than
 the top's flops. The clock tree stage balanced them with placement parasitics, a tolerance of
@@ -426,18 +431,18 @@ wrapper.
    * - SS
      - ``u_fabric_io/fio_out[66]``
      - 606.61 / 593.22
-     - ``u_loader/frame_data[13]``
-     - 612.26 / 598.46
+     - ``u_loader/frame_data[23]``
+     - 612.46 / 598.67
    * - TT
      - ``u_fabric_io/fabric_in[75]``
      - 440.26 / 430.38
-     - ``u_loader/u_skid.out_data[6]``
-     - 426.99 / 417.98
+     - ``u_loader/load_cycles[27]``
+     - 427.20 / 418.02
    * - FF
      - ``u_fabric_io/fabric_in[3]``
      - 343.49 / 335.70
-     - ``u_loader/u_skid.out_data[23]``
-     - 321.01 / 314.55
+     - ``u_loader/words_left[6]``
+     - 321.25 / 314.47
 
 Taken midway between late and early, these arrivals lie below the top's flops in the Clocks section
 by 52 ps (fclk) and 71 ps (cfgclk) at SS, 30 and 43 ps at TT, and 19 and 27 ps at FF, because the
