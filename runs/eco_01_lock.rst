@@ -168,9 +168,67 @@ derates, not sign-off's). The worst slack of each, in picoseconds:
 Load mode reads the same, and shift mode 8 ns more for setup at 10 ns. Every new path has over
 0.36 ns of setup slack and 41 ps of hold slack, against the margins of +20 ps and +10 ps.
 
+Sign-off and the project's checks on the ECO's top
+--------------------------------------------------
+
+``signoff run signoff/efpga_top_eco.toml -j 10`` on the development build at commit b848cee, with
+the hand-off views being written by ``make handoff`` in the same hour:
+
+::
+
+   SIGNOFF FAIL efpga_top (not signed off): 32 passed; failed: rebuilt; not applicable: antenna
+
+``rebuilt`` compared the committed release 1.2 views with hand-off views that were still being
+written. Once ``make handoff`` had ended and ``make handoff-commit`` had written views/ again, the
+check passed on its own (``--only rebuilt``, 29 of 29 items). The 32 checks that passed include
+frozen, equiv and rtl, drc (0 violations beyond the stock classes) and lvs, routing (6 of 6 items),
+the bench on the patched copy (12 of 12 items), gatesim (16 of 16), coverage (100% of lines and
+branches), mutants (29 of 30; mutant 23 of signoff/pending survives, as in release 1.2) and faults (3 of 3,
+the bench's hop fault among them, planted in the base bench and carried into the copy by ``make
+eco-src``; the 3 faults that are planted only at a release did not run). The tile's own checks
+(pulse width, borrow) were not run again, since the tile is unchanged; ``make tile-check`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 ECO
+   * - setup at SS (func and load)
+     - +26.3 ps
+     - +26.3 ps
+   * - hold at FF
+     - +23.5 ps
+     - +23.5 ps
+   * - own drop, virus power
+     - VSS 0.78%
+     - VSS 0.78%
+   * - power, virus load
+     - 52.11 mW
+     - 52.11 mW
+   * - placed cells
+     - 9,847
+     - 9,847
+
+The project's checks on the same build:
+
+::
+
+   skew PASS SS:tile=56.0/48.0,macro=86.2/70.5,... FF:tile=26.1/28.2,macro=46.8/55.5
+   flat PASS ... func/FF:setup=0.0/0.0,hold=23.5/0.0 ... shift/SS:...,hold=51.5/0.0
+   IR SUM PASS: at 1.25 x virus power, worst VDD 1.18% (clock cells 0.98%), VSS 1.42% (clock cells 1.31%)
+   VT SHARE PASS: SLVT 0.00% in efpga_tile, 0.00% in efpga_top with 8 tiles (limit 25%)
+   MODE POWER PASS: load 15.83 mW, shift 3.19 mW, virus run 50.33 mW here against 52.10 mW in sign-off
+   TOP ARC TABLE PASS: 1376 arcs from the RTL (96 input, 800 link, 96 output, 384 turnaround)
+   scan: ... lock position 184, lock capture 6/6 over 1120 shift cycles pass
+   four-state: efpga_top 134 output bits and 1 register bit (u_regport.lock), ... 0 unknown samples pass
+
+``make ir-maps`` drew the IR maps again from this sign-off, and ``make integration-figures`` read
+the figures of the integration notes from the ECO's top.
+
 Not checked here
 ----------------
 
-The full sign-off of the ECO's top, the project's checks on it and the hand-off views are recorded
-separately. The DRC of the changed wires rests on the detailed router's own count (0) until
-sign-off's drc runs.
+The record run and the release run of release 1.3 (``make signoff`` from an empty build with the
+release bars, and ``make handoff`` on it) are still to be made; this sign-off ran on the
+development build without the release bars.
