@@ -1477,8 +1477,10 @@ scratch copy of the base, read from its DEF, in which every other signal net is 
 special wiring, on M2 to M4 only. Their wires are then copied into the base database with the same
 edits, where no other wire has changed. The router's rule check of that database around the changed
 nets follows, because the held wires are plain shapes to the router and hide corner spacing from it.
-A violation on a changed net gets a blockage in the scratch copy and the nets are routed again, three
-rounds at most. A comparison of the DEF with the base's then fails on any other net's change above
+A violation on a changed net gets a blockage of the cut layers beside it (V1 aside, which reaches the
+cells' pins) in the scratch copy, and the nets are routed again, three rounds at most. The blockages
+found on the release 1.2 base are committed (eco/blockages.txt), so a build of the same base routes
+once. A comparison of the DEF with the base's then fails on any other net's change above
 M4 and on any change of the supply wiring, and names every net that differs.
 
 .. list-table:: New paths at SS, estimated before the ECO and measured on its layout

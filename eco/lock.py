@@ -1,14 +1,6 @@
-"""Release 1.3 ECO on the routed top, run by openroad -python.
-
-The router moves the wires of nets that an ECO does not touch, the clock tree's among them, so the
-nets whose pins change are routed in a scratch copy of the database in which every other net is
-held as fixed (special) wiring. Their new wires are then copied into the base database with the
-same edits, where no other wire has changed.
-
-Environment: INPUT and INPUT_DEF (the base database and its DEF), LEFS (those that the base was
-read with, in the same order), OUTPUT (the ECO's database), EDITS, SPARES, TOP_LAYER, DRC_REPORT, and
-BLOCKAGES (optional: a layer and a box in um a line, kept clear in the scratch copy).
-"""
+# The router moves wires of nets that an ECO does not touch, the clock trunks among them, so the
+# changed nets are routed in a scratch copy in which every other net is held as fixed wiring, and
+# their wires are then copied into the base database with the same edits.
 import os
 import sys
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Reads the router's rule check of the ECO and appends to BLOCKAGES a box for every violation that
-touches a changed net: markers.py REPORT NETS BLOCKAGES. Exits 0 when there is none, 3 when boxes
-were added, and 1 when the report cannot be read."""
+"""markers.py REPORT NETS BLOCKAGES: a blockage box for every violation on a changed net; exits 0
+when there is none, 3 when boxes were added and 1 when the report cannot be read."""
 import re
 import sys
 

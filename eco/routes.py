@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
-"""Compares the routing of the ECO's DEF with the base DEF, net by net.
-
-usage: routes.py BASE.def ECO.def CHANGED_NETS TOP_LAYER REPORT
-
-The report is written only when the comparison passes.
-
-Fails when a net that the ECO changed is routed above TOP_LAYER, when a net that it did not change
-has other wires above TOP_LAYER, or when the supply wiring differs.
-"""
+"""routes.py BASE.def ECO.def CHANGED_NETS TOP_LAYER REPORT: the ECO's routing against the base's,
+net by net; the report is written only when the comparison passes."""
 import re
 import sys
 

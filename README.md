@@ -53,15 +53,13 @@ same build. The figures above are that run's.
 
 Release 1.3 is in development: the configuration lock (CONTROL[4]) and the metal revision 0x02,
 made as a metal-only ECO on the spare cells of the routed release 1.2 top (release notes, section
-Release 1.3). The release 1.2 sources still build the base, and `make stage-compare` against
-`runs/digests/release_1.2.txt` passes on this machine (31 of 31 files). At commit b848cee on the
-development build, the ECO's sign-off (`signoff/efpga_top_eco.toml`) passed 32 checks, frozen
-among them (0 cells added, removed, resized or moved, 24 nets rerouted, V4 and M5 to M9
-unchanged), with the top's setup at +26.3 ps at SS, hold at +23.5 ps at FF and its drop at 0.78%,
-as in release 1.2. Its `rebuilt` check failed, since the hand-off views of the new top were being
-written during the run (run record "ECO: the configuration lock on the routed top"). The record
-run and the release run of release 1.3 from an empty build are still to be made, so release 1.3
-is not signed off.
+Release 1.3). The release 1.2 sources still build the base, which matches
+`runs/digests/release_1.2.txt` on this machine. On the development build at commit b848cee, the
+ECO's sign-off (`signoff/efpga_top_eco.toml`) passed 32 checks, frozen among them (0 cells
+changed, 24 nets rerouted, V4 and M5 to M9 kept), and `rebuilt` once the views were written again;
+top setup +26.3 ps at SS, hold +23.5 ps at FF and drop 0.78% are as in release 1.2, and the
+project's checks passed (run record "ECO: the configuration lock on the routed top"). Its record
+run and release run are still to be made, so release 1.3 is not signed off.
 
 These items are open (release notes, section Open at release 1.2):
 
@@ -86,7 +84,7 @@ OpenSTA, KLayout and Python 3 (`$PYTHON_EXE` with the klayout module).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants of the top, the tile's lock and design, the tile flow through detailed placement with its constraint checks in every mode, early sign-off of both levels and the floorplan check. Prints `ci: N passed, N failed` |
-| `make` | every result from the committed files: the tile to GDS with its abstract, views, checks and picture, then the top |
+| `make` | every result from the committed files: the tile to GDS with its abstract, views, checks and picture, then the top and its ECO |
 | `make signoff` | both levels to GDS, `signoff run` at each and every project check (2 h 50 min to 6 h on 15 cores). `SIGNOFF_RELEASE=1` applies the release bars |
 | `make handoff` | the hand-off views into `build/handoff/` |
 
