@@ -473,7 +473,9 @@ The review found the faults below. Each was fixed in the plan, the patch or the 
      - the path is in the table and in make eco-paths; the hand-off views and integration figures
        are built from the ECO's top
      - the view check and sign-off's rebuilt check on the ECO's layout
-     - open until the ECO's sign-off and view check run
+     - pass in development runs: the view check, 319 of 319 pins and every port of the 18 views
+       within 4.8 ps of flat timing at SS (1.9 ps at FF); rebuilt 29 of 29 on the views written
+       again from the ECO's top
    * - E6
      - The estimates were low: LOCK to the refusal reaches the loader's flops 834 ps after the clock
        pin against under 0.6 ns planned, and the load on ``u_regport/_0779_`` rose from 7.8 to

@@ -220,6 +220,8 @@ The project's checks on the same build:
    VT SHARE PASS: SLVT 0.00% in efpga_tile, 0.00% in efpga_top with 8 tiles (limit 25%)
    MODE POWER PASS: load 15.83 mW, shift 3.19 mW, virus run 50.33 mW here against 52.10 mW in sign-off
    TOP ARC TABLE PASS: 1376 arcs from the RTL (96 input, 800 link, 96 output, 384 turnaround)
+   TOP ARC PATH PASS: 3 routes and every exit in place at SS, TT, FF, early sums at most and late sums at least flat timing within 0.50 ps
+   view-check PASS pins=319/319,supply=2,pin_failures=0 func/SS:...,difference=+4.8/6 ... func/FF:...,difference=+1.9/6
    scan: ... lock position 184, lock capture 6/6 over 1120 shift cycles pass
    four-state: efpga_top 134 output bits and 1 register bit (u_regport.lock), ... 0 unknown samples pass
 

@@ -58,7 +58,7 @@ Release 1.3). The release 1.2 sources still build the base, which matches
 ECO's sign-off (`signoff/efpga_top_eco.toml`) passed 32 checks, frozen among them (0 cells
 changed, 24 nets rerouted, V4 and M5 to M9 kept), and `rebuilt` once the views were written again;
 top setup +26.3 ps at SS, hold +23.5 ps at FF and drop 0.78% are as in release 1.2, and the
-project's checks passed (run record "ECO: the configuration lock on the routed top"). Its record
+project's checks, the view check among them, passed (run record "ECO: the configuration lock on the routed top"). Its record
 run and release run are still to be made, so release 1.3 is not signed off.
 
 These items are open (release notes, section Open at release 1.2):
