@@ -33,8 +33,8 @@ efpga_top,load_cycles_per_word,1
 efpga_top,max_delays_ns,35.111
 efpga_top,multicycles,3
 efpga_top,period_ns,1.111
-efpga_top,power_mw,52.1044
-efpga_top,setup_slack_ns,0.045332
-efpga_top,synth_cells,7687
-efpga_top,timed_endpoints,8563
-efpga_top,wire_length_um,87709.2
+efpga_top,power_mw,52.1079
+efpga_top,setup_slack_ns,0.026312
+efpga_top,synth_cells,7737
+efpga_top,timed_endpoints,8566
+efpga_top,wire_length_um,87863.1
