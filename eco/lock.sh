@@ -6,6 +6,8 @@
 set -euo pipefail
 name=${OUTPUT%.odb}
 blockages=$name.blockages
+# the output folder is new in a build begun empty
+mkdir -p "$(dirname "$OUTPUT")"
 cp eco/blockages.txt $blockages
 for round in 1 2 3; do
   echo "eco: round $round"
