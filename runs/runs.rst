@@ -393,3 +393,23 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,178.5
      - 9,847 own cells
+   * - Release 1.3: record run (commit afc3dec, tile)
+     - tile
+     - sign-off, recording (PASS); every stage up to date
+     - 0
+     - 0
+     - +23.2 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 2,965.6
+     - 25,784 after synthesis
+   * - Release 1.3: record run (commit afc3dec, top)
+     - top
+     - sign-off of the ECO's top, recording (PASS); frozen 0 cells changed, 24 nets rerouted
+     - +26.3
+     - 0
+     - +23.5 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,178.5
+     - 9,847 own cells
