@@ -16,7 +16,10 @@ eco-src:
 		sh -c "rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp --parents $(ECO_COPIED) $(ECO_SRC) && \
 		patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH) && python3 eco/design.py $(ECO_SRC)"
 
-# synthesis of the patched RTL with the top's own settings, for sign-off's equivalence check
+# synthesis of the patched RTL with the top's own settings, for sign-off's equivalence check; the
+# source attributes name the copy as build/eco/src, since the synthesis resolves the build folder's
+# link and would otherwise put the folder's own path into the netlist, which then differs between
+# builds
 ECO_RTL = $(ECO_SRC)/rtl/common/efpga_pkg.sv \
 	$(filter-out $(ECO_SRC)/rtl/common/efpga_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv))) \
 	$(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/tile/*.sv))
@@ -31,7 +34,8 @@ eco-synth-run:
 	$(ECO_STAGE) eco_synth $(ECO_RESULTS)/1_2_yosys.v "$(ECO_RTL) $(TOP_CONFIG)" \
 		sh -c "rm -f $(ECO_RESULTS)/1_*yosys* && TMPDIR=/tmp taskset -c $(TOP_CPUS) $(ECO_ORFS) 'VERILOG_FILES=$(ECO_RTL)' $(ECO_RESULTS)/1_2_yosys.v"
 	mkdir -p $(ECO_BUILD)/synth
-	perl -0pe 's/\befpga_tile #\(.*?\n  \) /efpga_tile /gs' $(ECO_RESULTS)/1_2_yosys.v > $(ECO_BUILD)/synth/efpga_top.v
+	perl -0pe 's/\befpga_tile #\(.*?\n  \) /efpga_tile /gs; s{(?<=["|])[^"|]*/eco/src/}{$(ECO_SRC)/}g' \
+		$(ECO_RESULTS)/1_2_yosys.v > $(ECO_BUILD)/synth/efpga_top.v
 
 # the ECO on the routed, trimmed and filled release 1.2 top; then the route comparison with the
 # base and the stream
