@@ -455,7 +455,8 @@ The review found the faults below. Each was fixed in the plan, the patch or the 
        read the ECO's top
      - make signoff on the ECO's configuration
      - development run of the ECO's configuration: 32 passed, rebuilt failed while the hand-off
-       views were being written; the record and release runs are still to be made
+       views were being written; the record run then passed at both levels (run record "Release
+       1.3: record run")
    * - E4
      - LOCK is in the top's scan chain 0 (position 184 of 528), so a scan shift clears or sets it
        without a reset: after CONTROL = 0x11, a shift of zeros with scan_mode 1 leaves LOCK 0, and a
@@ -500,3 +501,38 @@ The review found the faults below. Each was fixed in the plan, the patch or the 
        meant
      - the bench's CONTROL writes
      - fixed in the text
+
+The release run from an empty build found two more faults in the ECO's flow, which the development
+build had hidden, since its folders were left from earlier runs and its path is not the release
+build's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 6 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E9
+     - In a build begun empty, the ECO stage stops at once: eco/lock.sh copies the committed
+       blockage list into build/eco/final before any step has made that folder, so the hand-off and
+       the top's sign-off have no layout
+     - high
+     - eco/lock.sh makes the output folder first (commit 3d03e4e)
+     - the ECO stage in the build begun empty for the release run
+     - pass: the stage then wrote the same database as the development build (SHA-256
+       ea08adee...)
+   * - E10
+     - The ECO's synthesis netlist names its sources by the build folder's own path (the synthesis
+       resolves the link build/ to its folder under /var/cache), so the netlist differs between two
+       builds of the same commit, and a digest list of release 1.3 fails on every other build
+     - low
+     - the netlist's source attributes name the copy as build/eco/src (commit 1615ee9); sign-off's
+       equiv and rtl pass on it
+     - make stage-compare against runs/digests/release_1.3.txt on the development build and on the
+       release build
+     - pass: 35 of 35 files equal runs/digests/release_1.3.txt on both builds, the netlist among
+       them

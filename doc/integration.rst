@@ -1205,8 +1205,9 @@ KLayout and Python 3. The pictures are drawn by ``$PYTHON_EXE``, which has the k
        Liberty per mode and corner, netlists, SPEF, integration SDC per mode, databases, arc tables
        of both levels, IR maps). ``make handoff-commit`` copies the text views into ``views/``
    * - ``make release-digests``, ``make stage-digests``, ``make stage-compare DIGESTS=list``
-     - the tools and processor with the digests of both levels' final layouts, the digests of all 30
-       stage outputs in ``build/stage_digests.txt``, and the first stage that differs from a list
+     - the tools and processor with the digests of both levels' final layouts, the digests of all 35
+       stage outputs (the base's 31 and the ECO's 4) in ``build/stage_digests.txt``, and the first
+       stage that differs from a list (default runs/digests/release_1.3.txt)
    * - ``make view-check``, ``make mode-power``, ``make integration-figures``, ``make path-classes``
      - the views of every mode against flat timing and the layout, power in load and shift at SS
        from gate-level simulation, the figures of these notes read from the layouts (``make
@@ -1237,10 +1238,11 @@ stage run again from its own inputs, gave files with the same SHA-256 (GDS time 
 machines have given layouts whose tile arc delays differ by up to 7 ps, and sign-off's rebuilt
 check compares the committed views with those that the judged build writes.
 
-On another machine the committed flow is therefore run again there (``make tile-views top-final``,
+On another machine the committed flow is therefore run again there (``make tile-views top-eco``,
 then ``make arc-table`` and ``make handoff``), and ``make stage-compare`` is run against the digests
-of the release that is checked out. The default, runs/digests/release_1.2.txt, serves release 1.2,
-and runs/digests/release_1.1.txt serves release 1.1. When a stage differs, the views of that build
+of the release that is checked out. The default, runs/digests/release_1.3.txt, serves release 1.3
+and holds the base's 31 files, equal to those of runs/digests/release_1.2.txt, and the ECO's four;
+runs/digests/release_1.2.txt and release_1.1.txt serve the earlier releases. When a stage differs, the views of that build
 are committed again with ``make handoff-commit``, and ``build/efpga_top/final/efpga_top.bumps.toml``
 is copied to signoff/efpga_top.bumps.toml if it changed, before ``make signoff`` judges the build
 (run record "Checks: builds that repeat").

@@ -15,7 +15,7 @@ STAGE_LAYOUTS = build/efpga_tile/synth/efpga_tile.v \
 ECO_LAYOUTS = build/eco/synth/efpga_top.v build/eco/final/efpga_top.odb build/eco/final/efpga_top.v \
 	build/eco/final/efpga_top.gds
 STAGE_LIST = build/stage_digests.txt
-DIGESTS ?= runs/digests/release_1.2.txt
+DIGESTS ?= runs/digests/release_1.3.txt
 
 .PHONY: release-digests stage-digests stage-compare
 
