@@ -8,9 +8,11 @@ Release 1.3 is the block's first functional change after release: the configurat
 (CONTROL[4]) and the metal revision 0x02 in ID[7:0], made in metal only on the spare cells of the
 routed release 1.2 top (specification, sections Release 1.3 ECO and RTL freeze; interface, sections
 CONTROL and Configuration lock). Every cell keeps its place, orientation and fill, the tile is not
-touched, and only wires and vias on M1 to M4 and V1 to V3 change. Release 1.3 is not released yet:
-its record run and its release run from an empty build are still to be made, and the figures below
-come from development runs on this machine's build.
+touched, and only wires and vias on M1 to M4 and V1 to V3 change. Release 1.3 is signed off at
+commit 1615ee9: from a fresh clone with an empty build, ``make signoff SIGNOFF_RELEASE=1`` gave
+``SIGNOFF PASS`` at both levels with the release bars, and ``make handoff`` succeeded on the same
+build (run record "Release 1.3 from an empty build"). The commits after 1615ee9 change only
+documents, run records, the stage digests with their default list and the text of signoff/pending.
 
 What is new
 ~~~~~~~~~~~
@@ -39,8 +41,9 @@ What is new
   four-state check runs on the patched copy with LOCK among the signals that must never be unknown
   (run record "Checks: the configuration lock of release 1.3"). The integration
   figures give the spare cells left by type and cluster.
-- The design review of the change (design review, section Changes of release 1.3) found eight faults,
-  each fixed in the plan, the patch or the flow.
+- The design review of the change (design review, section Changes of release 1.3) found eight
+  faults, each fixed in the plan, the patch or the flow; the release run from an empty build found
+  two more in the ECO's flow (E9 and E10 there), both fixed.
 
 ECO figures
 ~~~~~~~~~~~
@@ -61,6 +64,79 @@ ECO figures
 
 The spare cells left after the ECO are 178 of 190 at the top (14 of 19 in cluster west 0, 12 of 19
 in west 1, all in the other eight) and 38 of 38 in each tile.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The record run (``make signoff SIGNOFF_RECORD=1`` at commit afc3dec, run record "Release 1.3:
+record run") gave ``SIGNOFF PASS`` at both levels, tile 29 and top 32 checks passed, and all 22 of
+its steps passed. It renewed runs/signoff.csv: the tile's 19 figures are release 1.2's, and five of
+the top's 20 changed (setup at SS +45.3 to +26.3 ps and power 52.10 to 52.11 mW, both by release
+1.2's clock trim; synthesised cells 7,687 to 7,737, timed endpoints 8,563 to 8,566 and wire length
+87,709 to 87,863 um, by the ECO).
+
+The release run (run record "Release 1.3 from an empty build") built both levels from an
+empty build and gave ``SIGNOFF PASS efpga_tile: 30 passed; not applicable: frozen, macros, antenna,
+levels`` and ``SIGNOFF PASS efpga_top: 33 passed; not applicable: antenna``, both with ``release:
+true``; the record passed on 21 and 22 figures, rebuilt on 3 and 29 items, and faults 2 of 2 and 6
+of 6. All 22 steps of the run passed, the project's own checks among them. It was stopped once,
+after the tile's sign-off had passed, for the two fixes below, and resumed at 1615ee9, where the
+tile's steps kept their keys.
+
+.. list-table:: Figures of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 release run
+     - release 1.3 release run
+   * - top setup at SS, hold at FF
+     - +26.3 ps, +23.5 ps
+     - +26.3 ps, +23.5 ps
+   * - tile hold at FF, power
+     - +23.2 ps, 6.18 mW
+     - +23.2 ps, 6.18 mW
+   * - top's own drop VDD, VSS
+     - 0.68%, 0.78%
+     - 0.68%, 0.78%
+   * - summed drop at 1.25 x, VDD and VSS
+     - 1.18%, 1.42%
+     - 1.18%, 1.42%
+   * - top power at the virus load
+     - 52.11 mW
+     - 52.11 mW
+   * - macro fclk skew at SS
+     - 86.2 ps
+     - 86.2 ps
+   * - top mutants, coverage
+     - 29 of 30, 100%
+     - 29 of 30, 100%
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - not applicable
+     - 0, 0, 0, 0; 24
+
+The release run from an empty build found two faults in the ECO's flow, both fixed before its top
+was judged (design review, section Changes of release 1.3, E9 and E10): the ECO stage stopped on a
+missing output folder, and the ECO's synthesis netlist carried the build folder's path.
+runs/digests/release_1.3.txt lists every stage output of that build: the base's 31 are release
+1.2's, and the ECO's four are new.
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* The timer does not end on the fabric's latch loops with the user registers' D-to-Q arcs in place,
+  a tool limit listed in signoff/pending. The constraints cut the arcs and ``make borrow`` stands in
+  (worst 22.6 ps of 60 ps). With signoff still at 1.6d the row was tried a sixth time (run record
+  "Checks: user register arcs in sign-off, tried again").
+* Mutant 23 of the top, listed in signoff/pending, shows at no port outside scan; the scan check
+  captures it on the layout netlist.
+* Sign-off puts each tile's current into one node a rail, which overstates the drop across a tile.
+* The clock trim stage balances only the rows of the fclk H-tree; the cfgclk rows are left as
+  built, within their skew limit.
+* Power in load and shift is analysed at SS only, from zero-delay simulation without glitches.
+* Layouts built on another machine can differ. ``make stage-compare`` finds the first stage that
+  differs from runs/digests/release_1.3.txt (integration notes, section Builds on another machine).
+
+The lead gap of release 1.2's list is closed: the clock stages now reach the window from any lead.
 
 Release 1.2
 -----------

@@ -111,3 +111,19 @@ build::
 The constraint audit of func SS started at 08:27 UTC on one core at low priority. Its log and table
 were still empty after 3 h 0 min of wall time and 2 h 59 min of processor time, when it was stopped
 at 11:27. The cut stays, the tool row stays in signoff/pending, and ``make borrow`` still stands in.
+
+Tried a sixth time
+------------------
+
+With signoff still 1.6d, the row was tried again on 2026-12-27 in the same way, on the tile of the
+release 1.3 record run's build (release 1.2's tile, byte for byte), in a scratch copy of commit
+afc3dec with the same line commented out::
+
+   signoff run signoff/efpga_tile.toml --only sdc -j 1 --out out
+
+The run was started at 14:04 UTC at the lowest priority, beside the record run and the release run.
+The constraint audit of func SS started at 14:24:15. At 17:32 it had taken 1 h 53 min of processor
+time, with its log and table still empty. It ended at 18:24:15, 4 h 0 min after it began, and had
+written neither, and sign-off went on to the audit of load SS. That one had also written nothing
+after 1 h 14 min of processor time, when the run was stopped at 19:38. The cut stays, the tool row
+stays in signoff/pending, and ``make borrow`` still stands in (worst 22.6 ps of 60 at load SS).

@@ -413,3 +413,35 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0 (router), drc and lvs pass
      - 1,178.5
      - 9,847 own cells
+   * - Release 1.3 from an empty build (commits d96cf68 and 1615ee9, tile)
+     - tile
+     - GDS and sign-off with the release bars (PASS)
+     - 0
+     - 0
+     - +23.2 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 2,965.6
+     - 25,784 after synthesis
+   * - Release 1.3 from an empty build (commit 1615ee9, top)
+     - top
+     - base and ECO to GDS, sign-off of the ECO's top with the release bars (PASS); frozen 0 cells
+       changed, 24 nets rerouted
+     - +26.3
+     - 0
+     - +23.5 (FF)
+     - 0
+     - 0 (router), drc and lvs pass
+     - 1,178.5
+     - 9,847 own cells
+   * - Checks: user register arcs in sign-off, tried again (sixth time)
+     - tile
+     - constraint audit with the user registers' D-to-Q arcs in place: no output from func SS in 4 h,
+       stopped in load SS
+     - not run
+     - \-
+     - not run
+     - \-
+     - \-
+     - \-
+     - \-

@@ -10,15 +10,15 @@ for static IR drop under a power-virus load without losing timing.
 
 <img src="doc/floorplan_top.png" alt="routed efpga_top" width="550">
 
-The routed top of release 1.2: tiles grey under the hatched supply straps, loader red, register
+The routed top of release 1.3: tiles grey under the hatched supply straps, loader red, register
 port blue, clock control purple, fabric I/O registers orange, repeaters green, clock routes cyan.
 
 ## Targets and results
 
-Every figure is from the release run of release 1.2 at commit 6b939f1 (run record "Release 1.2
+Every figure is from the release run of release 1.3 at commit 1615ee9 (run record "Release 1.3
 from an empty build"), and the run column names its step, unless it names another record. Timing
 is at SS for setup and FF for hold, with extracted parasitics and 5% derates. The release notes,
-section Figures of release 1.2, give each figure in full.
+sections Release 1.3 and Figures of release 1.2, give each figure in full.
 
 | target | limit | result | run |
 |---|---|---|---|
@@ -35,36 +35,33 @@ section Figures of release 1.2, give each figure in full.
 | power at SS | given in the hand-off | virus 52.11 mW, load 15.83 mW, shift 3.19 mW | sign-off, mode power |
 | SLVT share | at most 25% | 0% | SLVT share |
 | load throughput | at most 1.05 cycles a word | 1.00 (867 words) | sign-off bench |
-| bench, coverage, mutants | under 40 s, 90%, 26 of 30 | 29.2 s, 100%, tile 30 and top 29 of 30 | sign-off |
+| bench, coverage, mutants | under 40 s, 90%, 26 of 30 | 23.7 s, 100%, tile 30 and top 29 of 30 | sign-off |
 | DRC, LVS, antennas | no class beyond a stock block's | pass (ASAP7 has no antenna rules) | sign-off |
-| spare cells | 2% of the top, a group a tile | 190 at the top (2.0%), 38 a tile | placement, scan shift |
+| spare cells | 2% of the top, a group a tile | 190 at the top (2.0%), 178 left after the ECO; 38 a tile | placement, integration figures |
 | scan and four-state | every chain, no unknown control output | chains of 528, 288, 110 and 109 flops, 0 unknown | scan shift, four-state |
 | hand-off views | held to the layout | 18 views within 4.8 ps of flat timing (6 ps allowed) | view check |
 | arc tables | every arc once, sums safe | tile 3,680, top 1,376 a corner, 3 routes safe | top arc path |
 | planted faults | every one caught | 8 of 8 | sign-off faults |
-| repeatable builds | stage digests recorded | `runs/digests/release_1.2.txt` | stage digests |
+| metal-only ECO | M1 to M4, V1 to V3 only | 0 cells changed, 24 nets rerouted, V4 and M5 to M9 kept | sign-off frozen |
+| repeatable builds | stage digests recorded | `runs/digests/release_1.3.txt`, base equal to 1.2 | stage digests |
 
 ## Status
 
-Release 1.2 is signed off at commit 6b939f1. From a fresh clone with an empty build, `make
-signoff SIGNOFF_RELEASE=1` gave `SIGNOFF PASS` at both levels with the release bars (tile 30
-passed, top 32 passed), every one of its 21 steps passed, and `make handoff` succeeded on the
-same build. The figures above are that run's.
+Release 1.3 is signed off at commit 1615ee9. It adds the configuration lock (CONTROL[4]) and the
+metal revision 0x02, made as a metal-only ECO on the spare cells of the routed release 1.2 top
+(release notes, section Release 1.3). From a fresh clone with an empty build, `make signoff
+SIGNOFF_RELEASE=1` gave `SIGNOFF PASS` at both levels with the release bars (tile 30 passed, top
+33 passed, frozen among them: 0 cells changed, 24 nets rerouted, V4 and M5 to M9 kept), all 22
+steps passed, and `make handoff` succeeded on the same build. The run was stopped once, after the
+tile's sign-off had passed, to fix two faults of the ECO's flow that only an empty build shows,
+and resumed (run record "Release 1.3 from an empty build"). The base's 31 stage outputs equal
+release 1.2's and the ECO's 4 are new (`runs/digests/release_1.3.txt`). The figures above are
+that run's. Release 1.2 stays signed off at commit 6b939f1.
 
-Release 1.3 is in development: the configuration lock (CONTROL[4]) and the metal revision 0x02,
-made as a metal-only ECO on the spare cells of the routed release 1.2 top (release notes, section
-Release 1.3). The release 1.2 sources still build the base, which matches
-`runs/digests/release_1.2.txt` on this machine. On the development build at commit b848cee, the
-ECO's sign-off (`signoff/efpga_top_eco.toml`) passed 32 checks, frozen among them (0 cells
-changed, 24 nets rerouted, V4 and M5 to M9 kept), and `rebuilt` once the views were written again;
-top setup +26.3 ps at SS, hold +23.5 ps at FF and drop 0.78% are as in release 1.2, and the
-project's checks, the view check among them, passed (run record "ECO: the configuration lock on the routed top"). Its record
-run and release run are still to be made, so release 1.3 is not signed off.
-
-These items are open (release notes, section Open at release 1.2):
+These items are open (release notes, section Open at release 1.3):
 
 - The timer does not end on the latch loops with the user registers' D-to-Q arcs in place (a tool
-  row in `signoff/pending`, tried five times with signoff 1.6d). The constraints cut the arcs and
+  row in `signoff/pending`, tried six times with signoff 1.6d). The constraints cut the arcs and
   `make borrow` stands in.
 - Top mutant 23 (bit 7 of the fabric input reset value), also in `signoff/pending`, shows at no
   port outside scan, so the RTL bench misses it. The scan check catches it on the layout netlist.
