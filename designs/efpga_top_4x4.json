@@ -79,7 +79,7 @@
     "defines": {
       "EFPGA_TILE_ROWS": "4",
       "EFPGA_TOP": "efpga_top_4x4",
-      "EFPGA_REVISION": "2"
+      "EFPGA_REVISION": "3"
     }
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@
 `define EFPGA_TILE_ROWS 2
 `endif
 `ifndef EFPGA_REVISION
-`define EFPGA_REVISION 1
+`define EFPGA_REVISION 3
 `endif
 
 package efpga_model_pkg;
@@ -36,8 +36,7 @@ package efpga_model_pkg;
   localparam int SOUTH = 2;
   localparam int WEST = 3;
 
-  // Function revision: 1 is release 1.2, 2 adds the configuration lock of release 1.3. The 2 x 4
-  // shows it as its metal revision, and the 4 x 4 has the lock from its first layout, revision 01.
+  // revision in ID[7:0]: 1 is release 1.2, 2 adds the configuration lock, 3 is the current layout
   localparam int REVISION = `EFPGA_REVISION;
   localparam bit HAS_LOCK = REVISION >= 2;
   localparam logic [7:0] METAL_REVISION = 8'(REVISION);

@@ -276,7 +276,7 @@ module efpga_model_tb;
     for (int trial = 0; trial < 20; trial++)
       round_trip(random, trial);
     error_cases();
-    expect_equal("ID", ID_VALUE, (TILES == 16) ? 32'h4546_1402 : 32'h4546_0000 | (32'(CLUSTERS) << 8) | 32'(REVISION));
+    expect_equal("ID", ID_VALUE, (TILES == 16) ? 32'h4546_1400 | 32'(REVISION) : 32'h4546_0000 | (32'(CLUSTERS) << 8) | 32'(REVISION));
     if (HAS_LOCK)
       control_cases();
     fabric_checks(random);

@@ -42,7 +42,7 @@ module efpga_array_regport
 
   // the array field gives the tile count as 8 << field, so the 2 x 4 reads 0 as released
   localparam logic [3:0] ARRAY_CODE = 4'(TILE_BITS - 3);
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam logic [31:0] ID_VALUE = {16'h4546, ARRAY_CODE, 4'(CLUSTERS), REVISION};
 
   logic                        ack;

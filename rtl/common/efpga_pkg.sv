@@ -77,7 +77,7 @@ package efpga_pkg;
   localparam logic [9:0] REG_LOAD_CYCLES = 10'h006;
   localparam logic [9:0] REG_FRAME_INDEX = 10'h007;
   localparam logic [9:0] REG_FRAME_DATA = 10'h008;
-  localparam logic [31:0] ID_VALUE = {16'h4546, 4'h0, 4'(CLUSTERS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h4546, 4'h0, 4'(CLUSTERS), 8'h03};
 
   // fabric reset length in fclk edges
   localparam int FABRIC_RESET_EDGES = 4;

@@ -12,6 +12,7 @@ module efpga_loader
   input  logic                       clear,
   input  logic                       start,
   input  logic                       refuse,
+  input  logic                       lock,
   input  logic                       stopped,
   output logic                       restart,
 
@@ -114,6 +115,7 @@ module efpga_loader
     .clk(clk),
     .rst(rst),
     .flush(clear_ok | set_error),
+    .hold(lock),
     .in_data(cfg_data),
     .in_valid(cfg_valid),
     .in_ready(cfg_ready),

@@ -26,6 +26,7 @@ module efpga_regport
   output logic                       clear,
   output logic                       start,
   output logic                       refuse,
+  output logic                       lock,
 
   output logic                       single_valid,
   output logic [WORD_BITS-1:0]       single_data,
@@ -40,6 +41,7 @@ module efpga_regport
   logic                        control_write;
   logic                        frame_write;
   logic                        frame_allowed;
+  logic                        lock_set;
   logic [FRAME_INDEX_BITS-1:0] frame_index;
   logic [31:0]                 read_value;
 
@@ -62,6 +64,17 @@ module efpga_regport
     end
   end
 
+  // configuration lock, set only between loads and cleared only by the cfgclk reset
+  assign lock_set = control_write & reg_wdata[4] & ~loading;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lock <= 1'b0;
+    end else if (lock_set) begin
+      lock <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_index <= '0;
@@ -74,7 +87,8 @@ module efpga_regport
   assign frame_allowed = ~loading
                          & (error == ERR_NONE)
                          & (frame_index < FRAME_INDEX_BITS'(TOTAL_FRAMES))
-                         & stopped;
+                         & stopped
+                         & ~lock;
   assign refuse = frame_write & ~frame_allowed;
 
   efpga_frame_locate u_locate (
@@ -102,7 +116,7 @@ module efpga_regport
   always_comb begin
     case (reg_addr)
       REG_ID: read_value = ID_VALUE;
-      REG_CONTROL: read_value = {31'd0, run};
+      REG_CONTROL: read_value = {27'd0, lock, 3'd0, run};
       REG_STATUS: read_value = {26'd0, stopped, draining, error != ERR_NONE, running, valid, loading};
       REG_ERROR: read_value = {28'd0, error};
       REG_LOAD_WORDS: read_value = {11'd0, load_words};

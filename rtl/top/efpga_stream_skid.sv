@@ -2,6 +2,7 @@ module efpga_stream_skid (
   input  logic        clk,
   input  logic        rst,
   input  logic        flush,
+  input  logic        hold,
 
   input  logic [31:0] in_data,
   input  logic        in_valid,
@@ -70,7 +71,7 @@ module efpga_stream_skid (
   end
 
   // the flop resets to 1 so that a word can be taken in the first cycle after the reset,
-  // and the gate holds ready at 0 in every reset cycle
-  assign in_ready = ready & ~rst;
+  // and the gate holds ready at 0 in every reset cycle and while the configuration is locked
+  assign in_ready = ready & ~rst & ~hold;
 
 endmodule

@@ -40,6 +40,7 @@ module efpga_top
   logic clear;
   logic start;
   logic refuse;
+  logic lock;
   logic restart;
   logic loading;
   logic valid;
@@ -106,6 +107,7 @@ module efpga_top
     .clear(clear),
     .start(start),
     .refuse(refuse),
+    .lock(lock),
     .stopped(stopped),
     .restart(restart),
     .single_valid(single_valid),
@@ -147,6 +149,7 @@ module efpga_top
     .clear(clear),
     .start(start),
     .refuse(refuse),
+    .lock(lock),
     .single_valid(single_valid),
     .single_data(single_data),
     .single_tile(single_tile),
