@@ -609,15 +609,12 @@
 
   // register port
 
-  // the array's tile count in bits 15:12 as 8 << field, the revision in bits 7:0 (the lock from 0x02)
+  // 0x4546, the array's tile count in bits 15:12 as 8 << field, the clusters a tile in bits 11:8 and
+  // the revision in bits 7:0 (0x45460403 and 0x45461403 at revision 0x03)
   function automatic bit [31:0] id_expected();
-    if (TILES == 16)
-      return 32'h4546_1402;
-    case (CLUSTERS)
-      3: return HAS_LOCK ? 32'h4546_0302 : 32'h4546_0301;
-      5: return HAS_LOCK ? 32'h4546_0502 : 32'h4546_0501;
-      default: return HAS_LOCK ? 32'h4546_0402 : 32'h4546_0401;
-    endcase
+    bit [3:0] array_code;
+    array_code = (TILES == 16) ? 4'h1 : 4'h0;
+    return {16'h4546, array_code, 4'(CLUSTERS), 8'(REVISION)};
   endfunction
 
   task automatic single_write(int index, bit [31:0] data);
