@@ -104,9 +104,9 @@ from = ["u_run_ctrl.run_req", "u_clock_ctrl.echo"]
 reason = "four-phase run handshake between cfgclk and fclk, each direction through a two-flop synchronizer (specification, section Fabric clock control)"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "synchroniser"
 from = ["u_run_ctrl.rst_req"]
-reason = "rst_req rises a cfgclk cycle ahead of run_req and is held until the echo returns, so the fclk side reads it only once the synchronized run request has arrived"
+reason = "the restart request enters fclk through a two-flop synchronizer of its own, whose rise is kept while clock control is stopped (specification, section Fabric clock control)"
 
 [[crossing]]
 scheme = "reset"

@@ -29,6 +29,33 @@ to_ns = "power_end_ns"
 # each tile at the power of the tile's own sign-off run over the same workload window (6.18 mW)
 macro_mw = { efpga_tile = 6.18 }
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_run_ctrl.run_req", "u_clock_ctrl.echo"]
+reason = "four-phase run handshake between cfgclk and fclk, each direction through a two-flop synchronizer (specification, section Fabric clock control)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_run_ctrl.rst_req"]
+reason = "the restart request enters fclk through a two-flop synchronizer of its own, whose rise is kept while clock control is stopped (specification, section Fabric clock control)"
+
+[[crossing]]
+scheme = "reset"
+from = ["fclk_rst_n"]
+to = ["u_fabric_reset.stage1"]
+reason = "asynchronous fabric reset into its two-flop reset synchronizer (specification, section Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfgclk_rst_n"]
+to = ["u_cfg_reset.stage1"]
+reason = "asynchronous configuration reset into its two-flop reset synchronizer (specification, section Resets)"
+
+[[crossing]]
+scheme = "static"
+from = ["g_row[*].g_col[*].u_tile.chan_n_out", "g_row[*].g_col[*].u_tile.chan_s_out", "g_row[*].g_col[*].u_tile.chan_e_out", "g_row[*].g_col[*].u_tile.chan_w_out"]
+reason = "the cfgclk part of a tile's channel outputs comes from its configuration latches, which are written only while the fabric clock is stopped; the fclk part is a timed channel hop"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

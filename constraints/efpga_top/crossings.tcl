@@ -14,13 +14,13 @@ set_max_delay $fclk_period -ignore_clock_latency -from $echo -to $echo_sync
 # no hold check into the echo synchronizer
 set_false_path -hold -from $echo -to $echo_sync
 
-# rst_req is held stable from a cfgclk cycle before the run request rises until the echo returns, and the
-# fclk side reads it only at the edge that sees the synchronized request rise. It is bounded to one
-# fabric cycle.
+# The restart request crosses into fclk through a two-flop synchronizer of its own, so the first stage
+# is bounded to one fabric cycle.
 set restart_request [get_cells *u_run_ctrl*rst_req*]
-set_max_delay $fclk_period -ignore_clock_latency -from $restart_request -to [get_clocks fclk]
-# no hold check on the stable restart request
-set_false_path -hold -from $restart_request -to [get_clocks fclk]
+set restart_sync [get_cells *u_reset_req_sync.stage1*]
+set_max_delay $fclk_period -ignore_clock_latency -from $restart_request -to $restart_sync
+# no hold check into the restart request synchronizer
+set_false_path -hold -from $restart_request -to $restart_sync
 
 # Both resets are asserted asynchronously at their ports and released through their own synchronizers,
 # so the ports are bounded to one fabric cycle.

@@ -21,6 +21,9 @@ module efpga_clock_ctrl
 
   state_t     state;
   logic       run_seen;
+  logic       reset_seen;
+  logic       reset_seen_last;
+  logic       reset_asked;
   logic       needs_init;
   logic [1:0] edges;
 
@@ -31,7 +34,27 @@ module efpga_clock_ctrl
     .q(run_seen)
   );
 
-  // rst_req is held stable by the cfgclk side while run_req rises, so it is read as plain data here
+  // A cfgclk reset can withdraw rst_req while the rise of run_req is still in its synchronizer, so
+  // rst_req has a synchronizer of its own and its rise is kept in needs_init. It rises a cfgclk cycle
+  // ahead of run_req, so it is never seen later than the run request.
+  efpga_sync u_reset_req_sync (
+    .clk(fclk),
+    .rst(rst),
+    .d(rst_req),
+    .q(reset_seen)
+  );
+
+  always_ff @(posedge fclk) begin
+    if (rst) begin
+      reset_seen_last <= 1'b0;
+    end else begin
+      reset_seen_last <= reset_seen;
+    end
+  end
+
+  // only the rise counts, so that a request still falling after a stop adds no reset
+  assign reset_asked = reset_seen & ~reset_seen_last;
+
   always_ff @(posedge fclk) begin
     if (rst) begin
       state <= STOPPED;
@@ -46,13 +69,15 @@ module efpga_clock_ctrl
           if (run_seen) begin
             echo <= 1'b1;
             gate_en <= 1'b1;
-            if (rst_req || needs_init) begin
+            if (reset_seen || needs_init) begin
               state <= RESET;
               frst <= 1'b1;
               edges <= 2'd0;
             end else begin
               state <= RUN;
             end
+          end else if (reset_asked) begin
+            needs_init <= 1'b1;
           end
         end
         // a fabric reset always runs its four edges, since a partial one would leave init

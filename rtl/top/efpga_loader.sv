@@ -154,7 +154,7 @@ module efpga_loader
 
   // frame source, one word per cycle once the fabric is stopped
   assign src_go = in_load & src_valid & stopped;
-  assign src_ready = ~src_valid | (src_go & (src_count == 11'd1));
+  assign src_ready = ~src_valid | (emit & (src_count == 11'd1));
   assign halt = clear_ok | (loading & (abort | refuse));
   assign emit = src_go & ~halt;
 

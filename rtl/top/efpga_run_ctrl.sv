@@ -61,8 +61,8 @@ module efpga_run_ctrl (
     end
   end
 
-  // rst_req rises a cycle ahead of run_req and is held until the echo shows the run, so it is
-  // stable whenever the fclk side can sample it. While run_req is 0 it is set only just before a raise.
+  // rst_req rises a cycle ahead of run_req and is held until the echo shows the run, so the fclk side
+  // sees it no later than the run request. While run_req is 0 it is set only just before a raise.
   always_ff @(posedge clk) begin
     if (rst) begin
       rst_req <= 1'b0;
