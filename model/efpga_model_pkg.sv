@@ -1406,6 +1406,16 @@ package efpga_model_pkg;
       return stream[3 + position / 32][31 - position % 32];
     endfunction
 
+    // ABORT or a refused single-frame write sends no frame at the edge that accepts it, and a
+    // codeword error is decided only once every frame of the earlier codewords has been sent. A
+    // load that such a halt meets ends with the halt's code and at most those frames, or, when the
+    // stream's error came first, with that error and all of them.
+    function bit halt_allows(int halt_code, int code, int frames);
+      if (code == halt_code)
+        return frames >= 0 && frames <= frames_written;
+      return error != ERR_NONE && code == error && frames == frames_written;
+    endfunction
+
     // frames that the load writes into an image
     function void apply(efpga_config c);
       for (int i = 0; i < frames_written; i++)

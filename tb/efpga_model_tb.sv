@@ -162,6 +162,20 @@ module efpga_model_tb;
     stream = '{SYNC_WORD, efpga_bitstream::header_format(1, 0, 1), 32'd1, 32'h0123_4567};
     decoder.decode(stream);
     expect_equal("literal cut", decoder.error, ERR_SHORT);
+
+    // ABORT or a refusal against a codeword error: two literals, then three ones and a 0
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(1, 0, 3), 32'd3, 32'h0000_0000, 32'h8000_0000,
+               32'h3800_0000};
+    decoder.decode(stream);
+    expect_equal("literals then bad prefix", decoder.error, ERR_BAD_PREFIX);
+    expect_equal("literals then bad prefix frames", decoder.frames_written, 2);
+    expect_equal("ABORT before the last literal's frame", decoder.halt_allows(ERR_ABORTED, ERR_ABORTED, 1), 1);
+    expect_equal("ABORT after every frame", decoder.halt_allows(ERR_ABORTED, ERR_ABORTED, 2), 1);
+    expect_equal("ABORT with a frame too many", decoder.halt_allows(ERR_ABORTED, ERR_ABORTED, 3), 0);
+    expect_equal("bad prefix ahead of ABORT", decoder.halt_allows(ERR_ABORTED, ERR_BAD_PREFIX, 2), 1);
+    expect_equal("bad prefix without the last frame", decoder.halt_allows(ERR_ABORTED, ERR_BAD_PREFIX, 1), 0);
+    expect_equal("REFUSED before the last frame", decoder.halt_allows(ERR_REFUSED, ERR_REFUSED, 1), 1);
+    expect_equal("ABORTED for a refusal", decoder.halt_allows(ERR_REFUSED, ERR_ABORTED, 1), 0);
   endtask
 
   // register-side rules of the configuration lock, and its meetings with the other commands
