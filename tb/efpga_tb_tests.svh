@@ -1283,6 +1283,136 @@
     join
     run_fabric(60, 2);
     check_tracking("commands during a load");
+    halt_sweep();
+  endtask
+
+  // ABORT and refused single-frame writes against codeword decisions
+
+  // a coded stream into the first words of the last site: literals, then three ones and a 0, a
+  // run of two words with one frame left, or padding in which the payload ends inside a literal
+  function automatic void halt_stream(int kind, int literals, ref bit [31:0] stream[$]);
+    efpga_bitstream coder;
+    coder = new();
+    for (int i = 0; i < literals; i++)
+      coder.put_bits(64'(32'h9E37_79B9 ^ 32'(i * 32'h0101_0101)), 33);
+    case (kind)
+      0: coder.put_bits(64'b1110, 4);
+      1: coder.put_bits(64'b1111_1000, 8);
+      default: ;
+    endcase
+    coder.flush();
+    stream.delete();
+    stream.push_back(SYNC_WORD);
+    stream.push_back(efpga_bitstream::header_format(1, TOTAL_FRAMES - WORDS, literals + 1));
+    stream.push_back(32'(coder.payload.size()));
+    foreach (coder.payload[i])
+      stream.push_back(coder.payload[i]);
+  endfunction
+
+  // The stream is offered one word a cycle, so that H0 is taken at edge 0, and ABORT or a
+  // FRAME_DATA write is accepted at edge `at`. Gives ERROR and LOAD_FRAMES, then clears the error.
+  task automatic halt_load(ref bit [31:0] stream[$], input bit abort, input int at, input string what,
+                           output logic [31:0] code, output logic [31:0] frames);
+    int index;
+    index = 0;
+    for (int n = 0; index < stream.size() || n <= at + 1; n++) begin
+      @(negedge cfgclk);
+      if (n == at + 1) begin
+        if (reg_ack !== 1'b1)
+          fail($sformatf("%s: not accepted at its edge", what));
+        reg_req = 0;
+      end
+      cfg_valid = index < stream.size();
+      cfg_data = cfg_valid ? stream[index] : '0;
+      if (n == at) begin
+        reg_req = 1;
+        reg_we = 1;
+        reg_addr = abort ? REG_CONTROL : REG_FRAME_DATA;
+        reg_wdata = abort ? (32'(1 << CONTROL_ABORT) | 32'(run_bit)) : 32'hFFFF_FFFF;
+      end
+      @(posedge cfgclk);
+      if (cfg_valid && cfg_ready === 1'b1)
+        index++;
+      else if (cfg_valid && index == 0)
+        fail($sformatf("%s: H0 not taken at once", what));
+    end
+    @(negedge cfgclk);
+    cfg_valid = 0;
+    cfg_data = '0;
+    reg_access(0, REG_ERROR, 0, code, 1);
+    reg_access(0, REG_LOAD_FRAMES, 0, frames);
+    write_control(0, 0, 1, 0);
+  endtask
+
+  // A codeword error is decided no earlier than the edge that sends the last literal's frame, and
+  // a halt at that edge keeps the frame back. The sweep runs from the first payload word to two
+  // edges past the decision, and every outcome is held to the model and to its neighbours.
+  task automatic halt_sweep();
+    efpga_decoder decoder;
+    bit [31:0] stream[$];
+    logic [31:0] code;
+    logic [31:0] frames;
+    int literals[3] = '{4, 3, 2};
+    string kinds[3] = '{"bad prefix", "overrun", "short payload"};
+    string what;
+    int halt_code;
+    int previous;
+    int most;
+    int late;
+
+    pause_fabric("halt sweep");
+    reg_write(REG_FRAME_INDEX, 32'(TOTAL_FRAMES - WORDS));
+    most = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      halt_stream(kind, literals[kind], stream);
+      decoder = new();
+      decoder.decode(stream);
+      if (decoder.error != ERR_BAD_PREFIX + kind || decoder.frames_written != literals[kind])
+        fail($sformatf("%s: the model gives error %0d after %0d frames", kinds[kind], decoder.error,
+                       decoder.frames_written));
+      for (int abort = 1; abort >= 0; abort--) begin
+        halt_code = abort ? ERR_ABORTED : ERR_REFUSED;
+        previous = 0;
+        late = 0;
+        for (int at = 3; late < 2; at++) begin
+          what = $sformatf("%s behind %0d literals, %s at edge %0d after H0", kinds[kind], literals[kind],
+                           abort ? "ABORT" : "refused FRAME_DATA write", at);
+          halt_load(stream, abort, at, what, code, frames);
+          if (!decoder.halt_allows(halt_code, code, frames))
+            fail($sformatf("%s: ERROR %0d with LOAD_FRAMES %0d, the model allows %0d with at most %0d frames or %0d with %0d",
+                           what, code, frames, halt_code, decoder.frames_written, decoder.error,
+                           decoder.frames_written));
+          if (frames < previous || frames > previous + 1)
+            fail($sformatf("%s: LOAD_FRAMES %0d after %0d one edge earlier", what, frames, previous));
+          if (code == decoder.error)
+            late++;
+          else if (late > 0)
+            fail($sformatf("%s: the halt wins after the stream's error has ended the load", what));
+          else if (at == 3 && code != halt_code)
+            fail($sformatf("%s: the sweep starts after the decision", what));
+          previous = frames;
+          if (frames > most)
+            most = frames;
+          if (at > 40) begin
+            fail($sformatf("%s: the stream's error never wins", what));
+            break;
+          end
+        end
+      end
+    end
+
+    // every stream writes the same words, so the longest prefix stays
+    halt_stream(0, literals[0], stream);
+    decoder = new();
+    decoder.decode(stream);
+    for (int f = 0; f < most; f++)
+      latest.set_frame(TOTAL_FRAMES - WORDS + f, decoder.frame_data[f]);
+    latest.decode();
+    expect_error_code(ERR_NONE, "after the halt sweep");
+    run_bit = 1;
+    start_command("START after the halt sweep");
+    run_fabric(40, 2);
+    check_tracking("halt sweep");
   endtask
 
   // resets
