@@ -55,6 +55,10 @@ module efpga_tb;
   longint fclk_cycle = 0;
   longint cfg_cycle = 0;
 
+  // A test moves the phase of fclk against cfgclk by stretching one low phase of fclk. Only
+  // longer cycles are made, so no path gets less time than at the rated period.
+  real fclk_stretch = 0.0;
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period))
@@ -64,7 +68,8 @@ module efpga_tb;
       fclk = 1;
       #(fclk_period / 2.0);
       fclk = 0;
-      #(fclk_period / 2.0);
+      #(fclk_period / 2.0 + fclk_stretch);
+      fclk_stretch = 0.0;
     end
   end
 

@@ -1693,4 +1693,163 @@
       run_fabric(20, 2);
     end
     check_tracking("handshake");
+    restart_sweep(random);
+  endtask
+
+  // restarts against the cfgclk reset
+
+  // q0 of (0,0) toggles at every fabric edge (table 0x5555 on a = q0, init 0, ES 0) and q1 loads
+  // q0, so q0 = q1 after a fabric reset and never after a running edge. They drive fio_out[0] and
+  // fio_out[4], where any edge without frst after a stop shows.
+  function automatic efpga_config toggle_design();
+    efpga_config c;
+    c = new();
+    c.enable_cluster(0, 0);
+    c.set_pair(0, 0, 0, 16'h5555, 16'hAAAA, 0, 0);
+    c.set_input(0, 0, 0, 0, 20);
+    void'(c.drive_register(0, 0, 0, SOUTH, 0));
+    void'(c.drive_register(0, 0, 1, SOUTH, 1));
+    c.encode();
+    return c;
+  endfunction
+
+  bit watch_reset = 0;
+  bit reset_ran = 0;
+
+  always @(negedge fclk)
+    if (watch_reset && fio_out[0] === 1'b0 && fio_out[4] === 1'b0)
+      reset_ran = 1;
+
+  // The cfgclk reset at the minimum length, first sampled `offset` edges after the edge that takes
+  // the last word of the stream, or after the edge that accepts START when the stream is empty. A
+  // start is allowed until the fclk side has had time to take a run request from before edge A+2,
+  // at which the reset clears it.
+  task automatic reset_after(ref bit [31:0] stream[$], input int offset, input string what);
+    int index;
+    int after;
+    int low;
+    bit trigger;
+    longint close_at;
+    index = 0;
+    after = -1;
+    low = 0;
+    close_at = 0;
+    for (int n = 0; low < 5; n++) begin
+      @(negedge cfgclk);
+      if (stream.size() == 0 && n == 1) begin
+        if (reg_ack !== 1'b1)
+          fail($sformatf("%s: START not accepted", what));
+        reg_req = 0;
+      end
+      trigger = (stream.size() == 0) ? n == 0 : index == stream.size() - 1;
+      if (low > 0)
+        low++;
+      else if ((offset == 0 && trigger) || (offset > 0 && after == offset - 1))
+        low = 1;
+      cfgclk_rst_n = low == 0 || low == 5;
+      cfg_valid = index < stream.size() && low <= 1;
+      cfg_data = cfg_valid ? stream[index] : '0;
+      if (stream.size() == 0 && n == 0) begin
+        reg_req = 1;
+        reg_we = 1;
+        reg_addr = REG_CONTROL;
+        reg_wdata = 32'(1 << CONTROL_START) | 32'(1 << CONTROL_RUN);
+      end
+      if (n > 200) begin
+        fail($sformatf("%s: the reset was never asserted", what));
+        break;
+      end
+      @(posedge cfgclk);
+      if (low == 3)
+        close_at = fclk_cycle + 5;
+      if (after >= 0)
+        after++;
+      else if ((stream.size() == 0) ? n == 0 : (cfg_valid && cfg_ready === 1'b1 && index == stream.size() - 1))
+        after = 0;
+      if (cfg_valid && cfg_ready === 1'b1)
+        index++;
+    end
+    cfg_valid = 0;
+    cfg_data = '0;
+    run_bit = 1;
+    while (fclk_cycle < close_at)
+      @(posedge fclk);
+    allow_start = 0;
+  endtask
+
+  // Loads of one frame that complete while the fabric runs, and STARTs on the running fabric, each
+  // met by the cfgclk reset at one edge from the last payload word or the START to past the fclk
+  // side's acknowledgement. The fabric must then stay stopped, or run its whole fabric reset where
+  // the fclk side took the request first, and never run an edge without frst.
+  task automatic restart_sweep(efpga_random random);
+    bit [31:0] stream[$];
+    bit [31:0] none[$];
+    longint cycles;
+    longint seen;
+    longint start_edge;
+    string what;
+    int acknowledged[2];
+    int last;
+    int mark;
+    load_image(toggle_design(), 0, POSITIONS * WORDS, 0, "toggle design", 0, cycles);
+    input_mode = 0;
+    run_fabric(10, 0);
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(0, TOTAL_FRAMES - 1, 1), 32'd1,
+               latest.frame[TOTAL_FRAMES - 1]};
+
+    // edges from the last payload word, and from START, to the restart's acknowledgement in STATUS
+    mark = open_window();
+    allow_stop = 1;
+    allow_start = 1;
+    send_timed(stream);
+    wait_status(32'h0000_0007, 32'h6, 200, "one-frame load", seen);
+    acknowledged[0] = int'(seen - last_word_edge);
+    require_started(mark, "one-frame load");
+    mark = open_window();
+    start_edge = cfg_cycle;
+    write_control(1, 0, 0, 1);
+    wait_status(32'h0000_0024, 32'h0, 200, "START on the running fabric: stop", seen);
+    wait_status(32'h0000_0024, 32'h4, 200, "START on the running fabric: restart", seen);
+    acknowledged[1] = int'(seen - start_edge);
+    require_started(mark, "START on the running fabric");
+    allow_stop = 0;
+    allow_start = 0;
+    wait_fclk(6);
+
+    for (int trigger = 0; trigger < 2 && tracking; trigger++) begin
+      last = acknowledged[trigger] + 2;
+      for (int offset = 0; offset <= last && tracking; offset++) begin
+        what = $sformatf("cfgclk reset %0d edges after %s", offset,
+                         (trigger == 0) ? "the last payload word" : "START");
+        fclk_stretch = fclk_period * real'(random.below(1000)) / 1000.0;
+        wait_fclk(2);
+        mark = open_window();
+        allow_stop = 1;
+        allow_start = 1;
+        reset_ran = 0;
+        watch_reset = 1;
+        if (trigger == 0)
+          reset_after(stream, offset, what);
+        else
+          reset_after(none, offset, what);
+        wait_cfg(4);
+        wait_status(32'h0000_003F, 32'h20, 100, {what, ": stopped"}, seen);
+        require_stopped(mark, what);
+        allow_stop = 0;
+        watch_reset = 0;
+        if (offset == 0 && reset_ran)
+          fail($sformatf("%s: a fabric reset ran, so the sweep starts late", what));
+        if (offset == last && !reset_ran)
+          fail($sformatf("%s: no fabric reset ran, although the restart was acknowledged before", what));
+
+        mark = open_window();
+        allow_start = 1;
+        write_control(1, 0, 0, 1);
+        wait_status(32'h0000_0024, 32'h4, 200, {what, ": START"}, seen);
+        require_started(mark, what);
+        allow_start = 0;
+        wait_fclk(6);
+      end
+    end
+    check_tracking("restarts against the cfgclk reset");
   endtask
