@@ -199,8 +199,10 @@ The stream format and its checks are given in the specification's bitstream sect
 Loads
 ~~~~~
 
-The first word taken while the loader is idle is header word H0. Its acceptance clears the three
-load counters, whatever its value. A correct H0 sets LOADING, which stays 1 until the load ends. The
+The loader takes each stream word from the skid buffer, one edge after the port takes it when the
+loader is waiting for it. The first word that the loader takes while idle is header word H0. That
+edge clears the three load counters, whatever the word, and a correct H0 sets LOADING from it until
+the load ends. Elsewhere in this document, the edge that takes H0 is this edge of the loader. The
 load ends at exactly one edge, in one of three ways:
 
 .. list-table::
@@ -411,7 +413,8 @@ STATUS
    * - 0
      - LOADING
      - 0
-     - a load runs, from the edge that takes a correct H0 to the edge at which the load ends
+     - a load runs, from the edge at which the loader takes a correct H0 to the edge at which the
+       load ends
    * - 1
      - VALID
      - 0
@@ -474,7 +477,8 @@ ERROR[3:0] holds the first error since the last CLEAR or reset. Bits 31:4 read 0
      - a run would pass the last frame of the load
    * - 6
      - SHORT
-     - the payload ends before the last frame
+     - the payload ends before the last frame. A codeword cut off by the end of the payload gives
+       SHORT, even where its prefix alone would pass the last frame
    * - 7
      - ABORTED
      - ABORT accepted during a load
@@ -485,8 +489,8 @@ ERROR[3:0] holds the first error since the last CLEAR or reset. Bits 31:4 read 0
 Load counters
 ~~~~~~~~~~~~~
 
-LOAD_WORDS, LOAD_FRAMES and LOAD_CYCLES are 32-bit counters, cleared at the edge that takes H0 and
-held from the edge at which the load ends until the next H0.
+LOAD_WORDS, LOAD_FRAMES and LOAD_CYCLES are 32-bit counters, cleared at the edge at which the loader
+takes H0 and held from the edge at which the load ends until the next H0.
 
 .. list-table::
    :header-rows: 1
@@ -494,12 +498,13 @@ held from the edge at which the load ends until the next H0.
    * - register
      - counts
    * - LOAD_WORDS
-     - stream words taken from H0 up to and including the ending edge (dropped words are not counted)
+     - stream words that the loader has taken from H0 up to and including the ending edge (dropped
+       words are not counted), so during a load it can trail the port by two words
    * - LOAD_FRAMES
      - frames sent by the load
    * - LOAD_CYCLES
-     - cfgclk edges after the edge that takes H0, up to and including the ending edge. It stops at
-       0xFFFFFFFF
+     - cfgclk edges after the edge at which the loader takes H0, up to and including the ending
+       edge. It stops at 0xFFFFFFFF
 
 A completed raw load of n frames gives LOAD_WORDS = n + 3 and LOAD_FRAMES = n. The throughput
 figure is LOAD_CYCLES / LOAD_WORDS for a raw load of the whole fabric, at most 1.05.
@@ -581,7 +586,9 @@ Where requests meet
        reset
    * - single-frame write at the edge that takes H0
      - performed when its other conditions hold, since no load ran before the edge. Its frame is
-       sent before any frame of the load, and a later write of the same frame by the load is final
+       sent before any frame of the load, and a later write of the same frame by the load is final.
+       If it is refused, ERROR = REFUSED ends at that edge the load that H0 begins, so LOADING never
+       reads 1, and LOAD_WORDS, LOAD_FRAMES and LOAD_CYCLES read 1, 0 and 0
    * - ABORT during a load, after the header
      - ERROR = ABORTED. Frames sent up to that edge stay, VALID stays 0, the fabric stays stopped,
        and the rest of the stream is dropped until CLEAR
@@ -610,6 +617,10 @@ Where requests meet
        same
    * - START on a running fabric
      - the fabric stops and restarts with a fabric reset
+   * - START while a start is under way
+     - the start completes, with its fabric reset if it has one, then the fabric stops and restarts
+       with a further fabric reset. STATUS reads RUNNING for one cycle between the two. A START
+       accepted before ``run_req`` rises joins the start, which then begins with a fabric reset
    * - START with RUN = 0, or a load completing with RUN = 0
      - VALID = 1 and a restart with fabric reset is pending. The fabric starts, with the reset, when
        RUN is set
@@ -619,7 +630,9 @@ Where requests meet
      - the fabric stops after its current edge and resumes without reset, with user state and phase
        kept. If RUN is set again before the stop is acknowledged, the stop completes first
    * - RUN cleared during a fabric reset
-     - the fabric reset completes its four edges, then the fabric stops. It resumes with fphase = 0
+     - the fabric reset completes its four edges, then the fabric stops as when RUN is cleared on a
+       running fabric, after a few more edges at the rated clocks. It resumes without reset, with
+       fphase continuing its alternation
    * - LOCK set at the edge at which a stream word is taken
      - the word is taken, since ``cfg_ready`` was 1 in the cycle before the edge, and LOCK is set,
        since LOADING was 0. The loader goes on with the words taken up to that edge. If they begin a

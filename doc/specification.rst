@@ -442,12 +442,14 @@ The fclk domain holds the root clock gate of the tiles' fclk, the fabric reset s
 phase flop. It is controlled from cfgclk by a four-phase handshake:
 
 * The cfgclk side keeps a register ``run_req``. It follows ``want_run`` = VALID & RUN, but may
-  change only while the synchronized echo from the fclk side equals it.
+  change only while the synchronized echo from the fclk side equals it. At each cfgclk edge at which
+  it equals the synchronized echo, it takes ``want_run`` of the cycle before, unless a restart with
+  fabric reset is pending.
 * ``rst_req`` asks for a restart with fabric reset. A restart with fabric reset is pending from a
   completed load or an accepted START until the fclk side acknowledges it. While one is pending,
-  ``rst_req`` is set one cycle before ``run_req`` rises and is held until the echo shows 1. If the
-  fabric is running when a START is accepted, ``run_req`` first falls and the fabric stops, and the
-  restart follows.
+  ``rst_req`` rises at the edge at which ``run_req`` would rise, ``run_req`` rises at the next, and
+  ``rst_req`` is held until the echo shows 1. If the fabric is running when a START is accepted,
+  ``run_req`` first falls and the fabric stops, and the restart follows.
 * The fclk side samples ``run_req`` through a two-flop synchronizer. It samples ``rst_req`` without
   a synchronizer at the cycle in which it sees ``run_req`` rise, because ``rst_req`` has then been
   stable for at least one cfgclk cycle and stays stable until the echo returns.
