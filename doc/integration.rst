@@ -752,7 +752,8 @@ The shift mode therefore times capture with shift. ``scan_en`` has the 2.0 ns bu
 against both clocks, and the two clocks are one synchronous pair, so a path between them is timed in
 the full 10 ns cycle. The run handshake's crossings and the resets keep their bounds of one cycle
 with no hold check in shift too, so a capture pattern must treat the first stages of the handshake
-synchronizers (``u_clock_ctrl/u_run_sync.stage1`` and ``u_run_ctrl/u_echo_sync.stage1``) as unknown.
+synchronizers (``u_clock_ctrl/u_run_sync.stage1``, ``u_clock_ctrl/u_reset_req_sync.stage1`` and
+``u_run_ctrl/u_echo_sync.stage1``) as unknown.
 Timed without those bounds, every such path holds at SS and FF but the run request's first stage,
 3.7 ps short at FF (run record "Checks: scan capture in shift mode").
 

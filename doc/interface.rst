@@ -216,8 +216,8 @@ load ends at exactly one edge, in one of three ways:
        word
      - VALID = 1, restart with fabric reset pending
    * - error
-     - the edge that detects it. A codeword error is detected only after every frame of the earlier
-       codewords has been sent
+     - the edge that detects it. A codeword error is detected only at an edge at which every frame
+       of the earlier codewords has been sent, the last one possibly at that edge
      - ERROR set, VALID unchanged by a header error and 0 after the header
    * - abort
      - the edge that accepts ABORT
@@ -227,9 +227,10 @@ When H2 passes the header checks, VALID is cleared, the fabric is stopped, and f
 most one per cycle from the edge after the stop is acknowledged (STOPPED). A frame is sent at the edge
 at which the frame-bus register takes it. It is in its latches half a cfgclk period after the next
 edge. After an error or an abort, no frame is sent after the ending edge. Frames sent up to and
-including that edge are written, and the configuration latches keep them. A stream error can send
+including that edge are written, and the configuration latches keep them. A codeword error can send
 the last frame of the earlier codewords at its own edge, while an ABORT or a refused single-frame
-write sends no frame at the edge that accepts it.
+write sends no frame at the edge that accepts it. Where a frame of the earlier codewords is still to
+be sent at that edge, no codeword is judged there, and the load ends with ABORTED or REFUSED.
 
 While ERROR is not 0, every stream word is taken (``cfg_ready`` = 1 unless LOCK is 1) and dropped, and no load starts,
 whatever any length field says. Words in the skid buffer and the bit window at the ending edge are
@@ -600,7 +601,8 @@ Where requests meet
    * - ABORT with no load running
      - ignored
    * - ABORT at the edge at which the stream gives an error
-     - the stream's error is kept (lower code)
+     - the stream's error is kept (lower code). A codeword error arises at that edge only when every
+       frame of the earlier codewords was sent before it (see Loads)
    * - error with words still queued
      - words in the skid buffer and the bit window are dropped and not counted. The host's further
        words are taken and dropped until CLEAR. No frame is sent after the error edge
@@ -662,6 +664,11 @@ Where requests meet
        that falls in a reset cycle is not given, so the host repeats the transfer after the reset
    * - cfgclk reset while the fabric runs
      - the fabric stops and stays stopped until a completed load or START
+   * - cfgclk reset while a start is under way
+     - depending on whether the fclk side took the run request before the reset, the fabric runs no
+       edge, or it starts and then stops as when the reset meets a running fabric. If the start is a
+       restart with fabric reset, the fabric reset runs all four edges before the stop. The fabric
+       stays stopped until a completed load or START
    * - fclk reset while the fabric runs
      - the fabric clock stops, fabric I/O registers and fphase are 0, and when the reset ends the
        fabric restarts with a fabric reset if the run request is still 1

@@ -450,9 +450,12 @@ phase flop. It is controlled from cfgclk by a four-phase handshake:
   ``rst_req`` rises at the edge at which ``run_req`` would rise, ``run_req`` rises at the next, and
   ``rst_req`` is held until the echo shows 1. If the fabric is running when a START is accepted,
   ``run_req`` first falls and the fabric stops, and the restart follows.
-* The fclk side samples ``run_req`` through a two-flop synchronizer. It samples ``rst_req`` without
-  a synchronizer at the cycle in which it sees ``run_req`` rise, because ``rst_req`` has then been
-  stable for at least one cfgclk cycle and stays stable until the echo returns.
+* The fclk side samples ``run_req`` and ``rst_req`` through two-flop synchronizers of their own.
+  Because ``rst_req`` leads ``run_req`` by a cfgclk cycle, the fclk side sees it no later than the
+  run request. A rise of the synchronized ``rst_req`` while the fclk side is STOPPED and has not
+  seen the run request sets ``needs_init``, so the restart keeps its fabric reset even when
+  ``rst_req`` is withdrawn before the run request arrives. Only the rise counts, so that a request
+  still falling just after a stop adds no reset.
 * The echo is 1 while the fclk side is in RESET or RUN and 0 in STOPPED. It returns to cfgclk
   through a two-flop synchronizer.
 
@@ -468,8 +471,8 @@ phase flop. It is controlled from cfgclk by a four-phase handshake:
      - 0
      - 0
      - held
-     - RESET when run_req is seen as 1 and rst_req or needs_init is 1. RUN when run_req is seen as
-       1 otherwise
+     - RESET when run_req is seen as 1 and the synchronized rst_req or needs_init is 1. RUN when
+       run_req is seen as 1 otherwise
    * - RESET
      - 1
      - 1
@@ -487,6 +490,16 @@ fabric reset always runs its four edges, even when the run request falls during 
 partial reset leaves init values in some registers and old values in others. A stop takes at most
 four fclk and three cfgclk cycles from the fall of ``run_req`` to the acknowledgement on the
 cfgclk side.
+
+A cfgclk reset clears ``run_req`` and ``rst_req`` at its first edge, whatever the state of the
+handshake, so it can withdraw a run request whose rise is still in the synchronizer. For a restart
+with fabric reset, if the fclk side sampled that run request before the reset's first edge, it has
+also sampled ``rst_req``, which was 1 for at least the two cfgclk cycles before that edge, so it
+runs the complete fabric reset of four edges and then stops. Otherwise it runs no fabric edge. A
+restart with fabric reset that meets a cfgclk reset therefore never runs a fabric edge without
+``frst``. The rule needs an fclk edge to sample ``rst_req`` = 1 before the cfgclk reset's first
+edge, so the fclk period must be below two cfgclk periods (4.0 ns at the rated cfgclk) less the
+aperture of the synchronizer's first flop. The rated fclk period of 1.111 ns meets it.
 
 Phase flop
 ~~~~~~~~~~
@@ -700,8 +713,8 @@ Clocks and modes
      - scan flops
 
 In the func and load modes fclk and cfgclk are asynchronous to each other. The crossings are the
-run request and its echo (two-flop synchronizers), ``rst_req`` (stable while sampled), the resets
-(synchronizers) and the configuration latches, which change only while the fabric clock is stopped.
+run request, ``rst_req`` and the echo (two-flop synchronizers), the resets (synchronizers) and the
+configuration latches, which change only while the fabric clock is stopped.
 Latch outputs into fabric logic are bounded in the func and load modes as a crossing. In shift mode
 the two clocks are one synchronous pair (see Shift mode).
 
@@ -997,10 +1010,11 @@ the domain's own clock.
    * - cfgclk alone
      - Loader, register port, frame-bus register and the cfgclk side of the handshake are reset.
        VALID = 0 and run_req = 0, so the fabric stops and stays stopped until a completed load or
-       START. RUN = 1, ERROR = 0, FRAME_INDEX = 0 and the load counters are 0. The tiles get crst,
-       which clears their frame registers and closes the word gates. Configuration latches keep
-       their content. A load in progress is abandoned without an error code, and the next stream
-       word is a header
+       START. A restart with fabric reset under way runs either no fabric edge or its complete
+       fabric reset before the stop (see Fabric clock control). RUN = 1, ERROR = 0, FRAME_INDEX = 0
+       and the load counters are 0. The tiles get crst, which clears their frame registers and
+       closes the word gates. Configuration latches keep their content. A load in progress is
+       abandoned without an error code, and the next stream word is a header
    * - fclk alone
      - Clock control goes to STOPPED with the root gate closed and needs_init set, fphase and the
        fabric I/O registers are 0 and the synchronizer flops are cleared. User registers keep their
@@ -1017,10 +1031,13 @@ that acts in the fclk reset.
 Four cycles at the port give at least three clean sampling edges, so the synchronized reset acts on
 at least three edges, and every register behind it needs one. The cfgclk reset must also let the
 handshake settle. run_req falls at its first reset edge, and the first sample of the echo after the
-reset is taken at least 6 ns later. The fclk side lowers the echo within two synchronizer edges and
-one state edge, or within four edges when a fabric reset is in progress and completes first, which is
-at most 5.6 ns. The echo is therefore normally 0 when the cfgclk side leaves reset. Because the echo
-crosses asynchronously, STATUS may read STOPPED up to two cycles after the first cycle out of reset.
+reset is taken at least 6 ns later, the second at least 8 ns later. The fclk side lowers the echo
+within two synchronizer edges and one state edge, or when a fabric reset has run its four edges. A
+fabric reset can begin up to two fclk edges after the cfgclk reset's first edge, from a run request
+still in the synchronizer, so the echo falls at most six fclk edges (6.7 ns) after that edge. The
+echo is therefore normally 0 at the first sample and always 0 at the second, and ``run_req`` rises
+again only once the synchronized echo is 0. Because the echo crosses asynchronously, STATUS may read
+STOPPED up to two cycles after the first cycle out of reset.
 The fclk reset needs no handshake to clear. When it ends, the fclk side resamples the run request,
 which restarts the fabric with a fabric reset or leaves it stopped.
 
