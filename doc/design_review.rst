@@ -576,8 +576,8 @@ faults below were fixed in the plan and the RTL before layout.
      - Release 1.3 software finds the lock by ID[7:0] = 0x02. A first 4 x 4 revision of 0x01 reads as
        release 1.2, so that software never sets the lock
      - high
-     - the 4 x 4 starts at revision 0x02 (ID 0x45461402), and the lock exists from 0x02 on both
-       macros; ID[15:12] and the 4 x 4's ID are in the interface
+     - the 4 x 4 reads the 2 x 4's revision, 0x03 (ID 0x45461403), and the lock exists from 0x02 on
+       both macros; ID[15:12] and the 4 x 4's ID are in the interface
      - the bench's ID read on both tops
      - open
    * - F3

@@ -840,8 +840,8 @@ first transfer is accepted at the second edge after the synchronizer samples the
 
 #. With both clocks running, hold ``fclk_rst_n`` and ``cfgclk_rst_n`` low for at least 8 ns (four
    cfgclk cycles, which covers four fclk cycles), then release them in any order.
-#. Read ID (0x45460402 from release 1.3, 0x45460401 in release 1.2) to check the port and the
-   metal revision, and STATUS, which reads STOPPED (0x00000020).
+#. Read ID (0x45460403) to check the port and the revision, and STATUS, which reads STOPPED
+   (0x00000020).
 #. To keep the fabric stopped after the load, clear RUN. RUN resets to 1, so by default the fabric
    starts by itself when the load completes.
 #. Send the stream, three header words and then the payload, on ``cfg_data`` with ``cfg_valid`` and
@@ -850,10 +850,10 @@ first transfer is accepted at the second edge after the synchronizer samples the
    RUNNING shows the fabric running after its fabric reset of four edges.
 #. After an error, read ERROR and the load counters, end the stream, write CLEAR (with the RUN value
    to keep) and send the stream again from its header.
-#. From release 1.3, once the configuration is final, write CONTROL with bit 4 set (and the RUN
-   value to keep) to lock it. Until the next cfgclk reset the stream is held off (``cfg_ready`` at
-   0) and single-frame writes are refused, while RUN, START, ABORT and CLEAR still act. Every other
-   write of CONTROL must keep bit 4 at 0.
+#. Once the configuration is final, write CONTROL with bit 4 set (and the RUN value to keep) to lock
+   it. Until the next cfgclk reset the stream is held off (``cfg_ready`` at 0) and single-frame
+   writes are refused, while RUN, START, ABORT and CLEAR still act. Every other write of CONTROL
+   must keep bit 4 at 0.
 
 The lock holds only while ``scan_mode`` is 0. LOCK's register is in scan chain 0, so a scan shift or
 capture sets or clears it like any register of the top, and a cfgclk reset must follow every scan

@@ -8,8 +8,7 @@ outcome wherever two requests can meet. The design behind it is described in :do
 
 Both tops, ``efpga_top`` (2 x 4 tiles, 864 frames) and ``efpga_top_4x4`` (4 x 4 tiles, 1,728
 frames), have these ports and this behaviour. They differ only in the number of frames, which sets
-the range checks of a load and of a single-frame write, and in ID. The 4 x 4 has the configuration
-lock of release 1.3.
+the range checks of a load and of a single-frame write, and in ID. Both have the configuration lock.
 
 Conventions
 -----------
@@ -299,7 +298,7 @@ read-only registers are acknowledged and ignored.
    * - 0x000
      - ID
      - RO
-     - 0x45460402 (0x45460302 and 0x45460502 at three and five clusters), 0x45461402 on efpga_top_4x4
+     - 0x45460403 (0x45460303 and 0x45460503 at three and five clusters), 0x45461403 on efpga_top_4x4
    * - 0x001
      - CONTROL
      - RW, W1 commands
@@ -348,8 +347,8 @@ ID
    * - [11:8]
      - CLUSTERS
    * - [7:0]
-     - revision: on efpga_top 0x02 from release 1.3 (0x01 in release 1.2), on efpga_top_4x4 0x02.
-       The configuration lock exists from revision 0x02 on both
+     - revision, 0x03 on both tops. efpga_top read 0x01 in release 1.2 and 0x02 in release 1.3.
+       The configuration lock exists from revision 0x02
 
 CONTROL
 ~~~~~~~

@@ -429,11 +429,9 @@ aborts and the register commands are specified in :doc:`interface`.
 Single-frame writes from the register port use the same frame-bus register. They are accepted only
 while no stream load runs and the fabric is stopped, so they never meet a stream frame on the bus.
 
-From release 1.3 the register port holds the configuration lock (CONTROL[4]). While it is set, the
-skid buffer's ``cfg_ready`` is held at 0 and single-frame writes are refused, so that no
-configuration latch can change until the cfgclk reset. The lock is cleared synchronously by the
-synchronized cfgclk reset, because the spare scan flop that holds it has no reset pin. The change is
-made as a metal-only ECO (see Release 1.3 ECO).
+The register port holds the configuration lock (CONTROL[4]). While it is set, the skid buffer's
+``cfg_ready`` is held at 0 and single-frame writes are refused, so that no configuration latch can
+change until the cfgclk reset clears it.
 
 Fabric clock control
 ~~~~~~~~~~~~~~~~~~~~
@@ -1395,151 +1393,11 @@ configuration loads.
 Release 1.3 ECO
 ---------------
 
-Release 1.3 adds the configuration lock and raises the metal revision in ID[7:0] from 0x01 to 0x02
-(:doc:`interface`, sections CONTROL and Configuration lock). The change is made in metal only, on
-the routed and clock-trimmed top of release 1.2 with its fill. Every cell keeps its place and
-orientation, the tile is not touched, and only wires and vias change. The release 1.2 sources build
-the base, and the change to the RTL is a patch in eco/ that make applies to a copy. The copy's RTL is
-synthesised with the top's settings for the equivalence check. The reference model and the testbench
-hold both revisions, chosen by the macro ``EFPGA_REVISION`` (1 for release 1.2, the default, and 2
-for the lock), which the copy's bench sets to 2.
-
-The change maps onto the gates that synthesis gave the register port and the loader. Every net below
-was identified by simulating the base netlist against the RTL's signals (random stimulus on the
-register port, the flops and the tile outputs), and the same simulation of the changed netlist
-matches the new RTL on every changed flop input and on ``cfg_ready``.
-
-.. list-table:: Function in the base netlist
-   :header-rows: 1
-
-   * - RTL signal
-     - net in the base top
-   * - ``control_write``, low
-     - ``u_regport/_0281_`` (NAND2 of the write strobe and the CONTROL decode)
-   * - CONTROL decode, ID decode
-     - ``u_regport/_0274_``, ``u_regport/_0218_``
-   * - ``loading``
-     - ``loading``
-   * - ``reg_wdata[4]``, after its input and hold buffers
-     - ``u_regport/net1200``
-   * - cfgclk reset, low
-     - ``u_loader/_2217_`` (the loader's copy, beside spare cluster west 1)
-   * - skid buffer ``ready``, low
-     - ``u_loader/_0075_`` (QN of ``u_loader/u_skid.ready``), into the NOR2 ``u_loader/_8469_`` that
-       makes ``in_ready`` and drives ``cfg_ready``
-   * - STOPPED, low
-     - ``u_regport/_0278_``, one input of the OR5 ``u_regport/_1608_`` that makes the single-frame
-       refusal (``~frame_allowed``) for both ``refuse`` and ``single_valid``
-   * - read data terms
-     - ``u_regport/_0261_`` (bit 4, into OA21 ``_1581_``), ``u_regport/_0272_`` (bit 1, into OA21
-       ``_1595_``), and the ID term of bit 0 at pin C of AO221 ``_1598_``
-
-The ECO takes 12 cells of the two spare clusters nearest the register port and the TIELO output of
-one of them. Both clusters lie in the west strip, 2 to 12 um from the gates that they join.
-
-.. list-table:: Spare cells taken
-   :header-rows: 1
-
-   * - spare
-     - function
-   * - ``spare_west_1_sdfhx1_0`` (cfgclk)
-     - LOCK register. It keeps its scan connections, and QN gives LOCK low
-   * - ``spare_west_1_nor2x1_4``, ``spare_west_1_nand2x1_2``
-     - LOCK set, low: a CONTROL write with ``reg_wdata[4]`` while LOADING is 0
-   * - ``spare_west_1_invx2_14``
-     - cfgclk reset, high, from ``u_loader/_2217_``
-   * - ``spare_west_1_aoi21x1_6``
-     - LOCK next state: not reset, and LOCK or LOCK set
-   * - ``spare_west_1_invx2_13``
-     - LOCK, high
-   * - ``spare_west_1_ao22x1_12``
-     - ready low or LOCK, into pin A of ``u_loader/_8469_``, so ``cfg_ready`` is 0 while locked
-   * - ``spare_west_0_nor2x1_5``, ``spare_west_0_invx2_14``
-     - STOPPED low or LOCK, into pin A of ``u_regport/_1608_``, so a single-frame write is refused
-       while locked
-   * - ``spare_west_0_ao22x1_12``
-     - bit 4 term or CONTROL decode and LOCK, into pin A2 of ``u_regport/_1581_``
-   * - ``spare_west_0_nor2x1_4``, ``spare_west_0_invx2_13``
-     - bit 1 term or ID decode, into pin A2 of ``u_regport/_1595_``
-   * - ``spare_west_0_tie_low``
-     - ties pin C of ``u_regport/_1598_``, so bit 0 of ID reads 0
-
-The ECO leaves 178 spare cells:
-
-.. list-table:: Spare cells left
-   :header-rows: 1
-
-   * - cluster
-     - cells left
-   * - west 0
-     - both SDFHx1 (one on cfgclk, one on fclk), both NAND2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
-       NAND3x1, XOR2x1, both BUFx2, TIEHIx1
-   * - west 1
-     - one SDFHx1 (cfgclk), one NAND2x1, one NOR2x1, OAI21x1, AOI22x1, OAI22x1, NAND3x1, XOR2x1,
-       both BUFx2, TIEHIx1
-   * - west 2 and 3, south 0 to 5
-     - all 18 cells of each besides the TIELO
-
-The committed lists eco/spares.txt (each spare's cell, place and orientation) and
-eco/lock_edits.txt (each pin with its net before and after) drive the ECO stage. It fails if a
-spare is missing or not where its list puts it, or if a pin is not on the net that its list gives
-before the change. Its 40 connection changes touch 24 nets: 11 new ones named ``eco_*``, and 13 of
-the base whose pins change (``u_regport/_0281_``, ``loading``, ``u_regport/net1200``,
-``u_loader/_2217_``, ``spare_west_1_sdfhx1_0_qn``, ``u_loader/_0075_``, ``u_regport/_0278_``,
-``u_regport/_0274_``, ``u_regport/_0261_``, ``u_regport/_0272_``, ``u_regport/_0218_``,
-``spare_west_0_low`` and ``spare_west_1_low``). Only those nets lose their wires and are routed
-again. In the base they use M1 to M4 alone, and the new routes are short and local, so the masks that
-change are M1 to M4 and V1 to V3. M5 and above (the grid, the upper routing and every tile's pins)
-and all cell layers stay as in release 1.2, which the frozen check of the ECO's sign-off holds.
-
-The router moves wires of nets that an ECO does not touch, so the stage routes the changed nets in a
-scratch copy of the base, read from its DEF, in which every other signal net is held as fixed
-special wiring, on M2 to M4 only. Their wires are then copied into the base database with the same
-edits, where no other wire has changed. The router's rule check of that database around the changed
-nets follows, because the held wires are plain shapes to the router and hide corner spacing from it.
-A violation on a changed net gets a blockage of the cut layers beside it (V1 aside, which reaches the
-cells' pins) in the scratch copy, and the nets are routed again, three rounds at most. The blockages
-found on the release 1.2 base are committed (eco/blockages.txt), so a build of the same base routes
-once. A comparison of the DEF with the base's then fails on any other net's change above
-M4 and on any change of the supply wiring, and names every net that differs.
-
-.. list-table:: New paths at SS, estimated before the ECO and measured on its layout
-   :header-rows: 1
-
-   * - path
-     - gates added
-     - estimate
-     - setup slack on the layout
-   * - LOCK to ``cfg_ready``
-     - QN, INVx2, AO22, the NOR2 ``_8469_``, the output buffer
-     - about 0.25 ns after the clock pin against 0.94 ns of the output budget
-     - 596 ps
-   * - skid buffer ``ready`` to ``cfg_ready``
-     - the AO22 on the existing path
-     - about 30 ps more
-     - 596 ps (hold at FF 101 ps)
-   * - LOCK to the refusal (``refuse`` into the loader's error and halt, ``single_valid``)
-     - QN, INVx2, NOR2, INVx2, then the refusal's OR5 and AND5
-     - under 0.6 ns to the loader's flops against 1.94 ns
-     - 1,057 ps
-   * - LOCK into ``reg_rdata``
-     - QN, INVx2, AO22, the OA21 ``_1581_`` into ``u_regport/rdata[4]``
-     - about 0.2 ns
-     - 1,636 ps
-   * - ID bits
-     - NOR2 and INVx2 on bit 1, one AO221 input tied on bit 0
-     - one gate, about 30 ps, on the ID decode's path into ``u_regport/rdata[1]``
-     - 370 ps (bit 1) and 409 ps (bit 0)
-   * - LOCK set into the LOCK register
-     - ``reg_wdata[4]`` and the CONTROL write through NOR2, NAND2 and AOI21
-     - about 1.3 ns from the 1.0 ns input delay, against 1.94 ns. Hold rests on the hold buffers
-       already on ``reg_wdata[4]``, which the tap follows
-     - 475 ps (hold at FF 44 ps)
-
-The estimates were low by up to 0.3 ns: LOCK to the refusal reaches the loader's flops 834 ps after
-the clock pin, since the refusal already had 528 ps to the loader's flops in the base. Every path
-kept more than its margin. The measured figures are those of the ECO's layout (run record "ECO: the
-configuration lock on the routed top").
+Release 1.3 made the configuration lock as a metal-only ECO on spare cells of the routed release 1.2
+top. The lock is now part of the sources, and the 2 x 4 of release 1.5 is a new layout of them. The
+ECO's RTL patch, scripts and sign-off configuration stay in eco/ outside the build. They run at
+commit c87d5e1, where this specification describes them (run record "ECO: the configuration lock
+on the routed top").
 
 RTL freeze
 ----------
@@ -1548,14 +1406,11 @@ The RTL is frozen at the state that this specification describes, with ``CLUSTER
 change to rtl/ needs a reason from a sign-off report, a review or a failing test, and is recorded in
 the design review with that reason.
 
-Release 1.3 changes the function at the integrating SoC's request: its software must be able to
-lock the fabric's configuration after boot, so that neither the stream nor the register port can
-change a configuration latch until the next cfgclk reset, and it must be able to tell the metal
-revision from release 1.2. Because the block is already released and placed in SoC layouts, the
-change is made in metal only on the spare cells (see Release 1.3 ECO). rtl/common, rtl/tile and
-rtl/top stay at release 1.2, which the base layout is built from, and the new RTL is the patch
-eco/release_1_3.patch applied to a copy. rtl/array, added in release 1.4, holds the derivative's
-sources (see Derivative efpga_top_4x4).
+The integrating SoC asked for the configuration lock. Its software must be able to lock the fabric's
+configuration after boot, so that neither the stream nor the register port can change a
+configuration latch until the next cfgclk reset, and it must be able to tell from ID whether the
+lock exists. rtl/common, rtl/tile and rtl/top hold the 2 x 4 with the lock, at revision 0x03, and
+rtl/array holds the derivative's own units (see Derivative efpga_top_4x4).
 
 Derivative efpga_top_4x4
 ------------------------
@@ -1563,15 +1418,14 @@ Derivative efpga_top_4x4
 Release 1.4 adds a second top, ``efpga_top_4x4``, for SoCs that need 1,024 LUT4s in one hard macro.
 It holds sixteen copies of the released ``efpga_tile`` in four columns and four rows, and has the
 same clocks, modes, ports, interfaces and targets as ``efpga_top``. The tile is the same hard macro
-(same GDS, abstract and views) and is instantiated with no parameter override. The 2 x 4 top, its
-base and its ECO, are built as released.
+(same GDS, abstract and views) and is instantiated with no parameter override. The 2 x 4 top is
+built beside it from its own sources.
 
 Function
 ~~~~~~~~
 
-The derivative has release 1.3's function natively: the configuration lock, the refusal of frame
-writes while it is set, and ``cfg_ready`` held at 0 while it is set. Everything described above for
-the 2 x 4 holds with these differences:
+The derivative has the 2 x 4's function, the configuration lock included. Everything described
+above for the 2 x 4 holds with these differences:
 
 .. list-table::
    :header-rows: 1
@@ -1601,8 +1455,8 @@ the 2 x 4 holds with these differences:
      - 160, 80, 80, 64
      - 160, 160, 160, 64
    * - ID
-     - 0x45460401 (release 1.2), 0x45460402 (release 1.3)
-     - 0x45461402
+     - 0x45460403
+     - 0x45461403
 
 The header keeps its fields: the first frame and the count are 12 bits wide and hold every index
 below 1,728. FRAME_INDEX is 12 bits wide, and a single-frame write is accepted for an index below
@@ -1630,22 +1484,21 @@ must end the refused stream before it clears the error. While LOCK is 1 no word 
 no error is raised. A 4 x 4 stream that writes only frames below 864 is a valid 2 x 4 stream.
 
 ID[15:12] gives the array: the macro has 8 << ID[15:12] tiles in four columns, so the 2 x 4 reads 0
-as released and the 4 x 4 reads 1. ID[11:8] is the clusters per tile. ID[7:0] is the revision, and
-the lock exists from revision 0x02 on both macros. The derivative starts at 0x02, because it carries
-release 1.3's function, so software that enables the lock at revision 0x02 or above does so on the
-4 x 4 too. Software that matches all of ID[31:8] does not know the 4 x 4 and must learn ID[15:12].
+as released and the 4 x 4 reads 1. ID[11:8] is the clusters per tile. ID[7:0] is the revision, the
+same on both macros, and the lock exists from revision 0x02 (:doc:`interface`, section ID), so
+software that enables the lock at revision 0x02 or above does so on either macro. Software that
+matches all of ID[31:8] does not know the 4 x 4 and must learn ID[15:12].
 
 Sources
 ~~~~~~~
 
-The 2 x 4's sources in rtl/top stay at release 1.2, so that make still builds its base and applies
-the release 1.3 patch. The derivative's top and the four units that carry the lock or an array
-figure (loader, register port, frame locator and stream skid buffer) are in rtl/array. There the tile
-count is a parameter of the units, set once from the array's rows and columns in
-``efpga_top_4x4``. The units without an array figure (code window, run control, fabric clock
-control, fabric I/O, the synchronizers and the tile) are shared with the 2 x 4. The frame locator
-divides by 27 as (index * 1214) >> 15, which is exact below 3,277, so for every frame of up to
-thirty tiles.
+The 2 x 4's sources are in rtl/top. The derivative's top and its own loader, register port, frame
+locator and stream skid buffer are in rtl/array. There the tile count is a parameter of the units,
+set once from the array's rows and columns in ``efpga_top_4x4``. The stream skid buffer has no array
+figure, and its copy in rtl/array is the same as the 2 x 4's. The other units without an array
+figure (code window, run control, fabric clock control, fabric I/O, the synchronizers and the tile)
+are shared with the 2 x 4. The frame locator divides by 27 as (index * 1214) >> 15, which is exact
+below 3,277, so for every frame of up to thirty tiles.
 
 Floorplan
 ~~~~~~~~~
