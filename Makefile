@@ -1,10 +1,10 @@
-# The top that is handed off and judged, LEVEL=efpga_top (release 1.3, the ECO on the routed release
-# 1.2 top) or LEVEL=efpga_top_4x4. The 2 x 4 keeps the folders that it had, and the derivative's
-# outputs go to folders of its own under the same parents (LEVEL_DIR).
+# The top that is handed off and judged, LEVEL=efpga_top or LEVEL=efpga_top_4x4. The 2 x 4 keeps the
+# folders that it had, and the derivative's outputs go to folders of its own under the same parents
+# (LEVEL_DIR).
 LEVEL ?= efpga_top
 LEVELS = efpga_top efpga_top_4x4
 ifeq ($(LEVEL),efpga_top)
-TOP_FINAL ?= build/eco/final
+TOP_FINAL ?= build/efpga_top/final
 LEVEL_DESIGN = design.json
 LEVEL_DIR =
 else ifneq ($(filter $(LEVEL),$(LEVELS)),)
@@ -20,7 +20,6 @@ LEVEL_VIEWS = views$(LEVEL_DIR)
 -include flow/efpga_top/efpga_top.mk
 -include scripts/checks_sim.mk scripts/timing/checks_timing.mk scripts/power/checks_power.mk
 -include flow/handoff/handoff.mk scripts/views/integration.mk scripts/views/checks_views.mk
--include eco/eco.mk
 
 NUM_CORES ?= 8
 TILE_BUILD := build/efpga_tile
@@ -39,7 +38,7 @@ CI_MUTANTS ?= 1
 	tile-stitch tile-repair tile-place tile-views tile-check tile-image ci
 
 .DEFAULT_GOAL := all
-all: tile $(if $(wildcard flow/efpga_top/efpga_top.mk),top-final top-eco top-4x4-final)
+all: tile $(if $(wildcard flow/efpga_top/efpga_top.mk),top-final)
 
 tile: tile-final tile-views tile-check tile-image
 

@@ -4,15 +4,10 @@ SCAN_TILE_NETLIST ?= build/efpga_tile/final/efpga_tile.v
 SCAN_TOP_NETLIST ?= $(TOP_FINAL)/$(LEVEL).v
 SIM_CHECKS_BUILD ?= build/checks_sim$(LEVEL_DIR)
 
-# LOCK of release 1.3 is a spare flop of the base top, held to its place in the base netlist's chain,
-# and the derivative's own register; SCAN_LOCK= checks a top without it
-ifeq ($(LEVEL),efpga_top)
-SCAN_LOCK ?= spare_west_1_sdfhx1_0
-SCAN_BASE_NETLIST ?= $(TOP_BUILD)/final/efpga_top.v
-else
+# LOCK is captured in its chain like any other flop; SCAN_LOCK= checks a top without it, and
+# SCAN_BASE_NETLIST holds its chain position to another netlist's
 SCAN_LOCK ?= u_regport/lock
 SCAN_BASE_NETLIST ?=
-endif
 
 .PHONY: scan-sim four-state
 
@@ -26,9 +21,8 @@ scan-sim:
 	  --work $(SIM_CHECKS_BUILD)/scan_top || status=1; \
 	exit $$status
 
-# release 1.3 is the patched copy that make eco-src writes, with LOCK checked beside the outputs;
-# FOUR_STATE_DESIGN=design.json FOUR_STATE_REGISTERS= runs the release 1.2 sources
-FOUR_STATE_DESIGN ?= $(if $(filter efpga_top,$(LEVEL)),$(ECO_SRC)/design.json,$(LEVEL_DESIGN))
+# LOCK is checked beside the outputs
+FOUR_STATE_DESIGN ?= $(LEVEL_DESIGN)
 FOUR_STATE_REGISTERS ?= cfgclk:u_regport.lock
 
 four-state:

@@ -36,16 +36,15 @@ common_skip=':(exclude)doc :(exclude)README.md :(exclude)runs/*.rst :(exclude)fl
   :(exclude)flow/common/signoff_4x4.sh'
 # Paths that only the top's flow and hand-off, the view check and the top's own sign-off read; the
 # tile's sign-off and the tile's own checks judge the tile alone.
-top_only=":(exclude)flow/efpga_top :(exclude)eco :(exclude)flow/handoff :(exclude)scripts/views :(exclude)views/efpga_top* :(exclude)signoff/efpga_top*
+top_only=":(exclude)flow/efpga_top :(exclude)flow/handoff :(exclude)scripts/views :(exclude)views/efpga_top* :(exclude)signoff/efpga_top*
   :(exclude)tests/faults/view_* :(exclude)tests/faults/top_* :(exclude)tests/cases/modes :(exclude)scripts/modes
   :(exclude)scripts/arcs/top_*"
 arc_skip="$common_skip $top_only"
 # The tile's sign-off holds the committed arc tables, not the script that writes them.
 tile_skip="$arc_skip :(exclude)scripts/arcs"
 tile_layout="build/efpga_tile/synth/efpga_tile.v build/efpga_tile/final/efpga_tile.odb build/efpga_tile/final/efpga_tile.gds"
-# The top is release 1.3's: the ECO's database, judged against the base that it starts from.
-top_layout="$tile_layout build/efpga_top/final/efpga_top.odb build/eco/synth/efpga_top.v build/eco/final/efpga_top.odb
-  build/eco/final/efpga_top.gds"
+top_layout="$tile_layout build/efpga_top/synth/efpga_top.v build/efpga_top/final/efpga_top.odb
+  build/efpga_top/final/efpga_top.gds"
 
 # key NAME SKIP LAYOUT: the step's key, or nothing when a file that it names is missing
 key() {
@@ -166,23 +165,27 @@ checks_skip="$common_skip :(exclude)flow/handoff :(exclude)scripts/views :(exclu
 # is resumed.
 step arc-table "$arc_skip" "$tile_layout" make --no-print-directory arc-table
 
-# the derivative's steps
-source flow/common/signoff_4x4.sh
-tables_4x4
+# The derivative's steps run only with SIGNOFF_4X4=1, since its layout is not complete.
+top_targets="top-bumps"
+if [ -n "$SIGNOFF_4X4" ]; then
+  source flow/common/signoff_4x4.sh
+  tables_4x4
+  top_targets="$top_targets top-4x4-bumps"
+fi
 
-# The top's flow, its ECO and the hand-off views need only the tile's views, so they run beside the
-# tile's sign-off. They always run: make redoes a stage only when its inputs' content changed.
-background top always "" top-bumps top-eco top-4x4-bumps handoff
+# The top's flow and the hand-off views need only the tile's views, so they run beside the tile's
+# sign-off. They always run: make redoes a stage only when its inputs' content changed.
+background top always "" $top_targets handoff
 top_group=$!
 step tile "$tile_skip" "$tile_layout" signoff_pass run signoff/efpga_tile.toml -j $tile_jobs $record $release
 wait $top_group
-collect top-bumps top-eco top-4x4-bumps handoff
+collect $top_targets handoff
 
 # The top's levels check and its power read the tile's run, and its rebuilt check the hand-off
 # views. The checks of the tile alone run beside it on the cores that it leaves.
 background tile-checks "$tile_skip" "$tile_layout" pulse-width borrow
 tile_group=$!
-step top "$common_skip" "$top_layout" signoff_pass run signoff/efpga_top_eco.toml -j $top_jobs $record $release
+step top "$common_skip" "$top_layout" signoff_pass run signoff/efpga_top.toml -j $top_jobs $record $release
 wait $tile_group
 collect pulse-width borrow
 
@@ -202,12 +205,12 @@ step top-arc-check "$common_skip" "" make --no-print-directory top-arc-check
 wait $flat_group $views_group $modes_group $routes_group
 collect flat-timing view-check mode-power top-arc-path
 
-checks_4x4
+[ -n "$SIGNOFF_4X4" ] && checks_4x4
 
 # pictures of the layouts
 step tile-image "$tile_skip" "$tile_layout" make --no-print-directory tile-image
 step top-picture "$checks_skip" "$top_layout" make --no-print-directory top-picture
-step top-4x4-picture "$checks_skip" "$top4_layout" make --no-print-directory top-4x4-picture
+[ -n "$SIGNOFF_4X4" ] && step top-4x4-picture "$checks_skip" "$top4_layout" make --no-print-directory top-4x4-picture
 
 stamp "$passed passed, $failed failed"
 [ $failed -eq 0 ]

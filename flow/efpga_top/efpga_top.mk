@@ -148,11 +148,9 @@ top-bumps: top-final
 top-final-timing: top-final
 	$(call top_corners,final/$(TOP_LEVEL),route,top_final_timing,func shift)
 
-# picture of the routed top: tiles, cells by unit, clock tree and pins. The 2 x 4 is drawn from the
-# ECO's layout, which is the one handed off.
-TOP_PICTURE_LAYOUT = $(if $(filter efpga_top,$(TOP_LEVEL)),$(TOP_FINAL)/efpga_top,$(TOP_LAYOUT))
-top-picture: $(if $(filter efpga_top,$(TOP_LEVEL)),top-eco,top-final)
-	env INPUT=$(TOP_PICTURE_LAYOUT).odb OUTPUT=$(TOP_BUILD)/picture.txt STRAP_LAYERS=M9 taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/picture.tcl > $(TOP_BUILD)/logs/top_picture.log
+# picture of the routed top: tiles, cells by unit, clock tree and pins
+top-picture: top-final
+	env INPUT=$(TOP_LAYOUT).odb OUTPUT=$(TOP_BUILD)/picture.txt STRAP_LAYERS=M9 taskset -c $(TOP_CPUS) openroad -exit -no_init flow/efpga_top/picture.tcl > $(TOP_BUILD)/logs/top_picture.log
 	$(PYTHON_EXE) flow/efpga_top/picture.py $(TOP_BUILD)/picture.txt doc/floorplan_$(patsubst efpga_%,%,$(TOP_LEVEL)).png
 
 .DEFAULT_GOAL := $(TOP_DEFAULT_GOAL)

@@ -40,8 +40,9 @@ HANDOFF_FILES = $(HANDOFF_TEXT) \
 	$(HANDOFF_CORNERS:%=$(HANDOFF)/efpga_tile_%.spef) \
 	$(HANDOFF_IR_FOUND:$(IR_MAPS)/%=$(HANDOFF)/%)
 
-# Both tops are handed off, one make a top; LEVEL on the command line hands off that top alone.
-HANDOFF_LEVELS ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+# The 2 x 4 is handed off; LEVEL on the command line hands off that top instead, and
+# HANDOFF_LEVELS='$(LEVELS)' both, one make a top.
+HANDOFF_LEVELS ?= $(if $(filter command line,$(origin LEVEL)),$(LEVEL),efpga_top)
 
 .PHONY: handoff handoff-commit handoff-level handoff-commit-level
 

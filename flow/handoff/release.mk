@@ -1,7 +1,6 @@
 # digests of the final layouts, to compare one release's build with another's
 RELEASE_LAYOUTS = build/efpga_tile/final/efpga_tile.odb build/efpga_tile/final/efpga_tile.gds \
-	build/efpga_top/final/efpga_top.odb build/efpga_top/final/efpga_top.gds build/efpga_top/final/efpga_top.v \
-	build/eco/final/efpga_top.odb build/eco/final/efpga_top.gds build/eco/final/efpga_top.v
+	build/efpga_top/final/efpga_top.odb build/efpga_top/final/efpga_top.gds build/efpga_top/final/efpga_top.v
 
 # every stage's output of both levels in flow order, with the tile's views that the top reads
 STAGE_LAYOUTS = build/efpga_tile/synth/efpga_tile.v \
@@ -11,11 +10,8 @@ STAGE_LAYOUTS = build/efpga_tile/synth/efpga_tile.v \
 	build/efpga_top/synth/efpga_top.v \
 	$(foreach stage,2_floorplan 3_pdn 4_place 5_cts 6_groute 7_route 7_trim 8_eco,build/efpga_top/$(stage).odb) \
 	build/efpga_top/final/efpga_top.odb build/efpga_top/final/efpga_top.v build/efpga_top/final/efpga_top.gds
-# the ECO's synthesis and its stage on the base top, from release 1.3
-ECO_LAYOUTS = build/eco/synth/efpga_top.v build/eco/final/efpga_top.odb build/eco/final/efpga_top.v \
-	build/eco/final/efpga_top.gds
 STAGE_LIST = build/stage_digests.txt
-DIGESTS ?= runs/digests/release_1.3.txt
+DIGESTS ?= runs/digests/release_1.5.txt
 
 .PHONY: release-digests stage-digests stage-compare
 
@@ -26,11 +22,9 @@ release-digests:
 # The list opens with the build's tools and processor as comment lines, which the comparison skips.
 stage-digests:
 	python3 flow/common/provenance.py --comment > $(STAGE_LIST).new
-	python3 flow/handoff/digest.py $(STAGE_LAYOUTS) $(ECO_LAYOUTS) >> $(STAGE_LIST).new || { cat $(STAGE_LIST).new; rm $(STAGE_LIST).new; exit 1; }
+	python3 flow/handoff/digest.py $(STAGE_LAYOUTS) >> $(STAGE_LIST).new || { cat $(STAGE_LIST).new; rm $(STAGE_LIST).new; exit 1; }
 	mv $(STAGE_LIST).new $(STAGE_LIST)
 	cat $(STAGE_LIST)
 
-# A list of release 1.2 holds the base alone; one that names the ECO's files is compared on them too.
 stage-compare:
-	python3 flow/handoff/digest.py --compare $(DIGESTS) $(STAGE_LAYOUTS) \
-		$(if $(shell grep -l build/eco/ $(DIGESTS) 2>/dev/null),$(ECO_LAYOUTS))
+	python3 flow/handoff/digest.py --compare $(DIGESTS) $(STAGE_LAYOUTS)
