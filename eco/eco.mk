@@ -1,6 +1,6 @@
-# Release 1.3: configuration lock by a metal-only ECO on the spare cells of the routed top.
-# The release 1.2 sources stay as they are and build the base; the change is a patch that make
-# applies to a copy, and only the copy's RTL is synthesised for the proof.
+# Release 1.3: configuration lock by a metal-only ECO on the spare cells of the routed top. The
+# Makefile no longer includes these rules, and the patch applies to the release 1.2 sources of the
+# commit that the README names.
 
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src

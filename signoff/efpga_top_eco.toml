@@ -1,7 +1,6 @@
 # Release 1.3: the routed release 1.2 top with the configuration lock made in metal on its spare
-# cells (specification, section Release 1.3 ECO). The base is built from the release 1.2 sources
-# and judged as before by signoff/efpga_top.toml; this configuration judges the ECO's database
-# against it with the same limits.
+# cells. The ECO is no longer built; this configuration judged the ECO's database against the base
+# of the same build, with the same limits, at the commit that the README names.
 include = ["signoff/efpga_top.limits.toml", "signoff/efpga_top.bumps.toml"]
 name = "efpga_top"
 design = "build/eco/src/design.json"
@@ -119,7 +118,7 @@ reason = "four-phase run handshake between cfgclk and fclk, each direction throu
 [[crossing]]
 scheme = "qualified"
 from = ["u_run_ctrl.rst_req"]
-reason = "rst_req rises a cfgclk cycle ahead of run_req and is held until the echo returns, so the fclk side reads it only once the synchronized run request has arrived"
+reason = "rst_req rises a cfgclk cycle ahead of run_req and is held until the echo returns, and the fclk side reads it as data once the synchronized run request has arrived; a cfgclk reset can withdraw it before then"
 
 [[crossing]]
 scheme = "reset"
