@@ -825,10 +825,10 @@ The top has 190 spare cells (20 flops), and each tile 38 (4 flops), 304 in the e
 register of the loader, the register port and the fabric I/O strip lies within about 33 um of a
 cluster (specification, section Spare cells).
 
-Release 1.3 takes 12 of the top's spare cells for the configuration lock, all in ``spare_west_0``
-and ``spare_west_1``, and leaves 178 of 190 at the top and every cell of the tiles (specification,
-section Release 1.3 ECO). ``make integration-spares`` counts the cells left by cluster and type
-from the final layouts (run record "Checks: the configuration lock of release 1.3").
+The configuration lock is built from the sources and takes no spare cell. Release 1.3 made it in
+metal on 12 of the top's spare cells, in ``spare_west_0`` and ``spare_west_1`` (run record "Checks:
+the configuration lock of release 1.3"). ``make integration-spares`` counts the cells left by
+cluster and type from the final layouts.
 
 Reset and load sequence
 -----------------------
@@ -1206,9 +1206,9 @@ KLayout and Python 3. The pictures are drawn by ``$PYTHON_EXE``, which has the k
        Liberty per mode and corner, netlists, SPEF, integration SDC per mode, databases, arc tables
        of both levels, IR maps). ``make handoff-commit`` copies the text views into ``views/``
    * - ``make release-digests``, ``make stage-digests``, ``make stage-compare DIGESTS=list``
-     - the tools and processor with the digests of both levels' final layouts, the digests of all 35
-       stage outputs (the base's 31 and the ECO's 4) in ``build/stage_digests.txt``, and the first
-       stage that differs from a list (default runs/digests/release_1.3.txt)
+     - the tools and processor with the digests of both levels' final layouts, the digests of all 31
+       stage outputs in ``build/stage_digests.txt``, and the first stage that differs from a list
+       (default runs/digests/release_1.5.txt)
    * - ``make view-check``, ``make mode-power``, ``make integration-figures``, ``make path-classes``
      - the views of every mode against flat timing and the layout, power in load and shift at SS
        from gate-level simulation, the figures of these notes read from the layouts (``make
@@ -1227,15 +1227,15 @@ KLayout and Python 3. The pictures are drawn by ``$PYTHON_EXE``, which has the k
      - the testbench alone
 
 The hand-off and the project's own checks judge one top at a time, which ``LEVEL`` names:
-``efpga_top`` (the default, release 1.3) or the derivative ``efpga_top_4x4``. A target with the suffix
-``-4x4``, for example ``make skew-4x4``, runs for the derivative. Each check finds the tile array in the
-top's netlist or database, so no array figure is given to it. The 2 x 4 keeps the folders named in these
+``efpga_top`` (the default) or the derivative ``efpga_top_4x4``. A target with the suffix ``-4x4``,
+for example ``make skew-4x4``, runs for the derivative. Each check finds the tile array in the top's
+netlist or database, so no array figure is given to it. The 2 x 4 keeps the folders named in these
 notes, and the derivative's outputs go to a folder ``efpga_top_4x4`` inside each (for example
 ``build/handoff/efpga_top_4x4``, ``build/checks_timing/efpga_top_4x4`` and ``views/efpga_top_4x4``).
-``make handoff`` and ``make handoff-commit`` serve both tops, or the one that ``LEVEL`` names on the
-command line. The derivative's hand-off holds the tile's arc tables taken with its own pin loads
-(``make arc-table-4x4``), and its integration constraints read the corner from
-``efpga_top_4x4_corner``.
+``make handoff`` and ``make handoff-commit`` serve the 2 x 4, the top that ``LEVEL`` names on the
+command line, or both tops with ``HANDOFF_LEVELS='efpga_top efpga_top_4x4'``. The derivative's
+hand-off holds the tile's arc tables taken with its own pin loads (``make arc-table-4x4``), and its
+integration constraints read the corner from ``efpga_top_4x4_corner``.
 
 ``.ci/run`` installs what CI uses and calls ``make ci``. The build folder ``build/`` is created by
 the flow, and on a workstation it may be a link to a cache disk. ``make signoff`` prints the tools
@@ -1250,14 +1250,13 @@ stage run again from its own inputs, gave files with the same SHA-256 (GDS time 
 machines have given layouts whose tile arc delays differ by up to 7 ps, and sign-off's rebuilt
 check compares the committed views with those that the judged build writes.
 
-On another machine the committed flow is therefore run again there (``make tile-views top-eco``,
+On another machine the committed flow is therefore run again there (``make tile-views top-final``,
 then ``make arc-table`` and ``make handoff``), and ``make stage-compare`` is run against the digests
-of the release that is checked out. The default, runs/digests/release_1.3.txt, serves release 1.3
-and holds the base's 31 files, equal to those of runs/digests/release_1.2.txt, and the ECO's four;
-runs/digests/release_1.2.txt and release_1.1.txt serve the earlier releases. When a stage differs, the views of that build
-are committed again with ``make handoff-commit``, and ``build/efpga_top/final/efpga_top.bumps.toml``
-is copied to signoff/efpga_top.bumps.toml if it changed, before ``make signoff`` judges the build
-(run record "Checks: builds that repeat").
+of the release that is checked out. The default list is runs/digests/release_1.5.txt, and the lists
+of releases 1.1 to 1.3 serve the commits of those releases. When a stage differs, the views of that
+build are committed again with ``make handoff-commit``, and
+``build/efpga_top/final/efpga_top.bumps.toml`` is copied to signoff/efpga_top.bumps.toml if it
+changed, before ``make signoff`` judges the build (run record "Checks: builds that repeat").
 
 Open
 ----
