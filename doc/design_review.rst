@@ -658,3 +658,116 @@ header sum is 13 bits, the frame strobes 16, FRAME_INDEX 12 bits), a 2 x 4 strea
 +321.1 ps of hold at FF on release 1.3, more than a 39.3 ps row split), hold on the frame bus at FF
 (the nearest tile 57 um from the loader against 79 um in the 2 x 4, which had +88.3 ps), the drop at
 the centre, the lock, the outline, the repeater and pin counts, and the load figure.
+
+Repairs of release 1.5
+----------------------
+
+Release 1.5 repairs two faults of the released RTL in both tops (commit 3431f10): the restart request
+``rst_req`` now enters fclk through a two-flop synchronizer of its own, whose rise sets needs_init
+while clock control is stopped, and the loaders build ``src_ready`` from ``emit``, so that an ABORT
+or a refused single-frame write no longer lets the parser judge the next codeword. The repairs were
+reviewed by working cases through the RTL, the constraints and the sign-off entries, and by a
+simulation of the configuration side and clock control without the tiles. It put the cfgclk reset
+at every cfgclk edge from the last payload word of a completing load, from a START on a running
+fabric and from the completion of a load together with the fclk reset, cleared RUN at every second
+edge after a start, and wrote START during a start. It ran at fclk periods of 1.111, 2.7, 4.2, 4.5,
+5.5 and 9.0 ns with the delay of ``run_req`` and of ``rst_req`` into clock control each set from 0
+to 1.0 ns, within their one-period bound. The loader cases put ABORT, CLEAR, LOCK, ABORT with CLEAR
+and a refused FRAME_DATA write at every edge from H0 to past the end of coded loads (literals or
+runs, then a bad prefix, an overrunning run or a payload that ends inside a codeword) and of raw
+loads, with RUN at 0 and 1, and with the stream offered in every cycle or with gaps. Each case
+checked ERROR against LOAD_FRAMES, the frames written against LOAD_FRAMES, no frame after the ending
+edge, ``cfg_ready`` while words are dropped, and a clean load after CLEAR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 6 27 22 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - G1
+     - At fclk periods above 4 ns clock control can still run a fabric edge without ``frst``. The
+       cfgclk reset clears ``run_req`` and ``rst_req`` at the same edge, so ``rst_req`` is high for
+       only two cfgclk cycles, and an fclk edge can fall on each side of it while the next one still
+       sees ``run_req``. Case on ``efpga_top`` at fclk 4.5 ns, with ``rst_req`` reaching
+       ``u_reset_req_sync`` 0.5 ns and ``run_req`` reaching ``u_run_sync`` 1.0 ns after their cfgclk
+       edge: START on a running fabric is accepted at edge S and ``cfgclk_rst_n`` is driven low 25 ps
+       after edge S+8. ``rst_req`` rises at S+9, ``run_req`` at S+10, and both are cleared at S+11
+       (A+2). The fclk edges 0.32 ns after S+9 and 0.82 ns after S+11 miss ``rst_req`` and take
+       ``run_req``, so two fclk edges later clock control goes from STOPPED to RUN with needs_init 0,
+       and one fabric edge passes without ``frst``. Without any skew the same follows when an fclk
+       edge meets the common fall at A+2 and its synchronizers resolve ``run_req`` to 1 and
+       ``rst_req`` to 0. A load completing before the cfgclk reset, and both resets together, fail
+       alike
+     - medium
+     - the cfgclk reset clears ``rst_req`` only once ``run_req`` is 0 (``rst_req <= rst_req &
+       run_req`` while in reset), so ``rst_req`` falls a cfgclk cycle after ``run_req`` and covers it
+       at both ends at any fclk period. Otherwise the interface states that the fclk period must be
+       below 4 ns
+     - a bench case at ``+period_ns=4.5`` with ``run_req`` delayed into clock control by 0.5 ns more
+       than ``rst_req``, the cfgclk reset at every edge after a START and after a load's last word
+     - open: 61 of 2,700 review runs fail on 3431f10, all at 4.2 ns and above and all with
+       ``run_req`` the later of the two. None of 2,700 fail with the change
+   * - G2
+     - The specification still describes the old crossing. Section Fabric clock control says that
+       the fclk side samples ``rst_req`` without a synchronizer because it is stable until the echo
+       returns, its STOPPED row reads ``rst_req``, and needs_init is said to be set only by the fclk
+       reset. Section Clocks and modes lists ``rst_req`` as stable while sampled. The new crossing
+       entries of both sign-off configurations cite section Fabric clock control for the
+       synchronizer, which the section does not describe
+     - medium
+     - the two sections state the synchronizer, the STOPPED decision on the synchronized copy or
+       needs_init, and the setting of needs_init by the synchronized rise while stopped
+     - the text
+     - open
+   * - G3
+     - Neither repair has a test. tb/ and model/ are unchanged since 020531a, the reset tests still
+       assert the cfgclk reset only at even offsets after a START, and the errors test aborts a raw
+       load at one fixed time. Sign-off's bench passes 12 of 12 items both on 3431f10 and on its
+       parent 006149a, which has neither repair, so a revert of either repair is caught neither by
+       the bench nor by the mutants
+     - medium
+     - a bench test of the cfgclk reset at every edge from a load's last payload word and from a
+       START on a running fabric, with a register that toggles at every fabric edge, and one of
+       ABORT and a refused FRAME_DATA write at every edge around a codeword decision, checking ERROR
+       against LOAD_FRAMES. Both must fail on 006149a
+     - the bench on 006149a and on the repaired RTL
+     - open
+   * - G4
+     - After ABORT or a refused single-frame write in a raw load, LOAD_WORDS is now one lower
+       whenever a payload word waits at the ending edge. A raw load of six frames from frame 100 with
+       RUN = 0 and ABORT accepted five edges after the loader takes H0 gives LOAD_FRAMES = 1 with
+       LOAD_WORDS = 6 on 020531a and LOAD_WORDS = 5 on 3431f10, since the waiting word is no longer
+       taken at the ending edge but dropped with the skid buffer. Both meet the interface's rule
+     - low
+     - none in the RTL. The release notes name the change, since software that reads LOAD_WORDS
+       after an abort sees it
+     - the review's raw-load runs with ABORT at every edge
+     - open
+
+Cases worked with no fault: at fclk 1.111 and 2.7 ns no review run leaves clock control able to run
+an edge without ``frst`` (900 runs, every skew). Each crossing is bounded to one fclk period with no
+lower bound, so ``rst_req`` leads ``run_req`` by more than 0.889 ns at the first stages, and
+``reset_seen`` rises no later than ``run_seen`` at any fclk period. The one-period bound is
+therefore enough for the rise, and G1 is a fault of the fall. Only ``u_reset_req_sync`` reads
+``rst_req`` on the fclk side, in both tops. RUN cleared during a fabric reset or at every second
+edge after a start, with either synchronizer resolving first, adds no fabric reset, because only a
+rise of ``reset_seen`` sets needs_init and the next raise waits for the echo to fall. The fclk reset
+at every fclk edge of a start with reset, both resets together and START during a start give a
+complete fabric reset before the fabric runs. In the loaders ``emit`` differs from ``src_go`` only
+at an edge that halts a load, and every halt during a load ends it with ABORTED, REFUSED or a lower
+code, so no load waits on the changed ``src_ready``. The review's loader runs (400 runs of 35
+offsets each) all pass on 3431f10. On 020531a a bad prefix, an overrun and a short payload behind
+four literals each end with the codeword error and three frames when ABORT or the refused write
+meets the decision. The array loader's change is the same line and was read, not simulated. Not run:
+sign-off's crossings, exceptions and constrained checks, which need the final netlist, so the new
+pattern ``*u_reset_req_sync.stage1*`` is not yet seen to match. The ABORT and refusal decodes from
+the register port inputs now reach the parser through ``src_ready``. A synthesis of the
+configuration side alone (RVT cells at SS, ideal clocks, no wires, 1.0 ns input delay) needed the
+resizer to meet setup on ``reg_addr`` to ``words_left`` (+25.4 ps with a 25 ps margin), where the
+worst register port path of 020531a had +54.9 ps before any repair, so the new layout's setup at SS
+on these paths is to be read in its sign-off.
