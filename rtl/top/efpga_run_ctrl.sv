@@ -63,9 +63,11 @@ module efpga_run_ctrl (
 
   // rst_req rises a cycle ahead of run_req and is held until the echo shows the run, so the fclk side
   // sees it no later than the run request. While run_req is 0 it is set only just before a raise.
+  // The cfgclk reset clears it a cycle after run_req, so that it also covers the run request's fall
+  // at any fclk period.
   always_ff @(posedge clk) begin
     if (rst) begin
-      rst_req <= 1'b0;
+      rst_req <= rst_req & run_req;
     end else if (run_req) begin
       rst_req <= rst_req & ~echo_seen;
     end else begin
