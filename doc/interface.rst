@@ -8,8 +8,7 @@ outcome wherever two requests can meet. The design behind it is described in :do
 
 Both tops, ``efpga_top`` (2 x 4 tiles, 864 frames) and ``efpga_top_4x4`` (4 x 4 tiles, 1,728
 frames), have these ports and this behaviour. They differ only in the number of frames, which sets
-the range checks of a load and of a single-frame write, and in ID. The 4 x 4 has the configuration
-lock of release 1.3.
+the range checks of a load and of a single-frame write, and in ID. Both have the configuration lock.
 
 Conventions
 -----------
@@ -199,8 +198,10 @@ The stream format and its checks are given in the specification's bitstream sect
 Loads
 ~~~~~
 
-The first word taken while the loader is idle is header word H0. Its acceptance clears the three
-load counters, whatever its value. A correct H0 sets LOADING, which stays 1 until the load ends. The
+The loader takes each stream word from the skid buffer, one edge after the port takes it when the
+loader is waiting for it. The first word that the loader takes while idle is header word H0. That
+edge clears the three load counters, whatever the word, and a correct H0 sets LOADING from it until
+the load ends. Elsewhere in this document, the edge that takes H0 is this edge of the loader. The
 load ends at exactly one edge, in one of three ways:
 
 .. list-table::
@@ -214,8 +215,8 @@ load ends at exactly one edge, in one of three ways:
        word
      - VALID = 1, restart with fabric reset pending
    * - error
-     - the edge that detects it. A codeword error is detected only after every frame of the earlier
-       codewords has been sent
+     - the edge that detects it. A codeword error is detected only at an edge at which every frame
+       of the earlier codewords has been sent, the last one possibly at that edge
      - ERROR set, VALID unchanged by a header error and 0 after the header
    * - abort
      - the edge that accepts ABORT
@@ -225,9 +226,10 @@ When H2 passes the header checks, VALID is cleared, the fabric is stopped, and f
 most one per cycle from the edge after the stop is acknowledged (STOPPED). A frame is sent at the edge
 at which the frame-bus register takes it. It is in its latches half a cfgclk period after the next
 edge. After an error or an abort, no frame is sent after the ending edge. Frames sent up to and
-including that edge are written, and the configuration latches keep them. A stream error can send
+including that edge are written, and the configuration latches keep them. A codeword error can send
 the last frame of the earlier codewords at its own edge, while an ABORT or a refused single-frame
-write sends no frame at the edge that accepts it.
+write sends no frame at the edge that accepts it. Where a frame of the earlier codewords is still to
+be sent at that edge, no codeword is judged there, and the load ends with ABORTED or REFUSED.
 
 While ERROR is not 0, every stream word is taken (``cfg_ready`` = 1 unless LOCK is 1) and dropped, and no load starts,
 whatever any length field says. Words in the skid buffer and the bit window at the ending edge are
@@ -296,7 +298,7 @@ read-only registers are acknowledged and ignored.
    * - 0x000
      - ID
      - RO
-     - 0x45460402 (0x45460302 and 0x45460502 at three and five clusters), 0x45461402 on efpga_top_4x4
+     - 0x45460403 (0x45460303 and 0x45460503 at three and five clusters), 0x45461403 on efpga_top_4x4
    * - 0x001
      - CONTROL
      - RW, W1 commands
@@ -345,8 +347,8 @@ ID
    * - [11:8]
      - CLUSTERS
    * - [7:0]
-     - revision: on efpga_top 0x02 from release 1.3 (0x01 in release 1.2), on efpga_top_4x4 0x02.
-       The configuration lock exists from revision 0x02 on both
+     - revision, 0x03 on both tops. efpga_top read 0x01 in release 1.2 and 0x02 in release 1.3.
+       The configuration lock exists from revision 0x02
 
 CONTROL
 ~~~~~~~
@@ -411,7 +413,8 @@ STATUS
    * - 0
      - LOADING
      - 0
-     - a load runs, from the edge that takes a correct H0 to the edge at which the load ends
+     - a load runs, from the edge at which the loader takes a correct H0 to the edge at which the
+       load ends
    * - 1
      - VALID
      - 0
@@ -474,7 +477,8 @@ ERROR[3:0] holds the first error since the last CLEAR or reset. Bits 31:4 read 0
      - a run would pass the last frame of the load
    * - 6
      - SHORT
-     - the payload ends before the last frame
+     - the payload ends before the last frame. A codeword cut off by the end of the payload gives
+       SHORT, even where its prefix alone would pass the last frame
    * - 7
      - ABORTED
      - ABORT accepted during a load
@@ -485,8 +489,8 @@ ERROR[3:0] holds the first error since the last CLEAR or reset. Bits 31:4 read 0
 Load counters
 ~~~~~~~~~~~~~
 
-LOAD_WORDS, LOAD_FRAMES and LOAD_CYCLES are 32-bit counters, cleared at the edge that takes H0 and
-held from the edge at which the load ends until the next H0.
+LOAD_WORDS, LOAD_FRAMES and LOAD_CYCLES are 32-bit counters, cleared at the edge at which the loader
+takes H0 and held from the edge at which the load ends until the next H0.
 
 .. list-table::
    :header-rows: 1
@@ -494,12 +498,13 @@ held from the edge at which the load ends until the next H0.
    * - register
      - counts
    * - LOAD_WORDS
-     - stream words taken from H0 up to and including the ending edge (dropped words are not counted)
+     - stream words that the loader has taken from H0 up to and including the ending edge (dropped
+       words are not counted), so during a load it can trail the port by two words
    * - LOAD_FRAMES
      - frames sent by the load
    * - LOAD_CYCLES
-     - cfgclk edges after the edge that takes H0, up to and including the ending edge. It stops at
-       0xFFFFFFFF
+     - cfgclk edges after the edge at which the loader takes H0, up to and including the ending
+       edge. It stops at 0xFFFFFFFF
 
 A completed raw load of n frames gives LOAD_WORDS = n + 3 and LOAD_FRAMES = n. The throughput
 figure is LOAD_CYCLES / LOAD_WORDS for a raw load of the whole fabric, at most 1.05.
@@ -581,7 +586,9 @@ Where requests meet
        reset
    * - single-frame write at the edge that takes H0
      - performed when its other conditions hold, since no load ran before the edge. Its frame is
-       sent before any frame of the load, and a later write of the same frame by the load is final
+       sent before any frame of the load, and a later write of the same frame by the load is final.
+       If it is refused, ERROR = REFUSED ends at that edge the load that H0 begins, so LOADING never
+       reads 1, and LOAD_WORDS, LOAD_FRAMES and LOAD_CYCLES read 1, 0 and 0
    * - ABORT during a load, after the header
      - ERROR = ABORTED. Frames sent up to that edge stay, VALID stays 0, the fabric stays stopped,
        and the rest of the stream is dropped until CLEAR
@@ -593,7 +600,8 @@ Where requests meet
    * - ABORT with no load running
      - ignored
    * - ABORT at the edge at which the stream gives an error
-     - the stream's error is kept (lower code)
+     - the stream's error is kept (lower code). A codeword error arises at that edge only when every
+       frame of the earlier codewords was sent before it (see Loads)
    * - error with words still queued
      - words in the skid buffer and the bit window are dropped and not counted. The host's further
        words are taken and dropped until CLEAR. No frame is sent after the error edge
@@ -610,6 +618,10 @@ Where requests meet
        same
    * - START on a running fabric
      - the fabric stops and restarts with a fabric reset
+   * - START while a start is under way
+     - the start completes, with its fabric reset if it has one, then the fabric stops and restarts
+       with a further fabric reset. STATUS reads RUNNING for one cycle between the two. A START
+       accepted before ``run_req`` rises joins the start, which then begins with a fabric reset
    * - START with RUN = 0, or a load completing with RUN = 0
      - VALID = 1 and a restart with fabric reset is pending. The fabric starts, with the reset, when
        RUN is set
@@ -619,7 +631,9 @@ Where requests meet
      - the fabric stops after its current edge and resumes without reset, with user state and phase
        kept. If RUN is set again before the stop is acknowledged, the stop completes first
    * - RUN cleared during a fabric reset
-     - the fabric reset completes its four edges, then the fabric stops. It resumes with fphase = 0
+     - the fabric reset completes its four edges, then the fabric stops as when RUN is cleared on a
+       running fabric, after a few more edges at the rated clocks. It resumes without reset, with
+       fphase continuing its alternation
    * - LOCK set at the edge at which a stream word is taken
      - the word is taken, since ``cfg_ready`` was 1 in the cycle before the edge, and LOCK is set,
        since LOADING was 0. The loader goes on with the words taken up to that edge. If they begin a
@@ -649,6 +663,11 @@ Where requests meet
        that falls in a reset cycle is not given, so the host repeats the transfer after the reset
    * - cfgclk reset while the fabric runs
      - the fabric stops and stays stopped until a completed load or START
+   * - cfgclk reset while a start is under way
+     - depending on whether the fclk side took the run request before the reset, the fabric runs no
+       edge, or it starts and then stops as when the reset meets a running fabric. If the start is a
+       restart with fabric reset, the fabric reset runs all four edges before the stop. The fabric
+       stays stopped until a completed load or START
    * - fclk reset while the fabric runs
      - the fabric clock stops, fabric I/O registers and fphase are 0, and when the reset ends the
        fabric restarts with a fabric reset if the run request is still 1
