@@ -710,8 +710,10 @@ edge, ``cfg_ready`` while words are dropped, and a clean load after CLEAR.
        below 4 ns
      - a bench case at ``+period_ns=4.5`` with ``run_req`` delayed into clock control by 0.5 ns more
        than ``rst_req``, the cfgclk reset at every edge after a START and after a load's last word
-     - open: 61 of 2,700 review runs fail on 3431f10, all at 4.2 ns and above and all with
-       ``run_req`` the later of the two. None of 2,700 fail with the change
+     - fixed at 3e6cbe8 by the reset rule proposed here. 61 of 2,700 review runs failed on 3431f10,
+       all at 4.2 ns and above and all with ``run_req`` the later of the two, and none of 2,700 with
+       the change. The bench case at 4.5 ns is not written: the project's bench runs the restart
+       sweep at the rated clocks only
    * - G2
      - The specification still describes the old crossing. Section Fabric clock control says that
        the fclk side samples ``rst_req`` without a synchronizer because it is stable until the echo
@@ -723,7 +725,7 @@ edge, ``cfg_ready`` while words are dropped, and a clean load after CLEAR.
      - the two sections state the synchronizer, the STOPPED decision on the synchronized copy or
        needs_init, and the setting of needs_init by the synchronized rise while stopped
      - the text
-     - open
+     - fixed in the specification, sections Fabric clock control and Clocks and modes (6693265)
    * - G3
      - Neither repair has a test. tb/ and model/ are unchanged since 020531a, the reset tests still
        assert the cfgclk reset only at even offsets after a START, and the errors test aborts a raw
@@ -736,7 +738,8 @@ edge, ``cfg_ready`` while words are dropped, and a clean load after CLEAR.
        ABORT and a refused FRAME_DATA write at every edge around a codeword decision, checking ERROR
        against LOAD_FRAMES. Both must fail on 006149a
      - the bench on 006149a and on the repaired RTL
-     - open
+     - fixed: both tests fail on 006149a and pass on the repaired RTL (run record "Testbench: the
+       restart request and the halted codeword")
    * - G4
      - After ABORT or a refused single-frame write in a raw load, LOAD_WORDS is now one lower
        whenever a payload word waits at the ending edge. A raw load of six frames from frame 100 with
@@ -747,7 +750,7 @@ edge, ``cfg_ready`` while words are dropped, and a clean load after CLEAR.
      - none in the RTL. The release notes name the change, since software that reads LOAD_WORDS
        after an abort sees it
      - the review's raw-load runs with ABORT at every edge
-     - open
+     - stated in the release notes, section Release 1.5
 
 Cases worked with no fault: at fclk 1.111 and 2.7 ns no review run leaves clock control able to run
 an edge without ``frst`` (900 runs, every skew). Each crossing is bounded to one fclk period with no

@@ -569,11 +569,11 @@ clock_summary cfgclk $configuration_latency
 report_worst_slack -max
 report_worst_slack -min
 
+# timing repair at the slow and the fast corner, setup with scan_en held at 0 as in operation
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
 # Shift paths get hold repair too, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]
-
-# timing repair at the slow and the fast corner
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

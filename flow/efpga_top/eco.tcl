@@ -20,7 +20,6 @@ proc worst_hold {} {
 
 puts "eco: before"
 worst_hold
-set setup_before [sta::worst_slack -max -corner [lindex $::corners 0]]
 
 # scan_en is left free, as in the clock tree stage, and the scan ports get the budgets of the global
 # route stage: the scan inputs the room of shift mode, and scan_en the minimum of its shift budget
@@ -38,56 +37,35 @@ set_false_path -setup -from [get_ports scan_en]
 puts "eco: before, scan_en free"
 set hold_before [worst_hold]
 
-# Repair runs only where hold is short of the trigger at a corner, or functional setup at the slow
-# corner. The routed database is passed on as it was read otherwise, since extraction drops the
-# router's patches.
-if {$hold_before >= $eco_hold_trigger && $setup_before >= $eco_setup_trigger} {
+# Repair runs only where hold is short of the trigger at a corner. The routed database is passed
+# on as it was read otherwise, since extraction drops the router's patches.
+if {$hold_before >= $eco_hold_trigger} {
   puts "eco: nothing to repair"
   file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
 }
 
-# cells as routed, with their masters
+# cells as routed
+# They are locked, so that only new hold buffers are placed and only their nets are routed again.
 set routed_cells {}
-set routed_masters {}
 foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [$inst getPlacementStatus]
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-# setup repair at the slow corner with scan_en held, as in operation; the clock network stays as built
-if {$setup_before < $eco_setup_trigger} {
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
-  unset_case_analysis [get_ports scan_en]
-  puts "eco: after setup repair"
-  worst_hold
+  $inst setPlacementStatus LOCKED
 }
 
 # hold repair at both corners
-if {[worst_hold] < $eco_hold_trigger} {
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
-}
-
-# Only new and resized cells are legalized; every other cell is locked where it was routed.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 dict for {name status} $routed_cells {
   [$block findInst $name] setPlacementStatus $status
 }
 
-# Nets on a new or resized cell lose their wires, and the router joins them again.
+# Nets on a new cell lose their wires, and the router joins them again.
 set changed_nets {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $routed_cells [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

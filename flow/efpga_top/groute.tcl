@@ -15,12 +15,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on the routed estimate, scan_en free as in the clock tree stage
-unset_case_analysis [get_ports scan_en]
+# repair on the routed estimate
 # The routed slews of the long nets come out up to half as much again as the estimate here (the
 # frame bus inverters at 389 ps against the 320 ps limit after a 20% margin), so the margin is wide.
 repair_design -slew_margin 50 -cap_margin 20
+# Setup is repaired with scan_en held at 0, as in operation. With it free, the scan paths at the
+# functional periods, which shift mode times at its own period, stay the worst and the resizer left
+# the register port's paths into the loader's word counter 55 ps short.
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+# hold with scan_en free, as in the clock tree stage
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $route_hold_margin
 
 # The scan ports get 1.0 ns of the fabric cycle outside shift, where scan_en holds them off, which

@@ -86,10 +86,6 @@ set hold_margin 20
 set route_hold_margin 30
 set eco_hold_trigger 5.0
 set eco_hold_margin 10
-# Setup at SS is repaired on the routed database too where it is short of the trigger. The paths from
-# the register port through halt into the loader's counters were 35 ps short after routing.
-set eco_setup_trigger 5.0
-set eco_setup_margin 15
 set min_routing_layer M2
 set max_routing_layer M7
 
