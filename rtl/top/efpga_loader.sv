@@ -81,6 +81,7 @@ module efpga_loader
   logic [10:0] src_count;
   logic        src_go;
   logic        src_ready;
+  logic        src_sent;
   logic        emit;
   logic        load_src;
 
@@ -154,9 +155,14 @@ module efpga_loader
 
   // frame source, one word per cycle once the fabric is stopped
   assign src_go = in_load & src_valid & stopped;
-  assign src_ready = ~src_valid | (emit & (src_count == 11'd1));
+  assign src_ready = ~src_valid | (src_go & (src_count == 11'd1));
   assign halt = clear_ok | (loading & (abort | refuse));
   assign emit = src_go & ~halt;
+
+  // A codeword is judged only once the last frame of the one before has been sent, so an edge that
+  // halts that frame judges none. The raw payload and the word count keep src_ready, which leaves
+  // the register port's decodes off the counter's carry chain.
+  assign src_sent = ~src_valid | (emit & (src_count == 11'd1));
 
   // raw payload
   assign raw_take = in_load & ~coded & word_valid & src_ready & (words_left != 20'd0);
@@ -180,7 +186,7 @@ module efpga_loader
   );
 
   assign decoding = in_load & coded & (decode_left != 12'd0);
-  assign decide = decoding & src_ready & (deep | (words_left == 20'd0));
+  assign decide = decoding & src_sent & (deep | (words_left == 20'd0));
   assign run_words = 11'd1 << head_exponent;
   assign bad_prefix = decide & head_bad;
   assign short = decide & ~head_bad & ~head_complete;
