@@ -747,10 +747,11 @@ edge, ``cfg_ready`` while words are dropped, and a clean load after CLEAR.
        LOAD_WORDS = 6 on 020531a and LOAD_WORDS = 5 on 3431f10, since the waiting word is no longer
        taken at the ending edge but dropped with the skid buffer. Both meet the interface's rule
      - low
-     - none in the RTL. The release notes name the change, since software that reads LOAD_WORDS
-       after an abort sees it
-     - the review's raw-load runs with ABORT at every edge
-     - stated in the release notes, section Release 1.5
+     - the raw payload and the word count keep ``src_ready`` from ``src_go``, and only the codeword
+       decision waits for the halted frame (``src_sent``), which also keeps the register port's
+       decodes off the word counter's carry chain
+     - the bench's errors run, whose raw aborts read LOAD_WORDS
+     - fixed: LOAD_WORDS counts as before the repair
 
 Cases worked with no fault: at fclk 1.111 and 2.7 ns no review run leaves clock control able to run
 an edge without ``frst`` (900 runs, every skew). Each crossing is bounded to one fclk period with no
