@@ -750,8 +750,8 @@ edge, ``cfg_ready`` while words are dropped, and a clean load after CLEAR.
      - the raw payload and the word count keep ``src_ready`` from ``src_go``, and only the codeword
        decision waits for the halted frame (``src_sent``), which also keeps the register port's
        decodes off the word counter's carry chain
-     - the bench's errors run, whose raw aborts read LOAD_WORDS
-     - fixed: LOAD_WORDS counts as before the repair
+     - the bench, which passes on the change; the review's raw-load runs were not made again on it
+     - fixed: LOAD_WORDS counts as before the repair, by reading of the RTL
 
 Cases worked with no fault: at fclk 1.111 and 2.7 ns no review run leaves clock control able to run
 an edge without ``frst`` (900 runs, every skew). Each crossing is bounded to one fclk period with no
