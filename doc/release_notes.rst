@@ -1,15 +1,55 @@
 Release notes
 =============
 
-Release 1.4 (in progress)
--------------------------
+Release 1.5
+-----------
 
-Release 1.4 adds a second top, ``efpga_top_4x4``: sixteen copies of the released tile in four rows
-of four, 1,024 LUT4s, with the same clocks, modes, ports, interfaces and targets as ``efpga_top``
-and release 1.3's function, the configuration lock (specification, section Derivative
-efpga_top_4x4). The tile and the 2 x 4 top, its base and its ECO, stay as released. Release 1.4 is
-not signed off: the derivative has no routed layout that meets its targets yet, and neither its
-sign-off nor the release run has been made.
+Release 1.5 repairs two faults of the released RTL and lays the 2 x 4 top out anew from its sources.
+The tile is not changed: its stage outputs are byte-equal to release 1.3's. The configuration lock of
+release 1.3, made there in metal on spare cells, is now part of the sources, and ID[7:0] reads 0x03
+on both tops.
+
+What is new
+~~~~~~~~~~~
+
+- A cfgclk reset during a restart with fabric reset no longer lets the fabric run edges without
+  ``frst``. ``rst_req`` enters fclk through a two-flop synchronizer of its own, its rise sets
+  ``needs_init`` while clock control is stopped, and the cfgclk reset clears it a cycle after
+  ``run_req``. The fabric then runs either no edge or its complete fabric reset (specification,
+  section Fabric clock control). The top's crossing constraints and the sign-off crossing entry treat
+  ``rst_req`` as a synchronized crossing.
+- An ABORT or a refused single-frame write at the edge that holds back the last frame of a codeword
+  now ends the load with ABORTED or REFUSED and LOAD_FRAMES counting the frames sent. The codeword
+  decision waits for that frame (``src_sent``), so a codeword error wins only at an edge at which
+  every frame of the earlier codewords has been sent (interface, section Loads). Raw loads and
+  LOAD_WORDS behave as in release 1.3.
+- ID reads 0x45460403 (0x45460303 and 0x45460503 at three and five clusters) and 0x45461403 on the
+  4 x 4. Software that enables the lock at revision 0x02 or above does so on both.
+- The model allows either the halt's code with at most the frames of the earlier codewords, or the
+  stream's error with all of them. The testbench sweeps ABORT and refused writes across codeword
+  decisions (``+test=errors``) and the cfgclk reset across restarts (``+test=handshake``). Both tests
+  fail on the RTL before the repair (run record "Testbench: the restart request and the halted
+  codeword").
+- The design review of the repairs (design review, section Repairs of release 1.5) found four
+  faults, all fixed.
+- The interface and the specification state six rules that they had left open: the loader takes
+  each word one edge after the port, START while a start is under way, how soon ``run_req`` follows
+  VALID and RUN, RUN cleared during a fabric reset, a refused write at the edge that takes H0, and a
+  run cut off by the end of the payload.
+- The flow repairs setup at the clock tree and global route stages with ``scan_en`` held at 0, as in
+  operation, and hold with it free.
+- The release 1.3 ECO is no longer built. eco/, with its patch, scripts and sign-off configuration
+  signoff/efpga_top_eco.toml, stays in the tree and runs at commit c87d5e1.
+
+Release 1.4 (not released)
+--------------------------
+
+Release 1.4 was to add a second top, ``efpga_top_4x4``: sixteen copies of the released tile in four
+rows of four, 1,024 LUT4s, with the same clocks, modes, ports, interfaces and targets as
+``efpga_top`` (specification, section Derivative efpga_top_4x4). Its sources, model and bench are in
+the tree and carry the repairs of release 1.5, and CI runs its bench, synthesis and early sign-off.
+It is not released: it has no routed layout that meets its targets, and its sign-off steps run only
+with ``SIGNOFF_4X4=1``.
 
 What has landed
 ~~~~~~~~~~~~~~~

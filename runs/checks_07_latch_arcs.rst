@@ -127,3 +127,17 @@ time, with its log and table still empty. It ended at 18:24:15, 4 h 0 min after 
 written neither, and sign-off went on to the audit of load SS. That one had also written nothing
 after 1 h 14 min of processor time, when the run was stopped at 19:38. The cut stays, the tool row
 stays in signoff/pending, and ``make borrow`` still stands in (worst 22.6 ps of 60 at load SS).
+
+Tried a seventh time
+--------------------
+
+With signoff still 1.6d, the row was tried again on 2026-12-29 on the tile of release 1.5's build,
+whose stage outputs are byte-equal to release 1.3's, in a scratch copy of commit 2dbf2a0 with the same
+line commented out::
+
+   signoff run signoff/efpga_tile.toml --only sdc -j 1
+
+The run started at 00:22 UTC on one core. The constraint audit of func SS started at 00:28 and had
+written neither its log nor its table after 1 h 50 min of wall time and 1 h 55 min of processor time,
+when it was stopped at 02:18 to free the core for the top's hand-off. The cut stays, the tool row
+stays in signoff/pending, and ``make borrow`` stands in.
