@@ -466,3 +466,33 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 22 (stopped)
      - 1,406.3
      - 11,659
+   * - Testbench: the restart request and the halted codeword
+     - top
+     - bench, coverage and mutants at RTL; the new tests fail before the repair and pass after it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - Top: the layout of release 1.5 (``src_ready`` from ``emit``)
+     - top
+     - routed, ECO found nothing to repair (extracted, func)
+     - -34.8
+     - -70.9
+     - +15.9
+     - 0
+     - 0
+     - \-
+     - \-
+   * - Top: the layout of release 1.5 (``src_sent``)
+     - top
+     - routed and final; top sign-off without rebuilt, levels and faults
+     - +15.3 (extracted, func)
+     - 0
+     - +21.0
+     - 0
+     - 0
+     - \-
+     - \-

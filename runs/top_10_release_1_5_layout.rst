@@ -1,0 +1,87 @@
+Top: the layout of release 1.5
+==============================
+
+Release 1.5 lays the 2 x 4 top out anew from its sources, which now hold the configuration lock and
+the two repairs (release notes, section Release 1.5). The tile was rebuilt first from an empty
+build and its 19 stage outputs, views included, are byte-equal to those of
+runs/digests/release_1.3.txt. The top's flow ran with 4 threads on 4 cores.
+
+First layout: the register port into the word counter
+-----------------------------------------------------
+
+The first build, from commit 3e6cbe8, routed without violations but missed setup at SS::
+
+   eco: SS setup -34.8 hold 53.4
+   eco: FF setup 436.8 hold 15.9
+
+The path ran from ``reg_addr[2]`` through the register port's decode of ABORT and the refused
+FRAME_DATA write, through ``halt`` and ``src_ready`` into the enable of ``load_words``. The repair
+had built ``src_ready`` from ``emit``, which took ``halt`` into the raw payload's word take and so
+into the counter's enable, and synthesis folds that enable into the counter's carry chain: eight
+OR gates in series after the decode (OR5x1, OR4x1, OR3x1 and OR4x1 cells of ``u_loader``, 330 ps).
+The capture flops also sat 82 ps earlier in the cfgclk tree than the registers that set the port's
+reference.
+
+Two fixes in the flow were tried and dropped:
+
+- Setup sizing on the routed database in the ECO stage. With buffering, the resizer stopped on
+  RSZ-0074 (no global routes on a routed database). Swapping masters before the incremental route
+  crashed in its callback. Sizing alone after ``global_route -start_incremental`` reached +5.3 ps
+  with 17 cells resized, but the detailed route that followed ended with 273,406 violations and a
+  broken net (``fio_in[19]``). The ECO stage keeps to hold repair.
+- Setup repair with ``scan_en`` held at 0 at the clock tree and global route stages, where it had
+  run with ``scan_en`` free and so had the scan paths at the functional periods as its worst. This
+  is kept (commit e182652). It took the clock tree stage to +6.1 ps, but at global route the hold
+  repair on the register port's inputs put its buffers on the same path, and setup ended at
+  -52.3 ps.
+
+Fix in the RTL
+--------------
+
+Only the codeword decision needs to wait for the halted frame. The loaders now build ``decide`` from
+``src_sent`` (from ``emit``), and the raw payload and the word count keep ``src_ready`` from
+``src_go``, as before the repair. This takes the register port's decodes off the counter's carry
+chain, and a raw load that a halt ends counts its words as in release 1.3 (design review G4). The
+bench passes on it (lock, design, bench of both tops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup at global route (SS, estimate)
+     - routed setup SS (func, extracted)
+     - routed hold FF
+   * - ``src_ready`` from ``emit``
+     - -55.1 ps
+     - -34.8 ps
+     - +15.9 ps
+   * - the same, setup repaired with ``scan_en`` held
+     - -52.3 ps
+     - not routed
+     - \-
+   * - ``src_sent`` for the decision alone
+     - -1.1 ps (``frst`` to tile (3,1))
+     - +15.3 ps
+     - +21.0 ps
+
+The last build routed with no violation (``Number of violations = 0``) and its ECO stage found
+nothing to repair.
+
+Sign-off of the top
+-------------------
+
+The top was judged at commit FIGCOMMIT with every group but rebuilt, levels, faults, record,
+coverage and mutants, since the hand-off views were still being written::
+
+   signoff run signoff/efpga_top.toml --only lock,design,bench,gatesim,size,equiv,rtl,structure,
+     crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,
+     clocks,electrical,sdc,constrained,exceptions,goals -j 5
+
+TOPRESULTS
+
+The slew miss is on net ``net702``, a buffer (``wire704``, BUFx24) that drives ``scan_en`` to the
+root clock gate's SE pin and to the fabric I/O registers along the south strip. Its routed wire is
+longer than the global route estimate on which the design repair ran. It is listed in
+signoff/pending. Not run on this layout: the top's rebuilt, levels and faults checks, the project's
+checks (skew, pulse width, IR sum, scan shift, four-state, flat timing, mode power, views, spares),
+and the release run from an empty build.
