@@ -10,8 +10,8 @@
 #   set_false_path -hold -from <cell *u_run_ctrl*run_req*> -to <cell *u_run_sync.stage1*>
 #   set_max_delay 10000 -ignore_clock_latency -from <cell *u_clock_ctrl*echo*> -to <cell *u_echo_sync.stage1*>
 #   set_false_path -hold -from <cell *u_clock_ctrl*echo*> -to <cell *u_echo_sync.stage1*>
-#   set_max_delay 10000 -ignore_clock_latency -from <cell *u_run_ctrl*rst_req*> -to [get_clocks fclk]
-#   set_false_path -hold -from <cell *u_run_ctrl*rst_req*> -to [get_clocks fclk]
+#   set_max_delay 10000 -ignore_clock_latency -from <cell *u_run_ctrl*rst_req*> -to <cell *u_reset_req_sync.stage1*>
+#   set_false_path -hold -from <cell *u_run_ctrl*rst_req*> -to <cell *u_reset_req_sync.stage1*>
 #   set_max_delay 20000 -ignore_clock_latency -from <pin *u_tile/cfgclk> -through <pin *u_tile/chan_*_out*> -to [get_clocks fclk]
 #   set_false_path -hold -from <pin *u_tile/cfgclk> -through <pin *u_tile/chan_*_out*> -to [get_clocks fclk]
 #   set_multicycle_path -setup 2 -through <pin *u_rep.u_rep/Y>
@@ -24,12 +24,12 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 }
 
 # port references, the register clock pins from which the budgets count, by corner
-#   reference SS fclk u_fabric_io/fio_out[66]$_SDFFE_PP0P_/CLK
-#   reference SS cfgclk u_loader/frame_data[23]$_SDFFE_PP0P_/CLK
-#   reference TT fclk u_fabric_io/fabric_in[75]$_SDFF_PP0_/CLK
-#   reference TT cfgclk u_loader/load_cycles[27]$_SDFFE_PP0P_/CLK
-#   reference FF fclk u_fabric_io/fabric_in[3]$_SDFF_PP0_/CLK
-#   reference FF cfgclk u_loader/words_left[6]$_DFFE_PP_/CLK
+#   reference SS fclk u_fabric_io/fio_out[22]$_SDFFE_PP0P_/CLK
+#   reference SS cfgclk u_regport/rdata[2]$_SDFF_PP0_/CLK
+#   reference TT fclk u_fabric_io/fabric_in[19]$_SDFF_PP0_/CLK
+#   reference TT cfgclk u_loader/decode_left[10]$_DFFE_PP_/CLK
+#   reference FF fclk u_fabric_io/fabric_in[19]$_SDFF_PP0_/CLK
+#   reference FF cfgclk u_loader/load_frames[1]$_SDFFE_PP0P_/CLK
 # timing views of this mode, to read with this file at the same corner: the late view for setup
 # (read_liberty -max) and the early view for hold (read_liberty -min)
 #   view SS late efpga_top_shift_SS_late.lib
@@ -40,9 +40,9 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 #   view FF early efpga_top_shift_FF_early.lib
 # clock arrival at the port references (ps, late and early)
 set ::efpga_top_references {
-  SS {cfgclk {612.46 598.67} fclk {606.61 593.22}}
-  TT {cfgclk {427.20 418.02} fclk {440.26 430.38}}
-  FF {cfgclk {321.25 314.47} fclk {343.49 335.70}}
+  SS {cfgclk {615.62 601.25} fclk {616.09 603.13}}
+  TT {cfgclk {429.01 420.22} fclk {450.30 440.92}}
+  FF {cfgclk {322.73 316.25} fclk {353.70 346.48}}
 }
 
 create_clock -name fclk -period 10000 [get_ports fclk]
