@@ -41,6 +41,52 @@ What is new
 - The release 1.3 ECO is no longer built. eco/, with its patch, scripts and sign-off configuration
   signoff/efpga_top_eco.toml, stays in the tree and runs at commit c87d5e1.
 
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - run
+   * - tile stage outputs
+     - 19 of 19 byte-equal to release 1.3's
+     - ``make tile-views`` from an empty build, compared with runs/digests/release_1.3.txt
+   * - top setup at SS, hold at FF, every mode
+     - +15.3 ps, +21.0 ps
+     - ``signoff run signoff/efpga_top.toml --only`` every group but rebuilt, levels, faults, record,
+       coverage and mutants, at commit dec6fb2
+   * - top slew at the root gate's SE pin
+     - 325.1 ps at SS, 330.2 ps at FF (limit 320 ps)
+     - the same run, check electrical
+   * - top cfgclk port skew
+     - 373.1 ps at SS (limit 100 ps), ``u_cfg_reset.rst``
+     - the same run, check clocks
+   * - hand-off views against the layout
+     - top 29 of 29, tile 3 of 3
+     - ``signoff run ... --only rebuilt`` at commit 1d0c2b6 and later
+   * - bench, coverage, mutants of efpga_top
+     - 12 of 12 items, 100%, 29 of 30
+     - ``--only lock,design,bench,coverage,mutants`` at commit 3e6cbe8 with the new tests
+   * - bench of efpga_top_4x4
+     - 12 of 12 items
+     - ``--only lock,design,bench`` at commit da952b5
+
+The top's layout and its runs are in run record "Top: the layout of release 1.5".
+
+Open
+~~~~
+
+- The slew of ``scan_en`` at the root clock gate and the cfgclk port skew of ``u_cfg_reset.rst``,
+  both in signoff/pending.
+- The top's levels and faults checks, the project's checks (skew, pulse width, IR sum, scan shift,
+  four-state, flat timing, mode power, spares) and ``make signoff`` have not been run on the release
+  1.5 layout, and the release run from an empty build has not been made.
+- The mutants of efpga_top have not been run on the loaders of commit da952b5.
+- The integration notes' figures and the committed IR pictures are still release 1.3's.
+- The items open at release 1.3 stay open.
+
 Release 1.4 (not released)
 --------------------------
 

@@ -70,14 +70,33 @@ nothing to repair.
 Sign-off of the top
 -------------------
 
-The top was judged at commit FIGCOMMIT with every group but rebuilt, levels, faults, record,
+The top was judged at commit dec6fb2 with every group but rebuilt, levels, faults, record,
 coverage and mutants, since the hand-off views were still being written::
 
    signoff run signoff/efpga_top.toml --only lock,design,bench,gatesim,size,equiv,rtl,structure,
      crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,
      clocks,electrical,sdc,constrained,exceptions,goals -j 5
 
-TOPRESULTS
+Its lines, in the order printed::
+
+   PASS  lock, size, structure, placement, design, crossings (11 of 11), grid, equiv (6 of 6),
+         parasitics, slack (45 of 45), corners, lvs (7 of 7), macros, routing, rtl, bench (12 of 12),
+         power, exceptions, constrained, sdc, ir, gatesim (16 of 16)
+   N/A   antenna      the kit has no antenna rules
+   FAIL  electrical   10 of 19 items passed
+         fail slew/func/SS: 1 pins over; worst u_root_gate.u_icg/SE 0.3251 ns (at most 0.32)
+   FAIL  clocks       18 of 24 items passed
+         fail port_skew/func/SS/cfgclk: 0.37311 ns (at most 0.1), u_cfg_reset.rst$_DFF_P_/CLK at
+         0.3127, mean 0.6858; 1 of 451 port registers over
+
+Its worst slacks, from the timer's tables: setup +15.3 ps at SS and hold +21.0 ps at FF in func and
+load, and in shift setup +5,509 ps and hold +21.0 ps. After the hand-off views were written and
+committed, ``--only rebuilt`` passed 29 of 29 items at the top and 3 of 3 at the tile.
+
+The port skew miss is on ``u_cfg_reset.rst``, the cfgclk reset synchronizer's output flop, which
+gates ``cfg_ready`` and so counts as a port register. It is clocked at 312.7 ps at SS against a mean
+of 685.8 ps; why the clock tree stage left it off the delayed branch of the other port registers is
+not yet found.
 
 The slew miss is on net ``net702``, a buffer (``wire704``, BUFx24) that drives ``scan_en`` to the
 root clock gate's SE pin and to the fabric I/O registers along the south strip. Its routed wire is

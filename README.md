@@ -17,7 +17,7 @@ port blue, clock control purple, fabric I/O registers orange, repeaters green, c
 
 ## Targets and results
 
-Release 1.5 figures are from the runs of commit FIGCOMMIT (release notes, section Release 1.5): the top's
+Release 1.5 figures are from the runs of commit dec6fb2 (release notes, section Release 1.5): the top's
 flow, its sign-off run (`signoff run signoff/efpga_top.toml --only` every group but rebuilt, levels,
 faults, record, coverage and mutants), the tile's full sign-off and the bench runs. Release 1.3's are
 from its release run at commit 1615ee9. Timing is at SS for setup and FF for hold, with extracted
@@ -25,23 +25,24 @@ parasitics and 5% derates.
 
 | target | limit | release 1.5 | release 1.3 |
 |---|---|---|---|
-| setup and hold, every mode | met | TOPSLACK | top +26.3 ps, +23.5 ps |
+| setup and hold, every mode | met | top +15.3 ps, +21.0 ps | top +26.3 ps, +23.5 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | not met: scan_en at the root gate 325.1 ps (320) | met |
-| instances (estimates) | tile 22,000, top 10,000 | tile 23,497, top TOPCELLS | tile 23,497, top 9,847 |
+| cfgclk port skew | 100 ps | not met: 373.1 ps at SS (`u_cfg_reset.rst`) | met |
+| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile) | tile 23,497, top 9,847 |
 | tile sign-off | SIGNOFF PASS | TILEVERDICT | pass |
 | IR drop, power, DRC, LVS of the top | see limits | TOPLAYOUT | pass (top 0.78%, 52.11 mW) |
 | fclk skew, pulse width, IR sum, scan, four-state, flat timing | project checks | not run | pass |
 | bench, coverage, mutants | 40 s, 90%, 26 of 30 | 25.2 s, 100%, 29 of 30 (on 3e6cbe8) | 23.7 s, 100%, 29 of 30 |
 | load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
-| hand-off views and arc tables | held to the layout | written, not yet judged by sign-off | 18 views within 4.8 ps |
+| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top), 3 of 3 (tile) | 18 views within 4.8 ps |
 | spare cells | 2% of the top | placed by the flow, not counted | 190 (2.0%) |
 
 ## Status
 
 Release 1.5 is not signed off. Its top is routed with setup and hold met in every mode, but one pin
-of the `scan_en` net misses the slew limit by 5.1 ps, the top's rebuilt, levels and faults checks and
-the project's checks have not been run on it, and the release run from an empty build has not been
-made (signoff/pending and release notes, section Release 1.5). Release 1.3 stays signed off at
+of the `scan_en` net misses the slew limit by 5.1 ps and one port register of cfgclk misses the port
+skew limit (both in `signoff/pending`). The top's levels and faults checks, the project's checks and
+the release run from an empty build have not been run on it (release notes, section Release 1.5). Release 1.3 stays signed off at
 commit 1615ee9, and its ECO scripts and patch in eco/ run at commit c87d5e1. The 4 x 4 is not
 released: its sign-off steps run only with `SIGNOFF_4X4=1`.
 
