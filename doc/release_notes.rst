@@ -65,7 +65,7 @@ Figures
      - the same run, check clocks
    * - hand-off views against the layout
      - top 29 of 29, tile 3 of 3
-     - ``signoff run ... --only rebuilt`` at commit 1d0c2b6 and later
+     - ``signoff run ... --only rebuilt`` at commit c6d9eda
    * - bench, coverage, mutants of efpga_top
      - 12 of 12 items, 100%, 29 of 30
      - ``--only lock,design,bench,coverage,mutants`` at commit 3e6cbe8 with the new tests
