@@ -57,6 +57,9 @@ Figures
      - +15.3 ps, +21.0 ps
      - ``signoff run signoff/efpga_top.toml --only`` every group but rebuilt, levels, faults, record,
        coverage and mutants, at commit dec6fb2
+   * - top power at the virus load, IR drop, DRC
+     - 52.13 mW, 0.78%, 0 violations
+     - the same run (24 checks passed, clocks and electrical failed)
    * - top slew at the root gate's SE pin
      - 325.1 ps at SS, 330.2 ps at FF (limit 320 ps)
      - the same run, check electrical

@@ -488,11 +488,12 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - \-
    * - Top: the layout of release 1.5 (``src_sent``)
      - top
-     - routed and final; top sign-off without rebuilt, levels and faults
+     - routed and final; top sign-off without rebuilt, levels and faults: 24 passed, clocks and
+       electrical failed
      - +15.3 (extracted, func)
      - 0
      - +21.0
      - 0
      - 0
-     - \-
-     - \-
+     - 1,208.3
+     - 9,928

@@ -89,7 +89,14 @@ Its lines, in the order printed::
          fail port_skew/func/SS/cfgclk: 0.37311 ns (at most 0.1), u_cfg_reset.rst$_DFF_P_/CLK at
          0.3127, mean 0.6858; 1 of 451 port registers over
 
-Its worst slacks, from the timer's tables: setup +15.3 ps at SS and hold +21.0 ps at FF in func and
+   PASS  drc          3 of 3 items passed, 1893 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL efpga_top (not signed off): 24 passed; failed: clocks, electrical; not applicable:
+     antenna; not run: coverage, mutants, frozen, rebuilt, levels, faults, record
+
+Its figures include 7,776 synthesized and 9,928 placed cells, 98,878 um of wire, 52.13 mW at the
+virus load, an IR drop of 0.78% (4.9 mV) and 0 DRC violations. Its worst slacks, from the timer's
+tables: setup +15.3 ps at SS and hold +21.0 ps at FF in func and
 load, and in shift setup +5,509 ps and hold +21.0 ps. After the hand-off views were written and
 committed, ``--only rebuilt`` passed 29 of 29 items at the top and 3 of 3 at the tile.
 

@@ -19,7 +19,7 @@ port blue, clock control purple, fabric I/O registers orange, repeaters green, c
 
 Release 1.5 figures are from the runs of commit dec6fb2 (release notes, section Release 1.5): the top's
 flow, its sign-off run (`signoff run signoff/efpga_top.toml --only` every group but rebuilt, levels,
-faults, record, coverage and mutants), the tile's full sign-off and the bench runs. Release 1.3's are
+faults, record, coverage and mutants: 24 passed, clocks and electrical failed), the tile's full sign-off and the bench runs. Release 1.3's are
 from its release run at commit 1615ee9. Timing is at SS for setup and FF for hold, with extracted
 parasitics and 5% derates.
 
@@ -28,9 +28,9 @@ parasitics and 5% derates.
 | setup and hold, every mode | met | top +15.3 ps, +21.0 ps | top +26.3 ps, +23.5 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | not met: scan_en at the root gate 325.1 ps (320) | met |
 | cfgclk port skew | 100 ps | not met: 373.1 ps at SS (`u_cfg_reset.rst`) | met |
-| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile) | tile 23,497, top 9,847 |
+| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 9,928 | tile 23,497, top 9,847 |
 | tile sign-off | SIGNOFF PASS | TILEVERDICT | pass |
-| IR drop, power, DRC, LVS of the top | see limits | TOPLAYOUT | pass (top 0.78%, 52.11 mW) |
+| IR drop, power, DRC, LVS of the top | see limits | pass (top 0.78%, 52.13 mW, 0 DRC) | pass (top 0.78%, 52.11 mW) |
 | fclk skew, pulse width, IR sum, scan, four-state, flat timing | project checks | not run | pass |
 | bench, coverage, mutants | 40 s, 90%, 26 of 30 | 25.2 s, 100%, 29 of 30 (on 3e6cbe8) | 23.7 s, 100%, 29 of 30 |
 | load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
