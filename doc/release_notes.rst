@@ -70,13 +70,16 @@ Figures
      - top 29 of 29, tile 3 of 3
      - ``signoff run ... --only rebuilt`` at commit c6d9eda
    * - bench, coverage, mutants of efpga_top
-     - 12 of 12 items, 100%, 29 of 30
-     - ``--only lock,design,bench,coverage,mutants`` at commit 3e6cbe8 with the new tests
+     - 12 of 12 items, 100%, 29 of 30 (survivor 23, in signoff/pending)
+     - ``--only lock,design,bench,coverage,mutants`` at commit c6d9eda
    * - bench of efpga_top_4x4
      - 12 of 12 items
      - ``--only lock,design,bench`` at commit da952b5
 
-The top's layout and its runs are in run record "Top: the layout of release 1.5".
+The tile's full sign-off at commit 2dbf2a0 (``signoff run signoff/efpga_tile.toml -j 6``) had not
+finished when these notes were written. Every check that it had reported passed but rebuilt, which
+ran before the tile's arc tables were built and then passed 3 of 3 items in a run of its own. The
+top's layout and its runs are in run record "Top: the layout of release 1.5".
 
 Open
 ~~~~
@@ -86,7 +89,6 @@ Open
 - The top's levels and faults checks, the project's checks (skew, pulse width, IR sum, scan shift,
   four-state, flat timing, mode power, spares) and ``make signoff`` have not been run on the release
   1.5 layout, and the release run from an empty build has not been made.
-- The mutants of efpga_top have not been run on the loaders of commit da952b5.
 - The integration notes' figures and the committed IR pictures are still release 1.3's.
 - The items open at release 1.3 stay open.
 

@@ -29,10 +29,10 @@ parasitics and 5% derates.
 | slew, capacitance, fanout | Liberty and SDC limits | not met: scan_en at the root gate 325.1 ps (320) | met |
 | cfgclk port skew | 100 ps | not met: 373.1 ps at SS (`u_cfg_reset.rst`) | met |
 | instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 9,928 | tile 23,497, top 9,847 |
-| tile sign-off | SIGNOFF PASS | TILEVERDICT | pass |
+| tile sign-off | SIGNOFF PASS | not finished: 24 checks passed, rebuilt passed in a run of its own | pass |
 | IR drop, power, DRC, LVS of the top | see limits | pass (top 0.78%, 52.13 mW, 0 DRC) | pass (top 0.78%, 52.11 mW) |
 | fclk skew, pulse width, IR sum, scan, four-state, flat timing | project checks | not run | pass |
-| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 25.2 s, 100%, 29 of 30 (on 3e6cbe8) | 23.7 s, 100%, 29 of 30 |
+| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 23.8 s, 100%, 29 of 30 | 23.7 s, 100%, 29 of 30 |
 | load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
 | hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top), 3 of 3 (tile) | 18 views within 4.8 ps |
 | spare cells | 2% of the top | placed by the flow, not counted | 190 (2.0%) |
