@@ -549,6 +549,13 @@ clock_tree_synthesis -clk_nets "[$fabric_register_net getName] [$configuration_r
   -sink_clustering_max_diameter $leaf_diameter \
   -dont_use_dummy_load \
   -repair_clock_nets
+# The tree builder clones a net's driver for sinks beyond its longest wire and feeds the clone from the
+# driver's input, which would take them off the delayed register branch.
+foreach inst [$block getInsts] {
+  if {[string match clone_*_register_* [$inst getName]]} {
+    error "clock tree: the tree builder split the register branch at [$inst getName]"
+  }
+}
 join_stray_sinks $configuration_register_net
 detailed_placement
 

@@ -194,8 +194,30 @@ for {set i 0} {$i < $spare_clusters_south} {incr i} {
   spare_cluster spare_south_$i [list $x $south_y] [[$block findBTerm fclk] getNet] $scan_enable_net
 }
 
+# The cfgclk reset synchronizer drives the tiles' crst pins across the die, which pulled it out of the
+# west strip in both passes, into the channel beside the farthest tile, 270 um from the other cfgclk
+# flops. The clock tree builder then gave it a branch of its own straight from the port, 400 ps ahead
+# of the delayed register branch. It goes beside its reset port, one flop a row, and keeps that place
+# in the incremental pass. Its place is set ahead of the scan chains, which are ordered by place.
+set reset_pin [[lindex [[$block findBTerm cfgclk_rst_n] getBPins] 0] getBBox]
+set reset_x [expr {[$core xMin] + round(($west_edge - [$core xMin]) / 2.0 / 54) * 54}]
+set reset_y [expr {[$core yMin] + round((([$reset_pin yMin] + [$reset_pin yMax]) / 2.0 - [$core yMin]) / 270) * 270}]
+set held {}
+foreach name {u_cfg_reset.stage1$_DFF_P_ u_cfg_reset.rst$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cfgclk reset synchronizer: no flop $name"
+  }
+  $inst setLocation $reset_x [expr {$reset_y - 270 * [llength $held]}]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+
 source flow/efpga_top/scan_stitch.tcl
 global_placement -density 0.6 -pad_left 1 -pad_right 1 -incremental
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # The scan swap replaced every flop, which dropped the exceptions that name them, so the
 # constraints are read again.
