@@ -24,12 +24,12 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 }
 
 # port references, the register clock pins from which the budgets count, by corner
-#   reference SS fclk u_fabric_io/fio_out[22]$_SDFFE_PP0P_/CLK
-#   reference SS cfgclk u_regport/rdata[2]$_SDFF_PP0_/CLK
-#   reference TT fclk u_fabric_io/fabric_in[19]$_SDFF_PP0_/CLK
-#   reference TT cfgclk u_loader/decode_left[10]$_DFFE_PP_/CLK
-#   reference FF fclk u_fabric_io/fabric_in[19]$_SDFF_PP0_/CLK
-#   reference FF cfgclk u_loader/load_frames[1]$_SDFFE_PP0P_/CLK
+#   reference SS fclk spare_west_0_sdfhx1_1/CLK
+#   reference SS cfgclk u_loader/u_window.window[72]$_SDFF_PP0_/CLK
+#   reference TT fclk u_fabric_io/fabric_in[45]$_SDFF_PP0_/CLK
+#   reference TT cfgclk u_loader/u_window.window[52]$_SDFF_PP0_/CLK
+#   reference FF fclk u_fabric_io/fabric_in[65]$_SDFF_PP0_/CLK
+#   reference FF cfgclk u_regport/u_locate.slot[1]$_DFF_P_/CLK
 # timing views of this mode, to read with this file at the same corner: the late view for setup
 # (read_liberty -max) and the early view for hold (read_liberty -min)
 #   view SS late efpga_top_func_SS_late.lib
@@ -40,9 +40,9 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 #   view FF early efpga_top_func_FF_early.lib
 # clock arrival at the port references (ps, late and early)
 set ::efpga_top_references {
-  SS {cfgclk {615.62 601.25} fclk {616.09 603.13}}
-  TT {cfgclk {429.01 420.22} fclk {450.30 440.92}}
-  FF {cfgclk {322.73 316.25} fclk {353.70 346.48}}
+  SS {cfgclk {615.36 601.81} fclk {606.92 593.45}}
+  TT {cfgclk {428.65 420.07} fclk {445.49 436.16}}
+  FF {cfgclk {322.20 315.57} fclk {349.05 341.87}}
 }
 
 create_clock -name fclk -period 1111 [get_ports fclk]
