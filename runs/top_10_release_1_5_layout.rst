@@ -100,14 +100,67 @@ tables: setup +15.3 ps at SS and hold +21.0 ps at FF in func and
 load, and in shift setup +5,509 ps and hold +21.0 ps. After the hand-off views were written and
 committed, ``--only rebuilt`` passed 29 of 29 items at the top and 3 of 3 at the tile.
 
-The port skew miss is on ``u_cfg_reset.rst``, the cfgclk reset synchronizer's output flop, which
-gates ``cfg_ready`` and so counts as a port register. It is clocked at 312.7 ps at SS against a mean
-of 685.8 ps; why the clock tree stage left it off the delayed branch of the other port registers is
-not yet found.
+The port skew miss was on ``u_cfg_reset.rst``, the cfgclk reset synchronizer's output flop, which
+gates ``cfg_ready`` and so counts as a port register. It was clocked at 312.7 ps at SS against a mean
+of 685.8 ps. The slew miss was on net ``net702``, a buffer (``wire704``, BUFx24) that drives
+``scan_en`` to the root clock gate's SE pin and to the fabric I/O registers along the south strip.
+Both causes are found and mended in the next section.
 
-The slew miss is on net ``net702``, a buffer (``wire704``, BUFx24) that drives ``scan_en`` to the
-root clock gate's SE pin and to the fabric I/O registers along the south strip. Its routed wire is
-longer than the global route estimate on which the design repair ran. It is listed in
-signoff/pending. Not run on this layout: the top's rebuilt, levels and faults checks, the project's
-checks (skew, pulse width, IR sum, scan shift, four-state, flat timing, mode power, views, spares),
-and the release run from an empty build.
+Second layout: the reset synchronizer and scan_en
+-------------------------------------------------
+
+Port skew. The clock tree log of the first layout counted 529 cfgclk flops on the register branch,
+but the tree builder found 527 sinks on it. A copy of the clock tree stage with probes showed both
+flops of ``u_cfg_reset`` moved, during the tree builder's run, from the branch's net to
+``clonenet_1_cfgclk_register_1_out``, driven by ``clone_1_cfgclk_register_1``: the tree builder's
+clock gate cloning gives sinks beyond its longest wire a copy of the net's driver, fed from the
+driver's input, here the port net, so the two flops bypassed the branch's 14 delay steps. They lay
+at (280.3, 14.8) um, in the channel beside tile (0,3), 270 um from the other cfgclk flops, because
+the flop drives the eight tiles' ``crst`` pins. Probes in the placement stage showed them there
+after the first pass (290.9, 9.8), and the west strip's pass left them in that channel. The
+placement stage now puts both flops beside ``cfgclk_rst_n`` in the west strip, one a row, before
+the scan chains are ordered, and holds them in the incremental pass. The clock tree stage stops if
+the tree builder clones a register branch's root; with the flops still in the channel it stopped
+there (``clock tree: the tree builder split the register branch at clone_1_cfgclk_register_1``).
+
+Slew. Commit e182652 had moved ``unset_case_analysis [get_ports scan_en]`` in the global route stage
+from ahead of ``repair_design`` to after the setup repair, so the design repair ran with ``scan_en``
+held at 0, and the resizer leaves a net under case analysis alone. ``scan_en`` is now free for
+``repair_design``, held for setup repair and free for hold repair.
+
+The second layout (commit ceb29a6, 4 threads on 4 cores) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout
+     - second layout
+   * - cfgclk sinks on the register branch (tree builder)
+     - 527 of 529
+     - 529 of 529
+   * - cfgclk registers at the clock tree stage, widest from the mean
+     - 401.3 ps
+     - 5.6 ps
+   * - hold buffers, clock tree stage
+     - 792
+     - 854
+   * - setup at global route (SS, estimate)
+     - -1.1 ps
+     - -35.7 ps (``frst`` to tile (1,2))
+   * - routed, ECO stage: setup SS, hold FF
+     - +15.3 ps, +21.0 ps
+     - +11.1 ps, +23.4 ps
+   * - detailed route violations
+     - 0
+     - 0
+
+``signoff run signoff/efpga_top.toml --only clocks,electrical,slack -j 3`` on the second layout::
+
+   PASS  electrical   19 of 19 items passed, 229 s
+   PASS  slack        45 of 45 items passed, 229 s
+   PASS  clocks       24 of 24 items passed, 364 s
+   figures: period_ns=1.111 setup_slack_ns=0.011485 hold_slack_ns=0.023418
+
+The cfgclk port skew reads 6.0 ps at SS (limit 100 ps) and the fclk port skew 21.9 ps (limit
+55.6 ps). The worst slew is 220.2 ps at SS (``rebuffer1734/Y``), against the 320 ps limit.
