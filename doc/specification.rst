@@ -489,15 +489,12 @@ partial reset leaves init values in some registers and old values in others. A s
 four fclk and three cfgclk cycles from the fall of ``run_req`` to the acknowledgement on the
 cfgclk side.
 
-A cfgclk reset clears ``run_req`` and ``rst_req`` at its first edge, whatever the state of the
-handshake, so it can withdraw a run request whose rise is still in the synchronizer. For a restart
-with fabric reset, if the fclk side sampled that run request before the reset's first edge, it has
-also sampled ``rst_req``, which was 1 for at least the two cfgclk cycles before that edge, so it
-runs the complete fabric reset of four edges and then stops. Otherwise it runs no fabric edge. A
-restart with fabric reset that meets a cfgclk reset therefore never runs a fabric edge without
-``frst``. The rule needs an fclk edge to sample ``rst_req`` = 1 before the cfgclk reset's first
-edge, so the fclk period must be below two cfgclk periods (4.0 ns at the rated cfgclk) less the
-aperture of the synchronizer's first flop. The rated fclk period of 1.111 ns meets it.
+A cfgclk reset clears ``run_req`` at its first edge and ``rst_req`` at the next, whatever the state
+of the handshake, so it can withdraw a run request whose rise is still in the synchronizer. Because
+``rst_req`` rises a cfgclk cycle before ``run_req`` and, in the reset, falls a cycle after it, an
+fclk edge that samples the run request also samples ``rst_req`` = 1. The fclk side therefore runs
+either no fabric edge or the complete fabric reset of four edges before it stops, at any fclk
+period.
 
 Phase flop
 ~~~~~~~~~~
