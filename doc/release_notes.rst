@@ -37,7 +37,11 @@ What is new
   VALID and RUN, RUN cleared during a fabric reset, a refused write at the edge that takes H0, and a
   run cut off by the end of the payload.
 - The flow repairs setup at the clock tree and global route stages with ``scan_en`` held at 0, as in
-  operation, and hold with it free.
+  operation, and hold with it free. The design repair at global route runs with ``scan_en`` free.
+- The placement stage puts the cfgclk reset synchronizer beside its reset port in the west strip,
+  where the placer had pulled it toward the tiles' ``crst`` pins and the clock tree builder had then
+  hung it off the delayed register branch. The clock tree stage stops if the tree builder splits a
+  register branch (run record "Top: the layout of release 1.5").
 - The release 1.3 ECO is no longer built. eco/, with its patch, scripts and sign-off configuration
   signoff/efpga_top_eco.toml, stays in the tree and runs at commit c87d5e1.
 
@@ -52,44 +56,54 @@ Figures
      - run
    * - tile stage outputs
      - 19 of 19 byte-equal to release 1.3's
-     - ``make tile-views`` from an empty build, compared with runs/digests/release_1.3.txt
+     - ``make tile-views`` from an empty build, compared with runs/digests/release_1.3.txt; the
+       development build's digests are in runs/digests/release_1.5.txt
+   * - tile sign-off
+     - SIGNOFF PASS, 30 passed
+     - ``signoff run signoff/efpga_tile.toml -j 10`` on the layout of commit c9142e8's build
+   * - top sign-off
+     - SIGNOFF PASS, 31 passed (record not compared, since the run wrote it)
+     - ``signoff run signoff/efpga_top.toml -j 12 --record``, commit c9142e8
    * - top setup at SS, hold at FF, every mode
-     - +15.3 ps, +21.0 ps
-     - ``signoff run signoff/efpga_top.toml --only`` every group but rebuilt, levels, faults, record,
-       coverage and mutants, at commit dec6fb2
-   * - top power at the virus load, IR drop, DRC
-     - 52.13 mW, 0.78%, 0 violations
-     - the same run (24 checks passed, clocks and electrical failed)
-   * - top slew at the root gate's SE pin
-     - 325.1 ps at SS, 330.2 ps at FF (limit 320 ps)
-     - the same run, check electrical
-   * - top cfgclk port skew
-     - 373.1 ps at SS (limit 100 ps), ``u_cfg_reset.rst``
-     - the same run, check clocks
+     - +11.5 ps, +23.4 ps
+     - the same run
+   * - top worst slew, cfgclk and fclk port skew at SS
+     - 220.2 ps (limit 320), 6.0 ps (limit 100), 21.9 ps (limit 55.6)
+     - the same run
+   * - top power at the virus load, IR drop (VSS, VDD), DRC
+     - 52.10 mW, 0.78% and 0.62%, 0 violations
+     - the same run
+   * - top cells: synthesized, placed, spare
+     - 7,776, 9,859, 190
+     - the same run; the flow's global route report; ``make integration-spares``
    * - hand-off views against the layout
      - top 29 of 29, tile 3 of 3
-     - ``signoff run ... --only rebuilt`` at commit c6d9eda
+     - the same run (rebuilt) and ``signoff run signoff/efpga_tile.toml --only rebuilt``
    * - bench, coverage, mutants of efpga_top
      - 12 of 12 items, 100%, 29 of 30 (survivor 23, in signoff/pending)
-     - ``--only lock,design,bench,coverage,mutants`` at commit c6d9eda
+     - the top's sign-off run
+   * - project checks
+     - pass: scan, four-state, flat timing, fclk skew, pulse width, IR sum (VDD 1.18%, VSS 1.42% at
+       1.25 x virus power), mode power, borrow, VT share, tile floorplan, top arc tables. Fail: the
+       view check, 12 cfg_data setup figures at SS 6.0 to 6.9 ps from flat timing (tolerance 6 ps)
+     - ``make`` of each check, on the two sign-off runs' folders
    * - bench of efpga_top_4x4
      - 12 of 12 items
      - ``--only lock,design,bench`` at commit da952b5
 
-The tile's full sign-off at commit 2dbf2a0 (``signoff run signoff/efpga_tile.toml -j 6``) had not
-finished when these notes were written. Every check that it had reported passed but rebuilt, which
-ran before the tile's arc tables were built and then passed 3 of 3 items in a run of its own. The
-top's layout and its runs are in run record "Top: the layout of release 1.5".
+The first layout of the release 1.5 top missed the cfgclk port skew (373.1 ps on
+``u_cfg_reset.rst``) and the slew at the root gate's SE pin (325.1 ps). Both causes were in the
+flow, and the second layout meets both (run record "Top: the layout of release 1.5").
 
 Open
 ~~~~
 
-- The slew of ``scan_en`` at the root clock gate and the cfgclk port skew of ``u_cfg_reset.rst``,
-  both in signoff/pending.
-- The top's levels and faults checks, the project's checks (skew, pulse width, IR sum, scan shift,
-  four-state, flat timing, mode power, spares) and ``make signoff`` have not been run on the release
-  1.5 layout, and the release run from an empty build has not been made.
-- The integration notes' figures and the committed IR pictures are still release 1.3's.
+- The release run from an empty build (``make signoff SIGNOFF_RELEASE=1``) has not been made for
+  release 1.5; its figures are from the development build.
+- The integration notes' figures are still release 1.3's. The IR pictures are release 1.5's.
+- The view check fails at SS on 12 cfg_data ports by up to 0.9 ps beyond its tolerance of 6 ps. The
+  views' checks are written for an ideal edge at the pins, and the BUFx2 edge at those inputs costs
+  more inside the macro than the tolerance allows.
 - The items open at release 1.3 stay open.
 
 Release 1.4 (not released)

@@ -141,3 +141,18 @@ The run started at 00:22 UTC on one core. The constraint audit of func SS starte
 written neither its log nor its table after 1 h 50 min of wall time and 1 h 55 min of processor time,
 when it was stopped at 02:18 to free the core for the top's hand-off. The cut stays, the tool row
 stays in signoff/pending, and ``make borrow`` stands in.
+
+Tried an eighth time
+--------------------
+
+With signoff still 1.6d, the row was tried again on 2026-12-29 on the same tile, in a scratch copy of
+commit ceb29a6 with the same line commented out::
+
+   signoff run signoff/efpga_tile.toml --only sdc -j 1 --out out
+
+The run started at 05:34 UTC on one core at the lowest priority. The constraint audit of func SS
+started at 05:42 and had written neither its log nor its table after 2 h 23 min of processor time at
+08:29. It ended at 09:42, 4 h 0 min after it began, with both still empty, and sign-off went on to the
+audit of load SS, which was stopped with the session. The cut stays, the tool row stays in
+signoff/pending, and ``make borrow`` stands in (worst 22.6 ps of 60 at load SS, on the release 1.5
+sign-off runs' folders).

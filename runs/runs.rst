@@ -497,3 +497,14 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0
      - 1,208.3
      - 9,928
+   * - Top: the layout of release 1.5 (second layout: reset synchronizer placed, ``scan_en`` repaired)
+     - top
+     - routed and final; top sign-off record run SIGNOFF PASS (31 passed), tile sign-off SIGNOFF PASS
+       (30 passed)
+     - +11.5 (extracted, func)
+     - 0
+     - +23.4
+     - 0
+     - 0
+     - 1,202.8
+     - 9,859

@@ -164,3 +164,80 @@ The second layout (commit ceb29a6, 4 threads on 4 cores) gave:
 
 The cfgclk port skew reads 6.0 ps at SS (limit 100 ps) and the fclk port skew 21.9 ps (limit
 55.6 ps). The worst slew is 220.2 ps at SS (``rebuffer1734/Y``), against the 320 ps limit.
+
+Sign-off of the second layout
+-----------------------------
+
+The hand-off views were written again from the second layout (``make tile-pin-loads-commit
+arc-table handoff-commit``, committed at c9142e8). The tile's pin loads changed at the new top's
+pins, and the tile's arc tables with them; ``signoff run signoff/efpga_tile.toml --only rebuilt``
+then passed 3 of 3 items.
+
+The tile's full sign-off (``signoff run signoff/efpga_tile.toml -j 10``, started at 04:39 UTC on the
+tile of the build, whose stage outputs equal release 1.3's) ended::
+
+   SIGNOFF PASS efpga_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+
+with its record check at 21 of 21 items against runs/signoff.csv. The top's sign-off was then run as
+a record run at commit c9142e8::
+
+   signoff run signoff/efpga_top.toml -j 12 --record
+   PASS  rebuilt 29 of 29, slack 45 of 45, clocks 24 of 24, electrical 19 of 19, drc 3 of 3,
+         ir 2 of 2, power 4 of 4, bench 12 of 12, coverage 3 of 3, mutants 2 of 2 (29 of 30),
+         levels 1 of 1, faults 3 of 3, and every other group
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS efpga_top: 31 passed; not applicable: frozen, antenna, record
+
+Its figures: 7,776 synthesized cells, 1,202.8 um2 of cell area, 89,446 um of wire, 52.10 mW at the
+virus load, IR drop 0.78% on VSS and 0.62% on VDD, setup +11.5 ps at SS (``reg_addr[6]`` into the
+loader's code window) and hold +23.4 ps at FF, in func and load. The flow's global route report
+counts 9,859 placed standard cells without taps.
+
+The project's checks
+--------------------
+
+The project's checks were run on the two sign-off runs' folders, one after another on four cores
+(``make CHECK TOP_CPUS=0-3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan-sim
+     - pass: chains of 529, 288, 111 and 111 flops, captures 96 of 96, lock capture 6 of 6
+   * - four-state
+     - pass: 134 output bits and the lock bit, 0 unknown samples
+   * - flat-timing
+     - pass: setup and hold met in func, load and shift at SS and FF, 0 unannotated, 0 uncut loops
+   * - skew
+     - pass: 56.1 ps in a tile and 74.0 ps across the macro at SS
+   * - pulse-width
+     - pass: widest pulse 186.5, 121.1 and 84.9 ps against W of 198, 129 and 90 ps at SS, TT and FF
+   * - ir-sum, ir-maps
+     - pass: VDD 1.18% and VSS 1.42% at 1.25 x virus power (1.31% at clock cells). The IR pictures
+       in doc/ were written again
+   * - mode-power, borrow, vt-share, tile-check
+     - pass: load 15.86 mW and shift 3.20 mW at SS, worst borrow 22.6 ps of 60 at load SS, no SLVT
+   * - top-arc-check, top-arc-path
+     - pass: 1,376 arcs in the tables of SS, TT and FF, sums within 0.50 ps of flat timing
+   * - view-check
+     - fail: 319 of 319 pins, but 12 cfg_data ports differ from flat timing by more than 6 ps at SS
+
+The view check fails at SS in every mode. The late views give the cfg_data ports up to 6.9 ps more
+setup slack than flat timing and ``cfg_data[10]`` 6.0 ps less hold slack::
+
+   failure port cfg_data[10] setup view 752.4 flat 745.5 differ by +6.9
+   failure port cfg_data[10] hold view 176.6 flat 182.6 differ by -6.0
+   view-check FAIL pins=319/319,supply=2,pin_failures=0 func/SS:...,difference=+6.9/6 ...
+     func/TT:...,difference=+4.1/6 ... func/FF:...,difference=+2.5/6
+
+The views' checks are scalars written for an ideal edge at the pins, while flat timing drives each
+input with the BUFx2 of the integration constraints. Flat timing of func SS with an ideal edge at the
+cfg_data ports and the BUFx2 elsewhere (a scratch copy of the check's flat session) gives
+``cfg_data[10]`` 759.1 ps of setup slack, against 745.5 ps with the BUFx2 and 752.4 ps in the view.
+The BUFx2 edge therefore costs these paths 13.6 ps inside the macro, of which the view restores only
+the driver's own delay in its wrapper. The tolerance of 6 ps was set for up to 5 ps of this effect on
+the earlier layouts (4.8 ps at release 1.3). The slack at these ports is over 740 ps, so the views
+stay usable for integration, but the check fails and the item stays open. It was not changed: the
+views would have to be written at the pins' driven edge, which changes the hand-off's method.

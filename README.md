@@ -17,39 +17,44 @@ port blue, clock control purple, fabric I/O registers orange, repeaters green, c
 
 ## Targets and results
 
-Release 1.5 figures are from the runs of commit dec6fb2 (release notes, section Release 1.5): the top's
-flow, its sign-off run (`signoff run signoff/efpga_top.toml --only` every group but rebuilt, levels,
-faults, record, coverage and mutants: 24 passed, clocks and electrical failed), the tile's full sign-off and the bench runs. Release 1.3's are
-from its release run at commit 1615ee9. Timing is at SS for setup and FF for hold, with extracted
-parasitics and 5% derates.
+Release 1.5 figures are from the runs of commit c9142e8 (release notes, section Release 1.5): the
+top's sign-off record run (`signoff run signoff/efpga_top.toml -j 12 --record`: SIGNOFF PASS, 31
+passed), the tile's full sign-off (`signoff run signoff/efpga_tile.toml -j 10`: SIGNOFF PASS, 30
+passed) and the project's checks on those runs' folders. Release 1.3's are from its release run at
+commit 1615ee9. Timing is at SS for setup and FF for hold, with extracted parasitics and 5% derates.
 
 | target | limit | release 1.5 | release 1.3 |
 |---|---|---|---|
-| setup and hold, every mode | met | top +15.3 ps, +21.0 ps | top +26.3 ps, +23.5 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | not met: scan_en at the root gate 325.1 ps (320) | met |
-| cfgclk port skew | 100 ps | not met: 373.1 ps at SS (`u_cfg_reset.rst`) | met |
-| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 9,928 | tile 23,497, top 9,847 |
-| tile sign-off | SIGNOFF PASS | not finished: 24 checks passed, rebuilt passed in a run of its own | pass |
-| IR drop, power, DRC, LVS of the top | see limits | pass (top 0.78%, 52.13 mW, 0 DRC) | pass (top 0.78%, 52.11 mW) |
-| fclk skew, pulse width, IR sum, scan, four-state, flat timing | project checks | not run | pass |
-| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 23.8 s, 100%, 29 of 30 | 23.7 s, 100%, 29 of 30 |
+| setup and hold, every mode | met | top +11.5 ps, +23.4 ps | top +26.3 ps, +23.5 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | met (worst slew 220.2 ps of 320) | met |
+| port skew, cfgclk and fclk | 100 ps, 55.6 ps | 6.0 ps, 21.9 ps at SS | met |
+| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 9,859 | tile 23,497, top 9,847 |
+| sign-off of tile and top | SIGNOFF PASS | pass, pass | pass, pass |
+| IR drop, power, DRC, LVS of the top | see limits | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) | pass (top 0.78%, 52.11 mW) |
+| fclk skew, pulse width, IR sum, scan, four-state, flat timing | project checks | pass (IR sum VDD 1.18%, VSS 1.42% at 1.25 x virus power) | pass |
+| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 12 of 12 runs, 100%, 29 of 30 | 23.7 s, 100%, 29 of 30 |
 | load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
-| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top), 3 of 3 (tile) | 18 views within 4.8 ps |
-| spare cells | 2% of the top | placed by the flow, not counted | 190 (2.0%) |
+| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top), 3 of 3 (tile); view check fails: 12 cfg_data ports at SS within 6.9 ps of flat timing (tolerance 6 ps) | 18 views within 4.8 ps |
+| spare cells | 2% of the top | 190 (10 clusters of 19, as the specification places them) | 190 (2.0%) |
 
 ## Status
 
-Release 1.5 is not signed off. Its top is routed with setup and hold met in every mode, but one pin
-of the `scan_en` net misses the slew limit by 5.1 ps and one port register of cfgclk misses the port
-skew limit (both in `signoff/pending`). The top's levels and faults checks, the project's checks and
-the release run from an empty build have not been run on it (release notes, section Release 1.5). Release 1.3 stays signed off at
-commit 1615ee9, and its ECO scripts and patch in eco/ run at commit c87d5e1. The 4 x 4 is not
-released: its sign-off steps run only with `SIGNOFF_4X4=1`.
+Release 1.5 is signed off at both levels on the development build of commit c9142e8: the tile and
+the top each gave SIGNOFF PASS in a whole run. The release run from an empty build (`make signoff
+SIGNOFF_RELEASE=1`) has not been made for it, and the integration notes' figures are still release
+1.3's. The IR pictures in doc/ are release 1.5's. Release 1.3 stays signed off at commit 1615ee9, and its ECO scripts and patch in
+eco/ run at commit c87d5e1. The 4 x 4 is not released: its sign-off steps run only with
+`SIGNOFF_4X4=1`.
 
 These items are open:
 
+- The project's view check fails on release 1.5: the late views give 12 of the cfg_data ports
+  6.0 to 6.9 ps more setup slack at SS than flat timing (745 ps and more), against a tolerance of
+  6 ps. The views' checks are written for an ideal edge at the pins, and the edge of the BUFx2 that
+  the integration constraints put on each input now costs more inside the macro than the
+  tolerance allows (run record "Top: the layout of release 1.5").
 - The timer does not end on the latch loops with the user registers' D-to-Q arcs in place (a tool
-  row in `signoff/pending`, tried seven times). `make borrow` stands in.
+  row in `signoff/pending`, tried eight times). `make borrow` stands in.
 - Top mutant 23 (bit 7 of the fabric input reset value), in `signoff/pending`, shows at no port
   outside scan; the scan check catches it on the layout netlist.
 - Sign-off takes each tile's current at one node a rail, which overstates the drop across a tile.
