@@ -11,16 +11,11 @@ registers is specified in the interface document, and the design in the specific
 These notes give what the chip team needs to place, supply, time, test and bring up the macro. The
 figures of the layout, the clocks, the repeaters, the pulse latencies and the scan chains, and
 sign-off's power and IR drop, are read by query with ``make integration-figures``, which writes them
-to one file (``integration_figures.tsv``, see Views and make targets). They come from the release
-1.2 layouts and their sign-off in the release run of release 1.2, ``make signoff SIGNOFF_RELEASE=1``
-from an empty build (run record "Release 1.2 from an empty build"). The timing views, the
-integration constraints and the arc tables of both levels are written from the same layouts by that
-run's ``make handoff``. Release 1.3 changes the top's wiring on M1 to M4 in the west strip only. Its
-views, constraints and top arc tables in views/ are written from the ECO's top by ``make handoff``
-on the development build, and its integration figures, read the same way, differ from release 1.2's
-by at most 0.2 ps, in the cfgclk arrivals, and in the cfgclk registers chosen as port references,
-which the tables below give (run record "ECO: the configuration lock on the
-routed top").
+to one file (``integration_figures.tsv``, see Views and make targets). They come from the layouts
+of release 1.5 on the development build of commit c9142e8 and from their sign-off runs, the tile's
+full sign-off and the top's record run (run record "Top: the layout of release 1.5"). The timing
+views, the integration constraints and the arc tables of both levels in views/ are written from the
+same layouts by ``make handoff``. Release 1.5 has had no release run from an empty build.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +24,10 @@ routed top").
      - run record
      - read for
    * - final top and tile (``efpga_top/final``, ``efpga_tile/final``)
-     - "Release 1.2 from an empty build"
+     - "Top: the layout of release 1.5"
      - outline, pins, monitor holes, bumps, scan chains
    * - the same top and tile in sign-off (``signoff/efpga_top``, ``signoff/efpga_tile``)
-     - "Release 1.2 from an empty build"
+     - "Top: the layout of release 1.5"
      - clock arrivals, repeater delays and pulse latencies, each with the SPEF that sign-off
        extracted at the corner, and power and IR from the sign-off reports
 
@@ -257,50 +252,51 @@ and the frame register for cfgclk (the configuration latches are within 7.6 ps o
      - top's flops, mean (range)
    * - fclk
      - SS
-     - 419.0 (414.1 to 421.7)
+     - 413.1 (412.0 to 415.7)
      - 257.2
-     - 676.2 (671.3 to 678.9)
-     - 652.0 (622.9 to 671.0), 219 flops
+     - 670.3 (669.2 to 672.9)
+     - 645.1 (628.2 to 667.0), 222 flops
    * - fclk
      - TT
-     - 303.1 (294.9 to 309.1)
+     - 300.2 (295.1 to 306.1)
      - 175.4
-     - 478.5 (470.3 to 484.5)
-     - 465.6 (445.3 to 479.8)
+     - 475.6 (470.5 to 481.5)
+     - 466.1 (451.7 to 485.4)
    * - fclk
      - FF
-     - 236.8 (227.1 to 244.5)
+     - 235.0 (228.0 to 242.5)
      - 129.4
-     - 366.2 (356.5 to 373.9)
-     - 358.3 (342.7 to 369.9)
+     - 364.4 (357.4 to 371.9)
+     - 361.9 (349.0 to 379.0)
    * - cfgclk
      - SS
-     - 417.4 (405.9 to 427.2)
+     - 419.2 (404.6 to 428.5)
      - 275.5
-     - 692.9 (681.4 to 702.7)
-     - 677.0 (672.6 to 682.8), 528 flops
+     - 694.7 (680.1 to 704.0)
+     - 676.8 (673.0 to 682.8), 529 flops
    * - cfgclk
      - TT
-     - 300.8 (290.2 to 309.4)
+     - 302.4 (288.4 to 311.2)
      - 192.4
-     - 493.2 (482.6 to 501.8)
-     - 465.2 (461.7 to 469.1)
+     - 494.8 (480.8 to 503.6)
+     - 464.8 (461.8 to 469.5)
    * - cfgclk
      - FF
-     - 233.4 (224.0 to 240.9)
+     - 235.2 (222.6 to 243.1)
      - 144.1
-     - 377.5 (368.1 to 385.0)
-     - 344.7 (341.7 to 347.9)
+     - 379.3 (366.7 to 387.2)
+     - 344.5 (341.7 to 348.5)
 
 The port budgets count from the mean arrival at the top's own flops, the last column. The SoC must
 therefore balance the registers that drive and capture the macro's ports to that figure at each
 corner. For the SoC's clock tree, the macro's fclk pin is a clock sink with an insertion delay of
-652.0 ps at SS, 465.6 ps at TT and 358.3 ps at FF, and its cfgclk pin one of 677.0, 465.2 and
-344.7 ps. Within the macro the tile sinks of fclk sit 24 ps later than the top's flops at SS,
-13 ps at TT and 8 ps at FF, because the fabric I/O branch leads the tiles' latches
-(specification, section Fabric I/O clock). The tile sinks of cfgclk sit 16 to 33 ps later than
-the top's flops. The clock tree stage balanced them with placement parasitics, a tolerance of
-30 ps and the tile view's cfgclk latency, which is 20 ps below the extracted figure at SS.
+645.1 ps at SS, 466.1 ps at TT and 361.9 ps at FF, and its cfgclk pin one of 676.8, 464.8 and
+344.5 ps. Within the macro the tile sinks of fclk sit 25 ps later than the top's flops at SS, 10 ps
+at TT and 3 ps at FF, because the fabric I/O branch leads the tiles' latches (specification, section
+Fabric I/O clock). The tile sinks of cfgclk sit 3 to 27 ps later than the top's flops at SS, 16 to
+39 ps at TT and 22 to 43 ps at FF. The clock tree stage balanced them with placement parasitics, a
+tolerance of 30 ps and the tile view's cfgclk latency, which is 20 ps below the extracted figure at
+SS.
 
 Timing views
 ------------
@@ -375,8 +371,9 @@ through the gates at the ends of those chains. The views time setup and hold at 
 and the clock-to-output of all four ``scan_out``, chains 0 and 1 on cfgclk and chains 2 and 3 on
 fclk. The other ports keep the arcs that they have in shift. At the fabric I/O,
 configuration and register ports these equal the func views' arcs, except the checks of
-``fio_in[47]``, which differ by up to 7.1 ps at SS and 3.5 ps at FF. The longest clock tree paths
-are shorter than in func (cfgclk 361.9 against 367.3 ps at FF for the rise), because shift holds the
+``fio_in[44]``, which differ by up to 7.2 ps at SS and 3.5 ps at FF. The check of ``fclk_rst_n``
+differs by up to 4.9 ps. The longest clock tree paths are shorter than in func (cfgclk 365.2
+against 370.6 ps at FF for the rise), because shift holds the
 configuration word gates closed.
 
 .. list-table:: Clock-to-output at FF from an ideal clock edge, no load (ps, flat layout, shortest
@@ -389,24 +386,24 @@ configuration word gates closed.
      - shift
    * - ``fio_out``
      - fclk
-     - 386.8 to 441.0
-     - 386.8 to 441.0
+     - 394.1 to 448.1
+     - 394.1 to 448.1
    * - ``cfg_ready``
      - cfgclk
-     - 399.8 to 658.8
-     - 399.8 to 658.8
+     - 392.5 to 835.4
+     - 392.5 to 835.4
    * - ``reg_ack``, ``reg_rdata``
      - cfgclk
-     - 418.0 to 676.4
-     - 418.0 to 676.4
+     - 393.0 to 842.4
+     - 393.0 to 842.4
    * - ``scan_out`` [0] and [1]
      - cfgclk
-     - 579.1 to 600.8 (chain 1 only)
-     - 405.2 to 600.8
+     - 586.3 to 608.9 (chain 1 only)
+     - 409.0 to 608.9
    * - ``scan_out`` [2] and [3]
      - fclk
      - no arc
-     - 492.0 to 638.7
+     - 475.6 to 665.5
 
 The integration constraints (``efpga_top_{func,load,shift}.sdc``) state each port budget against a
 virtual clock whose latency is the clock arrival at the port reference, the register of the top from
@@ -429,23 +426,23 @@ wrapper.
      - cfgclk register
      - cfgclk late / early
    * - SS
-     - ``u_fabric_io/fio_out[66]``
-     - 606.61 / 593.22
-     - ``u_loader/frame_data[23]``
-     - 612.46 / 598.67
+     - ``spare_west_0_sdfhx1_1``
+     - 606.92 / 593.45
+     - ``u_loader/u_window.window[72]``
+     - 615.36 / 601.81
    * - TT
-     - ``u_fabric_io/fabric_in[75]``
-     - 440.26 / 430.38
-     - ``u_loader/load_cycles[27]``
-     - 427.20 / 418.02
+     - ``u_fabric_io/fabric_in[45]``
+     - 445.49 / 436.16
+     - ``u_loader/u_window.window[52]``
+     - 428.65 / 420.07
    * - FF
-     - ``u_fabric_io/fabric_in[3]``
-     - 343.49 / 335.70
-     - ``u_loader/words_left[6]``
-     - 321.25 / 314.47
+     - ``u_fabric_io/fabric_in[65]``
+     - 349.05 / 341.87
+     - ``u_regport/u_locate.slot[1]``
+     - 322.20 / 315.57
 
 Taken midway between late and early, these arrivals lie below the top's flops in the Clocks section
-by 52 ps (fclk) and 71 ps (cfgclk) at SS, 30 and 43 ps at TT, and 19 and 27 ps at FF, because the
+by 45 ps (fclk) and 68 ps (cfgclk) at SS, 25 and 40 ps at TT, and 16 and 26 ps at FF, because the
 Clocks section is measured with the BUFx2 driver that sign-off puts on each clock port, whose own
 delay and slower edge come ahead of the clock root. The views' clock tree paths are measured from an
 ideal edge as the references are.
@@ -497,14 +494,17 @@ with 5 fF, as sign-off does. The budgets count from the mean clock arrival at th
 (see Clocks).
 
 ``make view-check`` times the two views of every mode and corner in the wrapper with these
-constraints, and compares every port with flat timing of the layout in the same mode. Every port's
-setup and hold slack, and every output's longest and shortest clock-to-output, agree within the
-check's tolerance of 6 ps (run record "Checks: timing views of every mode, early and late"). In
-shift, ``scan_en`` is compared once for each clock, at the macro's own checks, and its paths through
-to ``scan_out`` count in that output's setup and hold but not in its clock-to-output. The views, the
-port references above and the figures of this section come from ``make handoff`` on the final
-layouts of the release run of this version, which that run record names. The shift rows were read
-again on the same layouts with ``scan_en`` free (run record "Checks: scan capture in shift mode").
+constraints, and compares every port with flat timing of the layout in the same mode. At TT and FF
+every port's setup and hold slack, and every output's longest and shortest clock-to-output, agree
+within the check's tolerance of 6 ps. At SS the late views give 12 of the ``cfg_data`` ports 6.0 to
+6.9 ps more setup slack than flat timing, where the slack is over 740 ps, and ``cfg_data[10]`` 6.0
+ps less hold slack, so the check fails on release 1.5. The views' checks are written for an ideal
+edge at the pins, and the BUFx2 edge at these inputs costs their paths more inside the macro than
+the tolerance allows (run record "Top: the layout of release 1.5"). In shift, ``scan_en`` is
+compared once for each clock, at the macro's own checks, and its paths through to ``scan_out`` count
+in that output's setup and hold but not in its clock-to-output. The views, the port references above
+and the figures of this section come from ``make handoff`` and ``make view-check`` on the layouts of
+release 1.5 named at the head of these notes.
 
 .. list-table:: View check, views against the flat layout (ps, no derate)
    :header-rows: 1
@@ -516,34 +516,34 @@ again on the same layouts with ``scan_en`` free (run record "Checks: scan captur
      - largest difference
    * - func, load
      - SS
-     - 134.4 (register port inputs)
-     - 122.0 (``fio_out``)
-     - 4.8
+     - 124.6 (register port inputs)
+     - 113.7 (``fio_out``)
+     - 6.9 (``cfg_data``, over the tolerance)
    * - func, load
      - TT
-     - 389.4 (register port inputs)
+     - 318.8 (register port outputs)
      - 73.3 (``fio_out``)
-     - 3.1
+     - 4.1
    * - func, load
      - FF
-     - 530.7 (register port inputs)
-     - 46.3 (``fio_out``)
-     - 1.9
+     - 413.0 (register port outputs)
+     - 49.5 (``fio_out``)
+     - 2.5
    * - shift
      - SS
-     - 5,764.0 (``scan_out``, from ``scan_en``)
-     - 23.5 (``scan_en``)
-     - 4.8
+     - 5,563.2 (``scan_out``)
+     - 113.7 (``fio_out``)
+     - 6.9 (``cfg_data``, over the tolerance)
    * - shift
      - TT
-     - 5,808.8 (``scan_out``, from ``scan_en``)
-     - 17.1 (``scan_en``)
-     - 3.1
+     - 5,668.4 (``scan_out``)
+     - 73.3 (``fio_out``)
+     - 4.1
    * - shift
      - FF
-     - 5,834.8 (``scan_out``, from ``scan_en``)
-     - 6.1 (``scan_en``)
-     - 2.1
+     - 5,726.4 (``scan_out``)
+     - 49.5 (``fio_out``)
+     - 2.5
 
 Power
 -----
@@ -557,22 +557,22 @@ Power
      - from
    * - func
      - power virus (the testbench's workload, 1826 to 2159 ns)
-     - 52.11 mW, of which 49.44 mW in 8 tiles of 6.18 mW and 2.67 mW in the top's own cells (0.53 mW
-       clock, 0.04 mW leakage)
+     - 52.10 mW, of which 49.44 mW in 8 tiles of 6.18 mW and 2.66 mW in the top's own cells (0.54 mW
+       clock, 0.05 mW leakage)
      - top's sign-off
    * - func
      - the same virus, 300 fclk cycles of the mode simulation
-     - 50.33 mW, of which 47.76 mW in the tiles and 2.58 mW in the top's own cells
+     - 50.33 mW, of which 47.76 mW in the tiles and 2.57 mW in the top's own cells
      - ``make mode-power``
    * - load
      - raw load of the virus over a random configuration, one frame word at each cfgclk edge at
        500 MHz, the tiles' fclk stopped at the root gate (860 cycles)
-     - 15.83 mW, of which 13.58 mW in the tiles and 2.25 mW in the top's own cells
+     - 15.86 mW, of which 13.58 mW in the tiles and 2.28 mW in the top's own cells
      - ``make mode-power``
    * - shift
      - random bits into all four chains, both clocks at 100 MHz (521 shifts after the chains are
        filled)
-     - 3.19 mW, of which 2.65 mW in the tiles and 0.54 mW in the top's own cells
+     - 3.20 mW, of which 2.65 mW in the tiles and 0.55 mW in the top's own cells
      - ``make mode-power``
 
 In sign-off each tile is counted at the power of the tile's own sign-off over the same workload
@@ -583,13 +583,12 @@ The load and shift figures are the project's own analysis, next to sign-off's po
 measures the workload alone. ``make mode-power`` simulates both final netlists together, all eight
 tile copies, from the ports through a reload of the virus, the virus run and a scan shift, and reads
 each window's activity in OpenROAD on the flat design with the SPEF of both levels joined (run
-record "Checks: power in load and shift"). They were measured on the hand-off of the release run of
-release 1.2, where the virus run gives 50.33 mW, 3.4% below sign-off's figure.
-In load the root gate stops the tiles' fabric clock, and in
-shift the pulse generators and configuration word gates are held off, so neither mode clocks the
-user registers that carry most of the virus power. At 1.25 times their power, load (19.79 mW) and
-shift (3.99 mW) stay below half the virus power (26.06 mW), so the IR analysis at the virus load
-covers both modes and no static IR drop was run for them.
+record "Checks: power in load and shift"). They were measured on the hand-off of release 1.5's
+layouts, where the virus run gives 50.33 mW, 3.4% below sign-off's figure. In load the root gate
+stops the tiles' fabric clock, and in shift the pulse generators and configuration word gates are
+held off, so neither mode clocks the user registers that carry most of the virus power. At 1.25
+times their power, load (19.82 mW) and shift (4.00 mW) stay below half the virus power (26.05 mW),
+so the IR analysis at the virus load covers both modes and no static IR drop was run for them.
 
 IR drop
 -------
@@ -613,14 +612,14 @@ add (specification, section Power grid). At 0.63 V, 1% is 6.3 mV.
      - 1.0%
      - 1.4%
      - 0.37% VDD, 0.35% VSS
-     - 0.68% VDD, 0.78% VSS
+     - 0.62% VDD, 0.78% VSS
    * - clock buffers, clock gates, pulse generators (both levels)
      - 2%
      - 1.6%
      - 0.6% (design target)
      - 1.0% (design target)
      - 0.21% VDD, 0.27% VSS
-     - 0.68% VDD, 0.74% VSS at the top's own clock cells; 0.57% VDD, 0.78% VSS at the tiles'
+     - 0.62% VDD, 0.70% VSS at the top's own clock cells; 0.57% VDD, 0.78% VSS at the tiles'
        supply nodes
 
 The drops of every cell are read from the two sign-off reports, and the top's sign-off feeds its
@@ -698,9 +697,9 @@ its output.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - cfgclk
-     - 528
+     - 529
      - the top's cfgclk flops
-     - true
+     - inverted
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - cfgclk
@@ -711,20 +710,20 @@ its output.
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - fclk
-     - 110
+     - 111
      - the western half of the top's fclk flops
-     - true
+     - inverted
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - fclk
-     - 109
+     - 111
      - the eastern half of the top's fclk flops
      - inverted
 
 Each chain stays in one clock domain, so no lockup latch is needed. In test both clocks run at 10 ns
 (100 MHz), driven by the tester from one source with their rising edges together, with 60 ps of
 setup and 10 ps of hold uncertainty and 2.0 ns budgets at the scan ports. A full load of the longest
-chain takes 528 shifts (5.28 us). Both ends of chains 0, 2 and 3 are gated by ``scan_en``, so their
+chain takes 529 shifts (5.29 us). Both ends of chains 0, 2 and 3 are gated by ``scan_en``, so their
 scan outputs are 0 outside shift. The configuration and user latches are not scanned and are tested
 through configuration loads.
 
@@ -803,14 +802,14 @@ to the logic it needs and its output onward, on M2 to M4.
      - flops
    * - ``efpga_top``
      - ``spare_west_0`` to ``spare_west_3``
-     - west strip, x = 9.6 um, spread over the loader's and register port's flops (y = 39.1, 59.3,
-       79.5 and 99.7 um)
+     - west strip, x = 9.6 um, spread over the loader's and register port's flops (y = 39.2, 59.8,
+       80.4 and 101.0 um)
      - cfgclk, chain 0, but ``spare_west_0_sdfhx1_1``, the flop nearest the clock control, on fclk
        in chain 2
    * - ``efpga_top``
      - ``spare_south_0`` to ``spare_south_5``
-     - south strip, y = 6.2 um, spread over the fabric I/O registers (x = 71.0, 123.2, 175.5, 227.7,
-       280.0 and 332.3 um)
+     - south strip, y = 6.2 um, spread over the fabric I/O registers (x = 70.7, 123.0, 175.3, 227.6,
+       279.9 and 332.2 um)
      - fclk, ungated, chains 2 and 3
    * - ``efpga_tile``
      - ``spare_frame``
@@ -925,18 +924,18 @@ extracted, nominal):
      - FF
    * - between tiles
      - 800
-     - 32.2 to 41.9
-     - 22.4 to 27.3
-     - 16.7 to 19.4
+     - 32.2 to 42.2
+     - 22.3 to 27.6
+     - 16.7 to 19.7
    * - turn-around at the array's edge
      - 384
-     - 31.4 to 39.2
-     - 21.9 to 25.4
-     - 16.3 to 18.0
+     - 31.4 to 39.3
+     - 21.9 to 25.5
+     - 16.3 to 18.1
 
 The clock arrives at a cluster's user latches at its tile's fclk pin plus the cluster's pulse
-latency. The tiles of row 0 see fclk at 421.1 to 421.7 ps at SS (308.7 to 309.1 at TT, 244.1 to
-244.5 at FF) and those of row 1 at 414.1 to 419.2 ps (294.9 to 299.8, 227.1 to 231.8). Every tile
+latency. The tiles of row 0 see fclk at 412.0 to 415.7 ps at SS (302.8 to 306.1 at TT, 239.5 to
+242.5 at FF) and those of row 1 at 412.1 to 412.9 ps (295.1 to 296.5, 228.0 to 229.6). Every tile
 copy has the same pulse latencies:
 
 .. list-table:: Pulse latency from the tile's fclk pin to the cluster's user latches, mean in ps (sign-off tile)
@@ -971,7 +970,7 @@ beyond the tile's table, 1,376 rows a corner: every hop through a repeater, and 
 the fabric I/O registers and the south tile pins. It is taken in one session a corner from the final
 top, with the top's extracted parasitics of that corner and the tile's timing view of the same
 corner, and with no derate, as the tile's table is. The committed tables come from the layouts of
-release 1.2, and the release run rebuilt them equal. A tile's pin is named by the tile
+release 1.5, and the top's sign-off rebuilt them equal. A tile's pin is named by the tile
 instance and its port, for example ``g_row[0].g_col[1].u_tile/chan_w_in[5]``, and the tile's own
 table names the same port without the instance.
 
@@ -1040,11 +1039,11 @@ routes: from a user register of tile (2, 0) west across two tile edges into a us
 tile (0, 0), from a user register of tile (1, 1) south across two tile edges to fabric output 30,
 and the example above. On each route the sum of minimum delays must not exceed the shortest flat
 path, and the sum of maximum delays must not fall below the longest, by more than 0.5 ps. The same
-sessions hold every exit row of the tile to all eight placements of its exit. On the release 1.2
-layouts, in the release run, the sums lie on the safe side of flat timing at every corner (run
-record "Release 1.2 from an empty build"):
+sessions hold every exit row of the tile to all eight placements of its exit. On the release 1.5
+layouts the sums lie on the safe side of flat timing at every corner (run record "Top: the layout
+of release 1.5"):
 
-.. list-table:: Sum of the rows less flat timing, release 1.2 layouts (ps, no derate)
+.. list-table:: Sum of the rows less flat timing, release 1.5 layouts (ps, no derate)
    :header-rows: 1
 
    * - route
@@ -1055,26 +1054,26 @@ record "Release 1.2 from an empty build"):
      - FF, min
      - FF, max
    * - user register west to user register
-     - -118.45
-     - +28.44
-     - -76.91
-     - +26.11
-     - -55.07
-     - +23.82
+     - -115.47
+     - +30.27
+     - -75.00
+     - +27.25
+     - -53.79
+     - +24.61
    * - user register south to fabric output
-     - -2.46
-     - +1.54
-     - -1.61
-     - +1.04
-     - -1.13
-     - +0.77
+     - -1.82
+     - +1.70
+     - -1.19
+     - +1.16
+     - -0.81
+     - +0.84
    * - fabric input east to fabric output
-     - -10.30
-     - +6.71
-     - -4.70
-     - +2.79
-     - -2.51
-     - +1.27
+     - -7.01
+     - +7.26
+     - -2.56
+     - +3.11
+     - -1.01
+     - +1.55
 
 The connection row ends at the cluster's worst user register for its maximum and takes the earliest
 of all for its minimum, so a route into a user register is pessimistic in both directions. A
@@ -1271,3 +1270,5 @@ Open
   same arcs, so the chip applies its own.
 * The tables are held to flat timing on three routes and at every exit. Other routes are summed from
   the same rows but were not timed flat.
+* The view check fails at SS on 12 ``cfg_data`` ports, whose late views are up to 6.9 ps more
+  optimistic in setup than flat timing against a tolerance of 6 ps (see Timing views).

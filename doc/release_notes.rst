@@ -42,6 +42,10 @@ What is new
   where the placer had pulled it toward the tiles' ``crst`` pins and the clock tree builder had then
   hung it off the delayed register branch. The clock tree stage stops if the tree builder splits a
   register branch (run record "Top: the layout of release 1.5").
+- Scan chains 0, 2 and 3 hold 529, 111 and 111 flops, and all three give their input inverted at
+  ``scan_out`` (release 1.3: 528 true, 110 true and 109 inverted). Test patterns must be generated
+  again. The integration notes give the clock arrivals, port references, repeater delays, power and
+  IR drop of the release 1.5 layouts.
 - The release 1.3 ECO is no longer built. eco/, with its patch, scripts and sign-off configuration
   signoff/efpga_top_eco.toml, stays in the tree and runs at commit c87d5e1.
 
@@ -100,7 +104,6 @@ Open
 
 - The release run from an empty build (``make signoff SIGNOFF_RELEASE=1``) has not been made for
   release 1.5; its figures are from the development build.
-- The integration notes' figures are still release 1.3's. The IR pictures are release 1.5's.
 - The view check fails at SS on 12 cfg_data ports by up to 0.9 ps beyond its tolerance of 6 ps. The
   views' checks are written for an ideal edge at the pins, and the BUFx2 edge at those inputs costs
   more inside the macro than the tolerance allows.

@@ -1371,7 +1371,7 @@ simulation expects that polarity.
    * - top 0
      - the top's cfgclk flops, 7 spare flops of the west strip among them
      - cfgclk
-     - 528
+     - 529
    * - top 1
      - tiles 0 to 7 in tile-index order
      - cfgclk
@@ -1380,7 +1380,7 @@ simulation expects that polarity.
      - the top's fclk flops, the 12 spare flops of the south strip and 1 of the west strip among
        them, shared west to east
      - fclk
-     - 110 and 109
+     - 111 and 111
 
 Each chain stays in one clock domain, so no lockup latch is needed. In shift mode scan_mode holds
 the configuration gates and pulse generators off, so a capture (scan_en at 0) clocks the flops

@@ -241,3 +241,11 @@ the driver's own delay in its wrapper. The tolerance of 6 ps was set for up to 5
 the earlier layouts (4.8 ps at release 1.3). The slack at these ports is over 740 ps, so the views
 stay usable for integration, but the check fails and the item stays open. It was not changed: the
 views would have to be written at the pins' driven edge, which changes the hand-off's method.
+
+The integration notes' figures were read again from the same layouts and sign-off folders with
+``make integration-figures`` (236 lines). The scan chains now hold 529, 111 and 111 flops in chains
+0, 2 and 3, all three inverting, and the port references moved to other registers at every corner.
+``make mode-power`` was run again after the record run, so that it compares with its power::
+
+   MODE POWER PASS: load 15.86 mW, shift 3.20 mW, virus run 50.33 mW here against 52.10 mW in
+   sign-off, at SS; 1.25 x load and shift below half the virus power (26.05 mW)

@@ -41,10 +41,10 @@ commit 1615ee9. Timing is at SS for setup and FF for hold, with extracted parasi
 
 Release 1.5 is signed off at both levels on the development build of commit c9142e8: the tile and
 the top each gave SIGNOFF PASS in a whole run. The release run from an empty build (`make signoff
-SIGNOFF_RELEASE=1`) has not been made for it, and the integration notes' figures are still release
-1.3's. The IR pictures in doc/ are release 1.5's. Release 1.3 stays signed off at commit 1615ee9, and its ECO scripts and patch in
-eco/ run at commit c87d5e1. The 4 x 4 is not released: its sign-off steps run only with
-`SIGNOFF_4X4=1`.
+SIGNOFF_RELEASE=1`) has not been made for it. The integration notes' figures, the IR pictures in
+doc/ and the hand-off views in views/ are release 1.5's, from the same layouts. Release 1.3 stays
+signed off at commit 1615ee9, and its ECO scripts and patch in eco/ run at commit c87d5e1. The 4 x 4
+is not released: its sign-off steps run only with `SIGNOFF_4X4=1`.
 
 These items are open:
 
