@@ -316,7 +316,9 @@ reads them.
 * The session reads the top's constraints of its mode, and the tile's clocks and exceptions of the
   same mode on every copy. ``write_timing_model`` sets the derates aside, so the views carry none.
 * No driving cell is set on any input, because ``write_timing_model`` would count it into every
-  arc. The chip times its own drivers.
+  arc. Each data input instead takes the slew that the BUFx2 of the integration constraints gives at
+  its pin on the routed top (10.6 to 19.7 ps at SS), because the views give every input's setup and
+  hold check as one value, timed for that slew. The chip times its own drivers.
 
 Each mode and corner has a late and an early view. ``write_timing_model`` keeps only the longest
 clock-to-output delay of each arc, which suits setup at the chip but would hide the macro's output
@@ -494,17 +496,13 @@ with 5 fF, as sign-off does. The budgets count from the mean clock arrival at th
 (see Clocks).
 
 ``make view-check`` times the two views of every mode and corner in the wrapper with these
-constraints, and compares every port with flat timing of the layout in the same mode. At TT and FF
-every port's setup and hold slack, and every output's longest and shortest clock-to-output, agree
-within the check's tolerance of 6 ps. At SS the late views give 12 of the ``cfg_data`` ports 6.0 to
-6.9 ps more setup slack than flat timing, where the slack is over 740 ps, and ``cfg_data[10]`` 6.0
-ps less hold slack, so the check fails on release 1.5. The views' checks are written for an ideal
-edge at the pins, and the BUFx2 edge at these inputs costs their paths more inside the macro than
-the tolerance allows (run record "Top: the layout of release 1.5"). In shift, ``scan_en`` is
-compared once for each clock, at the macro's own checks, and its paths through to ``scan_out`` count
-in that output's setup and hold but not in its clock-to-output. The views, the port references above
-and the figures of this section come from ``make handoff`` and ``make view-check`` on the layouts of
-release 1.5 named at the head of these notes.
+constraints, and compares every port with flat timing of the layout in the same mode. Every port's
+setup and hold slack, and every output's longest and shortest clock-to-output, agree within 1.2 ps,
+against the check's tolerance of 6 ps (run record "Top: the layout of release 1.5"). In shift,
+``scan_en`` is compared once for each clock, at the macro's own checks, and its paths through to
+``scan_out`` count in that output's setup and hold but not in its clock-to-output. The views, the
+port references above and the figures of this section come from ``make handoff`` and ``make
+view-check`` on the layouts of release 1.5 named at the head of these notes.
 
 .. list-table:: View check, views against the flat layout (ps, no derate)
    :header-rows: 1
@@ -516,34 +514,34 @@ release 1.5 named at the head of these notes.
      - largest difference
    * - func, load
      - SS
-     - 124.6 (register port inputs)
+     - 121.0 (register port inputs)
      - 113.7 (``fio_out``)
-     - 6.9 (``cfg_data``, over the tolerance)
+     - 1.2
    * - func, load
      - TT
      - 318.8 (register port outputs)
      - 73.3 (``fio_out``)
-     - 4.1
+     - 0.9
    * - func, load
      - FF
      - 413.0 (register port outputs)
      - 49.5 (``fio_out``)
-     - 2.5
+     - 0.7
    * - shift
      - SS
-     - 5,563.2 (``scan_out``)
+     - 5,559.4 (``scan_out``)
      - 113.7 (``fio_out``)
-     - 6.9 (``cfg_data``, over the tolerance)
+     - 1.2
    * - shift
      - TT
-     - 5,668.4 (``scan_out``)
+     - 5,666.0 (``scan_out``)
      - 73.3 (``fio_out``)
-     - 4.1
+     - 0.9
    * - shift
      - FF
-     - 5,726.4 (``scan_out``)
+     - 5,724.6 (``scan_out``)
      - 49.5 (``fio_out``)
-     - 2.5
+     - 0.7
 
 Power
 -----
@@ -1270,5 +1268,3 @@ Open
   same arcs, so the chip applies its own.
 * The tables are held to flat timing on three routes and at every exit. Other routes are summed from
   the same rows but were not timed flat.
-* The view check fails at SS on 12 ``cfg_data`` ports, whose late views are up to 6.9 ps more
-  optimistic in setup than flat timing against a tolerance of 6 ps (see Timing views).

@@ -42,6 +42,10 @@ What is new
   where the placer had pulled it toward the tiles' ``crst`` pins and the clock tree builder had then
   hung it off the delayed register branch. The clock tree stage stops if the tree builder splits a
   register branch (run record "Top: the layout of release 1.5").
+- The timing views time each data input's setup and hold check for the slew that the integration
+  constraints' BUFx2 gives at its pin, measured on the routed top at each corner. Written for an
+  ideal edge, they had given 12 cfg_data ports up to 6.9 ps more setup slack at SS than flat timing.
+  The views now agree with flat timing within 1.2 ps (integration notes, section Timing views).
 - Scan chains 0, 2 and 3 hold 529, 111 and 111 flops, and all three give their input inverted at
   ``scan_out`` (release 1.3: 528 true, 110 true and 109 inverted). Test patterns must be generated
   again. The integration notes give the clock arrivals, port references, repeater delays, power and
@@ -82,14 +86,15 @@ Figures
      - the same run; the flow's global route report; ``make integration-spares``
    * - hand-off views against the layout
      - top 29 of 29, tile 3 of 3
-     - the same run (rebuilt) and ``signoff run signoff/efpga_tile.toml --only rebuilt``
+     - ``signoff run signoff/efpga_top.toml --only rebuilt,faults`` on the views written for the
+       driven edge, and ``signoff run signoff/efpga_tile.toml --only rebuilt``
    * - bench, coverage, mutants of efpga_top
      - 12 of 12 items, 100%, 29 of 30 (survivor 23, in signoff/pending)
      - the top's sign-off run
    * - project checks
      - pass: scan, four-state, flat timing, fclk skew, pulse width, IR sum (VDD 1.18%, VSS 1.42% at
-       1.25 x virus power), mode power, borrow, VT share, tile floorplan, top arc tables. Fail: the
-       view check, 12 cfg_data setup figures at SS 6.0 to 6.9 ps from flat timing (tolerance 6 ps)
+       1.25 x virus power), mode power, borrow, VT share, tile floorplan, top arc tables, and the
+       view check (every port within 1.2 ps of flat timing, tolerance 6 ps)
      - ``make`` of each check, on the two sign-off runs' folders
    * - bench of efpga_top_4x4
      - 12 of 12 items
@@ -104,9 +109,6 @@ Open
 
 - The release run from an empty build (``make signoff SIGNOFF_RELEASE=1``) has not been made for
   release 1.5; its figures are from the development build.
-- The view check fails at SS on 12 cfg_data ports by up to 0.9 ps beyond its tolerance of 6 ps. The
-  views' checks are written for an ideal edge at the pins, and the BUFx2 edge at those inputs costs
-  more inside the macro than the tolerance allows.
 - The items open at release 1.3 stay open.
 
 Release 1.4 (not released)

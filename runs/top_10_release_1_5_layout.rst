@@ -222,25 +222,42 @@ The project's checks were run on the two sign-off runs' folders, one after anoth
    * - top-arc-check, top-arc-path
      - pass: 1,376 arcs in the tables of SS, TT and FF, sums within 0.50 ps of flat timing
    * - view-check
-     - fail: 319 of 319 pins, but 12 cfg_data ports differ from flat timing by more than 6 ps at SS
+     - fail on the first views: 12 cfg_data ports differ from flat timing by more than 6 ps at SS.
+       Pass on views written for the driven edge (below)
 
-The view check fails at SS in every mode. The late views give the cfg_data ports up to 6.9 ps more
-setup slack than flat timing and ``cfg_data[10]`` 6.0 ps less hold slack::
+The first view check failed at SS in every mode. The late views gave the cfg_data ports up to 6.9 ps
+more setup slack than flat timing and ``cfg_data[10]`` 6.0 ps less hold slack::
 
    failure port cfg_data[10] setup view 752.4 flat 745.5 differ by +6.9
    failure port cfg_data[10] hold view 176.6 flat 182.6 differ by -6.0
    view-check FAIL pins=319/319,supply=2,pin_failures=0 func/SS:...,difference=+6.9/6 ...
      func/TT:...,difference=+4.1/6 ... func/FF:...,difference=+2.5/6
 
-The views' checks are scalars written for an ideal edge at the pins, while flat timing drives each
-input with the BUFx2 of the integration constraints. Flat timing of func SS with an ideal edge at the
-cfg_data ports and the BUFx2 elsewhere (a scratch copy of the check's flat session) gives
-``cfg_data[10]`` 759.1 ps of setup slack, against 745.5 ps with the BUFx2 and 752.4 ps in the view.
-The BUFx2 edge therefore costs these paths 13.6 ps inside the macro, of which the view restores only
-the driver's own delay in its wrapper. The tolerance of 6 ps was set for up to 5 ps of this effect on
-the earlier layouts (4.8 ps at release 1.3). The slack at these ports is over 740 ps, so the views
-stay usable for integration, but the check fails and the item stays open. It was not changed: the
-views would have to be written at the pins' driven edge, which changes the hand-off's method.
+``write_timing_model`` gives each input's setup and hold check as one value, and the views were
+written with no driver and no slew at the inputs, so that value held for an ideal edge. Flat timing
+and the chip drive each input with the BUFx2 of the integration constraints, whose edge at
+``cfg_data[10]`` is 19.7 ps (rise) at SS. Flat timing of func SS with an ideal edge at the cfg_data
+ports and the BUFx2 elsewhere, in a scratch copy of the check's flat session, gave ``cfg_data[10]``
+759.1 ps of setup slack against 745.5 ps with the BUFx2, so the edge alone is worth 13.6 ps there,
+driver delay included. A scratch view of func SS with a 15 ps transition set on the cfg_data ports
+moved their setup checks by 5.6 ps and their hold checks by the same the other way. The tolerance of
+6 ps had been set for up to 5 ps of this effect (4.8 ps at release 1.3).
+
+The hand-off now measures, at each corner on the routed top, the slew that the BUFx2 gives at every
+data input (flow/handoff/input_slews.tcl, 10.6 to 19.7 ps at SS, 6.8 to 12.9 ps at TT, 4.9 to
+9.2 ps at FF) and sets it as the input transition of the views' sessions. ``make handoff`` wrote
+the 18 Liberty views again; the LEF, the integration constraints, the arc tables and the pin loads
+came out byte-equal to the committed ones. ``make view-check`` then gave::
+
+   view-check PASS pins=319/319,supply=2,pin_failures=0 func/SS:setup=121.0(reg_in),
+     hold=113.7(fio_out),difference=+1.2/6 ... func/TT:...,difference=+0.9/6 ...
+     func/FF:...,difference=+0.7/6 ... shift/FF:setup=5724.6(scan_out),hold=49.5(fio_out)
+
+The largest difference of any port is now 1.2 ps at SS, 0.9 ps at TT and 0.7 ps at FF, against
+6.9, 4.1 and 2.5 ps before. ``signoff run signoff/efpga_top.toml --only rebuilt,faults`` on the
+committed views then passed rebuilt (29 of 29) and faults (3 of 3). The three faults that sign-off plants only at a
+release, the view check's refusal of a late arc in an early view among them, were not run, since a
+release run cannot be limited to some checks.
 
 The integration notes' figures were read again from the same layouts and sign-off folders with
 ``make integration-figures`` (236 lines). The scan chains now hold 529, 111 and 111 flops in chains

@@ -120,9 +120,10 @@ HANDOFF_FLAT = flow/handoff/liberty.tcl flow/handoff/early.tcl flow/handoff/arcs
 # view MODE CORNER: both views of one mode and corner from one session
 define HANDOFF_VIEW
 $(HANDOFF)/$(LEVEL)_$(1)_$(2)_late.lib $(HANDOFF)/$(LEVEL)_$(1)_$(2)_early.lib &: $(HANDOFF)/joined_$(2).spef \
-		$(HANDOFF)/$(LEVEL).v $(HANDOFF)/efpga_tile.v $(HANDOFF_FLAT)
+		$(HANDOFF_LOGS)/$(LEVEL)_$(2)_input_slews.tcl $(HANDOFF)/$(LEVEL).v $(HANDOFF)/efpga_tile.v $(HANDOFF_FLAT)
 	@mkdir -p $(HANDOFF_LOGS)
 	env LIB_CORNER=$(2) LIB_MODE=$(1) TOP_NETLIST=$(HANDOFF)/$(LEVEL).v TILE_NETLIST=$(HANDOFF)/efpga_tile.v \
+	  INPUT_SLEWS=$(HANDOFF_LOGS)/$(LEVEL)_$(2)_input_slews.tcl \
 	  JOINED_SPEF=$(HANDOFF)/joined_$(2).spef OUTPUT_LATE=$(HANDOFF)/$(LEVEL)_$(1)_$(2)_late.tmp.lib \
 	  OUTPUT_EARLY=$(HANDOFF)/$(LEVEL)_$(1)_$(2)_early.tmp.lib \
 	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl > $(HANDOFF_LOGS)/$(LEVEL)_$(1)_$(2)_liberty.log
@@ -154,6 +155,17 @@ $(HANDOFF_MODES:%=$(HANDOFF_LOGS)/$(LEVEL)_%_references.txt): $(HANDOFF_LOGS)/$(
 	mv $@.tmp $@
 
 .PRECIOUS: $(HANDOFF_MODES:%=$(HANDOFF_LOGS)/$(LEVEL)_%_references.txt)
+
+# slews at the data inputs under the integration constraints' driver, which the views are timed for
+$(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/$(LEVEL)_%_input_slews.tcl): $(HANDOFF_LOGS)/$(LEVEL)_%_input_slews.tcl: \
+		$(HANDOFF_TOP)/$(LEVEL).odb $(HANDOFF)/$(LEVEL)_%.spef flow/handoff/input_slews.tcl $(HANDOFF_TOP_OPEN)
+	@mkdir -p $(HANDOFF_LOGS)
+	env LIB_CORNER=$* SDC=constraints/efpga_top/func.sdc INPUT=$(HANDOFF_TOP)/$(LEVEL).odb SPEF=$(HANDOFF)/$(LEVEL)_$*.spef \
+	  OUTPUT=$@.tmp $(HANDOFF_OPENROAD) flow/handoff/input_slews.tcl > $(HANDOFF_LOGS)/$(LEVEL)_$*_input_slews.log
+	@grep '^input_slews:' $(HANDOFF_LOGS)/$(LEVEL)_$*_input_slews.log
+	mv $@.tmp $@
+
+.PRECIOUS: $(HANDOFF_CORNERS:%=$(HANDOFF_LOGS)/$(LEVEL)_%_input_slews.tcl)
 
 # integration constraints, each read on the final top
 $(HANDOFF_MODES:%=$(HANDOFF)/$(LEVEL)_%.sdc): $(HANDOFF)/$(LEVEL)_%.sdc: constraints/efpga_top/%.sdc \

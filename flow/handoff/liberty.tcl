@@ -31,6 +31,10 @@ read_sdc constraints/efpga_top/$mode.sdc
 unset_disable_timing -from CLK -to GCLK $word_gates
 source scripts/timing/flat_exceptions.tcl
 set_propagated_clock [all_clocks]
+
+# Each data input takes the edge of the integration constraints' BUFx2 at its pin, since the views
+# give every input check as one value and an ideal edge makes them up to 7 ps optimistic at SS.
+source $::env(INPUT_SLEWS)
 # A load that the constraints set is timed rightly only once the parasitics are read after it.
 read_spef $::env(JOINED_SPEF)
 

@@ -13,11 +13,12 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.txt "$out"/*.rpt
 
 # A port's figure in the views may differ from the flat design's by this much (ps). The views' checks
-# are written for an ideal edge at the macro's data pins, while the BUFx2 driver's edge slows the
-# first gate inside by up to 5 ps at SS (3 ps at FF). An output's tables lose the wire inside the
-# macro and are read between their load points, which is under 1 ps at 5 fF, and the early view's
-# tables are moved by an amount measured with no load. Both ends are timed without derates, which
-# the views do not carry.
+# are single values timed for the slew that the BUFx2 driver gives at each data pin on the top with
+# the tiles as views, while the wrapper's driver sees the pin as one capacitance. An ideal edge there
+# had made them up to 6.9 ps optimistic at SS. An output's tables lose the wire inside the macro and
+# are read between their load points, which is under 1 ps at 5 fF, and the early view's tables are
+# moved by an amount measured with no load. Both ends are timed without derates, which the views do
+# not carry.
 tolerance=${VIEW_TOLERANCE:-6}
 
 fail() {
