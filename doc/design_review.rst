@@ -775,3 +775,64 @@ configuration side alone (RVT cells at SS, ideal clocks, no wires, 1.0 ns input 
 resizer to meet setup on ``reg_addr`` to ``words_left`` (+25.4 ps with a 25 ps margin), where the
 worst register port path of 020531a had +54.9 ps before any repair, so the new layout's setup at SS
 on these paths is to be read in its sign-off.
+
+Repair of release 1.6
+---------------------
+
+Release 1.6 repairs one fault of clock control in both tops. The fclk reset no longer clears the
+echo: clock control leaves the reset through a state SETTLE of two edges and then decides on a run
+request sampled after the reset (specification, section Fabric clock control). The repair was
+worked through the RTL of clock control and of the cfgclk side of the handshake, the crossing
+constraints and the sign-off crossing entries, and was simulated with the bench's sweep of the fclk
+reset across stops (``+test=stops``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 6 27 22 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - H1
+     - An fclk reset that meets the stop for a load lets the loader write a frame while the fabric
+       runs a fabric reset. Case on ``efpga_top`` at fclk 1.111 ns and cfgclk 2.6 ns, the fabric
+       running with q0 of a south-row cluster (init 1) on ``fio_out[0]``: a raw load of frame 863 is
+       taken at edges P to P+3 and ``fclk_rst_n`` is low from 2.2 ns after P for four fclk cycles.
+       The reset clears the echo and the run synchronizer at 0.04 ns after P+2. VALID falls at P+3,
+       and clock control leaves its reset 0.7 ns before P+4, having sampled ``run_req`` = 1.
+       ``run_req`` falls at P+4, settled by the echo of 1 from before the reset. Clock control goes
+       from STOPPED to RESET, while the cfgclk side takes the reset's echo of 0 as the acknowledgement
+       at P+5. STOPPED reads 1 and the frame is sent at P+5, and four fabric edges with ``frst`` pass
+       while it is written. The same holds for RUN cleared followed by a single-frame write and for
+       START on a running fabric, and whenever the cfgclk period exceeds twice the fclk period
+     - high
+     - the fclk reset keeps the echo. Clock control waits two edges in SETTLE, until its synchronizer
+       holds a run request sampled after the reset, then starts with a fabric reset on a 1 and
+       lowers the echo on a 0. The echo changes only to follow a sampled run request, at any pair of
+       clock periods
+     - bench ``+test=stops``: the fclk reset of four cycles asserted every 50 ps across three cfgclk
+       periods of a load on the running fabric and of RUN cleared with a single-frame write, at
+       cfgclk 2.3 and 2.6 ns
+     - fixed: the test fails on the RTL before the repair and passes after it (run record "Testbench:
+       the fclk reset across stops")
+
+Cases worked with no fault, by reading the RTL: the fclk reset while the fabric runs keeps RUNNING
+at 1 and restarts the fabric with a fabric reset, as before, with the first fabric edge after the
+reset at edge B+5 as before. The fclk reset during a start (echo 0, ``run_req`` 1) leaves the echo
+at 0 and completes the start with a fabric reset. The fclk reset during a fabric reset cuts it
+short, and ``needs_init`` makes the next start reset the fabric in full. An fclk reset while
+stopped makes no change at the cfgclk side. The cfgclk side needs no change: it moves ``run_req``
+only while it equals the synchronized echo, so an echo that follows sampled run requests keeps the
+four-phase order across the fclk reset. The crossings keep their endpoints and bounds: ``echo`` is
+now a register with an enable and no reset, and the synchronizers keep their names.
+
+Found while working the cases and not repaired here: the cfgclk reset clears its echo synchronizer,
+so STOPPED reads 1 in the first two cycles after it whatever the fclk side is doing (interface,
+section STATUS). A cfgclk reset of the minimum length that meets a fabric reset lets the fabric run
+up to six fclk edges after the reset's first edge, while a single-frame write accepted in the first
+cycle after the reset is written from five cfgclk cycles after that edge. At the rated clocks the
+last fabric edge comes 3.3 ns before the write. With an fclk period above five sixths of the cfgclk
+period (1.67 ns at the rated cfgclk) they overlap. This was found by reasoning and not simulated.

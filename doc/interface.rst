@@ -423,7 +423,8 @@ STATUS
    * - 2
      - RUNNING
      - 0
-     - run_req is 1 and the synchronized echo is 1, so the fabric clock is enabled
+     - run_req is 1 and the synchronized echo is 1, so the fabric clock is enabled. It stays 1
+       through an fclk reset, after which the fabric restarts with a fabric reset
    * - 3
      - ERROR
      - 0
@@ -670,10 +671,12 @@ Where requests meet
        stays stopped until a completed load or START
    * - fclk reset while the fabric runs
      - the fabric clock stops, fabric I/O registers and fphase are 0, and when the reset ends the
-       fabric restarts with a fabric reset if the run request is still 1
+       fabric restarts with a fabric reset if the run request is still 1. RUNNING stays 1
    * - fclk reset during a load or a stop
-     - the load continues and the stop is acknowledged. The completed load restarts the fabric with a
-       fabric reset
+     - the stop is acknowledged once clock control has sampled the run request at 0 after the reset.
+       If it samples it at 1 first, the fabric runs a fabric reset of four edges and then stops.
+       STOPPED reads 0 and no frame is sent until the acknowledgement. The load then continues, and
+       the completed load restarts the fabric with a fabric reset
    * - fclk reset during a start
      - the start completes after the reset ends, with a fabric reset
    * - access in the first cycle after the cfgclk reset
@@ -701,8 +704,8 @@ in cycles A+1 to B, so edges A+2 to B+1 act in reset and edge B+2 is the first e
      - at edge B+2
    * - ``fclk_rst_n``
      - the fabric I/O registers are cleared at edge A+2 and held at 0 up to edge B+1, and no
-       fabric edge passes the root gate after edge A+2. Being plain registers, they can still
-       show their old value in cycle A+1
+       fabric edge passes the root gate from edge A+3 to edge B+4. Being plain registers, they can
+       still show their old value in cycle A+1
      - ``fio_in`` sampled at edge B+2
 
 The minimum assertion is four cycles of the domain's clock, and the clock must run during it. The

@@ -454,7 +454,8 @@ phase flop. It is controlled from cfgclk by a four-phase handshake:
   seen the run request sets ``needs_init``, so the restart keeps its fabric reset even when
   ``rst_req`` is withdrawn before the run request arrives. Only the rise counts, so that a request
   still falling just after a stop adds no reset.
-* The echo is 1 while the fclk side is in RESET or RUN and 0 in STOPPED. It returns to cfgclk
+* The echo rises when the fclk side leaves STOPPED and falls when it returns to STOPPED or, while
+  STOPPED, sees ``run_req`` at 0. The fclk reset does not change it (see below). It returns to cfgclk
   through a two-flop synchronizer.
 
 .. list-table:: fclk-side states
@@ -465,12 +466,17 @@ phase flop. It is controlled from cfgclk by a four-phase handshake:
      - frst
      - fphase
      - next
-   * - STOPPED (reset state)
+   * - SETTLE (reset state)
+     - 0
+     - 0
+     - held
+     - STOPPED after two edges out of the fclk reset
+   * - STOPPED
      - 0
      - 0
      - held
      - RESET when run_req is seen as 1 and the synchronized rst_req or needs_init is 1. RUN when
-       run_req is seen as 1 otherwise
+       run_req is seen as 1 otherwise. The echo falls when run_req is seen as 0
    * - RESET
      - 1
      - 1
@@ -485,9 +491,21 @@ phase flop. It is controlled from cfgclk by a four-phase handshake:
 
 ``needs_init`` is set by the fclk reset, so the first start after it always resets the fabric. A
 fabric reset always runs its four edges, even when the run request falls during it, because a
-partial reset leaves init values in some registers and old values in others. A stop takes at most
-four fclk and three cfgclk cycles from the fall of ``run_req`` to the acknowledgement on the
-cfgclk side.
+partial reset leaves init values in some registers and old values in others. Without an fclk reset,
+a stop takes at most four fclk and three cfgclk cycles from the fall of ``run_req`` to the
+acknowledgement on the cfgclk side.
+
+The fclk reset closes the root gate and clears the synchronizers of ``run_req`` and ``rst_req``, but
+it leaves the echo as it was. An echo of 0 tells the cfgclk side that the fabric has stopped and
+will not start again until ``run_req`` rises. Cleared by the reset, it would acknowledge a stop that
+the fclk side has not seen, while the fclk side could still start on a run request of 1 sampled
+after the reset. Clock control therefore waits in SETTLE for two edges after the reset, until its
+synchronizer holds a run request sampled after the reset, and then decides in STOPPED. At 1 it
+restarts the fabric with a fabric reset, and if ``run_req`` has fallen meanwhile it stops after the
+four edges. At 0 it lowers the echo. The echo thus only ever changes to follow a run request that
+the fclk side has sampled, and the cfgclk side counts a stop as acknowledged, reads STOPPED and
+sends frames only once the root gate is closed and stays closed until ``run_req`` rises again. This
+holds at any pair of clock periods.
 
 A cfgclk reset clears ``run_req`` at its first edge and ``rst_req`` at the next, whatever the state
 of the handshake, so it can withdraw a run request whose rise is still in the synchronizer. Because
@@ -1011,11 +1029,12 @@ the domain's own clock.
        closes the word gates. Configuration latches keep their content. A load in progress is
        abandoned without an error code, and the next stream word is a header
    * - fclk alone
-     - Clock control goes to STOPPED with the root gate closed and needs_init set, fphase and the
-       fabric I/O registers are 0 and the synchronizer flops are cleared. User registers keep their
-       values but are reinitialized at the next start. If the cfgclk side still requests run, the
-       fabric restarts with a fabric reset after the reset ends. A load in progress continues, and
-       the fabric stays stopped
+     - Clock control goes to SETTLE with the root gate closed and needs_init set, fphase and the
+       fabric I/O registers are 0 and the synchronizers of ``run_req`` and ``rst_req`` are cleared.
+       The echo keeps its value. User registers keep their values but are reinitialized at the next
+       start. If clock control samples ``run_req`` at 1 after the reset, the fabric restarts with a
+       fabric reset. A stop under way is acknowledged once clock control has sampled ``run_req`` at
+       0 after the reset, so a load in progress continues after that, with the fabric stopped
    * - both
      - both of the above
 
@@ -1033,8 +1052,9 @@ still in the synchronizer, so the echo falls at most six fclk edges (6.7 ns) aft
 echo is therefore normally 0 at the first sample and always 0 at the second, and ``run_req`` rises
 again only once the synchronized echo is 0. Because the echo crosses asynchronously, STATUS may read
 STOPPED up to two cycles after the first cycle out of reset.
-The fclk reset needs no handshake to clear. When it ends, the fclk side resamples the run request,
-which restarts the fabric with a fabric reset or leaves it stopped.
+The fclk reset needs no handshake to clear. When it ends, the fclk side waits two edges and then
+takes the run request sampled after the reset, which restarts the fabric with a fabric reset or
+acknowledges the stop.
 
 Floorplan
 ---------

@@ -16,7 +16,8 @@ module efpga_clock_ctrl
   typedef enum logic [1:0] {
     STOPPED,
     RESET,
-    RUN
+    RUN,
+    SETTLE
   } state_t;
 
   state_t     state;
@@ -55,16 +56,24 @@ module efpga_clock_ctrl
   // only the rise counts, so that a request still falling after a stop adds no reset
   assign reset_asked = reset_seen & ~reset_seen_last;
 
+  // The fclk reset keeps the echo, because an echo of 0 tells the cfgclk side that the fabric has
+  // stopped and will not start again until run_req rises. Clock control only answers once its
+  // synchronizer holds a run request sampled after the reset, two edges into SETTLE.
   always_ff @(posedge fclk) begin
     if (rst) begin
-      state <= STOPPED;
-      echo <= 1'b0;
+      state <= SETTLE;
       gate_en <= 1'b0;
       frst <= 1'b0;
       needs_init <= 1'b1;
       edges <= 2'd0;
     end else begin
       case (state)
+        SETTLE: begin
+          if (edges == 2'd1) begin
+            state <= STOPPED;
+          end
+          edges <= edges + 2'd1;
+        end
         STOPPED: begin
           if (run_seen) begin
             echo <= 1'b1;
@@ -76,8 +85,11 @@ module efpga_clock_ctrl
             end else begin
               state <= RUN;
             end
-          end else if (reset_asked) begin
-            needs_init <= 1'b1;
+          end else begin
+            echo <= 1'b0;
+            if (reset_asked) begin
+              needs_init <= 1'b1;
+            end
           end
         end
         // a fabric reset always runs its four edges, since a partial one would leave init
