@@ -74,7 +74,10 @@
       "+test=regport",
       "+test=errors",
       "+test=resets +seed=1",
-      "+test=handshake +seed=2"
+      "+test=handshake +seed=2",
+      "+test=stops",
+      "+test=powerup",
+      "+test=restarts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -779,12 +779,14 @@ on these paths is to be read in its sign-off.
 Repair of release 1.6
 ---------------------
 
-Release 1.6 repairs one fault of clock control in both tops. The fclk reset no longer clears the
-echo: clock control leaves the reset through a state SETTLE of two edges and then decides on a run
-request sampled after the reset (specification, section Fabric clock control). The repair was
-worked through the RTL of clock control and of the cfgclk side of the handshake, the crossing
-constraints and the sign-off crossing entries, and was simulated with the bench's sweep of the fclk
-reset across stops (``+test=stops``).
+Release 1.6 repairs three faults of the run handshake between ``efpga_run_ctrl`` and
+``efpga_clock_ctrl``, units that both tops share, in one change (specification, section Fabric clock
+control). Neither reset now clears the handshake: the three synchronizers have no reset, the fclk
+reset never sets the echo by itself and lets it follow the synchronized run request, and the cfgclk
+reset holds a run request that the echo has not answered. The repair was worked through the RTL of
+both units, every transfer that waits for STOPPED (the loader's frames and the single-frame write),
+the crossing constraints and the sign-off crossing entries, and each case has a test of its own in
+the bench.
 
 .. list-table::
    :header-rows: 1
@@ -799,40 +801,71 @@ reset across stops (``+test=stops``).
    * - H1
      - An fclk reset that meets the stop for a load lets the loader write a frame while the fabric
        runs a fabric reset. Case on ``efpga_top`` at fclk 1.111 ns and cfgclk 2.6 ns, the fabric
-       running with q0 of a south-row cluster (init 1) on ``fio_out[0]``: a raw load of frame 863 is
-       taken at edges P to P+3 and ``fclk_rst_n`` is low from 2.2 ns after P for four fclk cycles.
-       The reset clears the echo and the run synchronizer at 0.04 ns after P+2. VALID falls at P+3,
-       and clock control leaves its reset 0.7 ns before P+4, having sampled ``run_req`` = 1.
-       ``run_req`` falls at P+4, settled by the echo of 1 from before the reset. Clock control goes
-       from STOPPED to RESET, while the cfgclk side takes the reset's echo of 0 as the acknowledgement
-       at P+5. STOPPED reads 1 and the frame is sent at P+5, and four fabric edges with ``frst`` pass
-       while it is written. The same holds for RUN cleared followed by a single-frame write and for
-       START on a running fabric, and whenever the cfgclk period exceeds twice the fclk period
+       running: a raw load of frame 863 is taken at edges P to P+3 and ``fclk_rst_n`` is low from
+       2.2 ns after P for four fclk cycles. The reset cleared the echo and the run synchronizer.
+       ``run_req`` falls at P+4, settled by the echo of 1 from before the reset, and clock control,
+       having sampled ``run_req`` = 1 after the reset, starts a fabric reset, while the cfgclk side
+       takes the reset's echo of 0 as the acknowledgement. STOPPED reads 1 and the frame is sent at
+       P+5 while four fabric edges pass. The same holds for RUN cleared followed by a single-frame
+       write and for START on a running fabric, whenever the cfgclk period exceeds twice the fclk
+       period
      - high
-     - the fclk reset keeps the echo. Clock control waits two edges in SETTLE, until its synchronizer
-       holds a run request sampled after the reset, then starts with a fabric reset on a 1 and
-       lowers the echo on a 0. The echo changes only to follow a sampled run request, at any pair of
-       clock periods
+     - the fclk reset never sets the echo, and the run synchronizer keeps sampling through it. In the
+       reset and in SETTLE the echo follows the synchronized run request, so it changes only to
+       follow a run request that clock control has sampled, at any pair of clock periods
      - bench ``+test=stops``: the fclk reset of four cycles asserted every 50 ps across three cfgclk
        periods of a load on the running fabric and of RUN cleared with a single-frame write, at
        cfgclk 2.3 and 2.6 ns
-     - fixed: the test fails on the RTL before the repair and passes after it (run record "Testbench:
-       the fclk reset across stops")
+     - fixed: fails before, passes after (run record "Testbench: the run handshake across resets")
+   * - H2
+     - With the first repair of H1 (the fclk reset kept the echo and clock control waited in SETTLE
+       while the reset held), an echo that comes up at 1 at power-up blocks STOPPED while the fclk
+       reset is held. Case on ``efpga_top`` at the rated clocks: both resets low from 0.5 ns to
+       14.7 ns, ``cfgclk_rst_n`` released and ``fclk_rst_n`` held. The cfgclk side sees ``run_req``
+       = 0 with an echo of 1, a stop under way that never ends, so STATUS reads 0x00000000 and a
+       one-frame load waits for STOPPED for as long as the fclk reset is held. The same holds after
+       both resets asserted on a running fabric
+     - high
+     - in the reset and in SETTLE the echo follows the synchronized run request, so a stop is
+       acknowledged with the root gate closed and a load completes during the fclk reset. A cfgclk
+       reset held for 16 cycles withdraws an unanswered run request, and the power-up reset holds
+       both resets together for 32 cfgclk and 16 fclk cycles, so the handshake settles from any
+       state before the cfgclk reset ends
+     - bench ``+test=powerup``: both resets for the power-up length from a running fabric (echo 1)
+       and from a stopped one (echo 0), ``fclk_rst_n`` released 0 to 40 cfgclk cycles after
+       ``cfgclk_rst_n``, STATUS read from the first cycle out; a one-frame load with the fclk reset
+       held. Power-up from random states and from all ones in sign-off's gate simulation
+     - fixed: fails before, passes after (same run record)
+   * - H3
+     - A cfgclk reset that meets a restart lets a single-frame write accepted at the first edge out
+       of it be written while a fabric reset edge passes. Case on ``efpga_top`` at fclk 2.0 ns and
+       cfgclk 2.0 ns: START on the running fabric, ``run_req`` raised again for the restart, and a
+       cfgclk reset of four cycles whose first edge clears ``run_req`` one cycle after its rise. Clock
+       control had sampled the rise and runs the four fabric reset edges, while the cleared echo
+       synchronizer shows the cfgclk side an echo of 0. STOPPED reads 1, and a FRAME_DATA write
+       accepted at the first edge out of the reset is written while the last fabric reset edge
+       passes. This needs an fclk period above five sixths of the cfgclk period; it also reaches a
+       load sent after the reset
+     - high
+     - the cfgclk reset clears neither ``run_req`` nor ``rst_req`` nor the echo synchronizer. A run
+       request already raised is held until the echo answers it and is then withdrawn, so STOPPED
+       reads 1 only once the fclk side has stopped after it. The write is refused with REFUSED until
+       then
+     - bench ``+test=restarts``: START on the running fabric, the cfgclk reset of four cycles 0 to 9
+       edges after its acceptance and a FRAME_DATA write at the first edge out, at fclk 2.0 and
+       2.7 ns against cfgclk 2.0 ns and at the rated clocks
+     - fixed: fails before, passes after (same run record)
 
 Cases worked with no fault, by reading the RTL: the fclk reset while the fabric runs keeps RUNNING
-at 1 and restarts the fabric with a fabric reset, as before, with the first fabric edge after the
-reset at edge B+5 as before. The fclk reset during a start (echo 0, ``run_req`` 1) leaves the echo
-at 0 and completes the start with a fabric reset. The fclk reset during a fabric reset cuts it
-short, and ``needs_init`` makes the next start reset the fabric in full. An fclk reset while
-stopped makes no change at the cfgclk side. The cfgclk side needs no change: it moves ``run_req``
-only while it equals the synchronized echo, so an echo that follows sampled run requests keeps the
-four-phase order across the fclk reset. The crossings keep their endpoints and bounds: ``echo`` is
-now a register with an enable and no reset, and the synchronizers keep their names.
+at 1 and restarts the fabric with a fabric reset, with the first fabric edge after the reset at
+edge B+5. The fclk reset during a fabric reset cuts it short, and ``needs_init`` makes the next start
+reset the fabric in full. A START that joins a start under way still begins with a fabric reset,
+since ``rst_req`` is held with ``run_req`` through the cfgclk reset as at any other time. The
+crossings keep their endpoints and bounds; the synchronizers, ``run_req`` and ``rst_req`` are now
+registers with no reset, and the synchronizers keep their names.
 
-Found while working the cases and not repaired here: the cfgclk reset clears its echo synchronizer,
-so STOPPED reads 1 in the first two cycles after it whatever the fclk side is doing (interface,
-section STATUS). A cfgclk reset of the minimum length that meets a fabric reset lets the fabric run
-up to six fclk edges after the reset's first edge, while a single-frame write accepted in the first
-cycle after the reset is written from five cfgclk cycles after that edge. At the rated clocks the
-last fabric edge comes 3.3 ns before the write. With an fclk period above five sixths of the cfgclk
-period (1.67 ns at the rated cfgclk) they overlap. This was found by reasoning and not simulated.
+What the repair leaves: a cfgclk reset held for 16 cycles or more withdraws a run request that the
+echo has not yet answered. That is safe only while the fclk period is at most 3.75 cfgclk periods
+(interface, section Resets at the ports); shorter resets and the fclk reset set no such bound. The
+power-up reset is longer than the four cycles of a later reset (32 cfgclk and 16 fclk cycles), since
+the handshake comes up in any state and must settle within it.

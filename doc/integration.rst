@@ -835,10 +835,12 @@ clock. The minimum assertion is four cycles of the domain's clock, with the cloc
 first transfer is accepted at the second edge after the synchronizer samples the port high
 (interface, section Resets at the ports).
 
-#. With both clocks running, hold ``fclk_rst_n`` and ``cfgclk_rst_n`` low for at least 8 ns (four
-   cfgclk cycles, which covers four fclk cycles), then release them in any order.
+#. With both clocks running, hold ``fclk_rst_n`` and ``cfgclk_rst_n`` low together for at least 32
+   cfgclk cycles and 16 fclk cycles (64 ns at the rated clocks), then release them in any order. The
+   run handshake comes up in any state, and this length lets it settle within the reset.
 #. Read ID (0x45460403) to check the port and the revision, and STATUS, which reads STOPPED
-   (0x00000020).
+   (0x00000020) from the first cycle out of the cfgclk reset. A load may be sent while the fclk
+   reset is still held, and completes.
 #. To keep the fabric stopped after the load, clear RUN. RUN resets to 1, so by default the fabric
    starts by itself when the load completes.
 #. Send the stream, three header words and then the payload, on ``cfg_data`` with ``cfg_valid`` and

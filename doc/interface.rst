@@ -94,13 +94,14 @@ Top ports
      - in
      - 1
      - west
-     - 1.111 ns period
+     - 1.111 ns period or longer. Where a cfgclk reset held for 16 cycles or more meets a start,
+       at most 3.75 cfgclk periods (Resets at the ports)
      -
    * - ``cfgclk``
      - in
      - 1
      - west
-     - 2.0 ns period
+     - 2.0 ns period or longer
      -
    * - ``fclk_rst_n``
      - in
@@ -424,7 +425,8 @@ STATUS
      - RUNNING
      - 0
      - run_req is 1 and the synchronized echo is 1, so the fabric clock is enabled. It stays 1
-       through an fclk reset, after which the fabric restarts with a fabric reset
+       through an fclk reset, and it rises during one when a start is taken in it. The fabric then
+       restarts with a fabric reset when the reset ends
    * - 3
      - ERROR
      - 0
@@ -436,15 +438,19 @@ STATUS
        alike. While LOCK is 1 no word is taken, and DRAINING still reads as bit 3
    * - 5
      - STOPPED
-     - 1
+     - 1 after the power-up reset
      - run_req is 0, the synchronized echo is 0, and VALID & RUN is 0
    * - 31:6
      -
      - 0
      -
 
-RUNNING and STOPPED are both 0 while a start or a stop is under way. STOPPED may read 1 up to two
-cycles after the first cycle out of the cfgclk reset, because the echo crosses from fclk.
+RUNNING and STOPPED are both 0 while a start or a stop is under way. The cfgclk reset stops the
+fabric like a write of RUN = 0 but leaves the handshake to finish, so after a reset alone STOPPED
+reads 1 only once that stop is acknowledged, which can be some cycles after the first cycle out of
+the reset. A start under way when the reset begins completes first, and RUNNING can then read 1 for
+a cycle after the reset. After the power-up reset (Resets at the ports) STOPPED reads 1 from the
+first cycle out of the cfgclk reset, whichever reset is released first.
 
 ERROR
 ~~~~~
@@ -519,7 +525,10 @@ write of ``reg_wdata`` to frame FRAME_INDEX. It is performed when, in the cycle 
 LOADING is 0, ERROR is 0, STOPPED is 1, LOCK is 0 and FRAME_INDEX is below the number of frames. The frame is
 then sent at edge N+1 and is in its latches half a period after edge N+2. Otherwise nothing is
 written and ERROR becomes REFUSED (if it was 0). A single-frame write never changes VALID and never
-starts the fabric.
+starts the fabric. STOPPED reads 1 only while the root gate is closed and stays closed until the
+fabric is started again, so no fabric edge passes while a frame is sent or written. A write accepted
+at the first edge out of a cfgclk reset that met a running fabric or a start is therefore refused
+with REFUSED until the stop that the reset begins is acknowledged.
 
 Configuration lock
 ~~~~~~~~~~~~~~~~~~
@@ -663,25 +672,28 @@ Where requests meet
      - a request not yet accepted is accepted after the reset if the host holds it. An acknowledge
        that falls in a reset cycle is not given, so the host repeats the transfer after the reset
    * - cfgclk reset while the fabric runs
-     - the fabric stops and stays stopped until a completed load or START
+     - the fabric stops and stays stopped until a completed load or START. STOPPED reads 0 until the
+       stop is acknowledged, which can be after the reset ends
    * - cfgclk reset while a start is under way
-     - depending on whether the fclk side took the run request before the reset, the fabric runs no
-       edge, or it starts and then stops as when the reset meets a running fabric. If the start is a
-       restart with fabric reset, the fabric reset runs all four edges before the stop. The fabric
-       stays stopped until a completed load or START
+     - a run request not yet raised is not raised. One already raised is held until the fclk side
+       answers it, so the fabric starts, with all four edges of its fabric reset where one is asked
+       for, and then stops as when the reset meets a running fabric. STOPPED reads 0 until that stop
+       is acknowledged, and the fabric stays stopped until a completed load or START
    * - fclk reset while the fabric runs
      - the fabric clock stops, fabric I/O registers and fphase are 0, and when the reset ends the
        fabric restarts with a fabric reset if the run request is still 1. RUNNING stays 1
    * - fclk reset during a load or a stop
-     - the stop is acknowledged once clock control has sampled the run request at 0 after the reset.
-       If it samples it at 1 first, the fabric runs a fabric reset of four edges and then stops.
-       STOPPED reads 0 and no frame is sent until the acknowledgement. The load then continues, and
-       the completed load restarts the fabric with a fabric reset
+     - the stop is acknowledged as soon as clock control samples the run request at 0, during the
+       reset too, with the root gate closed. STOPPED reads 0 and no frame is sent until the
+       acknowledgement. The load then continues, and completes while the fclk reset is held. The
+       completed load restarts the fabric with a fabric reset, once the fclk reset has ended
    * - fclk reset during a start
-     - the start completes after the reset ends, with a fabric reset
+     - the start is taken during the reset (RUNNING reads 1) and the fabric runs, with a fabric
+       reset, after the reset ends
    * - access in the first cycle after the cfgclk reset
      - served like any other. A stream word is taken as H0, a register transfer is accepted, and
-       reads give the reset values
+       reads give the reset values. A load or a single-frame write waits for, or is refused
+       without, STOPPED, as at any other time
    * - access in the first cycle after the fclk reset
      - the fabric input registers load at the first edge out of reset. ``fio_out`` stays 0 until the
        fabric restarts
@@ -709,7 +721,16 @@ in cycles A+1 to B, so edges A+2 to B+1 act in reset and edge B+2 is the first e
      - ``fio_in`` sampled at edge B+2
 
 The minimum assertion is four cycles of the domain's clock, and the clock must run during it. The
-resets may be asserted alone or together, in any order and in any cycle.
+resets may be asserted alone or together, in any order and in any cycle. At power-up both are held
+low together for at least 32 cfgclk cycles and 16 fclk cycles (64 ns at the rated clocks), with both
+clocks running, and then released in any order. STATUS then reads STOPPED (0x00000020) from the
+first cycle out of the cfgclk reset, and a load completes while the fclk reset is still held.
+
+Neither reset cuts the run handshake short. A cfgclk reset held for 16 cycles or more withdraws a
+run request that the fclk side has not yet answered, which gives the handshake a known state after
+power-up. That is safe while the fclk period is at most 3.75 cfgclk periods (7.5 ns at the rated
+cfgclk), since the fclk side answers within four fclk and three cfgclk cycles. Shorter cfgclk
+resets, and the fclk reset, set no bound on the ratio of the clock periods.
 
 Tile ports
 ----------

@@ -454,9 +454,13 @@ phase flop. It is controlled from cfgclk by a four-phase handshake:
   seen the run request sets ``needs_init``, so the restart keeps its fabric reset even when
   ``rst_req`` is withdrawn before the run request arrives. Only the rise counts, so that a request
   still falling just after a stop adds no reset.
-* The echo rises when the fclk side leaves STOPPED and falls when it returns to STOPPED or, while
-  STOPPED, sees ``run_req`` at 0. The fclk reset does not change it (see below). It returns to cfgclk
-  through a two-flop synchronizer.
+* The echo rises when the fclk side takes a run request of 1 and falls when it returns to STOPPED
+  or, while STOPPED, sees ``run_req`` at 0. While the fclk reset holds, and in SETTLE after it, the
+  root gate is closed and the echo follows the synchronized ``run_req`` (see below). It returns to
+  cfgclk through a two-flop synchronizer.
+* The three synchronizers (``run_req`` and ``rst_req`` into fclk, the echo into cfgclk) have no
+  reset, so every value that they give, in and after either reset, is a sample of the signal as its
+  own side drives it.
 
 .. list-table:: fclk-side states
    :header-rows: 1
@@ -470,7 +474,8 @@ phase flop. It is controlled from cfgclk by a four-phase handshake:
      - 0
      - 0
      - held
-     - STOPPED after two edges out of the fclk reset
+     - STOPPED after two edges out of the fclk reset. In the reset and in SETTLE the echo follows
+       the synchronized run_req
    * - STOPPED
      - 0
      - 0
@@ -495,24 +500,30 @@ partial reset leaves init values in some registers and old values in others. Wit
 a stop takes at most four fclk and three cfgclk cycles from the fall of ``run_req`` to the
 acknowledgement on the cfgclk side.
 
-The fclk reset closes the root gate and clears the synchronizers of ``run_req`` and ``rst_req``, but
-it leaves the echo as it was. An echo of 0 tells the cfgclk side that the fabric has stopped and
-will not start again until ``run_req`` rises. Cleared by the reset, it would acknowledge a stop that
-the fclk side has not seen, while the fclk side could still start on a run request of 1 sampled
-after the reset. Clock control therefore waits in SETTLE for two edges after the reset, until its
-synchronizer holds a run request sampled after the reset, and then decides in STOPPED. At 1 it
-restarts the fabric with a fabric reset, and if ``run_req`` has fallen meanwhile it stops after the
-four edges. At 0 it lowers the echo. The echo thus only ever changes to follow a run request that
-the fclk side has sampled, and the cfgclk side counts a stop as acknowledged, reads STOPPED and
-sends frames only once the root gate is closed and stays closed until ``run_req`` rises again. This
-holds at any pair of clock periods.
+The fclk reset closes the root gate, sets ``needs_init`` and puts clock control in SETTLE, and it
+never sets the echo by itself. While it holds, and for the two edges of SETTLE after it, the echo
+follows the synchronized ``run_req``. A stop under way is therefore acknowledged with the root gate
+closed, so a load continues during the fclk reset, and a start is taken during it and runs, with its
+fabric reset, once SETTLE ends. An echo of 0 always answers a run request of 0 that the fclk side
+sampled after the cfgclk side lowered it, and from that sample on the root gate stays closed until
+the fclk side samples ``run_req`` at 1 again. The cfgclk side counts a stop as acknowledged, reads
+STOPPED and sends frames only then. This holds at any pair of clock periods.
 
-A cfgclk reset clears ``run_req`` at its first edge and ``rst_req`` at the next, whatever the state
-of the handshake, so it can withdraw a run request whose rise is still in the synchronizer. Because
-``rst_req`` rises a cfgclk cycle before ``run_req`` and, in the reset, falls a cycle after it, an
-fclk edge that samples the run request also samples ``rst_req`` = 1. The fclk side therefore runs
-either no fabric edge or the complete fabric reset of four edges before it stops, at any fclk
-period.
+The cfgclk reset leaves the handshake to finish. From its first edge ``want_run`` is 0, but it clears
+neither ``run_req`` nor ``rst_req``. A run request that is already raised is held, with ``rst_req``,
+until the synchronized echo answers it, because the fclk side may have sampled it, and it is then
+withdrawn like any other. The fclk side runs either no fabric edge or a complete start (with its
+fabric reset of four edges where one is asked for) before it stops, and STOPPED reads 1 only once
+that stop is acknowledged, at any pair of clock periods. The echo answers a run request within four
+fclk edges and three cfgclk edges.
+
+Only a cfgclk reset held for 16 cycles withdraws a run request that the echo has not answered, and
+``rst_req`` a cycle later. This gives the handshake a known state after power-up from any state,
+where the request and the echo may both come up at 1. It needs the echo to answer a request raised
+before the reset within 15 cfgclk cycles, which holds while the fclk period is at most 3.75 cfgclk
+periods (7.5 ns at the rated cfgclk, against the rated 1.111 ns). A power-up reset of the length
+given in Resets settles the handshake before the cfgclk reset ends, so STATUS reads STOPPED from the
+first cycle out of it.
 
 Phase flop
 ~~~~~~~~~~
@@ -1013,7 +1024,10 @@ Resets
 a two-flop synchronizer (``efpga_reset_sync``, scan flops) that gives its domain a synchronous
 active-high reset. All logic resets are synchronous, because no ASAP7 scan flop has an asynchronous
 reset, so each clock must run while its reset is asserted. The minimum assertion is four cycles of
-the domain's own clock.
+the domain's own clock. At power-up both resets are held low together for at least 32 cfgclk cycles
+and 16 fclk cycles (64 ns at the rated clocks), and then released in any order. The handshake
+registers come up in any state, and this length lets it settle before the cfgclk reset ends (see
+Fabric clock control).
 
 .. list-table::
    :header-rows: 1
@@ -1021,20 +1035,21 @@ the domain's own clock.
    * - reset
      - effect
    * - cfgclk alone
-     - Loader, register port, frame-bus register and the cfgclk side of the handshake are reset.
-       VALID = 0 and run_req = 0, so the fabric stops and stays stopped until a completed load or
-       START. A restart with fabric reset under way runs either no fabric edge or its complete
-       fabric reset before the stop (see Fabric clock control). RUN = 1, ERROR = 0, FRAME_INDEX = 0
-       and the load counters are 0. The tiles get crst, which clears their frame registers and
-       closes the word gates. Configuration latches keep their content. A load in progress is
-       abandoned without an error code, and the next stream word is a header
+     - Loader, register port and frame-bus register are reset. VALID = 0, so ``want_run`` is 0 and
+       the fabric stops and stays stopped until a completed load or START. The handshake is left to
+       finish: a start under way completes, with its fabric reset where one is asked for, and is
+       then stopped, and STOPPED reads 1 only once that stop is acknowledged (see Fabric clock
+       control). RUN = 1, ERROR = 0, FRAME_INDEX = 0 and the load counters are 0. The tiles get
+       crst, which clears their frame registers and closes the word gates. Configuration latches
+       keep their content. A load in progress is abandoned without an error code, and the next
+       stream word is a header
    * - fclk alone
-     - Clock control goes to SETTLE with the root gate closed and needs_init set, fphase and the
-       fabric I/O registers are 0 and the synchronizers of ``run_req`` and ``rst_req`` are cleared.
-       The echo keeps its value. User registers keep their values but are reinitialized at the next
-       start. If clock control samples ``run_req`` at 1 after the reset, the fabric restarts with a
-       fabric reset. A stop under way is acknowledged once clock control has sampled ``run_req`` at
-       0 after the reset, so a load in progress continues after that, with the fabric stopped
+     - Clock control goes to SETTLE with the root gate closed and needs_init set, and fphase and the
+       fabric I/O registers are 0. The synchronizers keep sampling. User registers keep their values
+       but are reinitialized at the next start. In the reset and in SETTLE the echo follows the
+       synchronized run_req: a stop under way is acknowledged with the root gate closed, so a load
+       in progress continues, and a run request of 1 is taken and restarts the fabric with a fabric
+       reset once SETTLE ends
    * - both
      - both of the above
 
@@ -1043,18 +1058,12 @@ No port accepts a transfer while the logic behind it is in reset: ``cfg_ready`` 
 that acts in the fclk reset.
 
 Four cycles at the port give at least three clean sampling edges, so the synchronized reset acts on
-at least three edges, and every register behind it needs one. The cfgclk reset must also let the
-handshake settle. run_req falls at its first reset edge, and the first sample of the echo after the
-reset is taken at least 6 ns later, the second at least 8 ns later. The fclk side lowers the echo
-within two synchronizer edges and one state edge, or when a fabric reset has run its four edges. A
-fabric reset can begin up to two fclk edges after the cfgclk reset's first edge, from a run request
-still in the synchronizer, so the echo falls at most six fclk edges (6.7 ns) after that edge. The
-echo is therefore normally 0 at the first sample and always 0 at the second, and ``run_req`` rises
-again only once the synchronized echo is 0. Because the echo crosses asynchronously, STATUS may read
-STOPPED up to two cycles after the first cycle out of reset.
-The fclk reset needs no handshake to clear. When it ends, the fclk side waits two edges and then
-takes the run request sampled after the reset, which restarts the fabric with a fabric reset or
-acknowledges the stop.
+at least three edges, and every register behind it needs one. Neither reset has to clear the
+handshake, which goes on through both of them (see Fabric clock control). After a cfgclk reset alone
+STATUS reads STOPPED once the stop that the reset begins is acknowledged, which takes at most four
+fclk and three cfgclk cycles from the reset's first edge, or the rest of a start under way and its
+fabric reset. When the fclk reset ends, the fclk side waits two edges in SETTLE and then restarts the
+fabric with a fabric reset if the run request is 1.
 
 Floorplan
 ---------

@@ -508,3 +508,13 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0
      - 1,202.8
      - 9,859
+   * - Testbench: the run handshake across resets
+     - top
+     - bench at RTL; the three new runs fail before their repairs and pass after them
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -32,12 +32,12 @@ macro_mw = { efpga_tile = 6.18 }
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_run_ctrl.run_req", "u_clock_ctrl.echo"]
-reason = "four-phase run handshake between cfgclk and fclk, each direction through a two-flop synchronizer (specification, section Fabric clock control)"
+reason = "four-phase run handshake between cfgclk and fclk, each direction through a two-flop synchronizer with no reset, so that neither reset cuts the handshake short (specification, section Fabric clock control)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_run_ctrl.rst_req"]
-reason = "the restart request enters fclk through a two-flop synchronizer of its own, whose rise is kept while clock control is stopped (specification, section Fabric clock control)"
+reason = "the restart request enters fclk through a two-flop synchronizer of its own, with no reset, whose rise is kept while clock control is stopped (specification, section Fabric clock control)"
 
 [[crossing]]
 scheme = "reset"

@@ -108,7 +108,11 @@ module efpga_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    #((name == "coded") ? 35000 : 10000);
+    case (name)
+      "coded": #35000;
+      "stops", "powerup", "restarts": #120000;
+      default: #10000;
+    endcase
     fail("watchdog: the run did not end");
     $display("BENCH FAIL");
     $finish;
@@ -134,6 +138,9 @@ module efpga_tb;
       "errors": test_errors();
       "resets": test_resets();
       "handshake": test_handshake();
+      "stops": test_stop_resets();
+      "powerup": test_power_resets();
+      "restarts": test_restart_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4)

@@ -3,7 +3,9 @@
   longint h0_edge = 0;
   longint last_word_edge = 0;
 
-  // power-up with both resets held, then an idle, empty fabric
+  // power-up with both resets held together for the power-up length, then an idle, empty fabric
+  localparam int POWER_UP_CYCLES = 32;
+
   task automatic power_up();
     fclk_rst_n = 0;
     cfgclk_rst_n = 0;
@@ -12,7 +14,7 @@
     tracking = 1;
     wait_cfg(4);
     monitor_on = 1;
-    wait_cfg(4);
+    wait_cfg(POWER_UP_CYCLES - 4);
     fclk_rst_n = 1;
     cfgclk_rst_n = 1;
     wait_cfg(8);
@@ -1852,4 +1854,428 @@
       end
     end
     check_tracking("restarts against the cfgclk reset");
+  endtask
+
+  // stops begun by the cfgclk side, met by the fclk reset
+
+  // q0 of (0,0) toggles at every running edge and takes 1 at each fabric reset edge, and q1 loads q0
+  // with init 0. They drive fio_out[0] and fio_out[4], so once the fclk reset has cleared the outputs,
+  // every fabric edge raises one of the two.
+  function automatic efpga_config edge_design();
+    efpga_config c;
+    c = new();
+    c.enable_cluster(0, 0);
+    c.set_pair(0, 0, 0, 16'h5555, 16'hAAAA, 0, 0);
+    c.set_input(0, 0, 0, 0, 20);
+    c.set_init(0, 0, 0, 1);
+    void'(c.drive_register(0, 0, 0, SOUTH, 0));
+    void'(c.drive_register(0, 0, 1, SOUTH, 1));
+    c.encode();
+    return c;
+  endfunction
+
+  bit watch_edges = 0;
+  real rises[$];
+  real accept_time = 0.0;
+
+  always @(posedge fio_out[0] or posedge fio_out[4])
+    if (watch_edges)
+      rises.push_back($realtime);
+
+  always @(posedge cfgclk)
+    if (reg_req && reg_ack !== 1'b1)
+      accept_time = $realtime;
+
+  // no fabric edge from first to last, both inclusive
+  function automatic void no_edge_between(real first, real last, string what);
+    foreach (rises[i])
+      if (rises[i] >= first - 0.001 && rises[i] <= last + 0.001)
+        fail($sformatf("%s: a fabric edge at %0.3f ns, between %0.3f and %0.3f ns", what, rises[i], first, last));
+  endfunction
+
+  // the fclk reset at the minimum length, asserted at a given time
+  task automatic fclk_reset_at(real at);
+    if (at > $realtime)
+      #(at - $realtime);
+    fclk_rst_n = 0;
+    #(4.0 * fclk_period);
+    fclk_rst_n = 1;
+  endtask
+
+  // running, with one fclk low phase stretched at random to move fclk against cfgclk
+  efpga_random phase_random = new(89);
+
+  task automatic wait_running(string what);
+    longint seen;
+    wait_status(32'h0000_0024, 32'h4, 200, what, seen);
+    fclk_stretch = fclk_period * real'(phase_random.below(1000)) / 1000.0;
+    wait_fclk(2);
+  endtask
+
+  // A one-frame load of the running fabric, with the fclk reset asserted `offset` ns after the edge
+  // that takes H0. The frame is sent at the edge that sets VALID, so it is written from at most two
+  // edges before the first read of VALID = 1 to half a period after that read.
+  task automatic load_stop_point(ref bit [31:0] stream[$], input real offset, input string what);
+    logic [31:0] status;
+    real h0_time;
+    real valid_time;
+    real stopped_reads[$];
+    int polls;
+    wait_running({what, ": running before the load"});
+    rises.delete();
+    watch_edges = 1;
+    h0_time = -1.0;
+    fork
+      begin
+        for (int index = 0; index < stream.size(); ) begin
+          @(negedge cfgclk);
+          cfg_valid = 1;
+          cfg_data = stream[index];
+          @(posedge cfgclk);
+          if (cfg_ready === 1'b1) begin
+            if (index == 0)
+              h0_time = $realtime;
+            index++;
+          end
+        end
+        @(negedge cfgclk);
+        cfg_valid = 0;
+        cfg_data = '0;
+      end
+      begin
+        wait (h0_time >= 0.0);
+        fclk_reset_at(h0_time + offset);
+      end
+      begin
+        polls = 0;
+        do begin
+          reg_access(0, REG_STATUS, 0, status, 1);
+          polls++;
+        end while (status[1] && polls < 40);
+        while (!status[1] && polls < 200) begin
+          polls++;
+          if (status[5])
+            stopped_reads.push_back(accept_time);
+          if (status[3])
+            fail($sformatf("%s: STATUS %h shows an error", what, status));
+          reg_access(0, REG_STATUS, 0, status, 1);
+        end
+        valid_time = accept_time;
+        reg_release();
+        if (!status[1])
+          fail($sformatf("%s: the load did not complete", what));
+      end
+    join
+    watch_edges = 0;
+    foreach (stopped_reads[i])
+      no_edge_between(stopped_reads[i] - cfg_period, stopped_reads[i], {what, ": STOPPED read"});
+    no_edge_between(valid_time - 2.0 * cfg_period, valid_time + 0.5 * cfg_period, {what, ": frame written"});
+  endtask
+
+  // RUN cleared at edge S, the fclk reset asserted `offset` ns from S, then a single-frame write as
+  // soon as STATUS reads STOPPED. The fabric must stay stopped until RUN is set again.
+  task automatic run_stop_point(logic [31:0] data, real offset, string what);
+    logic [31:0] status;
+    logic [31:0] ignored;
+    real stop_edge;
+    real stopped_time;
+    real end_time;
+    int polls;
+    wait_running({what, ": running before the stop"});
+    rises.delete();
+    watch_edges = 1;
+    @(negedge cfgclk);
+    stop_edge = $realtime + 4.5 * cfg_period;
+    fork
+      begin
+        wait_cfg(3);
+        write_control(0);
+        if (accept_time < stop_edge - 0.001 || accept_time > stop_edge + 0.001)
+          fail($sformatf("%s: RUN cleared at %0.3f ns, not at %0.3f ns", what, accept_time, stop_edge));
+        polls = 0;
+        do begin
+          reg_access(0, REG_STATUS, 0, status, 1);
+          polls++;
+        end while (!status[5] && polls < 60);
+        stopped_time = accept_time;
+        if (!status[5])
+          fail($sformatf("%s: STATUS %h, the stop was not acknowledged", what, status));
+        reg_access(1, REG_FRAME_DATA, data, ignored);
+        wait_cfg(3);
+        end_time = $realtime;
+      end
+      fclk_reset_at(stop_edge + offset);
+    join
+    watch_edges = 0;
+    no_edge_between(stopped_time - cfg_period, end_time, {what, ": STOPPED read, frame written"});
+    write_control(1);
+  endtask
+
+  // The fclk reset at the minimum length, asserted every 50 ps across two cfgclk periods about the
+  // edges at which a stop is begun, with cfgclk at 2.3 ns and 2.6 ns against fclk at its own period.
+  task automatic test_stop_resets();
+    bit [31:0] stream[$];
+    efpga_config image;
+    longint cycles;
+    real periods[2] = '{2.3, 2.6};
+    real step = 0.05;
+    int points;
+    phase_random = new(seed + 89);
+    image = edge_design();
+    input_mode = 0;
+    load_image(image, 0, TOTAL_FRAMES, 0, "edge design", 0, cycles);
+    tracking = 0;
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(0, TOTAL_FRAMES - 1, 1), 32'd1,
+               latest.frame[TOTAL_FRAMES - 1]};
+    reg_write(REG_FRAME_INDEX, 32'(TOTAL_FRAMES - 1));
+    foreach (periods[p]) begin
+      @(negedge cfgclk);
+      cfg_period = periods[p];
+      wait_cfg(2);
+
+      // a load on the running fabric: VALID falls at edge P+3 and run_req at P+4 (P takes H0), so
+      // the fclk reset of four fclk cycles meets the stop from up to P+2 to P+4
+      points = int'(2.0 * cfg_period / step);
+      for (int k = 0; k <= points; k++)
+        load_stop_point(stream, k * step, $sformatf("cfgclk %0.1f ns, load, fclk reset %0.2f ns after H0",
+                                                    cfg_period, k * step));
+
+      // RUN cleared at edge S: run_req falls at S+1, and the fclk reset of four fclk cycles meets
+      // the stop from up to S-2 to S
+      for (int k = 0; k <= points; k++)
+        run_stop_point(latest.frame[TOTAL_FRAMES - 1], k * step - 3.0 * cfg_period,
+                       $sformatf("cfgclk %0.1f ns, RUN cleared, fclk reset %0.2f ns from the write",
+                                 cfg_period, k * step - 3.0 * cfg_period));
+
+      // a write refused by a STOPPED that did not hold leaves ERROR set
+      expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, $sformatf("cfgclk %0.1f ns, single-frame writes", cfg_period));
+    end
+    @(negedge cfgclk);
+    cfg_period = 2.0;
+    wait_cfg(2);
+  endtask
+
+  // both resets at power-up, and the cfgclk reset against a restart
+
+  // A one-frame raw load sent during a reset or after one, with the fabric's own data in the frame,
+  // waited for until LOADING is 0. It must complete with VALID = 1, ERROR = 0 and LOAD_FRAMES = 1.
+  task automatic one_frame_load(string what);
+    bit [31:0] stream[$];
+    logic [31:0] status;
+    int polls;
+    stream = '{SYNC_WORD, efpga_bitstream::header_format(0, TOTAL_FRAMES - 1, 1), 32'd1,
+               latest.frame[TOTAL_FRAMES - 1]};
+    for (int index = 0; index < stream.size(); ) begin
+      @(negedge cfgclk);
+      cfg_valid = 1;
+      cfg_data = stream[index];
+      @(posedge cfgclk);
+      if (cfg_ready === 1'b1)
+        index++;
+    end
+    @(negedge cfgclk);
+    cfg_valid = 0;
+    cfg_data = '0;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 100);
+    if (status[0] || !status[1] || status[3])
+      fail($sformatf("%s: the one-frame load ends with STATUS %h", what, status));
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, {what, ": ERROR after the one-frame load"});
+    expect_reg(REG_LOAD_FRAMES, 32'hFFFF_FFFF, 32'h1, {what, ": LOAD_FRAMES after the one-frame load"});
+  endtask
+
+  // Both resets held together for the power-up length from the state that the fabric is in,
+  // cfgclk_rst_n released first and fclk_rst_n `delay` cfgclk cycles later. From the first cycle out
+  // of the cfgclk reset, every STATUS read gives STOPPED alone, up to 16 cycles after the fclk reset.
+  // With `load` set, CONTROL = 0 and a one-frame raw load follow while the fclk reset is still held.
+  task automatic staggered_resets(int delay, bit load, string what);
+    logic [31:0] status;
+    int reads;
+    int cycles;
+    @(negedge cfgclk);
+    cfgclk_rst_n = 0;
+    fclk_rst_n = 0;
+    tracker_reset(6);
+    wait_cfg(POWER_UP_CYCLES);
+    cfgclk_rst_n = 1;
+    if (!load)
+      fork
+        begin
+          wait_cfg(delay);
+          fclk_rst_n = 1;
+        end
+      join_none
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = REG_STATUS;
+    reads = 0;
+    cycles = 0;
+    // edge B samples the port high and B+2 is the first out of reset, so the read presented now is
+    // accepted at B+2
+    repeat (2)
+      @(posedge cfgclk);
+    while (cycles < delay + 16) begin
+      @(posedge cfgclk);
+      cycles++;
+      if (reg_ack === 1'b1) begin
+        reads++;
+        if (reg_rdata !== 32'h20)
+          fail($sformatf("%s: STATUS reads %h in cycle %0d after the cfgclk reset", what, reg_rdata, cycles - 1));
+      end else if (cycles == 2) begin
+        fail($sformatf("%s: no read accepted at the first edge after the cfgclk reset", what));
+      end
+      if (load && cycles == 6)
+        break;
+    end
+    @(negedge cfgclk);
+    reg_req = 0;
+    if (reads < (load ? 2 : (delay + 14) / 2))
+      fail($sformatf("%s: %0d STATUS reads", what, reads));
+    if (load) begin
+      write_control(0);
+      one_frame_load({what, ", fclk reset held"});
+      fclk_rst_n = 1;
+      wait_cfg(8);
+      expect_reg(REG_STATUS, 32'h0000_003F, 32'h22, {what, ": stopped and valid after the fclk reset"});
+      write_control(1);
+    end
+  endtask
+
+  // STATUS after both resets, from a running fabric (the echo at 1) and from a stopped one (the echo
+  // at 0), with the fclk reset released 0 to 10, 13, 16, 20, 25, 30, 35 and 40 cfgclk cycles after
+  // the cfgclk reset, and then held through a one-frame load.
+  task automatic test_power_resets();
+    longint seen;
+    int delays[19] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 13, 16, 20, 25, 30, 35, 40, 41};
+    tracking = 0;
+    for (int running = 0; running < 2; running++) begin
+      foreach (delays[d]) begin
+        string what;
+        int delay;
+        delay = delays[d];
+        what = $sformatf("both resets from a %s fabric, fclk reset released %0d cycles later",
+                         running ? "running" : "stopped", delay);
+        if (running) begin
+          one_frame_load({what, ": start"});
+          wait_status(32'h0000_0024, 32'h4, 200, {what, ": running"}, seen);
+        end
+        fclk_stretch = fclk_period * real'(phase_random.below(1000)) / 1000.0;
+        wait_cfg(2);
+        staggered_resets((delay == 41) ? 0 : delay, delay == 41, what);
+      end
+    end
+  endtask
+
+  // q0 and q1 as in edge_design, and q2 of (0,0) with a table of 0 and init 1 on fio_out[8]: after
+  // running edges q2 is 0, and the second edge of a fabric reset shows its 1 at the port, so the
+  // four edges of every fabric reset that follows running edges are known.
+  function automatic efpga_config reset_design();
+    efpga_config c;
+    c = edge_design();
+    c.set_pair(0, 0, 1, 16'h0000, 16'h0000, 0, 0);
+    c.set_init(0, 0, 2, 1);
+    void'(c.drive_register(0, 0, 2, SOUTH, 2));
+    c.encode();
+    return c;
+  endfunction
+
+  real reset_rises[$];
+
+  always @(posedge fio_out[8])
+    if (watch_edges)
+      reset_rises.push_back($realtime);
+
+  // START accepted on the running fabric at edge A, the cfgclk port sampled low from edge A + `after`
+  // for four cycles, and a FRAME_DATA write of frame 0 presented during the reset, accepted at the
+  // first edge out of it. A write that is performed must see no fabric edge from the edge after its
+  // acceptance to half a period after the next edge; one that is refused leaves ERROR = REFUSED.
+  task automatic restart_reset_point(int after, string what);
+    logic [31:0] error;
+    real start_time;
+    real write_time;
+    real first;
+    real last;
+    int low;
+    wait_running({what, ": running before START"});
+    rises.delete();
+    reset_rises.delete();
+    watch_edges = 1;
+    @(negedge cfgclk);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = REG_CONTROL;
+    reg_wdata = 32'(1 << CONTROL_START) | 32'(1 << CONTROL_RUN);
+    if (after == 0)
+      cfgclk_rst_n = 0;
+    @(posedge cfgclk);
+    start_time = $realtime;
+    @(negedge cfgclk);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("%s: START not accepted at the first edge", what));
+    reg_req = 0;
+    for (int n = 1; n < after; n++)
+      @(negedge cfgclk);
+    cfgclk_rst_n = 0;
+    stream_abandon = 1;
+    wait_cfg(2);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = REG_FRAME_DATA;
+    reg_wdata = latest.frame[0];
+    wait_cfg((after == 0) ? 1 : 2);
+    cfgclk_rst_n = 1;
+    // edge B samples the port high, B+2 is the first edge out of the reset
+    repeat (3)
+      @(posedge cfgclk);
+    write_time = $realtime;
+    @(negedge cfgclk);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("%s: the write was not accepted at the first edge out of the reset", what));
+    reg_req = 0;
+    wait_cfg(12);
+    watch_edges = 0;
+    reg_read(REG_ERROR, error);
+    if (error == 0) begin
+      first = write_time + cfg_period;
+      last = write_time + 2.5 * cfg_period;
+      no_edge_between(first, last, {what, ": frame sent and written"});
+      foreach (reset_rises[i])
+        if (reset_rises[i] + 2.0 * fclk_period >= first - 0.001 && reset_rises[i] - fclk_period <= last + 0.001)
+          fail($sformatf("%s: a fabric reset with its second edge at %0.3f ns meets the frame, sent and written from %0.3f to %0.3f ns",
+                         what, reset_rises[i], first, last));
+    end else if (error != ERR_REFUSED) begin
+      fail($sformatf("%s: ERROR %0d after the write", what, error));
+    end else begin
+      write_control(1, 0, 1);
+    end
+    one_frame_load({what, ": restart"});
+  endtask
+
+  // The cfgclk reset of four cycles asserted 0 to 9 edges after START on the running fabric, at
+  // fclk 2.0 ns and 2.7 ns against cfgclk 2.0 ns and at the rated clocks, each at two fclk phases
+  // drawn at random.
+  task automatic test_restart_resets();
+    efpga_config image;
+    longint cycles;
+    real periods[3] = '{2.0, 2.7, 1.111};
+    phase_random = new(seed + 97);
+    image = reset_design();
+    input_mode = 0;
+    load_image(image, 0, POSITIONS * WORDS, 0, "reset design", 0, cycles);
+    tracking = 0;
+    foreach (periods[p]) begin
+      @(negedge fclk);
+      fclk_period = periods[p];
+      wait_fclk(2);
+      for (int after = 0; after <= 9; after++)
+        for (int trial = 0; trial < 2; trial++)
+          restart_reset_point(after, $sformatf("fclk %0.3f ns, cfgclk reset %0d edges after START, trial %0d",
+                                               fclk_period, after, trial));
+    end
+    @(negedge fclk);
+    fclk_period = 1.111;
+    wait_fclk(2);
   endtask

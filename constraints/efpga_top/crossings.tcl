@@ -1,21 +1,21 @@
-# The run request crosses into fclk through a two-flop synchronizer, so the first stage is bounded to
-# one fabric cycle.
+# The run request crosses into fclk through a two-flop synchronizer with no reset, which samples it
+# through both resets, so the first stage is bounded to one fabric cycle.
 set run_request [get_cells *u_run_ctrl*run_req*]
 set run_sync [get_cells *u_run_sync.stage1*]
 set_max_delay $fclk_period -ignore_clock_latency -from $run_request -to $run_sync
 # no hold check into the run request synchronizer
 set_false_path -hold -from $run_request -to $run_sync
 
-# The echo returns to cfgclk through a two-flop synchronizer, so the first stage is bounded to one
-# fabric cycle.
+# The echo returns to cfgclk through a two-flop synchronizer with no reset, which samples it through
+# both resets, so the first stage is bounded to one fabric cycle.
 set echo [get_cells *u_clock_ctrl*echo*]
 set echo_sync [get_cells *u_echo_sync.stage1*]
 set_max_delay $fclk_period -ignore_clock_latency -from $echo -to $echo_sync
 # no hold check into the echo synchronizer
 set_false_path -hold -from $echo -to $echo_sync
 
-# The restart request crosses into fclk through a two-flop synchronizer of its own, so the first stage
-# is bounded to one fabric cycle.
+# The restart request crosses into fclk through a two-flop synchronizer of its own, with no reset, so
+# the first stage is bounded to one fabric cycle.
 set restart_request [get_cells *u_run_ctrl*rst_req*]
 set restart_sync [get_cells *u_reset_req_sync.stage1*]
 set_max_delay $fclk_period -ignore_clock_latency -from $restart_request -to $restart_sync

@@ -28,9 +28,11 @@ module efpga_clock_ctrl
   logic       needs_init;
   logic [1:0] edges;
 
+  // The synchronizers have no reset, so that every sample in them, during the fclk reset too, was
+  // taken of the request as the cfgclk side drove it.
   efpga_sync u_run_sync (
     .clk(fclk),
-    .rst(rst),
+    .rst(1'b0),
     .d(run_req),
     .q(run_seen)
   );
@@ -40,7 +42,7 @@ module efpga_clock_ctrl
   // ahead of run_req, so it is never seen later than the run request.
   efpga_sync u_reset_req_sync (
     .clk(fclk),
-    .rst(rst),
+    .rst(1'b0),
     .d(rst_req),
     .q(reset_seen)
   );
@@ -56,9 +58,10 @@ module efpga_clock_ctrl
   // only the rise counts, so that a request still falling after a stop adds no reset
   assign reset_asked = reset_seen & ~reset_seen_last;
 
-  // The fclk reset keeps the echo, because an echo of 0 tells the cfgclk side that the fabric has
-  // stopped and will not start again until run_req rises. Clock control only answers once its
-  // synchronizer holds a run request sampled after the reset, two edges into SETTLE.
+  // The echo tells the cfgclk side which run request clock control has taken: 0 means that the root
+  // gate is closed and stays closed until run_seen rises again. While the fclk reset holds, and for
+  // the two edges of SETTLE after it, the gate is closed and the echo follows run_seen, so a stop is
+  // answered and a start is taken during the reset. The reset never sets the echo by itself.
   always_ff @(posedge fclk) begin
     if (rst) begin
       state <= SETTLE;
@@ -66,6 +69,7 @@ module efpga_clock_ctrl
       frst <= 1'b0;
       needs_init <= 1'b1;
       edges <= 2'd0;
+      echo <= run_seen;
     end else begin
       case (state)
         SETTLE: begin
@@ -73,6 +77,7 @@ module efpga_clock_ctrl
             state <= STOPPED;
           end
           edges <= edges + 2'd1;
+          echo <= run_seen;
         end
         STOPPED: begin
           if (run_seen) begin

@@ -4,7 +4,8 @@ module four_state_tb;
 
   localparam int IDLE_CYCLES = 300;
   localparam int TAIL_CYCLES = 100;
-  localparam int RESET_CYCLES = 4;
+  // the power-up reset: both resets held together for 32 cfgclk cycles (specification, section Resets)
+  localparam int POWER_UP_CYCLES = 32;
 
   logic [95:0] fio_in;
   logic [95:0] fio_out;
@@ -43,13 +44,13 @@ module four_state_tb;
   always @(negedge fclk)
     fio_in <= {$urandom, $urandom, $urandom};
 
-  // every reset at its minimum length, counted in rising edges that sample it low
+  // both resets at the power-up length, counted in rising cfgclk edges that sample them low
   logic fclk_reset_done = 1'b0;
   logic cfgclk_reset_done = 1'b0;
 
   initial begin
     fclk_rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge fclk);
+    repeat (POWER_UP_CYCLES) @(posedge cfgclk);
     @(negedge fclk);
     fclk_rst_n = 1'b1;
     fclk_reset_done = 1'b1;
@@ -57,7 +58,7 @@ module four_state_tb;
 
   initial begin
     cfgclk_rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(posedge cfgclk);
+    repeat (POWER_UP_CYCLES) @(posedge cfgclk);
     @(negedge cfgclk);
     cfgclk_rst_n = 1'b1;
     cfgclk_reset_done = 1'b1;
