@@ -29,7 +29,11 @@ Tests
   first edge out of it. A write that is performed must see no fabric edge from the edge after its
   acceptance to half a period after the next edge; one that is refused must leave ERROR = REFUSED.
   This is at fclk 2.0 ns and 2.7 ns against cfgclk 2.0 ns and at the rated clocks, two random fclk
-  phases a point.
+  phases a point. Two cases follow. At fclk 7.0 ns, START on the paused fabric and RUN cleared at
+  once, so that the run request falls during the fabric reset: all four edges of the fabric reset
+  must pass before the cycle of the first STOPPED read. At fclk 100 ns, RUN set on the paused fabric
+  just after an fclk edge and the cfgclk reset held for 24 cycles at once: the held reset withdraws
+  the run request before the next fclk edge samples it, so the fabric must run no edge.
 
 Results before the mends
 ------------------------
@@ -86,3 +90,24 @@ specification now gives it, and passed on the repaired RTL: 134 output bits and 
 420 cfgclk cycles after both resets, 0 unknown samples. A cfgclk reset held for 16 cycles is what
 gives the run request a known value in that simulation, since every register of the handshake
 starts unknown.
+
+Mutants
+-------
+
+``signoff run signoff/efpga_top.toml --only coverage,mutants -j 4`` on the repaired RTL, before the
+last two cases of ``+test=restarts`` were added, passed both checks (coverage 3 of 3 items, mutants 2
+of 2) with three survivors: 23 (bit 7 of the fabric input reset value, listed in signoff/pending), 92
+(``efpga_clock_ctrl``: the compare that ends the fabric reset, bit 0 inverted in the logic of the
+echo, so that the echo falls one fclk edge before the last edge of a fabric reset that a stop meets)
+and 100 (``efpga_run_ctrl``: ``rst_held`` stuck at 0, so that no held reset withdraws an unanswered
+request). No case of the bench then told 92 from the design at fclk periods below three cfgclk
+periods, and none told 100 from it where the fclk side answers within 16 cycles. The two cases at
+fclk 7.0 ns and 100 ns were added for them. With each mutant written into a copy of the RTL by hand,
+``+test=restarts`` fails::
+
+   mutant 92   fclk 7.000 ns, RUN cleared during the fabric reset of a START: the last edge of the
+               fabric reset at 5793.793 ns, STOPPED read at 5794.000 ns
+   mutant 100  fclk 100 ns, RUN set and the cfgclk reset held for 24 cycles: the fabric ran, first
+               edge seen at 6362.025 ns
+
+and it passes on the repaired RTL. The mutant figures of the release are those of its sign-off run.

@@ -2254,9 +2254,70 @@
     one_frame_load({what, ": restart"});
   endtask
 
+  // fclk at 3.5 cfgclk periods: START on the stopped fabric and RUN cleared at once, so that the run
+  // request falls during the fabric reset. STATUS is polled until it reads STOPPED, and all four edges
+  // of the fabric reset must have passed before the cycle of that read.
+  task automatic slow_stop_in_reset(string what);
+    logic [31:0] status;
+    longint seen;
+    real stopped_time;
+    int polls;
+    write_control(0);
+    wait_status(32'h0000_0024, 32'h20, 400, {what, ": paused"}, seen);
+    rises.delete();
+    reset_rises.delete();
+    watch_edges = 1;
+    write_control(1, 0, 0, 1);
+    write_control(0);
+    polls = 0;
+    do begin
+      reg_access(0, REG_STATUS, 0, status, 1);
+      polls++;
+    end while (!status[5] && polls < 200);
+    stopped_time = accept_time;
+    reg_release();
+    wait_fclk(6);
+    watch_edges = 0;
+    if (!status[5])
+      fail($sformatf("%s: STATUS %h, the stop was not acknowledged", what, status));
+    if (reset_rises.size() != 1)
+      fail($sformatf("%s: %0d fabric resets seen, expected one", what, reset_rises.size()));
+    else if (reset_rises[0] + 2.0 * fclk_period >= stopped_time - cfg_period - 0.001)
+      fail($sformatf("%s: the last edge of the fabric reset at %0.3f ns, STOPPED read at %0.3f ns", what,
+                     reset_rises[0] + 2.0 * fclk_period, stopped_time));
+    no_edge_between(stopped_time - cfg_period, $realtime, {what, ": STOPPED read"});
+  endtask
+
+  // fclk at 100 ns: RUN set on the paused fabric just after an fclk edge and the cfgclk reset held
+  // for 24 cycles at once. The reset withdraws the run request after 16 of its cycles, before the
+  // next fclk edge samples it, so the fabric runs no edge and STATUS reads STOPPED.
+  task automatic held_reset_withdraws(string what);
+    longint seen;
+    write_control(0);
+    wait_status(32'h0000_0024, 32'h20, 400, {what, ": paused"}, seen);
+    @(negedge fclk);
+    fclk_period = 100.0;
+    @(posedge fclk);
+    rises.delete();
+    reset_rises.delete();
+    watch_edges = 1;
+    write_control(1);
+    cfg_reset(24);
+    wait_fclk(10);
+    watch_edges = 0;
+    if (rises.size() != 0 || reset_rises.size() != 0)
+      fail($sformatf("%s: the fabric ran, first edge seen at %0.3f ns", what,
+                     (rises.size() != 0) ? rises[0] : reset_rises[0]));
+    expect_reg(REG_STATUS, 32'h0000_003F, 32'h20, {what, ": STATUS"});
+    @(negedge fclk);
+    fclk_period = 1.111;
+    wait_fclk(2);
+  endtask
+
   // The cfgclk reset of four cycles asserted 0 to 9 edges after START on the running fabric, at
   // fclk 2.0 ns and 2.7 ns against cfgclk 2.0 ns and at the rated clocks, each at two fclk phases
-  // drawn at random.
+  // drawn at random. Then a stop during a fabric reset at fclk 7.0 ns, and a held cfgclk reset that
+  // withdraws a run request before a 100 ns fclk samples it.
   task automatic test_restart_resets();
     efpga_config image;
     longint cycles;
@@ -2276,6 +2337,13 @@
                                                fclk_period, after, trial));
     end
     @(negedge fclk);
+    fclk_period = 7.0;
+    wait_fclk(2);
+    wait_running("fclk 7.000 ns: running");
+    slow_stop_in_reset("fclk 7.000 ns, RUN cleared during the fabric reset of a START");
+    @(negedge fclk);
     fclk_period = 1.111;
     wait_fclk(2);
+    held_reset_withdraws("fclk 100 ns, RUN set and the cfgclk reset held for 24 cycles");
+    one_frame_load("after the held cfgclk reset");
   endtask
