@@ -13,9 +13,12 @@ figures of the layout, the clocks, the repeaters, the pulse latencies and the sc
 sign-off's power and IR drop, are read by query with ``make integration-figures``, which writes them
 to one file (``integration_figures.tsv``, see Views and make targets). They come from the layouts
 of release 1.5 on the development build of commit c9142e8 and from their sign-off runs, the tile's
-full sign-off and the top's record run (run record "Top: the layout of release 1.5"). The timing
-views, the integration constraints and the arc tables of both levels in views/ are written from the
-same layouts by ``make handoff``. Release 1.5 has had no release run from an empty build.
+full sign-off and the top's record run (run record "Top: the layout of release 1.5"), and have not
+been measured again on the top of release 1.6, which is laid out anew with the same flow and the
+same tile. The timing views, the integration constraints, the tile pin loads and the arc tables of
+both levels in views/ are written from the release 1.6 layout by ``make handoff`` (run record "Top:
+the layout of release 1.6"); scan chains 0 and 2 there hold 545 and 112 flops. Neither release has
+had a release run from an empty build.
 
 .. list-table::
    :header-rows: 1

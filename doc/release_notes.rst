@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 repairs three faults of the run handshake between the cfgclk side and clock control,
+units that both tops share, and lays the 2 x 4 top out anew from its sources. The tile is not
+changed: its 19 stage outputs, rebuilt from an empty build, are byte-equal to those of
+runs/digests/release_1.5.txt (release 1.3's tile), so its sign-off of release 1.5 stands.
+
+What is new
+~~~~~~~~~~~
+
+- Neither reset cuts the run handshake short (specification, section Fabric clock control). The
+  synchronizers of ``run_req``, ``rst_req`` and the echo have no reset. In the fclk reset and in
+  SETTLE the echo follows the synchronized run request, so a stop is acknowledged with the root gate
+  closed and a load completes while the fclk reset is held. The cfgclk reset holds a run request that
+  the echo has not answered and withdraws it once answered, so STOPPED reads 1 only while the root
+  gate is closed and stays closed until the next start, at any pair of clock periods.
+- A cfgclk reset held for 16 cycles or more withdraws an unanswered run request, which gives the
+  handshake a known state after power-up. That is safe while the fclk period is at most 3.75 cfgclk
+  periods (interface, sections Top ports and Resets at the ports).
+- The power-up reset holds both resets low together for at least 32 cfgclk and 16 fclk cycles (64 ns
+  at the rated clocks); STATUS then reads STOPPED from the first cycle out of the cfgclk reset,
+  whichever reset is released first (integration notes, section Reset and load sequence). Later
+  resets keep their minimum of four cycles.
+- After a cfgclk reset that meets a running fabric or a start, STOPPED reads 0 until the stop is
+  acknowledged, and a single-frame write accepted before then is refused with REFUSED (interface,
+  sections STATUS and FRAME_INDEX and FRAME_DATA).
+- The bench has three new runs, ``+test=stops``, ``+test=powerup`` and ``+test=restarts``, each of
+  which fails on the RTL before its repair (run record "Testbench: the run handshake across
+  resets"). The four-state check holds both resets for the power-up length.
+- The design review of the repair (design review, section Repair of release 1.6, H1 to H3).
+- The top is laid out anew with the same flow (run record "Top: the layout of release 1.6"). Scan
+  chains 0 and 2 hold 545 and 112 flops (release 1.5: 529 and 111); test patterns must be generated
+  again. The hand-off views, the tile pin loads and both levels' arc tables are written again from
+  this layout.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - run
+   * - tile stage outputs
+     - 19 of 19 byte-equal to release 1.5's
+     - ``make tile-views`` from an empty build, ``make stage-compare`` against
+       runs/digests/release_1.5.txt
+   * - tile sign-off
+     - release 1.5's SIGNOFF PASS (30 passed) stands for the byte-equal tile; not run again
+     - ``signoff run signoff/efpga_tile.toml -j 10``, commit c9142e8
+   * - top sign-off
+     - not signed off: every check passed but electrical and levels (levels: the tile has no sign-off run in this build); electrical failed (slew, below), rebuilt failed only because the
+       views were not yet committed and passed on them afterwards (29 of 29), faults 3 of 3 (the three planted only at a release not run)
+     - ``signoff run signoff/efpga_top.toml -j 7`` on the layout of 5d41fa4 (RTL of 4feaccf), then
+       ``--only rebuilt,faults``
+   * - top setup at SS, hold at FF, every mode
+     - met (slack 45 of 45 items); the ECO stage's own timing gave +12.4 ps and +17.3 ps
+     - the same run
+   * - top worst slew at SS
+     - 325.2 ps at ``load_slew606/A`` and 324.2 ps at ``u_loader/_4612_/Y`` (limit 320), every mode
+     - the same run
+   * - top power, IR drop, DRC, LVS
+     - pass (IR drop VSS 0.78%, VDD 0.62%, 52.1 mW from the IR log; DRC 3 of 3, LVS 7 of 7)
+     - the same run
+   * - bench, coverage, mutants of efpga_top
+     - 15 of 15 items (11 runs), 100%, 2 of 2 items, survivor 23 alone
+     - the same run
+   * - flow stages of the top
+     - 7,777 synthesized cells; 0 routing violations; ECO stage SS setup +12.4 ps, FF hold +17.3 ps
+     - ``make top-final top-bumps``
+   * - project checks
+     - pass: four-state (at the power-up reset), scan shift and capture, VT share, arc tables;
+       not run: fclk skew, pulse width, borrow, IR sum and maps, mode power, flat timing, view check,
+       top arc paths
+     - ``make`` of each check on the development build
+   * - bench of efpga_top_4x4
+     - 15 of 15 items
+     - ``signoff run signoff/efpga_top_4x4.toml --only lock,design,bench`` at commit ff3b4bc
+
+Open
+~~~~
+
+- The release 1.6 top misses the slew limit on one loader net by 5.2 ps and is not signed off
+  (signoff/pending). The last layout signed off at both levels is release 1.5's (commit c9142e8),
+  which has the faults H1 and H3.
+- The project's checks that were not run on the release 1.6 layout, and the integration notes'
+  figures, which are still release 1.5's.
+- A cfgclk reset held for 16 cycles or more is safe only while the fclk period is at most 3.75
+  cfgclk periods.
+- The release run from an empty build has not been made. The items open at release 1.5 stay open.
+
 Release 1.5
 -----------
 

@@ -518,3 +518,14 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - \-
      - \-
      - \-
+   * - Top: the layout of release 1.6
+     - top
+     - routed and final; top sign-off not signed off, electrical failed on the slew of two pins
+       (325.2 ps of 320), every other check passed
+     - met (extracted, func)
+     - 0
+     - met
+     - 0
+     - 0
+     - \-
+     - 16,528 at global route

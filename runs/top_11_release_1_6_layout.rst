@@ -54,3 +54,22 @@ Run on build/efpga_top/final with ``make``:
 - ``top-picture``: doc/floorplan_top.png redrawn.
 - ``skew`` did not run: it reads the tile's sign-off folder (build/signoff/efpga_tile), and the
   tile's sign-off was not run again for an unchanged tile.
+
+Sign-off
+--------
+
+``signoff run signoff/efpga_top.toml -j 7`` on this layout, on the same build, before the views were
+committed: every check passed except three. electrical failed on the slew at SS, in every mode::
+
+   fail slew/func/SS: 2 pins over; worst load_slew606/A 0.3252 ns (at most 0.32),
+        u_loader/_4612_/Y 0.3242 ns (at most 0.32)
+
+rebuilt failed because build/handoff held no views yet, and levels failed because no sign-off run of
+the tile judged its GDS in this build (the tile is byte-equal to release 1.5's, whose own run passed).
+Passed: lock, size, structure, design, equiv, placement, grid, parasitics, slack (45 of 45), corners,
+crossings (11 of 11), clocks (24 of 24), constrained, exceptions, sdc, routing, macros, lvs, power,
+coverage, ir (VDD 0.62%, VSS 0.78%, 52.1 mW in the IR log), bench (15 of 15), rtl, gatesim (22 of
+22), drc (3 of 3), mutants (2 of 2, survivor 23 alone) and goals. The run's faults step had not ended
+when the session's work was landed. After the views were committed (5d41fa4), ``signoff run
+signoff/efpga_top.toml --only rebuilt,faults -j 6`` gave rebuilt 29 of 29 and faults 3 of 3.
+The slew miss is open in signoff/pending.

@@ -6,51 +6,69 @@ eight fracturable LUT4 pairs with pulsed-latch user registers, a full crossbar, 
 and a switch box on 40-track channels. The top level loads the configuration from a run-length
 coded stream, registers 96 fabric inputs and 96 fabric outputs, repeats every track between tiles
 and serves a register port. The macro is signed off at two levels, `efpga_tile` and `efpga_top`,
-for static IR drop under a power-virus load without losing timing. Release 1.5 repairs two faults of
-the RTL and lays the top out anew; the tile is release 1.3's, byte for byte. A 4 x 4 derivative,
-`efpga_top_4x4` (sixteen tiles, 1,024 LUT4), has sources and a bench but no layout.
+for static IR drop under a power-virus load without losing timing. Release 1.6 repairs three faults
+of the run handshake between cfgclk and fclk and lays the top out anew; the tile is release 1.3's,
+byte for byte. A 4 x 4 derivative, `efpga_top_4x4` (sixteen tiles, 1,024 LUT4), has sources and a
+bench but no layout.
 
 <img src="doc/floorplan_top.png" alt="routed efpga_top" width="550">
 
-The routed top of release 1.5: tiles grey under the hatched supply straps, loader red, register
+The routed top of release 1.6: tiles grey under the hatched supply straps, loader red, register
 port blue, clock control purple, fabric I/O registers orange, repeaters green, clock routes cyan.
 
 ## Targets and results
 
-Release 1.5 figures are from the runs of commit c9142e8 (release notes, section Release 1.5): the
-top's sign-off record run (`signoff run signoff/efpga_top.toml -j 12 --record`: SIGNOFF PASS, 31
-passed), the tile's full sign-off (`signoff run signoff/efpga_tile.toml -j 10`: SIGNOFF PASS, 30
-passed) and the project's checks on those runs' folders. The hand-off views were then written again
-for the driven edge at the inputs, and the top's rebuilt and faults checks were run again on them
-(`--only rebuilt,faults`: 29 of 29 and 3 of 3; the three faults planted only at a release, the view
-check's among them, were not run). Release 1.3's are from its release run at commit 1615ee9. Timing
+Release 1.6 figures are from the top's sign-off run on the layout whose views are committed at
+5d41fa4, built from the RTL of commit 4feaccf (`signoff run signoff/efpga_top.toml -j 7`: not signed
+off, electrical failed on the slew of two pins and levels on the tile having no sign-off run in this
+build; no record written), the run of `--only
+rebuilt,faults` after the views were committed, and the project's checks named in the release
+notes, on the same development build (release notes, section Release 1.6). The tile was rebuilt from
+an empty build and is byte-equal to release 1.3's, so its figures and its sign-off are release
+1.5's (`signoff run signoff/efpga_tile.toml -j 10`: SIGNOFF PASS, 30 passed, commit c9142e8). Timing
 is at SS for setup and FF for hold, with extracted parasitics and 5% derates.
 
-| target | limit | release 1.5 | release 1.3 |
+| target | limit | release 1.6 | release 1.5 |
 |---|---|---|---|
-| setup and hold, every mode | met | top +11.5 ps, +23.4 ps | top +26.3 ps, +23.5 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | met (worst slew 220.2 ps of 320) | met |
-| port skew, cfgclk and fclk | 100 ps, 55.6 ps | 6.0 ps, 21.9 ps at SS | met |
-| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 9,859 | tile 23,497, top 9,847 |
-| sign-off of tile and top | SIGNOFF PASS | pass, pass | pass, pass |
-| IR drop, power, DRC, LVS of the top | see limits | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) | pass (top 0.78%, 52.11 mW) |
-| fclk skew, pulse width, IR sum, scan, four-state, flat timing | project checks | pass (IR sum VDD 1.18%, VSS 1.42% at 1.25 x virus power) | pass |
-| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 12 of 12 runs, 100%, 29 of 30 | 23.7 s, 100%, 29 of 30 |
+| setup and hold, every mode | met | top met at SS and FF (slack 45 of 45 items; ECO stage +12.4 ps, +17.3 ps) | top +11.5 ps, +23.4 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | **missed**: 2 pins of one loader net at 325.2 and 324.2 ps of 320 at SS; capacitance met | met (worst slew 220.2 ps of 320) |
+| port skew, cfgclk and fclk | 100 ps, 55.6 ps | clocks 24 of 24 items | 6.0 ps, 21.9 ps at SS |
+| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 7,777 synthesized | tile 23,497, top 9,859 |
+| sign-off of tile and top | SIGNOFF PASS | tile: release 1.5's pass stands (tile byte-equal); top: **not signed off** (electrical) | pass, pass |
+| IR drop, power, DRC, LVS of the top | see limits | pass (IR drop VSS 0.78%, VDD 0.62%, 52.1 mW from the IR log; DRC 3 of 3, LVS 7 of 7) | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) |
+| scan, four-state, VT share | project checks | pass (chains 545, 288, 112, 111); pass at the power-up reset; SLVT 0% | pass |
+| fclk skew, pulse width, IR sum, flat timing, view check | project checks | not run on the release 1.6 layout | pass |
+| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 15 of 15 items (11 runs), 100%, 2 of 2 items, survivor 23 alone | 12 of 12 items, 100%, 29 of 30 |
 | load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
-| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top), 3 of 3 (tile); 18 views within 1.2 ps of flat timing | 18 views within 4.8 ps |
-| spare cells | 2% of the top | 190 (10 clusters of 19, as the specification places them) | 190 (2.0%) |
+| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top) | rebuilt 29 of 29, 3 of 3 |
 
 ## Status
 
-Release 1.5 is signed off at both levels on the development build of commit c9142e8: the tile and
-the top each gave SIGNOFF PASS in a whole run. The release run from an empty build (`make signoff
-SIGNOFF_RELEASE=1`) has not been made for it. The integration notes' figures, the IR pictures in
-doc/ and the hand-off views in views/ are release 1.5's, from the same layouts. Release 1.3 stays
-signed off at commit 1615ee9, and its ECO scripts and patch in eco/ run at commit c87d5e1. The 4 x 4
-is not released: its sign-off steps run only with `SIGNOFF_4X4=1`.
+The RTL at the head is the one laid out: release 1.6's top was built from the RTL of commit
+4feaccf, with its hand-off views at 5d41fa4. That layout is **not signed off**: the top's sign-off
+fails one check, electrical, on the 320 ps slew limit (two pins of one loader net, 5.2 ps and 4.2 ps
+over, in signoff/pending), while every other check of the run passed and `--only rebuilt,faults`
+passed on the committed views. The last layout signed off at both levels is release 1.5's, of commit
+c9142e8 (SIGNOFF PASS at tile and top), whose clock control and cfgclk side of the run handshake
+predate the repair of release 1.6: it has the faults H1 and H3 of the design review (section Repair
+of release 1.6). The tile is unchanged, byte for byte, so its sign-off of release 1.5 stands. The
+release run from an empty build (`make signoff SIGNOFF_RELEASE=1`) has not been made for release 1.6
+or 1.5. The integration notes' figures and the IR pictures in doc/ are release 1.5's layouts', not
+yet measured again on release 1.6's. Release 1.3 stays signed off at commit 1615ee9, and its ECO
+scripts and patch in eco/ run at commit c87d5e1. The 4 x 4 is not released: its sign-off steps run
+only with `SIGNOFF_4X4=1`; its bench passed with the repair at commit ff3b4bc (15 of 15 items).
 
 These items are open:
 
+- The top's slew on one loader net (above), which leaves release 1.6 not signed off.
+- The project's checks that read the tile's sign-off folder or take an hour (fclk skew, pulse width,
+  borrow, IR sum and maps, mode power, flat timing, the view check, top arc paths) were not run on
+  the release 1.6 layout, and the record runs/signoff.csv still holds release 1.5's figures.
+- A cfgclk reset held for 16 cycles or more withdraws an unanswered run request; that is safe only
+  while the fclk period is at most 3.75 cfgclk periods (interface, section Resets at the ports).
+- The bench's runs take about 30 s together on a quiet machine by estimate; in the sign-off runs of
+  this release, on a loaded machine, they took 53 s and more (run record "Testbench: the run
+  handshake across resets").
 - The timer does not end on the latch loops with the user registers' D-to-Q arcs in place (a tool
   row in `signoff/pending`, tried eight times). `make borrow` stands in.
 - Top mutant 23 (bit 7 of the fabric input reset value), in `signoff/pending`, shows at no port
