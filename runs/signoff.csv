@@ -2,8 +2,8 @@ name,figure,value
 efpga_tile,bench_coded_load_cycles,146
 efpga_tile,bench_load_cycles,867
 efpga_tile,bench_load_words,867
-efpga_tile,bench_power_end_ns,2159
-efpga_tile,bench_power_start_ns,1826
+efpga_tile,bench_power_end_ns,2207
+efpga_tile,bench_power_start_ns,1873
 efpga_tile,cell_area_um2,2965.56
 efpga_tile,core_area_um2,5797.3
 efpga_tile,die_area_um2,6130.89
@@ -21,8 +21,8 @@ efpga_tile,wire_length_um,119100
 efpga_top,bench_coded_load_cycles,146
 efpga_top,bench_load_cycles,867
 efpga_top,bench_load_words,867
-efpga_top,bench_power_end_ns,2159
-efpga_top,bench_power_start_ns,1826
+efpga_top,bench_power_end_ns,2207
+efpga_top,bench_power_start_ns,1873
 efpga_top,cell_area_um2,1202.78
 efpga_top,core_area_um2,66064
 efpga_top,die_area_um2,66616

@@ -1,6 +1,7 @@
+// Two-flop synchronizer. It has no reset: every sample in it, during a reset of its clock domain too,
+// is one of the input as its source drives it.
 module efpga_sync (
   input  logic clk,
-  input  logic rst,
   input  logic d,
   output logic q
 );
@@ -8,13 +9,8 @@ module efpga_sync (
   logic stage1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage1 <= 1'b0;
-      q <= 1'b0;
-    end else begin
-      stage1 <= d;
-      q <= stage1;
-    end
+    stage1 <= d;
+    q <= stage1;
   end
 
 endmodule

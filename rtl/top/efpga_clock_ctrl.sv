@@ -32,7 +32,6 @@ module efpga_clock_ctrl
   // taken of the request as the cfgclk side drove it.
   efpga_sync u_run_sync (
     .clk(fclk),
-    .rst(1'b0),
     .d(run_req),
     .q(run_seen)
   );
@@ -42,7 +41,6 @@ module efpga_clock_ctrl
   // ahead of run_req, so it is never seen later than the run request.
   efpga_sync u_reset_req_sync (
     .clk(fclk),
-    .rst(1'b0),
     .d(rst_req),
     .q(reset_seen)
   );

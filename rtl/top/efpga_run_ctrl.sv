@@ -30,7 +30,6 @@ module efpga_run_ctrl (
   // one that clock control drives.
   efpga_sync u_echo_sync (
     .clk(clk),
-    .rst(1'b0),
     .d(echo),
     .q(echo_seen)
   );
