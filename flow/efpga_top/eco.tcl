@@ -37,9 +37,52 @@ set_false_path -setup -from [get_ports scan_en]
 puts "eco: before, scan_en free"
 set hold_before [worst_hold]
 
-# Repair runs only where hold is short of the trigger at a corner. The routed database is passed
-# on as it was read otherwise, since extraction drops the router's patches.
-if {$hold_before >= $eco_hold_trigger} {
+# Nets whose slew on the extracted wires exceeds the trigger at a standard cell's pin at any corner
+# loaded, with the worst pin of each. The tile's Liberty sets no slew limit on its pins, so they are
+# only reported. Clock nets are left to the clock trees. A net that drives an output port has its
+# driver's slew there too, so the ports are not read apart.
+proc slew_nets {trigger} {
+  set nets {}
+  set worst 0.0
+  set worst_block 0.0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || ![string is double $slew]} {
+      continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set worst_block [expr {max($worst_block, $slew)}]
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $trigger} {
+      continue
+    }
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [lindex [dict get $nets $name] 1] < $slew} {
+      dict set nets $name [list [get_full_name $pin] $slew $pin]
+    }
+  }
+  puts [format "eco: worst slew %.1f ps at cell pins, %.1f ps at tile pins; %d nets over %.1f ps" \
+    $worst $worst_block [dict size $nets] $trigger]
+  dict for {name worst_pin} $nets {
+    puts [format "eco: slew %s at %s %.1f ps" $name {*}[lrange $worst_pin 0 1]]
+  }
+  return $nets
+}
+set slew_before [slew_nets $eco_slew_trigger]
+
+# Repair runs only where hold is short of the trigger at a corner or a net's slew is over its
+# trigger. The routed database is passed on as it was read otherwise, since extraction drops the
+# router's patches.
+if {$hold_before >= $eco_hold_trigger && [dict size $slew_before] == 0} {
   puts "eco: nothing to repair"
   file copy -force $::env(INPUT) $::env(OUTPUT)
   exit
@@ -53,9 +96,41 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
-# hold repair at both corners
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# A buffer after the driver of each net over the slew trigger, placed at the driver, so that the
+# driver sees one short wire and the buffer drives the net as routed.
+set slew_buffers 0
+dict for {name worst_pin} $slew_before {
+  set net [get_nets -of_objects [lindex $worst_pin 2]]
+  set driver ""
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    }
+  }
+  if {$driver eq ""} {
+    puts "eco: slew net $name has no cell output as its driver and is not buffered"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $driver]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  if {[catch {insert_buffer -net $net -buffer_cell $eco_slew_buffer -buffer_name eco_slew \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]} err]} {
+    puts "eco: slew net $name not buffered: $err"
+    continue
+  }
+  incr slew_buffers
+}
+puts "eco: $slew_buffers slew buffers"
+
+# hold repair at both corners, where a corner is short
+if {$hold_before < $eco_hold_trigger} {
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 detailed_placement
 check_placement -verbose
 dict for {name status} $routed_cells {
@@ -96,3 +171,4 @@ set_case_analysis 0 [get_ports scan_en]
 extract_routed $spef
 puts "eco: after"
 worst_hold
+slew_nets $eco_slew_trigger

@@ -86,6 +86,11 @@ set hold_margin 20
 set route_hold_margin 30
 set eco_hold_trigger 5.0
 set eco_hold_margin 10
+# The global-route estimate does not bound every routed slew, so the ECO stage buffers each net whose
+# slew on the extracted wires exceeds this trigger at SS. It lies 10% under the library's 320 ps
+# limit, since the flow's extraction is not sign-off's.
+set eco_slew_trigger 288.0
+set eco_slew_buffer BUFx8_ASAP7_75t_R
 set min_routing_layer M2
 set max_routing_layer M7
 
