@@ -32,10 +32,12 @@ What is new
   which fails on the RTL before its repair (run record "Testbench: the run handshake across
   resets"). The four-state check holds both resets for the power-up length.
 - The design review of the repair (design review, section Repair of release 1.6, H1 to H3).
-- The top is laid out anew with the same flow (run record "Top: the layout of release 1.6"). Scan
-  chains 0 and 2 hold 545 and 112 flops (release 1.5: 529 and 111); test patterns must be generated
-  again. The hand-off views, the tile pin loads and both levels' arc tables are written again from
-  this layout.
+- The synchronizer ``efpga_sync`` has no reset port, as none of its instances resets it.
+- The top's ECO stage puts a buffer after the driver of each net whose slew on the extracted wires
+  exceeds 288 ps at a standard cell's pin (flow settings, ``eco_slew_trigger``).
+- The top is laid out anew with this flow (run record "Top: release 1.6 laid out again"). Scan chains
+  0 and 2 hold 545 and 112 flops (release 1.5: 529 and 111); test patterns must be generated again.
+  The hand-off views, the tile pin loads and both levels' arc tables are written from this layout.
 
 Figures
 ~~~~~~~
@@ -51,43 +53,35 @@ Figures
      - ``make tile-views`` from an empty build, ``make stage-compare`` against
        runs/digests/release_1.5.txt
    * - tile sign-off
-     - release 1.5's SIGNOFF PASS (30 passed) stands for the byte-equal tile; not run again
+     - release 1.5's SIGNOFF PASS (30 passed) for the byte-equal tile; the run on this build had not
+       ended when this was written
      - ``signoff run signoff/efpga_tile.toml -j 10``, commit c9142e8
    * - top sign-off
-     - not signed off: every check passed but electrical and levels (levels: the tile has no sign-off run in this build); electrical failed (slew, below), rebuilt failed only because the
-       views were not yet committed and passed on them afterwards (29 of 29), faults 3 of 3 (the three planted only at a release not run)
-     - ``signoff run signoff/efpga_top.toml -j 7`` on the layout of 5d41fa4 (RTL of 4feaccf), then
-       ``--only rebuilt,faults``
-   * - top setup at SS, hold at FF, every mode
-     - met (slack 45 of 45 items); the ECO stage's own timing gave +12.4 ps and +17.3 ps
-     - the same run
-   * - top worst slew at SS
-     - 325.2 ps at ``load_slew606/A`` and 324.2 ps at ``u_loader/_4612_/Y`` (limit 320), every mode
-     - the same run
-   * - top power, IR drop, DRC, LVS
-     - pass (IR drop VSS 0.78%, VDD 0.62%, 52.1 mW from the IR log; DRC 3 of 3, LVS 7 of 7)
-     - the same run
-   * - bench, coverage, mutants of efpga_top
-     - 15 of 15 items (11 runs), 100%, 2 of 2 items, survivor 23 alone
-     - the same run
+     - not yet run in full on this layout
+     - \-
+   * - top slew and capacitance, every mode and corner
+     - met: worst slew 192.8 ps (limit 320) at SS, capacitance 8.5 fF (limit 23.0); 19 of 19 items
+     - ``signoff run signoff/efpga_top.toml --only electrical`` on the layout of e93c3b9
    * - flow stages of the top
-     - 7,777 synthesized cells; 0 routing violations; ECO stage SS setup +12.4 ps, FF hold +17.3 ps
+     - 0 routing violations; ECO stage SS setup +15.3 ps, FF hold +21.1 ps, worst slew 192.8 ps,
+       nothing to repair
      - ``make top-final top-bumps``
+   * - bench and coverage
+     - 15 of 15 items at the top, 11 of 11 at the tile, 15 of 15 at the 4 x 4; 100% of lines
+     - ``signoff run ... --only bench,coverage`` at commit 802eee4 (4 x 4 with lock and design)
    * - project checks
      - pass: four-state (at the power-up reset), scan shift and capture, VT share, arc tables;
        not run: fclk skew, pulse width, borrow, IR sum and maps, mode power, flat timing, view check,
        top arc paths
      - ``make`` of each check on the development build
-   * - bench of efpga_top_4x4
-     - 15 of 15 items
-     - ``signoff run signoff/efpga_top_4x4.toml --only lock,design,bench`` at commit ff3b4bc
 
 Open
 ~~~~
 
-- The release 1.6 top misses the slew limit on one loader net by 5.2 ps and is not signed off
-  (signoff/pending). The last layout signed off at both levels is release 1.5's (commit c9142e8),
-  which has the faults H1 and H3.
+- The release 1.6 top is not yet signed off. The last layout signed off at both levels is release
+  1.5's (commit c9142e8), which has the faults H1 and H3.
+- Slews of up to 1,388 ps at SS reach the tiles' input pins in the top. Nothing judges them
+  (signoff/pending, ``tile-input-slews``).
 - The project's checks that were not run on the release 1.6 layout, and the integration notes'
   figures, which are still release 1.5's.
 - A cfgclk reset held for 16 cycles or more is safe only while the fclk period is at most 3.75

@@ -529,3 +529,14 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0
      - \-
      - 16,528 at global route
+   * - Top: release 1.6 laid out again
+     - top
+     - routed and final; electrical passed (worst slew 192.8 ps of 320); full sign-off not ended when
+       recorded
+     - +15.3 (ECO stage, extracted, func)
+     - 0
+     - +21.1 (ECO stage, FF)
+     - 0
+     - 0
+     - \-
+     - 16,536 at global route

@@ -18,61 +18,77 @@ port blue, clock control purple, fabric I/O registers orange, repeaters green, c
 
 ## Targets and results
 
-Release 1.6 figures are from the top's sign-off run on the layout whose views are committed at
-5d41fa4, built from the RTL of commit 4feaccf (`signoff run signoff/efpga_top.toml -j 7`: not signed
-off, electrical failed on the slew of two pins and levels on the tile having no sign-off run in this
-build; no record written), the run of `--only
-rebuilt,faults` after the views were committed, and the project's checks named in the release
-notes, on the same development build (release notes, section Release 1.6). The tile was rebuilt from
-an empty build and is byte-equal to release 1.3's, so its figures and its sign-off are release
-1.5's (`signoff run signoff/efpga_tile.toml -j 10`: SIGNOFF PASS, 30 passed, commit c9142e8). Timing
-is at SS for setup and FF for hold, with extracted parasitics and 5% derates.
+Release 1.6's top figures come from the layout whose views are committed at e93c3b9. It was built
+from the RTL of commit 802eee4 with the flow of 2889d76 (run record "Top: release 1.6 laid out
+again").
+
+- The slew figures are from `signoff run signoff/efpga_top.toml --only electrical` on that layout.
+- The other top figures are from the full sign-off of the first release 1.6 layout (5d41fa4, run
+  record "Top: the layout of release 1.6"). They are not yet measured on this layout.
+- The tile was rebuilt from an empty build and is byte-equal to release 1.3's. Its figures are release
+  1.5's (`signoff run signoff/efpga_tile.toml -j 10`: SIGNOFF PASS, 30 passed, commit c9142e8).
+
+Timing is at SS for setup and FF for hold, with extracted parasitics and 5% derates.
 
 | target | limit | release 1.6 | release 1.5 |
 |---|---|---|---|
-| setup and hold, every mode | met | top met at SS and FF (slack 45 of 45 items; ECO stage +12.4 ps, +17.3 ps) | top +11.5 ps, +23.4 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | **missed**: 2 pins of one loader net at 325.2 and 324.2 ps of 320 at SS; capacitance met | met (worst slew 220.2 ps of 320) |
-| port skew, cfgclk and fclk | 100 ps, 55.6 ps | clocks 24 of 24 items | 6.0 ps, 21.9 ps at SS |
-| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 7,777 synthesized | tile 23,497, top 9,859 |
-| sign-off of tile and top | SIGNOFF PASS | tile: release 1.5's pass stands (tile byte-equal); top: **not signed off** (electrical) | pass, pass |
-| IR drop, power, DRC, LVS of the top | see limits | pass (IR drop VSS 0.78%, VDD 0.62%, 52.1 mW from the IR log; DRC 3 of 3, LVS 7 of 7) | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) |
+| setup and hold, every mode | met | top: ECO stage +15.3 ps at SS, +21.1 ps at FF; sign-off slack not yet run on this layout | top +11.5 ps, +23.4 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 192.8 ps of 320 at SS, capacitance 8.5 fF of 23.0 (electrical 19 of 19 items); the tiles' input pins are not judged (open, below) | met (worst slew 220.2 ps of 320) |
+| port skew, cfgclk and fclk | 100 ps, 55.6 ps | not yet run on this layout | 6.0 ps, 21.9 ps at SS |
+| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 16,536 at global route | tile 23,497, top 9,859 |
+| sign-off of tile and top | SIGNOFF PASS | **not yet signed off**: the tile's and the top's runs on this build had not ended when this was written | pass, pass |
+| IR drop, power, DRC, LVS of the top | see limits | first layout: pass (IR drop VSS 0.78%, VDD 0.62%, 52.1 mW); not yet run on this layout | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) |
 | scan, four-state, VT share | project checks | pass (chains 545, 288, 112, 111); pass at the power-up reset; SLVT 0% | pass |
-| fclk skew, pulse width, IR sum, flat timing, view check | project checks | not run on the release 1.6 layout | pass |
-| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 15 of 15 items (11 runs), 100%, 2 of 2 items, survivor 23 alone | 12 of 12 items, 100%, 29 of 30 |
+| fclk skew, pulse width, IR sum, flat timing, view check | project checks | not run on a release 1.6 layout | pass |
+| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 15 of 15 items (11 runs), 100% lines at both levels, 2 of 2 items on the first layout with survivor 23 alone | 12 of 12 items, 100%, 29 of 30 |
 | load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
-| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top) | rebuilt 29 of 29, 3 of 3 |
+| hand-off views and arc tables | held to the layout | written from this layout (e93c3b9); rebuilt not yet run on them | rebuilt 29 of 29, 3 of 3 |
 
 ## Status
 
-The RTL at the head is the one laid out: release 1.6's top was built from the RTL of commit
-4feaccf, with its hand-off views at 5d41fa4. That layout is **not signed off**: the top's sign-off
-fails one check, electrical, on the 320 ps slew limit (two pins of one loader net, 5.2 ps and 4.2 ps
-over, in signoff/pending), while every other check of the run passed and `--only rebuilt,faults`
-passed on the committed views. The last layout signed off at both levels is release 1.5's, of commit
-c9142e8 (SIGNOFF PASS at tile and top), whose clock control and cfgclk side of the run handshake
-predate the repair of release 1.6: it has the faults H1 and H3 of the design review (section Repair
-of release 1.6). The tile is unchanged, byte for byte, so its sign-off of release 1.5 stands. The
-release run from an empty build (`make signoff SIGNOFF_RELEASE=1`) has not been made for release 1.6
-or 1.5. The integration notes' figures and the IR pictures in doc/ are release 1.5's layouts', not
-yet measured again on release 1.6's. Release 1.3 stays signed off at commit 1615ee9, and its ECO
-scripts and patch in eco/ run at commit c87d5e1. The 4 x 4 is not released: its sign-off steps run
-only with `SIGNOFF_4X4=1`; its bench passed with the repair at commit ff3b4bc (15 of 15 items).
+The RTL at the head is the one laid out. Release 1.6's top was laid out again from the RTL of
+802eee4, with its hand-off views at e93c3b9. That layout is **not signed off yet**:
+
+- On this build, sign-off runs of the byte-equal tile and of the top had not ended when this was
+  written.
+- Its electrical check passes.
+- The first release 1.6 layout (5d41fa4) failed electrical on two slew pins. Every other check of
+  its sign-off passed.
+
+The last layout signed off at both levels is release 1.5's, of commit c9142e8 (SIGNOFF PASS at tile
+and top). Its clock control and cfgclk side of the run handshake predate the repair of release 1.6,
+so it has the faults H1 and H3 of the design review (section Repair of release 1.6).
+
+- The tile is unchanged, byte for byte, so its sign-off of release 1.5 stands.
+- The release run from an empty build (`make signoff SIGNOFF_RELEASE=1`) has not been made for
+  release 1.6 or 1.5.
+- The integration notes' figures and the IR pictures in doc/ are release 1.5's layouts'. They are not
+  yet measured again on release 1.6's.
+- Release 1.3 stays signed off at commit 1615ee9, and its ECO scripts and patch in eco/ run at commit
+  c87d5e1.
+- The 4 x 4 is not released. Its sign-off steps run only with `SIGNOFF_4X4=1`. Its lock, design,
+  bench and coverage pass at 802eee4.
 
 These items are open:
 
-- The top's slew on one loader net (above), which leaves release 1.6 not signed off.
-- The project's checks that read the tile's sign-off folder or take an hour (fclk skew, pulse width,
-  borrow, IR sum and maps, mode power, flat timing, the view check, top arc paths) were not run on
-  the release 1.6 layout, and the record runs/signoff.csv still holds release 1.5's figures.
-- A cfgclk reset held for 16 cycles or more withdraws an unanswered run request; that is safe only
+- The top sign-off of this layout, and the top's record figures other than the bench's. The bench's
+  power window (1873 to 2207 ns) is recorded for both levels.
+- The tiles' input pins take slews of up to 1,388 ps at SS in the top, over the 320 ps that their
+  drivers may give. 250 of 1,672 pins are over: frame data, frame address and scan pins. The tile
+  was signed off with a BUFx2 on these inputs. Nothing judges these slews: sign-off leaves a macro's
+  pins out, and the tile's Liberty sets no limit on them (`signoff/pending`, `tile-input-slews`).
+- The project's checks that read the tile's sign-off folder or take an hour were not run on a release
+  1.6 layout: fclk skew, pulse width, borrow, IR sum and maps, mode power, flat timing, the view check
+  and the top arc paths.
+- A cfgclk reset held for 16 cycles or more withdraws an unanswered run request. That is safe only
   while the fclk period is at most 3.75 cfgclk periods (interface, section Resets at the ports).
-- The bench's runs take about 30 s together on a quiet machine by estimate; in the sign-off runs of
-  this release, on a loaded machine, they took 53 s and more (run record "Testbench: the run
-  handshake across resets").
-- The timer does not end on the latch loops with the user registers' D-to-Q arcs in place (a tool
-  row in `signoff/pending`, tried eight times). `make borrow` stands in.
+- The bench's runs take about 30 s together on a quiet machine by estimate. In this release's sign-off
+  runs, on a loaded machine, they took 44 to 88 s (run record "Testbench: the run handshake across
+  resets").
+- The timer does not end on the latch loops with the user registers' D-to-Q arcs in place. This is a
+  tool row in `signoff/pending`, tried eight times; `make borrow` stands in.
 - Top mutant 23 (bit 7 of the fabric input reset value), in `signoff/pending`, shows at no port
-  outside scan; the scan check catches it on the layout netlist.
+  outside scan. The scan check catches it on the layout netlist.
 - Sign-off takes each tile's current at one node a rail, which overstates the drop across a tile.
 - Power in load and shift is analysed at SS only, without glitches.
 - Layouts built on another machine can differ (integration notes, section Builds on another
