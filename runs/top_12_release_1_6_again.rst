@@ -89,4 +89,8 @@ are open in signoff/pending (``tile-input-slews``). Earlier layouts were not rea
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/efpga_top.toml --only electrical -j 3`` on this layout passed, with 19 of 19
+items. The worst slew is 192.8 ps at ``rebuffer1687/Y`` at SS in every mode, against a limit of
+320 ps. The worst capacitance is 8.491 fF at ``u_loader/_7792_/Y``, against 23.04 fF.
+
+The full sign-off runs of the tile and the top on this build had not ended when this was recorded.
