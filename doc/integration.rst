@@ -17,7 +17,7 @@ full sign-off and the top's record run (run record "Top: the layout of release 1
 been measured again on the top of release 1.6, which is laid out anew with the same flow and the
 same tile. The timing views, the integration constraints, the tile pin loads and the arc tables of
 both levels in views/ are written from the release 1.6 layout by ``make handoff`` (run record "Top:
-the layout of release 1.6"); scan chains 0 and 2 there hold 545 and 112 flops. Neither release has
+release 1.6 laid out again"); scan chains 0 and 2 there hold 545 and 112 flops. Neither release has
 had a release run from an empty build.
 
 .. list-table::

@@ -7,7 +7,7 @@ Release 1.6
 Release 1.6 repairs three faults of the run handshake between the cfgclk side and clock control,
 units that both tops share, and lays the 2 x 4 top out anew from its sources. The tile is not
 changed: its 19 stage outputs, rebuilt from an empty build, are byte-equal to those of
-runs/digests/release_1.5.txt (release 1.3's tile), so its sign-off of release 1.5 stands.
+runs/digests/release_1.5.txt (release 1.3's tile), and it passed sign-off again on this build.
 
 What is new
 ~~~~~~~~~~~
@@ -53,15 +53,23 @@ Figures
      - ``make tile-views`` from an empty build, ``make stage-compare`` against
        runs/digests/release_1.5.txt
    * - tile sign-off
-     - release 1.5's SIGNOFF PASS (30 passed) for the byte-equal tile; the run on this build had not
-       ended when this was written
-     - ``signoff run signoff/efpga_tile.toml -j 10``, commit c9142e8
+     - SIGNOFF PASS, 30 passed
+     - ``signoff run signoff/efpga_tile.toml -j 10`` on the development build of 802eee4
    * - top sign-off
-     - not yet run in full on this layout
-     - \-
+     - SIGNOFF PASS, 31 passed; figures recorded in runs/signoff.csv
+     - ``signoff run signoff/efpga_top.toml -j 12 --record`` on the layout of e93c3b9
+   * - top setup at SS, hold at FF, every mode
+     - +15.3 ps, +21.2 ps (slack 45 of 45 items); port skew cfgclk 7.8 ps, fclk 20.6 ps
+     - the same run
    * - top slew and capacitance, every mode and corner
      - met: worst slew 192.8 ps (limit 320) at SS, capacitance 8.5 fF (limit 23.0); 19 of 19 items
-     - ``signoff run signoff/efpga_top.toml --only electrical`` on the layout of e93c3b9
+     - the same run
+   * - top power, IR drop, DRC, LVS
+     - 52.07 mW; IR drop VSS 0.78%, VDD 0.62%; DRC 3 of 3, LVS 7 of 7
+     - the same run
+   * - top mutants and faults
+     - 29 of 30 caught, survivor 23 alone; faults 3 of 3
+     - the same run
    * - flow stages of the top
      - 0 routing violations; ECO stage SS setup +15.3 ps, FF hold +21.1 ps, worst slew 192.8 ps,
        nothing to repair
@@ -70,16 +78,14 @@ Figures
      - 15 of 15 items at the top, 11 of 11 at the tile, 15 of 15 at the 4 x 4; 100% of lines
      - ``signoff run ... --only bench,coverage`` at commit 802eee4 (4 x 4 with lock and design)
    * - project checks
-     - pass: four-state (at the power-up reset), scan shift and capture, VT share, arc tables;
-       not run: fclk skew, pulse width, borrow, IR sum and maps, mode power, flat timing, view check,
-       top arc paths
+     - pass: four-state (at the power-up reset), scan shift and capture, VT share, arc tables, fclk
+       skew (macro 78.2 ps at SS), pulse width, borrow; not run: IR sum and maps, mode power, flat
+       timing, view check, top arc paths
      - ``make`` of each check on the development build
 
 Open
 ~~~~
 
-- The release 1.6 top is not yet signed off. The last layout signed off at both levels is release
-  1.5's (commit c9142e8), which has the faults H1 and H3.
 - Slews of up to 1,388 ps at SS reach the tiles' input pins in the top. Nothing judges them
   (signoff/pending, ``tile-input-slews``).
 - The project's checks that were not run on the release 1.6 layout, and the integration notes'

@@ -531,11 +531,10 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 16,528 at global route
    * - Top: release 1.6 laid out again
      - top
-     - routed and final; electrical passed (worst slew 192.8 ps of 320); full sign-off not ended when
-       recorded
-     - +15.3 (ECO stage, extracted, func)
+     - routed and final; SIGNOFF PASS at tile and top (worst slew 192.8 ps of 320)
+     - +15.3 (sign-off, every mode)
      - 0
-     - +21.1 (ECO stage, FF)
+     - +21.2 (sign-off, FF)
      - 0
      - 0
      - \-

@@ -23,18 +23,18 @@ efpga_top,bench_load_cycles,867
 efpga_top,bench_load_words,867
 efpga_top,bench_power_end_ns,2207
 efpga_top,bench_power_start_ns,1873
-efpga_top,cell_area_um2,1202.78
+efpga_top,cell_area_um2,1193.88
 efpga_top,core_area_um2,66064
 efpga_top,die_area_um2,66616
 efpga_top,excepted_endpoints,7134
 efpga_top,exceptions,15
-efpga_top,hold_slack_ns,0.023418
+efpga_top,hold_slack_ns,0.021219
 efpga_top,load_cycles_per_word,1
 efpga_top,max_delays_ns,35.111
 efpga_top,multicycles,3
 efpga_top,period_ns,1.111
-efpga_top,power_mw,52.0991
-efpga_top,setup_slack_ns,0.011485
-efpga_top,synth_cells,7776
-efpga_top,timed_endpoints,8591
-efpga_top,wire_length_um,89446.2
+efpga_top,power_mw,52.0736
+efpga_top,setup_slack_ns,0.015271
+efpga_top,synth_cells,7793
+efpga_top,timed_endpoints,8710
+efpga_top,wire_length_um,88851.7

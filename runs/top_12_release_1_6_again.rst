@@ -93,4 +93,27 @@ Sign-off
 items. The worst slew is 192.8 ps at ``rebuffer1687/Y`` at SS in every mode, against a limit of
 320 ps. The worst capacitance is 8.491 fF at ``u_loader/_7792_/Y``, against 23.04 fF.
 
-The full sign-off runs of the tile and the top on this build had not ended when this was recorded.
+Full sign-off runs on the same build:
+
+- ``signoff run signoff/efpga_tile.toml -j 10`` (cores 0-7 and 12-14) gave SIGNOFF PASS, with
+  30 passed.
+- ``signoff run signoff/efpga_tile.toml --only rebuilt`` on the committed arc tables of e93c3b9 gave
+  3 of 3.
+- ``signoff run signoff/efpga_top.toml -j 12 --record`` gave SIGNOFF PASS, with 31 passed and record
+  not applicable (written):
+
+  - setup +15.3 ps and hold +21.2 ps (slack 45 of 45 items);
+  - port skew cfgclk 7.8 ps and fclk 20.6 ps at SS;
+  - worst slew 192.8 ps;
+  - 52.07 mW;
+  - IR drop VDD 0.62% and VSS 0.78%;
+  - DRC 3 of 3 and LVS 7 of 7;
+  - bench 15 of 15 (runs 60 s in all), gatesim 22 of 22, mutants 29 of 30 (survivor 23);
+  - faults 3 of 3, levels 1 of 1, rebuilt 29 of 29;
+  - 7,793 synthesized cells, 88,852 um of wire.
+
+Project checks that read the sign-off folders, run with ``make`` after those runs:
+
+- ``skew``: pass; macro fclk skew 78.2 ps at SS, 57.2 ps at TT, 45.1 ps at FF.
+- ``pulse-width``: pass; widest pulse 186.5 ps at SS.
+- ``borrow``: pass; worst borrow 22.6 ps against 60.0 ps at SS.

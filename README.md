@@ -18,52 +18,44 @@ port blue, clock control purple, fabric I/O registers orange, repeaters green, c
 
 ## Targets and results
 
-Release 1.6's top figures come from the layout whose views are committed at e93c3b9. It was built
-from the RTL of commit 802eee4 with the flow of 2889d76 (run record "Top: release 1.6 laid out
+Release 1.6's figures come from the top laid out from the RTL of commit 802eee4 with the flow of
+2889d76, whose hand-off views are committed at e93c3b9 (run record "Top: release 1.6 laid out
 again").
 
-- The slew figures are from `signoff run signoff/efpga_top.toml --only electrical` on that layout.
-- The other top figures are from the full sign-off of the first release 1.6 layout (5d41fa4, run
-  record "Top: the layout of release 1.6"). They are not yet measured on this layout.
-- The tile was rebuilt from an empty build and is byte-equal to release 1.3's. Its figures are release
-  1.5's (`signoff run signoff/efpga_tile.toml -j 10`: SIGNOFF PASS, 30 passed, commit c9142e8).
+- Top: `signoff run signoff/efpga_top.toml -j 12 --record` gave SIGNOFF PASS (31 passed). Its
+  figures are in runs/signoff.csv.
+- Tile: `signoff run signoff/efpga_tile.toml -j 10` on the same build gave SIGNOFF PASS (30 passed).
+  The tile is byte-equal to release 1.3's.
 
 Timing is at SS for setup and FF for hold, with extracted parasitics and 5% derates.
 
 | target | limit | release 1.6 | release 1.5 |
 |---|---|---|---|
-| setup and hold, every mode | met | top: ECO stage +15.3 ps at SS, +21.1 ps at FF; sign-off slack not yet run on this layout | top +11.5 ps, +23.4 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 192.8 ps of 320 at SS, capacitance 8.5 fF of 23.0 (electrical 19 of 19 items); the tiles' input pins are not judged (open, below) | met (worst slew 220.2 ps of 320) |
-| port skew, cfgclk and fclk | 100 ps, 55.6 ps | not yet run on this layout | 6.0 ps, 21.9 ps at SS |
-| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 16,536 at global route | tile 23,497, top 9,859 |
-| sign-off of tile and top | SIGNOFF PASS | **not yet signed off**: the tile's and the top's runs on this build had not ended when this was written | pass, pass |
-| IR drop, power, DRC, LVS of the top | see limits | first layout: pass (IR drop VSS 0.78%, VDD 0.62%, 52.1 mW); not yet run on this layout | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) |
+| setup and hold, every mode | met | top +15.3 ps at SS, +21.2 ps at FF (slack 45 of 45 items) | top +11.5 ps, +23.4 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 192.8 ps of 320 at SS, capacitance 8.5 fF of 23.0; the tiles' input pins are not judged (open, below) | met (worst slew 220.2 ps of 320) |
+| port skew, cfgclk and fclk | 100 ps, 55.6 ps | 7.8 ps, 20.6 ps at SS | 6.0 ps, 21.9 ps at SS |
+| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 7,793 synthesized | tile 23,497, top 9,859 |
+| sign-off of tile and top | SIGNOFF PASS | pass, pass | pass, pass |
+| IR drop, power, DRC, LVS of the top | see limits | pass (IR drop VSS 0.78%, VDD 0.62%, 52.07 mW; DRC 3 of 3, LVS 7 of 7) | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) |
 | scan, four-state, VT share | project checks | pass (chains 545, 288, 112, 111); pass at the power-up reset; SLVT 0% | pass |
-| fclk skew, pulse width, IR sum, flat timing, view check | project checks | not run on a release 1.6 layout | pass |
-| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 15 of 15 items (11 runs), 100% lines at both levels, 2 of 2 items on the first layout with survivor 23 alone | 12 of 12 items, 100%, 29 of 30 |
+| fclk skew, pulse width, borrow | project checks | pass (macro fclk skew 78.2 ps at SS), pass, pass | pass |
+| IR sum, flat timing, view check, mode power, top arc paths | project checks | not run on a release 1.6 layout | pass |
+| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 15 of 15 items (11 runs), 100% lines at both levels, 29 of 30 with survivor 23 alone | 12 of 12 items, 100%, 29 of 30 |
 | load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
-| hand-off views and arc tables | held to the layout | written from this layout (e93c3b9); rebuilt not yet run on them | rebuilt 29 of 29, 3 of 3 |
+| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top), 3 of 3 (tile) | rebuilt 29 of 29, 3 of 3 |
 
 ## Status
 
-The RTL at the head is the one laid out. Release 1.6's top was laid out again from the RTL of
-802eee4, with its hand-off views at e93c3b9. That layout is **not signed off yet**:
+Release 1.6 is signed off at both levels on the development build: SIGNOFF PASS at the tile and
+the top.
 
-- On this build, sign-off runs of the byte-equal tile and of the top had not ended when this was
-  written.
-- Its electrical check passes.
-- The first release 1.6 layout (5d41fa4) failed electrical on two slew pins. Every other check of
-  its sign-off passed.
-
-The last layout signed off at both levels is release 1.5's, of commit c9142e8 (SIGNOFF PASS at tile
-and top). Its clock control and cfgclk side of the run handshake predate the repair of release 1.6,
-so it has the faults H1 and H3 of the design review (section Repair of release 1.6).
-
-- The tile is unchanged, byte for byte, so its sign-off of release 1.5 stands.
+- The RTL at the head is the one laid out (commit 802eee4). The top's hand-off views are at e93c3b9.
 - The release run from an empty build (`make signoff SIGNOFF_RELEASE=1`) has not been made for
   release 1.6 or 1.5.
 - The integration notes' figures and the IR pictures in doc/ are release 1.5's layouts'. They are not
   yet measured again on release 1.6's.
+- Release 1.5 (commit c9142e8) has the faults H1 and H3 of the design review (section Repair of
+  release 1.6).
 - Release 1.3 stays signed off at commit 1615ee9, and its ECO scripts and patch in eco/ run at commit
   c87d5e1.
 - The 4 x 4 is not released. Its sign-off steps run only with `SIGNOFF_4X4=1`. Its lock, design,
@@ -71,15 +63,12 @@ so it has the faults H1 and H3 of the design review (section Repair of release 1
 
 These items are open:
 
-- The top sign-off of this layout, and the top's record figures other than the bench's. The bench's
-  power window (1873 to 2207 ns) is recorded for both levels.
-- The tiles' input pins take slews of up to 1,388 ps at SS in the top, over the 320 ps that their
-  drivers may give. 250 of 1,672 pins are over: frame data, frame address and scan pins. The tile
+- The tiles' input pins take slews of up to 1,388 ps at SS in the top, over the library's 320 ps
+  limit. 250 of 1,672 pins are over: frame data, frame address and scan pins. The tile
   was signed off with a BUFx2 on these inputs. Nothing judges these slews: sign-off leaves a macro's
   pins out, and the tile's Liberty sets no limit on them (`signoff/pending`, `tile-input-slews`).
-- The project's checks that read the tile's sign-off folder or take an hour were not run on a release
-  1.6 layout: fclk skew, pulse width, borrow, IR sum and maps, mode power, flat timing, the view check
-  and the top arc paths.
+- The project's checks that take an hour or more were not run on a release 1.6 layout: IR sum and
+  maps, mode power, flat timing, the view check and the top arc paths.
 - A cfgclk reset held for 16 cycles or more withdraws an unanswered run request. That is safe only
   while the fclk period is at most 3.75 cfgclk periods (interface, section Resets at the ports).
 - The bench's runs take about 30 s together on a quiet machine by estimate. In this release's sign-off
