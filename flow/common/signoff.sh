@@ -198,7 +198,7 @@ background modes "$common_skip" "$top_layout" mode-power
 modes_group=$!
 background routes "$common_skip" "$top_layout" top-arc-path
 routes_group=$!
-for check in skew tile-check scan-sim four-state ir-sum ir-maps vt-share; do
+for check in skew tile-slews tile-check scan-sim four-state ir-sum ir-maps vt-share; do
   step $check "$checks_skip" "$top_layout" make --no-print-directory $check
 done
 step top-arc-check "$common_skip" "" make --no-print-directory top-arc-check

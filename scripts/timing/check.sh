@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/timing/check.sh flat|skew|pulse
+# usage: scripts/timing/check.sh flat|skew|pulse|tile-slews
 # Inputs come from the environment (see scripts/timing/checks_timing.mk). Every session runs in
 # openroad with its own log, and a session that crashes, times out or leaves a figure out fails the check.
 set -u
@@ -30,6 +30,10 @@ case $check in
     sessions="func/SS func/TT func/FF"
     script=scripts/timing/pulse.tcl
     need "${PULSE_CONSTRAINTS:?}" ;;
+  tile-slews)
+    sessions="func/SS func/TT func/FF load/SS load/TT load/FF shift/SS shift/TT shift/FF"
+    script=scripts/timing/tile_slews.tcl
+    need "${TILE_VIEWS:?}/efpga_tile.lef" ;;
   *)
     echo "$check FAIL unknown check"
     exit 1 ;;
@@ -37,7 +41,11 @@ esac
 
 for session in $sessions; do
   corner=${session#*/}
-  need "$TILE_NETLIST" "$TILE_SPEF_DIR/$corner.spef"
+  if [ "$check" = tile-slews ]; then
+    need "$TILE_VIEWS/efpga_tile_$corner.lib"
+  else
+    need "$TILE_NETLIST" "$TILE_SPEF_DIR/$corner.spef"
+  fi
   if [ "$check" != pulse ]; then
     need "$TOP_NETLIST" "$TOP_SPEF_DIR/$corner.spef"
   fi
@@ -46,8 +54,9 @@ done
 # one SPEF of both levels per corner
 # A hierarchical link looks up a boundary driver's parasitics on the top's module net, while read_spef
 # binds a top-level name to the flat net, so the flat and skew sessions link flat and read the top's
-# and the tile's files joined at the tile pins.
-if [ "$check" != pulse ]; then
+# and the tile's files joined at the tile pins. The tile slews are read on the top alone, with the
+# tiles as macros.
+if [ "$check" = flat ] || [ "$check" = skew ]; then
   : "${TOP_DESIGN:?}"
   tiles=$(grep -c '^ *efpga_tile ' "$TOP_NETLIST")
   joined=$out/parasitics
@@ -164,6 +173,19 @@ for session in $sessions; do
       annotation=$(sed -n 's/^figure annotation unannotated \([0-9]*\) partial \([0-9]*\)$/\1+\2/p' "$log")
       figures="$figures $corner:tile=$tile_fclk/$tile_cfgclk,macro=$macro_fclk/$macro_cfgclk,unannotated=$annotation"
       [ "$count" != 0 ] && failed=1 ;;
+    tile-slews)
+      result=$(sed -n 's/^figure result mode [a-z]* corner [A-Z]* tiles \([0-9]*\) pins \([0-9]*\) unmeasured \([0-9]*\) worst \([0-9.]*\) at \([^ ]*\) over \([0-9]*\) limit \([0-9.]*\)$/\1 \2 \3 \4 \5 \6 \7/p' "$log")
+      annotation=$(sed -n 's/^figure annotation unannotated \([0-9]*\) partial \([0-9]*\)$/\1+\2/p' "$log")
+      if [ -z "$result" ] || [ -z "$annotation" ] || [ ! -s "$out/$name/slews.txt" ]; then
+        figures="$figures $mode/$corner:unparsed"
+        failed=1
+        continue
+      fi
+      read -r tiles pins unmeasured worst worst_pin count slew_limit <<< "$result"
+      figures="$figures $mode/$corner:worst=$worst@$worst_pin,over=$count/$pins,unmeasured=$unmeasured,limit=$slew_limit,unannotated=$annotation"
+      if [ "$count" != 0 ] || [ "$unmeasured" != 0 ] || [ "$tiles" = 0 ] || [ "$annotation" != 0+0 ]; then
+        failed=1
+      fi ;;
     pulse)
       result=$(sed -n 's/^figure result corner [A-Z]* widest \([0-9.]*\) W \([0-9.]*\) narrowest \([0-9.]*\) borrow \(-\?[0-9.]*\) limit \([0-9.]*\) width_margin \(-\?[0-9.]*\) failures \([0-9]*\)$/\1 \2 \3 \4 \5 \6 \7/p' "$log")
       if [ -z "$result" ]; then

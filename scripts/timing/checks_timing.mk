@@ -1,4 +1,4 @@
-# flat timing, clock skew and pulse width on the sign-off layouts
+# flat timing, clock skew, pulse width and tile input slews on the sign-off layouts
 TIMING_TOP_LAYOUT ?= $(LEVEL_SIGNOFF)
 TIMING_TILE_LAYOUT ?= build/signoff/efpga_tile
 TIMING_TOP_NETLIST ?= $(TIMING_TOP_LAYOUT)/layout/final.v
@@ -6,6 +6,7 @@ TIMING_TILE_NETLIST ?= $(TIMING_TILE_LAYOUT)/layout/final.v
 TIMING_TOP_SPEF_DIR ?= $(TIMING_TOP_LAYOUT)/parasitics
 TIMING_TILE_SPEF_DIR ?= $(TIMING_TILE_LAYOUT)/parasitics
 TIMING_PULSE_CONSTRAINTS ?= constraints/efpga_tile/fabric.tcl
+TIMING_TILE_VIEWS ?= build/efpga_tile/views
 TIMING_OUT ?= build/checks_timing$(LEVEL_DIR)
 TIMING_THREADS ?= 4
 TIMING_TIMEOUT ?= 5400
@@ -13,9 +14,9 @@ TIMING_TIMEOUT ?= 5400
 TIMING_ENV = env ASAP7_USE_VT='RVT LVT' CHECK_THREADS=$(TIMING_THREADS) CHECK_TIMEOUT=$(TIMING_TIMEOUT) TOP_DESIGN=$(LEVEL) \
 	TOP_NETLIST=$(TIMING_TOP_NETLIST) TILE_NETLIST=$(TIMING_TILE_NETLIST) \
 	TOP_SPEF_DIR=$(TIMING_TOP_SPEF_DIR) TILE_SPEF_DIR=$(TIMING_TILE_SPEF_DIR) \
-	PULSE_CONSTRAINTS=$(TIMING_PULSE_CONSTRAINTS)
+	PULSE_CONSTRAINTS=$(TIMING_PULSE_CONSTRAINTS) TILE_VIEWS=$(TIMING_TILE_VIEWS)
 
-.PHONY: flat-timing skew pulse-width path-classes
+.PHONY: flat-timing skew pulse-width tile-slews path-classes
 
 flat-timing:
 	$(TIMING_ENV) CHECK_OUT=$(TIMING_OUT)/flat scripts/timing/check.sh flat
@@ -25,6 +26,10 @@ skew:
 
 pulse-width:
 	$(TIMING_ENV) CHECK_OUT=$(TIMING_OUT)/pulse scripts/timing/check.sh pulse
+
+# slew at every tile input pin of the final top against the kit's limit, every mode and corner
+tile-slews:
+	$(TIMING_ENV) CHECK_OUT=$(TIMING_OUT)/tile_slews scripts/timing/check.sh tile-slews
 
 # worst path of each class at both levels, setup at SS and hold at FF in every mode
 CLASSES_OUT ?= $(TIMING_OUT)/classes
