@@ -130,7 +130,7 @@ tile-views: tile-final
 	@$(STAGE) final_abstract $(TILE_BUILD)/views/efpga_tile.lef "$(TILE_BUILD)/final/efpga_tile.odb flow/efpga_tile/abstract.tcl" \
 	  env INPUT=$(TILE_BUILD)/final/efpga_tile.odb OUTPUT=$(TILE_BUILD)/views/efpga_tile.lef $(OPENROAD) flow/efpga_tile/abstract.tcl
 	@for corner in SS TT FF; do \
-	  $(STAGE) views_$$corner $(TILE_BUILD)/views/efpga_tile_$$corner.lib "$(TILE_BUILD)/final/efpga_tile.odb flow/efpga_tile/views.tcl $(TILE_COMMON)" \
+	  $(STAGE) views_$$corner $(TILE_BUILD)/views/efpga_tile_$$corner.lib "$(TILE_BUILD)/final/efpga_tile.odb flow/efpga_tile/views.tcl flow/common/slew_limit.tcl $(TILE_COMMON)" \
 	    env LIB_CORNER=$$corner PARASITICS=route INPUT=$(TILE_BUILD)/final/efpga_tile.odb OUTPUT=$(TILE_BUILD)/views/efpga_tile_$$corner.lib \
 	    $(OPENROAD) flow/efpga_tile/views.tcl || exit 1; \
 	done

@@ -91,6 +91,27 @@ puts "views: $corner fclk arcs kept $rising, falling-edge arcs dropped $dropped,
 if {$group ne "" || $dropped == 0 || $rising == 0 || $bad} {
   error "views: $liberty is not as expected"
 }
+
+# input slew limit
+# The chip is flat: the first cells behind an input pin take the slew that the top's net gives the
+# pin. Each input therefore carries the kit's slew limit at this corner, which the top's repair then
+# meets at the tile's pins as at its own cells.
+source flow/common/slew_limit.tcl
+set slew_limit [kit_slew_limit $corner $::env(ASAP7_USE_VT)]
+set limited {}
+set inputs 0
+foreach line $kept {
+  lappend limited $line
+  if {[regexp {^(\s*)direction : input;$} $line -> indent]} {
+    lappend limited [format "%smax_transition : %.4f;" $indent $slew_limit]
+    incr inputs
+  }
+}
+set kept $limited
+puts [format "views: %s max_transition %.1f ps on %d input groups" $corner $slew_limit $inputs]
+if {$inputs == 0} {
+  error "views: $liberty has no input pin"
+}
 set file [open $liberty w]
 puts -nonewline $file [join $kept \n]
 close $file

@@ -37,10 +37,11 @@ set_false_path -setup -from [get_ports scan_en]
 puts "eco: before, scan_en free"
 set hold_before [worst_hold]
 
-# Nets whose slew on the extracted wires exceeds the trigger at a standard cell's pin at any corner
-# loaded, with the worst pin of each. The tile's Liberty sets no slew limit on its pins, so they are
-# only reported. Clock nets are left to the clock trees. A net that drives an output port has its
-# driver's slew there too, so the ports are not read apart.
+# Nets whose slew on the extracted wires exceeds the trigger at a cell's input pin at any corner
+# loaded, with the worst pin of each, and whether a tile's input pin is among those over it. The
+# tiles' views carry the kit's slew limit on their input pins, so those are judged as a standard
+# cell's. Clock nets are left to the clock trees. A net that drives an output port has its driver's
+# slew there too, so the ports are not read apart.
 proc slew_nets {trigger} {
   set nets {}
   set worst 0.0
@@ -50,11 +51,12 @@ proc slew_nets {trigger} {
     if {$slew eq "" || ![string is double $slew]} {
       continue
     }
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    set block [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+    if {$block} {
       set worst_block [expr {max($worst_block, $slew)}]
-      continue
+    } else {
+      set worst [expr {max($worst, $slew)}]
     }
-    set worst [expr {max($worst, $slew)}]
     if {$slew <= $trigger} {
       continue
     }
@@ -66,14 +68,18 @@ proc slew_nets {trigger} {
       continue
     }
     set name [get_full_name $net]
+    set tile [expr {$block || ([dict exists $nets $name] && [lindex [dict get $nets $name] 3])}]
     if {![dict exists $nets $name] || [lindex [dict get $nets $name] 1] < $slew} {
-      dict set nets $name [list [get_full_name $pin] $slew $pin]
+      dict set nets $name [list [get_full_name $pin] $slew $pin $tile]
+    } else {
+      dict set nets $name [lreplace [dict get $nets $name] 3 3 $tile]
     }
   }
   puts [format "eco: worst slew %.1f ps at cell pins, %.1f ps at tile pins; %d nets over %.1f ps" \
     $worst $worst_block [dict size $nets] $trigger]
   dict for {name worst_pin} $nets {
-    puts [format "eco: slew %s at %s %.1f ps" $name {*}[lrange $worst_pin 0 1]]
+    puts [format "eco: slew %s at %s %.1f ps%s" $name {*}[lrange $worst_pin 0 1] \
+      [expr {[lindex $worst_pin 3] ? ", tile pin over" : ""}]]
   }
   return $nets
 }
@@ -98,11 +104,20 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# A buffer after the driver of each net over the slew trigger, placed at the driver, so that the
-# driver sees one short wire and the buffer drives the net as routed.
+# A buffer after the driver of each net over the slew trigger at a standard cell alone, placed at the
+# driver, so that the driver sees one short wire and the buffer drives the net as routed. A net over it
+# at a tile pin is a long wire to the tiles, which a buffer at its driver cannot mend: it is repaired as
+# at global routing, with repeaters along its tree to the margin of that stage.
 set slew_buffers 0
+set tile_nets 0
+set before_cells [llength [$block getInsts]]
 dict for {name worst_pin} $slew_before {
   set net [get_nets -of_objects [lindex $worst_pin 2]]
+  if {[lindex $worst_pin 3]} {
+    rsz::repair_net_cmd $net 0 $eco_tile_slew_margin 0
+    incr tile_nets
+    continue
+  }
   set driver ""
   foreach pin [get_pins -quiet -of_objects $net] {
     if {[get_property $pin direction] eq "output"} {
@@ -125,6 +140,7 @@ dict for {name worst_pin} $slew_before {
   }
   incr slew_buffers
 }
+puts "eco: $tile_nets nets to tile pins repaired with [expr {[llength [$block getInsts]] - $before_cells - $slew_buffers}] repeaters"
 puts "eco: $slew_buffers slew buffers"
 
 # hold repair at both corners, where a corner is short

@@ -18,11 +18,12 @@ report_worst_slack -min
 # repair on the routed estimate
 # The routed slews of the long nets come out up to half as much again as the estimate here (the
 # frame bus inverters at 389 ps against the 320 ps limit after a 20% margin), so the margin is wide.
-# scan_en is free here, since the resizer leaves a net under case analysis unrepaired (its buffer to
-# the root gate then reached 325 ps).
-unset_case_analysis [get_ports scan_en]
+# scan_en and scan_mode are free here, as at placement, since the resizer leaves a net under case
+# analysis unrepaired (scan_en's buffer to the root gate then reached 325 ps). The tiles' input pins
+# carry the kit's slew limit in their views, so their nets are repaired here as well.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 50 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Setup is repaired with scan_en held at 0, as in operation. With it free, the scan paths at the
 # functional periods, which shift mode times at its own period, stay the worst and the resizer left
 # the register port's paths into the loader's word counter 55 ps short.

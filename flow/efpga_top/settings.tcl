@@ -91,6 +91,9 @@ set eco_hold_margin 10
 # limit, since the flow's extraction is not sign-off's.
 set eco_slew_trigger 288.0
 set eco_slew_buffer BUFx8_ASAP7_75t_R
+# A net over the trigger at a tile's input pin is repaired with the slew margin of the global route
+# stage's repair (%).
+set eco_tile_slew_margin 50
 set min_routing_layer M2
 set max_routing_layer M7
 
