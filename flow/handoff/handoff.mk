@@ -112,7 +112,7 @@ $(HANDOFF)/joined_%.spef: $(HANDOFF)/$(LEVEL)_%.spef $(HANDOFF_TILE_VIEWS)/efpga
 
 .INTERMEDIATE: $(HANDOFF_CORNERS:%=$(HANDOFF)/joined_%.spef)
 
-HANDOFF_FLAT = flow/handoff/liberty.tcl flow/handoff/early.tcl flow/handoff/arcs.tcl flow/common/annotation.tcl \
+HANDOFF_FLAT = flow/handoff/liberty.tcl flow/handoff/early.tcl flow/handoff/arcs.tcl flow/common/annotation.tcl flow/common/slew_limit.tcl \
 	scripts/timing/flat_clocks.tcl scripts/timing/flat_exceptions.tcl \
 	$(wildcard constraints/efpga_top/*.sdc constraints/efpga_top/*.tcl) \
 	$(wildcard constraints/efpga_tile/*.sdc constraints/efpga_tile/*.tcl)
