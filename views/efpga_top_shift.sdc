@@ -24,12 +24,12 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 }
 
 # port references, the register clock pins from which the budgets count, by corner
-#   reference SS fclk u_clock_ctrl/edges[1]$_SDFFE_PP0P_/CLK
-#   reference SS cfgclk u_regport/u_locate.slot[4]$_DFF_P_/CLK
-#   reference TT fclk u_fabric_io/fio_out[37]$_SDFFE_PP0P_/CLK
-#   reference TT cfgclk u_run_ctrl/u_echo_sync.stage1$_DFF_P_/CLK
-#   reference FF fclk u_fabric_io/fio_out[21]$_SDFFE_PP0P_/CLK
-#   reference FF cfgclk u_loader/u_window.window[80]$_SDFF_PP0_/CLK
+#   reference SS fclk u_fabric_io/fio_out[83]$_SDFFE_PP0P_/CLK
+#   reference SS cfgclk u_loader/u_window.window[45]$_SDFF_PP0_/CLK
+#   reference TT fclk u_fabric_io/fabric_in[87]$_SDFF_PP0_/CLK
+#   reference TT cfgclk spare_west_3_sdfhx1_1/CLK
+#   reference FF fclk u_fabric_io/fio_out[83]$_SDFFE_PP0P_/CLK
+#   reference FF cfgclk u_loader/u_window.window[81]$_SDFF_PP0_/CLK
 # timing views of this mode, to read with this file at the same corner: the late view for setup
 # (read_liberty -max) and the early view for hold (read_liberty -min)
 #   view SS late efpga_top_shift_SS_late.lib
@@ -40,9 +40,9 @@ if {![info exists ::efpga_top_corner] || $::efpga_top_corner ni {SS TT FF}} {
 #   view FF early efpga_top_shift_FF_early.lib
 # clock arrival at the port references (ps, late and early)
 set ::efpga_top_references {
-  SS {cfgclk {609.66 595.09} fclk {615.77 602.18}}
-  TT {cfgclk {424.76 415.30} fclk {447.74 438.08}}
-  FF {cfgclk {318.74 312.49} fclk {349.69 342.25}}
+  SS {cfgclk {609.99 595.90} fclk {621.84 608.32}}
+  TT {cfgclk {425.00 416.09} fclk {451.43 441.47}}
+  FF {cfgclk {319.16 312.92} fclk {351.50 343.88}}
 }
 
 create_clock -name fclk -period 10000 [get_ports fclk]
