@@ -14,11 +14,11 @@ sign-off's power and IR drop, are read by query with ``make integration-figures`
 to one file (``integration_figures.tsv``, see Views and make targets). They come from the layouts
 of release 1.5 on the development build of commit c9142e8 and from their sign-off runs, the tile's
 full sign-off and the top's record run (run record "Top: the layout of release 1.5"), and have not
-been measured again on the top of release 1.6, which is laid out anew with the same flow and the
-same tile. The timing views, the integration constraints, the tile pin loads and the arc tables of
-both levels in views/ are written from the release 1.6 layout by ``make handoff`` (run record "Top:
-release 1.6 laid out again"); scan chains 0 and 2 there hold 545 and 112 flops. Neither release has
-had a release run from an empty build.
+been measured again on the top of release 1.6, which is laid out anew with the same tile layout.
+The timing views, the integration constraints, the tile pin loads and the arc tables of both levels
+in views/ are written from the release 1.6 layout by ``make handoff`` (run record "Top: slews at the
+tiles' input pins"); scan chains 0 and 2 there hold 545 and 112 flops. Neither release has had a
+release run from an empty build.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +322,12 @@ reads them.
   arc. Each data input instead takes the slew that the BUFx2 of the integration constraints gives at
   its pin on the routed top (10.6 to 19.7 ps at SS), because the views give every input's setup and
   hold check as one value, timed for that slew. The chip times its own drivers.
+* Every input of the views carries ``max_transition``, the kit's slew limit at the corner (320 ps
+  at SS, TT and FF), since each input reaches a standard cell alone: its port buffer or the first
+  buffer of a clock tree. The chip's repair meets it as at any cell input. The tile's views carry the
+  same limit on the tile's inputs, which the top's repair meets at placement and global route, and
+  ``make tile-slews`` reads the slew at every tile input pin of the final top in every mode and
+  corner against it.
 
 Each mode and corner has a late and an early view. ``write_timing_model`` keeps only the longest
 clock-to-output delay of each arc, which suits setup at the chip but would hide the macro's output
@@ -1196,8 +1202,9 @@ KLayout and Python 3. The pictures are drawn by ``$PYTHON_EXE``, which has the k
        sign-off, mostly its gate-level simulation, sets the time). It builds the tile to its views,
        then the arc tables, runs the tile's ``signoff run`` beside the top's flow and ``make
        handoff``, and the top's ``signoff run`` beside the pulse-width and borrow checks, then flat
-       timing, the view check, power in load and shift, skew, floorplan, scan shift, four-state, IR
-       summing, IR maps, SLVT share, the top's arc-table check and the pictures. It prints
+       timing, the view check, power in load and shift, skew, tile input slews, floorplan, scan
+       shift, four-state, IR summing, IR maps, SLVT share, the top's arc-table check and the
+       pictures. It prints
        ``signoff: N passed, N failed``. ``SIGNOFF_RECORD=1`` renews runs/signoff.csv, and
        ``SIGNOFF_RELEASE=1`` runs sign-off with the release bars, against that record. A run that
        was cut short can be started again on the same build, because each step that passed keeps a
@@ -1216,6 +1223,10 @@ KLayout and Python 3. The pictures are drawn by ``$PYTHON_EXE``, which has the k
        from gate-level simulation, the figures of these notes read from the layouts (``make
        integration-spares`` writes the spare cells left alone), and the worst path of each class at
        both levels
+   * - ``make tile-slews``
+     - the slew at every tile input pin of the final top against the kit's limit, in every mode at
+       every corner, on sign-off's netlist and parasitics; it fails on a pin over the limit or
+       without a slew figure
    * - ``make top-arc-table``, ``make top-arc-check``, ``make top-arc-path``
      - the top's arc tables (repeater hops, fabric I/O registers), their check against the RTL, and
        three routes and every tile exit summed from the tables against flat timing

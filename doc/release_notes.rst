@@ -5,9 +5,10 @@ Release 1.6
 -----------
 
 Release 1.6 repairs three faults of the run handshake between the cfgclk side and clock control,
-units that both tops share, and lays the 2 x 4 top out anew from its sources. The tile is not
-changed: its 19 stage outputs, rebuilt from an empty build, are byte-equal to those of
-runs/digests/release_1.5.txt (release 1.3's tile), and it passed sign-off again on this build.
+units that both tops share, and lays the 2 x 4 top out anew from its sources, with every net to a
+tile input within the kit's slew limit. The tile's layout is not changed: its 16 stage outputs up
+to the abstract are byte-equal to those of runs/digests/release_1.5.txt (release 1.3's tile). Its
+timing views now carry the kit's slew limit on every input.
 
 What is new
 ~~~~~~~~~~~
@@ -33,11 +34,19 @@ What is new
   resets"). The four-state check holds both resets for the power-up length.
 - The design review of the repair (design review, section Repair of release 1.6, H1 to H3).
 - The synchronizer ``efpga_sync`` has no reset port, as none of its instances resets it.
-- The top's ECO stage puts a buffer after the driver of each net whose slew on the extracted wires
-  exceeds 288 ps at a standard cell's pin (flow settings, ``eco_slew_trigger``).
-- The top is laid out anew with this flow (run record "Top: release 1.6 laid out again"). Scan chains
-  0 and 2 hold 545 and 112 flops (release 1.5: 529 and 111); test patterns must be generated again.
-  The hand-off views, the tile pin loads and both levels' arc tables are written from this layout.
+- The tile's timing views set ``max_transition`` on every input to the kit's limit at their corner
+  (320 ps at SS, TT and FF), since the first cells behind a tile pin take the slew of the top's net.
+  The top's repair at placement and global route meets it, as at the top's own cells. The top's
+  hand-off views set the same limit on the top's inputs.
+- The top's ECO stage repairs each net whose slew on the extracted wires exceeds 288 ps (flow
+  settings, ``eco_slew_trigger``). At a standard cell it puts a buffer after the driver. At a tile
+  pin it places repeaters along the net's tree.
+- ``make tile-slews``, run by ``make signoff``, reads the slew at every tile input pin of the final
+  top in every mode and corner, and fails on a pin over the kit's limit.
+- The top is laid out anew with this flow (run record "Top: slews at the tiles' input pins"). Scan
+  chains 0 and 2 hold 545 and 112 flops (release 1.5: 529 and 111); test patterns must be generated
+  again. The hand-off views, the tile pin loads and both levels' arc tables are written from this
+  layout.
 
 Figures
 ~~~~~~~
@@ -49,47 +58,42 @@ Figures
      - release 1.6
      - run
    * - tile stage outputs
-     - 19 of 19 byte-equal to release 1.5's
-     - ``make tile-views`` from an empty build, ``make stage-compare`` against
-       runs/digests/release_1.5.txt
-   * - tile sign-off
-     - SIGNOFF PASS, 30 passed
-     - ``signoff run signoff/efpga_tile.toml -j 10`` on the development build of 802eee4
-   * - top sign-off
-     - SIGNOFF PASS, 31 passed; figures recorded in runs/signoff.csv
-     - ``signoff run signoff/efpga_top.toml -j 12 --record`` on the layout of e93c3b9
-   * - top setup at SS, hold at FF, every mode
-     - +15.3 ps, +21.2 ps (slack 45 of 45 items); port skew cfgclk 7.8 ps, fclk 20.6 ps
-     - the same run
-   * - top slew and capacitance, every mode and corner
-     - met: worst slew 192.8 ps (limit 320) at SS, capacitance 8.5 fF (limit 23.0); 19 of 19 items
-     - the same run
-   * - top power, IR drop, DRC, LVS
-     - 52.07 mW; IR drop VSS 0.78%, VDD 0.62%; DRC 3 of 3, LVS 7 of 7
-     - the same run
-   * - top mutants and faults
-     - 29 of 30 caught, survivor 23 alone; faults 3 of 3
-     - the same run
+     - 16 of 19 byte-equal to release 1.5's, all but the three timing views, which differ only in
+       ``max_transition`` 320 ps on their 217 input groups
+     - ``make tile-views``, ``make stage-compare`` against runs/digests/release_1.5.txt
    * - flow stages of the top
-     - 0 routing violations; ECO stage SS setup +15.3 ps, FF hold +21.1 ps, worst slew 192.8 ps,
-       nothing to repair
-     - ``make top-final top-bumps``
+     - 0 routing violations; ECO stage SS setup +14.3 ps, FF hold +19.7 ps, worst slew 175.8 ps at
+       cell pins and 193.0 ps at tile pins, nothing to repair
+     - ``make top-final top-bumps`` at 0a92a45
+   * - top setup at SS, hold at FF, every mode
+     - +14.3 ps, +19.7 ps (slack 45 of 45 items)
+     - ``signoff run signoff/efpga_top.toml -j 6 --out build/so/top_pre`` on the layout of c9073ea,
+       before the tile's run had ended
+   * - top slew and capacitance, every mode and corner
+     - met: worst slew 193.0 ps (limit 320) at SS at a tile pin, capacitance 8.5 fF (limit 23.0);
+       19 of 19 items
+     - the same run
+   * - top IR drop, LVS, gate-level simulation
+     - IR drop VSS 0.78%, VDD 0.62%; LVS 7 of 7; gatesim 22 of 22
+     - the same run
+   * - slew at every tile input pin
+     - 193.0 ps at SS, 171.7 ps at TT, 169.4 ps at FF, in every mode (limit 320 ps)
+     - ``make tile-slews``
    * - bench and coverage
      - 15 of 15 items at the top, 11 of 11 at the tile, 15 of 15 at the 4 x 4; 100% of lines
      - ``signoff run ... --only bench,coverage`` at commit 802eee4 (4 x 4 with lock and design)
    * - project checks
-     - pass: four-state (at the power-up reset), scan shift and capture, VT share, arc tables, fclk
-       skew (macro 78.2 ps at SS), pulse width, borrow; not run: IR sum and maps, mode power, flat
-       timing, view check, top arc paths
-     - ``make`` of each check on the development build
+     - pass: flat timing in every mode, view check (within 1.1 ps), top arc paths (within 0.50 ps),
+       fclk skew (macro 93.5 ps at SS), four-state (at the power-up reset), scan shift and capture,
+       VT share, arc tables; not yet run: IR sum and maps, mode power
+     - ``make`` of each check on the development build, with the hand-off's parasitics
 
 Open
 ~~~~
 
-- Slews of up to 1,388 ps at SS reach the tiles' input pins in the top. Nothing judges them
-  (signoff/pending, ``tile-input-slews``).
-- The project's checks that were not run on the release 1.6 layout, and the integration notes'
+- Sign-off of this layout at both levels, the IR sum and maps, mode power and the integration notes'
   figures, which are still release 1.5's.
+- The ECO stage's repair at a tile pin has not been carried through routing.
 - A cfgclk reset held for 16 cycles or more is safe only while the fclk period is at most 3.75
   cfgclk periods.
 - The release run from an empty build has not been made. The items open at release 1.5 stay open.

@@ -539,3 +539,13 @@ A dash means that the stage did not produce the figure, and "not run" that the c
      - 0
      - \-
      - 16,536 at global route
+   * - Top: slews at the tiles' input pins
+     - top
+     - routed and final; tile pins within 320 ps (worst 193.0 ps at SS)
+     - +14.3 (sign-off timing, every mode)
+     - 0
+     - +19.7 (sign-off timing, FF)
+     - 0
+     - 0
+     - \-
+     - 16,832 at global route

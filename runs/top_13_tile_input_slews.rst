@@ -73,7 +73,9 @@ The layout
 
 The tile's views were written again with ``make tile-views`` (NUM_CORES=8). Every earlier tile
 stage was up to date, and each view now reports ``max_transition 320.0 ps on 217 input groups``.
-The views' other content is unchanged. The top was then laid out anew from 0a92a45 with ``make
+The views' other content is unchanged, and ``make stage-compare`` finds the tile's 16 stage outputs
+up to its abstract equal to runs/digests/release_1.5.txt, the first difference being
+build/efpga_tile/views/efpga_tile_SS.lib. The top was then laid out anew from 0a92a45 with ``make
 top-final top-bumps`` (4 threads, cores 8-11), since its stages read the tile's views.
 
 .. list-table:: figures printed by the stages (ps; estimates before the ECO stage)
@@ -141,3 +143,22 @@ views' parasitics where the check reads parasitics:
 - ``top-arc-path``: pass. Three routes and every exit are in place at SS, TT and FF, with the early
   sums at most and the late sums at least flat timing, within 0.50 ps.
 - ``top-picture``: doc/floorplan_top.png redrawn.
+
+Sign-off
+--------
+
+The tile's sign-off was started three times on this build. The first two runs, at ``-j 8`` and
+``-j 10`` beside the top's detailed route (8.8 GB) and the ECO trial (9.7 GB), lost their power and
+IR checks when the kernel killed sign-off's Verilator build of the tile (12.7 GB) for want of
+memory, and were stopped. The third, ``signoff run signoff/efpga_tile.toml -j 4``, had passed 21
+of its checks after 3 h 20 min and was still running its gate-level simulations.
+
+The top's sign-off was run once before the tile's had ended, with its own output folder
+(``signoff run signoff/efpga_top.toml -j 6 --out build/so/top_pre``). It is not the sign-off run.
+
+- Setup +14.3 ps at SS and hold +19.7 ps at FF, slack 45 of 45 items in every mode.
+- Electrical 19 of 19. The worst slew is 193.0 ps at ``scan_in`` of tile (0, 3) at SS, which the
+  timer now lists against the views' 320 ps limit. The worst capacitance is 8.5 fF at
+  ``u_loader/_7792_/Y`` (23.0 fF).
+- IR drop VDD 0.62% and VSS 0.78%, LVS 7 of 7, bench 15 of 15, coverage 3 of 3, gatesim 22 of 22,
+  power 4 of 4, rebuilt 29 of 29.

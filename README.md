@@ -7,9 +7,9 @@ and a switch box on 40-track channels. The top level loads the configuration fro
 coded stream, registers 96 fabric inputs and 96 fabric outputs, repeats every track between tiles
 and serves a register port. The macro is signed off at two levels, `efpga_tile` and `efpga_top`,
 for static IR drop under a power-virus load without losing timing. Release 1.6 repairs three faults
-of the run handshake between cfgclk and fclk and lays the top out anew; the tile is release 1.3's,
-byte for byte. A 4 x 4 derivative, `efpga_top_4x4` (sixteen tiles, 1,024 LUT4), has sources and a
-bench but no layout.
+of the run handshake between cfgclk and fclk and lays the top out anew, with every net to a tile
+input within the kit's slew limit. The tile's layout is release 1.3's, byte for byte. A 4 x 4
+derivative, `efpga_top_4x4` (sixteen tiles, 1,024 LUT4), has sources and a bench but no layout.
 
 <img src="doc/floorplan_top.png" alt="routed efpga_top" width="550">
 
@@ -18,42 +18,44 @@ port blue, clock control purple, fabric I/O registers orange, repeaters green, c
 
 ## Targets and results
 
-Release 1.6's figures come from the top laid out from the RTL of commit 802eee4 with the flow of
-2889d76, whose hand-off views are committed at e93c3b9 (run record "Top: release 1.6 laid out
-again").
+Release 1.6's figures come from the top laid out from commit 0a92a45 (RTL of 802eee4), whose
+hand-off views are committed at c9073ea (run record "Top: slews at the tiles' input pins"). The
+tile's layout is byte-equal to release 1.3's. Its views carry the kit's slew limit on every input.
 
-- Top: `signoff run signoff/efpga_top.toml -j 12 --record` gave SIGNOFF PASS (31 passed). Its
-  figures are in runs/signoff.csv.
-- Tile: `signoff run signoff/efpga_tile.toml -j 10` on the same build gave SIGNOFF PASS (30 passed).
-  The tile is byte-equal to release 1.3's.
+- Top: `signoff run signoff/efpga_top.toml -j 6 --out build/so/top_pre` on this layout passed each
+  check that had ended when these figures were read. It ran before the tile's run had ended, so it
+  is not the sign-off run.
+- Tile: `signoff run signoff/efpga_tile.toml -j 4` was running on the same build.
 
 Timing is at SS for setup and FF for hold, with extracted parasitics and 5% derates.
 
-| target | limit | release 1.6 | release 1.5 |
+| target | limit | release 1.6 | release 1.6 of 9bbca0f |
 |---|---|---|---|
-| setup and hold, every mode | met | top +15.3 ps at SS, +21.2 ps at FF (slack 45 of 45 items) | top +11.5 ps, +23.4 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 192.8 ps of 320 at SS, capacitance 8.5 fF of 23.0; the tiles' input pins are not judged (open, below) | met (worst slew 220.2 ps of 320) |
-| port skew, cfgclk and fclk | 100 ps, 55.6 ps | 7.8 ps, 20.6 ps at SS | 6.0 ps, 21.9 ps at SS |
-| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 7,793 synthesized | tile 23,497, top 9,859 |
-| sign-off of tile and top | SIGNOFF PASS | pass, pass | pass, pass |
-| IR drop, power, DRC, LVS of the top | see limits | pass (IR drop VSS 0.78%, VDD 0.62%, 52.07 mW; DRC 3 of 3, LVS 7 of 7) | pass (VSS 0.78%, VDD 0.62%, 52.10 mW, 0 DRC) |
+| setup and hold, every mode | met | top +14.3 ps at SS, +19.7 ps at FF (slack 45 of 45 items) | +15.3 ps, +21.2 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 193.0 ps of 320 at SS (a tile pin), capacitance 8.5 fF of 23.0 | met at cell pins (192.8 ps), tile pins up to 1,388 ps |
+| slew at every tile input pin | 320 ps, every mode and corner | 193.0 ps at SS, 171.7 ps at TT, 169.4 ps at FF (`make tile-slews`) | 1,388.0 ps, 250 of 1,672 pins over |
+| port skew, cfgclk and fclk | 100 ps, 55.6 ps | see the sign-off run | 7.8 ps, 20.6 ps at SS |
+| instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 7,793 synthesized | the same |
+| sign-off of tile and top | SIGNOFF PASS | running | pass, pass |
+| IR drop, power, DRC, LVS of the top | see limits | IR drop VSS 0.78%, VDD 0.62%; LVS 7 of 7 | VSS 0.78%, VDD 0.62%, 52.07 mW; DRC 3 of 3, LVS 7 of 7 |
 | scan, four-state, VT share | project checks | pass (chains 545, 288, 112, 111); pass at the power-up reset; SLVT 0% | pass |
-| fclk skew, pulse width, borrow | project checks | pass (macro fclk skew 78.2 ps at SS), pass, pass | pass |
-| IR sum, flat timing, view check, mode power, top arc paths | project checks | not run on a release 1.6 layout | pass |
-| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 15 of 15 items (11 runs), 100% lines at both levels, 29 of 30 with survivor 23 alone | 12 of 12 items, 100%, 29 of 30 |
-| load throughput | 1.05 cycles a word | 1.00 (867 words) | 1.00 (867 words) |
-| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top), 3 of 3 (tile) | rebuilt 29 of 29, 3 of 3 |
+| fclk skew, flat timing | project checks | pass (macro fclk skew 93.5 ps at SS); pass in every mode | pass (78.2 ps); not run |
+| view check, top arc paths | project checks | pass (within 1.1 ps of flat timing); pass (within 0.50 ps) | not run |
+| IR sum, mode power | project checks | not yet run on this layout | not run |
+| bench, coverage, mutants | 40 s, 90%, 26 of 30 | bench 15 of 15 items, coverage 3 of 3 at the top | 15 of 15, 100%, 29 of 30 |
+| hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top) | rebuilt 29 of 29, 3 of 3 |
 
 ## Status
 
-Release 1.6 is signed off at both levels on the development build: SIGNOFF PASS at the tile and
-the top.
+Release 1.6 is laid out anew, and every net to a tile input meets the kit's 320 ps slew limit at
+every corner and in every mode. Its sign-off at both levels has not yet ended.
 
-- The RTL at the head is the one laid out (commit 802eee4). The top's hand-off views are at e93c3b9.
+- The RTL at the head is the one laid out (commit 802eee4). The layout's flow is at 0a92a45 and
+  cec331a, and the hand-off views are at c9073ea.
 - The release run from an empty build (`make signoff SIGNOFF_RELEASE=1`) has not been made for
   release 1.6 or 1.5.
 - The integration notes' figures and the IR pictures in doc/ are release 1.5's layouts'. They are not
-  yet measured again on release 1.6's.
+  yet measured again on this layout.
 - Release 1.5 (commit c9142e8) has the faults H1 and H3 of the design review (section Repair of
   release 1.6).
 - Release 1.3 stays signed off at commit 1615ee9, and its ECO scripts and patch in eco/ run at commit
@@ -63,12 +65,10 @@ the top.
 
 These items are open:
 
-- The tiles' input pins take slews of up to 1,388 ps at SS in the top, over the library's 320 ps
-  limit. 250 of 1,672 pins are over: frame data, frame address and scan pins. The tile
-  was signed off with a BUFx2 on these inputs. Nothing judges these slews: sign-off leaves a macro's
-  pins out, and the tile's Liberty sets no limit on them (`signoff/pending`, `tile-input-slews`).
-- The project's checks that take an hour or more were not run on a release 1.6 layout: IR sum and
-  maps, mode power, flat timing, the view check and the top arc paths.
+- Sign-off of this layout at both levels, the IR sum and maps, mode power and the integration notes'
+  figures.
+- The ECO stage's repair of a net over its slew trigger at a tile pin has not been carried through
+  routing. The layout needed none, and its one trial was stopped in its first routing iteration.
 - A cfgclk reset held for 16 cycles or more withdraws an unanswered run request. That is safe only
   while the fclk period is at most 3.75 cfgclk periods (interface, section Resets at the ports).
 - The bench's runs take about 30 s together on a quiet machine by estimate. In this release's sign-off
@@ -111,5 +111,6 @@ integration notes, section Make targets.
 | `signoff/` | sign-off configurations and locked limits (and the pending list while an item is open) |
 | `doc/` | specification, interface, integration notes, design review, release notes, layout and IR pictures |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off record and stage digests |
+| `eco/` | the metal-only ECO of release 1.3 (scripts, spare-cell and connection lists, and the RTL patch), kept outside the build and CI; it runs at commit c87d5e1 |
 | `views/` | the hand-off views that integration reads, generated by `make handoff-commit` and held to the layout by sign-off |
 | `tests/cases/`, `tests/faults/` | the two-latch timing case and the generator of the two-level IR case, and the project faults that sign-off plants |
