@@ -93,7 +93,8 @@ Open
 
 - Sign-off of this layout at both levels, the IR sum and maps, mode power and the integration notes'
   figures, which are still release 1.5's.
-- The ECO stage's repair at a tile pin has not been carried through routing.
+- The ECO stage's repair at a tile pin does not give a routable database as it stands (run record
+  "Top: slews at the tiles' input pins"). This layout needed none.
 - A cfgclk reset held for 16 cycles or more is safe only while the fclk period is at most 3.75
   cfgclk periods.
 - The release run from an empty build has not been made. The items open at release 1.5 stay open.

@@ -65,8 +65,10 @@ Trials on the old layout
   views (3 threads). It found 77 nets over 288 ps, all at tile pins, and placed 187 repeaters on
   them. Its incremental detailed route had 222,896 violations at 90% of its first iteration after
   26 minutes, at 9.7 GB. It was stopped there, because the machine ran out of memory beside the
-  top's route and the tile's sign-off. So the ECO repair of tile pin nets has not been carried
-  through routing. The new layout below needed none.
+  top's route and the tile's sign-off. A second trial, later and on its own cores, placed the same
+  187 repeaters and ended the first iteration of its incremental route with 255,215 violations after
+  43 minutes. It was stopped there. The ECO repair of tile pin nets therefore does not give a
+  routable database as it stands, and the cause was not found. The new layout below needed none.
 
 The layout
 ----------

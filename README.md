@@ -67,8 +67,10 @@ These items are open:
 
 - Sign-off of this layout at both levels, the IR sum and maps, mode power and the integration notes'
   figures.
-- The ECO stage's repair of a net over its slew trigger at a tile pin has not been carried through
-  routing. The layout needed none, and its one trial was stopped in its first routing iteration.
+- The ECO stage's repair of a net over its slew trigger at a tile pin does not give a routable
+  database as it stands. On the routed database of 9bbca0f its incremental route had 255,215
+  violations after its first iteration, and the cause was not found. This layout needed no such
+  repair.
 - A cfgclk reset held for 16 cycles or more withdraws an unanswered run request. That is safe only
   while the fclk period is at most 3.75 cfgclk periods (interface, section Resets at the ports).
 - The bench's runs take about 30 s together on a quiet machine by estimate. In this release's sign-off
