@@ -73,9 +73,14 @@ Figures
      - met: worst slew 193.0 ps (limit 320) at SS at a tile pin, capacitance 8.5 fF (limit 23.0);
        19 of 19 items
      - the same run
-   * - top IR drop, LVS, gate-level simulation
-     - IR drop VSS 0.78%, VDD 0.62%; LVS 7 of 7; gatesim 22 of 22
+   * - top power, IR drop, DRC, LVS, gate-level simulation
+     - 52.10 mW; IR drop VSS 0.78%, VDD 0.62%; DRC 3 of 3, LVS 7 of 7; gatesim 22 of 22; port
+       skew cfgclk 7.1 ps, fclk 20.8 ps at SS
      - the same run
+   * - top mutants and faults
+     - 29 of 30 caught, survivor 23 alone; faults passed
+     - the same run, whose verdict was SIGNOFF FAIL with 30 passed: levels (no tile run yet) and
+       record (cell area 1,263.2 um2 against the recorded 1,193.9 um2) failed
    * - slew at every tile input pin
      - 193.0 ps at SS, 171.7 ps at TT, 169.4 ps at FF, in every mode (limit 320 ps)
      - ``make tile-slews``
@@ -85,7 +90,8 @@ Figures
    * - project checks
      - pass: flat timing in every mode, view check (within 1.1 ps), top arc paths (within 0.50 ps),
        fclk skew (macro 93.5 ps at SS), four-state (at the power-up reset), scan shift and capture,
-       VT share, arc tables; not yet run: IR sum and maps, mode power
+       VT share, arc tables; not yet run: IR sum and maps; mode power timed out in its simulation
+       (7,200 s) on the loaded machine
      - ``make`` of each check on the development build, with the hand-off's parasitics
 
 Open

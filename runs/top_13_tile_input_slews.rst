@@ -153,7 +153,8 @@ The tile's sign-off was started three times on this build. The first two runs, a
 ``-j 10`` beside the top's detailed route (8.8 GB) and the ECO trial (9.7 GB), lost their power and
 IR checks when the kernel killed sign-off's Verilator build of the tile (12.7 GB) for want of
 memory, and were stopped. The third, ``signoff run signoff/efpga_tile.toml -j 4``, had passed 21
-of its checks after 3 h 20 min and was still running its gate-level simulations.
+of its checks after 4 h 30 min, bench, power and IR among them, and was still running its gate-level
+simulations.
 
 The top's sign-off was run once before the tile's had ended, with its own output folder
 (``signoff run signoff/efpga_top.toml -j 6 --out build/so/top_pre``). It is not the sign-off run.
@@ -162,5 +163,13 @@ The top's sign-off was run once before the tile's had ended, with its own output
 - Electrical 19 of 19. The worst slew is 193.0 ps at ``scan_in`` of tile (0, 3) at SS, which the
   timer now lists against the views' 320 ps limit. The worst capacitance is 8.5 fF at
   ``u_loader/_7792_/Y`` (23.0 fF).
-- IR drop VDD 0.62% and VSS 0.78%, LVS 7 of 7, bench 15 of 15, coverage 3 of 3, gatesim 22 of 22,
-  power 4 of 4, rebuilt 29 of 29.
+- IR drop VDD 0.62% and VSS 0.78%, 52.10 mW, DRC 3 of 3, LVS 7 of 7, bench 15 of 15 (57 s),
+  coverage 3 of 3, gatesim 22 of 22, mutants 29 of 30 (survivor 23), rebuilt 29 of 29.
+- Port skew cfgclk 7.1 ps and fclk 20.8 ps at SS; 89,719 um of wire.
+- Verdict ``SIGNOFF FAIL efpga_top (not signed off): 30 passed; failed: levels, record``. Levels
+  failed because no tile run had yet judged the tile's GDS. Record failed on the cell area alone:
+  1,263.2 um2 against the recorded 1,193.9 um2 (within 23.9), from the repeaters on the nets to the
+  tiles. The other 21 recorded figures held.
+
+``make mode-power`` ran its gate-level simulation beside these runs, at low priority, and timed out
+after 7,200 s. Power in load and shift was therefore not measured on this layout.

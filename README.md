@@ -22,10 +22,12 @@ Release 1.6's figures come from the top laid out from commit 0a92a45 (RTL of 802
 hand-off views are committed at c9073ea (run record "Top: slews at the tiles' input pins"). The
 tile's layout is byte-equal to release 1.3's. Its views carry the kit's slew limit on every input.
 
-- Top: `signoff run signoff/efpga_top.toml -j 6 --out build/so/top_pre` on this layout passed each
-  check that had ended when these figures were read. It ran before the tile's run had ended, so it
-  is not the sign-off run.
-- Tile: `signoff run signoff/efpga_tile.toml -j 4` was running on the same build.
+- Top: `signoff run signoff/efpga_top.toml -j 6 --out build/so/top_pre` on this layout gave SIGNOFF
+  FAIL with 30 passed. It failed levels, since it ran before the tile's run had ended, and record,
+  since the repeaters on the nets to the tiles raised the cell area to 1,263.2 um2 against the
+  recorded 1,193.9 um2. A record run renews that figure.
+- Tile: `signoff run signoff/efpga_tile.toml -j 4` on the same build had passed every check that had
+  ended (bench, power and IR among them) and was still in its gate-level simulations.
 
 Timing is at SS for setup and FF for hold, with extracted parasitics and 5% derates.
 
@@ -34,15 +36,15 @@ Timing is at SS for setup and FF for hold, with extracted parasitics and 5% dera
 | setup and hold, every mode | met | top +14.3 ps at SS, +19.7 ps at FF (slack 45 of 45 items) | +15.3 ps, +21.2 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | met: worst slew 193.0 ps of 320 at SS (a tile pin), capacitance 8.5 fF of 23.0 | met at cell pins (192.8 ps), tile pins up to 1,388 ps |
 | slew at every tile input pin | 320 ps, every mode and corner | 193.0 ps at SS, 171.7 ps at TT, 169.4 ps at FF (`make tile-slews`) | 1,388.0 ps, 250 of 1,672 pins over |
-| port skew, cfgclk and fclk | 100 ps, 55.6 ps | see the sign-off run | 7.8 ps, 20.6 ps at SS |
+| port skew, cfgclk and fclk | 100 ps, 55.6 ps | 7.1 ps, 20.8 ps at SS | 7.8 ps, 20.6 ps at SS |
 | instances (estimates) | tile 22,000, top 10,000 | tile 23,497 (release 1.3's tile), top 7,793 synthesized | the same |
-| sign-off of tile and top | SIGNOFF PASS | running | pass, pass |
-| IR drop, power, DRC, LVS of the top | see limits | IR drop VSS 0.78%, VDD 0.62%; LVS 7 of 7 | VSS 0.78%, VDD 0.62%, 52.07 mW; DRC 3 of 3, LVS 7 of 7 |
+| sign-off of tile and top | SIGNOFF PASS | not yet: tile running, top 30 passed with levels and record open | pass, pass |
+| IR drop, power, DRC, LVS of the top | see limits | IR drop VSS 0.78%, VDD 0.62%, 52.10 mW; DRC 3 of 3, LVS 7 of 7 | VSS 0.78%, VDD 0.62%, 52.07 mW; DRC 3 of 3, LVS 7 of 7 |
 | scan, four-state, VT share | project checks | pass (chains 545, 288, 112, 111); pass at the power-up reset; SLVT 0% | pass |
 | fclk skew, flat timing | project checks | pass (macro fclk skew 93.5 ps at SS); pass in every mode | pass (78.2 ps); not run |
 | view check, top arc paths | project checks | pass (within 1.1 ps of flat timing); pass (within 0.50 ps) | not run |
-| IR sum, mode power | project checks | not yet run on this layout | not run |
-| bench, coverage, mutants | 40 s, 90%, 26 of 30 | bench 15 of 15 items, coverage 3 of 3 at the top | 15 of 15, 100%, 29 of 30 |
+| IR sum, mode power | project checks | not yet run; mode power's simulation timed out after 7,200 s on the loaded machine | not run |
+| bench, coverage, mutants | 40 s, 90%, 26 of 30 | 15 of 15 items (57 s), 3 of 3, 29 of 30 with survivor 23 alone | 15 of 15, 100%, 29 of 30 |
 | hand-off views and arc tables | held to the layout | rebuilt 29 of 29 (top) | rebuilt 29 of 29, 3 of 3 |
 
 ## Status
