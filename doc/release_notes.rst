@@ -78,7 +78,7 @@ Figures
        skew cfgclk 7.1 ps, fclk 20.8 ps at SS
      - the same run
    * - top mutants and faults
-     - 29 of 30 caught, survivor 23 alone; faults passed
+     - 29 of 30 caught, survivor 23 alone; faults 3 of 3
      - the same run, whose verdict was SIGNOFF FAIL with 30 passed: levels (no tile run yet) and
        record (cell area 1,263.2 um2 against the recorded 1,193.9 um2) failed
    * - slew at every tile input pin

@@ -152,8 +152,8 @@ Sign-off
 The tile's sign-off was started three times on this build. The first two runs, at ``-j 8`` and
 ``-j 10`` beside the top's detailed route (8.8 GB) and the ECO trial (9.7 GB), lost their power and
 IR checks when the kernel killed sign-off's Verilator build of the tile (12.7 GB) for want of
-memory, and were stopped. The third, ``signoff run signoff/efpga_tile.toml -j 4``, had passed 21
-of its checks after 4 h 30 min, bench, power and IR among them, and was still running its gate-level
+memory, and were stopped. The third, ``signoff run signoff/efpga_tile.toml -j 4``, had passed 24
+of its checks after 4 h 37 min, bench, power and IR among them, and was still running its gate-level
 simulations.
 
 The top's sign-off was run once before the tile's had ended, with its own output folder
